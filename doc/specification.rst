@@ -1,0 +1,441 @@
+Kamacite-VR surface renderer specification
+==========================================
+
+The surface renderer casts one ray per pixel through an 8-bit echo volume,
+finds the first sample at or above a threshold, refines the crossing by six
+bisection iterations, takes a central-difference gradient there and shades
+the surface with Phong lighting from a table of 16 lights. Four identical ray
+engines (``ray_engine``, placed as ``engine_0`` to ``engine_3`` from west to
+east) do the sampling. The top level (``renderer``) decodes commands, sets up
+rays, moves bricks of volume data into the engines, shades hits and returns
+pixels in command order.
+
+The block is built on IHP SG13G2 at 117 MHz. Each engine's brick cache uses
+four RM_IHPSG13_1P_512x64_c2_bm_bist, with eight z-consecutive voxels per
+word. The staging FIFO uses two RM_IHPSG13_2P_512x32_c2_bm_bist. The
+withdrawn RM_IHPSG13_1P_1024x32_c2_bm_bist is used nowhere.
+
+Ports, packet formats and registers are given in the Interface document.
+
+Levels
+------
+
+=========== ============== ====== =================== ===========================
+Level       Module         Placed Planned instances   SRAMs
+=========== ============== ====== =================== ===========================
+top         ``renderer``   once   15,000 of its own   2 x RM_IHPSG13_2P_512x32
+partition   ``ray_engine`` 4      16,000 each         4 x RM_IHPSG13_1P_512x64
+=========== ============== ====== =================== ===========================
+
+Arithmetic
+----------
+
+All positions are fixed point with 16 fraction bits. ``floor`` and ``>>`` on
+signed values round towards minus infinity. ``clamp(v, a, b)`` is
+``min(max(v, a), b)``. Axes are taken one at a time wherever a vector
+appears.
+
+Ray setup
+~~~~~~~~~
+
+For a ray at pixel (x, y) the origin is::
+
+    P0 = origin + x * step_u + y * step_v        (32-bit signed, s15.16)
+
+The ray is clipped to the box [bound_lo, bound_hi] in units of steps, with 16
+fraction bits::
+
+    axis with dir = 0:  the ray misses if P0 < bound_lo or P0 > bound_hi,
+                        and the axis gives no limit
+    axis with dir != 0: t1 = ((bound_lo - P0) >> 8) * recip
+                        t2 = ((bound_hi - P0) >> 8) * recip
+                        near = min(t1, t2), far = max(t1, t2)
+    t_enter = max(0, near of every limiting axis)
+    t_exit  = min(far of every limiting axis)      (no limit: unbounded)
+    k0 = (t_enter + 65535) >> 16                   first sample index
+    k1 = t_exit >> 16                              last sample index
+    n  = min(k1 - k0 + 1, max_samples)
+
+The ray misses, with no sample, if n <= 0, if t_exit < 0 or if k0 > 1023.
+Otherwise the engine receives the start position::
+
+    S = clamp(P0 + k0 * dir, -2^25, 2^25 - 1)     (26-bit signed)
+
+and its samples lie at::
+
+    P(j) = clamp(S + j * dir, bound_lo, bound_hi)  for j = 0 to n - 1
+
+The sum ``S + j * dir`` is kept in 28-bit signed arithmetic, which never
+overflows. The sample index of P(j) is ``k = k0 + j``.
+
+Engine assignment
+~~~~~~~~~~~~~~~~~
+
+A ray at pixel (x, y) goes to engine ``(x >> tile_shift) mod 4``. Sequence
+tags are given to rays and status reads in command order, modulo 64.
+
+Bricks and home brick
+~~~~~~~~~~~~~~~~~~~~~
+
+Bricks stand on a stride of 11 voxels. Brick coordinate b covers the voxels
+11 b to 11 b + 15. The home brick of a position p is::
+
+    home(p) = (floor(p) - 2) div 11     (floor(p) = p >> 16, always >= 2)
+
+so the home cells of a brick are local voxels 2 to 12. A step moves at most
+one voxel along each axis, so every voxel needed by the end of a step, by a
+midpoint between its two ends, and by a gradient sample around such a
+midpoint lies in local voxels 0 to 15 of the home brick of the step's start.
+The rules are:
+
+- the first sample P(0) is read from home(P(0));
+- sample P(j), j >= 1, is read from home(P(j-1)), the home brick of the start
+  of its step;
+- the midpoints and gradient samples of a crossing at P(j) are read from the
+  same brick as P(j).
+
+A ray therefore needs one brick at a time.
+
+Trilinear sample
+~~~~~~~~~~~~~~~~
+
+A sample at position q, read from brick b, uses the local base voxel
+``l = floor(q) - 11 b`` (0 to 14 on each axis) and the weights
+``w = (q >> (16 - W)) & (2^W - 1)``, where W is the parameter
+``WEIGHT_WIDTH`` (8 as built). With v(dx, dy, dz) the voxel at
+``l + (dx, dy, dz)``::
+
+    lerp_x(a, b, w) = (a * (2^W - w) + b * w) >> (W - 4)     8-bit in, u8.4 out
+    lerp(a, b, w)   = (a * (2^W - w) + b * w) >> W           u8.4 in and out
+
+    c(dy, dz) = lerp_x(v(0, dy, dz), v(1, dy, dz), wx)       four x lerps
+    d(dz)     = lerp(c(0, dz), c(1, dz), wy)                 two y lerps
+    sample    = lerp(d(0), d(1), wz)                         one z lerp
+
+The sample is a 12-bit u8.4 value.
+
+March and crossing
+~~~~~~~~~~~~~~~~~~
+
+Samples P(0), P(1), ... are taken in order. The first j with
+``sample(P(j)) >= threshold`` is the crossing. A ray with no crossing among
+its n samples returns a miss.
+
+Bisection
+~~~~~~~~~
+
+The interval starts as ``a = P(j-1), b = P(j)`` with index ``ka = k - 1``,
+or ``a = b = P(0)`` with ``ka = k0`` when the crossing is the first sample.
+The fraction counters start at ``lo = 0, hi = 64``. Six iterations follow::
+
+    m = (a + b) >> 1, mid = (lo + hi) >> 1
+    if sample(m) >= threshold: b = m, hi = mid
+    else:                      a = m, lo = mid
+
+The hit position is h = b and the depth is ``min(65535, 64 ka + hi)``.
+
+Gradient
+~~~~~~~~
+
+With e the unit vector (65536) along an axis::
+
+    g = sample(clamp(h + e, lo_bound, hi_bound)) - sample(clamp(h - e, lo_bound, hi_bound))
+
+each a 13-bit signed difference, for x, y and z.
+
+Hit record
+~~~~~~~~~~
+
+A hit record carries the sequence tag, the hit flag, the depth, gx, gy, gz,
+and the three timing fields defined under Figures.
+
+Shading
+~~~~~~~
+
+Normal::
+
+    L = gx^2 + gy^2 + gz^2
+    L = 0:  n = view
+    else:   s = the smallest integer >= 0 with L << 2s >= 2^24
+            i = (L << 2s) >> 18                            64 to 255
+            n = clamp((g * RSQ[i] * 2^s) >> 17, -256, 256) each axis
+    RSQ[i] = isqrt(2^32 div i)
+
+Lighting, over every entry e whose enable bit is set::
+
+    diff(e) = clamp((n . light_dir(e)) >> 8, 0, 256)
+    spec(e) = clamp((n . light_half(e)) >> 8, 0, 256)
+    p2 = (spec * spec) >> 8,  p4 = (p2 * p2) >> 8
+    acc = sum of (kd * diff(e) + ks * p4)
+    intensity = min(65535, ambient + (acc >> 4))
+
+The dot products are exact sums of products of the s1.8 components. The
+pixel is ``{intensity, depth}`` for a hit and ``{background, 0xFFFF}`` for a
+miss.
+
+Samples of a ray
+~~~~~~~~~~~~~~~~
+
+A sample is a trilinear result that is used. A ray that misses after n
+samples takes n. A ray that crosses at P(j) takes j + 1 march samples, six
+midpoints and six gradient samples. The reference model reports this count
+for every ray.
+
+Ray engine
+----------
+
+Units
+~~~~~
+
+==================== ====================================================
+Unit                 Function
+==================== ====================================================
+ray marcher          eight ray contexts, bank-cycle scheduler, step along the ray
+brick tags           four tags with frame number, slot pins, park and retry, miss reports
+brick cache          four ``bank_ram``, fill gather and writes, registered read, z-pair select
+trilinear interpolator seven lerps of ``WEIGHT_WIDTH``-bit weights
+threshold detector   crossing compare, two refinement slots, six iterations each
+gradient unit        six samples, differences, hit record
+==================== ====================================================
+
+Bank word layout
+~~~~~~~~~~~~~~~~
+
+Bank ``x[0] + 2 y[0]`` holds the voxel columns of that parity. The word
+address is ``{slot[1:0], y[3:1], x[3:1], z[3]}``, so each bank holds exactly
+four bricks in 512 words. Voxel z of a word is in bits ``8 (z mod 8) + 7`` to
+``8 (z mod 8)``. A 2x2x2 neighbourhood reads one word from each bank. When
+``l_z mod 8 = 7`` the z pair straddles two words, and the sample reads the
+second word in the next bank cycle.
+
+Sample pipeline
+~~~~~~~~~~~~~~~
+
+===== ===== ====================================================================
+Stage Cycle Work
+===== ===== ====================================================================
+S0    0     scheduler grants a bank cycle; position, slot and local coordinate;
+            word addresses into the SRAM input registers
+S1    1     SRAM access, read data captured in flip-flops beside the pins
+S2    2     8:1 z-pair select in each bank's word, four x lerps
+S3    3     two y lerps
+S4    4     z lerp and threshold compare
+===== ===== ====================================================================
+
+A straddling sample occupies two bank cycles and reaches S2 one cycle later.
+The SRAM's read data arrives 6.4 ns after its clock at the slow corner, so
+nothing else is done in S1.
+
+Bank-cycle scheduler
+~~~~~~~~~~~~~~~~~~~~
+
+Bank cycles are numbered modulo 6. Refinement slot 0 owns cycles 0 and 1,
+slot 1 owns cycles 3 and 4. A refining ray issues each midpoint in the first
+cycle that its slot owns and uses the second one only if the midpoint
+straddles. Every bisection iteration therefore takes exactly 6 cycles. An
+owned cycle that its slot does not use is free. Free bank cycles go, in this
+order, to gradient samples, to a fill write of a complete group, and to march
+samples. March contexts are served round robin.
+
+A marching context issues its next sample only after the compare of the
+previous one, a loop of 5 cycles, so eight contexts keep every free bank
+cycle busy while at least five of them march.
+
+Threshold detector
+~~~~~~~~~~~~~~~~~~
+
+A crossing takes a free refinement slot at the start of the slot's next
+6-cycle frame. If both slots are busy, the ray keeps its context and its pin
+and waits. The wait is reported in the hit record. From the first midpoint's
+issue to the hit record the work is at most 6 x 6 cycles of bisection, 10
+bank cycles of gradient (six samples, four of which may straddle) spread over
+at most 16 cycles by the other slot's owned cycles, 5 pipeline cycles and the
+hit record, at most 58 cycles.
+
+Brick residency
+~~~~~~~~~~~~~~~
+
+Each engine holds four tags, one for each slot: valid, brick coordinate and
+frame number. A context pins the slot from which it reads. A marching context
+holds one pin, that of its current step's start brick. A refining context
+keeps its pin until its hit record has left. A parked context holds no pin.
+
+A ray's brick lookup compares the brick coordinate and the ray's frame number
+with every valid tag. A miss parks the context and makes one miss report.
+Parked contexts retry after every completed fill into their engine.
+
+A header addressed to the engine (its mask bit set) is applied when all of
+these hold:
+
+- the slot has no pin;
+- every parked context has retried since the last completed fill;
+- the header's frame number is the engine's current frame or the next one.
+
+Applying a header invalidates the slot's tag in the same cycle, so no lookup
+can pin the slot afterwards, and pulses ``fill_accept`` once. The engine then
+takes the 512 data words, gathers one word for each bank in a buffer of three
+groups, and writes all four banks in one bank cycle. Each group written
+returns one credit on ``fill_credit``. The tag becomes valid after the 128th
+write.
+
+Brick fetch sends a header to the engines named in its mask, waits for every
+addressed engine's ``fill_accept``, and then sends the data words. It sends
+the next group of four words to an engine only while it holds a credit for
+it. Every engine starts with three credits.
+
+A frame marker reaches each engine in order with its rays. The engine stops
+taking rays, waits until every earlier ray's hit record has left, invalidates
+every tag whose frame number differs from the new one, and takes the new
+frame number.
+
+A configuration packet reaches each engine the same way, after the top has
+drained, and loads the threshold and the bounds.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+All signal ports of ``ray_engine`` are on its north edge, and every one is
+registered inside the partition.
+
+================== ==== ===== ====================================================
+Port               Dir  Width Description
+================== ==== ===== ====================================================
+``clk_core``       in   1     core clock
+``rst_core_n``     in   1     core reset, already synchronized by the top
+``fill_valid``     in   1     fill word valid
+``fill_header``    in   1     the word is a header
+``fill_data``      in   64    fill word
+``fill_abort``     in   1     discard any pending header and partial brick
+``fill_accept``    out  1     one-cycle pulse, a header was applied
+``fill_credit``    out  1     one-cycle pulse, one group was written
+``fill_miss_valid`` out 1     miss report valid
+``fill_miss_ready`` in  1     miss report ready
+``fill_miss_data`` out  17    frame number [16:15], brick z, y, x [14:0]
+``ray_valid``      in   1     ray packet valid
+``ray_ready``      out  1     ray packet ready
+``ray_data``       in   162   ray packet
+``hit_valid``      out  1     hit record valid
+``hit_ready``      in   1     hit record ready
+``hit_data``       out  81    hit record
+``scan_en``        in   1     scan shift enable
+``scan_mode``      in   1     scan mode
+``scan_in``        in   4     scan chain inputs
+``scan_out``       out  4     scan chain outputs
+================== ==== ===== ====================================================
+
+Ray packet (``ray_data``):
+
+=========== ======================================================================
+Bits        Field
+=========== ======================================================================
+[161:160]   packet kind: 0 ray, 1 configuration, 2 frame marker
+ray         S x [25:0], S y [51:26], S z [77:52] (s9.16); dir x [95:78], y [113:96],
+            z [131:114] (s1.16); n [141:132]; k0 [151:142]; tag [157:152]; frame [159:158]
+config      threshold [11:0]; bound_lo x, y, z [83:12] (24 bits each);
+            bound_hi x, y, z [155:84]
+marker      new frame number [1:0]
+=========== ======================================================================
+
+Hit record (``hit_data``):
+
+=========== ===========================================================
+Bits        Field
+=========== ===========================================================
+[5:0]       sequence tag
+[6]         hit
+[22:7]      depth
+[35:23]     gx
+[48:36]     gy
+[61:49]     gz
+[65:62]     largest iteration latency of this hit, saturating at 15
+[72:66]     added cycles of this hit, saturating at 127
+[80:73]     wait for a refinement slot, saturating at 255
+=========== ===========================================================
+
+A miss record has the hit flag low, and its other fields are zero.
+
+Top level
+---------
+
+=============== ==================================================================
+Unit            Function
+=============== ==================================================================
+command decoder packet decode, configuration registers, drain, sequence tags
+ray setup       origin, clipping, start position, engine number
+ray dispatch    a queue for each engine, register stages along the strip
+fill staging    fill input registers, two ``staging_ram`` as a 512 x 64 asynchronous
+                FIFO, Gray pointers through ``sync_cell``
+brick fetch     reads the FIFO on ``clk_core``, decodes headers, broadcasts words,
+                counts credits and accepts
+miss report     round robin over the engines, a four-entry asynchronous FIFO to
+                ``clk_mem``
+hit gather      round robin over the four engines' hit ports, status maxima
+shading unit    normal, two light entries a cycle, intensity
+pixel packer    reorder buffer of 64 entries indexed by sequence tag
+=============== ==================================================================
+
+Ray dispatch stops when the reorder buffer has no free entry. Shading takes
+8 cycles a hit, whatever the number of enabled lights.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_mem_n`` are active low and asserted asynchronously.
+Each is released into its own clock by a two-stage ``sync_cell``, bypassed
+when ``scan_mode`` is high.
+
+A core reset clears every ``clk_core`` register, the engines included, and
+the read side of the staging FIFO and brick fetch. Its assertion is also
+carried into ``clk_mem`` through a ``sync_cell``, and only that synchronized
+signal stops the write side. The write side then drops ``fill_ready`` and
+writes nothing, while the word counter keeps counting. After the release the
+write side discards the rest of a packet that the reset cut, so the FIFO
+always restarts at a header.
+
+A memory reset clears every ``clk_mem`` register, the word counter included.
+Its assertion is carried into ``clk_core`` through a ``sync_cell`` and clears
+the read side of the FIFO and brick fetch. Brick fetch then asserts
+``fill_abort`` to every engine, which drops a pending header and a partial
+brick and returns to three credits. After ``rst_mem_n`` the memory controller
+restarts at a header.
+
+``cmd_ready`` is low while the core is in reset. ``fill_ready`` is low while
+either side is in reset. ``pix_valid`` is low while the core is in reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 8 cycles of ``clk_mem`` (80 ns),
+which is 10 cycles of ``clk_core``. This covers the two-stage synchronizer in
+the other clock (3 cycles of that clock with the sampling uncertainty) and
+the fill abort, which reaches the engines through two register stages and is
+held for 4 cycles.
+
+Figures
+-------
+
+The testbench measures these at the ports.
+
+samples_per_cycle
+    The sum of the samples of every ray of a workload whose bricks are all
+    resident, divided by the cycles from the first ray command's transfer to
+    the last pixel's transfer.
+
+streaming_samples_per_cycle
+    The same with fills of the workload's bricks during rendering.
+
+bisection_cycles
+    Status register 0: for each hit, the largest number of cycles from one
+    midpoint's S0 to the next midpoint's S0, the sixth iteration counting to
+    the cycle after its compare.
+
+hit_extra_cycles
+    Status register 1: for each hit, the cycles from the first midpoint's S0
+    to the cycle in which its hit record is first presented on ``hit_valid``.
+
+refine_wait_cycles
+    Status register 2: for each hit, the cycles from its crossing's compare to
+    the first midpoint's S0.
+
+The 7-cycle bound on a bisection iteration and the 60-cycle bound on the
+added cycles are also checked by assertions in the RTL.

@@ -262,7 +262,9 @@ keeps its pin until its hit record has left. A parked context holds no pin.
 
 A ray's brick lookup compares the brick coordinate and the ray's frame number
 with every valid tag. A miss parks the context and makes one miss report.
-Parked contexts retry after every completed fill into their engine.
+Parked contexts retry after every completed fill into their engine and after
+every ``fill_abort``. A retry that misses again parks the context again and
+makes a new report, so a report lost to a memory reset is repeated.
 
 A header addressed to the engine (its mask bit set) is applied when all of
 these hold:
@@ -392,6 +394,10 @@ writes nothing, while the word counter keeps counting. After the release the
 write side discards the rest of a packet that the reset cut, so the FIFO
 always restarts at a header.
 
+The frame number of the top and of every engine is 0 after a core reset.
+Either reset clears both sides of the staging FIFO and of the miss-report
+FIFO.
+
 A memory reset clears every ``clk_mem`` register, the word counter included.
 Its assertion is carried into ``clk_core`` through a ``sync_cell`` and clears
 the read side of the FIFO and brick fetch. Brick fetch then asserts
@@ -406,7 +412,7 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 8 cycles of ``clk_mem`` (80 ns),
-which is 10 cycles of ``clk_core``. This covers the two-stage synchronizer in
+which is more than 9 cycles of ``clk_core``. This covers the two-stage synchronizer in
 the other clock (3 cycles of that clock with the sampling uncertainty) and
 the fill abort, which reaches the engines through two register stages and is
 held for 4 cycles.

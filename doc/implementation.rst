@@ -1,0 +1,249 @@
+Implementation
+==============
+
+The floorplan follows the data flow. Commands enter at the west end of the
+die, where the command decoder and ray setup sit, and rays travel east along
+a north strip to the four engines. Bricks enter at the middle of the north
+edge, pass through the two staging buffers and are broadcast along the same
+strip. Hit records return along the strip to hit gather, shading and the
+pixel packer at the centre, and pixels leave through the south edge in the
+channel between ``engine_1`` and ``engine_2``. Fill and ray dispatch have one
+register stage above each partition, and hit records return the same way, so
+the outer engines see the same number of cycles as the inner ones.
+
+No figure in this document has been measured on the design yet. The sizes
+and budgets below are estimates from the macro views and the cell library
+until the first synthesis, placement and clock tree runs replace them.
+
+Top level
+---------
+
+The die is about 5,340 x 1,370 um and is fixed at RTL freeze. The four
+partitions of 1,300 um and the three channels of 40 um between them take
+4 x 1,300 + 3 x 40 = 5,320 um, and 10 um is left at each end. The height is
+the partition's 1,080 um, the north strip's 280 um and a 10 um gap between
+them (1,080 + 280 + 10 = 1,370). The aspect ratio is 5,340 / 1,370 = 3.9.
+
+The strip's height is set by the staging buffer (219.77 um), its 10 um halo
+and a logic band of about 50 um below it, which carries the buses past the
+buffers (219.77 + 10 + 50 = 280). The strip holds 5,340 x 280 = 1,495,200
+um2, of which the two buffers with their halos take 324,200 um2. The top's
+15,000 instances at the partition's estimate of 27 um2 each need some
+405,000 um2, about 35% of the rest, and the remaining area goes to the
+buses. Each engine has 335 signal ports besides its clock, reset and scan
+ports, and 67 of them (fill data, valid, header and abort) can be shared by
+all four.
+
+=================== ===================== ==================== ===========================
+Object              x (um)                y (um)               Orientation
+=================== ===================== ==================== ===========================
+``engine_0``        10 to 1,310           0 to 1,080           R0
+``engine_1``        1,350 to 2,650        0 to 1,080           R0
+``engine_2``        2,690 to 3,990        0 to 1,080           R0
+``engine_3``        4,030 to 5,330        0 to 1,080           R0
+west staging buffer 1,350 to 2,035        1,150 to 1,370       R0, pins facing south
+east staging buffer 2,690 to 3,375        1,150 to 1,370       R0, pins facing south
+=================== ===================== ==================== ===========================
+
+The staging buffers stand above the bank columns of ``engine_1`` and
+``engine_2``, so that no partition's port column lies under a macro. The fill
+bus comes down from the north edge between them. The middle of the die
+(x = 2,670) falls in the channel between ``engine_1`` and ``engine_2``, so
+the clock entry, the centre units and the pixel bus share one line. The 34
+pixel pins in that 40 um channel need a pin about every 1.2 um.
+
+Partition
+---------
+
+The partition's height follows from the top (1,370 - 280 - 10 = 1,080 um).
+The four banks of 784.48 x 191.34 um stand at the west edge in two facing
+pairs. Bank 0 and bank 1 face channel A, bank 2 and bank 3 face channel B,
+and bank 1 and bank 2 stand back to back. The banks take 4 x 191.34 = 765.36
+um of the height, the two channels 2 x 140 = 280 um, and the remaining 34.64
+um is split between the north and south ends for the outer halos.
+
+======= =========== ===================== ===================================
+Bank    Orientation y (um)                Pins face
+======= =========== ===================== ===================================
+bank 0  R0          871.34 to 1,062.68    south, channel A
+bank 1  MX          540.00 to 731.34      north, channel A
+bank 2  R0          348.66 to 540.00      south, channel B
+bank 3  MX          17.32 to 208.66       north, channel B
+======= =========== ===================== ===================================
+
+The banks lie at x = 0 to 784.48. The macro pins are on Metal2 along one long
+edge, so mirrored pairs bring the pins of two banks onto one channel. Bank
+``x[0] + 2 y[0]`` holds one parity of voxel columns, so channel A carries
+both x parities of one y parity and channel B those of the other. Each x lerp
+therefore takes both of its inputs from one channel, and the y lerps join the
+two channels' results at mid-height (y = 540) in the logic column.
+
+Each channel holds its two banks' address, write and capture registers and
+the z-pair select. That is 280 flip-flops (64 capture, 64 write data, 9
+address and 3 control bits for each bank) at 63.5 um2 as scan flops, 414 tie
+cells at 7.3 um2, and about 4,100 um2 of select logic, some 25,000 um2 in the
+94,100 um2 between the halos (120 x 784.48). The rest is left for hold delay
+cells, if they are used, and for the wiring from the pin rows. Over the banks
+only Metal5 is free, and it runs east-west, so each channel reaches the logic
+column along its length.
+
+The logic column east of the banks is about 500 um wide (1,300 - 784.48 - 10
+for the halo = 505.5). It holds the port registers at the north, the marcher
+and brick tags, and the interpolator, threshold detector and gradient unit
+at mid-height between the channels. All 347 partition ports sit on the north
+edge above it, about one every 1.46 um.
+
+Starting utilization is the standard-cell area after global placement, with
+scan flops and before timing repair and the clock tree, over the core area
+outside the macros and their 10 um halos. Its target is 52%. The banks with
+their halos block 794.48 x 825.36 = 655,700 um2 of the 1,300 x 1,080 =
+1,404,000 um2, which leaves 748,300 um2 and room for 389,100 um2 of cells at
+52%. With some 14,300 instances at global placement this is about 27 um2 an
+instance. The first synthesis replaces this figure, and only the logic column
+width moves with it:
+
+   width = (cell area / 0.52 - 202,300 um2) / 1,080 um
+
+where 202,300 um2 is the free area of the bank column (794.48 x 254.64). Each
+micron of logic column adds four to the die width, so the outline must be
+settled before RTL freeze.
+
+Bank hold
+---------
+
+At the slow corner the bank inputs need about 0.9 ns of hold on ``A_ADDR``
+and 1.0 ns on ``A_DIN``, more with a slow clock edge, and about 0.4 ns at
+the fast corner. The address setup is negative (-0.74 ns). Of
+the pins of a bank, 76 are timed (``A_ADDR`` 9, ``A_DIN`` 64, ``A_MEN``,
+``A_WEN``, ``A_REN``), which makes 304 per engine. The tied pins carry no
+timing. Two fixes are possible:
+
+- delay cells at the inputs, one or two each, which makes 300 to 600 cells
+  and 4,900 to 9,800 um2 per engine at 16.3 um2 for sg13g2_dlygate4sd3_1
+- the banks clocked about 1.0 ns early from the partition's tree
+
+Early clocking is preferred. It costs no instances and gives the read path
+the same 1.0 ns. The S0 path from the bank-cycle grant to the address pins
+loses 1.0 ns, but because the address setup is negative it keeps nearly the
+time of a path ending at a flip-flop. The write data path loses the same and
+runs from a register straight to the pins. The choice is made at the first
+clock tree run of the partition, once the slack of the S0 path is known, and
+the delay cells stay in the instance budget until then. An offset set at the
+slow corner shrinks with the tree delays at the fast corner, so hold is
+checked at both corners.
+
+Clocks
+------
+
+``clk_core`` enters at the middle of the north edge. A balanced trunk in the
+strip feeds the four partition clock pins and the top's registers. The
+partition clock pins sit in the port columns, so from the entry the branch
+to ``engine_1`` is about 0.3 mm, to ``engine_2`` about 1.1 mm, to
+``engine_0`` about 1.6 mm and to ``engine_3`` about 2.4 mm. The other
+branches are matched to the longest.
+
+Inside a partition the tree adds an insertion delay from the clock pin to the
+registers, which the partition's Liberty views give for each corner. The
+top's tree delivers the clock to each partition pin earlier than to the top's
+registers by that delay, to keep the top's dispatch stages and the partition
+port registers balanced. Without it the partition inputs fall about 0.7 ns
+short of hold. The insertion delay will be known after the partition's first
+clock tree run. The partition's port budgets follow from the top's paths
+after its first placement and are then added to the specification.
+
+``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
+the write ports of both staging buffers, the write pointer and word counter,
+the output side of the miss report FIFO and scan chain 7. Its sinks lie in
+the strip between the two buffers and along their south edges, about 2 mm
+end to end. Its tree is not balanced to ``clk_core``, and the crossings are
+bounded by maximum delays in the constraints.
+
+The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper. In the
+scan_shift mode both clock ports carry the 40 ns shift clock through the same
+trees.
+
+Paths expected to bind
+----------------------
+
+========================== ========= ==========================================================
+Path                       Stage     Budget
+========================== ========= ==========================================================
+bank read into the capture S1        8.547 - 0.257 = 8.29 ns, of which the access takes 6.42 ns
+register                             (6.74 ns with the 5% late derate), leaving 1.55 ns for
+                                     the wire, the setup and skew, plus any early bank clock
+bank-cycle grant to the    S0        position, slot and word address to the bank pins, less
+address pins                         any early bank clock
+z-pair select and x lerps  S2        8:1 select ahead of the 8 x (WEIGHT_WIDTH + 1) bit
+                                     products, inside the bisection loop
+ray setup                  top       pixel products (10 x 20 bits), clipping products
+                                     (about 25 x 24 bits), start position (10 x 18 bits)
+reciprocal square root     top       26-bit length normalized, table of 192 entries
+                                     (i = 64 to 255), 13 x 14 bit product
+fill and hit to the outer  top       wire of one partition pitch (1,340 um) for each
+engines                              register stage
+========================== ========= ==========================================================
+
+The bisection loop cannot be pipelined further, because each midpoint
+depends on the previous compare.
+
+Layers and power grid
+---------------------
+
+============== =============== ===================================================================
+Level          Signal layers   Power grid
+============== =============== ===================================================================
+``ray_engine`` Metal1 to       Metal1 rails on the cell rows, Metal5 straps east-west that cross
+               Metal5          and connect the banks' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+                               ``VSS!``), TopMetal1 straps north-south that are the partition's
+                               supply pins
+``renderer``   Metal1 to       Metal1 rails and Metal5 straps in the strip, the latter across the
+               TopMetal1       staging buffers' Metal4 supply pins, and TopMetal1 straps
+                               north-south on the partitions' pitch and offset, each running the
+                               full height of the die
+============== =============== ===================================================================
+
+TopMetal2 belongs to chip power and is not drawn. The strap pitch and width
+are set in the power grid stage to keep each level within its share of the
+IR-drop limit, given in the Integration notes under Power.
+
+Instance budget
+---------------
+
+The budget counts placed instances, with the clock trees, tie cells and hold
+cells included.
+
+=================================== ============= ===================================================
+Part of ``ray_engine``              Instances     Basis
+=================================== ============= ===================================================
+logic from synthesis, scan flops    about 14,300  the planned total less the items below
+tie cells                           828           207 tied pins on each of four banks
+hold delay cells                    about 450     304 bank inputs with one or two cells each, none
+                                                  if the banks are clocked early
+clock tree and repair buffers       about 420     estimate
+placed total                        16,000        specification, Levels
+=================================== ============= ===================================================
+
+The top's 15,000 instances of its own include 512 tie cells for the 256 tied
+pins of each staging buffer.
+
+``WEIGHT_WIDTH`` is chosen from 6 to 10 to bring each engine nearest 16,000
+placed instances:
+
+1. ``ray_engine`` is synthesized at ``WEIGHT_WIDTH`` = 8 and its instances
+   are counted.
+2. It is placed, and the growth from synthesis to placement is measured. The
+   clock tree and hold cells are added from the table above until the first
+   routed run gives their counts.
+3. Each weight bit widens one operand of the seven lerps. That is 68
+   partial-product bits with one product per lerp (4 x 8 + 3 x 12), or 136
+   with two, at five or six cells each because the library has no
+   full-adder cell, so one bit moves the engine by about 400 to 750
+   instances. Synthesis at 7 and 9 replaces this estimate.
+4. The width whose predicted placed count is nearest 16,000 is taken. If it
+   still misses by more than half the step of one bit, the planned size in
+   the specification is corrected. No logic is added or removed to reach a
+   size.
+
+Throughput does not depend on ``WEIGHT_WIDTH``, but the samples and pixels
+do, so the test cases are generated again by the reference model for the
+chosen width.

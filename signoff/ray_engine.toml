@@ -1,0 +1,24 @@
+include = "signoff/ray_engine.limits.toml"
+design = "designs/ray_engine.json"
+
+[files]
+synth = "build/ray_engine/synth.v"
+odb = "build/ray_engine/final.odb"
+gds = "build/ray_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ray_engine.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ray_engine.scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan and global placement"

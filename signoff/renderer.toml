@@ -1,0 +1,40 @@
+include = "signoff/renderer.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/renderer/synth.v"
+odb = "build/renderer/final.odb"
+gds = "build/renderer/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/renderer.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/renderer.scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "ray_engine"
+lef = "build/ray_engine/views/ray_engine.lef"
+gds = "build/ray_engine/final.gds"
+lib = { slow = "build/ray_engine/views/ray_engine_slow.lib", typical = "build/ray_engine/views/ray_engine_typ.lib", fast = "build/ray_engine/views/ray_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-stage synchronizers in each clock"

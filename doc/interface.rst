@@ -158,7 +158,7 @@ Other header bits must be zero. A brick with coordinate (bx, by, bz) holds
 the voxels 11 bx to 11 bx + 15 along x, and likewise along y and z. Data
 word w (0 to 511) carries the local column x = 2 w[4:2] + w[0], y = 2 w[7:5]
 + w[1], and the eight voxels z = 8 w[8] to 8 w[8] + 7. In other words
-``w = {y[3:1], x[3:1], z[3], y[0], x[0]}``, so four consecutive words
+``w = {z[3], y[3:1], x[3:1], y[0], x[0]}``, so four consecutive words
 go to the four banks at one word address.
 
 The block answers with ``fill_ready`` as its staging FIFO (512 words) fills

@@ -1,0 +1,95 @@
+LEVELS := ray_engine renderer
+THREADS := 6
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+STAMP := scripts/stamp.sh
+KIT := build/kit.stamp
+
+include $(foreach level,$(LEVELS),flow/settings/$(level).mk)
+
+json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
+
+.PHONY: kit ci-flow FORCE
+FORCE:
+
+kit: $(KIT)
+
+$(KIT): FORCE
+	@$(STAMP) $@ scripts/setup_kit.sh $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram -- scripts/setup_kit.sh build/kit
+
+# flow stages
+# each stage is rerun when the content of its inputs changes, whatever their
+# dates. A stage's inputs include the stamp of the stage before it.
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl
+
+define level_rules
+$(1)_rtl := $$(if $$(wildcard $$($(1)_design)),$$(call json,$$($(1)_design),files),$$($(1)_rtl_default))
+$(1)_inc := $$(if $$(wildcard $$($(1)_design)),$$(call json,$$($(1)_design),inc))
+$(1)_defines := $$(if $$(wildcard $$($(1)_design)),$$(call json,$$($(1)_design),defines))
+$(1)_settings := flow/settings/common.tcl flow/settings/$(1).tcl flow/settings/$(1).mk
+$(1)_sdc := $$(wildcard constraints/$(1).*.sdc)
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) place-$(1) check-floorplan-$(1) clean-$(1)
+synth-$(1): build/$(1)/synth.stamp
+floorplan-$(1): build/$(1)/floorplan.stamp
+scan-$(1): build/$(1)/scan.stamp
+pdn-$(1): build/$(1)/pdn.stamp
+global_place-$(1): build/$(1)/global_place.stamp
+place-$(1): build/$(1)/place.stamp
+
+build/$(1)/synth.stamp: $(KIT) FORCE
+	@$(STAMP) $$@ $(KIT) flow/synth.tcl flow/abc.script $$($(1)_settings) $$(wildcard $$($(1)_design)) $$($(1)_rtl) -- \
+	  env LEVEL=$(1) RTL_FILES="$$($(1)_rtl)" RTL_INCLUDES="$$($(1)_inc)" RTL_DEFINES="$$($(1)_defines)" \
+	  yosys -q -l build/$(1)/synth.log -c flow/synth.tcl
+
+build/$(1)/floorplan.stamp: build/$(1)/synth.stamp FORCE
+	@$(STAMP) $$@ $$< flow/floorplan.tcl flow/floorplan_$(1).tcl $(FLOW_COMMON) $$($(1)_settings) $$($(1)_sdc) $$($(1)_floorplan_inputs) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/floorplan.log flow/floorplan.tcl
+
+build/$(1)/scan.stamp: build/$(1)/floorplan.stamp FORCE
+	@$(STAMP) $$@ $$< flow/scan.tcl $(FLOW_COMMON) $$($(1)_settings) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/scan.log flow/scan.tcl
+
+build/$(1)/pdn.stamp: build/$(1)/scan.stamp FORCE
+	@$(STAMP) $$@ $$< flow/pdn.tcl $(FLOW_COMMON) $$($(1)_settings) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/pdn.log flow/pdn.tcl
+
+build/$(1)/global_place.stamp: build/$(1)/pdn.stamp FORCE
+	@$(STAMP) $$@ $$< flow/global_place.tcl $(FLOW_COMMON) $$($(1)_settings) $$($(1)_sdc) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/global_place.log flow/global_place.tcl
+
+build/$(1)/place.stamp: build/$(1)/global_place.stamp FORCE
+	@$(STAMP) $$@ $$< flow/place.tcl $(FLOW_COMMON) $$($(1)_settings) $$($(1)_sdc) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/place.log flow/place.tcl
+
+check-floorplan-$(1): build/$(1)/global_place.stamp
+	env LEVEL=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-$(1):
+	rm -rf build/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition views
+# each corner is written in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output.
+.PHONY: abstract-ray_engine
+abstract-ray_engine: build/ray_engine/abstract.stamp
+
+build/ray_engine/abstract.stamp: build/ray_engine/place.stamp FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl $(FLOW_COMMON) $(ray_engine_settings) $(ray_engine_sdc) -- \
+	  sh -c 'for corner in slow typ fast; do \
+	    env LEVEL=ray_engine CORNER=$$corner $(OPENROAD) -log build/ray_engine/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	  done'
+
+renderer_floorplan_inputs := build/ray_engine/abstract.stamp
+build/renderer/floorplan.stamp: build/ray_engine/abstract.stamp
+
+# continuous integration
+# the partition is taken through global placement and must pass every mode's
+# constraint checks, the macro and supply checks and its own floorplan rules.
+ci-flow: build/ray_engine/global_place.stamp
+	for mode in flow func scan_shift; do \
+	  env LEVEL=ray_engine STAGE=global_place MODE=$$mode $(OPENROAD) -log build/ray_engine/ci_$$mode.log flow/ci_checks.tcl || exit 1; \
+	done
+	env LEVEL=ray_engine $(OPENROAD) -log build/ray_engine/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,0 +1,46 @@
+source flow/common.tcl
+read_checkpoint global_place
+read_constraints flow
+source $rc_script
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+global_connect
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+set report $out/reports/place_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary [open $out/reports/place_summary.rpt w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set worst 0.0
+  set total 0.0
+  foreach path [find_timing_paths -path_group $clock -corner slow -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  puts $summary [format "%s setup wns %.3f ns tns %.3f ns (slow, estimated parasitics)" $clock $worst $total]
+}
+puts $summary "instances [llength [$block getInsts]]"
+lassign [starting_utilization] cell_area row_area utilization
+puts $summary [format "utilization after repair %.1f%%" [expr {100 * $utilization}]]
+close $summary
+puts [read [open $out/reports/place_summary.rpt]]
+report_design_area
+
+write_checkpoint place

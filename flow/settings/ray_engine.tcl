@@ -1,0 +1,40 @@
+# synthesis
+set top ray_engine
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set synth_blackboxes {}
+set blocks {}
+set abc_period_ps 8547
+
+# floorplan
+set target_utilization 0.52
+set die_aspect [expr {1300.0 / 1080.0}]
+set core_margin 5.0
+set macro_halo 10.0
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_layer Metal4
+set pin_groups {
+  fill  {fill_valid fill_header fill_data[*] fill_abort fill_accept fill_credit fill_miss_*}
+  rays  {ray_*}
+  clock {clk_core rst_core_n}
+  hits  {hit_*}
+  scan  {scan_*}
+}
+
+# power grid
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 37.8
+set strap_origin 0.0
+
+# scan
+set scan_chains {
+  0 clk_core
+  1 clk_core
+  2 clk_core
+  3 clk_core
+}
+
+# placement
+set place_density 0.60

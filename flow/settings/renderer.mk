@@ -1,0 +1,2 @@
+renderer_design := design.json
+renderer_rtl_default := $(sort $(wildcard rtl/*.sv))

@@ -1,0 +1,37 @@
+# synthesis
+set top renderer
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set synth_blackboxes {ray_engine}
+set blocks {ray_engine}
+set abc_period_ps 8547
+
+# floorplan
+set strip_height 280.0
+set die_margin 10.0
+set macro_halo 10.0
+set staging_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# scan
+set scan_chains {
+  0 clk_core
+  1 clk_core
+  2 clk_core
+  3 clk_core
+  4 clk_core
+  5 clk_core
+  6 clk_core
+  7 clk_mem
+}
+
+# placement
+set place_density 0.60
+
+# power grid
+# the partitions' straps are counted from their own origin, and engine_0
+# stands die_margin east of the die's.
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 37.8
+set strap_origin $die_margin

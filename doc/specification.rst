@@ -235,7 +235,10 @@ cycle that its slot owns and uses the second one only if the midpoint
 straddles. Every bisection iteration therefore takes exactly 6 cycles. An
 owned cycle that its slot does not use is free. Free bank cycles go, in this
 order, to gradient samples, to a fill write of a complete group, and to march
-samples. March contexts are served round robin.
+samples. March contexts are served round robin. A straddling sample is
+granted only if the next bank cycle is free as well. The first cycle owned by
+a refinement slot is not free while that slot refines or a crossing waits for
+it.
 
 A marching context issues its next sample only after the compare of the
 previous one, a loop of 5 cycles, so eight contexts keep every free bank
@@ -271,7 +274,13 @@ these hold:
 
 - the slot has no pin;
 - every parked context has retried since the last completed fill;
-- the header's frame number is the engine's current frame or the next one.
+- the header's frame number is the engine's current frame or the next one;
+- no lookup hits the slot in the same cycle.
+
+A header of any other frame number is accepted and pulses ``fill_accept``.
+Its data words are taken and credited, and nothing is written. This keeps
+brick fetch from waiting for ever on an engine that has already left that
+frame.
 
 Applying a header invalidates the slot's tag in the same cycle, so no lookup
 can pin the slot afterwards, and pulses ``fill_accept`` once. The engine then

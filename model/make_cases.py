@@ -9,7 +9,7 @@ from renderer_model import (ONE, VOLUME_SIZE, Renderer, Volume, config_command, 
                             reciprocal)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-WEIGHT_WIDTH = 8
+WEIGHT_WIDTH = 6
 
 
 def fixed(value):

@@ -193,7 +193,7 @@ class RayResult:
 
 
 class Renderer:
-    def __init__(self, volume_a, volume_b=None, weight_width=8):
+    def __init__(self, volume_a, volume_b=None, weight_width=6):
         assert 6 <= weight_width <= 10
         self.volumes = (volume_a, volume_b if volume_b is not None else volume_a)
         self.weight_width = weight_width

@@ -1,0 +1,292 @@
+module brick_cache
+  import engine_pkg::*;
+#(
+  parameter int WEIGHT_WIDTH = 6,
+  localparam int REQUEST = 14 + 3 * WEIGHT_WIDTH
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // fill data words
+  input  logic                          fill_start,
+  input  logic                          filling,
+  input  logic [1:0]                    fill_slot,
+  input  logic                          word_valid,
+  input  logic [63:0]                   word_data,
+  input  logic                          abort,
+  output logic                          write_ready,
+  input  logic                          write_issue,
+  output logic                          credit,
+  output logic                          fill_complete,
+
+  // S0 read issue
+  input  logic                          read_issue,
+  input  logic [REQUEST-1:0]            read_request,
+  input  logic [1:0]                    read_kind,
+  input  logic [3:0]                    read_id,
+  input  logic [SLOTS-1:0]              tag_valid,
+
+  // S2 voxels, index {dz, bank}, banks not yet put in x and y order
+  output logic                          s2_valid,
+  output logic [1:0]                    s2_kind,
+  output logic [3:0]                    s2_id,
+  output logic [2:0][WEIGHT_WIDTH-1:0]  s2_weight,
+  output logic [7:0][7:0]               s2_voxel,
+  output logic                          s2_x_odd,
+  output logic                          s2_y_odd
+);
+
+  localparam int W = WEIGHT_WIDTH;
+
+  // gather buffer of three groups, one word for each bank
+  logic [2:0][3:0][63:0]  group_word;
+  logic [8:0]             word_count;
+  logic [1:0]             gather_group;
+  logic [1:0]             write_group;
+  logic [1:0]             groups_full;
+  logic [6:0]             write_count;
+  logic [2:0][3:0]        word_enable;
+
+  // bank ports
+  logic [3:0]             bank_enable;
+  logic [3:0]             bank_write;
+  logic [3:0][8:0]        bank_address;
+  logic [3:0][63:0]       bank_write_data;
+  logic [3:0][63:0]       bank_read_data;
+
+  // S1 and S2 registers
+  logic                   s1_valid;
+  logic                   s1_second;
+  logic                   s1_straddle;
+  logic [1:0]             s1_kind;
+  logic [3:0]             s1_id;
+  logic [1:0]             s1_slot;
+  logic [2:0][3:0]        s1_local;
+  logic [2:0][W-1:0]      s1_weight;
+  logic                   s2_valid_q;
+  logic                   s2_straddle;
+  logic [1:0]             s2_kind_q;
+  logic [3:0]             s2_id_q;
+  logic [2:0]             s2_z;
+  logic [2:0][W-1:0]      s2_weight_q;
+  logic [3:0][63:0]       capture;
+  logic [3:0][7:0]        straddle_hold;
+  logic                   capture_enable;
+  logic                   capture_clk;
+  logic                   hold_clk;
+
+  logic                   second_issue;
+  logic [1:0]             issue_slot;
+  logic [2:0][3:0]        issue_local;
+
+  // gather
+  always_comb begin
+    for (int g = 0; g < 3; g++)
+      for (int b = 0; b < 4; b++)
+        word_enable[g][b] = filling && word_valid && gather_group == 2'(g) && word_count[1:0] == 2'(b);
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_enable[g][b]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      logic [63:0] word;
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) word <= '0;
+        else        word <= word_data;
+      end
+
+      assign group_word[g][b] = word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count    <= '0;
+      gather_group  <= '0;
+      write_group   <= '0;
+      groups_full   <= '0;
+      write_count   <= '0;
+      credit        <= 1'b0;
+      fill_complete <= 1'b0;
+    end else begin
+      credit        <= 1'b0;
+      fill_complete <= 1'b0;
+      if (abort || fill_start) begin
+        word_count   <= '0;
+        gather_group <= '0;
+        write_group  <= '0;
+        groups_full  <= '0;
+        write_count  <= '0;
+      end else begin
+        if (filling && word_valid) begin
+          word_count <= word_count + 9'd1;
+          if (word_count[1:0] == 2'd3) gather_group <= (gather_group == 2'd2) ? 2'd0 : gather_group + 2'd1;
+        end
+        if (write_issue) begin
+          write_group   <= (write_group == 2'd2) ? 2'd0 : write_group + 2'd1;
+          write_count   <= write_count + 7'd1;
+          credit        <= 1'b1;
+          fill_complete <= write_count == 7'd127;
+        end
+        groups_full <= groups_full + 2'(filling && word_valid && word_count[1:0] == 2'd3) - 2'(write_issue);
+      end
+    end
+  end
+
+  assign write_ready = groups_full != 2'd0;
+
+  // S0 word addresses
+  assign second_issue = s1_valid && s1_straddle && !s1_second;
+  assign issue_slot   = second_issue ? s1_slot : read_request[3*W+13:3*W+12];
+  assign issue_local  = second_issue ? s1_local : read_request[3*W+11:3*W];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [2:0] column_x;
+      logic [2:0] column_y;
+      logic       half_z;
+      column_x = 3'((issue_local[0] + 4'(issue_local[0][0] ^ b[0])) >> 1);
+      column_y = 3'((issue_local[1] + 4'(issue_local[1][0] ^ b[1])) >> 1);
+      half_z   = second_issue ? 1'b1 : issue_local[2][3];
+
+      bank_enable[b]     = read_issue || second_issue || write_issue;
+      bank_write[b]      = write_issue;
+      bank_write_data[b] = group_word[write_group][b];
+      // data word w carries x = 2 w[4:2] + w[0], y = 2 w[7:5] + w[1], z half w[8]
+      if (write_issue)
+        bank_address[b] = {fill_slot, write_count[5:3], write_count[2:0], write_count[6]};
+      else
+        bank_address[b] = {issue_slot, column_y, column_x, half_z};
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    bank_ram u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_write_data[b]),
+      .read_data  (bank_read_data[b])
+    );
+  end
+
+  // S1: only the capture follows the SRAM read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid    <= 1'b0;
+      s1_second   <= 1'b0;
+      s1_straddle <= 1'b0;
+      s1_kind     <= '0;
+      s1_id       <= '0;
+      s1_slot     <= '0;
+      s1_local    <= '0;
+      s1_weight   <= '0;
+    end else begin
+      if (second_issue) begin
+        s1_second <= 1'b1;
+      end else begin
+        s1_valid  <= read_issue;
+        s1_second <= 1'b0;
+        if (read_issue) begin
+          s1_straddle <= read_request[3*W+11:3*W+8] == 4'd7;
+          s1_kind     <= read_kind;
+          s1_id       <= read_id;
+          s1_slot     <= read_request[3*W+13:3*W+12];
+          s1_local    <= read_request[3*W+11:3*W];
+          s1_weight   <= read_request[3*W-1:0];
+        end
+      end
+    end
+  end
+
+  assign capture_enable = s1_valid;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) capture <= '0;
+    else        capture <= bank_read_data;
+  end
+
+  // keep the top voxel of the first word while the second word is read
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (s1_valid && s1_second),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) straddle_hold <= '0;
+    else for (int b = 0; b < 4; b++) straddle_hold[b] <= capture[b][63:56];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid_q  <= 1'b0;
+      s2_straddle <= 1'b0;
+      s2_kind_q   <= '0;
+      s2_id_q     <= '0;
+      s2_z        <= '0;
+      s2_x_odd    <= 1'b0;
+      s2_y_odd    <= 1'b0;
+      s2_weight_q <= '0;
+    end else begin
+      s2_valid_q <= s1_valid && (!s1_straddle || s1_second);
+      if (s1_valid) begin
+        s2_straddle <= s1_straddle;
+        s2_kind_q   <= s1_kind;
+        s2_id_q     <= s1_id;
+        s2_z        <= s1_local[2][2:0];
+        s2_x_odd    <= s1_local[0][0];
+        s2_y_odd    <= s1_local[1][0];
+        s2_weight_q <= s1_weight;
+      end
+    end
+  end
+
+  // S2: z pair of every bank
+  always_comb begin
+    logic [3:0][1:0][7:0] pair;
+    for (int b = 0; b < 4; b++) begin
+      if (s2_straddle) begin
+        pair[b][0] = straddle_hold[b];
+        pair[b][1] = capture[b][7:0];
+      end else begin
+        pair[b][0] = capture[b][8*s2_z +: 8];
+        pair[b][1] = capture[b][8*3'(s2_z + 3'd1) +: 8];
+      end
+    end
+    for (int v = 0; v < 8; v++) s2_voxel[v] = pair[v % 4][v / 4];
+  end
+
+  assign s2_valid  = s2_valid_q;
+  assign s2_kind   = s2_kind_q;
+  assign s2_id     = s2_id_q;
+  assign s2_weight = s2_weight_q;
+
+  // no read of a slot that is invalid or being filled
+  always_ff @(posedge clk) begin
+    if (read_issue)
+      assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && fill_slot == read_request[3*W+13:3*W+12]))
+        else $error("sample read of slot %0d while its tag is invalid or being written",
+                    read_request[3*W+13:3*W+12]);
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+module brick_tags
+  import engine_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // fill headers
+  input  logic                           header_valid,
+  input  logic [1:0]                     header_slot,
+  input  logic [16:0]                    header_key,
+  input  logic                           abort,
+  output logic                           fill_accept,
+  output logic                           fill_start,
+  output logic                           filling,
+  output logic [1:0]                     fill_slot,
+  input  logic                           fill_complete,
+  output logic                           fill_done,
+
+  // frames
+  input  logic [1:0]                     frame,
+  input  logic                           marker_apply,
+  input  logic [1:0]                     marker_frame,
+
+  // residency
+  input  logic [SLOTS-1:0]               pins,
+  input  logic                           lookups_outstanding,
+  output logic [SLOTS-1:0]               tag_valid,
+  output logic [SLOTS-1:0][14:0]         tag_coordinate,
+
+  // lookups, keys are {frame, z, y, x}
+  input  logic [2:0]                     lookup_valid,
+  input  logic [2:0][16:0]               lookup_key,
+  output logic [2:0]                     lookup_hit,
+  output logic [2:0][1:0]                lookup_slot,
+
+  // miss reports
+  input  logic [CONTEXTS-1:0]            report_due,
+  input  logic [CONTEXTS-1:0][16:0]      report_key,
+  output logic [CONTEXTS-1:0]            report_taken,
+  output logic                           fill_miss_valid,
+  output logic [16:0]                    fill_miss_data,
+  input  logic                           fill_miss_ready
+);
+
+  logic [SLOTS-1:0][1:0]  tag_frame;
+  logic                   pending;
+  logic [1:0]             pending_slot;
+  logic [16:0]            pending_key;
+  logic [16:0]            fill_key;
+  logic                   fill_stale;
+  logic                   frame_ok;
+  logic                   slot_looked_up;
+  logic                   apply;
+
+  // lookups
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      lookup_hit[p]  = 1'b0;
+      lookup_slot[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tag_valid[s] && {tag_frame[s], tag_coordinate[s]} == lookup_key[p]) begin
+          lookup_hit[p]  = 1'b1;
+          lookup_slot[p] = 2'(s);
+        end
+      end
+    end
+  end
+
+  // header apply
+  always_comb begin
+    slot_looked_up = 1'b0;
+    for (int p = 0; p < 3; p++)
+      if (lookup_valid[p] && lookup_hit[p] && lookup_slot[p] == pending_slot) slot_looked_up = 1'b1;
+  end
+
+  assign frame_ok = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
+
+  // a lookup that hits the slot in this cycle counts as a pin, because its
+  // pin only becomes visible in the next cycle.
+  assign apply = pending && !pins[pending_slot] && !slot_looked_up && !lookups_outstanding &&
+                 frame_ok && !filling && !fill_complete && !abort && !marker_apply;
+
+  assign fill_start = apply;
+  assign fill_done  = fill_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid      <= '0;
+      tag_frame      <= '0;
+      tag_coordinate <= '0;
+      pending        <= 1'b0;
+      pending_slot   <= '0;
+      pending_key    <= '0;
+      filling        <= 1'b0;
+      fill_slot      <= '0;
+      fill_key       <= '0;
+      fill_stale     <= 1'b0;
+      fill_accept    <= 1'b0;
+    end else begin
+      fill_accept <= apply;
+
+      if (header_valid) begin
+        pending      <= 1'b1;
+        pending_slot <= header_slot;
+        pending_key  <= header_key;
+      end else if (apply) begin
+        pending <= 1'b0;
+      end
+
+      if (apply) begin
+        tag_valid[pending_slot] <= 1'b0;
+        filling                 <= 1'b1;
+        fill_slot               <= pending_slot;
+        fill_key                <= pending_key;
+        fill_stale              <= 1'b0;
+      end
+
+      if (fill_complete && filling) begin
+        tag_valid[fill_slot]      <= !fill_stale;
+        tag_frame[fill_slot]      <= fill_key[16:15];
+        tag_coordinate[fill_slot] <= fill_key[14:0];
+        filling                   <= 1'b0;
+      end
+
+      if (marker_apply) begin
+        for (int s = 0; s < SLOTS; s++)
+          if (tag_frame[s] != marker_frame) tag_valid[s] <= 1'b0;
+        if (fill_key[16:15] != marker_frame) fill_stale <= 1'b1;
+      end
+
+      if (abort) begin
+        pending <= 1'b0;
+        filling <= 1'b0;
+      end
+    end
+  end
+
+  // miss reports
+  always_comb begin
+    logic found;
+    report_taken = '0;
+    found = 1'b0;
+    if (!fill_miss_valid || fill_miss_ready) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (!found && report_due[c]) begin
+          found = 1'b1;
+          report_taken[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the ready input gates the output register directly, so a report is held
+  // until the cycle in which it is transferred.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_miss_valid <= 1'b0;
+      fill_miss_data  <= '0;
+    end else if (!fill_miss_valid || fill_miss_ready) begin
+      fill_miss_valid <= |report_taken;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (report_taken[c]) fill_miss_data <= report_key[c];
+    end
+  end
+
+endmodule

@@ -1,0 +1,141 @@
+module ray_dispatch
+  import renderer_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  settings_t             settings,
+
+  input  logic                  setup_valid,
+  output logic                  setup_ready,
+  input  logic                  setup_miss,
+  input  logic [1:0]            setup_engine,
+  input  dispatch_entry_t       setup_entry,
+
+  output logic                  miss_valid,
+  input  logic                  miss_ready,
+  output logic [5:0]            miss_tag,
+
+  output logic [ENGINES-1:0]    ray_valid,
+  input  logic [ENGINES-1:0]    ray_ready,
+  output logic [ENGINES-1:0][161:0] ray_data
+);
+
+  localparam int DEPTH = 2;
+
+  logic [ENGINES-1:0] full;
+  logic [ENGINES-1:0] push;
+  logic               is_ray;
+
+  // route the setup output
+  assign is_ray = setup_entry.kind == KIND_RAY;
+
+  always_comb begin
+    if (!is_ray)         setup_ready = !(|full);
+    else if (setup_miss) setup_ready = miss_ready;
+    else                 setup_ready = !full[setup_engine];
+  end
+
+  assign miss_valid = setup_valid && is_ray && setup_miss;
+  assign miss_tag   = setup_entry.tag;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    assign push[e] = setup_valid && setup_ready
+                     && (!is_ray || (!setup_miss && setup_engine == 2'(e)));
+
+    // queue at the centre of the strip
+    dispatch_entry_t [DEPTH-1:0] entry;
+    logic                        write_index;
+    logic                        read_index;
+    logic [1:0]                  count;
+    logic                        pop;
+    logic                        stage_valid;
+    dispatch_entry_t             head;
+    dispatch_entry_t             stage;
+    logic [161:0]                packet;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic gated_clk;
+
+      dispatch_entry_t q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push[e] && write_index == 1'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) q <= setup_entry;
+      assign entry[i] = q;
+    end
+
+    assign head = entry[read_index];
+    assign full[e] = count == 2'(DEPTH);
+    assign pop = count != '0 && !stage_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_index <= '0;
+        read_index  <= '0;
+        count       <= '0;
+      end else begin
+        if (push[e]) write_index <= !write_index;
+        if (pop)     read_index <= !read_index;
+        count <= count + 2'(push[e]) - 2'(pop);
+      end
+    end
+
+    // stage above the engine
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)                             stage_valid <= 1'b0;
+      else if (pop)                           stage_valid <= 1'b1;
+      else if (stage_valid && ray_ready[e])   stage_valid <= 1'b0;
+    end
+
+    logic stage_clk;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (pop),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) stage <= head;
+
+    // configuration fields come from the live registers, which hold still
+    // until every ray in the queues has left
+    always_comb begin
+      packet = '0;
+      packet[161:160] = stage.kind;
+      unique case (stage.kind)
+        KIND_CONFIG: begin
+          packet[11:0] = settings.threshold;
+          for (int a = 0; a < 3; a++) begin
+            packet[12 + 24*a +: 24] = settings.bound_lo[a];
+            packet[84 + 24*a +: 24] = settings.bound_hi[a];
+          end
+        end
+        KIND_MARKER: packet[1:0] = stage.frame;
+        default: begin
+          for (int a = 0; a < 3; a++) begin
+            packet[26*a +: 26]      = stage.start[a];
+            packet[78 + 18*a +: 18] = settings.direction[a];
+          end
+          packet[141:132] = stage.samples;
+          packet[151:142] = stage.first_sample;
+          packet[157:152] = stage.tag;
+          packet[159:158] = stage.frame;
+        end
+      endcase
+    end
+
+    assign ray_valid[e] = stage_valid;
+    assign ray_data[e]  = packet;
+  end
+
+  logic unused_settings;
+  assign unused_settings = ^settings;
+
+endmodule

@@ -1,0 +1,1073 @@
+`timescale 1ns/1ps
+
+module renderer_tb;
+
+  // verilator lint_off ZERODLY
+
+  localparam int COMMAND_DEPTH = 4096;
+  localparam int PIXEL_DEPTH = 4096;
+  localparam int HEADER_DEPTH = 256;
+  localparam int VOLUME_EDGE = 48;
+  localparam int VOLUME_SIZE = VOLUME_EDGE * VOLUME_EDGE * VOLUME_EDGE;
+  localparam int PACKET_WORDS = 513;
+  localparam int ROB_ENTRIES = 64;
+  localparam longint FIFO_WORDS = 512;
+  localparam real SAMPLE_LEAD = 0.1;
+  localparam real RESET_LENGTH = 80.0;
+  localparam int SETTLE_CYCLES = 1500;
+  localparam longint STALL_LIMIT = 20000;
+
+  logic        clk_core = 1'b0;
+  logic        clk_mem = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_mem_n = 1'b1;
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic [63:0] cmd_data = '0;
+  logic        fill_valid = 1'b0;
+  logic        fill_ready;
+  logic [63:0] fill_data = '0;
+  logic        fill_miss_valid;
+  logic        fill_miss_ready = 1'b0;
+  logic [18:0] fill_miss_data;
+  logic        pix_valid;
+  logic        pix_ready = 1'b0;
+  logic [31:0] pix_data;
+  logic [23:0] scan_out;
+
+  renderer dut (
+    .clk_core        (clk_core),
+    .clk_mem         (clk_mem),
+    .rst_core_n      (rst_core_n),
+    .rst_mem_n       (rst_mem_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_data        (cmd_data),
+    .fill_valid      (fill_valid),
+    .fill_ready      (fill_ready),
+    .fill_data       (fill_data),
+    .fill_miss_valid (fill_miss_valid),
+    .fill_miss_ready (fill_miss_ready),
+    .fill_miss_data  (fill_miss_data),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_data        (pix_data),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (24'd0),
+    .scan_out        (scan_out)
+  );
+
+  // run options
+  string       test_name = "workload";
+  string       case_root = "tests/cases";
+  int unsigned seed = 1;
+  int          iterations = 4;
+  real         core_period = 8.547;
+  real         mem_period = 10.0;
+  real         core_start = 2.0;
+  real         mem_start;
+  longint      cycle_limit = 200000;
+  bit          verbose = 1'b0;
+
+  int  errors = 0;
+  bit  checks_on = 1'b0;
+  bit  run_over = 1'b0;
+
+  // case data
+  logic [63:0] command_mem [COMMAND_DEPTH];
+  logic [31:0] pixel_mem [PIXEL_DEPTH];
+  logic [15:0] sample_mem [PIXEL_DEPTH];
+  logic [63:0] header_mem [HEADER_DEPTH];
+  logic [31:0] meta_mem [8];
+  logic [7:0]  volume_a [VOLUME_SIZE];
+  logic [7:0]  volume_b [VOLUME_SIZE];
+  string       case_name;
+  int          case_commands;
+  int          case_pixels;
+  int          case_headers;
+  int          case_samples;
+  int          case_hits;
+
+  // core side
+  logic [63:0] command_queue [$];
+  logic [31:0] expect_value [$];
+  logic [63:0] expect_command [$];
+  int          expect_kind [$];
+  longint      core_cycle = 0;
+  bit          cmd_taken = 1'b0;
+  int          cmd_gap_percent = 0;
+  int          pix_ready_percent = 100;
+  int          outstanding = 0;
+  int          outstanding_peak = 0;
+  int          markers_sent = 0;
+  int          pixels_checked = 0;
+  bit          measuring = 1'b0;
+  longint      first_ray_cycle = -1;
+  longint      last_pixel_cycle = -1;
+  longint      last_progress_cycle = 0;
+  logic [31:0] status_value [16];
+  bit          pix_waiting = 1'b0;
+  logic [31:0] pix_held_data;
+  bit          core_reset_flag = 1'b0;
+  real         core_reset_time = 0.0;
+  longint      hits_expected = 0;
+  longint      hits_since_clear = 0;
+
+  // memory side
+  logic [63:0] fill_queue [$];
+  int          fill_queue_id [$];
+  int          fill_word_index = 0;
+  int          fill_current_id = -1;
+  int          fill_next_id = 0;
+  int          fill_completed_id = -1;
+  longint      fill_words_total = 0;
+  bit          fill_taken = 1'b0;
+  int          fill_gap_percent = 0;
+  int          miss_ready_percent = 100;
+  int          fill_blocked_run = 0;
+  bit          miss_waiting = 1'b0;
+  logic [18:0] miss_held_data;
+  bit          mem_reset_flag = 1'b0;
+  real         mem_reset_time = 0.0;
+  int          core_low_samples = 0;
+  int          misses_seen = 0;
+  int          misses_served = 0;
+  logic [63:0] done_header [2];
+  longint      done_words [2];
+  bit          done_valid [2] = '{1'b0, 1'b0};
+
+  // brick record of the memory controller
+  bit          record_valid [4][4];
+  logic [14:0] record_brick [4][4];
+  int          record_frame [4][4];
+  int          next_slot [4];
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    if (percent >= 100)
+      return 1'b1;
+    if (percent <= 0)
+      return 1'b0;
+    return (random_next() % 100) < percent;
+  endfunction
+
+  function automatic real phase_of(real t, real start, real period);
+    real offset;
+    offset = t - start;
+    return offset - $floor(offset / period) * period;
+  endfunction
+
+  // end of run
+  task automatic finish_run();
+    if (run_over)
+      return;
+    run_over = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (run_over)
+      return;
+    errors++;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // fill packet words
+  function automatic logic [7:0] voxel(bit odd_frame, int x, int y, int z);
+    int index;
+    if (x < 0 || y < 0 || z < 0 || x >= VOLUME_EDGE || y >= VOLUME_EDGE || z >= VOLUME_EDGE)
+      return 8'h00;
+    index = x + VOLUME_EDGE * (y + VOLUME_EDGE * z);
+    return odd_frame ? volume_b[index] : volume_a[index];
+  endfunction
+
+  function automatic logic [63:0] packet_word(logic [63:0] header, int index);
+    logic [63:0] word;
+    logic [8:0]  w;
+    int          x;
+    int          y;
+    int          z;
+    if (index == 0)
+      return header;
+    w = 9'(index - 1);
+    x = 11 * int'(header[4:0]) + 2 * int'(w[4:2]) + int'(w[0]);
+    y = 11 * int'(header[9:5]) + 2 * int'(w[7:5]) + int'(w[1]);
+    z = 11 * int'(header[14:10]) + 8 * int'(w[8]);
+    for (int i = 0; i < 8; i++)
+      word[8*i +: 8] = voxel(header[56], x, y, z + i);
+    return word;
+  endfunction
+
+  // memory controller record
+  task automatic clear_record();
+    for (int e = 0; e < 4; e++) begin
+      next_slot[e] = 0;
+      for (int s = 0; s < 4; s++)
+        record_valid[e][s] = 1'b0;
+    end
+  endtask
+
+  function automatic int absolute_frame(logic [1:0] frame);
+    return markers_sent - ((markers_sent - int'(frame)) & 3);
+  endfunction
+
+  function automatic bit brick_known(int engine, logic [14:0] brick, int frame);
+    for (int s = 0; s < 4; s++)
+      if (record_valid[engine][s] && record_brick[engine][s] == brick && record_frame[engine][s] == frame)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit same_slot(logic [63:0] first, logic [63:0] second);
+    return (first[63:60] & second[63:60]) != 4'd0 && first[59:58] == second[59:58];
+  endfunction
+
+  function automatic int queue_packet(logic [63:0] header, int frame);
+    int id;
+    id = fill_next_id;
+    fill_next_id++;
+    if (verbose)
+      $display("%0.3f ns: fill packet %0d queued, header %016h", $realtime, id, header);
+    fill_queue.push_back(header);
+    fill_queue_id.push_back(id);
+    for (int e = 0; e < 4; e++) begin
+      if (header[60 + e]) begin
+        record_valid[e][header[59:58]] = 1'b1;
+        record_brick[e][header[59:58]] = header[14:0];
+        record_frame[e][header[59:58]] = frame;
+      end
+    end
+    return id;
+  endfunction
+
+  task automatic serve_miss(logic [18:0] report);
+    int          engine;
+    int          frame;
+    int          slot;
+    logic [63:0] header;
+    engine = int'(report[18:17]);
+    frame = absolute_frame(report[16:15]);
+    misses_seen++;
+    if (frame < 0) begin
+      fail($sformatf("miss report %05h names frame %0d before its marker", report, report[16:15]));
+      return;
+    end
+    if (verbose)
+      $display("%0.3f ns: miss report engine %0d frame %0d brick %04h%s", $realtime, engine, frame, report[14:0],
+               brick_known(engine, report[14:0], frame) ? ", brick on record" : "");
+    if (brick_known(engine, report[14:0], frame))
+      return;
+    slot = next_slot[engine];
+    next_slot[engine] = (slot + 1) % 4;
+    header = '0;
+    header[60 + engine] = 1'b1;
+    header[59:58] = 2'(slot);
+    header[57:56] = report[16:15];
+    header[14:0] = report[14:0];
+    void'(queue_packet(header, frame));
+    misses_served++;
+  endtask
+
+  // core clock sample, just before the rising edge
+  task automatic command_transfer();
+    logic [63:0] word;
+    word = command_queue.pop_front();
+    case (word[63:62])
+      2'd0: begin
+        outstanding++;
+        if (measuring && first_ray_cycle < 0)
+          first_ray_cycle = core_cycle;
+      end
+      2'd2: markers_sent++;
+      2'd3: outstanding++;
+      default: ;
+    endcase
+    if (outstanding > outstanding_peak)
+      outstanding_peak = outstanding;
+    last_progress_cycle = core_cycle;
+  endtask
+
+  task automatic pixel_transfer();
+    logic [31:0] expected;
+    logic [63:0] command;
+    int          kind;
+    last_progress_cycle = core_cycle;
+    if (expect_value.size() == 0) begin
+      fail($sformatf("pixel %08h with no pixel expected (pixel %0d)", pix_data, pixels_checked));
+      return;
+    end
+    expected = expect_value.pop_front();
+    command = expect_command.pop_front();
+    kind = expect_kind.pop_front();
+    outstanding--;
+    if (kind == 0) begin
+      if (pix_data !== expected)
+        fail($sformatf("%s pixel %0d: got %08h, expected %08h (command %016h)",
+                       case_name, pixels_checked, pix_data, expected, command));
+      if (measuring)
+        last_pixel_cycle = core_cycle;
+    end else begin
+      status_value[command[3:0]] = pix_data;
+    end
+    pixels_checked++;
+  endtask
+
+  task automatic core_sample();
+    bit reset_seen;
+    core_cycle++;
+    if (core_cycle > cycle_limit)
+      fatal($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
+    if (!checks_on)
+      return;
+
+    if ($isunknown(pix_valid) || $isunknown(cmd_ready))
+      fail($sformatf("unknown value on pix_valid (%b) or cmd_ready (%b)", pix_valid, cmd_ready));
+
+    if (!rst_core_n && $realtime - core_reset_time > 0.05) begin
+      if (cmd_ready !== 1'b0)
+        fail("cmd_ready high during core reset");
+      if (pix_valid !== 1'b0)
+        fail("pix_valid high during core reset");
+    end
+
+    reset_seen = core_reset_flag || !rst_core_n;
+    core_reset_flag = !rst_core_n;
+    if (pix_waiting && !reset_seen) begin
+      if (pix_valid !== 1'b1)
+        fail("pix_valid dropped before pix_ready");
+      else if (pix_data !== pix_held_data)
+        fail($sformatf("pix_data changed from %08h to %08h while waiting", pix_held_data, pix_data));
+    end
+    pix_waiting = pix_valid === 1'b1 && pix_ready !== 1'b1;
+    pix_held_data = pix_data;
+
+    cmd_taken = 1'b0;
+    if (cmd_valid && cmd_ready === 1'b1 && rst_core_n) begin
+      cmd_taken = 1'b1;
+      command_transfer();
+    end
+    if (pix_valid === 1'b1 && pix_ready && rst_core_n)
+      pixel_transfer();
+
+    if ((expect_value.size() > 0 || command_queue.size() > 0 || fill_queue.size() > 0)
+        && core_cycle - last_progress_cycle > STALL_LIMIT) begin
+      $display("stall: %0d commands queued, %0d pixels expected, %0d fill packets queued at word %0d, %0d misses",
+               command_queue.size(), expect_value.size(), fill_queue.size(), fill_word_index, misses_seen);
+      fatal($sformatf("watchdog: no transfer for %0d cycles", STALL_LIMIT));
+    end
+  endtask
+
+  // core clock drive, after the rising edge
+  task automatic core_drive();
+    if (cmd_valid && !cmd_taken) begin
+    end else if (rst_core_n && command_queue.size() > 0 && !random_percent(cmd_gap_percent)) begin
+      cmd_valid = 1'b1;
+      cmd_data = command_queue[0];
+    end else begin
+      cmd_valid = 1'b0;
+    end
+    cmd_taken = 1'b0;
+    pix_ready = random_percent(pix_ready_percent);
+  endtask
+
+  // memory clock sample, just before the rising edge
+  task automatic mem_sample();
+    bit reset_seen;
+    if (!checks_on)
+      return;
+
+    if ($isunknown(fill_ready) || $isunknown(fill_miss_valid))
+      fail($sformatf("unknown value on fill_ready (%b) or fill_miss_valid (%b)", fill_ready, fill_miss_valid));
+
+    // the core reset reaches the write side through a synchronizer, so allow it four edges
+    core_low_samples = rst_core_n ? 0 : core_low_samples + 1;
+    if ((!rst_mem_n && $realtime - mem_reset_time > 0.05) || core_low_samples >= 5)
+      if (fill_ready !== 1'b0)
+        fail("fill_ready high during reset");
+
+    reset_seen = mem_reset_flag || !rst_mem_n || !rst_core_n;
+    mem_reset_flag = !rst_mem_n || !rst_core_n;
+    if (miss_waiting && !reset_seen) begin
+      if (fill_miss_valid !== 1'b1)
+        fail("fill_miss_valid dropped before fill_miss_ready");
+      else if (fill_miss_data !== miss_held_data)
+        fail($sformatf("fill_miss_data changed from %05h to %05h while waiting", miss_held_data, fill_miss_data));
+    end
+    miss_waiting = fill_miss_valid === 1'b1 && !fill_miss_ready;
+    miss_held_data = fill_miss_data;
+
+    fill_taken = 1'b0;
+    if (fill_valid && fill_ready === 1'b1 && rst_mem_n) begin
+      fill_taken = 1'b1;
+      fill_words_total++;
+      fill_word_index++;
+      last_progress_cycle = core_cycle;
+      if (fill_word_index == PACKET_WORDS) begin
+        done_header[1] = done_header[0];
+        done_words[1] = done_words[0];
+        done_valid[1] = done_valid[0];
+        done_header[0] = fill_queue.pop_front();
+        done_words[0] = fill_words_total;
+        done_valid[0] = 1'b1;
+        fill_completed_id = fill_queue_id.pop_front();
+        fill_word_index = 0;
+        if (verbose)
+          $display("%0.3f ns: fill packet %0d done", $realtime, fill_completed_id);
+      end
+    end
+    fill_current_id = fill_queue_id.size() > 0 ? fill_queue_id[0] : -1;
+    if (fill_valid && fill_ready !== 1'b1)
+      fill_blocked_run++;
+    else
+      fill_blocked_run = 0;
+
+    if (fill_miss_valid === 1'b1 && fill_miss_ready && rst_mem_n)
+      serve_miss(fill_miss_data);
+  endtask
+
+  // memory clock drive, after the rising edge
+  task automatic mem_drive();
+    if (!rst_mem_n) begin
+      fill_valid = 1'b0;
+      fill_miss_ready = 1'b0;
+    end else begin
+      if (fill_valid && !fill_taken) begin
+      end else if (fill_queue.size() > 0 && !random_percent(fill_gap_percent)) begin
+        fill_valid = 1'b1;
+        fill_data = packet_word(fill_queue[0], fill_word_index);
+      end else begin
+        fill_valid = 1'b0;
+      end
+      fill_miss_ready = random_percent(miss_ready_percent);
+    end
+    fill_taken = 1'b0;
+  endtask
+
+  // outputs are sampled 0.1 ns before each rising edge and inputs change 0.2 periods
+  // after it, so that a zero-delay netlist cannot race the bench
+  task automatic run_core_clock();
+    real    edge_time;
+    longint k;
+    k = 0;
+    forever begin
+      edge_time = core_start + k * core_period;
+      #(edge_time - SAMPLE_LEAD - $realtime);
+      core_sample();
+      #(edge_time - $realtime);
+      clk_core = 1'b1;
+      #(0.2 * core_period);
+      core_drive();
+      #(edge_time + 0.5 * core_period - $realtime);
+      clk_core = 1'b0;
+      k++;
+    end
+  endtask
+
+  task automatic run_mem_clock();
+    real    edge_time;
+    longint k;
+    k = 0;
+    forever begin
+      edge_time = mem_start + k * mem_period;
+      #(edge_time - SAMPLE_LEAD - $realtime);
+      mem_sample();
+      #(edge_time - $realtime);
+      clk_mem = 1'b1;
+      #(0.2 * mem_period);
+      mem_drive();
+      #(edge_time + 0.5 * mem_period - $realtime);
+      clk_mem = 1'b0;
+      k++;
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // case files
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!readable(path))
+      fatal($sformatf("cannot read %s", path));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int    rays;
+    int    samples;
+    folder = {case_root, "/", name};
+    case_name = name;
+    foreach (command_mem[i])
+      command_mem[i] = '0;
+    foreach (pixel_mem[i])
+      pixel_mem[i] = '0;
+    foreach (sample_mem[i])
+      sample_mem[i] = '0;
+    foreach (header_mem[i])
+      header_mem[i] = '0;
+    require_file({folder, "/meta.hex"});
+    require_file({folder, "/commands.hex"});
+    require_file({folder, "/pixels.hex"});
+    require_file({folder, "/samples.hex"});
+    require_file({folder, "/headers.hex"});
+    if (run_over)
+      return;
+    $readmemh({folder, "/meta.hex"}, meta_mem);
+    $readmemh({folder, "/commands.hex"}, command_mem);
+    $readmemh({folder, "/pixels.hex"}, pixel_mem);
+    $readmemh({folder, "/samples.hex"}, sample_mem);
+    $readmemh({folder, "/headers.hex"}, header_mem);
+    case_commands = int'(meta_mem[0]);
+    case_pixels = int'(meta_mem[1]);
+    case_headers = int'(meta_mem[2]);
+    case_samples = int'(meta_mem[3]);
+    case_hits = int'(meta_mem[4]);
+
+    if (case_commands > COMMAND_DEPTH || case_pixels > PIXEL_DEPTH || case_headers > HEADER_DEPTH)
+      fatal($sformatf("case %s is larger than the bench arrays", name));
+    rays = 0;
+    for (int i = 0; i < case_commands; i++) begin
+      if (command_mem[i][63:62] == 2'd3)
+        fatal($sformatf("case %s holds a status read at command %0d", name, i));
+      if (command_mem[i][63:62] == 2'd0)
+        rays++;
+    end
+    samples = 0;
+    for (int i = 0; i < case_pixels; i++)
+      samples += int'(sample_mem[i]);
+    if (rays != case_pixels)
+      fatal($sformatf("case %s: %0d rays but %0d pixels", name, rays, case_pixels));
+    if (samples != case_samples)
+      fatal($sformatf("case %s: samples add up to %0d, meta says %0d", name, samples, case_samples));
+    if (!run_over)
+      $display("case %s: %0d commands, %0d rays, %0d hits, %0d samples, %0d preload headers, weight width %0d",
+               name, case_commands, case_pixels, case_hits, case_samples, case_headers, meta_mem[6]);
+  endtask
+
+  // command stream
+  task automatic push_command(input logic [63:0] word, input logic [31:0] expected);
+    command_queue.push_back(word);
+    if (word[63:62] == 2'd0 || word[63:62] == 2'd3) begin
+      expect_value.push_back(expected);
+      expect_command.push_back(word);
+      expect_kind.push_back(word[63:62] == 2'd3 ? 1 : 0);
+    end
+  endtask
+
+  task automatic push_status_read(input int register, input bit clear);
+    logic [63:0] word;
+    word = '0;
+    word[63:62] = 2'd3;
+    word[8] = clear;
+    word[3:0] = 4'(register);
+    push_command(word, '0);
+  endtask
+
+  task automatic push_marker();
+    push_command({2'd2, 62'd0}, '0);
+  endtask
+
+  function automatic int queue_preload();
+    int last;
+    last = fill_completed_id;
+    for (int i = 0; i < case_headers; i++)
+      last = queue_packet(header_mem[i], markers_sent + ((int'(header_mem[i][57:56]) - markers_sent) & 3));
+    return last;
+  endfunction
+
+  task automatic wait_fill_done(input int id);
+    while (fill_completed_id < id)
+      @(posedge clk_core);
+  endtask
+
+  // commands before the first ray go at once, and the rays wait until the preload
+  // has had time to leave the staging FIFO, so that the bricks are resident
+  task automatic send_case_commands(input int preload_id, input bit offer_now);
+    int first_ray;
+    int pixel;
+    first_ray = case_commands;
+    for (int i = case_commands - 1; i >= 0; i--)
+      if (command_mem[i][63:62] == 2'd0)
+        first_ray = i;
+    pixel = 0;
+    for (int i = 0; i < first_ray; i++)
+      push_command(command_mem[i], '0);
+    if (offer_now && !cmd_valid && command_queue.size() > 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = command_queue[0];
+    end
+    if (preload_id > fill_completed_id) begin
+      wait_fill_done(preload_id);
+      wait_core(SETTLE_CYCLES);
+    end
+    for (int i = first_ray; i < case_commands; i++) begin
+      push_command(command_mem[i], pixel_mem[pixel]);
+      if (command_mem[i][63:62] == 2'd0)
+        pixel++;
+    end
+    hits_expected += longint'(case_hits);
+    hits_since_clear += longint'(case_hits);
+  endtask
+
+  task automatic wait_pixels();
+    while (command_queue.size() > 0 || expect_value.size() > 0)
+      @(posedge clk_core);
+  endtask
+
+  // status registers
+  task automatic read_status();
+    push_status_read(0, 1'b0);
+    push_status_read(1, 1'b0);
+    push_status_read(2, 1'b0);
+    push_status_read(3, 1'b0);
+    push_status_read(9, 1'b0);
+    wait_pixels();
+  endtask
+
+  task automatic check_status();
+    logic [31:0] value [16];
+    foreach (value[i])
+      value[i] = status_value[i];
+    $display("status: bisection %0d, added %0d, slot wait %0d, hits %0d", value[0], value[1], value[2], value[3]);
+    if (value[3] !== 32'(hits_expected))
+      fail($sformatf("status 3: %0d hits counted, %0d expected", value[3], hits_expected));
+    if (value[9] !== 32'd0)
+      fail($sformatf("status 9 reads %08h, expected zero", value[9]));
+    if (value[0] > 15 || value[1] > 127 || value[2] > 255)
+      fail($sformatf("maxima %0d %0d %0d beyond their saturation values", value[0], value[1], value[2]));
+    if (hits_since_clear > 0) begin
+      if (value[0] < 6 || value[0] > 7)
+        fail($sformatf("status 0: bisection latency %0d outside 6 to 7 cycles", value[0]));
+      if (value[1] < 36)
+        fail($sformatf("status 1: %0d added cycles, six iterations alone take 35", value[1]));
+    end else if (value[0] != 0 || value[1] != 0 || value[2] != 0) begin
+      fail($sformatf("maxima %0d %0d %0d without a hit", value[0], value[1], value[2]));
+    end
+  endtask
+
+  task automatic finish_traffic();
+    wait_pixels();
+    read_status();
+    check_status();
+  endtask
+
+  // resets
+  function automatic real clear_of_edges(real t);
+    real result;
+    real phase;
+    result = t;
+    for (int tries = 0; tries < 100; tries++) begin
+      phase = phase_of(result, core_start, core_period);
+      if (phase < 0.05 || phase > core_period - 0.15) begin
+        result += 0.07;
+        continue;
+      end
+      phase = phase_of(result, mem_start, mem_period);
+      if (phase < 0.05 || phase > mem_period - 0.15) begin
+        result += 0.07;
+        continue;
+      end
+      break;
+    end
+    return result;
+  endfunction
+
+  task automatic flush_core_side();
+    command_queue.delete();
+    expect_value.delete();
+    expect_command.delete();
+    expect_kind.delete();
+    cmd_valid = 1'b0;
+    cmd_taken = 1'b0;
+    outstanding = 0;
+    markers_sent = 0;
+    hits_expected = 0;
+    hits_since_clear = 0;
+    clear_record();
+    done_valid[0] = 1'b0;
+    done_valid[1] = 1'b0;
+
+    // the packet on the fill port keeps going because the write side discards its rest
+    while (fill_queue.size() > (fill_valid || fill_word_index > 0 ? 1 : 0)) begin
+      void'(fill_queue.pop_back());
+      void'(fill_queue_id.pop_back());
+    end
+  endtask
+
+  task automatic reset_memory_controller(input bit resend_cut);
+    fill_valid = 1'b0;
+    fill_taken = 1'b0;
+    fill_miss_ready = 1'b0;
+    miss_waiting = 1'b0;
+    if (!resend_cut && (fill_word_index > 0) && fill_queue.size() > 0) begin
+      void'(fill_queue.pop_front());
+      void'(fill_queue_id.pop_front());
+    end
+    fill_word_index = 0;
+
+    // the reset also empties the staging FIFO, which can hold the whole packet before
+    // the cut one, so packets that ended within a FIFO depth are sent again
+    if (resend_cut) begin
+      for (int i = 0; i < 2; i++) begin
+        if (done_valid[i] && fill_words_total - done_words[i] < FIFO_WORDS + 64
+            && !(i == 1 && done_valid[0] && same_slot(done_header[0], done_header[1]))
+            && !(fill_queue.size() > 0 && same_slot(fill_queue[0], done_header[i]))) begin
+          fill_queue.push_front(done_header[i]);
+          fill_queue_id.push_front(fill_next_id);
+          if (verbose)
+            $display("%0.3f ns: fill packet %0d queued again, header %016h", $realtime, fill_next_id, done_header[i]);
+          fill_next_id++;
+        end
+      end
+    end
+    done_valid[0] = 1'b0;
+    done_valid[1] = 1'b0;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    core_reset_flag = 1'b1;
+    flush_core_side();
+  endtask
+
+  task automatic assert_mem_reset(input bit resend_cut);
+    rst_mem_n = 1'b0;
+    mem_reset_time = $realtime;
+    mem_reset_flag = 1'b1;
+    reset_memory_controller(resend_cut);
+  endtask
+
+  task automatic power_on_reset();
+    #(0.5);
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    core_reset_time = $realtime;
+    mem_reset_time = $realtime;
+    core_reset_flag = 1'b1;
+    mem_reset_flag = 1'b1;
+    fork
+      begin
+        #(2.0 * mem_period + 0.1);
+        checks_on = 1'b1;
+      end
+      begin
+        #(RESET_LENGTH);
+        rst_core_n = 1'b1;
+        rst_mem_n = 1'b1;
+      end
+    join
+    last_progress_cycle = core_cycle;
+  endtask
+
+  // one reset or both cut a refill packet after a chosen number of data words, with
+  // the rays of the small case in flight and their pixels held back
+  task automatic reset_iteration(input int iteration, input bit cut_core, input bit cut_mem, inout bit bricks_lost);
+    int  preload_id;
+    int  refill_id;
+    int  cut_word;
+    real fraction;
+    real core_at;
+    real mem_at;
+    real skew;
+
+    preload_id = bricks_lost ? queue_preload() : fill_completed_id;
+    bricks_lost = 1'b0;
+    pix_ready_percent = 0;
+    send_case_commands(preload_id, 1'b0);
+    wait_core(40 + 23 * iteration);
+
+    refill_id = queue_packet(header_mem[iteration % case_headers],
+                             markers_sent + ((int'(header_mem[iteration % case_headers][57:56]) - markers_sent) & 3));
+    cut_word = 1 + int'((random_next() % 100 + 97 * iteration) % 511);
+    while (!(fill_current_id == refill_id && fill_word_index >= cut_word + 1))
+      @(posedge clk_mem);
+
+    fraction = real'(random_next() % 1000) / 1000.0;
+    fraction = fraction + 0.618 * iteration;
+    fraction = fraction - $floor(fraction);
+    skew = cut_core && cut_mem ? real'(int'(random_next() % 81) - 40) / 10.0 : 0.0;
+    core_at = clear_of_edges($realtime + fraction * mem_period + (skew > 0.0 ? skew : 0.0));
+    mem_at = clear_of_edges($realtime + fraction * mem_period + (skew < 0.0 ? -skew : 0.0));
+    if (cut_core && cut_mem)
+      $display("iteration %0d: core reset at %0.3f ns, memory reset at %0.3f ns, after data word %0d, %0d pixels due",
+               iteration, core_at, mem_at, cut_word, outstanding);
+    else if (cut_core)
+      $display("iteration %0d: core reset at %0.3f ns, after data word %0d, %0d pixels due",
+               iteration, core_at, cut_word, outstanding);
+    else
+      $display("iteration %0d: memory reset at %0.3f ns, after data word %0d, %0d pixels due",
+               iteration, mem_at, cut_word, outstanding);
+
+    // the first command and fill word are offered at the release itself, so the first
+    // edge after each reset already sees a request
+    fork
+      if (cut_core) begin
+        #(core_at - $realtime);
+        assert_core_reset();
+        #(RESET_LENGTH);
+        rst_core_n = 1'b1;
+        send_case_commands(preload_id, 1'b1);
+      end
+      if (cut_mem) begin
+        #(mem_at - $realtime);
+        assert_mem_reset(!cut_core);
+        #(RESET_LENGTH);
+        rst_mem_n = 1'b1;
+        if (fill_queue.size() > 0) begin
+          fill_valid = 1'b1;
+          fill_data = packet_word(fill_queue[0], fill_word_index);
+        end
+      end
+      if (cut_core) begin
+        // the preload is queued once both resets are low, so that it is first after either release
+        #((cut_mem && mem_at > core_at ? mem_at : core_at) - $realtime + 0.01);
+        preload_id = queue_preload();
+      end
+    join
+
+    pix_ready_percent = iteration % 2 == 0 ? 100 : 70;
+    finish_traffic();
+  endtask
+
+  // tests
+  task automatic test_replay(input string name, input bit refill_during);
+    int     preload_id;
+    real    rate;
+    longint cycles;
+
+    load_case(name);
+    preload_id = queue_preload();
+    measuring = 1'b1;
+    send_case_commands(preload_id, 1'b0);
+
+    // headers for slots that marching and refining rays have pinned
+    if (refill_during) begin
+      wait_core(200);
+      void'(queue_preload());
+    end
+
+    wait_pixels();
+    measuring = 1'b0;
+    cycles = last_pixel_cycle - first_ray_cycle;
+    rate = cycles > 0 ? real'(case_samples) / real'(cycles) : 0.0;
+    $display("%s: %0d pixels, %0d samples in %0d cycles, %0d miss reports, %0d bricks sent on reports",
+             name, case_pixels, case_samples, cycles, misses_seen, misses_served);
+
+    read_status();
+    if (name == "workload") begin
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+      $display("FIGURE bisection_cycles %0d", status_value[0]);
+      $display("FIGURE hit_extra_cycles %0d", status_value[1]);
+      $display("FIGURE refine_wait_cycles %0d", status_value[2]);
+      // the same maxima under the names of the sign-off goals
+      $display("FIGURE max_bisection_cycles %0d", status_value[0]);
+      $display("FIGURE max_hit_extra_cycles %0d", status_value[1]);
+      if (rate < 3.5)
+        fail($sformatf("samples_per_cycle %0.3f below 3.5", rate));
+      if (status_value[0] > 7)
+        fail($sformatf("bisection_cycles %0d above 7", status_value[0]));
+      if (status_value[1] > 60)
+        fail($sformatf("hit_extra_cycles %0d above 60", status_value[1]));
+    end
+    if (name == "streaming") begin
+      $display("FIGURE streaming_samples_per_cycle %0.3f", rate);
+      if (misses_seen == 0 || misses_served == 0)
+        fail("streaming case rendered without a miss report, so no ray parked");
+    end
+    check_status();
+  endtask
+
+  task automatic test_geometry();
+    logic [31:0] previous;
+    test_replay("geometry", 1'b1);
+
+    // clearing read
+    previous = status_value[1];
+    push_status_read(1, 1'b1);
+    wait_pixels();
+    if (status_value[1] !== previous)
+      fail($sformatf("clearing read of status 1 returned %0d, expected %0d", status_value[1], previous));
+    hits_since_clear = 0;
+    read_status();
+    check_status();
+
+    push_status_read(15, 1'b0);
+    wait_pixels();
+    if (status_value[15] !== 32'd0)
+      fail($sformatf("status 15 reads %08h, expected zero", status_value[15]));
+  endtask
+
+  task automatic test_resets(input bit cut_core, input bit cut_mem);
+    bit bricks_lost;
+    load_case("small");
+    bricks_lost = 1'b1;
+    if (case_headers == 0)
+      fatal("small case has no preload headers to refill");
+    for (int i = 0; i < iterations; i++)
+      reset_iteration(i, cut_core, cut_mem, bricks_lost);
+  endtask
+
+  task automatic test_backpressure();
+    int     preload_id;
+    longint hold_start;
+    longint hold_end;
+    longint full_cycles;
+    longint words_before;
+    longint words_taken;
+    int     target;
+    int     wait_cycles;
+
+    // pixels held back while bricks stream in
+    load_case("streaming");
+    fill_gap_percent = 25;
+    miss_ready_percent = 50;
+    pix_ready_percent = 0;
+    preload_id = queue_preload();
+    outstanding_peak = 0;
+    send_case_commands(preload_id, 1'b0);
+    hold_start = core_cycle;
+    while (outstanding < ROB_ENTRIES && core_cycle - hold_start < 30000)
+      @(posedge clk_core);
+    full_cycles = core_cycle - hold_start;
+    hold_end = core_cycle + 3000;
+    while (core_cycle < hold_end)
+      @(posedge clk_core);
+    $display("pix_ready low for %0d cycles: %0d commands outstanding after %0d cycles, %0d at most",
+             core_cycle - hold_start, ROB_ENTRIES, full_cycles, outstanding_peak);
+    if (outstanding < ROB_ENTRIES)
+      fail($sformatf("only %0d commands taken with pixels held back", outstanding));
+    else if (outstanding_peak > ROB_ENTRIES + 4)
+      fail($sformatf("%0d commands taken with pixels held back, expected at most %0d",
+                     outstanding_peak, ROB_ENTRIES + 4));
+    if (command_queue.size() == 0)
+      fail("streaming case too short to fill the reorder buffer");
+    pix_ready_percent = 60;
+    finish_traffic();
+
+    // headers two frames ahead stall brick fetch, so the staging FIFO fills
+    if (markers_sent % 2 == 1) begin
+      push_marker();
+      wait_pixels();
+    end
+    target = markers_sent + 2;
+    load_case("small");
+    fill_gap_percent = 0;
+    words_before = fill_words_total;
+    for (int i = 0; i < case_headers; i++) begin
+      logic [63:0] header;
+      header = header_mem[i];
+      header[57:56] = 2'(target);
+      preload_id = queue_packet(header, target);
+    end
+    wait_cycles = 0;
+    while (fill_blocked_run < 1500 && wait_cycles < 20000) begin
+      @(posedge clk_mem);
+      wait_cycles++;
+    end
+    words_taken = fill_words_total - words_before;
+    $display("fill_ready low for %0d cycles after %0d words of frame %0d headers", fill_blocked_run, words_taken, target);
+    if (fill_blocked_run < 1500)
+      fail("fill_ready never stayed low behind a header two frames ahead");
+    if (words_taken < FIFO_WORDS || words_taken > FIFO_WORDS + 9)
+      fail($sformatf("staging FIFO took %0d words before it stopped, expected %0d to %0d",
+                     words_taken, FIFO_WORDS, FIFO_WORDS + 9));
+
+    push_marker();
+    push_marker();
+    pix_ready_percent = 80;
+    fill_gap_percent = 10;
+    cmd_gap_percent = 10;
+    send_case_commands(preload_id, 1'b0);
+    finish_traffic();
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("iterations=%d", iterations));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+    void'(random_next());
+    mem_start = 2.0 + real'(random_next() % 10000) / 10000.0 * mem_period;
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_mem %0.3f ns from %0.3f ns",
+             test_name, seed, core_period, mem_period, mem_start);
+
+    require_file({case_root, "/volume_a.hex"});
+    require_file({case_root, "/volume_b.hex"});
+    if (!run_over) begin
+      $readmemh({case_root, "/volume_a.hex"}, volume_a);
+      $readmemh({case_root, "/volume_b.hex"}, volume_b);
+    end
+    clear_record();
+
+    fork
+      run_core_clock();
+      run_mem_clock();
+    join_none
+
+    power_on_reset();
+
+    if (test_name == "workload" || test_name == "streaming" || test_name == "frames")
+      test_replay(test_name, 1'b0);
+    else if (test_name == "lights")
+      test_replay(test_name, 1'b1);
+    else if (test_name == "geometry")
+      test_geometry();
+    else if (test_name == "reset_core")
+      test_resets(1'b1, 1'b0);
+    else if (test_name == "reset_mem")
+      test_resets(1'b0, 1'b1);
+    else if (test_name == "reset_both")
+      test_resets(1'b1, 1'b1);
+    else if (test_name == "backpressure")
+      test_backpressure();
+    else
+      fatal($sformatf("unknown test %s", test_name));
+
+    // no pixel after the last one
+    pix_ready_percent = 100;
+    wait_core(500);
+    $display("%0d pixels checked, %0d fill words, %0d miss reports, %0d cycles", pixels_checked, fill_words_total,
+             misses_seen, core_cycle);
+    finish_run();
+  end
+
+endmodule

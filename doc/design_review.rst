@@ -285,3 +285,22 @@ architecture left, and is covered in the same way.
      - As for status reads. Each engine measures its hits and the top keeps
        the maxima.
      - workload
+   * - No header is applied in a cycle in which a lookup hits its slot.
+     - Model checking of the engine pipeline: a context stepped into the
+       slot in the same cycle in which a header for it was applied, and the
+       next sample read a slot that was being filled.
+     - residency_pipeline
+   * - A straddling sample is granted only if the next bank cycle is free.
+     - Model checking of the engine pipeline: a march sample that straddled
+       in cycle 2 took cycle 3, which a crossing had just claimed for its
+       first midpoint.
+     - residency_pipeline, RTL assertion (7 cycles)
+   * - Parked contexts retry after a fill abort and report again on a miss.
+     - Model checking of the messages: a miss report lost to a memory reset
+       left its ray parked for ever.
+     - residency_messages
+   * - A header of another frame than the engine's current or next one is
+       taken and dropped.
+     - Model checking of the messages: a two-engine header for a frame that
+       one engine had already left waited for ever for that engine's accept.
+     - residency_messages

@@ -289,7 +289,9 @@ groups, and writes all four banks in one bank cycle. Each group written
 returns one credit on ``fill_credit``. The tag becomes valid after the 128th
 write.
 
-Brick fetch sends a header to the engines named in its mask, waits for every
+Brick fetch raises ``fill_valid`` only towards the engines named in a
+header's mask, so an engine applies every header that it receives. It sends a
+header to the engines named in its mask, waits for every
 addressed engine's ``fill_accept``, and then sends the data words. It sends
 the next group of four words to an engine only while it holds a credit for
 it. Every engine starts with three credits.
@@ -306,7 +308,23 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 All signal ports of ``ray_engine`` are on its north edge, and every one is
-registered inside the partition.
+registered inside the partition. The ready inputs (``hit_ready``,
+``fill_miss_ready``, and ``pix_ready`` at the top) are the exception: each
+enables its output register through one gate, because a ready that is first
+registered could not hold valid until the transfer.
+
+The partition's port budgets are counted from the mean clock arrival at its
+port registers. The top keeps 5.0 ns of every 8.547 ns period for its strip
+register and the wire down to the partition pin, which leaves 3.29 ns inside
+for the input buffer and setup.
+
+=========================== ============== ==============
+Ports                       Input (max)    Output (max)
+=========================== ============== ==============
+fill, rays, hits            5.0 ns         5.0 ns
+``rst_core_n``              4.0 ns
+scan ports (scan_shift)     10.0 ns        10.0 ns
+=========================== ============== ==============
 
 ================== ==== ===== ====================================================
 Port               Dir  Width Description

@@ -27,6 +27,13 @@ lef = "build/ray_engine/views/ray_engine.lef"
 gds = "build/ray_engine/final.gds"
 lib = { slow = "build/ray_engine/views/ray_engine_slow.lib", typical = "build/ray_engine/views/ray_engine_typ.lib", fast = "build/ray_engine/views/ray_engine_fast.lib" }
 
+# scan ports keep a quarter of the core period in the functional mode too
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

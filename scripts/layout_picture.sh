@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+database=$1
+picture=$2
+def=build/pictures/$(basename "$database" .odb).def
+mkdir -p build/pictures
+
+echo "read_db $database; write_def $def" | openroad -exit -no_init >/dev/null
+
+lefs=$(realpath $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+          $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+          build/kit/sram/lef/*.lef build/ray_engine/ray_engine.lef 2>/dev/null)
+"${PYTHON_EXE:-python3}" scripts/layout_picture.py "$def" "$picture" $lefs

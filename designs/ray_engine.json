@@ -57,10 +57,11 @@
       "+test=geometry",
       "+test=frames",
       "+test=lights",
-      "+test=reset_core +seed=1",
-      "+test=reset_mem +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=backpressure +seed=4"
+      "+test=backpressure +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_mem +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=reset_core +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -891,9 +891,6 @@ module renderer_tb;
       $display("FIGURE bisection_cycles %0d", status_value[0]);
       $display("FIGURE hit_extra_cycles %0d", status_value[1]);
       $display("FIGURE refine_wait_cycles %0d", status_value[2]);
-      // the same maxima under the names of the sign-off goals
-      $display("FIGURE max_bisection_cycles %0d", status_value[0]);
-      $display("FIGURE max_hit_extra_cycles %0d", status_value[1]);
       if (rate < 3.5)
         fail($sformatf("samples_per_cycle %0.3f below 3.5", rate));
       if (status_value[0] > 7)

@@ -114,9 +114,12 @@ of a packet that the reset cut, so the controller simply continues. The
 engines lose all their bricks, and the controller's record of resident
 bricks must be cleared.
 
-The specification does not yet say how the controller learns which packets
-were still queued inside the block at a memory reset, nor what happens to
-miss reports held inside the block at that moment.
+The controller does not need to know which packets were lost. After the
+memory reset every parked ray retries and reports its brick again, so the
+controller clears its record of queued packets and sends a brick again
+whenever it is reported. Miss reports inside the
+crossing FIFO at the reset are lost, and the reports that follow the retry
+replace them.
 
 Frame sequencer
 ---------------

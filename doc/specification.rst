@@ -102,7 +102,7 @@ Trilinear sample
 A sample at position q, read from brick b, uses the local base voxel
 ``l = floor(q) - 11 b`` (0 to 14 on each axis) and the weights
 ``w = (q >> (16 - W)) & (2^W - 1)``, where W is the parameter
-``WEIGHT_WIDTH`` (8 as built). With v(dx, dy, dz) the voxel at
+``WEIGHT_WIDTH`` (6 as built, the nearest to the instance budget). With v(dx, dy, dz) the voxel at
 ``l + (dx, dy, dz)``::
 
     lerp_x(a, b, w) = (a * (2^W - w) + b * w) >> (W - 4)     8-bit in, u8.4 out
@@ -277,10 +277,13 @@ these hold:
 - the header's frame number is the engine's current frame or the next one;
 - no lookup hits the slot in the same cycle.
 
-A header of any other frame number is accepted and pulses ``fill_accept``.
-Its data words are taken and credited, and nothing is written. This keeps
-brick fetch from waiting for ever on an engine that has already left that
-frame.
+A header of the frame before the engine's current one is accepted at once and
+pulses ``fill_accept``. Its data words are taken and credited as they arrive,
+and nothing is written. This keeps brick fetch from waiting for ever on an
+engine that has already left that frame. A header two frames ahead waits
+until the engine has applied the next marker, so the memory controller must
+not send it while a ray of the engine's current frame still needs a brick
+that would follow it in the fill stream.
 
 Applying a header invalidates the slot's tag in the same cycle, so no lookup
 can pin the slot afterwards, and pulses ``fill_accept`` once. The engine then
@@ -330,7 +333,7 @@ scan ports (scan_shift)     10.0 ns        10.0 ns
 Port               Dir  Width Description
 ================== ==== ===== ====================================================
 ``clk_core``       in   1     core clock
-``rst_core_n``     in   1     core reset, already synchronized by the top
+``rst_core_n``     in   1     core reset, released through the engine's own ``sync_cell``
 ``fill_valid``     in   1     fill word valid
 ``fill_header``    in   1     the word is a header
 ``fill_data``      in   64    fill word
@@ -465,6 +468,12 @@ bisection_cycles
 hit_extra_cycles
     Status register 1: for each hit, the cycles from the first midpoint's S0
     to the cycle in which its hit record is first presented on ``hit_valid``.
+    When hits come faster than the shading unit takes them (one every 8
+    cycles), finished records wait in the engine's hit queue and the figure
+    includes that wait. The RTL assertion holds the bound of 60 on every
+    record that did not wait for the hit port. The workload keeps the shading
+    unit below saturation, so its figure is the work of refinement and
+    gradient.
 
 refine_wait_cycles
     Status register 2: for each hit, the cycles from its crossing's compare to

@@ -12,6 +12,7 @@ module brick_cache
   input  logic                          fill_start,
   input  logic                          filling,
   input  logic [1:0]                    fill_slot,
+  input  logic                          discard,
   input  logic                          word_valid,
   input  logic [63:0]                   word_data,
   input  logic                          abort,
@@ -47,6 +48,7 @@ module brick_cache
   logic [1:0]             groups_full;
   logic [6:0]             write_count;
   logic [2:0][3:0]        word_enable;
+  logic                   group_gathered;
 
   // bank ports
   logic [3:0]             bank_enable;
@@ -68,7 +70,7 @@ module brick_cache
   logic                   s2_straddle;
   logic [1:0]             s2_kind_q;
   logic [3:0]             s2_id_q;
-  logic [2:0]             s2_z;
+  logic [6:0]             s2_z_select;
   logic [2:0][W-1:0]      s2_weight_q;
   logic [3:0][63:0]       capture;
   logic [3:0][7:0]        straddle_hold;
@@ -84,8 +86,10 @@ module brick_cache
   always_comb begin
     for (int g = 0; g < 3; g++)
       for (int b = 0; b < 4; b++)
-        word_enable[g][b] = filling && word_valid && gather_group == 2'(g) && word_count[1:0] == 2'(b);
+        word_enable[g][b] = filling && !discard && word_valid && gather_group == 2'(g) && word_count[1:0] == 2'(b);
   end
+
+  assign group_gathered = filling && word_valid && word_count[1:0] == 2'd3;
 
   for (genvar g = 0; g < 3; g++) begin : g_group
     for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -138,7 +142,14 @@ module brick_cache
           credit        <= 1'b1;
           fill_complete <= write_count == 7'd127;
         end
-        groups_full <= groups_full + 2'(filling && word_valid && word_count[1:0] == 2'd3) - 2'(write_issue);
+
+        // a discarded brick is credited as each group arrives
+        if (discard && group_gathered) begin
+          credit        <= 1'b1;
+          fill_complete <= word_count == 9'd511;
+        end
+
+        groups_full <= groups_full + 2'(group_gathered && !discard) - 2'(write_issue);
       end
     end
   end
@@ -243,7 +254,7 @@ module brick_cache
       s2_straddle <= 1'b0;
       s2_kind_q   <= '0;
       s2_id_q     <= '0;
-      s2_z        <= '0;
+      s2_z_select <= '0;
       s2_x_odd    <= 1'b0;
       s2_y_odd    <= 1'b0;
       s2_weight_q <= '0;
@@ -253,7 +264,7 @@ module brick_cache
         s2_straddle <= s1_straddle;
         s2_kind_q   <= s1_kind;
         s2_id_q     <= s1_id;
-        s2_z        <= s1_local[2][2:0];
+        s2_z_select <= s1_straddle ? 7'd0 : 7'd1 << s1_local[2][2:0];
         s2_x_odd    <= s1_local[0][0];
         s2_y_odd    <= s1_local[1][0];
         s2_weight_q <= s1_weight;
@@ -261,16 +272,16 @@ module brick_cache
     end
   end
 
-  // S2: z pair of every bank
+  // S2: z pair of every bank, selected by a one-hot base decoded in S1 to
+  // keep the select off the lerp path
   always_comb begin
     logic [3:0][1:0][7:0] pair;
     for (int b = 0; b < 4; b++) begin
-      if (s2_straddle) begin
-        pair[b][0] = straddle_hold[b];
-        pair[b][1] = capture[b][7:0];
-      end else begin
-        pair[b][0] = capture[b][8*s2_z +: 8];
-        pair[b][1] = capture[b][8*3'(s2_z + 3'd1) +: 8];
+      pair[b][0] = s2_straddle ? straddle_hold[b] : 8'd0;
+      pair[b][1] = s2_straddle ? capture[b][7:0] : 8'd0;
+      for (int k = 0; k < 7; k++) begin
+        pair[b][0] = pair[b][0] | (s2_z_select[k] ? capture[b][8*k +: 8] : 8'd0);
+        pair[b][1] = pair[b][1] | (s2_z_select[k] ? capture[b][8*k + 8 +: 8] : 8'd0);
       end
     end
     for (int v = 0; v < 8; v++) s2_voxel[v] = pair[v % 4][v / 4];
@@ -284,7 +295,7 @@ module brick_cache
   // no read of a slot that is invalid or being filled
   always_ff @(posedge clk) begin
     if (read_issue)
-      assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && fill_slot == read_request[3*W+13:3*W+12]))
+      assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && !discard && fill_slot == read_request[3*W+13:3*W+12]))
         else $error("sample read of slot %0d while its tag is invalid or being written",
                     read_request[3*W+13:3*W+12]);
   end

@@ -13,6 +13,7 @@ module brick_tags
   output logic                           fill_start,
   output logic                           filling,
   output logic [1:0]                     fill_slot,
+  output logic                           fill_discard,
   input  logic                           fill_complete,
   output logic                           fill_done,
 
@@ -49,6 +50,7 @@ module brick_tags
   logic [16:0]            fill_key;
   logic                   fill_stale;
   logic                   frame_ok;
+  logic                   frame_left;
   logic                   slot_looked_up;
   logic                   apply;
 
@@ -73,15 +75,18 @@ module brick_tags
       if (lookup_valid[p] && lookup_hit[p] && lookup_slot[p] == pending_slot) slot_looked_up = 1'b1;
   end
 
-  assign frame_ok = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
+  assign frame_ok   = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
+  assign frame_left = pending_key[16:15] == frame - 2'd1;
 
   // a lookup that hits the slot in this cycle counts as a pin, because its
-  // pin only becomes visible in the next cycle.
-  assign apply = pending && !pins[pending_slot] && !slot_looked_up && !lookups_outstanding &&
-                 frame_ok && !filling && !fill_complete && !abort && !marker_apply;
+  // pin only becomes visible in the next cycle. a header of the frame that the
+  // engine has left is taken at once and its words are discarded, so brick
+  // fetch never waits on it. a header two frames ahead waits for the marker.
+  assign apply = pending && !filling && !fill_complete && !abort && !marker_apply &&
+                 (frame_left || (frame_ok && !pins[pending_slot] && !slot_looked_up && !lookups_outstanding));
 
   assign fill_start = apply;
-  assign fill_done  = fill_complete;
+  assign fill_done  = fill_complete && !fill_discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,6 +98,7 @@ module brick_tags
       pending_key    <= '0;
       filling        <= 1'b0;
       fill_slot      <= '0;
+      fill_discard   <= 1'b0;
       fill_key       <= '0;
       fill_stale     <= 1'b0;
       fill_accept    <= 1'b0;
@@ -108,18 +114,21 @@ module brick_tags
       end
 
       if (apply) begin
-        tag_valid[pending_slot] <= 1'b0;
-        filling                 <= 1'b1;
-        fill_slot               <= pending_slot;
-        fill_key                <= pending_key;
-        fill_stale              <= 1'b0;
+        if (frame_ok) tag_valid[pending_slot] <= 1'b0;
+        filling      <= 1'b1;
+        fill_slot    <= pending_slot;
+        fill_discard <= frame_left;
+        fill_key     <= pending_key;
+        fill_stale   <= 1'b0;
       end
 
       if (fill_complete && filling) begin
-        tag_valid[fill_slot]      <= !fill_stale;
-        tag_frame[fill_slot]      <= fill_key[16:15];
-        tag_coordinate[fill_slot] <= fill_key[14:0];
-        filling                   <= 1'b0;
+        if (!fill_discard) begin
+          tag_valid[fill_slot]      <= !fill_stale;
+          tag_frame[fill_slot]      <= fill_key[16:15];
+          tag_coordinate[fill_slot] <= fill_key[14:0];
+        end
+        filling <= 1'b0;
       end
 
       if (marker_apply) begin

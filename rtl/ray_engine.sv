@@ -36,14 +36,26 @@ module ray_engine
   logic clk;
   logic rst_n;
 
-  assign clk   = clk_core;
-  assign rst_n = rst_core_n;
+  logic reset_released;
+
+  assign clk = clk_core;
+
+  // reset release, asserted asynchronously
+  sync_cell u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (reset_released)
+  );
+
+  // scan mode bypasses the synchronizer so the tester controls reset
+  assign rst_n = scan_mode ? rst_core_n : reset_released;
 
   // scan chains are stitched by the flow
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_in, scan_mode};
+  assign unused_scan = ^scan_in;
 
   // port registers
   logic          fill_valid_q;
@@ -173,6 +185,7 @@ module ray_engine
   logic                        filling;
   logic [1:0]                  fill_slot;
   logic                        fill_complete;
+  logic                        fill_discard;
 
   logic [2:0]                  phase;
   logic [1:0]                  midpoint_ready;
@@ -274,6 +287,7 @@ module ray_engine
     .retry_hit           (lookup_hit[2]),
     .retry_slot          (lookup_slot[2]),
     .fill_done           (fill_done),
+    .fill_abort          (fill_abort_q),
     .pins                (pins),
     .lookups_outstanding (lookups_outstanding),
     .report_due          (report_due),
@@ -329,6 +343,7 @@ module ray_engine
     .fill_start          (fill_start),
     .filling             (filling),
     .fill_slot           (fill_slot),
+    .fill_discard        (fill_discard),
     .fill_complete       (fill_complete),
     .fill_done           (fill_done),
     .frame               (frame),
@@ -359,6 +374,7 @@ module ray_engine
     .fill_start    (fill_start),
     .filling       (filling),
     .fill_slot     (fill_slot),
+    .discard       (fill_discard),
     .word_valid    (fill_valid_q && !fill_header_q && !fill_abort_q),
     .word_data     (fill_data_q),
     .abort         (fill_abort_q),

@@ -31,6 +31,7 @@ module ray_marcher
   input  logic                               retry_hit,
   input  logic [1:0]                         retry_slot,
   input  logic                               fill_done,
+  input  logic                               fill_abort,
   output logic [SLOTS-1:0]                   pins,
   output logic                               lookups_outstanding,
   output logic [CONTEXTS-1:0]                report_due,
@@ -103,7 +104,6 @@ module ray_marcher
   logic [CONTEXTS-1:0]               first_sample;
   logic [CONTEXTS-1:0]               issued_first;
   logic [7:0]                        wait_cycles    [CONTEXTS];
-  logic [CONTEXTS-1:0]               reported;
 
   logic [CONTEXTS-1:0]               context_load;
   logic [CONTEXTS-1:0]               context_writeback;
@@ -161,6 +161,7 @@ module ray_marcher
   // retry port
   logic [CONTEXTS-1:0]               lookup_pending;
   logic [2:0]                        retry_context;
+  logic                              retry_parked;
 
   logic [2:0]                        miss_context;
   logic [CONTEXTS-1:0]               continuing;
@@ -212,11 +213,15 @@ module ray_marcher
         staged_step <= staged_step + 3'd1;
       end
 
-      if (staged_valid && staged_step < 3'd3)
-        {staged_floor[staged_step], staged_weight[staged_step]} <= staged_clamped;
-      if (staged_valid && staged_step != 3'd0 && staged_step != 3'd4) begin
-        staged_brick[5*(staged_step - 3'd1) +: 5] <= staged_split[8:4];
-        staged_local[staged_step - 3'd1]         <= staged_split[3:0] + 4'd2;
+      // constant indices only. Yosys writes a part select with a computed base
+      // as a negative-base select, which Verilator reads wrongly.
+      for (int a = 0; a < 3; a++) begin
+        if (staged_valid && staged_step == 3'(a))
+          {staged_floor[a], staged_weight[a]} <= staged_clamped;
+        if (staged_valid && staged_step == 3'(a + 1)) begin
+          staged_brick[5*a +: 5] <= staged_split[8:4];
+          staged_local[a]        <= staged_split[3:0] + 4'd2;
+        end
       end
     end
   end
@@ -365,6 +370,13 @@ module ray_marcher
     end
   end
 
+  // the scheduler keeps straddles off owned cycles, so a midpoint is never held back
+  always_ff @(posedge clk) begin
+    if (second_cycle)
+      assert (!((phase == 3'd0 && midpoint_ready[0]) || (phase == 3'd3 && midpoint_ready[1])))
+        else $error("midpoint held back by the second word of a straddling sample");
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase        <= '0;
@@ -386,6 +398,7 @@ module ray_marcher
     end
   end
 
+  assign retry_parked        = fill_done || fill_abort;
   assign lookups_outstanding = |lookup_pending;
   assign retry_lookup        = |lookup_pending;
   assign retry_key           = {frame[retry_context], brick[retry_context]};
@@ -503,7 +516,6 @@ module ray_marcher
         issued_first[c] <= 1'b0;
         wait_cycles[c]  <= '0;
         report_due[c]   <= 1'b0;
-        reported[c]     <= 1'b0;
       end else begin
         if (context_load[c]) begin
           sample_index[c] <= 11'(staged_packet[151:142]);
@@ -511,7 +523,6 @@ module ray_marcher
           first_sample[c] <= 1'b1;
           request_hit[c]  <= load_hit;
           request_slot[c] <= load_slot;
-          reported[c]     <= 1'b0;
           if (staged_packet[141:132] == 10'd0) state[c] <= CONTEXT_MISS;
           else if (load_hit)                   state[c] <= CONTEXT_READY;
           else                                 state[c] <= CONTEXT_LOOKUP;
@@ -548,27 +559,25 @@ module ray_marcher
           request_slot[c] <= step_slot;
         end
 
-        // a fill can complete between a miss and the park, so a parking
-        // context goes back to lookup when fill_done is seen in that cycle.
+        // a fill or an abort can arrive between a miss and the park, so the
+        // context looks up again instead of parking. every park makes a report.
         if (state[c] == CONTEXT_LOOKUP && retry_context == 3'(c)) begin
           if (retry_hit) begin
             state[c]        <= CONTEXT_READY;
             request_hit[c]  <= 1'b1;
             request_slot[c] <= retry_slot;
-            reported[c]     <= 1'b0;
             report_due[c]   <= 1'b0;
+          end else if (retry_parked) begin
+            state[c] <= CONTEXT_LOOKUP;
           end else begin
-            state[c] <= fill_done ? CONTEXT_LOOKUP : CONTEXT_PARKED;
-            if (!reported[c]) report_due[c] <= 1'b1;
+            state[c]      <= CONTEXT_PARKED;
+            report_due[c] <= 1'b1;
           end
         end
 
-        if (state[c] == CONTEXT_PARKED && fill_done) state[c] <= CONTEXT_LOOKUP;
+        if (state[c] == CONTEXT_PARKED && retry_parked) state[c] <= CONTEXT_LOOKUP;
 
-        if (report_taken[c]) begin
-          report_due[c] <= 1'b0;
-          reported[c]   <= 1'b1;
-        end
+        if (report_taken[c]) report_due[c] <= 1'b0;
 
         if (state[c] == CONTEXT_WAIT) wait_cycles[c] <= saturate_increment(wait_cycles[c]);
         if (allocate_valid && allocate_context == 3'(c)) state[c] <= CONTEXT_REFINE;

@@ -39,16 +39,16 @@ module trilinear_interpolator #(
   logic [W-1:0]          s4_weight_z;
   logic [1:0][11:0]      s4_row;
 
-  // two products are summed in one tree, since a subtraction ahead of a
-  // single multiplier costs more depth than the second multiplier costs area.
-  // an odd base voxel puts the far neighbour in bank 0, which is handled by
-  // swapping the weights instead of the voxels.
+  // a * (2^W - w) + b * w equals a + sum of (w[i] ? b : a) << i, so each
+  // weight bit selects one row and no multiplier is needed. odd swaps the two
+  // banks, because an odd base voxel puts the far neighbour in bank 0.
   function automatic logic [W+11:0] blend(input logic [11:0] bank_0, input logic [11:0] bank_1,
                                           input logic [W-1:0] weight, input logic odd);
-    logic [W:0] inverse;
-    inverse = (W+1)'(1 << W) - {1'b0, weight};
-    return odd ? bank_0 * {1'b0, weight} + bank_1 * inverse
-               : bank_0 * inverse + bank_1 * {1'b0, weight};
+    logic [W+11:0] sum;
+    sum = (W+12)'(odd ? bank_1 : bank_0);
+    for (int i = 0; i < W; i++)
+      sum = sum + ((W+12)'((weight[i] ^ odd) ? bank_1 : bank_0) << i);
+    return sum;
   endfunction
 
   // S2: four x lerps, column index is {dz, bank row}

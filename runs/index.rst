@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the project's flow on the RTL of the commit named.
+Timing is setup at the slow corner (1.08 V, 125 C) on ``clk_core`` with
+parasitics estimated from placement, OCV and uncertainty included. Hold,
+overflow and DRC are given once the clock tree and routing exist.
+
+========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
+Run       Level       RTL           Stage         WNS (ns)  TNS (ns)   Hold  Overflow DRC   Placed instances  Utilization
+========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
+p1        ray_engine  first engine  placement     -1.920    -14.5      n/a   n/a      n/a   19,428            54.4%
+p2        ray_engine  full engine   placement     -12.903   -6,409     n/a   n/a      n/a   43,906            55.4%
+p3        ray_engine  WEIGHT 6      placement     -1.544    -45.5      n/a   n/a      n/a   46,644            56.0%
+========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
+
+Records
+-------
+
+- ``p2-bisection-path.rst``: the full engine RTL missed timing by 12.9 ns.

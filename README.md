@@ -1,0 +1,68 @@
+# Kamacite-VR surface renderer
+
+The surface renderer of the Kamacite-VR obstetric 4D ultrasound ASIC casts one
+ray per pixel through an 8-bit echo volume, finds the first crossing of a
+threshold, refines it by six bisection iterations, takes a central-difference
+gradient and shades the surface with Phong lighting from a 16-entry light
+table. Four ray engines (`ray_engine`, a hardened partition placed four
+times) sample the volume from brick caches of four RM_IHPSG13_1P_512x64 SRAMs
+each. The top level (`renderer`) decodes commands, sets up and clips rays,
+stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
+returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
+
+![ray_engine after placement](runs/ray_engine_place.png)
+
+The design is **not signed off**. Both levels have RTL, a passing testbench
+and a placed partition; clock tree, routing and GDS are not built yet.
+
+## Targets and results
+
+STATUS_TABLE
+
+## Documents
+
+| Document | Contents |
+| --- | --- |
+| doc/specification.rst | function, arithmetic, engine micro-architecture, resets, figures |
+| doc/interface.rst | ports, commands, registers, fill and miss formats, ordering rules |
+| doc/implementation.rst | floorplan, clocking, power grid, sizes and margins |
+| doc/integration.rst | duties of the memory controller, frame sequencer and display pipeline |
+| doc/design_review.rst | review findings, their fixes and the tests that cover them |
+| doc/residency_model.rst | Murphi models of the brick residency protocol |
+| runs/index.rst | table of flow runs and their records |
+
+## Tools
+
+The project needs the sign-off command `signoff` (it judges what the project
+builds; only its SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3.11 and, for `make model` only, Debian's `rumur`. The IHP
+SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`; the technology set-up copies
+its SRAM views into `build/kit` without the withdrawn
+RM_IHPSG13_1P_1024x32_c2_bm_bist.
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs `scripts/ci_test.sh`: the reference model's checks and case replay,
+`signoff run --only lock,design,bench,mutants` at both levels, the partition
+flow through global placement with its checks (`make ci-flow`), the
+floorplan check, and `signoff run --early` on the placed partition and the
+synthesized top. It ends with a line `N passed, M failed`.
+
+## Building
+
+| Command | Result |
+| --- | --- |
+| `make kit` | run-time SRAM views under build/kit |
+| `make place-ray_engine` | partition synthesized, scan-inserted, floorplanned and placed |
+| `make abstract-ray_engine` | partition LEF and Liberty (slow, typical, fast) |
+| `make place-renderer` | top placed with the partition's abstract |
+| `make model` | the two Murphi models (outside CI) |
+| `python3 model/make_cases.py` | regenerates tests/cases |
+
+Every result is written under `build/`, which is never committed. Stages rerun
+when the content of their inputs changes.

@@ -72,7 +72,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_mem +seed=4",
       "+test=reset_both +seed=5",
-      "+test=reset_core +seed=6"
+      "+test=reset_core +seed=6",
+      "+test=residency +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -439,6 +439,48 @@ def lights(volumes):
     return case
 
 
+def first_sample_moved(case, result):
+    # verdict of P(0) when the local base of each brick-0 axis moves by the flip of bit 2
+    renderer = case.renderer
+    volume = renderer.volumes[result.frame & 1]
+    threshold = renderer.get("threshold")
+    position = result.positions[0]
+    brick = home(position)
+    above = renderer.sample(volume, position, brick) >= threshold
+    for axis in range(3):
+        remainder = (position[axis] >> 16) - 2 - 11 * brick[axis]
+        if brick[axis] != 0 or (remainder ^ 4) > 12:
+            continue
+        moved = list(position)
+        moved[axis] += ((remainder ^ 4) - remainder) << 16
+        if (renderer.sample(volume, tuple(moved), brick) >= threshold) != above:
+            return True
+    return False
+
+
+def residency(volumes):
+    case = Case("residency", volumes)
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(29))
+    case.configure({"tile_shift": 0})
+
+    # long rays along z whose sample count has bit 6 set and whose crossing is late
+    case.configure(box((20.0, 20.0, 14.0), (23.0, 23.0, 45.0)))
+    case.configure(camera((20.25, 20.25, 14.0), (0.375, 0, 0), (0, 0.375, 0), (0, 0, 0.25)))
+    case.rays(pick(case, grid(8, 8), lambda r: r.hit and r.count & 64 and r.crossing >= (r.count & ~64), 8,
+                   "late crossing"))
+
+    # rays whose first sample lies in brick 0, on a steep part of the surface
+    case.preloading = False
+    case.configure(box((2.0, 8.0, 30.0), (14.0, 40.0, 46.0)))
+    case.configure(camera((2.5, 10.0, 31.0), (0, 0.75, 0), (0, 0, 0.5), (0.3, 0.05, 0.1)))
+    case.rays(pick(case, grid(40, 30), lambda r: r.count > 0 and first_sample_moved(case, r), 8,
+                   "first sample in brick 0"))
+    case.configure(camera((3.0, 10.0, 31.0), (0.25, 0.75, 0), (0, 0, 0.5), (0.3, 0.05, 0.1)))
+    case.rays(pick(case, grid(40, 30), lambda r: r.hit and r.crossing == 0, 6, "first sample crossing"))
+    return case
+
+
 def main(arguments):
     global WEIGHT_WIDTH
     if arguments:
@@ -448,7 +490,7 @@ def main(arguments):
     CASES.mkdir(parents=True, exist_ok=True)
     for name, volume in (("volume_a", volume_a), ("volume_b", volume_b)):
         (CASES / f"{name}.hex").write_text("\n".join(volume.hex_lines()) + "\n")
-    for build in (small, geometry, workload, streaming, frames, lights):
+    for build in (small, geometry, workload, streaming, frames, lights, residency):
         build((volume_a, volume_b)).write()
 
 

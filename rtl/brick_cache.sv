@@ -294,7 +294,7 @@ module brick_cache
 
   // no read of a slot that is invalid or being filled
   always_ff @(posedge clk) begin
-    if (read_issue)
+    if (rst_n && read_issue)
       assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && !discard && fill_slot == read_request[3*W+13:3*W+12]))
         else $error("sample read of slot %0d while its tag is invalid or being written",
                     read_request[3*W+13:3*W+12]);

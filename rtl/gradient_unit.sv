@@ -226,7 +226,7 @@ module gradient_unit
   // refinement and gradient add at most 58 cycles per hit. records that waited
   // behind a stalled hit port are excused.
   always_ff @(posedge clk) begin
-    if (hit_valid && !out_blocked && hit_data[6])
+    if (rst_n && hit_valid && !out_blocked && hit_data[6])
       assert (hit_data[72:66] <= 7'd60)
         else $error("hit record of tag %0d added %0d cycles", hit_data[5:0], hit_data[72:66]);
   end

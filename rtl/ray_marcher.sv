@@ -372,7 +372,7 @@ module ray_marcher
 
   // the scheduler keeps straddles off owned cycles, so a midpoint is never held back
   always_ff @(posedge clk) begin
-    if (second_cycle)
+    if (rst_n && second_cycle)
       assert (!((phase == 3'd0 && midpoint_ready[0]) || (phase == 3'd3 && midpoint_ready[1])))
         else $error("midpoint held back by the second word of a straddling sample");
   end

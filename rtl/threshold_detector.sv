@@ -473,7 +473,7 @@ module threshold_detector
 
     // every iteration takes one 6-cycle frame, so 7 leaves a cycle of margin.
     always_ff @(posedge clk) begin
-      if ((midpoint_issue[r] && issued[r] != 3'd0) || (midpoint_result && issued[r] == 3'd6))
+      if (rst_n && ((midpoint_issue[r] && issued[r] != 3'd0) || (midpoint_result && issued[r] == 3'd6)))
         assert (iteration_cycles[r] <= 4'd7)
           else $error("bisection iteration of slot %0d took %0d cycles", r, iteration_cycles[r]);
     end

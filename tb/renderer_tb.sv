@@ -133,6 +133,8 @@ module renderer_tb;
   int          core_low_samples = 0;
   int          misses_seen = 0;
   int          misses_served = 0;
+  bit          miss_hold = 1'b0;
+  logic [18:0] held_reports [$];
   logic [63:0] done_header [2];
   longint      done_words [2];
   bit          done_valid [2] = '{1'b0, 1'b0};
@@ -270,6 +272,10 @@ module renderer_tb;
     engine = int'(report[18:17]);
     frame = absolute_frame(report[16:15]);
     misses_seen++;
+    if (miss_hold) begin
+      held_reports.push_back(report);
+      return;
+    end
     if (frame < 0) begin
       fail($sformatf("miss report %05h names frame %0d before its marker", report, report[16:15]));
       return;
@@ -1010,6 +1016,125 @@ module renderer_tb;
     finish_traffic();
   endtask
 
+  // configuration words of the case in order, and only the rays of the chosen engines
+  task automatic send_case_rays(input bit [3:0] engines);
+    int pixel;
+    int shift;
+    // the hit count of a subset is known only when every ray of the case hits
+    if (case_hits != case_pixels)
+      fatal($sformatf("case %s has misses, so a subset of its rays has no known hit count", case_name));
+    pixel = 0;
+    shift = 0;
+    for (int i = 0; i < case_commands; i++) begin
+      case (command_mem[i][63:62])
+        2'd0: begin
+          if (engines[(int'(command_mem[i][9:0]) >> shift) & 3]) begin
+            push_command(command_mem[i], pixel_mem[pixel]);
+            hits_expected++;
+            hits_since_clear++;
+          end
+          pixel++;
+        end
+        2'd1: begin
+          if (command_mem[i][47:40] == 8'h17)
+            shift = int'(command_mem[i][2:0]);
+          push_command(command_mem[i], '0);
+        end
+        default: push_command(command_mem[i], '0);
+      endcase
+    end
+  endtask
+
+  task automatic wait_reports(input int count);
+    longint start;
+    start = core_cycle;
+    while (held_reports.size() < count && core_cycle - start < 5000)
+      @(posedge clk_core);
+    if (held_reports.size() < count)
+      fail($sformatf("%0d miss reports seen, %0d expected", held_reports.size(), count));
+  endtask
+
+  // headers that evict a brick which the small case needs, for a slot chosen in turn
+  task automatic disturb_slots(input int pass, input int delay);
+    logic [63:0] header;
+    wait_core(delay);
+    for (int e = 0; e < 4; e++) begin
+      header = '0;
+      header[60 + e] = 1'b1;
+      header[59:58] = 2'((pass + e) % 4);
+      header[57:56] = 2'(markers_sent);
+      header[14:0] = {5'd0, 5'd0, 5'(e)};
+      void'(queue_packet(header, markers_sent));
+    end
+  endtask
+
+  task automatic test_residency();
+    logic [63:0] header;
+    int          preload_id;
+    longint      hold_end;
+
+    // a marker reaches engine 0 at once and waits in engine 1 behind a parked ray, so a
+    // two-engine header of frame 0 must be dropped by engine 0 and applied by engine 1
+    load_case("residency");
+    miss_hold = 1'b1;
+    send_case_rays(4'b0010);
+    push_marker();
+    wait_reports(1);
+    wait_core(300);
+    for (int i = 0; i < case_headers; i++) begin
+      header = header_mem[i];
+      header[63:60] = 4'b0011;
+      void'(queue_packet(header, 0));
+    end
+    miss_hold = 1'b0;
+    while (held_reports.size() > 0)
+      serve_miss(held_reports.pop_front());
+    wait_pixels();
+    $display("marker passed with a frame 0 header for engines 0 and 1");
+
+    // the rays of frame 2 park on their first bricks, the reports are held on the
+    // port and lost to a memory reset, and each parked ray must report again
+    push_marker();
+    miss_ready_percent = 0;
+    send_case_rays(4'b1111);
+    while (fill_miss_valid !== 1'b1)
+      @(posedge clk_mem);
+    wait_core(400);
+    assert_mem_reset(1'b0);
+    #(RESET_LENGTH);
+    rst_mem_n = 1'b1;
+    misses_seen = 0;
+    miss_ready_percent = 100;
+    wait_pixels();
+    if (misses_seen == 0)
+      fail("no miss report after the memory reset");
+    $display("parked rays reported again after a memory reset, %0d reports", misses_seen);
+
+    // evicting headers at swept delays while the small case marches and refines
+    load_case("small");
+    for (int i = 0; i < case_headers; i++) begin
+      header = header_mem[i];
+      header[57:56] = 2'(markers_sent);
+      preload_id = queue_packet(header, markers_sent);
+    end
+    for (int pass = 0; pass < 6; pass++) begin
+      send_case_commands(preload_id, 1'b0);
+      if (pass == 5)
+        pix_ready_percent = 0;
+      disturb_slots(pass, 20 + 9 * pass);
+      if (pass == 5) begin
+        hold_end = core_cycle + 4000;
+        while (core_cycle < hold_end)
+          @(posedge clk_core);
+        pix_ready_percent = 100;
+      end
+      wait_pixels();
+      preload_id = fill_completed_id;
+    end
+    read_status();
+    check_status();
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1056,6 +1181,8 @@ module renderer_tb;
       test_resets(1'b1, 1'b1);
     else if (test_name == "backpressure")
       test_backpressure();
+    else if (test_name == "residency")
+      test_residency();
     else
       fatal($sformatf("unknown test %s", test_name));
 

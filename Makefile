@@ -1,6 +1,6 @@
 LEVELS := ray_engine renderer
 THREADS := 6
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD := env THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 STAMP := scripts/stamp.sh
 KIT := build/kit.stamp
 

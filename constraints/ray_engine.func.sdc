@@ -46,10 +46,11 @@ set_output_delay {*}$core_clock -max 5.0 $hit_outputs
 set_output_delay {*}$core_clock -min 0.0 $hit_outputs
 
 # reset
-# rst_core_n is released by the top's synchronizer on clk_core, so its
-# recovery and removal are timed here like any other registered input
-set_input_delay {*}$core_clock -max 4.0 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+# rst_core_n is asserted asynchronously and released through the partition's
+# own synchronizer, so as at the top the pin is held to one period and has no
+# hold check. The period also covers the scan_mode bypass to every flop.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]

@@ -14,6 +14,33 @@ source $rc_script
 estimate_parasitics -placement
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 
+# TopMetal1 carries nothing but the supply straps, which are the partition's
+# pins. Its blockage is taken out of the abstract so that the top's straps
+# can run over the partition and join them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  set lef $out/$top.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set skipping 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+      set skipping 0
+    } elseif {$in_obstruction && [string match "LAYER *" $words]} {
+      set skipping [string match "LAYER $supply_strap_layer *" $words]
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
 }

@@ -15,7 +15,11 @@ global_connect
 # global placement
 # the resizing that timing-driven placement tries out is not kept, so that
 # the starting utilization and repair_design see the netlist as synthesized.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+} else {
+  global_placement -density $place_density
+}
 
 # scan chains
 # flops are grouped by clock, laid out in a serpentine over bands of rows

@@ -32,6 +32,32 @@ foreach macro $macros {
 
 pdngen
 
+# partitions
+# pdngen keeps the core grid off every block, so the straps over the
+# partitions are drawn here on the partitions' own supply pins. Together
+# with the core straps in the north strip each one runs the full height.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is [$inst getOrient], and its straps are drawn for R0 only"
+  }
+  set x [lindex [$inst getOrigin] 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || $net eq "NULL"} continue
+    set swire [lindex [$net getSWires] 0]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ne $supply_strap_layer || [$box getDY] < [$box getDX]} continue
+        odb::dbSBox_create $swire $layer [expr {$x + [$box xMin]}] [$die yMin] [expr {$x + [$box xMax]}] [$die yMax] STRIPE
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -12,8 +12,18 @@ buffer_ports
 repair_design
 global_connect
 
+# setup repair
+# repair_design buffers wide nets such as the reset for slew alone, so setup
+# and recovery are repaired here. The passes are capped to bound the run time
+# while large violations remain.
+repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
+global_connect
+
 # legalization
-detailed_placement
+# the search reaches well beyond the default 500 sites and 100 rows, because
+# with the default 40 cells of the top found no site near the staging
+# buffers, where the rows are fuller than the strip's average.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
@@ -25,16 +35,17 @@ report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 set summary [open $out/reports/place_summary.rpt w]
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+# recovery checks fall in the asynchronous group, not in their clock's
+foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous] {
   set worst 0.0
   set total 0.0
-  foreach path [find_timing_paths -path_group $clock -corner slow -sort_by_slack \
+  foreach path [find_timing_paths -path_group $group -corner slow -sort_by_slack \
                   -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
     set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
     set total [expr {$total + $slack}]
   }
-  puts $summary [format "%s setup wns %.3f ns tns %.3f ns (slow, estimated parasitics)" $clock $worst $total]
+  puts $summary [format "%-12s wns %.3f ns tns %.3f ns (slow, estimated parasitics)" $group $worst $total]
 }
 puts $summary "instances [llength [$block getInsts]]"
 lassign [starting_utilization] cell_area row_area utilization

@@ -1,4 +1,4 @@
-set threads 6
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

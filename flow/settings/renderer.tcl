@@ -26,7 +26,14 @@ set scan_chains {
 }
 
 # placement
-set place_density 0.60
+# the top's own cells fill most of the strip's rows, since the channels
+# between partitions keep none, so the density target must sit above that
+# fill or the placer raises it on its own. Timing-driven placement is left
+# off because its trial buffering of every long strip net ran for over 15
+# minutes without finishing at this size.
+set place_density 0.85
+set place_timing_driven 0
+set setup_repair_passes 10
 
 # power grid
 # the partitions' straps are counted from their own origin, and engine_0

@@ -12,9 +12,18 @@ Run       Level       RTL           Stage         WNS (ns)  TNS (ns)   Hold  Ove
 p1        ray_engine  first engine  placement     -1.920    -14.5      n/a   n/a      n/a   19,428            54.4%
 p2        ray_engine  full engine   placement     -12.903   -6,409     n/a   n/a      n/a   43,906            55.4%
 p3        ray_engine  WEIGHT 6      placement     -1.544    -45.5      n/a   n/a      n/a   46,644            56.0%
+p4        ray_engine  58530a7       placement     -0.330    -6.46      n/a   n/a      n/a   39,691            55.5%
+t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
+t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
 -------
 
 - ``p2-bisection-path.rst``: the full engine RTL missed timing by 12.9 ns.
+- ``p4-partition-reset.rst``: the partition's reset input and the one-adder lerps.
+- ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
+  top is over its area.
+
+A ``+`` after a commit means that the run also read top-level RTL changes
+that were still being made, so it cannot be repeated from that commit.

@@ -21,8 +21,6 @@ module ray_dispatch
   output logic [ENGINES-1:0][161:0] ray_data
 );
 
-  localparam int DEPTH = 2;
-
   logic [ENGINES-1:0] full;
   logic [ENGINES-1:0] push;
   logic               is_ray;
@@ -43,47 +41,32 @@ module ray_dispatch
     assign push[e] = setup_valid && setup_ready
                      && (!is_ray || (!setup_miss && setup_engine == 2'(e)));
 
-    // queue at the centre of the strip
-    dispatch_entry_t [DEPTH-1:0] entry;
-    logic                        write_index;
-    logic                        read_index;
-    logic [1:0]                  count;
-    logic                        pop;
-    logic                        stage_valid;
-    dispatch_entry_t             head;
-    dispatch_entry_t             stage;
-    logic [161:0]                packet;
+    // one-entry queue at the centre of the strip
+    dispatch_entry_t entry;
+    logic            held;
+    logic            pop;
+    logic            stage_valid;
+    dispatch_entry_t stage;
+    logic [161:0]    packet;
 
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic gated_clk;
+    logic entry_clk;
 
-      dispatch_entry_t q;
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (push[e] && write_index == 1'(i)),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
+    always_ff @(posedge entry_clk) entry <= setup_entry;
 
-      always_ff @(posedge gated_clk) q <= setup_entry;
-      assign entry[i] = q;
-    end
-
-    assign head = entry[read_index];
-    assign full[e] = count == 2'(DEPTH);
-    assign pop = count != '0 && !stage_valid;
+    assign full[e] = held;
+    assign pop = held && !stage_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_index <= '0;
-        read_index  <= '0;
-        count       <= '0;
-      end else begin
-        if (push[e]) write_index <= !write_index;
-        if (pop)     read_index <= !read_index;
-        count <= count + 2'(push[e]) - 2'(pop);
-      end
+      if (!rst_n)       held <= 1'b0;
+      else if (push[e]) held <= 1'b1;
+      else if (pop)     held <= 1'b0;
     end
 
     // stage above the engine
@@ -102,7 +85,7 @@ module ray_dispatch
       .gated_clk   (stage_clk)
     );
 
-    always_ff @(posedge stage_clk) stage <= head;
+    always_ff @(posedge stage_clk) stage <= entry;
 
     // configuration fields come from the live registers, which hold still
     // until every ray in the queues has left

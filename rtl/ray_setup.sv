@@ -32,27 +32,38 @@ module ray_setup
   logic advance;
   assign advance = !(out_valid && !out_ready);
 
-  // issue, one axis a cycle
-  logic       issue_valid;
-  meta_t      issue_meta;
-  logic [9:0] issue_x;
-  logic [9:0] issue_y;
-  logic [1:0] issue_axis;
-  logic [1:0] tile;
+  // issue, six beats an item, two for each axis
+  logic        issue_valid;
+  logic [2:0]  issue_beat;
+  meta_t       issue_meta;
+  logic [9:0]  issue_x;
+  logic [9:0]  issue_y;
+  logic [9:0]  issue_pixel;
+  logic [19:0] issue_step;
+  logic [25:0] issue_origin;
+  logic [1:0]  tile;
+  logic        issue_last;
+  logic        accept;
+  logic        next_beat;
+  logic [2:0]  beat;
+  logic [1:0]  axis;
 
-  assign item_ready = !issue_valid || (advance && issue_axis == 2'd2);
-  assign tile = 2'(item_x >> settings.tile_shift);
+  assign issue_last = issue_beat == 3'd5;
+  assign item_ready = !issue_valid || (advance && issue_last);
+  assign accept     = item_valid && item_ready;
+  assign next_beat  = advance && issue_valid && !issue_last;
+  assign tile       = 2'(item_x >> settings.tile_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_axis  <= '0;
-    end else if (item_valid && item_ready) begin
+      issue_beat  <= '0;
+    end else if (accept) begin
       issue_valid <= 1'b1;
-      issue_axis  <= '0;
+      issue_beat  <= '0;
     end else if (advance && issue_valid) begin
-      issue_valid <= issue_axis != 2'd2;
-      issue_axis  <= issue_axis + 2'd1;
+      issue_valid <= !issue_last;
+      issue_beat  <= issue_beat + 3'd1;
     end
   end
 
@@ -60,7 +71,7 @@ module ray_setup
 
   clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (item_valid && item_ready),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
@@ -71,307 +82,396 @@ module ray_setup
     issue_y    <= item_y;
   end
 
-  // origin products
-  logic                a1_valid;
-  logic [1:0]          a1_axis;
-  meta_t               a1_meta;
-  logic signed [30:0]  a1_column;
-  logic signed [30:0]  a1_row;
-  logic signed [25:0]  a1_origin;
+  // operands of the beat, loaded one beat ahead to keep the muxes off the multiplier
+  assign beat = accept ? 3'd0 : issue_beat + 3'd1;
+  assign axis = beat[2:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a1_valid <= 1'b0;
-    else if (advance) a1_valid <= issue_valid;
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (accept || next_beat),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    issue_pixel  <= accept ? item_x : beat[0] ? issue_y : issue_x;
+    issue_step   <= beat[0] ? settings.step_v[axis] : settings.step_u[axis];
+    issue_origin <= settings.origin[axis];
   end
 
-  logic a1_clk;
+  // origin products, column on even beats and row on odd beats
+  logic               product_valid;
+  logic [2:0]         product_beat;
+  meta_t              product_meta;
+  logic signed [30:0] product;
+  logic signed [25:0] product_origin;
 
-  clock_gate u_a1_gate (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       product_valid <= 1'b0;
+    else if (advance) product_valid <= issue_valid;
+  end
+
+  logic product_clk;
+
+  clock_gate u_product_gate (
     .clk         (clk),
     .enable      (advance && issue_valid),
     .test_enable (scan_en),
-    .gated_clk   (a1_clk)
+    .gated_clk   (product_clk)
   );
 
-  always_ff @(posedge a1_clk) begin
-    a1_axis   <= issue_axis;
-    a1_meta   <= issue_meta;
-    a1_column <= $signed({1'b0, issue_x}) * $signed(settings.step_u[issue_axis]);
-    a1_row    <= $signed({1'b0, issue_y}) * $signed(settings.step_v[issue_axis]);
-    a1_origin <= $signed(settings.origin[issue_axis]);
+  always_ff @(posedge product_clk) begin
+    product_beat   <= issue_beat;
+    product_meta   <= issue_meta;
+    product        <= $signed({1'b0, issue_pixel}) * $signed(issue_step);
+    product_origin <= issue_origin;
   end
 
-  // ray origin P0
-  logic                a2_valid;
-  logic [1:0]          a2_axis;
-  meta_t               a2_meta;
-  logic signed [31:0]  a2_position;
+  // ray origin P0, complete on odd beats
+  logic               origin_valid;
+  logic [2:0]         origin_beat;
+  meta_t              origin_meta;
+  logic signed [31:0] origin_position;
+  logic signed [31:0] origin_base;
+
+  // the even beat of the same axis sits in origin_position when the odd one arrives
+  assign origin_base = product_beat[0] ? origin_position : 32'(product_origin);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a2_valid <= 1'b0;
-    else if (advance) a2_valid <= a1_valid;
+    if (!rst_n)       origin_valid <= 1'b0;
+    else if (advance) origin_valid <= product_valid;
   end
 
-  logic a2_clk;
+  logic origin_clk;
 
-  clock_gate u_a2_gate (
+  clock_gate u_origin_gate (
     .clk         (clk),
-    .enable      (advance && a1_valid),
+    .enable      (advance && product_valid),
     .test_enable (scan_en),
-    .gated_clk   (a2_clk)
+    .gated_clk   (origin_clk)
   );
 
-  always_ff @(posedge a2_clk) begin
-    a2_axis     <= a1_axis;
-    a2_meta     <= a1_meta;
-    a2_position <= 32'(a1_origin) + 32'(a1_column) + 32'(a1_row);
+  always_ff @(posedge origin_clk) begin
+    origin_beat     <= product_beat;
+    origin_meta     <= product_meta;
+    origin_position <= origin_base + 32'(product);
   end
 
-  // distances to the bounds in voxels with 8 fraction bits
-  logic                a3_valid;
-  logic [1:0]          a3_axis;
-  meta_t               a3_meta;
-  logic signed [31:0]  a3_position;
-  logic signed [24:0]  a3_to_lo;
-  logic signed [24:0]  a3_to_hi;
-  logic                a3_outside;
-  logic                a3_limit;
-  logic signed [32:0]  to_lo;
-  logic signed [32:0]  to_hi;
-  logic signed [32:0]  bound_lo;
-  logic signed [32:0]  bound_hi;
+  // distances to both bounds, bound_lo goes first and bound_hi in the next cycle
+  logic               distance_valid;
+  logic               distance_high;
+  logic [1:0]         distance_axis;
+  meta_t              distance_meta;
+  logic signed [31:0] distance_position;
+  logic signed [24:0] distance;
+  logic signed [24:0] distance_to_high;
+  logic [23:0]        distance_reciprocal;
+  logic               distance_outside;
+  logic               distance_limit;
+  logic               take_low;
+  logic               take_high;
+  logic [1:0]         origin_axis;
+  logic signed [32:0] low_difference;
+  logic signed [32:0] high_difference;
 
-  assign bound_lo = $signed({9'd0, settings.bound_lo[a2_axis]});
-  assign bound_hi = $signed({9'd0, settings.bound_hi[a2_axis]});
-  assign to_lo = bound_lo - 33'(a2_position);
-  assign to_hi = bound_hi - 33'(a2_position);
+  assign origin_axis     = origin_beat[2:1];
+  assign take_low        = origin_valid && origin_beat[0];
+  assign take_high       = distance_valid && !distance_high;
+  assign low_difference  = $signed({9'd0, settings.bound_lo[origin_axis]}) - 33'(origin_position);
+  assign high_difference = $signed({9'd0, settings.bound_hi[origin_axis]}) - 33'(origin_position);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a3_valid <= 1'b0;
-    else if (advance) a3_valid <= a2_valid;
+    if (!rst_n)       distance_valid <= 1'b0;
+    else if (advance) distance_valid <= take_low || take_high;
   end
 
-  logic a3_clk;
+  logic distance_clk;
 
-  clock_gate u_a3_gate (
+  clock_gate u_distance_gate (
     .clk         (clk),
-    .enable      (advance && a2_valid),
+    .enable      (advance && (take_low || take_high)),
     .test_enable (scan_en),
-    .gated_clk   (a3_clk)
+    .gated_clk   (distance_clk)
   );
 
-  always_ff @(posedge a3_clk) begin
-    a3_axis     <= a2_axis;
-    a3_meta     <= a2_meta;
-    a3_position <= a2_position;
-    a3_to_lo    <= to_lo[32:8];
-    a3_to_hi    <= to_hi[32:8];
-    a3_outside  <= 33'(a2_position) < bound_lo || 33'(a2_position) > bound_hi;
-    a3_limit    <= settings.direction[a2_axis] != '0;
-  end
-
-  // partial products against the reciprocal, one byte each
-  logic                     a4_valid;
-  logic [1:0]               a4_axis;
-  meta_t                    a4_meta;
-  logic signed [31:0]       a4_position;
-  logic                     a4_outside;
-  logic                     a4_limit;
-  logic [1:0][2:0][32:0]    a4_partial;
-  logic [23:0]              reciprocal;
-
-  assign reciprocal = settings.reciprocal[a3_axis];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a4_valid <= 1'b0;
-    else if (advance) a4_valid <= a3_valid;
-  end
-
-  logic a4_clk;
-
-  clock_gate u_a4_gate (
-    .clk         (clk),
-    .enable      (advance && a3_valid),
-    .test_enable (scan_en),
-    .gated_clk   (a4_clk)
-  );
-
-  always_ff @(posedge a4_clk) begin
-    a4_axis     <= a3_axis;
-    a4_meta     <= a3_meta;
-    a4_position <= a3_position;
-    a4_outside  <= a3_outside;
-    a4_limit    <= a3_limit;
-    a4_partial[0][0] <= 33'(a3_to_lo) * 33'($signed({1'b0, reciprocal[7:0]}));
-    a4_partial[0][1] <= 33'(a3_to_lo) * 33'($signed({1'b0, reciprocal[15:8]}));
-    a4_partial[0][2] <= 33'(a3_to_lo) * 33'($signed(reciprocal[23:16]));
-    a4_partial[1][0] <= 33'(a3_to_hi) * 33'($signed({1'b0, reciprocal[7:0]}));
-    a4_partial[1][1] <= 33'(a3_to_hi) * 33'($signed({1'b0, reciprocal[15:8]}));
-    a4_partial[1][2] <= 33'(a3_to_hi) * 33'($signed(reciprocal[23:16]));
-  end
-
-  // t1 and t2 in steps with 16 fraction bits
-  logic                     a5_valid;
-  logic [1:0]               a5_axis;
-  meta_t                    a5_meta;
-  logic signed [31:0]       a5_position;
-  logic                     a5_outside;
-  logic                     a5_limit;
-  logic signed [1:0][27:0]  a5_time;
-  logic signed [1:0][48:0]  product;
-
-  // past 2^27 every time gives the same outcome (k0 above 1023, n at
-  // max_samples or t_exit below zero), so the times are saturated to 28 bits
-  function automatic logic [27:0] saturate(input logic signed [48:0] value);
-    if (value < -49'sd134217728)     return 28'h8000000;
-    else if (value > 49'sd134217727) return 28'h7ffffff;
-    else                             return value[27:0];
-  endfunction
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      product[b] = (49'($signed(a4_partial[b][2])) <<< 16)
-                 + (49'($signed(a4_partial[b][1])) <<< 8)
-                 + 49'($signed(a4_partial[b][0]));
+  always_ff @(posedge distance_clk) begin
+    distance_high <= !take_low;
+    if (take_low) begin
+      distance            <= low_difference[32:8];
+      distance_to_high    <= high_difference[32:8];
+      distance_axis       <= origin_axis;
+      distance_meta       <= origin_meta;
+      distance_position   <= origin_position;
+      distance_reciprocal <= settings.reciprocal[origin_axis];
+      distance_limit      <= settings.direction[origin_axis] != '0;
+      distance_outside    <= (!low_difference[32] && low_difference != '0) || high_difference[32];
+    end else begin
+      distance            <= distance_to_high;
     end
   end
 
+  // partial products against the reciprocal, one byte each
+  logic                   partial_valid;
+  logic                   partial_high;
+  logic [1:0]             partial_axis;
+  meta_t                  partial_meta;
+  logic signed [31:0]     partial_position;
+  logic                   partial_outside;
+  logic                   partial_limit;
+  logic [2:0][32:0]       partial;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a5_valid <= 1'b0;
-    else if (advance) a5_valid <= a4_valid;
+    if (!rst_n)       partial_valid <= 1'b0;
+    else if (advance) partial_valid <= distance_valid;
   end
 
-  logic a5_clk;
+  logic partial_clk;
 
-  clock_gate u_a5_gate (
+  clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (advance && a4_valid),
+    .enable      (advance && distance_valid),
     .test_enable (scan_en),
-    .gated_clk   (a5_clk)
+    .gated_clk   (partial_clk)
   );
 
-  always_ff @(posedge a5_clk) begin
-    a5_axis     <= a4_axis;
-    a5_meta     <= a4_meta;
-    a5_position <= a4_position;
-    a5_outside  <= a4_outside;
-    a5_limit    <= a4_limit;
-    for (int b = 0; b < 2; b++) a5_time[b] <= saturate(product[b]);
+  always_ff @(posedge partial_clk) begin
+    partial_high     <= distance_high;
+    partial_axis     <= distance_axis;
+    partial_meta     <= distance_meta;
+    partial_position <= distance_position;
+    partial_outside  <= distance_outside;
+    partial_limit    <= distance_limit;
+    partial[0]       <= distance * $signed({1'b0, distance_reciprocal[7:0]});
+    partial[1]       <= distance * $signed({1'b0, distance_reciprocal[15:8]});
+    partial[2]       <= distance * $signed(distance_reciprocal[23:16]);
+  end
+
+  // t1 and t2 in steps with 16 fraction bits, added in two halves
+  logic               time_valid;
+  logic               time_high;
+  logic [1:0]         time_axis;
+  meta_t              time_meta;
+  logic signed [31:0] time_position;
+  logic               time_outside;
+  logic               time_limit;
+  logic [23:0]        time_lower;
+  logic [24:0]        time_upper_sum;
+  logic [24:0]        time_upper_carry;
+  logic               time_carry;
+  logic [48:0]        term_0;
+  logic [48:0]        term_1;
+  logic [48:0]        term_2;
+  logic [48:0]        product_sum;
+  logic [48:0]        product_carry;
+  logic [24:0]        lower_sum;
+
+  // a carry-save layer and a 24-bit adder per cycle, because the mapped
+  // 49-bit adder does not fit one period
+  assign term_0        = 49'($signed(partial[0]));
+  assign term_1        = 49'($signed(partial[1])) << 8;
+  assign term_2        = 49'($signed(partial[2])) << 16;
+  assign product_sum   = term_0 ^ term_1 ^ term_2;
+  assign product_carry = ((term_0 & term_1) | (term_0 & term_2) | (term_1 & term_2)) << 1;
+  assign lower_sum     = 25'(product_sum[23:0]) + 25'(product_carry[23:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       time_valid <= 1'b0;
+    else if (advance) time_valid <= partial_valid;
+  end
+
+  logic time_clk;
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (advance && partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
+    time_high        <= partial_high;
+    time_axis        <= partial_axis;
+    time_meta        <= partial_meta;
+    time_position    <= partial_position;
+    time_outside     <= partial_outside;
+    time_limit       <= partial_limit;
+    time_lower       <= lower_sum[23:0];
+    time_carry       <= lower_sum[24];
+    time_upper_sum   <= product_sum[48:24];
+    time_upper_carry <= product_carry[48:24];
+  end
+
+  logic               value_valid;
+  logic               value_high;
+  logic [1:0]         value_axis;
+  meta_t              value_meta;
+  logic signed [31:0] value_position;
+  logic               value_outside;
+  logic               value_limit;
+  logic signed [27:0] time_value;
+  logic [25:0]        upper_sum;
+  logic [48:0]        time_product;
+  logic [27:0]        saturated;
+
+  // the carry enters through the low bit so that this stays a two-input adder
+  assign upper_sum    = {time_upper_sum, 1'b1} + {time_upper_carry, time_carry};
+  assign time_product = {upper_sum[25:1], time_lower};
+
+  // past 2^27 every time gives the same outcome (k0 above 1023, n at
+  // max_samples or t_exit below zero), so the times are saturated to 28 bits
+  always_comb begin
+    if (time_product[48:27] == {22{time_product[48]}}) saturated = time_product[27:0];
+    else if (time_product[48])                         saturated = 28'h8000000;
+    else                                               saturated = 28'h7ffffff;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       value_valid <= 1'b0;
+    else if (advance) value_valid <= time_valid;
+  end
+
+  logic value_clk;
+
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (advance && time_valid),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_high     <= time_high;
+    value_axis     <= time_axis;
+    value_meta     <= time_meta;
+    value_position <= time_position;
+    value_outside  <= time_outside;
+    value_limit    <= time_limit;
+    time_value     <= saturated;
   end
 
   // near and far of the axis
-  logic                a6_valid;
-  logic [1:0]          a6_axis;
-  meta_t               a6_meta;
-  logic signed [31:0]  a6_position;
-  logic                a6_outside;
-  logic                a6_limit;
-  logic signed [27:0]  a6_near;
-  logic signed [27:0]  a6_far;
-  logic                swap;
+  logic               span_valid;
+  logic [1:0]         span_axis;
+  meta_t              span_meta;
+  logic signed [31:0] span_position;
+  logic               span_outside;
+  logic               span_limit;
+  logic signed [27:0] span_near;
+  logic signed [27:0] span_far;
+  logic signed [27:0] time_low;
+  logic               swap;
 
-  assign swap = $signed(a5_time[1]) < $signed(a5_time[0]);
+  assign swap = time_value < time_low;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)       a6_valid <= 1'b0;
-    else if (advance) a6_valid <= a5_valid;
+  always_ff @(posedge clk) begin
+    if (advance && value_valid && !value_high) time_low <= time_value;
   end
 
-  logic a6_clk;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       span_valid <= 1'b0;
+    else if (advance) span_valid <= value_valid && value_high;
+  end
 
-  clock_gate u_a6_gate (
+  logic span_clk;
+
+  clock_gate u_span_gate (
     .clk         (clk),
-    .enable      (advance && a5_valid),
+    .enable      (advance && value_valid && value_high),
     .test_enable (scan_en),
-    .gated_clk   (a6_clk)
+    .gated_clk   (span_clk)
   );
 
-  always_ff @(posedge a6_clk) begin
-    a6_axis     <= a5_axis;
-    a6_meta     <= a5_meta;
-    a6_position <= a5_position;
-    a6_outside  <= a5_outside;
-    a6_limit    <= a5_limit;
-    a6_near     <= swap ? a5_time[1] : a5_time[0];
-    a6_far      <= swap ? a5_time[0] : a5_time[1];
+  always_ff @(posedge span_clk) begin
+    span_axis     <= value_axis;
+    span_meta     <= value_meta;
+    span_position <= value_position;
+    span_outside  <= value_outside;
+    span_limit    <= value_limit;
+    span_near     <= swap ? time_value : time_low;
+    span_far      <= swap ? time_low : time_value;
   end
 
   // gather the three axes
-  logic signed [27:0]       gather_enter;
-  logic signed [27:0]       gather_exit;
-  logic                     gather_bounded;
-  logic                     gather_miss;
-  logic [1:0][31:0]         gather_position;
-  logic signed [27:0]       base_enter;
-  logic signed [27:0]       axis_enter;
-  logic signed [27:0]       next_enter;
-  logic signed [27:0]       next_exit;
-  logic                     next_bounded;
-  logic                     next_miss;
-  logic                     first_axis;
+  logic signed [27:0] gather_enter;
+  logic signed [27:0] gather_exit;
+  logic               gather_bounded;
+  logic               gather_miss;
+  logic [1:0][31:0]   gather_position;
+  logic signed [27:0] base_enter;
+  logic signed [27:0] axis_enter;
+  logic signed [27:0] next_enter;
+  logic signed [27:0] next_exit;
+  logic               next_bounded;
+  logic               next_miss;
+  logic               first_axis;
+  logic               ray_done;
 
-  assign first_axis = a6_axis == 2'd0;
-  assign base_enter = first_axis ? '0 : gather_enter;
-  assign axis_enter = a6_limit && a6_near > 0 ? a6_near : '0;
-  assign next_enter = axis_enter > base_enter ? axis_enter : base_enter;
-  assign next_bounded = (!first_axis && gather_bounded) || a6_limit;
-  assign next_miss = (!first_axis && gather_miss) || (!a6_limit && a6_outside);
+  assign ray_done     = span_valid && span_axis == 2'd2;
+  assign first_axis   = span_axis == 2'd0;
+  assign base_enter   = first_axis ? '0 : gather_enter;
+  assign axis_enter   = span_limit && span_near > 0 ? span_near : '0;
+  assign next_enter   = axis_enter > base_enter ? axis_enter : base_enter;
+  assign next_bounded = (!first_axis && gather_bounded) || span_limit;
+  assign next_miss    = (!first_axis && gather_miss) || (!span_limit && span_outside);
 
   always_comb begin
     next_exit = gather_exit;
-    if (a6_limit && (first_axis || !gather_bounded || a6_far < gather_exit)) next_exit = a6_far;
+    if (span_limit && (first_axis || !gather_bounded || span_far < gather_exit)) next_exit = span_far;
   end
 
   always_ff @(posedge clk) begin
-    if (advance && a6_valid) begin
+    if (advance && span_valid) begin
       gather_enter   <= next_enter;
       gather_exit    <= next_exit;
       gather_bounded <= next_bounded;
       gather_miss    <= next_miss;
-      if (a6_axis != 2'd2) gather_position[a6_axis[0]] <= a6_position;
+      if (span_axis != 2'd2) gather_position[span_axis[0]] <= span_position;
     end
   end
 
   // sample indices
-  logic                r1_valid;
-  meta_t               r1_meta;
-  logic [26:0]         r1_enter;
-  logic signed [27:0]  r1_exit;
-  logic                r1_bounded;
-  logic                r1_miss;
-  logic [2:0][31:0]    r1_position;
+  logic               r1_valid;
+  meta_t              r1_meta;
+  logic [26:0]        r1_enter;
+  logic signed [27:0] r1_exit;
+  logic               r1_bounded;
+  logic               r1_miss;
+  logic [2:0][31:0]   ray_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)       r1_valid <= 1'b0;
-    else if (advance) r1_valid <= a6_valid && a6_axis == 2'd2;
+    else if (advance) r1_valid <= ray_done;
   end
 
   logic r1_clk;
 
   clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (advance && a6_valid && a6_axis == 2'd2),
+    .enable      (advance && ray_done),
     .test_enable (scan_en),
     .gated_clk   (r1_clk)
   );
 
+  // rays are six cycles apart, so ray_position holds until the start
+  // position below has read all three axes
   always_ff @(posedge r1_clk) begin
-    r1_meta     <= a6_meta;
-    r1_enter    <= next_enter[26:0];
-    r1_exit     <= next_exit;
-    r1_bounded  <= next_bounded;
-    r1_miss     <= next_miss;
-    r1_position <= {a6_position, gather_position[1], gather_position[0]};
+    r1_meta      <= span_meta;
+    r1_enter     <= next_enter[26:0];
+    r1_exit      <= next_exit;
+    r1_bounded   <= next_bounded;
+    r1_miss      <= next_miss;
+    ray_position <= {span_position, gather_position[1], gather_position[0]};
   end
 
-  logic                r2_valid;
-  meta_t               r2_meta;
-  logic [11:0]         r2_first;
-  logic signed [11:0]  r2_last;
-  logic                r2_bounded;
-  logic                r2_miss;
-  logic [2:0][31:0]    r2_position;
-  logic [27:0]         rounded_enter;
+  logic               r2_valid;
+  meta_t              r2_meta;
+  logic [11:0]        r2_first;
+  logic signed [11:0] r2_last;
+  logic               r2_bounded;
+  logic               r2_miss;
+  logic [27:0]        rounded_enter;
 
   assign rounded_enter = {1'b0, r1_enter} + 28'd65535;
 
@@ -390,24 +490,22 @@ module ray_setup
   );
 
   always_ff @(posedge r2_clk) begin
-    r2_meta     <= r1_meta;
-    r2_first    <= rounded_enter[27:16];
-    r2_last     <= r1_exit[27:16];
-    r2_bounded  <= r1_bounded;
-    r2_miss     <= r1_miss || (r1_bounded && r1_exit < 0);
-    r2_position <= r1_position;
+    r2_meta    <= r1_meta;
+    r2_first   <= rounded_enter[27:16];
+    r2_last    <= r1_exit[27:16];
+    r2_bounded <= r1_bounded;
+    r2_miss    <= r1_miss || (r1_bounded && r1_exit < 0);
   end
 
   // sample count
-  logic                r3_valid;
-  meta_t               r3_meta;
-  logic [9:0]          r3_first;
-  logic [9:0]          r3_samples;
-  logic                r3_miss;
-  logic [2:0][31:0]    r3_position;
-  logic signed [13:0]  span;
-  logic                span_short;
-  logic [9:0]          samples;
+  logic               r3_valid;
+  meta_t              r3_meta;
+  logic [9:0]         r3_first;
+  logic [9:0]         r3_samples;
+  logic               r3_miss;
+  logic signed [13:0] span;
+  logic               span_short;
+  logic [9:0]         samples;
 
   assign span = 14'(r2_last) - $signed({2'b00, r2_first}) + 14'sd1;
   assign span_short = r2_bounded && span < $signed({4'd0, settings.max_samples});
@@ -428,70 +526,106 @@ module ray_setup
   );
 
   always_ff @(posedge r3_clk) begin
-    r3_meta     <= r2_meta;
-    r3_first    <= r2_first[9:0];
-    r3_samples  <= samples;
-    r3_miss     <= r2_miss || r2_first > 12'd1023 || (span_short && span <= 0)
-                   || settings.max_samples == '0;
-    r3_position <= r2_position;
+    r3_meta    <= r2_meta;
+    r3_first   <= r2_first[9:0];
+    r3_samples <= samples;
+    r3_miss    <= r2_miss || r2_first > 12'd1023 || (span_short && span <= 0)
+                  || settings.max_samples == '0;
   end
 
   // offset of the first sample, one axis a cycle
-  logic [1:0]          step;
-  logic [1:0]          step_axis;
-  logic                stepping;
-  logic                f_valid;
-  logic [1:0]          f_axis;
-  meta_t               f_meta;
-  logic [9:0]          f_first;
-  logic [9:0]          f_samples;
-  logic                f_miss;
-  logic signed [28:0]  f_offset;
-  logic signed [31:0]  f_position;
+  logic [1:0]         step;
+  logic [1:0]         step_axis;
+  logic               stepping;
+  meta_t              ray_meta;
+  logic [9:0]         ray_first;
+  logic [9:0]         ray_samples;
+  logic               ray_miss;
 
-  // rays are three cycles apart, so r3 holds still while its axes go by
   assign step_axis = r3_valid ? 2'd0 : step;
   assign stepping  = r3_valid || step != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step    <= '0;
-      f_valid <= 1'b0;
-    end else if (advance) begin
-      step    <= r3_valid ? 2'd1 : step == 2'd2 ? 2'd0 : step + 2'(step != 2'd0);
-      f_valid <= stepping;
+    if (!rst_n)       step <= '0;
+    else if (advance) step <= r3_valid ? 2'd1 : step == 2'd2 ? 2'd0 : step + 2'(step != 2'd0);
+  end
+
+  // held for six cycles, until the next ray reaches r3
+  always_ff @(posedge clk) begin
+    if (advance && r3_valid) begin
+      ray_meta    <= r3_meta;
+      ray_first   <= r3_first;
+      ray_samples <= r3_samples;
+      ray_miss    <= r3_miss;
     end
+  end
+
+  logic               operand_valid;
+  logic [1:0]         operand_axis;
+  logic signed [17:0] operand_direction;
+  logic signed [31:0] operand_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       operand_valid <= 1'b0;
+    else if (advance) operand_valid <= stepping;
   end
 
   always_ff @(posedge clk) begin
     if (advance && stepping) begin
-      f_axis     <= step_axis;
-      f_offset   <= $signed({1'b0, r3_first}) * $signed(settings.direction[step_axis]);
-      f_position <= r3_position[step_axis];
+      operand_axis      <= step_axis;
+      operand_direction <= settings.direction[step_axis];
+      operand_position  <= ray_position[step_axis];
     end
-    if (advance && r3_valid) begin
-      f_meta    <= r3_meta;
-      f_first   <= r3_first;
-      f_samples <= r3_samples;
-      f_miss    <= r3_miss;
+  end
+
+  logic               offset_valid;
+  logic [1:0]         offset_axis;
+  logic signed [28:0] offset;
+  logic signed [31:0] offset_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       offset_valid <= 1'b0;
+    else if (advance) offset_valid <= operand_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && operand_valid) begin
+      offset_axis     <= operand_axis;
+      offset          <= $signed({1'b0, ray_first}) * operand_direction;
+      offset_position <= operand_position;
     end
   end
 
   // start position S
+  logic               sum_valid;
+  logic [1:0]         sum_axis;
   logic signed [32:0] start_sum;
   logic [25:0]        start;
   logic [1:0][25:0]   start_partial;
+  logic               last_axis;
 
-  assign start_sum = 33'(f_position) + 33'(f_offset);
-
-  always_comb begin
-    if (start_sum < -33'sd33554432)     start = 26'h2000000;
-    else if (start_sum > 33'sd33554431) start = 26'h1ffffff;
-    else                                start = start_sum[25:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)       sum_valid <= 1'b0;
+    else if (advance) sum_valid <= offset_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (advance && f_valid && f_axis != 2'd2) start_partial[f_axis[0]] <= start;
+    if (advance && offset_valid) begin
+      sum_axis  <= offset_axis;
+      start_sum <= 33'(offset_position) + 33'(offset);
+    end
+  end
+
+  always_comb begin
+    if (start_sum[32:25] == {8{start_sum[32]}}) start = start_sum[25:0];
+    else if (start_sum[32])                     start = 26'h2000000;
+    else                                        start = 26'h1ffffff;
+  end
+
+  assign last_axis = sum_valid && sum_axis == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (advance && sum_valid && !last_axis) start_partial[sum_axis[0]] <= start;
   end
 
   meta_t            out_meta;
@@ -501,23 +635,23 @@ module ray_setup
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)       out_valid <= 1'b0;
-    else if (advance) out_valid <= f_valid && f_axis == 2'd2;
+    else if (advance) out_valid <= last_axis;
   end
 
   logic out_clk;
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance && f_valid && f_axis == 2'd2),
+    .enable      (advance && last_axis),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_meta    <= f_meta;
-    out_miss    <= f_miss;
-    out_first   <= f_first;
-    out_samples <= f_samples;
+    out_meta    <= ray_meta;
+    out_miss    <= ray_miss;
+    out_first   <= ray_first;
+    out_samples <= ray_samples;
     out_start   <= {start, start_partial[1], start_partial[0]};
   end
 
@@ -532,6 +666,7 @@ module ray_setup
   };
 
   logic unused_bits;
-  assign unused_bits = ^{settings, to_lo[7:0], to_hi[7:0], rounded_enter[15:0]};
+  assign unused_bits = ^{settings, low_difference[7:0], high_difference[7:0], rounded_enter[15:0],
+                        upper_sum[0]};
 
 endmodule

@@ -26,171 +26,158 @@ module shading_unit
     logic [15:0] depth;
   } ticket_t;
 
-  // length and table index, one square a cycle
-  logic             a_busy;
-  logic [2:0]       a_count;
-  ticket_t          a_ticket;
-  logic [2:0][12:0] a_gradient;
-  logic             a_zero;
-  logic [24:0]      a_square;
-  logic [25:0]      a_length;
-  logic [3:0]       a_shift;
-  logic [7:0]       a_index;
-  logic             handoff;
+  // normal, one multiplier for the squares and for g times RSQ
+  logic             busy;
+  logic [2:0]       count;
+  logic             finishing;
+  logic             stall;
+  logic             hold_valid;
+  logic             take;
   logic             accept;
+  ticket_t          ticket;
+  ticket_t          normal_ticket;
+  logic [2:0][12:0] gradient;
+  logic             zero;
+  logic             normal_zero;
 
-  assign in_ready = !a_busy || handoff;
+  // the last axis is clamped in the cycle after count 7, while the next hit
+  // may already be at count 0, so everything here waits for the hold register
+  assign stall = finishing && hold_valid && !take;
+  assign in_ready = !stall && (!busy || count == 3'd7);
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_busy  <= 1'b0;
-      a_count <= '0;
-    end else if (accept) begin
-      a_busy  <= 1'b1;
-      a_count <= '0;
-    end else if (a_busy && a_count != 3'd5) begin
-      a_count <= a_count + 3'd1;
-    end else if (handoff) begin
-      a_busy  <= 1'b0;
-    end
-  end
-
-  logic a_clk;
-
-  clock_gate u_a_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (a_clk)
-  );
-
-  always_ff @(posedge a_clk) begin
-    a_ticket   <= '{tag: in_tag, depth: in_depth};
-    a_gradient <= in_gradient;
-    a_zero     <= in_gradient == '0;
-  end
-
-  logic [12:0] square_input;
-  logic [3:0]  shift;
-  logic [25:0] scaled;
-  logic [13:0] root;
-
-  assign square_input = a_gradient[a_count[1:0]];
-
-  // even shift that brings the length to 2^24 .. 2^26
-  always_comb begin
-    shift = 4'd12;
-    for (int k = 12; k >= 0; k--)
-      if (a_length >= 26'(1) << (24 - 2 * k)) shift = 4'(k);
-    scaled = a_length << (2 * shift);
-  end
-
-  rsqrt_table u_table (
-    .index (a_index),
-    .value (root)
-  );
-
-  always_ff @(posedge clk) begin
-    if (a_busy) begin
-      if (a_count <= 3'd2) a_square <= $signed(square_input) * $signed(square_input);
-      if (a_count == 3'd1) a_length <= 26'(a_square);
-      if (a_count == 3'd2 || a_count == 3'd3) a_length <= a_length + 26'(a_square);
-      if (a_count == 3'd4) begin
-        a_shift <= shift;
-        a_index <= scaled[25:18];
+      busy      <= 1'b0;
+      count     <= '0;
+      finishing <= 1'b0;
+    end else if (!stall) begin
+      finishing <= busy && count == 3'd7;
+      if (accept) begin
+        busy  <= 1'b1;
+        count <= '0;
+      end else if (busy) begin
+        busy  <= count != 3'd7;
+        count <= count + 3'd1;
       end
     end
   end
 
-  // g times RSQ and the clamp, one axis a cycle
-  logic             b_busy;
-  logic [2:0]       b_count;
-  ticket_t          b_ticket;
-  logic [2:0][12:0] b_gradient;
-  logic             b_zero;
-  logic [3:0]       b_shift;
-  logic [13:0]      b_root;
-  logic [26:0]      b_product;
-  logic [1:0][9:0]  b_normal;
-  logic             b_finish;
-  logic             hold_valid;
-  logic             take;
-  logic [9:0]       clamped;
-  logic             unused_scaled;
+  logic in_clk;
 
-  assign unused_scaled = ^scaled[17:0];
-  assign b_finish = b_busy && b_count == 3'd3 && (!hold_valid || take);
-  assign handoff = a_busy && a_count == 3'd5 && (!b_busy || b_finish);
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_busy  <= 1'b0;
-      b_count <= '0;
-    end else if (handoff) begin
-      b_busy  <= 1'b1;
-      b_count <= '0;
-    end else if (b_busy && b_count != 3'd3) begin
-      b_count <= b_count + 3'd1;
-    end else if (b_finish) begin
-      b_busy  <= 1'b0;
+  always_ff @(posedge in_clk) begin
+    ticket   <= '{tag: in_tag, depth: in_depth};
+    gradient <= in_gradient;
+    zero     <= in_gradient == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && busy && count == 3'd7) begin
+      normal_ticket <= ticket;
+      normal_zero   <= zero;
     end
   end
 
+  // squares at counts 0 to 2, g times RSQ at counts 5 to 7, with the
+  // operands loaded one cycle ahead
+  logic signed [12:0] factor_a;
+  logic signed [14:0] factor_b;
+  logic signed [26:0] product;
+  logic [25:0]        length;
+  logic [3:0]         shift;
+  logic [3:0]         length_shift;
+  logic [25:0]        scaled;
+  logic [13:0]        root;
+  logic               multiply;
+
+  assign multiply = busy && count != 3'd3 && count != 3'd4;
+
+  // even shift that brings the length to 2^24 .. 2^26
+  always_comb begin
+    length_shift = 4'd12;
+    for (int k = 12; k >= 0; k--)
+      if (length >= 26'(1) << (24 - 2 * k)) length_shift = 4'(k);
+    scaled = length << (2 * length_shift);
+  end
+
+  rsqrt_table u_table (
+    .index (scaled[25:18]),
+    .value (root)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (accept) begin
+        factor_a <= in_gradient[0];
+        factor_b <= 15'($signed(in_gradient[0]));
+      end else if (busy && count <= 3'd1) begin
+        factor_a <= gradient[count[1:0] + 2'd1];
+        factor_b <= 15'($signed(gradient[count[1:0] + 2'd1]));
+      end else if (busy && count == 3'd4) begin
+        factor_a <= gradient[0];
+        factor_b <= $signed({1'b0, root});
+      end else if (busy && (count == 3'd5 || count == 3'd6)) begin
+        factor_a <= gradient[2'(count - 3'd4)];
+      end
+
+      if (multiply) product <= 27'(factor_a * factor_b);
+      if (busy && count == 3'd1) length <= 26'(product);
+      if (busy && (count == 3'd2 || count == 3'd3)) length <= length + 26'(product);
+      if (busy && count == 3'd4) shift <= length_shift;
+    end
+  end
+
+  // clamp, one axis a cycle at counts 6, 7 and the finishing cycle
+  logic [1:0][9:0] normal;
+  logic [9:0]      clamped;
+  logic            unused_scaled;
+
+  assign unused_scaled = ^scaled[17:0];
+
   always_comb begin
     logic signed [26:0] scaled_axis;
-    scaled_axis = $signed(b_product) >>> (5'd17 - 5'(b_shift));
+    scaled_axis = product >>> (5'd17 - 5'(shift));
     if (scaled_axis < -27'sd256)     clamped = 10'h300;
     else if (scaled_axis > 27'sd256) clamped = 10'h100;
     else                             clamped = scaled_axis[9:0];
   end
 
-  logic b_clk;
-
-  clock_gate u_b_gate (
-    .clk         (clk),
-    .enable      (handoff),
-    .test_enable (scan_en),
-    .gated_clk   (b_clk)
-  );
-
-  always_ff @(posedge b_clk) begin
-    b_ticket   <= a_ticket;
-    b_gradient <= a_gradient;
-    b_zero     <= a_zero;
-    b_shift    <= a_shift;
-    b_root     <= root;
-  end
-
   always_ff @(posedge clk) begin
-    if (b_busy && b_count != 3'd3)
-      b_product <= $signed(b_gradient[b_count[1:0]]) * $signed({1'b0, b_root});
-    if (b_busy && b_count != 3'd0 && b_count != 3'd3)
-      b_normal[b_count[1:0] - 2'd1] <= clamped;
+    if (!stall && busy && count[2:1] == 2'b11) normal[count[0]] <= clamped;
   end
 
   // normal waiting for the lighting loop
   ticket_t         hold_ticket;
   logic [2:0][9:0] hold_normal;
+  logic            hold_load;
+
+  assign hold_load = finishing && !stall;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)        hold_valid <= 1'b0;
-    else if (b_finish) hold_valid <= 1'b1;
-    else if (take)     hold_valid <= 1'b0;
+    if (!rst_n)         hold_valid <= 1'b0;
+    else if (hold_load) hold_valid <= 1'b1;
+    else if (take)      hold_valid <= 1'b0;
   end
 
   logic hold_clk;
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (b_finish),
+    .enable      (hold_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_ticket <= b_ticket;
-    hold_normal <= b_zero ? settings.view : {clamped, b_normal[1], b_normal[0]};
+    hold_ticket <= normal_ticket;
+    hold_normal <= normal_zero ? settings.view : {clamped, normal[1], normal[0]};
   end
 
   // light table
@@ -257,13 +244,37 @@ module shading_unit
     if (active && phase == 3'd7) finish_ticket <= lit_ticket;
   end
 
+  // the entries of the next pair are read a cycle early, so the table mux
+  // stays off the products
+  logic [2:0]        pair;
+  logic [1:0][30:0]  pair_direction;
+  logic [1:0][29:0]  pair_half;
+
+  assign pair = take ? 3'd0 : phase + 3'd1;
+
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (take || (active && phase != 3'd7)),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      pair_direction[k] <= light_direction[{pair, 1'(k)}];
+      pair_half[k]      <= light_half[{pair, 1'(k)}];
+    end
+  end
+
   // dot product terms
   logic                  l1_valid;
   logic                  l1_first;
   logic                  l1_last;
   logic [1:0]            l1_enable;
-  logic [1:0][2:0][18:0] l1_diffuse;
-  logic [1:0][2:0][18:0] l1_specular;
+  logic [1:0][2:0][19:0] l1_diffuse;
+  logic [1:0][2:0][19:0] l1_specular;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) l1_valid <= 1'b0;
@@ -283,12 +294,12 @@ module shading_unit
     l1_first  <= phase == 3'd0;
     l1_last   <= phase == 3'd7;
     for (int k = 0; k < 2; k++) begin
-      l1_enable[k] <= light_direction[{phase, 1'(k)}][30];
+      l1_enable[k] <= pair_direction[k][30];
       for (int a = 0; a < 3; a++) begin
         l1_diffuse[k][a] <= $signed(lit_normal[a])
-                            * $signed(light_direction[{phase, 1'(k)}][10*a +: 10]);
+                            * $signed(pair_direction[k][10*a +: 10]);
         l1_specular[k][a] <= $signed(lit_normal[a])
-                             * $signed(light_half[{phase, 1'(k)}][10*a +: 10]);
+                             * $signed(pair_half[k][10*a +: 10]);
       end
     end
   end
@@ -301,7 +312,8 @@ module shading_unit
   logic [1:0][8:0] l2_diffuse;
   logic [1:0][8:0] l2_specular;
 
-  function automatic logic [8:0] factor(input logic [2:0][18:0] term);
+  // a view component and a light component of -512 give 2^18, so the terms keep 20 bits
+  function automatic logic [8:0] factor(input logic [2:0][19:0] term);
     logic signed [20:0] dot;
     logic signed [12:0] scaled_dot;
     dot = 21'($signed(term[0])) + 21'($signed(term[1])) + 21'($signed(term[2]));
@@ -335,6 +347,16 @@ module shading_unit
     end
   end
 
+  // (v * v) >> 8 for v from 0 to 256, each cross product taken once
+  function automatic logic [8:0] square(input logic [8:0] value);
+    logic [15:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++)
+      sum = sum + ((16'(value[i]) << (2 * i))
+                   | ((value[i] ? 16'(value[7:0]) >> (i + 1) : 16'd0) << (2 * i + 2)));
+    return value[8] ? 9'd256 : {1'b0, sum[15:8]};
+  endfunction
+
   // spec squared
   logic            l3_valid;
   logic            l3_first;
@@ -362,8 +384,7 @@ module shading_unit
     l3_last    <= l2_last;
     l3_enable  <= l2_enable;
     l3_diffuse <= l2_diffuse;
-    for (int k = 0; k < 2; k++)
-      l3_power[k] <= 9'((18'(l2_specular[k]) * 18'(l2_specular[k])) >> 8);
+    for (int k = 0; k < 2; k++) l3_power[k] <= square(l2_specular[k]);
   end
 
   // fourth power, both entries of the pair summed
@@ -375,8 +396,7 @@ module shading_unit
   logic [1:0][8:0] power;
 
   always_comb begin
-    for (int k = 0; k < 2; k++)
-      power[k] = 9'((18'(l3_power[k]) * 18'(l3_power[k])) >> 8);
+    for (int k = 0; k < 2; k++) power[k] = square(l3_power[k]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -417,28 +437,44 @@ module shading_unit
     end
   end
 
-  // weighted terms
+  // weighted terms, diffuse then specular through one multiplier
+  logic        specular_next;
   logic        term_done;
+  logic [12:0] power_copy;
+  logic [20:0] term;
   logic [20:0] diffuse_term;
   logic [20:0] specular_term;
 
+  assign term = sum_done ? settings.diffuse_weight * diffuse_sum
+                         : settings.specular_weight * power_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) term_done <= 1'b0;
-    else        term_done <= sum_done;
+    if (!rst_n) begin
+      specular_next <= 1'b0;
+      term_done     <= 1'b0;
+    end else begin
+      specular_next <= sum_done;
+      term_done     <= specular_next;
+    end
   end
 
   logic term_clk;
 
   clock_gate u_term_gate (
     .clk         (clk),
-    .enable      (sum_done),
+    .enable      (sum_done || specular_next),
     .test_enable (scan_en),
     .gated_clk   (term_clk)
   );
 
+  // the sums take the next hit's first pair in the cycle after sum_done
   always_ff @(posedge term_clk) begin
-    diffuse_term  <= settings.diffuse_weight * diffuse_sum;
-    specular_term <= settings.specular_weight * power_sum;
+    if (sum_done) begin
+      diffuse_term <= term;
+      power_copy   <= power_sum;
+    end else begin
+      specular_term <= term;
+    end
   end
 
   // intensity

@@ -93,3 +93,6 @@ ci-flow: build/ray_engine/global_place.stamp
 	  env LEVEL=ray_engine STAGE=global_place MODE=$$mode $(OPENROAD) -log build/ray_engine/ci_$$mode.log flow/ci_checks.tcl || exit 1; \
 	done
 	env LEVEL=ray_engine $(OPENROAD) -log build/ray_engine/check_floorplan.log scripts/check_floorplan.tcl
+
+# residency protocol models, run outside CI
+include model/murphi/Makefile

@@ -11,9 +11,9 @@ channel between ``engine_1`` and ``engine_2``. Fill and ray dispatch have one
 register stage above each partition, and hit records return the same way, so
 the outer engines see the same number of cycles as the inner ones.
 
-No figure in this document has been measured on the design yet. The sizes
-and budgets below are estimates from the macro views and the cell library
-until the first synthesis, placement and clock tree runs replace them.
+The sizes and budgets below were derived from the macro views and the cell
+library before the first synthesis. The figures measured since then, which
+differ widely from them, are given at the end under Measured sizes.
 
 Top level
 ---------
@@ -247,3 +247,28 @@ placed instances:
 Throughput does not depend on ``WEIGHT_WIDTH``, but the samples and pixels
 do, so the test cases are generated again by the reference model for the
 chosen width.
+
+Measured sizes
+--------------
+
+Both levels came out far larger than planned. The flow derives each outline
+from the synthesized cell area, so the outlines have grown with them.
+
+=================================== =================== ================================
+Figure                              Planned             Measured (run in runs/index.rst)
+=================================== =================== ================================
+``ray_engine`` placed instances     16,000              43,906 at ``WEIGHT_WIDTH`` 8 (p2)
+``ray_engine`` placed instances     16,000              39,691 at ``WEIGHT_WIDTH`` 6 (p4)
+``ray_engine`` outline              1,300 x 1,080 um    1,472 um wide (p4)
+top's own placed instances          15,000              57,298 (t2)
+die                                 5,340 x 1,370 um    6,028 x 1,565 um (t2)
+=================================== =================== ================================
+
+``WEIGHT_WIDTH`` was set to 6, the nearest accepted value to the budget,
+since every width leaves the partition well above 16,000 instances. In the
+partition the eight contexts' wide read multiplexers, the refinement slots'
+interval registers and the 5,900 scan flops dominate. In the top the twelve
+10 x 10 lighting products, the 2,048 flops of the reorder buffer, the light
+table and the tie cells of flops without a reset dominate. The planned sizes
+are therefore corrected to the measured ones until the RTL is reduced
+further, and the die outline is fixed only at RTL freeze.

@@ -406,8 +406,13 @@ shading unit    normal, two light entries a cycle, intensity
 pixel packer    reorder buffer of 64 entries indexed by sequence tag
 =============== ==================================================================
 
-Ray dispatch stops when the reorder buffer has no free entry. Shading takes
-8 cycles a hit, whatever the number of enabled lights.
+Ray setup accepts one ray every 6 cycles, which keeps 3.5 samples per cycle
+supplied while rays average 21 samples or more. Ray dispatch holds one queued
+packet and one strip stage for each engine, and stops when the reorder buffer
+has no free entry. Shading takes 8 cycles a hit, whatever the number of
+enabled lights, so the block reaches 3.5 samples per cycle only while hits
+average 28 samples or more (16 march samples with the 12 of refinement and
+gradient). The workload's rays take 34 on average.
 
 Resets
 ------

@@ -13,8 +13,10 @@ p1        ray_engine  first engine  placement     -1.920    -14.5      n/a   n/a
 p2        ray_engine  full engine   placement     -12.903   -6,409     n/a   n/a      n/a   43,906            55.4%
 p3        ray_engine  WEIGHT 6      placement     -1.544    -45.5      n/a   n/a      n/a   46,644            56.0%
 p4        ray_engine  58530a7       placement     -0.330    -6.46      n/a   n/a      n/a   39,691            55.5%
+p5        ray_engine  3a9af0d       placement     -0.778    -16.6      n/a   n/a      n/a   40,195            55.5%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
+t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -24,6 +26,12 @@ Records
 - ``p4-partition-reset.rst``: the partition's reset input and the one-adder lerps.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
   top is over its area.
+
+Run p5 repeated p4 on RTL that differs from it only in the engine's
+assertions and in the top, and placed the partition 0.45 ns worse. The cause
+was not found; the thread count and the constraint on ``rst_core_n`` changed
+between the two runs as well. Run t3 also gave -0.471 ns on ``clk_mem`` and
+recovery misses of up to 1.423 ns from ``scan_mode``.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

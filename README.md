@@ -13,11 +13,32 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 ![ray_engine after placement](runs/ray_engine_place.png)
 
 The design is **not signed off**. Both levels have RTL, a passing testbench
-and a placed partition; clock tree, routing and GDS are not built yet.
+and a placement at 117 MHz; the top misses timing by 4.8 ns at placement and
+both levels are well over their planned sizes. Clock trees, routing and GDS
+are not built yet. Open items stand in signoff/pending.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures from the commit named; the runs are listed in runs/index.rst. Timing
+is at placement with estimated parasitics, since no level is routed yet.
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| Samples per cycle, bricks resident | at least 3.5 | 3.568 | testbench workload run, 3a9af0d |
+| Bisection iteration | at most 7 cycles | 6 | workload run, status register 0, 3a9af0d |
+| Cycles added per hit | at most 60 | 51 (workload); 124 in the lights run, where hits queue behind the shading unit | status register 1, 3a9af0d |
+| Samples per cycle, bricks streamed on misses | reported | 0.621 | streaming run, 3a9af0d |
+| `clk_core` 117 MHz, partition | WNS about -0.43 ns or better at placement | -0.778 ns (p5), -0.330 ns (p4) | runs p4, p5 |
+| `clk_core` 117 MHz, top | WNS about -0.43 ns or better at placement | -4.842 ns | run t3 |
+| `clk_mem` 100 MHz, top | met | -0.471 ns | run t3 |
+| Starting utilization, partition | 52% | 51.6% | floorplan check on the partition's global placement, p5 |
+| Channels between partitions | at most 40 um | 40 um | top floorplan, t3 |
+| Placed instances per engine | about 16,000 | 40,195 | run p5 |
+| Placed instances of the top's own | about 15,000 | 57,299 | run t3 |
+| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | 3a9af0d |
+| Static IR drop | 2% partition, 1% top | not measured | |
+| Setup and hold at sign-off, both corners | no violation | not run | |
+| Mutants caught | 26 of 30 | 21 (partition), 23 (top) | sign-off mutants check, 3a9af0d |
 
 ## Documents
 

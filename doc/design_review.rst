@@ -11,7 +11,7 @@ document contain the fixes listed below.
 
 The last column names what covers each finding. Testbench runs are given by
 their test name (workload, streaming, geometry, frames, lights, reset_core,
-reset_mem, reset_both, backpressure). The Murphi models of the brick residency
+reset_mem, reset_both, backpressure, residency). The Murphi models of the brick residency
 protocol are residency_messages and residency_pipeline. The RTL assertions
 check the 7-cycle bisection iteration and the 60 added cycles per hit in all
 testbench runs. The figures named here are those of the specification, under
@@ -111,8 +111,8 @@ Findings
      - A refining ray keeps its pin until its hit record has left. Fill
        writes take only free bank cycles, and the worst case of 58 added
        cycles counts straddles.
-     - residency_pipeline, RTL assertion (60 cycles), hit_extra_cycles in
-       workload
+     - residency_pipeline, residency run (headers swept over pinned
+       slots), RTL assertion (60 cycles), hit_extra_cycles in workload
    * - L5
      - Tags carried no frame. In 4D imaging a brick of frame N+1 with the
        same coordinate either overwrote one still in use or matched beside
@@ -172,7 +172,7 @@ Findings
      - Miss reports to the memory controller (``fill_miss_*``). A header is
        applied only after every parked context has retried since the last
        completed fill.
-     - streaming, residency_messages, residency_pipeline
+     - streaming, residency run, residency_messages, residency_pipeline
    * - R2
      - With a stride of 13 and pins on the current and previous brick, a
        diagonal crossing needs a third brick for its gradient. The x+1
@@ -215,7 +215,8 @@ Findings
      - serious
      - ``fill_abort`` into the engines on a memory reset drops a pending
        header and a partial brick before brick fetch restarts.
-     - reset_mem, residency_messages
+     - reset_mem, residency run (memory reset with rays parked),
+       residency_messages
 
 Changes to the architecture
 ---------------------------

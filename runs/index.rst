@@ -24,6 +24,7 @@ Records
 
 - ``p2-bisection-path.rst``: the full engine RTL missed timing by 12.9 ns.
 - ``p4-partition-reset.rst``: the partition's reset input and the one-adder lerps.
+- ``mutants.rst``: survivors of the mutation check at both levels.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
   top is over its area.
 

@@ -72,7 +72,15 @@ It runs `scripts/ci_test.sh`: the reference model's checks and case replay,
 `signoff run --only lock,design,bench,mutants` at both levels, the partition
 flow through global placement with its checks (`make ci-flow`), the
 floorplan check, and `signoff run --early` on the placed partition and the
-synthesized top. It ends with a line `N passed, M failed`.
+synthesized top. It ends with a line `N passed, M failed`. A dry run on a
+clean clone took about 17 minutes and passed, with the mutation checks open
+as listed in signoff/pending.
+
+The floorplan check (scripts/check_floorplan.tcl) was seen to fail on a copy
+of the placed partition with bank 1 turned from MX to R0: it reported the
+wrong orientation, the banks no longer back to back, and a row inside a halo.
+The reference model's self-checks were seen to fail on six deliberately
+broken copies of the model.
 
 ## Building
 

@@ -17,10 +17,10 @@ set buffer_height [expr {[$buffer getHeight] / double($dbu)}]
 set engine_pitch [expr {$engine_width + $partition_channel}]
 set die_width [expr {2 * $die_margin + 4 * $engine_width + 3 * $partition_channel}]
 
-# the strip's rows hold the top's cells at the partition's starting
+# the strip's rows hold the top's cells at the strip's starting
 # utilization, beside the two staging buffers and their halos
 set buffer_area [expr {2 * ($buffer_width + 2 * $macro_halo) * ($buffer_height + $macro_halo)}]
-set strip_height [expr {$macro_halo + ($cell_area / $target_utilization + $buffer_area) / $die_width}]
+set strip_height [expr {$macro_halo + ($cell_area / $strip_utilization + $buffer_area) / $die_width}]
 set strip_height [expr {max($strip_height, $buffer_height + 2 * $macro_halo)}]
 set die_height [snap_up [expr {$engine_height + $strip_height}] $row_height]
 puts [format "die %.2f x %.2f um" $die_width $die_height]

@@ -15,11 +15,14 @@ global_connect
 # global placement
 # the resizing that timing-driven placement tries out is not kept, so that
 # the starting utilization and repair_design see the netlist as synthesized.
+set place_args [list -density $place_density]
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
-} else {
-  global_placement -density $place_density
+  lappend place_args -timing_driven -keep_resize_below_overflow 0
 }
+if {$place_routability_driven} {
+  lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 
 # scan chains
 # flops are grouped by clock, laid out in a serpentine over bands of rows

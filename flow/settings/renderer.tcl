@@ -6,7 +6,11 @@ set blocks {ray_engine}
 set abc_period_ps 8547
 
 # floorplan
-set target_utilization 0.52
+# The strip carries every bus between the partitions along its length, so
+# its rows are sized for the horizontal routing rather than the cells. At
+# 52% (run t6) global routing needed 89% of the strip's horizontal tracks
+# and overflowed around the centre.
+set strip_utilization 0.40
 set die_margin 10.0
 set macro_halo 10.0
 set staging_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -28,8 +32,10 @@ set scan_chains {
 # placement
 # Timing-driven placement is left off because its trial buffering of every
 # long strip net ran for over 15 minutes without finishing at this size.
-set place_density 0.70
+set place_density 0.60
 set place_timing_driven 0
+# the placer spreads cells where its own routing estimate runs over
+set place_routability_driven 1
 set setup_repair_passes 10
 
 # power grid

@@ -64,7 +64,10 @@ Partition
 The partition's height follows from the top (1,370 - 280 - 10 = 1,080 um).
 The four banks of 784.48 x 191.34 um stand at the west edge in two facing
 pairs. Bank 0 and bank 1 face channel A, bank 2 and bank 3 face channel B,
-and bank 1 and bank 2 stand back to back. The banks take 4 x 191.34 = 765.36
+and bank 1 and bank 2 stand back to back. The banks' wells reach their
+edges, so banks 1 and 2 stand at least 1.8 um apart (NW.b1, PWell width
+between NWells of different nets), which with the rows' snapping is
+5.22 um. The banks take 4 x 191.34 = 765.36
 um of the height, the two channels 2 x 140 = 280 um, and the remaining 34.64
 um is split between the north and south ends for the outer halos.
 

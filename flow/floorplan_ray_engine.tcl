@@ -8,7 +8,7 @@ set bank_height [expr {[$bank getHeight] / double($dbu)}]
 
 # outline
 # the banks stand flush with the west, north and south core edges, and banks
-# 1 and 2 abut, so the area lost to banks and halos does not depend on the
+# 1 and 2 stand back to back, so the area lost to banks and halos does not depend on the
 # outline. Rows that touch a halo are removed whole, which costs up to one
 # more row at each of the four halo edges. The die width is rounded to whole
 # supply strap pitches less the channel between partitions, so that the top's
@@ -41,7 +41,7 @@ set bank_1_y [snap_down [expr {$core_height - 2 * $bank_height - $channel}] $row
 set bank_y [list \
   [snap_down [expr {$core_height - $bank_height}] $row_height] \
   $bank_1_y \
-  [snap_down [expr {$bank_1_y - $bank_height}] $row_height] \
+  [snap_down [expr {$bank_1_y - $bank_height - $bank_gap}] $row_height] \
   0.0]
 set bank_orient {R0 MX R0 MX}
 puts [format "channels %.2f um" $channel]

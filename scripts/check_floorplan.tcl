@@ -213,8 +213,8 @@ switch $level {
       if {$channel_a <= 2 * $macro_halo || $channel_b <= 2 * $macro_halo} {
         violation "the banks are not in north-to-south order with open channels"
       }
-      if {$seam < 0 || $seam > $row_height} {
-        violation "banks 1 and 2 do not stand back to back"
+      if {$seam < $bank_gap || $seam > $bank_gap + $row_height} {
+        violation [format "banks 1 and 2 are %.2f um apart, not back to back with %.1f um between them" $seam $bank_gap]
       }
     }
 

@@ -11,6 +11,10 @@ set die_aspect [expr {1300.0 / 1080.0}]
 set core_margin 5.0
 set macro_halo 10.0
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# The banks' wells reach their edges, so banks 1 and 2 stand at least the
+# PWell width between NWells of different nets apart (NW.b1). Snapped to
+# rows alone they had stood 1.44 um apart.
+set bank_gap 1.8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set pin_layer Metal4

@@ -20,7 +20,7 @@ $(KIT): FORCE
 # each stage is rerun when the content of its inputs changes, whatever their
 # dates. A stage's inputs include the stamp of the stage before it.
 FLOW_COMMON := flow/common.tcl flow/settings/common.tcl
-BACKEND := flow/settings/backend.tcl
+BACKEND := flow/settings/backend.tcl flow/repair.tcl
 
 define level_rules
 $(1)_rtl := $$(if $$(wildcard $$($(1)_design)),$$(call json,$$($(1)_design),files),$$($(1)_rtl_default))

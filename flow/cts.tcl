@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings/backend.tcl
+source flow/repair.tcl
 read_checkpoint place
 read_constraints flow
 source $rc_script
@@ -240,6 +241,9 @@ write_slack_summary $out/reports/cts_tree_summary.rpt "clock tree, before repair
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes
+remove_rebuffer_chains
+update_timing
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -8,6 +8,7 @@ set cts_buffer_distance 100
 set cts_setup_repair_passes 10
 set setup_margin 0.05
 set hold_margin 0.05
+set chain_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # early clock pins
 # Each entry gives a master, its clock pin and how much earlier than the

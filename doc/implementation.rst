@@ -29,16 +29,24 @@ The strip was first given 280 um, set by the staging buffer (219.77 um), its
 At the measured size of the top's logic (Measured sizes below) that strip was
 77.5% full after repair, and its long wires missed timing by several
 nanoseconds. The floorplan stage now derives the strip from the top's cell
-area, with scan flops and tie cells counted as in the partition, at the same
-52% starting utilization:
+area, with scan flops and tie cells counted as in the partition:
 
-   strip height = 10 um + (cell area / 0.52 + 2 x (buffer width + 20 um) x (buffer height + 10 um)) / die width
+   strip height = 10 um + (cell area / strip utilization + 2 x (buffer width + 20 um) x (buffer height + 10 um)) / die width
 
 The second term is the area that the two buffers and their halos take from
-the strip's rows. With the 934,900 um2 of cells of run t3 and the die width
-of 6,028 um this gives about 362 um in place of 280. Each engine has 335
-signal ports besides its clock, reset and scan ports, and 67 of them (fill
-data, valid, header and abort) can be shared by all four.
+the strip's rows. At a strip utilization of 52%, as in the partition, run t6
+gave a strip of 382 um, and its global routing did not converge. The strip
+carries every bus between the partitions along its length, and the demand on
+its horizontal layers (Metal3 and Metal5) was 89% of their capacity, with the
+overflow around the centre. The strip is therefore sized at 40% starting
+utilization. With the 985,100 um2 of cells of run t7 this gives a strip of
+473 um and a die of 6,028 x 1,753.92 um. Two passes of global routing left
+311,191 overflowing edges on run t6's clock tree database and 6,608 on run
+t7's placed design.
+
+Each engine has 335 signal ports besides its clock, reset and scan ports,
+and 67 of them (fill data, valid, header and abort) can be shared by all
+four.
 
 =================== ===================== ==================== ===========================
 Object              x (um)                y (um)               Orientation

@@ -27,6 +27,8 @@ t4        renderer    38df513       placement     -2.139    -33.65     n/a   n/a
 t5        renderer    a5dfc45       placement     -0.500    -3.25      n/a   n/a      n/a   63,242            58.8%
 t6        renderer    5abc5d6       placement     -0.308    -0.46      n/a   n/a      n/a   63,401            58.9%
 t6        renderer    5abc5d6       clock tree    -2.102    -200.1     met   n/a      n/a   72,329            69.9%
+t7        renderer    2f78d0c       placement     -0.310    -0.77      n/a   n/a      n/a   63,038            45.6%
+t7        renderer    2f78d0c       clock tree    -0.237    -0.69      met   n/a      n/a   71,184            53.4%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -37,6 +39,7 @@ Records
 - ``mutants.rst``: survivors of the mutation check at both levels.
 - ``p8-partition-backend.rst``: the partition through routing to GDS.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
+- ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
   top is over its area.

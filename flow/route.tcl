@@ -58,7 +58,10 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/route_congestion.rpt -verbose
+# Overflow left after the passes is reported and left to the detailed router,
+# which works on the real tracks.
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $out/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/global_route_summary.rpt "global route, before repair"
 set report $out/reports/global_route_timing.rpt

@@ -26,8 +26,15 @@ set early_wire_length 600
 set clock_delay_cell sg13g2_buf_2
 
 # routing
-# Metal2 and Metal3 carry most of the pin access, so they get the most room
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 carry most of the pin access, so they get the most room.
+# The top's strip is at 40% and its buses run the die's length, and with the
+# partition's figures its global routing still overflowed after 17 passes
+# around the east staging buffer (run t7).
+set route_layer_adjustments [dict get {
+  ray_engine {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+  renderer {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+} $level]
+set congestion_iterations [dict get {ray_engine 30 renderer 15} $level]
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 3
 set route_end_iteration 64

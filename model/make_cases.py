@@ -596,6 +596,43 @@ def companions(volumes):
                         f"early crossing, engine {engine}")
         for pixel in crossing:
             case.rays(marching + [pixel])
+
+    # shorter misses in pairs, and each group six times. the bench delays every group by 0 to 5
+    # cycles, so the repeats meet the 6-cycle bank frame at different phases.
+    case.configure({"max_samples": 40})
+    for engine in range(4):
+        candidates = [pixel for pixel in search if pixel[0] % 4 == engine]
+        marching = pick(case, candidates, lambda r: not r.hit and r.count == 40 and straddling_steps(r) >= 30,
+                        2, f"pair of misses, engine {engine}")
+        crossing = pick(case, candidates, lambda r: r.hit and 5 <= r.crossing < 20, 2,
+                        f"crossing after a pair, engine {engine}")
+        for pixel in crossing:
+            for _ in range(6):
+                case.rays(marching + [pixel])
+    return case
+
+
+def far(volumes):
+    # first samples in brick 16 on every axis, beyond the first copy of each volume. the rays
+    # start inside the far copy of volume b and march to its x, y and z faces.
+    case = Case("far", volumes)
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(37))
+    case.configure({"tile_shift": 0})
+    case.configure(brick_box((16, 16, 16), (16, 16, 16)))
+    case.marker()
+    views = [
+        camera((181.6, 178.3, 178.4), (0.1, 0.25, 0), (0.05, 0, 0.25), (-0.45, 0.03, 0.05)),
+        camera((178.3, 181.6, 178.4), (0.25, 0.1, 0), (0, 0.05, 0.25), (0.03, -0.45, 0.05)),
+        camera((178.3, 178.4, 178.2), (0.25, 0, 0.05), (0, 0.25, 0.03), (0.05, 0.03, 0.45)),
+    ]
+    for axis, view in enumerate(views):
+        case.configure(view)
+        for engine in range(4):
+            candidates = [pixel for pixel in grid(40, 40) if pixel[0] % 4 == engine]
+            case.rays(pick(case, candidates,
+                           lambda r: r.hit and r.crossing >= 2 and r.start == r.positions[0], 5,
+                           f"first samples in brick 16, engine {engine} axis {axis}"))
     return case
 
 
@@ -608,7 +645,7 @@ def main(arguments):
     CASES.mkdir(parents=True, exist_ok=True)
     for name, volume in (("volume_a", volume_a), ("volume_b", volume_b)):
         (CASES / f"{name}.hex").write_text("\n".join(volume.hex_lines()) + "\n")
-    for build in (small, geometry, workload, streaming, frames, lights, residency, companions):
+    for build in (small, geometry, workload, streaming, frames, lights, residency, companions, far):
         build((volume_a, volume_b)).write()
 
 

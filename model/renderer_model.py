@@ -6,6 +6,8 @@ from pathlib import Path
 FRACTION = 16
 ONE = 1 << FRACTION
 VOLUME_SIZE = 48
+# each volume is repeated from this voxel on every axis, so that rays reach bricks 14 to 17
+FAR_CORNER = 154
 STRIDE = 11
 BRICK_SIZE = 16
 MAX_START_INDEX = 1023
@@ -114,6 +116,8 @@ class Volume:
         assert len(self.data) == VOLUME_SIZE ** 3
 
     def voxel(self, x, y, z):
+        if min(x, y, z) >= FAR_CORNER:
+            x, y, z = x - FAR_CORNER, y - FAR_CORNER, z - FAR_CORNER
         if 0 <= x < VOLUME_SIZE and 0 <= y < VOLUME_SIZE and 0 <= z < VOLUME_SIZE:
             return self.data[x + VOLUME_SIZE * (y + VOLUME_SIZE * z)]
         return 0
@@ -121,6 +125,8 @@ class Volume:
     def neighbourhood(self, x, y, z):
         # 2x2x2 voxels, x fastest, then y, then z
         size = VOLUME_SIZE
+        if min(x, y, z) >= FAR_CORNER:
+            x, y, z = x - FAR_CORNER, y - FAR_CORNER, z - FAR_CORNER
         if 0 <= x < size - 1 and 0 <= y < size - 1 and 0 <= z < size - 1:
             data = self.data
             index = x + size * (y + size * z)

@@ -172,6 +172,14 @@ class FillTest(unittest.TestCase):
         self.assertEqual(words[256] >> 56, voxel(0, 0, 15))
         self.assertEqual(words[511] >> 56, voxel(15, 15, 15))
 
+    def test_far_copy_repeats_the_volume(self):
+        # brick 16 starts at voxel 176, which is voxel 22 of the far copy, the start of brick 2
+        volume = random_volume(5)
+        self.assertEqual(fill_words(volume, (16, 16, 16)), fill_words(volume, (2, 2, 2)))
+        self.assertEqual(volume.voxel(154, 160, 201), volume.voxel(0, 6, 47))
+        self.assertEqual(volume.voxel(153, 160, 160), 0)
+        self.assertEqual(volume.voxel(202, 160, 160), 0)
+        self.assertEqual(volume.neighbourhood(201, 160, 160)[1], 0)
 
     def test_groups_fill_one_address_of_every_bank(self):
         # bank x[0] + 2 y[0], word address {y[3:1], x[3:1], z[3]} within the slot
@@ -197,7 +205,7 @@ class FillTest(unittest.TestCase):
                      "cases not generated")
 class CaseFileTest(unittest.TestCase):
     def test_cases_match_model(self):
-        for name in ("small", "geometry", "workload", "streaming", "frames", "lights"):
+        for name in ("small", "geometry", "workload", "streaming", "frames", "lights", "far"):
             folder = CASES / name
             meta, results = replay(folder)
             pixels = read_hex(folder / "pixels.hex")

@@ -4,24 +4,28 @@ Mutation check survivors
 The sign-off mutation check draws 30 mutants over all modules at each level
 and needs 26 caught. On the RTL of the commit in the README's table the
 testbench caught 23 at the top and 21 at the partition. New tests now catch
-three more at the top. At the partition one more is caught, and the level
+three more at the top. At the partition the lone rays brought the figure to
+22, and the far case and the paired misses bring it to 24. The partition
 stays short of the bar.
 
 =========== ============ =================================
 Level       Before       After
 =========== ============ =================================
-renderer    23 of 30     26 of 30 (control draw 15 of 20)
-ray_engine  21 of 30     22 of 30
+renderer    23 of 30     26 of 30 (control draw 16 of 20)
+ray_engine  21 of 30     24 of 30 (control draw 19 of 20)
 =========== ============ =================================
 
-Both figures after the new tests are from whole mutation runs
-(``signoff run ... --only mutants -j 3``) on the RTL with the timing changes
-of both levels, the top on commit a5dfc45 and the partition on df8a563. The top's check passes, with
-survivors 5, 17, 21, 24 in the draw over all modules and 91, 98, 105, 108 in
-the control draw. The partition's check fails at 22 of 30, with one mutant
-proved equivalent and two set aside by the tool, and stays in the pending
-list. The draw follows the RTL, so the numbered survivors below, taken from
-earlier draws, do not all match the latest run's numbers.
+All figures after the new tests are from whole mutation runs (signoff 1.6d)
+on the RTL of 5abc5d6, whose engine files are those of df8a563. The
+partition's come from two runs of ``signoff run signoff/ray_engine.toml
+--only mutants --out build/signoff_mutants -j 4``. The first, with the bench
+as it was before the far case and the paired misses, caught 22. The second,
+with them, caught 24 and took 505 s. In both, one mutant was proved
+equivalent and two (8 and 11) were set aside by the tool and redrawn, so the
+numbers below differ from those of earlier draws. The top's come from
+``signoff run signoff/renderer.toml --only design,bench,coverage,mutants
+--out build/signoff_renderer -j 4`` with the same bench, which passed every
+check it ran, the mutants in 986 s.
 
 New tests
 ---------
@@ -39,16 +43,35 @@ lone rays (lights)        the small case one ray at a time, with status 0, 1    
                           and 2 read after each ray: bisection exactly 6, added  control 98 and 103
                           cycles at most 48 + s and equal for equal s, slot
                           waits within three consecutive values
-rays among misses         crossings that follow four long misses of their own    none yet
-(lights)                  engine must take the cycles of a lone crossing
+rays among misses         crossings that follow long misses of their own engine  partition 0
+(lights)                  must take the added cycles of a lone crossing. Each
+                          crossing after a pair of 40-sample misses is sent six
+                          times, and every group starts 0 to 5 cycles after the
+                          one before.
+far (geometry)            60 rays that start in brick 16 on every axis, in the   partition 5
+                          copy of volume b at voxel 154, and cross its x, y and
+                          z faces at the third sample or later. Pixels against
+                          the model.
 no-sample rays (geometry) a refill of every slot completes after rays with no    none yet
                           sample
 ========================= ===================================================== ==================
 
-Here s is the number of gradient samples whose z pair spans two bank words,
+The last column gives the numbers of the draw in which the test first caught
+each mutant. Here s is the number of gradient samples whose z pair spans two bank words,
 which the case generator writes to ``straddles.hex``. The eviction headers of
 the residency run now load a brick inside the solid, so a sample that reads a
 slot under refill would cross where it must not.
+
+The far case needs voxels above 48, so the model and the bench read each
+volume a second time with its corner at voxel 154 on every axis. Under
+mutant 5, 4 of its 60 pixels were wrong (depth 0x0040, a crossing at the
+second sample). Under mutant 0, 7 of the 48 paired crossings took one added
+cycle more than a lone crossing with the same s. In the first run the 12
+crossings after four misses each had caught nothing.
+
+The two tests add 155 us of simulated time to the 2,494 us of the eleven
+runs (geometry 193 to 220 us, lights 311 to 439 us). The eleven runs took
+29.7 s together in the bench check of the same tree.
 
 Survivors at the top
 --------------------
@@ -60,7 +83,7 @@ No. Change                                                               Reason
                                                                          gradient. This changes only the timing fields,
                                                                          and no exact figure is known for two crossings
                                                                          in one engine.
-16  ``!writes_engine`` stuck at 1 in config_write                         Every configuration write resends the engine
+17  ``!writes_engine`` stuck at 1 in config_write                         Every configuration write resends the engine
                                                                          packet with unchanged values. Writes drain the
                                                                          top, so only timing changes.
 21  ``u_staging.g_read_sync[4].u_sync.stage1`` never reset                Invisible at the ports. The stage keeps sampling
@@ -77,28 +100,33 @@ Survivors at the partition
 === ==================================================================== ===================================================
 No. Change                                                               Reason
 === ==================================================================== ===================================================
-0   slot 1 term of ``gradient_soon`` stuck at 0                          A march straddle may delay slot 1's first gradient
-                                                                         sample by a cycle. The rays-among-misses test
-                                                                         checks exactly this and was not seen to fail.
-3   bit 2 of ``value + 1`` stuck at 0 on the queue path of hit_data      Acts only on records that waited in the hit
-                                                                         queue, whose exact added cycles the bench cannot
-                                                                         predict.
-4   load lookup left out of slot_looked_up                               A header can then be applied while a new ray
-                                                                         pins the slot. The ray reads the slot before the
-                                                                         refill writes it, then parks and reports again,
-                                                                         so only timing changed in every run seen.
-5   bit 2 of the remainder in staged_split, brick 16                     Acts only on first samples in brick 16 (voxels
-                                                                         178 to 193). The reference model's volumes are
-                                                                         48 voxels wide and hold zeros there.
+3   bit 2 of ``value + 1`` stuck at 0 on the queue path of hit_data       Acts only on records that waited for the hit port.
+                                                                         Status 1 after the lights case read 123 instead
+                                                                         of 124. The specification gives no figure and no
+                                                                         lower bound for that wait, so neither the value
+                                                                         nor its saturation at 127 can be required.
+4   load lookup left out of slot_looked_up                               A header can then be applied in the cycle in
+                                                                         which a new ray's first lookup hits its slot.
+                                                                         Whether a correct engine lets that ray pin the
+                                                                         slot or miss depends on a cycle that the
+                                                                         specification leaves free. Either way the pixel
+                                                                         is right unless the refill writes the words of
+                                                                         the first sample before it is read.
 13  slot 1 keeps the previous hit's iteration maximum                    Every iteration takes exactly 6 cycles, so the
                                                                          previous maximum equals the new one.
-21  ``fill_complete`` never reset                                        A one-cycle pulse that the clock clears during any
+22  ``fill_complete`` never reset                                        A one-cycle pulse that the clock clears during any
                                                                          reset of the specified length.
-23  READY contexts left out of the pins                                  As for 4, the header is applied one sample early,
-                                                                         and that sample still read the old brick in every
-                                                                         run seen.
-25  ``g_context[3].unclamped_q`` never reset                             Loaded with every new ray before it is read.
+24  ``state == CONTEXT_READY`` inverted in the pins                       As for 4, the header is applied one sample early.
+                                                                         A trial test sent a header for the slot of a long
+                                                                         ray that waited for bank cycles behind three
+                                                                         straddling rays, with a solid brick in the
+                                                                         header. Its pixels and miss reports were the same
+                                                                         with and without the mutant, so it was not kept.
+26  ``g_context[3].unclamped_q`` never reset                             Loaded with every new ray before it is read.
 === ==================================================================== ===================================================
 
-Survivors 0, 4 and 23 might be caught by a cycle-accurate model of the bank
-schedule, and 5 by test volumes that reach brick 16. Neither exists yet.
+The control draw's one survivor, 90 (``state == CONTEXT_WAIT`` inverted in
+wait_cycles), is within its bar. Survivors 3, 4 and 24 need figures that the
+specification does not fix: the wait of a record for the hit port, and the
+cycle of a ray's first lookup against that of a header for its slot. A
+cycle-accurate model of the engine could give both.

@@ -9,6 +9,7 @@ module renderer_tb;
   localparam int HEADER_DEPTH = 256;
   localparam int VOLUME_EDGE = 48;
   localparam int VOLUME_SIZE = VOLUME_EDGE * VOLUME_EDGE * VOLUME_EDGE;
+  localparam int FAR_CORNER = 154;
   localparam int PACKET_WORDS = 513;
   localparam int ROB_ENTRIES = 64;
   localparam longint FIFO_WORDS = 512;
@@ -199,9 +200,14 @@ module renderer_tb;
     finish_run();
   endtask
 
-  // fill packet words
+  // fill packet words, with a second copy of each volume from voxel FAR_CORNER on every axis
   function automatic logic [7:0] voxel(bit odd_frame, int x, int y, int z);
     int index;
+    if (x >= FAR_CORNER && y >= FAR_CORNER && z >= FAR_CORNER) begin
+      x -= FAR_CORNER;
+      y -= FAR_CORNER;
+      z -= FAR_CORNER;
+    end
     if (x < 0 || y < 0 || z < 0 || x >= VOLUME_EDGE || y >= VOLUME_EDGE || z >= VOLUME_EDGE)
       return 8'h00;
     index = x + VOLUME_EDGE * (y + VOLUME_EDGE * z);
@@ -882,6 +888,7 @@ module renderer_tb;
 
     load_case(name);
     preload_id = queue_preload();
+    first_ray_cycle = -1;
     measuring = 1'b1;
     send_case_commands(preload_id, 1'b0);
 
@@ -1330,6 +1337,9 @@ module renderer_tb;
           $display("ray %0d among misses: added %0d, wait %0d, %0d straddles", pixel, status_value[1],
                    status_value[2], straddles);
         checked++;
+
+        // the next group starts 0 to 5 cycles later, so that repeated groups meet the bank frame at other phases
+        wait_core(checked % 6);
       end
       pixel++;
     end
@@ -1382,8 +1392,10 @@ module renderer_tb;
       test_isolated("small");
       test_companions("companions");
     end
-    else if (test_name == "geometry")
+    else if (test_name == "geometry") begin
       test_geometry();
+      test_replay("far", 1'b0);
+    end
     else if (test_name == "reset_core")
       test_resets(1'b1, 1'b0);
     else if (test_name == "reset_mem")

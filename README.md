@@ -40,7 +40,7 @@ Figures from the commit named; the runs are listed in runs/index.rst.
 | Placed instances of the top's own | about 15,000 | 63,401 | run t6 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
 | Line and branch coverage | 90% | 99.6% lines, 98.3% branches | sign-off coverage check, a5dfc45 |
-| Mutants caught | 26 of 30 | 26 (top), 22 (partition) | sign-off mutants check, a5dfc45 and df8a563 |
+| Mutants caught | 26 of 30 | 26 (top), 24 (partition) | sign-off mutants check, 5abc5d6, runs/mutants.rst |
 | Static IR drop | 2% partition, 1% top | see runs/index.rst once the sign-off runs report it | |
 
 ## Documents

@@ -9,8 +9,10 @@ set abc_period_ps 8547
 # The strip carries every bus between the partitions along its length, so
 # its rows are sized for the horizontal routing rather than the cells. At
 # 52% (run t6) global routing needed 89% of the strip's horizontal tracks
-# and overflowed around the centre.
-set strip_utilization 0.40
+# and overflowed around the centre. At 40% (run t7) the band below the east
+# staging buffer still overflowed, and the router sent strip nets across
+# the partition beneath it.
+set strip_utilization 0.30
 set die_margin 10.0
 set macro_halo 10.0
 set staging_master RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/settings/backend.tcl
-source flow/repair.tcl
 read_checkpoint cts
 set ::clock_tree_built 1
 read_constraints flow
@@ -76,10 +75,9 @@ foreach check {-setup -hold} {
 # timing repair
 # the cells that repair adds are legalized and their nets routed again
 repair_design
+# rebuffer chains are not removed here, since remove_buffers on a globally
+# routed design crashed in the router's net removal (run p9)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes
-remove_rebuffer_chains
-estimate_parasitics -global_routing
-repair_design
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 global_route -start_incremental

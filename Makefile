@@ -65,9 +65,10 @@ build/$(1)/place.stamp: build/$(1)/global_place.stamp FORCE
 # back end
 # the final stage times each corner in a session of its own after the
 # database, netlist and GDS are written
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.stamp
 route-$(1): build/$(1)/route.stamp
+eco-$(1): build/$(1)/eco.stamp
 final-$(1): build/$(1)/final.stamp
 
 build/$(1)/cts.stamp: build/$(1)/place.stamp FORCE
@@ -77,6 +78,13 @@ build/$(1)/cts.stamp: build/$(1)/place.stamp FORCE
 build/$(1)/route.stamp: build/$(1)/cts.stamp FORCE
 	@$(STAMP) $$@ $$< flow/route.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/route.log flow/route.tcl
+
+# The ECO stage repairs the routed database and routes again what it
+# changed. It is not yet on the way to the final stage, because on the
+# partition of run p8 it left setup and hold worse than it found them.
+build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
+	@$(STAMP) $$@ $$< flow/eco.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
+	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
 
 build/$(1)/final.stamp: build/$(1)/route.stamp FORCE
 	@$(STAMP) $$@ $$< flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) $$($(1)_final_inputs) -- \

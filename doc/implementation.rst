@@ -232,6 +232,38 @@ TopMetal2 belongs to chip power and is not drawn. The strap pitch and width
 are set in the power grid stage to keep each level within its share of the
 IR-drop limit, given in the Integration notes under Power.
 
+Engineering change
+------------------
+
+The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
+database against its own extraction and routes again only what it changed.
+The routed database is extracted in a session of its own with the kit's
+rules, and the one SPEF is read for the slow, typical and fast corners
+under the flow constraints. The edits are made in this order:
+
+1. Clock pins over 150 ps of slew at the typical corner get a buffer at the
+   centre of each group of such pins on a net.
+2. Chains of three or more repair buffers in series, each driving only the
+   next, are taken out.
+3. ``repair_design``, setup repair and hold repair are run. Endpoints that
+   still miss hold get a delay cell where their setup slack allows.
+
+Cells that kept their master are locked while the new and resized cells are
+legalized, so the rest keep their routes. Every net whose pins changed, or
+whose instances moved or changed master, loses its wires and is routed
+again. The router keeps the wires of the other nets.
+
+The edited nets are timed on placement estimates during repair. These match
+the extraction at the median but fall short on long nets that detour around
+the banks, so repair works to slew and capacitance limits 30% below the
+constraints. Antenna repair is not run in this stage.
+
+The stage is not yet on the way to the final stage. On the routed partition
+of run p8 it cleared the clock slew and capacitance misses but left setup
+and hold worse than it found them (Runs, p8e), because the new clock
+buffers' wires and the long address nets extracted well above their
+estimates.
+
 Instance budget
 ---------------
 

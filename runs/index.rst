@@ -20,6 +20,7 @@ p8        ray_engine  df8a563       placement     -0.392    -8.78      n/a   n/a
 p8        ray_engine  df8a563       clock tree    -0.363    -3.35      met   n/a      n/a   43,675            63.1%
 p8        ray_engine  df8a563       global route  -1.219    -69.69     -0.07 0        n/a   n/a               n/a
 p8        ray_engine  df8a563       routed, STA   -1.654    -162.7     -0.13 0        0     44,640            n/a
+p8e       ray_engine  df8a563       ECO, flow STA -1.304    -91.72     -0.42 0        0     45,086            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -38,6 +39,7 @@ Records
 - ``p4-partition-reset.rst``: the partition's reset input and the one-adder lerps.
 - ``mutants.rst``: survivors of the mutation check at both levels.
 - ``p8-partition-backend.rst``: the partition through routing to GDS.
+- ``p8e-partition-eco.rst``: the first ECO round on the routed partition.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.

@@ -1,0 +1,30 @@
+# clock slew
+# Sign-off holds clock pins to 150 ps of slew at the typical corner. A group
+# of pins over it gets a buffer when they lie within clock_slew_cluster um
+# of each other.
+set clock_slew_limit 0.15
+set clock_slew_corner typ
+set clock_slew_buffer sg13g2_buf_8
+set clock_slew_cluster 150
+
+# buffer chains
+set chain_buffer_names {^(rebuffer|buffer)[0-9]+$}
+set chain_length 3
+
+# hold
+# a delay cell goes only where it leaves at least hold_setup_reserve ns of
+# setup slack
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set hold_setup_reserve 1.0
+
+# electrical repair
+# The nets that repair edits are estimated from placement. Over all nets the
+# estimate is within 6% of the extracted wire capacitance at the median, but
+# one net in ten above 50 fF extracts at 1.9 times its estimate or more (a
+# bank address net at 3.1 times). Repair therefore works to limits 30% below
+# the constraints.
+set eco_slew_margin 30
+set eco_cap_margin 30
+
+# detailed route
+set route_attempts 3

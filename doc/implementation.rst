@@ -34,15 +34,17 @@ area, with scan flops and tie cells counted as in the partition:
    strip height = 10 um + (cell area / strip utilization + 2 x (buffer width + 20 um) x (buffer height + 10 um)) / die width
 
 The second term is the area that the two buffers and their halos take from
-the strip's rows. At a strip utilization of 52%, as in the partition, run t6
-gave a strip of 382 um, and its global routing did not converge. The strip
-carries every bus between the partitions along its length, and the demand on
-its horizontal layers (Metal3 and Metal5) was 89% of their capacity, with the
-overflow around the centre. The strip is therefore sized at 40% starting
-utilization. With the 985,100 um2 of cells of run t7 this gives a strip of
-473 um and a die of 6,028 x 1,753.92 um. Two passes of global routing left
-311,191 overflowing edges on run t6's clock tree database and 6,608 on run
-t7's placed design.
+the strip's rows. The strip carries every bus between the partitions along
+its length, so its size is set by the demand on its horizontal layers
+(Metal3 and Metal5) and not by its cells. At 52%, as in the partition, run
+t6 gave a strip of 382 um, the demand was 89% of the horizontal capacity,
+and global routing did not converge. At 40% (run t7, 473 um) 15 passes
+left 14,894 overflowing edges, most of them in the band below the east
+staging buffer, where the buffer leaves only Metal5 over half the strip's
+height, and half of them as strip nets that the router had sent across
+``engine_2``. The strip is therefore sized at 30% starting utilization.
+With the 985,100 um2 of cells of run t8 this gives a strip of 609 um and
+a die of 6,028 x 1,890 um (aspect 3.19).
 
 Each engine has 335 signal ports besides its clock, reset and scan ports,
 and 67 of them (fill data, valid, header and abort) can be shared by all
@@ -322,8 +324,11 @@ Figure                              Planned             Measured (run in runs/in
 ``ray_engine`` routed instances     16,000              44,640 without fillers (p8)
 top's own placed instances          15,000              57,298 (t2)
 top's own placed instances          15,000              63,401 (t6)
+top's own placed instances          15,000              63,166 (t8)
 die                                 5,340 x 1,370 um    6,028 x 1,565 um (t2)
 die                                 5,340 x 1,370 um    6,028 x 1,663.2 um, strip at 52% (t6)
+die                                 5,340 x 1,370 um    6,028 x 1,753.92 um, strip at 40% (t7)
+die                                 5,340 x 1,370 um    6,028 x 1,890 um, strip at 30% (t8)
 =================================== =================== ================================
 
 ``WEIGHT_WIDTH`` was set to 6, the nearest accepted value to the budget,

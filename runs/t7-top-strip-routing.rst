@@ -46,3 +46,31 @@ hold at the fast corner on 1,394 endpoints. The partition clock pins were
 advanced by 3.122 ns at the slow corner (3.075 ns wanted) and 1.324 ns at
 the fast corner (1.478 ns wanted), with input hold slack of 0.824 ns and
 0.169 ns.
+
+Global routing
+--------------
+
+With the partition's layer adjustments the router was still in its
+overflow passes after 35 minutes (17 of 30), and the run was stopped. The
+top then got adjustments of its own (Metal2 0.5, Metal3 0.3, Metal4 and
+Metal5 0.1) and 15 passes, with what overflow is left handed to the
+detailed router. The clock tree stage was run again for the changed
+settings file and gave the same figures. After 15 passes 14,894 edges
+overflowed:
+
+::
+
+   ('Horizontal', 'partition', capacity 0) 6921
+   ('Horizontal', 'strip')                 6491
+   ('Vertical', 'partition', capacity 0)    738
+   ('Vertical', 'strip')                    744
+
+Most of the strip's overflow lay between x = 3,000 and 3,750 um and
+y = 1,300 and 1,700 um, the band below the east staging buffer, which
+leaves only Metal5 over the upper half of the strip there. The overflow
+over the partitions came from strip nets of that band (``net14129`` from
+x = 3,025 to 3,884 um at y = 1,308 um, for one) that the router had sent
+across ``engine_2`` at mid-height, where it has no capacity. Timing at
+global route was -0.702 ns before repair. The run's incremental global
+route after repair ran for 40 minutes without ending and was stopped. The
+strip was then sized at 30% (run t8).

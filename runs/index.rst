@@ -21,6 +21,8 @@ p8        ray_engine  df8a563       clock tree    -0.363    -3.35      met   n/a
 p8        ray_engine  df8a563       global route  -1.219    -69.69     -0.07 0        n/a   n/a               n/a
 p8        ray_engine  df8a563       routed, STA   -1.654    -162.7     -0.13 0        0     44,640            n/a
 p8e       ray_engine  df8a563       ECO, flow STA -1.304    -91.72     -0.42 0        0     45,086            n/a
+p9        ray_engine  9492bbb       placement     -0.275    -6.50      n/a   n/a      n/a   40,394            56.8%
+p9        ray_engine  9492bbb       routed, STA   -1.878    -491.4     -0.41 0        0     46,086            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -30,6 +32,10 @@ t6        renderer    5abc5d6       placement     -0.308    -0.46      n/a   n/a
 t6        renderer    5abc5d6       clock tree    -2.102    -200.1     met   n/a      n/a   72,329            69.9%
 t7        renderer    2f78d0c       placement     -0.310    -0.77      n/a   n/a      n/a   63,038            45.6%
 t7        renderer    2f78d0c       clock tree    -0.237    -0.69      met   n/a      n/a   71,184            53.4%
+t7        renderer    2f78d0c       global route  -0.702    -35.0      -0.19 14,894   n/a   n/a               n/a
+t8        renderer    56e9c53       placement     -0.237    -0.49      n/a   n/a      n/a   63,166            34.2%
+t8        renderer    56e9c53       clock tree    -0.229    -0.84      met   n/a      n/a   70,311            39.3%
+t8        renderer    4cd7f5c       global route  -0.572    -21.2      -0.21 280      n/a   n/a               n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -40,6 +46,8 @@ Records
 - ``mutants.rst``: survivors of the mutation check at both levels.
 - ``p8-partition-backend.rst``: the partition through routing to GDS.
 - ``p8e-partition-eco.rst``: the first ECO round on the routed partition.
+- ``p9-partition-second-pass.rst``: the partition's second pass and whole sign-off run.
+- ``t8-top-route-stop.rst``: the top's routing stopped after timing repair.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.

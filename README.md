@@ -12,12 +12,14 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
 ![ray_engine after routing](runs/ray_engine_final.png)
 
-The design is **not signed off**. Both levels are placed at 117 MHz within
-about 5% of the period at the slow corner. The partition has been routed to
-GDS and has had its first whole sign-off run; its routed timing still misses
-(setup -1.261 ns, hold -0.159 ns) and no ECO stage exists yet. The top has a
-clock tree but no routed database, and both levels are well over their
-planned sizes. Open items stand in signoff/pending.
+The design is **not signed off**. The partition has been routed to GDS twice
+and has had two whole sign-off runs. In the second (run p9) DRC, LVS and
+crossings pass, while setup (-1.878 ns), hold, bank pin slew, clock slew and
+antennas still fail. The top has been placed and given its clock tree at
+117 MHz within 0.24 ns, but its routing has not yet completed (run t8), so
+it has no GDS or whole sign-off run. An ECO stage exists (`make eco-LEVEL`)
+but is kept off the way to the final stage until it improves timing. The
+RTL is not yet frozen. Open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -31,13 +33,13 @@ Figures from the commit named; the runs are listed in runs/index.rst.
 | Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, df8a563 |
 | `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.392 ns | run p8, df8a563 |
 | `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.308 ns | run t6, 5abc5d6 |
-| `clk_core` 117 MHz, partition, routed and extracted | no violation | setup -1.261 ns, hold -0.159 ns (fast) | run p8, df8a563 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -1.878 ns, hold -0.407 ns | run p9, 9492bbb |
 | Starting utilization, partition | 52% | 51.8% | run p8 |
-| Starting utilization, top strip | 52% | 51.6% | run t6 |
-| Die | fixed at RTL freeze | 6,028 x 1,663.2 um (not frozen) | run t6 |
+| Starting utilization, top strip | sized for routing (30%) | 30.1% | run t8 |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (not frozen, not yet routed) | run t8 |
 | Channels between partitions | at most 40 um | 40 um | run t6 |
 | Placed instances per engine | about 16,000 | 40,305 | run p8 |
-| Placed instances of the top's own | about 15,000 | 63,401 | run t6 |
+| Placed instances of the top's own | about 15,000 | 63,166 | run t8 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
 | Line and branch coverage | 90% | 99.6% lines, 98.3% branches | sign-off coverage check, a5dfc45 |
 | Mutants caught | 26 of 30 | 26 (top), 24 (partition) | sign-off mutants check, 5abc5d6, runs/mutants.rst |

@@ -82,9 +82,16 @@ repair_timing -hold -hold_margin $hold_margin
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+# as in the first global route, overflow left here goes to the detailed
+# router; without -allow_congestion the incremental route stops the stage
+# (GRT-0232 in run t8)
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/global_route_repair_summary.rpt "global route, after repair"
+# the repaired, globally routed database is kept for diagnosis and for
+# judging changes before detailed routing
+write_checkpoint global_route
 
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations

@@ -83,9 +83,11 @@ global_connect
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 # as in the first global route, overflow left here goes to the detailed
-# router; without -allow_congestion the incremental route stops the stage
-# (GRT-0232 in run t8)
-global_route -end_incremental -allow_congestion \
+# router. Without -allow_congestion the incremental route stops the stage
+# (GRT-0232 in run t8), and without -congestion_iterations it and the
+# antenna repair after it take the router's default of 50 passes, about an
+# hour each at the top.
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/global_route_repair_summary.rpt "global route, after repair"

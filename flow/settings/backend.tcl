@@ -36,7 +36,9 @@ set route_layer_adjustments [dict get {
 } $level]
 set congestion_iterations [dict get {ray_engine 30 renderer 15} $level]
 set antenna_cell sg13g2_antennanp
-set antenna_iterations 3
+# each round of antenna repair routes the design again incrementally, which
+# takes about 20 minutes in the top's congested strip
+set antenna_iterations [dict get {ray_engine 3 renderer 1} $level]
 set route_end_iteration 64
 
 # finishing

@@ -96,8 +96,10 @@ write_slack_summary $out/reports/global_route_repair_summary.rpt "global route, 
 write_checkpoint global_route
 
 # antennas
-repair_antennas $antenna_cell -iterations $antenna_iterations
-global_connect
+if {$antenna_iterations > 0} {
+  repair_antennas $antenna_cell -iterations $antenna_iterations
+  global_connect
+}
 check_placement -verbose
 
 # detailed route

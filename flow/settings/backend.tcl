@@ -36,9 +36,10 @@ set route_layer_adjustments [dict get {
 } $level]
 set congestion_iterations [dict get {ray_engine 30 renderer 15} $level]
 set antenna_cell sg13g2_antennanp
-# each round of antenna repair routes the design again incrementally, which
-# takes about 20 minutes in the top's congested strip
-set antenna_iterations [dict get {ray_engine 3 renderer 1} $level]
+# Each round of antenna repair routes the design again incrementally. In the
+# top's congested strip one round had not ended after 28 minutes (run t9b),
+# so the top is routed without it and its antenna faults are left to an ECO.
+set antenna_iterations [dict get {ray_engine 3 renderer 0} $level]
 set route_end_iteration 64
 
 # finishing

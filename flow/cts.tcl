@@ -120,6 +120,44 @@ foreach {master_name pin_name advance} $early_clock_pins {
   lappend groups [dict create name [string map {/ _} ${master_name}_$pin_name] clock $clock pins $pins advance $advance]
 }
 
+# tree blockages
+# The tree builder keeps its buffers off the macros but not off their halos,
+# and the 1.8 um seam between banks 1 and 2 lies outside both. The centre of
+# every tree that spans the partition falls in that seam, and legalizing
+# moved those buffers up to 215 um into the channels (run p9). Each macro
+# with its halo is therefore blocked while the trees are built, with boxes
+# that touch merged into one.
+proc macro_keepouts {halo} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $boxes] && !$merged} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $boxes] && !$merged} {incr j} {
+        lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+        lassign [lindex $boxes $j] bx0 by0 bx1 by1
+        if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+          set boxes [lreplace $boxes $j $j]
+          set boxes [lreplace $boxes $i $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+            [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]]
+          set merged 1
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set tree_blockages {}
+foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
+  lappend tree_blockages [odb::dbBlockage_create $block {*}$box]
+}
+
 # clock trees
 # The tree is built without non-default rules. With the wider spacing the
 # global router detoured a gated net through the crowded bank channels
@@ -129,6 +167,52 @@ set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none]
 clock_tree_synthesis {*}$cts_args
+foreach blockage $tree_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# clock fanout
+# Where the lower levels of a small tree are too short to be buffered, one
+# tree buffer drives every leaf buffer below it (16 on queue_clk in run p9).
+# Such a buffer gets copies beside it on the same input, each taking an
+# equal share of the loads in order along the longer side of their spread.
+proc split_clock_drivers {limit} {
+  set copies 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+    if {[llength $loads] <= $limit} continue
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $loads]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [format "%s_split_%d" [$inst getName] $group]
+      set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+      $copy setLocation {*}[$inst getLocation]
+      $copy setOrient [$inst getOrient]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [$input getNet]
+      set output [odb::dbNet_create $::block $name]
+      $output setSigType CLOCK
+      [$copy findITerm X] connect $output
+      foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr copies
+    }
+  }
+  puts "clock fanout: $copies buffer copies"
+}
+split_clock_drivers $clock_fanout_limit
 
 set ::clock_tree_built 1
 read_constraints flow

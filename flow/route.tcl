@@ -74,7 +74,8 @@ foreach check {-setup -hold} {
 
 # timing repair
 # the cells that repair adds are legalized and their nets routed again
-repair_design
+set design_margins [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin]
+repair_design {*}$design_margins
 # rebuffer chains are not removed here, since remove_buffers on a globally
 # routed design crashed in the router's net removal (run p9)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes
@@ -89,6 +90,21 @@ detailed_placement -max_displacement {2000 400}
 # hour each at the top.
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# second repair
+# Nets that setup repair adds are timed on straight-line estimates until
+# they are routed, and the router takes those that reach bank 1 from channel
+# B around banks 1 and 2. In run p9 such a net loaded A_ADDR[3] with 0.54 pF
+# against 0.12 pF estimated, and its slew there was 1.49 ns against the
+# bank's 0.595 ns. The design is therefore repaired again on its routes.
+repair_design {*}$design_margins
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $out/reports/route_congestion_second_repair.rpt
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/global_route_repair_summary.rpt "global route, after repair"
 # the repaired, globally routed database is kept for diagnosis and for

@@ -4,7 +4,11 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# at 100 um the partition's register arrivals spread over 1.88 ns, at
+# 150 um over 1.67 ns, and at 200 um the tree's lower levels drove up to 32
+# loads
+set cts_buffer_distance 150
+set clock_fanout_limit 8
 set cts_setup_repair_passes 10
 set setup_margin 0.05
 set hold_margin 0.05
@@ -35,6 +39,11 @@ set route_layer_adjustments [dict get {
   renderer {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 } $level]
 set congestion_iterations [dict get {ray_engine 30 renderer 15} $level]
+# Repair at global route keeps a margin under every slew and load limit for
+# the routed wires. In run p9 the A_DOUT nets had passed that repair, and
+# once routed they loaded the bank outputs with up to 92 fF against 64 fF.
+set route_slew_margin 30
+set route_cap_margin 30
 set antenna_cell sg13g2_antennanp
 # Each round of antenna repair routes the design again incrementally. In the
 # top's congested strip one round had not ended after 28 minutes (run t9b),

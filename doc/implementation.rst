@@ -44,7 +44,8 @@ staging buffer, where the buffer leaves only Metal5 over half the strip's
 height, and half of them as strip nets that the router had sent across
 ``engine_2``. The strip is therefore sized at 30% starting utilization.
 With the 985,100 um2 of cells of run t8 this gives a strip of 609 um and
-a die of 6,028 x 1,890 um (aspect 3.19).
+a die of 6,028 x 1,890 um (aspect 3.19). That outline routed (run t9) and was fixed
+at RTL freeze (RTL freeze in the specification).
 
 Each engine has 335 signal ports besides its clock, reset and scan ports,
 and 67 of them (fill data, valid, header and abort) can be shared by all
@@ -178,6 +179,18 @@ port registers balanced. Without it the partition inputs fall about 0.7 ns
 short of hold. The insertion delay will be known after the partition's first
 clock tree run. The partition's port budgets follow from the top's paths
 after its first placement and are then added to the specification.
+
+The trees are built with a buffer every 150 um and leaf clusters of at most
+8 sinks within 60 um. While they are built, every macro and its halo is
+blocked, with touching blockages merged. Otherwise the tree builder, which
+keeps its buffers off the macros but not off their halos, puts the centre of
+each partition-wide tree in the 1.8 um seam between banks 1 and 2, and
+legalization moves those buffers up to 215 um into the channels (run p9).
+The tree builder clusters the sinks of a net only above 200 sinks, so the
+gated nets, which have at most 169, get no leaf clusters, and their leaf
+buffers stand 114 to 161 um from their sinks on average. A tree buffer that
+still drives more than 8 loads after the tree is built is split into copies
+beside it.
 
 ``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
 the write ports of both staging buffers, the write pointer and word counter,

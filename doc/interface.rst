@@ -11,30 +11,30 @@ Top-level ports
 
 Every port is registered directly behind its pin.
 
-================== ====== ========= ======== =========================================
-Port               Dir    Width     Clock    Description
-================== ====== ========= ======== =========================================
-``clk_core``       in     1                  core clock, 117 MHz
-``clk_mem``        in     1                  memory clock, 100 MHz, asynchronous
-``rst_core_n``     in     1         async    core reset, active low
-``rst_mem_n``      in     1         async    memory reset, active low
-``cmd_valid``      in     1         core     command valid
-``cmd_ready``      out    1         core     command ready
-``cmd_data``       in     64        core     command word
-``fill_valid``     in     1         mem      fill word valid
-``fill_ready``     out    1         mem      fill word ready
-``fill_data``      in     64        mem      fill word
-``fill_miss_valid`` out   1         mem      brick miss report valid
-``fill_miss_ready`` in    1         mem      brick miss report ready
-``fill_miss_data`` out    19        mem      brick miss report
-``pix_valid``      out    1         core     pixel valid
-``pix_ready``      in     1         core     pixel ready
-``pix_data``       out    32        core     intensity [31:16], depth [15:0]
-``scan_en``        in     1                  scan shift enable
-``scan_mode``      in     1                  scan mode, bypasses reset synchronizers
-``scan_in``        in     24                 scan chain inputs
-``scan_out``       out    24                 scan chain outputs
-================== ====== ========= ======== =========================================
+=================== ====== ========= ======== =========================================
+Port                Dir    Width     Clock    Description
+=================== ====== ========= ======== =========================================
+``clk_core``        in     1                  core clock, 117 MHz
+``clk_mem``         in     1                  memory clock, 100 MHz, asynchronous
+``rst_core_n``      in     1         async    core reset, active low
+``rst_mem_n``       in     1         async    memory reset, active low
+``cmd_valid``       in     1         core     command valid
+``cmd_ready``       out    1         core     command ready
+``cmd_data``        in     64        core     command word
+``fill_valid``      in     1         mem      fill word valid
+``fill_ready``      out    1         mem      fill word ready
+``fill_data``       in     64        mem      fill word
+``fill_miss_valid`` out    1         mem      brick miss report valid
+``fill_miss_ready`` in     1         mem      brick miss report ready
+``fill_miss_data``  out    19        mem      brick miss report
+``pix_valid``       out    1         core     pixel valid
+``pix_ready``       in     1         core     pixel ready
+``pix_data``        out    32        core     intensity [31:16], depth [15:0]
+``scan_en``         in     1                  scan shift enable
+``scan_mode``       in     1                  scan mode, bypasses reset synchronizers
+``scan_in``         in     24                 scan chain inputs
+``scan_out``        out    24                 scan chain outputs
+=================== ====== ========= ======== =========================================
 
 A transfer happens on every rising clock edge at which both valid and ready
 are high. Valid must not depend on ready. Once valid is asserted, the data
@@ -98,40 +98,40 @@ Values are two's complement where signed. Bits above the stated width are
 ignored. Every register resets to zero. Writes to other addresses are
 ignored.
 
-======= ============== ===== ======= ============================================
-Address Name           Width Format  Meaning
-======= ============== ===== ======= ============================================
-0x00    origin_x       26    s9.16   camera origin, x
-0x01    origin_y       26    s9.16   camera origin, y
-0x02    origin_z       26    s9.16   camera origin, z
-0x03    step_u_x       20    s3.16   origin step per pixel column, x
-0x04    step_u_y       20    s3.16   origin step per pixel column, y
-0x05    step_u_z       20    s3.16   origin step per pixel column, z
-0x06    step_v_x       20    s3.16   origin step per pixel row, x
-0x07    step_v_y       20    s3.16   origin step per pixel row, y
-0x08    step_v_z       20    s3.16   origin step per pixel row, z
-0x09    dir_x          18    s1.16   ray step vector, x, at most 1.0 in magnitude
-0x0A    dir_y          18    s1.16   ray step vector, y
-0x0B    dir_z          18    s1.16   ray step vector, z
-0x0C    recip_x        24    s15.8   steps per voxel along x, ignored where dir_x is 0
-0x0D    recip_y        24    s15.8   steps per voxel along y
-0x0E    recip_z        24    s15.8   steps per voxel along z
-0x0F    bound_lo_x     24    u8.16   lower volume bound, x
-0x10    bound_lo_y     24    u8.16   lower volume bound, y
-0x11    bound_lo_z     24    u8.16   lower volume bound, z
-0x12    bound_hi_x     24    u8.16   upper volume bound, x
-0x13    bound_hi_y     24    u8.16   upper volume bound, y
-0x14    bound_hi_z     24    u8.16   upper volume bound, z
-0x15    threshold      12    u8.4    surface threshold
-0x16    max_samples    10    integer largest number of march samples per ray
-0x17    tile_shift     3     integer tile width is 2^tile_shift pixels, 0 to 5
-0x18    ambient        16    integer ambient intensity
-0x19    material       16            diffuse weight kd ``[7:0]``, specular weight ks ``[15:8]``
-0x1A    background     16    integer intensity of a pixel whose ray misses
+======= ============== ===== ======== ============================================
+Address Name           Width Format   Meaning
+======= ============== ===== ======== ============================================
+0x00    origin_x       26    s9.16    camera origin, x
+0x01    origin_y       26    s9.16    camera origin, y
+0x02    origin_z       26    s9.16    camera origin, z
+0x03    step_u_x       20    s3.16    origin step per pixel column, x
+0x04    step_u_y       20    s3.16    origin step per pixel column, y
+0x05    step_u_z       20    s3.16    origin step per pixel column, z
+0x06    step_v_x       20    s3.16    origin step per pixel row, x
+0x07    step_v_y       20    s3.16    origin step per pixel row, y
+0x08    step_v_z       20    s3.16    origin step per pixel row, z
+0x09    dir_x          18    s1.16    ray step vector, x, at most 1.0 in magnitude
+0x0A    dir_y          18    s1.16    ray step vector, y
+0x0B    dir_z          18    s1.16    ray step vector, z
+0x0C    recip_x        24    s15.8    steps per voxel along x, ignored where dir_x is 0
+0x0D    recip_y        24    s15.8    steps per voxel along y
+0x0E    recip_z        24    s15.8    steps per voxel along z
+0x0F    bound_lo_x     24    u8.16    lower volume bound, x
+0x10    bound_lo_y     24    u8.16    lower volume bound, y
+0x11    bound_lo_z     24    u8.16    lower volume bound, z
+0x12    bound_hi_x     24    u8.16    upper volume bound, x
+0x13    bound_hi_y     24    u8.16    upper volume bound, y
+0x14    bound_hi_z     24    u8.16    upper volume bound, z
+0x15    threshold      12    u8.4     surface threshold
+0x16    max_samples    10    integer  largest number of march samples per ray
+0x17    tile_shift     3     integer  tile width is 2^tile_shift pixels, 0 to 5
+0x18    ambient        16    integer  ambient intensity
+0x19    material       16             diffuse weight kd ``[7:0]``, specular weight ks ``[15:8]``
+0x1A    background     16    integer  intensity of a pixel whose ray misses
 0x1B    view           30    3 x s1.8 normal used for a zero gradient: x ``[9:0]``, y ``[19:10]``, z ``[29:20]``
 0x40+2e light_dir(e)   32    3 x s1.8 light direction of entry e (0 to 15): x ``[9:0]``, y ``[19:10]``, z ``[29:20]``, enable ``[31]``
 0x41+2e light_half(e)  30    3 x s1.8 half vector of entry e: x ``[9:0]``, y ``[19:10]``, z ``[29:20]``
-======= ============== ===== ======= ============================================
+======= ============== ===== ======== ============================================
 
 The bounds must satisfy 2.0 <= bound_lo < bound_hi <= 250.0 on every axis.
 The software keeps every component of the step vector within +-1.0 and

@@ -59,6 +59,8 @@ proc buffered_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
+    # antenna diodes beside the partition pins carry no logic
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend found {*}[buffered_loads [[$inst findITerm X] getNet]]
     } else {

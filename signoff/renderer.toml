@@ -45,3 +45,19 @@ scheme = "reset"
 from = ["rst_core_n", "rst_mem_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-stage synchronizers in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_miss.g_read_sync[*].u_sync.d_reg", "u_miss.g_write_sync[*].u_sync.d_reg", "u_staging.g_read_sync[*].u_sync.d_reg", "u_staging.g_write_sync[*].u_sync.d_reg"]
+reason = "Gray-coded read and write pointers of the miss report FIFO and the staging buffer, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_released_reg", "mem_released_reg"]
+reason = "each side's reset release flag, taken into the other clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_miss.g_entry[*].q[*]_reg"]
+to = ["fill_miss_data[*]_reg"]
+reason = "miss report FIFO entries, read in clk_mem only once the synchronized write pointer shows them written"

@@ -44,8 +44,7 @@ staging buffer, where the buffer leaves only Metal5 over half the strip's
 height, and half of them as strip nets that the router had sent across
 ``engine_2``. The strip is therefore sized at 30% starting utilization.
 With the 985,100 um2 of cells of run t8 this gives a strip of 609 um and
-a die of 6,028 x 1,890 um (aspect 3.19). That outline routed (run t9) and was fixed
-at RTL freeze (RTL freeze in the specification).
+a die of 6,028 x 1,890 um (aspect 3.19). That outline routed (run t9).
 
 Each engine has 335 signal ports besides its clock, reset and scan ports,
 and 67 of them (fill data, valid, header and abort) can be shared by all

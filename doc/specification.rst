@@ -187,16 +187,16 @@ Ray engine
 Units
 ~~~~~
 
-==================== ====================================================
-Unit                 Function
-==================== ====================================================
-ray marcher          eight ray contexts, bank-cycle scheduler, step along the ray
-brick tags           four tags with frame number, slot pins, park and retry, miss reports
-brick cache          four ``bank_ram``, fill gather and writes, registered read, z-pair select
-trilinear interpolator seven lerps of ``WEIGHT_WIDTH``-bit weights
-threshold detector   crossing compare, two refinement slots, six iterations each
-gradient unit        six samples, differences, hit record
-==================== ====================================================
+======================= =========================================================================
+Unit                    Function
+======================= =========================================================================
+ray marcher             eight ray contexts, bank-cycle scheduler, step along the ray
+brick tags              four tags with frame number, slot pins, park and retry, miss reports
+brick cache             four ``bank_ram``, fill gather and writes, registered read, z-pair select
+trilinear interpolator  seven lerps of ``WEIGHT_WIDTH``-bit weights
+threshold detector      crossing compare, two refinement slots, six iterations each
+gradient unit           six samples, differences, hit record
+======================= =========================================================================
 
 Bank word layout
 ~~~~~~~~~~~~~~~~
@@ -329,31 +329,31 @@ fill, rays, hits            5.0 ns         5.0 ns
 scan ports (scan_shift)     10.0 ns        10.0 ns
 =========================== ============== ==============
 
-================== ==== ===== ====================================================
-Port               Dir  Width Description
-================== ==== ===== ====================================================
-``clk_core``       in   1     core clock
-``rst_core_n``     in   1     core reset, released through the engine's own ``sync_cell``
-``fill_valid``     in   1     fill word valid
-``fill_header``    in   1     the word is a header
-``fill_data``      in   64    fill word
-``fill_abort``     in   1     discard any pending header and partial brick
-``fill_accept``    out  1     one-cycle pulse, a header was applied
-``fill_credit``    out  1     one-cycle pulse, one group was written
-``fill_miss_valid`` out 1     miss report valid
-``fill_miss_ready`` in  1     miss report ready
-``fill_miss_data`` out  17    frame number [16:15], brick z, y, x [14:0]
-``ray_valid``      in   1     ray packet valid
-``ray_ready``      out  1     ray packet ready
-``ray_data``       in   162   ray packet
-``hit_valid``      out  1     hit record valid
-``hit_ready``      in   1     hit record ready
-``hit_data``       out  81    hit record
-``scan_en``        in   1     scan shift enable
-``scan_mode``      in   1     scan mode
-``scan_in``        in   4     scan chain inputs
-``scan_out``       out  4     scan chain outputs
-================== ==== ===== ====================================================
+=================== ==== ===== ====================================================
+Port                Dir  Width Description
+=================== ==== ===== ====================================================
+``clk_core``        in   1     core clock
+``rst_core_n``      in   1     core reset, released through the engine's own ``sync_cell``
+``fill_valid``      in   1     fill word valid
+``fill_header``     in   1     the word is a header
+``fill_data``       in   64    fill word
+``fill_abort``      in   1     discard any pending header and partial brick
+``fill_accept``     out  1     one-cycle pulse, a header was applied
+``fill_credit``     out  1     one-cycle pulse, one group was written
+``fill_miss_valid`` out  1     miss report valid
+``fill_miss_ready`` in   1     miss report ready
+``fill_miss_data``  out  17    frame number [16:15], brick z, y, x [14:0]
+``ray_valid``       in   1     ray packet valid
+``ray_ready``       out  1     ray packet ready
+``ray_data``        in   162   ray packet
+``hit_valid``       out  1     hit record valid
+``hit_ready``       in   1     hit record ready
+``hit_data``        out  81    hit record
+``scan_en``         in   1     scan shift enable
+``scan_mode``       in   1     scan mode
+``scan_in``         in   4     scan chain inputs
+``scan_out``        out  4     scan chain outputs
+=================== ==== ===== ====================================================
 
 Ray packet (``ray_data``):
 

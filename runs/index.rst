@@ -23,6 +23,9 @@ p8        ray_engine  df8a563       routed, STA   -1.654    -162.7     -0.13 0  
 p8e       ray_engine  df8a563       ECO, flow STA -1.304    -91.72     -0.42 0        0     45,086            n/a
 p9        ray_engine  9492bbb       placement     -0.275    -6.50      n/a   n/a      n/a   40,394            56.8%
 p9        ray_engine  9492bbb       routed, STA   -1.878    -491.4     -0.41 0        0     46,086            n/a
+p10       ray_engine  5abc5d6       clock tree    -0.856    -10.57     -0.02 n/a      n/a   n/a               n/a
+p10       ray_engine  5abc5d6       global route  -1.398    -21.78     met   0        n/a   n/a               n/a
+p10       ray_engine  5abc5d6       routed, STA   -1.964    -219.1     -0.04 0        0     44,799            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -36,6 +39,8 @@ t7        renderer    2f78d0c       global route  -0.702    -35.0      -0.19 14,
 t8        renderer    56e9c53       placement     -0.237    -0.49      n/a   n/a      n/a   63,166            34.2%
 t8        renderer    56e9c53       clock tree    -0.229    -0.84      met   n/a      n/a   70,311            39.3%
 t8        renderer    4cd7f5c       global route  -0.572    -21.2      -0.21 280      n/a   n/a               n/a
+t9        renderer    14b781e       global route  -0.570    -1.36      -0.12 280      n/a   n/a               n/a
+t9        renderer    14b781e       routed, STA   -3.097    -109.3     -0.10 n/a      0     72,253            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -48,6 +53,8 @@ Records
 - ``p8e-partition-eco.rst``: the first ECO round on the routed partition.
 - ``p9-partition-second-pass.rst``: the partition's second pass and whole sign-off run.
 - ``t8-top-route-stop.rst``: the top's routing stopped after timing repair.
+- ``t9-top-routed.rst``: the top routed, without antenna repair.
+- ``p10-partition-clock-tree.rst``: the partition's clock trees kept out of the bank seam.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
@@ -70,6 +77,11 @@ met, and the top's TNS fell from -3,099.9 to -33.65 ns.
 The routed row of p8 gives the sign-off command's figures (setup at the slow
 corner, hold at the fast corner, router violations). The flow's own timing
 of the same database read -1.221 ns of setup and -0.159 ns of hold.
+
+The routed rows of p10 and t9 give the sign-off command's figures in the
+same way. Run t9's hold at the slow corner is -0.383 ns, and the flow's own
+timing of its final database read -2.233 ns of setup. Run p10's clock tree
+row gives hold at the fast corner.
 
 Run t5 left the top's worst paths on the command decoder's counters, which
 5abc5d6 steps from sums taken ahead of the allocation. Run t6 on that RTL

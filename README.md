@@ -10,16 +10,21 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![ray_engine after routing](runs/ray_engine_final.png)
+![ray_engine after routing, run p10](runs/ray_engine_final.png)
 
-The design is **not signed off**. The partition has been routed to GDS twice
-and has had two whole sign-off runs. In the second (run p9) DRC, LVS and
-crossings pass, while setup (-1.878 ns), hold, bank pin slew, clock slew and
-antennas still fail. The top has been placed and given its clock tree at
-117 MHz within 0.24 ns, but its routing has not yet completed (run t8), so
-it has no GDS or whole sign-off run. An ECO stage exists (`make eco-LEVEL`)
-but is kept off the way to the final stage until it improves timing. The
-RTL is not yet frozen. Open items stand in signoff/pending.
+![renderer after routing, run t9](runs/renderer_final.png)
+
+The design is **not signed off**. Both levels have been routed to GDS and
+have had a whole sign-off run. The partition's latest run (p10) passes DRC,
+LVS, crossings, IR drop and port skew, while setup (-1.964 ns), hold at the
+fast corner (-0.044 ns), clock slew at the typical corner, bank pin slew
+and load, antennas and mutants fail. The top (run t9, with the partition
+of run p8 inside) routed with no router violations, and its sign-off run
+fails setup (-3.097 ns), hold, slew, clock slew, antennas, the register
+comparison with the RTL and the gate-level bench on one random start
+state. The RTL is not yet frozen, because these runs still call for changes
+to the top's assertions or bench and possibly to the partition's logic.
+Open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -33,17 +38,18 @@ Figures from the commit named; the runs are listed in runs/index.rst.
 | Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, df8a563 |
 | `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.392 ns | run p8, df8a563 |
 | `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.308 ns | run t6, 5abc5d6 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -1.878 ns, hold -0.407 ns | run p9, 9492bbb |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -1.964 ns, hold -0.044 ns | run p10, c2d505d |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -3.097 ns, hold -0.383 ns | run t9, 14b781e |
 | Starting utilization, partition | 52% | 51.8% | run p8 |
 | Starting utilization, top strip | sized for routing (30%) | 30.1% | run t8 |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um (not frozen, not yet routed) | run t8 |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um, routed (not frozen) | run t9 |
 | Channels between partitions | at most 40 um | 40 um | run t6 |
-| Placed instances per engine | about 16,000 | 40,305 | run p8 |
-| Placed instances of the top's own | about 15,000 | 63,166 | run t8 |
+| Placed instances per engine | about 16,000 | 44,799 | run p10 |
+| Placed instances of the top's own | about 15,000 | 72,253 | run t9 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
 | Line and branch coverage | 90% | 99.6% lines, 98.3% branches | sign-off coverage check, a5dfc45 |
 | Mutants caught | 26 of 30 | 26 (top), 24 (partition) | sign-off mutants check, 5abc5d6, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top | see runs/index.rst once the sign-off runs report it | |
+| Static IR drop | 2% partition, 1% top | 0.143% partition | run p10 sign-off |
 
 ## Documents
 

@@ -40,6 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]"]
+reason = "command word bits that no command kind uses (Interface, Command stream): [61:48] and [39:32] in every kind, and bit 30, which no configuration register is wide enough to hold"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mem_n"]

@@ -44,12 +44,13 @@ Figures from the commit named; the runs are listed in runs/index.rst.
 | Starting utilization, top strip | sized for routing (30%) | 30.1% | run t8 |
 | Die | fixed at RTL freeze | 6,028 x 1,890 um, routed (not frozen) | run t9 |
 | Channels between partitions | at most 40 um | 40 um | run t6 |
-| Placed instances per engine | about 16,000 | 44,799 | run p10 |
-| Placed instances of the top's own | about 15,000 | 72,253 | run t9 |
+| Placed instances per engine | about 16,000 | 44,803 | run p10 |
+| Placed instances of the top's own | about 15,000 | 72,249 | run t9 |
+| Placed instances in all | about 79,000 | 250,809 | run t9 with the partition of p8 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
 | Line and branch coverage | 90% | 99.6% lines, 98.3% branches | sign-off coverage check, a5dfc45 |
 | Mutants caught | 26 of 30 | 26 (top), 24 (partition) | sign-off mutants check, 5abc5d6, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top | 0.143% partition | run p10 sign-off |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.143% partition (p10), 0.082% top (t9), 0.221% summed on VSS | sign-off ir check, scripts/check_requirements.py |
 
 ## Documents
 

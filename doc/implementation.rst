@@ -202,6 +202,19 @@ The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper. In the
 scan_shift mode both clock ports carry the 40 ns shift clock through the same
 trees.
 
+Timing corners
+--------------
+
+The flow times three corners: slow (1.08 V, 125 C) with maximum RC, fast
+(1.32 V, -40 C) with minimum RC, and typical (1.20 V, 25 C). The kit's wire
+figures and its extraction rules are nominal, and the maximum and minimum RC
+corners take their capacitance times 1.12 and 0.88, as sign-off does
+(``rc_capacitance_factor`` in the flow settings). Placement, clock tree and
+routing estimates and each corner's extracted SPEF carry that factor. Up to
+run p10 every stage timed the slow corner with nominal capacitance: that
+partition's final slow setup read -1.320 ns in the flow and -1.964 ns at
+sign-off.
+
 Paths expected to bind
 ----------------------
 

@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
   read_spef $out/final_$corner.spef
 } else {
-  source $rc_script
+  read_corner_rc
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib

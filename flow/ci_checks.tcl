@@ -3,7 +3,7 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_checkpoint $stage
 read_constraints $mode
-source $rc_script
+read_corner_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,6 +7,7 @@ file mkdir $out/reports
 set_thread_count $threads
 
 proc read_views {corners} {
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     set corner_arg [list -corner $corner]
@@ -50,6 +51,53 @@ proc read_constraints {mode} {
   if {[llength $missing]} {
     error "$file names what does not exist:\n[join $missing \n]"
   }
+}
+
+# RC corners
+# The kit's wire figures and extraction rules are nominal. The slow corner is
+# timed with maximum RC and the fast one with minimum RC, which take the
+# capacitance times rc_capacitance_factor (Timing corners in the
+# implementation document). The kit's figures are read once for every
+# corner loaded, with that corner's factor.
+proc rc_factor {corner} {
+  return [dict get $::rc_capacitance_factor $corner]
+}
+
+proc rc_for_corners {command arguments} {
+  foreach corner $::loaded_corners {
+    set scaled {}
+    set next ""
+    foreach argument $arguments {
+      if {$next eq "-capacitance"} {
+        set argument [expr {$argument * [rc_factor $corner]}]
+      }
+      lappend scaled $argument
+      set next $argument
+    }
+    $command -corner $corner {*}$scaled
+  }
+}
+
+proc read_corner_rc {} {
+  rename ::set_layer_rc ::kit_set_layer_rc
+  rename ::set_wire_rc ::kit_set_wire_rc
+  proc ::set_layer_rc {args} { rc_for_corners ::kit_set_layer_rc $args }
+  proc ::set_wire_rc {args} { rc_for_corners ::kit_set_wire_rc $args }
+  set failed [catch {uplevel #0 [list source $::rc_script]} message]
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::kit_set_layer_rc ::set_layer_rc
+  rename ::kit_set_wire_rc ::set_wire_rc
+  if {$failed} {
+    error $message
+  }
+}
+
+# extraction with the kit's rules, scaled to the one corner loaded
+proc extract_corner {corner} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  set factor [rc_factor $corner]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
 }
 
 # a partition's views are written from its final database

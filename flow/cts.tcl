@@ -3,7 +3,7 @@ source flow/settings/backend.tcl
 source flow/repair.tcl
 read_checkpoint place
 read_constraints flow
-source $rc_script
+read_corner_rc
 set_dont_use $dont_use_cells
 
 set db [ord::get_db]

@@ -21,21 +21,22 @@ proc rename_nets {} {
 }
 
 # extraction
-# A written database is extracted in a session of its own. The kit has one
-# set of rules, so one SPEF is read for every corner.
+# A written database is extracted in a session of its own for each corner,
+# scaled to the corner's RC.
 if {[info exists ::env(EXTRACT)]} {
-  read_checkpoint $::env(EXTRACT) [list [lindex $corner_names 0]]
+  set corner $::env(CORNER)
+  read_checkpoint $::env(EXTRACT) [list $corner]
   rename_nets
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/$::env(EXTRACT).spef
+  extract_corner $corner
+  write_spef $out/$::env(EXTRACT)_$corner.spef
   exit
 }
 
 proc read_parasitics {stage} {
-  exec env EXTRACT=$stage openroad -no_init -exit -threads $::threads -log $::out/eco_extract_$stage.log flow/eco.tcl \
-    >/dev/null 2>@ stderr
   foreach corner $::corner_names {
-    read_spef -corner $corner $::out/$stage.spef
+    exec env EXTRACT=$stage CORNER=$corner openroad -no_init -exit -threads $::threads \
+      -log $::out/eco_extract_${stage}_$corner.log flow/eco.tcl >/dev/null 2>@ stderr
+    read_spef -corner $corner $::out/${stage}_$corner.spef
   }
 }
 
@@ -44,7 +45,7 @@ rename_nets
 set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
-source $rc_script
+read_corner_rc
 set_dont_use $dont_use_cells
 
 # The nets that repair edits are estimated from placement, and the rest keep

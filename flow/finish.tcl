@@ -3,15 +3,14 @@ source flow/settings/backend.tcl
 
 # timing of one corner
 # each corner is timed in a session of its own on the final database, with
-# parasitics extracted by the kit's rules. The kit has one set of rules, so
-# every corner's SPEF holds the same values.
+# parasitics extracted by the kit's rules and scaled to the corner's RC.
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   read_checkpoint final [list $corner]
   set ::clock_tree_built 1
   read_constraints func
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_corner $corner
   write_spef $out/final_$corner.spef
   read_spef $out/final_$corner.spef
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_checkpoint pdn
 read_constraints flow
-source $rc_script
+read_corner_rc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

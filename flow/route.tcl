@@ -4,7 +4,7 @@ read_checkpoint cts
 set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
-source $rc_script
+read_corner_rc
 set_dont_use $dont_use_cells
 
 set db [ord::get_db]

@@ -21,6 +21,13 @@ foreach module $synth_blackboxes { lappend slang_args --blackboxed-module $modul
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# registers whose RTL variable is marked keep stay apart: synthesis would
+# otherwise merge equal registers, such as the stages that the floorplan puts
+# beside each engine
+select -set kept_registers w:* a:keep %i {%ci1:+[Q]}
+setattr -set keep 1 @kept_registers
+select -clear
+
 # the partition's parameters stay in its own netlist, and the timer can't
 # read them on an instance
 foreach module $synth_blackboxes {
@@ -36,7 +43,11 @@ chformal -remove
 delete {t:$print} {t:$check}
 opt_clean -purge
 
-# flops keep the name of the register they hold
+# flops keep the name of the register they hold, also where the cell
+# library has no flop with the register's reset value and the mapping
+# inverts its data
+splitnets
+yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*} {t:$_ALDFF*}
 dfflibmap -liberty $slow_cell_lib {*}[concat {*}[lmap cell $dont_use_cells {list -dont_use $cell}]]
 opt
 setundef -zero

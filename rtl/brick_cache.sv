@@ -38,6 +38,17 @@ module brick_cache
   output logic                          s2_y_odd
 );
 
+  // the checks in this unit start at the first reset that it sees. A reset
+  // input that is already low at time zero gives no edge in simulation, so
+  // the registers can keep their random start values up to the first clock
+  // edge, which no reset in hardware allows.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
   localparam int W = WEIGHT_WIDTH;
 
   // gather buffer of three groups, one word for each bank
@@ -299,7 +310,7 @@ module brick_cache
 
   // no read of a slot that is invalid or being filled
   always_ff @(posedge clk) begin
-    if (rst_n && read_issue)
+    if (rst_n && checks_armed && read_issue)
       assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && !discard && fill_slot == read_request[3*W+13:3*W+12]))
         else $error("sample read of slot %0d while its tag is invalid or being written",
                     read_request[3*W+13:3*W+12]);

@@ -24,7 +24,9 @@ module brick_fetch
     SEND_DATA
   } phase_t;
 
-  phase_t             phase;
+  // kept in its own encoding, so that the netlist's state register is the
+  // RTL's and can be compared with it register by register
+  (* fsm_encoding = "none" *) phase_t phase;
   logic [3:0]         mask;
   logic [3:0]         accepted;
   logic [8:0]         word_index;
@@ -127,23 +129,31 @@ module brick_fetch
 
   always_ff @(posedge send_clk) send_data <= word_data;
 
-  // one stage above each engine, both ways
+  // one stage above each engine, both ways. The header and abort stages are
+  // equal in every engine, and keep stops synthesis from merging them into
+  // one register far from three of the engines.
+  (* keep *) logic [ENGINES-1:0] header_stage;
+  (* keep *) logic [ENGINES-1:0] abort_stage;
+
+  assign fill_header = header_stage;
+  assign fill_abort  = abort_stage;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic stage_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fill_valid[e]  <= 1'b0;
-        fill_header[e] <= 1'b0;
-        fill_abort[e]  <= 1'b0;
-        accept_seen[e] <= 1'b0;
-        credit_seen[e] <= 1'b0;
+        fill_valid[e]   <= 1'b0;
+        header_stage[e] <= 1'b0;
+        abort_stage[e]  <= 1'b0;
+        accept_seen[e]  <= 1'b0;
+        credit_seen[e]  <= 1'b0;
       end else begin
-        fill_valid[e]  <= send_valid[e];
-        fill_header[e] <= send_header;
-        fill_abort[e]  <= send_abort;
-        accept_seen[e] <= fill_accept[e];
-        credit_seen[e] <= fill_credit[e];
+        fill_valid[e]   <= send_valid[e];
+        header_stage[e] <= send_header;
+        abort_stage[e]  <= send_abort;
+        accept_seen[e]  <= fill_accept[e];
+        credit_seen[e]  <= fill_credit[e];
       end
     end
 

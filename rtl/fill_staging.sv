@@ -71,9 +71,12 @@ module fill_staging (
   end
 
   // write pointer, cleared while the core is in reset so both sides restart together
-  logic [9:0] write_pointer;
-  logic [9:0] write_gray;
-  logic [9:0] read_gray;
+  // the binary and Gray pointers are registers of their own: keep stops
+  // synthesis from sharing their equal top bit, so that the Gray pointers
+  // that cross clocks and the binary ones compare with the RTL by name
+  (* keep *) logic [9:0] write_pointer;
+  (* keep *) logic [9:0] write_gray;
+  (* keep *) logic [9:0] read_gray;
   logic [9:0] read_gray_sync;
   logic [9:0] read_gray_seen;
   logic [9:0] used;
@@ -116,7 +119,7 @@ module fill_staging (
 
   // storage, bits 31:0 in one macro and 63:32 in the other
   logic        read_enable;
-  logic [9:0]  read_pointer;
+  (* keep *) logic [9:0] read_pointer;
   logic [63:0] read_data;
 
   for (genvar half = 0; half < 2; half++) begin : g_ram

@@ -32,6 +32,17 @@ module gradient_unit
   output logic                  idle
 );
 
+  // the checks in this unit start at the first reset that it sees. A reset
+  // input that is already low at time zero gives no edge in simulation, so
+  // the registers can keep their random start values up to the first clock
+  // edge, which no reset in hardware allows.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
   localparam int DEPTH = 2;
 
   // S5 register of gradient samples
@@ -226,7 +237,7 @@ module gradient_unit
   // refinement and gradient add at most 58 cycles per hit. records that waited
   // behind a stalled hit port are excused.
   always_ff @(posedge clk) begin
-    if (rst_n && hit_valid && !out_blocked && hit_data[6])
+    if (rst_n && checks_armed && hit_valid && !out_blocked && hit_data[6])
       assert (hit_data[72:66] <= 7'd60)
         else $error("hit record of tag %0d added %0d cycles", hit_data[5:0], hit_data[72:66]);
   end

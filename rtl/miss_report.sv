@@ -45,9 +45,12 @@ module miss_report
   end
 
   // round robin into the crossing
-  logic [2:0]       write_pointer;
-  logic [2:0]       write_gray;
-  logic [2:0]       read_gray;
+  // the binary and Gray pointers are registers of their own: keep stops
+  // synthesis from sharing their equal top bit, so that the Gray pointers
+  // that cross clocks and the binary ones compare with the RTL by name
+  (* keep *) logic [2:0] write_pointer;
+  (* keep *) logic [2:0] write_gray;
+  (* keep *) logic [2:0] read_gray;
   logic [2:0]       read_gray_sync;
   logic [2:0]       read_gray_seen;
   logic             full;
@@ -120,7 +123,7 @@ module miss_report
   end
 
   // memory clock side
-  logic [2:0] read_pointer;
+  (* keep *) logic [2:0] read_pointer;
   logic [2:0] write_gray_sync;
   logic [2:0] write_gray_seen;
   logic       empty;

@@ -34,6 +34,17 @@ module pixel_packer
   output logic [31:0]      pix_data
 );
 
+  // the checks in this unit start at the first reset that it sees. A reset
+  // input that is already low at time zero gives no edge in simulation, so
+  // the registers can keep their random start values up to the first clock
+  // edge, which no reset in hardware allows.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
   // requests that wait for the write port
   logic       status_pending;
   logic [5:0] status_pending_tag;
@@ -163,7 +174,7 @@ module pixel_packer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed)
       assert (head_select == 64'd1 << head)
         else $error("reorder buffer head select %h does not match head %0d", head_select, head);
   end

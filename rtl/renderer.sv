@@ -67,8 +67,10 @@ module renderer
     .q     (mem_active)
   );
 
-  // engine resets, one stage above each engine
-  logic [ENGINES-1:0] engine_reset_q;
+  // engine resets, one stage above each engine. The stages are equal, and
+  // keep stops synthesis from merging them into one register far from three
+  // of the engines.
+  (* keep *) logic [ENGINES-1:0] engine_reset_q;
   logic [ENGINES-1:0] engine_reset_n;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_reset

@@ -21,6 +21,17 @@ module shading_unit
   output logic [31:0]       out_pixel
 );
 
+  // the checks in this unit start at the first reset that it sees. A reset
+  // input that is already low at time zero gives no edge in simulation, so
+  // the registers can keep their random start values up to the first clock
+  // edge, which no reset in hardware allows.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
   typedef struct packed {
     logic [5:0]  tag;
     logic [15:0] depth;
@@ -259,7 +270,7 @@ module shading_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed)
       assert (lighting_free == (!active || phase == 3'd7) && stall == (finishing && hold_valid && !take))
         else $error("shading lighting_free or stall out of step with the lighting phase");
   end

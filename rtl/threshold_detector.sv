@@ -59,6 +59,17 @@ module threshold_detector
   output logic                      idle
 );
 
+  // the checks in this unit start at the first reset that it sees. A reset
+  // input that is already low at time zero gives no edge in simulation, so
+  // the registers can keep their random start values up to the first clock
+  // edge, which no reset in hardware allows.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
   localparam int W = WEIGHT_WIDTH;
 
   typedef enum logic [2:0] {
@@ -203,7 +214,7 @@ module threshold_detector
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed)
       assert (queue_head == queue[queue_read])
         else $error("crossing queue head register differs from the queue entry");
   end
@@ -495,7 +506,7 @@ module threshold_detector
 
     // every iteration takes one 6-cycle frame, so 7 leaves a cycle of margin.
     always_ff @(posedge clk) begin
-      if (rst_n && ((midpoint_issue[r] && issued[r] != 3'd0) || (midpoint_result && issued[r] == 3'd6)))
+      if (rst_n && checks_armed && ((midpoint_issue[r] && issued[r] != 3'd0) || (midpoint_result && issued[r] == 3'd6)))
         assert (iteration_cycles[r] <= 4'd7)
           else $error("bisection iteration of slot %0d took %0d cycles", r, iteration_cycles[r]);
     end

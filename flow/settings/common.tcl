@@ -10,6 +10,8 @@ set rc_script $platform/setRC.tcl
 
 # the SRAMs were characterized at -55 C where the cells use -40 C
 set corner_names {slow typ fast}
+# capacitance of each corner against the kit's nominal extraction rules
+set rc_capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 

@@ -23,9 +23,13 @@ set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set core_x0 [snap_up $core_margin $site_width]
 set core_y0 [snap_up $core_margin $row_height]
+puts [format "sized at %.0f%%: die %.2f x %.2f um" [expr {100 * $target_utilization}] $die_width [expr {$core_y0 + $core_height + $core_y0}]]
+# the fixed outline replaces the sized one
+lassign $die_outline die_width die_height
+set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
+set core_height [snap_down [expr {$die_height - 2 * $core_y0}] $row_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_height [expr {$core_y1 + $core_y0}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $site \

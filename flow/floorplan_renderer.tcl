@@ -23,6 +23,13 @@ set buffer_area [expr {2 * ($buffer_width + 2 * $macro_halo) * ($buffer_height +
 set strip_height [expr {$macro_halo + ($cell_area / $strip_utilization + $buffer_area) / $die_width}]
 set strip_height [expr {max($strip_height, $buffer_height + 2 * $macro_halo)}]
 set die_height [snap_up [expr {$engine_height + $strip_height}] $row_height]
+puts [format "sized at %.0f%%: die %.2f x %.2f um" [expr {100 * $strip_utilization}] $die_width $die_height]
+# the fixed outline replaces the sized one. Its width must still be that of
+# the partitions and channels.
+if {abs([lindex $die_outline 0] - $die_width) > 0.001} {
+  error "the fixed die width [lindex $die_outline 0] um differs from the partitions' $die_width um"
+}
+lassign $die_outline die_width die_height
 puts [format "die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site $site \

@@ -111,21 +111,19 @@ module pixel_packer
   end
 
   // the write is registered next to the reorder buffer, so the port mux
-  // and the spread to the 64 entries fall in different cycles
-  logic        store;
-  logic [5:0]  store_tag;
+  // and the spread to the 64 entries fall in different cycles. The tag is
+  // registered decoded, so that each entry's clock gate enable comes from a
+  // flop of its own and not from a decode of wires spread over the buffer.
+  logic [63:0] store_select;
   logic [31:0] store_pixel;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) store <= 1'b0;
-    else        store <= write;
+    if (!rst_n) store_select <= '0;
+    else        store_select <= write ? 64'd1 << write_tag : 64'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      store_tag   <= write_tag;
-      store_pixel <= write_pixel;
-    end
+    if (write) store_pixel <= write_pixel;
   end
 
   // reorder buffer
@@ -141,7 +139,7 @@ module pixel_packer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && store_tag == 6'(i)),
+      .enable      (store_select[i]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -152,9 +150,19 @@ module pixel_packer
     assign entry[i] = q;
   end
 
-  // a one-hot copy of head decides the pop, so the 64-way decode of head
-  // stays off the path from done back to done
+  // a one-hot copy of head decides the pop and selects the entry that leaves,
+  // so the 64-way decode of head stays off the path from done back to done,
+  // and each select bit reaches only its own entry's 32 bits
+  logic [31:0] head_entry;
+
   assign head_done = |(done & head_select);
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < 64; i++) begin
+      head_entry |= entry[i] & {32{head_select[i]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +171,7 @@ module pixel_packer
       head_select <= 64'd1;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (store && store_tag == 6'(i)) done[i] <= 1'b1;
+        if (store_select[i])            done[i] <= 1'b1;
         else if (pop && head_select[i])  done[i] <= 1'b0;
       end
       if (pop) begin
@@ -204,8 +212,8 @@ module pixel_packer
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) pix_data <= skid_valid ? skid_data : entry[head];
-    else if (pop) skid_data <= entry[head];
+    if (out_load) pix_data <= skid_valid ? skid_data : head_entry;
+    else if (pop) skid_data <= head_entry;
   end
 
   logic unused_settings;

@@ -6,8 +6,12 @@ set blocks {}
 set abc_period_ps 8547
 
 # floorplan
+# The outline was sized for 52% starting utilization at an aspect of
+# 1300:1080 and is fixed since RTL freeze (RTL freeze in the specification).
+# The floorplan prints the utilization that the fixed outline gives.
 set target_utilization 0.52
 set die_aspect [expr {1300.0 / 1080.0}]
+set die_outline {1472.0 1281.42}
 set core_margin 5.0
 set macro_halo 10.0
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist

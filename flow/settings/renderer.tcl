@@ -13,6 +13,9 @@ set abc_period_ps 8547
 # staging buffer still overflowed, and the router sent strip nets across
 # the partition beneath it.
 set strip_utilization 0.30
+# the outline that the strip's sizing gave in run t8, fixed since RTL freeze
+# (RTL freeze in the specification)
+set die_outline {6028.0 1890.0}
 set die_margin 10.0
 set macro_halo 10.0
 set staging_master RM_IHPSG13_2P_512x32_c2_bm_bist

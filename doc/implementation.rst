@@ -18,7 +18,8 @@ differ widely from them, are given at the end under Measured sizes.
 Top level
 ---------
 
-The die is about 5,340 x 1,370 um and is fixed at RTL freeze. The four
+The die was planned at about 5,340 x 1,370 um, and was fixed at RTL freeze
+at 6,028 x 1,890 um (RTL freeze in the Specification). In the plan the four
 partitions of 1,300 um and the three channels of 40 um between them take
 4 x 1,300 + 3 x 40 = 5,320 um, and 10 um is left at each end. The height is
 the partition's 1,080 um, the north strip's 280 um and a 10 um gap between
@@ -124,8 +125,8 @@ width moves with it:
    width = (cell area / 0.52 - 202,300 um2) / 1,080 um
 
 where 202,300 um2 is the free area of the bank column (794.48 x 254.64). Each
-micron of logic column adds four to the die width, so the outline must be
-settled before RTL freeze.
+micron of logic column adds four to the die width, so the outline had to be
+settled before RTL freeze. The partition was fixed at 1,472 x 1,281.42 um.
 
 Bank hold
 ---------
@@ -363,4 +364,4 @@ interval registers and the 5,900 scan flops dominate. In the top the twelve
 10 x 10 lighting products, the 2,048 flops of the reorder buffer, the light
 table and the tie cells of flops without a reset dominate. The planned sizes
 are therefore corrected to the measured ones until the RTL is reduced
-further, and the die outline is fixed only at RTL freeze.
+further. The die outline was fixed at RTL freeze at the last row's size.

@@ -10,8 +10,9 @@ read, in command order. Ports, packet formats and registers are defined in
 the Interface document. These notes give what the surrounding blocks and the
 chip must provide.
 
-The die size is an estimate until RTL freeze, when it is fixed. Pin
-positions are given by the LEF view once it is produced.
+The die is fixed at 6,028 x 1,890 um (11.393 mm2) since RTL freeze (RTL
+freeze in the Specification). Pin positions are given by the routed top's
+DEF, build/renderer/final.def.
 
 Edges and clocks
 ----------------

@@ -27,6 +27,28 @@ top         ``renderer``   once   15,000 of its own   2 x RM_IHPSG13_2P_512x32
 partition   ``ray_engine`` 4      16,000 each         4 x RM_IHPSG13_1P_512x64
 =========== ============== ====== =================== ===========================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3018df3. Later changes to the RTL are
+engineering changes (Engineering change in the Implementation document).
+The die outline below is fixed with it as a target. It is the outline that
+both levels were routed in: the partition was sized at 52% starting
+utilization (standard cells after global placement over the core outside
+the banks and their halos), and the top's strip at 30% for routing (Top
+level in the Implementation document).
+
+=============================== ============ ============ ============
+Outline                         Width        Height       Area
+=============================== ============ ============ ============
+die (``renderer``)              6,028 um     1,890 um     11.393 mm2
+partition (``ray_engine``)      1,472 um     1,281.42 um  1.886 mm2
+=============================== ============ ============ ============
+
+The placed instance counts planned under Levels are not met by this RTL
+(Measured sizes in the Implementation document). They stay open against it
+and are not reached by changing the outline.
+
 Arithmetic
 ----------
 

@@ -59,7 +59,7 @@ build/$(1)/global_place.stamp: build/$(1)/pdn.stamp FORCE
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/global_place.log flow/global_place.tcl
 
 build/$(1)/place.stamp: build/$(1)/global_place.stamp FORCE
-	@$(STAMP) $$@ $$< flow/place.tcl $(FLOW_COMMON) $$($(1)_settings) $$($(1)_sdc) -- \
+	@$(STAMP) $$@ $$< flow/place.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/place.log flow/place.tcl
 
 # back end

@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/settings/backend.tcl
+source flow/repair.tcl
 read_checkpoint global_place
 read_constraints flow
 read_corner_rc
@@ -17,6 +19,15 @@ global_connect
 # and recovery are repaired here. The passes are capped to bound the run time
 # while large violations remain.
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
+# With the slow corner at maximum RC, the repair strung a chain of over 60
+# rebuffer cells on the threshold detector's state register, and after
+# legalization the partition read -6.695 ns. Without the chains, and after a
+# second repair, it read -0.969 ns (Timing corners in the implementation
+# document).
+if {[remove_rebuffer_chains]} {
+  repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
+  remove_rebuffer_chains
+}
 global_connect
 
 # legalization

@@ -216,6 +216,13 @@ run p10 every stage timed the slow corner with nominal capacitance: that
 partition's final slow setup read -1.320 ns in the flow and -1.964 ns at
 sign-off.
 
+With the maximum RC, setup repair in the placement stage strung a chain of
+over 60 rebuffer cells on the threshold detector's state register, and the
+placed partition read -6.695 ns after legalization (run p12). The placement
+stage now removes such chains after its setup repair and repairs again. A
+trial of that on p12's global placement read -0.969 ns after legalization,
+and run p13 is the partition's first run with it.
+
 Paths expected to bind
 ----------------------
 

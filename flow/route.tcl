@@ -121,10 +121,33 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $out/reports/route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
+
+# antennas on the detailed routes
+# each round places diodes at the faulty pins of the routed nets and routes
+# again only what changed
+proc antenna_nets {} {
+  utl::teeStringBegin
+  check_antennas
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found ([0-9]+) net violations} $messages -> nets]} {
+    error "check_antennas printed no count of net violations"
+  }
+  return $nets
+}
+set round 0
+while {$round < $antenna_routed_rounds && [antenna_nets] > 0} {
+  incr round
+  repair_antennas $antenna_cell -iterations 1
+  global_connect
+  detailed_route -output_drc $out/reports/route_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+puts "antenna rounds on the detailed routes: $round"
 check_antennas -report_file $out/reports/route_antennas.rpt
 
 set channel [open $out/reports/route_summary.rpt w]
 puts $channel "partition antenna diodes $diodes"
+puts $channel "antenna rounds on the detailed routes $round"
 puts $channel "instances [llength [$block getInsts]]"
 set markers 0
 if {[file exists $out/reports/route_drc.rpt]} {

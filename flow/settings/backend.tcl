@@ -47,8 +47,13 @@ set route_cap_margin 30
 set antenna_cell sg13g2_antennanp
 # Each round of antenna repair routes the design again incrementally. In the
 # top's congested strip one round had not ended after 28 minutes (run t9b),
-# so the top is routed without it and its antenna faults are left to an ECO.
+# so the top has no rounds before detailed routing.
 set antenna_iterations [dict get {ray_engine 3 renderer 0} $level]
+# Faults left after detailed routing get diodes placed on the routed design
+# and only the changed nets routed again. On the routed partition of run p12
+# one round took its 12 faulty nets to none in 20 s of repair and 507 s of
+# detailed routing on 3 threads, with no router violation.
+set antenna_routed_rounds 3
 set route_end_iteration 64
 
 # finishing

@@ -121,6 +121,8 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $out/reports/route_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
+# kept before the antenna rounds, which reroute the design
+write_checkpoint detailed_route
 
 # antennas on the detailed routes
 # each round places diodes at the faulty pins of the routed nets and routes

@@ -53,9 +53,11 @@ set antenna_iterations [dict get {ray_engine 3 renderer 0} $level]
 # and only the changed nets routed again. On the routed partition of run p12
 # one round took its 12 faulty nets to none in 20 s of repair and 507 s of
 # detailed routing on 3 threads, with no router violation.
-# The top gets one round, since each reroutes the whole strip's detailed
-# routes once.
-set antenna_routed_rounds [dict get {ray_engine 3 renderer 1} $level]
+# The top gets none: its global routes keep some overflow, and after the
+# repair had placed diodes on the 125 faulty nets of run t11 the detailed
+# router refused the updated guides as congested (DRT-0352), which ended the
+# stage.
+set antenna_routed_rounds [dict get {ray_engine 3 renderer 0} $level]
 set route_end_iteration 64
 
 # finishing

@@ -26,6 +26,14 @@ p9        ray_engine  9492bbb       routed, STA   -1.878    -491.4     -0.41 0  
 p10       ray_engine  5abc5d6       clock tree    -0.856    -10.57     -0.02 n/a      n/a   n/a               n/a
 p10       ray_engine  5abc5d6       global route  -1.398    -21.78     met   0        n/a   n/a               n/a
 p10       ray_engine  5abc5d6       routed, STA   -1.964    -219.1     -0.04 0        0     44,799            n/a
+p12       ray_engine  3018df3       placement     -6.695    -672.6     n/a   n/a      n/a   40,858            57.2%
+p12       ray_engine  3018df3       clock tree    -2.154    -437.7     met   n/a      n/a   43,745            64.1%
+p12       ray_engine  3018df3       global route  -2.106    -576.7     met   0        n/a   n/a               n/a
+p12       ray_engine  3018df3       routed, STA   -2.937    -573.5     -0.19 0        0     45,394            n/a
+p13       ray_engine  3018df3       placement     -0.969    -90.8      n/a   n/a      n/a   40,663            57.4%
+p13       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a      n/a   43,875            64.4%
+p13       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
+p13       ray_engine  3018df3       routed, flow  -2.408    -550.0     -0.19 0        0     45,448            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -55,6 +63,8 @@ Records
 - ``t8-top-route-stop.rst``: the top's routing stopped after timing repair.
 - ``t9-top-routed.rst``: the top routed, without antenna repair.
 - ``p10-partition-clock-tree.rst``: the partition's clock trees kept out of the bank seam.
+- ``p12-p13-partition-frozen-rtl.rst``: the partition rebuilt on the frozen RTL,
+  rebuffer chains at placement and antennas on the detailed routes.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.

@@ -94,3 +94,39 @@ record      no passing whole run to record
 The scan shift simulation of p12's final netlist (scripts/scan_shift_sim.sh)
 flushed all four chains (1,456, 1,455, 1,455 and 1,455 flops), each bit
 out after exactly its chain's length.
+
+Sign-off of p13
+---------------
+
+``signoff run signoff/ray_engine.toml -j 4`` (whole, signoff 1.6d) on run
+p13 passed 23 groups, drc, lvs, rtl, gatesim, equiv, crossings, ir and bench
+among them, and now antenna too. It ended SIGNOFF FAIL only because the
+pending entry for antennas no longer had anything under it. With the entry
+removed, ``--only antenna,slack,electrical,clocks`` (its own output folder)
+gave antenna PASS and the other three OPEN.
+
+=========== ==================================================================
+Group       Figure
+=========== ==================================================================
+slack       setup -2.4083 ns at the slow corner (733 of 11,997 endpoints,
+            -550.5 ns in all), from ``u_threshold_detector.state[0]_reg`` to
+            bank 0's ``A_ADDR[3]``; hold -0.16135 ns at the fast corner (72
+            endpoints), -0.14706 ns at the slow corner (1) and -0.1061 ns at
+            the typical corner (18), each worst on a scan path into a
+            ``u_ray_marcher.g_context`` register
+electrical  slew at bank 0's ``A_ADDR[3]`` 0.758 ns and ``A_MEN`` 0.6734 ns
+            against 0.5952 ns (3 pins at the slow corner, 4 at the fast);
+            bank 0's ``A_DOUT[53]`` at 73.54 fF against 64 fF (3 pins)
+clocks      clock slew 742.63 ps against 150 ps at the typical corner (98 of
+            5,821 pins); scan_shift port register skew 1.2834 ns against
+            1.2 ns at one register
+mutants     24 of 30 caught (26 needed), the same survivors as before
+record      no passing whole run to record
+=========== ==================================================================
+
+The partition's remaining setup misses are the bank address paths. Their
+logic takes about 9 ns at the slow corner before the bank clock's advance
+of about 1.5 ns is taken off, so the routed wire to the bank pins decides
+how far each misses. Mending them needs either a register stage ahead of
+the bank pins or a smaller bank clock advance with its input hold met in
+another way; neither was tried in these runs.

@@ -124,9 +124,10 @@ mutants     24 of 30 caught (26 needed), the same survivors as before
 record      no passing whole run to record
 =========== ==================================================================
 
-The partition's remaining setup misses are the bank address paths. Their
-logic takes about 9 ns at the slow corner before the bank clock's advance
-of about 1.5 ns is taken off, so the routed wire to the bank pins decides
-how far each misses. Mending them needs either a register stage ahead of
+The partition's worst setup misses are on the bank address paths. In p13
+the worst one's data path takes 9.24 ns at the slow corner from the launch
+clock, and the bank clock arrives 1.436 ns before the launch register's, so
+the path would miss even without the bank's setup time and the clock
+uncertainty. Mending them needs either a register stage ahead of
 the bank pins or a smaller bank clock advance with its input hold met in
 another way; neither was tried in these runs.

@@ -49,6 +49,13 @@ t8        renderer    56e9c53       clock tree    -0.229    -0.84      met   n/a
 t8        renderer    4cd7f5c       global route  -0.572    -21.2      -0.21 280      n/a   n/a               n/a
 t9        renderer    14b781e       global route  -0.570    -1.36      -0.12 280      n/a   n/a               n/a
 t9        renderer    14b781e       routed, STA   -3.097    -109.3     -0.10 n/a      0     72,253            n/a
+t11       renderer    3018df3       placement     -0.079    -0.45      n/a   n/a      n/a   63,562            34.6%
+t11       renderer    3018df3       clock tree    -0.060    -0.13      met   n/a      n/a   69,519            39.3%
+t11       renderer    3018df3       global route  -0.176    -1.77      -0.16 not kept n/a   n/a               n/a
+t12       renderer    3018df3       placement     -0.101    -0.54      n/a   n/a      n/a   63,597            34.6%
+t12       renderer    3018df3       clock tree    -0.061    -0.07      met   n/a      n/a   69,572            39.3%
+t12       renderer    3018df3       global route  -0.332    -1.07      met   3        n/a   n/a               n/a
+t12       renderer    3018df3       routed, flow  -0.834    -16.56     -0.14 3        0     71,858            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -66,6 +73,8 @@ Records
 - ``p12-p13-partition-frozen-rtl.rst``: the partition rebuilt on the frozen RTL,
   rebuffer chains at placement and antennas on the detailed routes.
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
+- ``t11-t12-top-frozen-rtl.rst``: the top on the frozen RTL, with the
+  partition of run p13 inside.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the

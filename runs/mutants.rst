@@ -27,6 +27,19 @@ numbers below differ from those of earlier draws. The top's come from
 --out build/signoff_renderer -j 4`` with the same bench, which passed every
 check it ran, the mutants in 986 s.
 
+On the frozen RTL
+-----------------
+
+The whole sign-off runs on the frozen RTL of 3018df3 (runs p13 and t12,
+signoff 1.6d) drew the same mutants at the partition and caught 24 of 30,
+with the survivors 3, 4, 13, 22, 24 and 26 below and the control draw's 90.
+At the top they caught 26 of 30. The top's survivors are those below, with
+the ``!writes_engine`` mutant now numbered 16 (17 before); its control draw
+left 91 (``value == 7'd127`` stuck at 0 in ``push_extra``), 98 (the miss
+report's stage register loaded on every cycle), 105 (``pending`` of
+engine 1's brick tags never reset) and 108 (``skid_valid`` of ray set-up
+never reset), 16 of 20 caught.
+
 New tests
 ---------
 
@@ -79,17 +92,17 @@ Survivors at the top
 === ==================================================================== ===================================================
 No. Change                                                               Reason
 === ==================================================================== ===================================================
-5   ``!in_gradient[!preferred_slot]`` stuck at 1 in allocate_slot         A bisection may start during the other slot's
+5   ``!in_gradient[!preferred_slot]`` stuck at 1 in allocate_slot        A bisection may start during the other slot's
                                                                          gradient. This changes only the timing fields,
                                                                          and no exact figure is known for two crossings
                                                                          in one engine.
-17  ``!writes_engine`` stuck at 1 in config_write                         Every configuration write resends the engine
+17  ``!writes_engine`` stuck at 1 in config_write                        Every configuration write resends the engine
                                                                          packet with unchanged values. Writes drain the
                                                                          top, so only timing changes.
-21  ``u_staging.g_read_sync[4].u_sync.stage1`` never reset                Invisible at the ports. The stage keeps sampling
+21  ``u_staging.g_read_sync[4].u_sync.stage1`` never reset               Invisible at the ports. The stage keeps sampling
                                                                          the reset write pointer during a reset of at
                                                                          least 8 ``clk_mem`` cycles.
-24  ``!group_start`` inverted in word_ready                               Mid-group words then wait for a credit, so every
+24  ``!group_start`` inverted in word_ready                              Mid-group words then wait for a credit, so every
                                                                          group start still holds one. Only the fill rate
                                                                          changes.
 === ==================================================================== ===================================================
@@ -100,7 +113,7 @@ Survivors at the partition
 === ==================================================================== ===================================================
 No. Change                                                               Reason
 === ==================================================================== ===================================================
-3   bit 2 of ``value + 1`` stuck at 0 on the queue path of hit_data       Acts only on records that waited for the hit port.
+3   bit 2 of ``value + 1`` stuck at 0 on the queue path of hit_data      Acts only on records that waited for the hit port.
                                                                          Status 1 after the lights case read 123 instead
                                                                          of 124. The specification gives no figure and no
                                                                          lower bound for that wait, so neither the value
@@ -116,7 +129,7 @@ No. Change                                                               Reason
                                                                          previous maximum equals the new one.
 22  ``fill_complete`` never reset                                        A one-cycle pulse that the clock clears during any
                                                                          reset of the specified length.
-24  ``state == CONTEXT_READY`` inverted in the pins                       As for 4, the header is applied one sample early.
+24  ``state == CONTEXT_READY`` inverted in the pins                      As for 4, the header is applied one sample early.
                                                                          A trial test sent a header for the slot of a long
                                                                          ray that waited for bank cycles behind three
                                                                          straddling rays, with a solid brick in the

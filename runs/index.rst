@@ -34,6 +34,7 @@ p13       ray_engine  3018df3       placement     -0.969    -90.8      n/a   n/a
 p13       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a      n/a   43,875            64.4%
 p13       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
 p13       ray_engine  3018df3       routed, flow  -2.408    -550.0     -0.19 0        0     45,448            n/a
+p13       ray_engine  3018df3       routed, STA   -2.408    -550.5     -0.16 0        0     45,444            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -56,6 +57,7 @@ t12       renderer    3018df3       placement     -0.101    -0.54      n/a   n/a
 t12       renderer    3018df3       clock tree    -0.061    -0.07      met   n/a      n/a   69,572            39.3%
 t12       renderer    3018df3       global route  -0.332    -1.07      met   3        n/a   n/a               n/a
 t12       renderer    3018df3       routed, flow  -0.834    -16.56     -0.14 3        0     71,858            n/a
+t12       renderer    3018df3       routed, STA   -0.834    -16.56     -0.14 3        0     71,854            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -93,6 +95,8 @@ global placement). The RTL is that of p5 and t3. The top's worst path moved
 to the command decoder's status read counters, ``clk_mem`` and recovery are
 met, and the top's TNS fell from -3,099.9 to -33.65 ns.
 
+The ``routed, STA`` rows of p12, p13 and t12 give the sign-off command's
+timing figures; the ``routed, flow`` rows give the flow's final reports.
 The routed row of p8 gives the sign-off command's figures (setup at the slow
 corner, hold at the fast corner, router violations). The flow's own timing
 of the same database read -1.221 ns of setup and -0.159 ns of hold.

@@ -81,3 +81,68 @@ the one-hot ``u_packer.head_select[37]_reg`` of 3018df3 to
 ``pix_data[12]_reg``; the next ones end at the packer's skid and done
 registers and at the partitions' ray inputs (``ray_data[160]_reg`` to
 ``engine_0``, -0.551 ns).
+
+Sign-off of t12
+---------------
+
+``signoff run signoff/renderer.toml -j 14`` (whole, signoff 1.6d) on run
+t12, with run p13's sign-off in build/signoff/ray_engine:
+
+============ ======== ==========================================================
+Group        Result   Figure or cause
+============ ======== ==========================================================
+slack        open     setup -0.83363 ns at the slow corner (77 of 19,745
+                      endpoints, -16.56 ns in all), ``u_packer.head_select[37]``
+                      to ``pix_data[12]``; hold -0.14242 ns (slow, 45
+                      endpoints), -0.080917 ns (typical, 48), -0.062119 ns
+                      (fast, 74), on pixel packer scan paths
+electrical   open     ``B_DOUT[17]`` of staging buffer 1 at 72.61 fF against
+                      64 fF (2 pins at the slow corner)
+clocks       open     clock slew 260.26 ps against 150 ps at the typical
+                      corner on 9 of 9,259 pins (``settings`` registers)
+antenna      open     138 nets, ratio up to 241.37 against 200; no antenna
+                      repair at the top
+rtl          pass     after the pending entry of run t9 was removed
+                      (``--only rtl,gatesim``, own output folder)
+gatesim      pass     22 of 22 bench runs on the final netlist, as above
+lvs          pass     with the partition as a black box passed by its own
+                      run; as above, with ``--only lvs``
+mutants      pass     26 of 30, control draw 16 of 20
+ir           pass     VSS 0.962 mV (0.08%), VDD 0.791 mV (0.07%)
+============ ======== ==========================================================
+
+The other groups that had ended passed: lock, design, size, bench,
+placement, structure, grid, parasitics, crossings, corners, equiv, macros,
+coverage, exceptions, constrained, sdc, power and routing. The rtl,
+gatesim and lvs groups failed in the whole run only because the pending
+list still held entries of run t9 under which nothing failed any more.
+
+Own checks
+----------
+
+=============================== ======== ================================================
+Check                           Result   Figure
+=============================== ======== ================================================
+flat timing, slow               fail     setup -2.402 ns (3,017 endpoints), worst at the
+                                         partitions' bank 0 ``A_ADDR[3]``; hold -0.465 ns
+                                         (75), worst at a light table scan input;
+                                         ``clk_mem`` hold -0.014 ns (1)
+flat timing, fast               fail     hold -0.178 ns (387); ``clk_mem`` hold -0.016 ns
+                                         at a staging buffer data input; setup met
+scan shift, top                 pass     24 of 24 chains, 32 partition scan ports
+scan shift, partition (p13)     pass     4 of 4 chains (1,456, 1,455, 1,455, 1,455)
+four-state simulation           pass     5 pixels, 2 miss reports, 513 fill words
+placed instances                fail     45,448 per engine, 71,854 of the top's own,
+                                         253,646 in all
+withdrawn SRAM                  pass     in neither level's synthesized or final
+                                         netlist, nor in either GDS
+starting utilization            pass     51.6% (partition)
+channels and die aspect         pass     40 um channels, 3.19:1
+=============================== ======== ================================================
+
+Flat timing (scripts/flat_timing.tcl in sta, both final netlists and each
+level's SPEF, one corner a session) found 1,990 drivers without parasitics,
+all of which drive nothing. Its worst slow-corner hold endpoint,
+``u_shading.g_light[29].g_half.q[10]_reg/SCD`` at -0.465 ns, lies in the
+top and reads -0.142 ns or better in the top's own sign-off. The cause of
+that difference was not traced in this run.

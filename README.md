@@ -10,21 +10,38 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![ray_engine after routing, run p10](runs/ray_engine_final.png)
+![ray_engine after routing, run p13](runs/ray_engine_final.png)
 
-![renderer after routing, run t9](runs/renderer_final.png)
+![renderer after routing, run t12](runs/renderer_final.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and
-have had a whole sign-off run. The partition's latest run (p10) passes DRC,
-LVS, crossings, IR drop and port skew, while setup (-1.964 ns), hold at the
-fast corner (-0.044 ns), clock slew at the typical corner, bank pin slew
-and load, antennas and mutants fail. The top (run t9, with the partition
-of run p8 inside) routed with no router violations, and its sign-off run
-fails setup (-3.097 ns), hold, slew, clock slew, antennas, the register
-comparison with the RTL and the gate-level bench on one random start
-state. The RTL is not yet frozen, because these runs still call for changes
-to the top's assertions or bench and possibly to the partition's logic.
-Open items stand in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 3018df3 (RTL
+freeze in doc/specification.rst), and the die is fixed at 6,028 x 1,890 um
+(11.393 mm2) with partitions of 1,472 x 1,281.42 um. Both levels were
+built on the frozen RTL from an empty build folder and routed to GDS: the
+partition in run p13, and the top, with p13's partition inside, in run t12.
+Each had a whole sign-off run.
+
+The partition's run passes DRC, LVS, antennas, IR drop, crossings, the
+register comparison with the RTL and the gate-level bench, and fails setup
+(-2.408 ns, on the bank address paths), hold (-0.161 ns at the fast
+corner), bank pin slew and load, clock slew at the typical corner,
+scan-shift port skew and the mutation check (24 of 30).
+
+The top's run passes crossings, IR drop and the mutation check (26 of 30),
+and fails setup (-0.834 ns, from the pixel packer to `pix_data`), hold
+(-0.142 ns at the slow corner), the load of two staging buffer outputs,
+clock slew at the typical corner on 9 pins and antennas (138 nets; the top
+has no antenna repair). Its register comparison with the RTL, gate-level
+bench and LVS (with the partition's own LVS result) failed in the whole run
+only on pending entries of run t9 under which nothing failed any more, and
+passed in `--only` runs once those entries were removed. The top's DRC
+group had not ended when these figures were committed
+(runs/t11-t12-top-frozen-rtl.rst).
+
+Flat timing across the levels (scripts/flat_timing.tcl) misses setup by
+2.402 ns on the partitions' bank address paths, and every level is well
+over its planned placed-instance count. Open items stand in
+signoff/pending.
 
 ## Targets and results
 
@@ -32,25 +49,26 @@ Figures from the commit named; the runs are listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | testbench workload run, df8a563 |
-| Bisection iteration | at most 7 cycles | 6 | workload run, status register 0, df8a563 |
-| Cycles added per hit | at most 60 | 51 (workload) | status register 1, df8a563 |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, df8a563 |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.392 ns | run p8, df8a563 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.308 ns | run t6, 5abc5d6 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -1.964 ns, hold -0.044 ns | run p10, c2d505d |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -3.097 ns, hold -0.383 ns | run t9, 14b781e |
-| Starting utilization, partition | 52% | 51.8% | run p8 |
-| Starting utilization, top strip | sized for routing (30%) | 30.1% | run t8 |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um, routed (not frozen) | run t9 |
-| Channels between partitions | at most 40 um | 40 um | run t6 |
-| Placed instances per engine | about 16,000 | 44,803 | run p10 |
-| Placed instances of the top's own | about 15,000 | 72,249 | run t9 |
-| Placed instances in all | about 79,000 | 250,809 | run t9 with the partition of p8 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p13, 3018df3 |
+| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p13, 3018df3 |
+| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p13, 3018df3 |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p13, 3018df3 |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.969 ns (maximum RC) | run p13, 3018df3 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.101 ns (maximum RC) | run t12, 3018df3 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.408 ns, hold -0.161 ns | run p13, 3018df3 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -0.834 ns, hold -0.142 ns | run t12, 3018df3 |
+| `clk_core` 117 MHz, flat across the levels | no violation | setup -2.402 ns, hold -0.465 ns (slow), -0.178 ns (fast) | scripts/flat_timing.tcl, run t12 with p13 |
+| Starting utilization, partition | 52% | 51.8% in the flow, 51.6% by scripts/check_requirements.py | run p13 (global placement of p12), 3018df3 |
+| Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12, 3018df3 |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t12 |
+| Channels between partitions | at most 40 um | 40 um | run t12, scripts/check_requirements.py |
+| Placed instances per engine | about 16,000 | 45,448 | run p13 |
+| Placed instances of the top's own | about 15,000 | 71,854 | run t12 |
+| Placed instances in all | about 79,000 | 253,646 | run t12 with the partition of p13 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
-| Line and branch coverage | 90% | 99.6% lines, 98.3% branches | sign-off coverage check, a5dfc45 |
-| Mutants caught | 26 of 30 | 26 (top), 24 (partition) | sign-off mutants check, 5abc5d6, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.143% partition (p10), 0.082% top (t9), 0.221% summed on VSS | sign-off ir check, scripts/check_requirements.py |
+| Line and branch coverage | 90% | top 99.6% lines, 98.7% branches; partition 99.4% lines, 97.8% branches | sign-off coverage check: top in a CI run on a clean clone of b7d882b, partition in run p13; RTL of 3018df3 |
+| Mutants caught | 26 of 30 | 26 (top, run t12), 24 (partition, run p13) | sign-off mutants check, 3018df3, runs/mutants.rst |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.086% partition (p13), 0.080% top (t12), 0.166% summed on VSS | sign-off ir check, scripts/check_requirements.py, 3018df3 |
 
 ## Documents
 
@@ -115,3 +133,8 @@ measure, and each was seen to fail on a bad input:
 Every result is written under `build/`, which is never committed. Stages rerun
 when the content of their inputs changes. The thread count (`THREADS`) is not
 part of that content, and a run repeats exactly only at the same count.
+
+The released figures come from run p13, whose stages from placement on ran
+on 4 threads (synthesis to global placement on 8, in run p12), and run t12
+on 11 threads. A `make signoff` at another thread count rebuilds the same
+flow but does not repeat their figures exactly.

@@ -138,6 +138,8 @@ withdrawn SRAM                  pass     in neither level's synthesized or final
                                          netlist, nor in either GDS
 starting utilization            pass     51.6% (partition)
 channels and die aspect         pass     40 um channels, 3.19:1
+IR drop summed over the levels  pass     VDD 0.142%, VSS 0.166%, with the top's figures
+                                         from ``--only ir`` in its own output folder
 =============================== ======== ================================================
 
 Flat timing (scripts/flat_timing.tcl in sta, both final netlists and each

@@ -148,3 +148,8 @@ all of which drive nothing. Its worst slow-corner hold endpoint,
 ``u_shading.g_light[29].g_half.q[10]_reg/SCD`` at -0.465 ns, lies in the
 top and reads -0.142 ns or better in the top's own sign-off. The cause of
 that difference was not traced in this run.
+
+The drc group had not ended when this record was committed (02:01). Eight
+of its nine rule decks had finished; the ninth (``extra0``) had run
+single-threaded for 85 minutes. The top's DRC verdict on run t12 is
+therefore not known, and the whole run has no final line.

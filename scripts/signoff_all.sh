@@ -22,10 +22,23 @@ step() {
   fi
 }
 
-# partition, then the top with its views
+# partition, then the top with its views. The partition's sign-off, which
+# reads only the partition's results, runs beside the top's flow on
+# SIGNOFF_THREADS of its own; its status comes back through a file, since a
+# step in the background cannot count into $failed.
 step flow_ray_engine make final-ray_engine abstract-ray_engine THREADS="$threads"
-step signoff_ray_engine signoff run signoff/ray_engine.toml -j "$threads"
-step flow_renderer make final-renderer THREADS="$threads"
+rm -f "$out/signoff_ray_engine.status"
+( step signoff_ray_engine signoff run signoff/ray_engine.toml -j "${SIGNOFF_THREADS:-4}"
+  echo "$failed" >"$out/signoff_ray_engine.status" ) &
+partition_signoff=$!
+step flow_renderer make final-renderer THREADS="$threads" -o build/ray_engine/abstract.stamp
+wait "$partition_signoff"
+if [ -s "$out/signoff_ray_engine.status" ]; then
+  failed=$((failed + $(cat "$out/signoff_ray_engine.status")))
+else
+  echo "FAIL signoff_ray_engine (no status)"
+  failed=$((failed + 1))
+fi
 step signoff_renderer signoff run signoff/renderer.toml -j "$threads"
 
 # own checks

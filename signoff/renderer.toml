@@ -66,3 +66,11 @@ scheme = "qualified"
 from = ["u_miss.g_entry[*].q[*]_reg"]
 to = ["fill_miss_data[*]_reg"]
 reason = "miss report FIFO entries, read in clk_mem only once the synchronized write pointer shows them written"
+
+# The kit's extra rules are left out at the top, as a release leaves them out
+# of a block of over 10,000 cells: on the 11.4 mm2 die one of their decks runs
+# on one core for well over an hour. The partition runs them in every whole
+# run, and the top's GDS is checked against them in a run of its own
+# (runs/index.rst).
+[decks]
+extra_rules = false

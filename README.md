@@ -138,3 +138,11 @@ The released figures come from run p13, whose stages from placement on ran
 on 4 threads (synthesis to global placement on 8, in run p12), and run t12
 on 11 threads. A `make signoff` at another thread count rebuilds the same
 flow but does not repeat their figures exactly.
+
+`make signoff` runs the partition's sign-off (on `SIGNOFF_THREADS`, 4 by
+default) beside the top's flow, which reads only the partition's views and
+GDS. The top's sign-off leaves out the kit's extra DRC rules, as a release
+does for a block of over 10,000 cells (signoff/renderer.toml, `[decks]`): on
+the 11.4 mm2 die one of their decks runs on one core for well over an hour.
+The partition's sign-off runs them, and the top's GDS is checked against
+them in an `--only drc` run of its own, listed in runs/index.rst.

@@ -267,6 +267,24 @@ TopMetal2 belongs to chip power and is not drawn. The strap pitch and width
 are set in the power grid stage to keep each level within its share of the
 IR-drop limit, given in the Integration notes under Power.
 
+Antennas
+--------
+
+A partition's abstract carries no antenna values, so the top puts a diode
+beside each partition input and beside each gate that a partition output
+drives before global routing. The partition repairs antennas on its global
+routes (three rounds of ``repair_antennas``); the top does not, since in its
+congested strip one such round had not ended after 28 minutes (run t9b).
+
+After detailed routing both levels run up to three rounds on the routed
+design (``flow/route.tcl``). Each round reads the faulty gate pins from the
+antenna checker's report, puts an ``sg13g2_antennanp`` beside each, legalizes
+only the new diodes, takes out the wires of their nets and routes those nets
+again, first globally with the overflow that the first global route left and
+then in detail. ``repair_antennas`` is not used there: its own incremental
+global route marked the top's route guides as congested, and the detailed
+router refused them (DRT-0352, run t11).
+
 Engineering change
 ------------------
 

@@ -125,31 +125,93 @@ detailed_route -output_drc $out/reports/route_drc.rpt \
 write_checkpoint detailed_route
 
 # antennas on the detailed routes
-# each round places diodes at the faulty pins of the routed nets and routes
-# again only what changed
-proc antenna_nets {} {
+# Each round puts a diode beside each faulty gate pin, legalizes only the
+# diodes, takes out the wires of their nets and routes those nets again.
+# The incremental global route keeps the overflow that the first global
+# route left (-allow_congestion). repair_antennas does its own incremental
+# global route, which marked the top's guides as congested, and the detailed
+# router then refused them (DRT-0352, run t11).
+proc antenna_pins {file} {
   utl::teeStringBegin
-  check_antennas
+  check_antennas -report_file $file
   set messages [utl::teeStringEnd]
-  if {![regexp {Found ([0-9]+) net violations} $messages -> nets]} {
-    error "check_antennas printed no count of net violations"
+  if {![regexp {Found ([0-9]+) pin violations} $messages -> count]} {
+    error "check_antennas printed no count of pin violations"
   }
-  return $nets
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
+      set pin [list $inst $term]
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  if {[llength $pins] != $count} {
+    error "antenna report $file: [llength $pins] faulty pins read, $count counted"
+  }
+  return $pins
 }
+
 set round 0
-while {$round < $antenna_routed_rounds && [antenna_nets] > 0} {
+set routed_diodes 0
+set pins [antenna_pins $out/reports/route_antennas_0.rpt]
+while {$round < $antenna_routed_rounds && [llength $pins]} {
   incr round
-  repair_antennas $antenna_cell -iterations 1
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets {}
+  foreach pin $pins {
+    lassign $pin inst_name term
+    # the report gives the database's names, escapes included
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
+      error "antenna round $round: no pin $inst_name/$term"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $antenna_master [format "routed_antenna_%d" [incr routed_diodes]]]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend nets $net
+  }
   global_connect
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $out/reports/route_congestion_antenna_$round.rpt
   detailed_route -output_drc $out/reports/route_drc.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
+  set pins [antenna_pins $out/reports/route_antennas_$round.rpt]
+  puts "antenna round $round: $routed_diodes diodes in all, [llength $pins] faulty pins left"
 }
 puts "antenna rounds on the detailed routes: $round"
 check_antennas -report_file $out/reports/route_antennas.rpt
 
 set channel [open $out/reports/route_summary.rpt w]
 puts $channel "partition antenna diodes $diodes"
-puts $channel "antenna rounds on the detailed routes $round"
+puts $channel "antenna rounds on the detailed routes $round, diodes $routed_diodes"
 puts $channel "instances [llength [$block getInsts]]"
 set markers 0
 if {[file exists $out/reports/route_drc.rpt]} {

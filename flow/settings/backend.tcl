@@ -49,15 +49,12 @@ set antenna_cell sg13g2_antennanp
 # top's congested strip one round had not ended after 28 minutes (run t9b),
 # so the top has no rounds before detailed routing.
 set antenna_iterations [dict get {ray_engine 3 renderer 0} $level]
-# Faults left after detailed routing get diodes placed on the routed design
-# and only the changed nets routed again. On the routed partition of run p12
-# one round took its 12 faulty nets to none in 20 s of repair and 507 s of
-# detailed routing on 3 threads, with no router violation.
-# The top gets none: its global routes keep some overflow, and after the
-# repair had placed diodes on the 125 faulty nets of run t11 the detailed
-# router refused the updated guides as congested (DRT-0352), which ended the
-# stage.
-set antenna_routed_rounds [dict get {ray_engine 3 renderer 0} $level]
+# Faults left after detailed routing get diodes beside their gate pins on
+# the routed design, and only the changed nets are routed again (Antennas in
+# the implementation document). On the routed top of run t12 one such round
+# took 138 faulty nets to 7 with no router violation, in 14 minutes on 4
+# threads.
+set antenna_routed_rounds 3
 set route_end_iteration 64
 
 # finishing

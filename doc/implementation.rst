@@ -317,6 +317,14 @@ and hold worse than it found them (Runs, p8e), because the new clock
 buffers' wires and the long address nets extracted well above their
 estimates.
 
+On the routed top of run t12, after antenna rounds (runs t12b and t12c), the
+stage cleared hold at every corner, the staging buffer loads and seven of
+nine clock slew misses, and took setup from -0.833 to -0.328 ns by its own
+extraction. The nets that it routed again broke the antenna rule on 29 nets,
+which two further rounds cleared; sign-off then read setup -0.304 ns with
+hold met. The stage does not yet repair antennas itself, so it is still
+off the top's way to the final stage.
+
 Instance budget
 ---------------
 

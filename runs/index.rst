@@ -35,6 +35,11 @@ p13       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a
 p13       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
 p13       ray_engine  3018df3       routed, flow  -2.408    -550.0     -0.19 0        0     45,448            n/a
 p13       ray_engine  3018df3       routed, STA   -2.408    -550.5     -0.16 0        0     45,444            n/a
+p14       ray_engine  3018df3       placement     -0.969    -90.8      n/a   n/a      n/a   40,663            57.4%
+p14       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a      n/a   43,875            64.4%
+p14       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
+p14       ray_engine  3018df3       routed, flow  -2.417    -549.8     -0.16 0        0     45,446            n/a
+p14       ray_engine  3018df3       routed, STA   -2.417    -550.4     -0.16 0        0     45,446            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -58,6 +63,13 @@ t12       renderer    3018df3       clock tree    -0.061    -0.07      met   n/a
 t12       renderer    3018df3       global route  -0.332    -1.07      met   3        n/a   n/a               n/a
 t12       renderer    3018df3       routed, flow  -0.834    -16.56     -0.14 3        0     71,858            n/a
 t12       renderer    3018df3       routed, STA   -0.834    -16.56     -0.14 3        0     71,854            n/a
+t12b      renderer    3018df3       ECO, flow     -0.328    -1.91      met   n/a      0     72,626            n/a
+t12c      renderer    3018df3       routed, STA   -0.304    -1.86      met   n/a      n/a   72,659            n/a
+t13       renderer    3018df3       placement     -0.101    -0.54      n/a   n/a      n/a   63,595            34.6%
+t13       renderer    3018df3       clock tree    -0.048    -0.05      met   n/a      n/a   69,571            39.3%
+t13       renderer    3018df3       global route  -0.095    -0.75      -0.13 2        n/a   n/a               n/a
+t13       renderer    3018df3       routed, flow  -1.059    -28.97     -0.13 2        0     72,001            n/a
+t13       renderer    3018df3       routed, STA   -1.059    -29.06     -0.13 2        0     71,995            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -77,6 +89,10 @@ Records
 - ``t6-top-clock-tree.rst``: the top's first clock tree.
 - ``t11-t12-top-frozen-rtl.rst``: the top on the frozen RTL, with the
   partition of run p13 inside.
+- ``t12a-t12b-top-antenna-and-eco.rst``: antenna rounds with the router's
+  overflow allowed, and the ECO stage, on t12's routed top (t12a to t12c).
+- ``p14-t13-make-signoff.rst``: both levels rebuilt and signed off by one
+  ``make signoff`` from an empty build folder.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
@@ -95,7 +111,7 @@ global placement). The RTL is that of p5 and t3. The top's worst path moved
 to the command decoder's status read counters, ``clk_mem`` and recovery are
 met, and the top's TNS fell from -3,099.9 to -33.65 ns.
 
-The ``routed, STA`` rows of p12, p13 and t12 give the sign-off command's
+The ``routed, STA`` rows of p12, p13, p14, t12, t12c and t13 give the sign-off command's
 timing figures; the ``routed, flow`` rows give the flow's final reports.
 The routed row of p8 gives the sign-off command's figures (setup at the slow
 corner, hold at the fast corner, router violations). The flow's own timing
@@ -111,6 +127,12 @@ Run t5 left the top's worst paths on the command decoder's counters, which
 read partition views written from the clock tree database of run p8, with
 estimated parasitics, so that the top could start while the partition was
 routed. Its die is 6,028 x 1,663.2 um at 51.6% starting utilization.
+
+Runs t12b and t12c start from t12's routed database. The t12b row gives
+the ECO stage's own figures after extraction, and its DRC column the
+router's markers; t12c's row gives the sign-off command's slack group
+(setup at the slow corner, hold at every corner) on t12b's database after
+two further antenna rounds. Neither was run through DRC.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

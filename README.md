@@ -10,65 +10,74 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![ray_engine after routing, run p13](runs/ray_engine_final.png)
+![ray_engine after routing, run p14](runs/ray_engine_final.png)
 
-![renderer after routing, run t12](runs/renderer_final.png)
+![renderer after routing, run t13](runs/renderer_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 3018df3 (RTL
 freeze in doc/specification.rst), and the die is fixed at 6,028 x 1,890 um
 (11.393 mm2) with partitions of 1,472 x 1,281.42 um. Both levels were
-built on the frozen RTL from an empty build folder and routed to GDS: the
-partition in run p13, and the top, with p13's partition inside, in run t12.
-Each had a whole sign-off run.
+rebuilt on the frozen RTL from an empty build folder by one `make signoff`
+(runs p14 and t13, runs/p14-t13-make-signoff.rst), and each had a whole
+sign-off run, which ended in SIGNOFF OPEN: every check that fails stands in
+signoff/pending.
 
-The partition's run passes DRC, LVS, antennas, IR drop, crossings, the
-register comparison with the RTL and the gate-level bench, and fails setup
-(-2.408 ns, on the bank address paths), hold (-0.161 ns at the fast
-corner), bank pin slew and load, clock slew at the typical corner,
-scan-shift port skew and the mutation check (24 of 30).
+The partition's run (p14) passes DRC with the kit's extra rules, LVS,
+antennas, IR drop, crossings, equivalence, the register comparison with the
+RTL, the gate-level bench and coverage, and fails setup (-2.417 ns, on the
+bank address paths), hold (-0.160 ns at the fast corner), bank pin slew and
+load, clock slew at the typical corner, scan-shift port skew and the
+mutation check (24 of 30).
 
-The top's run passes crossings, IR drop and the mutation check (26 of 30),
-and fails setup (-0.834 ns, from the pixel packer to `pix_data`), hold
-(-0.142 ns at the slow corner), the load of two staging buffer outputs,
-clock slew at the typical corner on 9 pins and antennas (138 nets; the top
-has no antenna repair). Its register comparison with the RTL, gate-level
-bench and LVS (with the partition's own LVS result) failed in the whole run
-only on pending entries of run t9 under which nothing failed any more, and
-passed in `--only` runs once those entries were removed. The top's DRC
-group had not ended when these figures were committed
-(runs/t11-t12-top-frozen-rtl.rst).
+The top's run (t13) passes DRC (the kit's main rules), LVS with the
+partition's own LVS result, antennas, IR drop, crossings, the register
+comparison, the gate-level bench and the mutation check (26 of 30), and
+fails setup (-1.059 ns, from `ray_data[160]_reg` to a partition input),
+hold (-0.134 ns at the slow corner on a pixel packer scan path, -0.090 ns
+at the fast corner at staging buffer inputs in `clk_mem`), the load of one
+staging buffer output and clock slew at the typical corner on 9 pins. The
+kit's extra DRC rules are run at the top in a run of their own (Building,
+below); on run t12's GDS they passed.
+
+On run t12's routed top, the ECO stage followed by antenna rounds left
+setup at -0.304 ns with hold, loads and antennas met at sign-off (run t12c,
+runs/t12a-t12b-top-antenna-and-eco.rst). That stage is not yet on the top's
+way to the final stage, so t13 does not include it.
 
 Flat timing across the levels (scripts/flat_timing.tcl) misses setup by
-2.402 ns on the partitions' bank address paths, and every level is well
-over its planned placed-instance count. Open items stand in
-signoff/pending.
+2.410 ns on the partitions' bank address paths and hold by up to 0.505 ns
+on top scan chain heads fed from `scan_in` ports, whose budget flat timing
+counts from an earlier reference register than the top's own run does
+(runs/p14-t13-make-signoff.rst). Every level is well over its planned
+placed-instance count.
 
 ## Targets and results
 
-Figures from the commit named; the runs are listed in runs/index.rst.
+Figures from the runs named; runs p14 and t13 built the RTL of 3018df3 with
+the flow of 12b5006. The runs are listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p13, 3018df3 |
-| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p13, 3018df3 |
-| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p13, 3018df3 |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p13, 3018df3 |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.969 ns (maximum RC) | run p13, 3018df3 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.101 ns (maximum RC) | run t12, 3018df3 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.408 ns, hold -0.161 ns | run p13, 3018df3 |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -0.834 ns, hold -0.142 ns | run t12, 3018df3 |
-| `clk_core` 117 MHz, flat across the levels | no violation | setup -2.402 ns, hold -0.465 ns (slow), -0.178 ns (fast) | scripts/flat_timing.tcl, run t12 with p13 |
-| Starting utilization, partition | 52% | 51.8% in the flow, 51.6% by scripts/check_requirements.py | run p13 (global placement of p12), 3018df3 |
-| Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12, 3018df3 |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t12 |
-| Channels between partitions | at most 40 um | 40 um | run t12, scripts/check_requirements.py |
-| Placed instances per engine | about 16,000 | 45,448 | run p13 |
-| Placed instances of the top's own | about 15,000 | 71,854 | run t12 |
-| Placed instances in all | about 79,000 | 253,646 | run t12 with the partition of p13 |
-| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists and from build/kit | scripts/check_requirements.py |
-| Line and branch coverage | 90% | top 99.6% lines, 98.7% branches; partition 99.4% lines, 97.8% branches | sign-off coverage check: top in a CI run on a clean clone of b7d882b, partition in run p13; RTL of 3018df3 |
-| Mutants caught | 26 of 30 | 26 (top, run t12), 24 (partition, run p13) | sign-off mutants check, 3018df3, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.086% partition (p13), 0.080% top (t12), 0.166% summed on VSS | sign-off ir check, scripts/check_requirements.py, 3018df3 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p14 |
+| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p14 |
+| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p14 |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p14 |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.969 ns (maximum RC) | run p14 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.101 ns (maximum RC) | run t13 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.417 ns, hold -0.160 ns | run p14 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.059 ns, hold -0.134 ns | run t13 |
+| `clk_core` 117 MHz, flat across the levels | no violation | setup -2.410 ns, hold -0.505 ns (slow), -0.177 ns (fast) | scripts/flat_timing.tcl, run t13 with p14 |
+| Starting utilization, partition | 52% | 51.8% in the flow, 51.6% by scripts/check_requirements.py | run p14 |
+| Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12 (same floorplan as t13) |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t13 |
+| Channels between partitions | at most 40 um | 40 um | run t13, scripts/check_requirements.py |
+| Placed instances per engine | about 16,000 | 45,446 | run p14 |
+| Placed instances of the top's own | about 15,000 | 71,997 | run t13 |
+| Placed instances in all | about 79,000 | 253,781 | run t13 with the partition of p14 |
+| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists and both GDS | scripts/check_requirements.py, runs p14 and t13 |
+| Line and branch coverage | 90% | top 99.63% lines, 98.66% branches; partition 99.42% lines, 97.77% branches | sign-off coverage check, runs t13 and p14 |
+| Mutants caught | 26 of 30 | 26 (top, run t13), 24 (partition, run p14) | sign-off mutants check, runs/mutants.rst |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.086% partition (p14), 0.082% top (t13), 0.168% summed on VSS | sign-off ir check, scripts/check_requirements.py |
 
 ## Documents
 
@@ -134,10 +143,13 @@ Every result is written under `build/`, which is never committed. Stages rerun
 when the content of their inputs changes. The thread count (`THREADS`) is not
 part of that content, and a run repeats exactly only at the same count.
 
-The released figures come from run p13, whose stages from placement on ran
-on 4 threads (synthesis to global placement on 8, in run p12), and run t12
-on 11 threads. A `make signoff` at another thread count rebuilds the same
-flow but does not repeat their figures exactly.
+The released figures come from runs p14 and t13, one `make signoff
+THREADS=8` (runs/p14-t13-make-signoff.rst): 3 hours 22 minutes on 11
+cores, of which the partition's flow took 79 minutes, the top's flow 90,
+the top's sign-off 26 and the own checks 7; the partition's sign-off (33
+minutes) ran beside the top's flow. A `make signoff` at another thread count
+rebuilds the same flow but is not bound to repeat their figures exactly;
+p14 did repeat p13's figures, made on 4 threads, up to the antenna rounds.
 
 `make signoff` runs the partition's sign-off (on `SIGNOFF_THREADS`, 4 by
 default) beside the top's flow, which reads only the partition's views and

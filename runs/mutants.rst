@@ -31,7 +31,8 @@ On the frozen RTL
 -----------------
 
 The whole sign-off runs on the frozen RTL of 3018df3 (runs p13 and t12,
-signoff 1.6d) drew the same mutants at the partition and caught 24 of 30,
+signoff 1.6d, and again runs p14 and t13 with the same survivors) drew the
+same mutants at the partition and caught 24 of 30,
 with the survivors 3, 4, 13, 22, 24 and 26 below and the control draw's 90.
 At the top they caught 26 of 30. The top's survivors are those below, with
 the ``!writes_engine`` mutant now numbered 16 (17 before); its control draw

@@ -132,6 +132,15 @@ ci-flow: build/ray_engine/global_place.stamp
 # residency protocol models, run outside CI
 include model/murphi/Makefile
 
+# the kit's extra DRC rules on the top's GDS, which the top's sign-off
+# configuration leaves out (README, Building): a copy of that configuration
+# without its [decks] table, run for DRC alone
+.PHONY: drc-extra-renderer
+drc-extra-renderer:
+	mkdir -p build
+	sed -e '/^# The kit.s extra rules are left out/,/^extra_rules = false$$/d' -e '1a name = "renderer"' signoff/renderer.toml >build/renderer_extra_drc.toml
+	signoff run build/renderer_extra_drc.toml --only drc --out build/signoff/renderer_extra_drc -j $(THREADS)
+
 # every level to GDS, the sign-off command at each level and the own checks
 .PHONY: signoff
 signoff:

@@ -143,16 +143,19 @@ Extra DRC rules at the top
 The top's sign-off configuration leaves out the kit's extra DRC rules from
 1a5f171 on, as a release does for a block of over 10,000 cells: in the
 whole run of t12 one of their decks had run on one core for over 85 minutes
-without ending. They were run on their own instead, with a scratch copy of
-``signoff/renderer.toml`` without its ``[decks]`` table (not committed):
+without ending. They were run on their own instead, on a copy of
+``signoff/renderer.toml`` without its ``[decks]`` table and named
+``renderer``. ``make drc-extra-renderer``, added after these runs, writes
+the same copy and runs the same check:
 
 - on t12's GDS, ``signoff run signoff/renderer.toml --only drc --out
   build/signoff_t12_drc_extra -j 3`` at 0b85e90, before the table was
   added: PASS in 6,318 s, the longest deck (``extra0``) taking 98
   minutes. All nine decks found no marker.
-- on t13's GDS, the same with the scratch copy, started at 05:31 on 2
-  cores; its result is given below if it ended before this record was
-  committed.
+- on t13's GDS, the same on the copy. A first start on 2 cores ran the
+  extra rules as one deck on one core; it was stopped after 39 minutes
+  and started again at 06:18 with ``-j 10``, which splits them into six
+  decks. It had not ended when this record was first committed.
 
 Own checks
 ----------

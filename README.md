@@ -136,6 +136,7 @@ measure, and each was seen to fail on a bad input:
 | `make abstract-ray_engine` | partition LEF and Liberty (slow, typical, fast) from its final database |
 | `make final-renderer` | top to GDS with the partition's views and layout |
 | `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh) |
+| `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
 | `make model` | the two Murphi models (outside CI) |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 
@@ -156,5 +157,5 @@ default) beside the top's flow, which reads only the partition's views and
 GDS. The top's sign-off leaves out the kit's extra DRC rules, as a release
 does for a block of over 10,000 cells (signoff/renderer.toml, `[decks]`): on
 the 11.4 mm2 die one of their decks runs on one core for well over an hour.
-The partition's sign-off runs them, and the top's GDS is checked against
-them in an `--only drc` run of its own, listed in runs/index.rst.
+The partition's sign-off runs them, and `make drc-extra-renderer` checks
+the top's GDS against them in a run of its own (runs/p14-t13-make-signoff.rst).

@@ -155,7 +155,24 @@ the same copy and runs the same check:
 - on t13's GDS, the same on the copy. A first start on 2 cores ran the
   extra rules as one deck on one core; it was stopped after 39 minutes
   and started again at 06:18 with ``-j 10``, which splits them into six
-  decks. It had not ended when this record was first committed.
+  decks. By 07:05 eight of its nine decks had ended, and one of them
+  (``extra5``) had found one marker:
+
+  ::
+
+     Rule M5.d: 1 error(s)
+     polygon: (1276.095,1278.8;1276.385,1279,...)   Min. Metal5 area (um2) = 0.144
+
+  The marker is the Metal5 landing pad of a Via4 inside engine_0, 2.4 um
+  below the partition's north edge, with an area of 0.058 um2. In the top's
+  GDS as the flow wrote it (``build/renderer/final.gds``) and in the
+  partition's own checked GDS, the pad lies on a Metal5 wire from x =
+  1276.14 to 1285.46 um, and the merged shape has 1.882 um2. That wire is
+  missing from the flattened ``checked.gds`` that the sign-off command
+  checked at the top, while the Metal4 under the pad there runs on to the
+  partition's edge as the top's route does. Which of the two files is
+  wrong was not traced. The partition's own run, with the extra rules,
+  passed. Deck ``extra0`` had not ended when this record was committed.
 
 Own checks
 ----------

@@ -37,7 +37,10 @@ hold (-0.134 ns at the slow corner on a pixel packer scan path, -0.090 ns
 at the fast corner at staging buffer inputs in `clk_mem`), the load of one
 staging buffer output and clock slew at the typical corner on 9 pins. The
 kit's extra DRC rules are run at the top in a run of their own (Building,
-below); on run t12's GDS they passed.
+below). On run t12's GDS they passed; on t13's they found one Metal5 area
+marker on a via pad inside a partition, where the flattened GDS that the
+sign-off command checked lacks a wire that the flow's GDS has. That
+difference is not yet traced (signoff/pending).
 
 On run t12's routed top, the ECO stage followed by antenna rounds left
 setup at -0.304 ns with hold, loads and antennas met at sign-off (run t12c,

@@ -20,3 +20,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline fixed at RTL freeze: 1,472 x 1,281.42 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1886251

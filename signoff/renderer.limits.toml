@@ -67,3 +67,8 @@ max = 7
 [[goal]]
 figure = "bench_max_hit_extra_cycles"
 max = 60
+
+# outline fixed at RTL freeze: 6,028 x 1,890 um
+[[goal]]
+figure = "die_area_um2"
+max = 11392921

@@ -203,8 +203,10 @@ fill write and sample, one bank   Refinement midpoints take their owned bank cyc
                                   slot whose tag is invalid.
 header and pinned slot            The header waits in the engine until the slot has
                                   no pin and every parked ray has retried since the
-                                  last completed fill. Data follows only after every
-                                  addressed engine has accepted.
+                                  last completed fill. Meanwhile lookups of the slot's
+                                  brick miss, so the wait is bounded (Brick residency
+                                  in the specification). Data follows only after
+                                  every addressed engine has accepted.
 configuration and rays in flight  The write waits until every earlier ray has produced
                                   its pixel. Later commands wait behind it.
 status read and rays in flight    As for a configuration write.

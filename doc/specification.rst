@@ -296,8 +296,20 @@ these hold:
 
 - the slot has no pin;
 - every parked context has retried since the last completed fill;
-- the header's frame number is the engine's current frame or the next one;
-- no lookup hits the slot in the same cycle.
+- the header's frame number is the engine's current frame or the next one.
+
+While such a header waits, a lookup that matches its slot's tag is answered
+as a miss, so the context parks and reports the brick, and the slot gains no
+new pin. A marching context looks its brick up at every step, so it gives up
+its pin at its next step. A refining context, or one that waits for a
+refinement slot, keeps its pin until its hit record has left. At most eight
+contexts hold the pin, and they are refined two at a time in at most 58
+cycles each after a wait of up to 6 cycles for the slot's frame. With
+``hit_ready`` high the header is therefore applied at most 300 cycles after
+it reaches the engine (4 x 64 = 256 cycles of refinement, and the rest for
+the last hit record and the header's own registers). Without this rule a
+slot that new rays keep pinning could hold a header off without limit, and
+with it the fills of every engine that the header's packet addresses.
 
 A header of the frame before the engine's current one is accepted at once and
 pulses ``fill_accept``. Its data words are taken and credited as they arrive,

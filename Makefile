@@ -120,6 +120,29 @@ renderer_floorplan_inputs := build/ray_engine/abstract.stamp
 renderer_final_inputs := build/ray_engine/final.gds
 build/renderer/floorplan.stamp: build/ray_engine/abstract.stamp
 
+# hand-off views
+# The partition's LEF and Liberty are those of its abstract, which the top
+# was timed with. The top's timing models and abstract are written from its
+# final database, one corner or mode to a session.
+.PHONY: views
+views: build/views/views.stamp
+
+build/views/views.stamp: build/ray_engine/abstract.stamp build/renderer/final.stamp FORCE
+	@mkdir -p build/views
+	@$(STAMP) $@ build/ray_engine/abstract.stamp build/renderer/final.stamp flow/views.tcl $(FLOW_COMMON) $(renderer_settings) $(renderer_sdc) $(ray_engine_sdc) -- \
+	  sh -c 'rm -rf build/views/ray_engine build/views/renderer && mkdir -p build/views/ray_engine build/views/renderer || exit 1; \
+	    cp build/ray_engine/views/* build/views/ray_engine/ || exit 1; \
+	    for level in ray_engine renderer; do \
+	      cp build/$$level/final.gds build/$$level/final.v build/views/$$level/ || exit 1; \
+	      for corner in slow typ fast; do cp build/$$level/final_$$corner.spef build/views/$$level/ || exit 1; done; \
+	      for mode in func scan_shift; do \
+	        env LEVEL=$$level MODE=$$mode $(OPENROAD) -log build/views/$${level}_$$mode.log flow/views.tcl || exit 1; \
+	      done; \
+	    done; \
+	    for corner in slow typ fast; do \
+	      env LEVEL=renderer CORNER=$$corner $(OPENROAD) -log build/views/renderer_$$corner.log flow/views.tcl || exit 1; \
+	    done'
+
 # continuous integration
 # the partition is taken through global placement and must pass every mode's
 # constraint checks, the macro and supply checks and its own floorplan rules.

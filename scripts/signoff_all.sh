@@ -40,6 +40,7 @@ else
   failed=$((failed + 1))
 fi
 step signoff_renderer signoff run signoff/renderer.toml -j "$threads"
+step views make views THREADS="$threads"
 
 # own checks
 for corner in slow fast; do

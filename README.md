@@ -140,6 +140,7 @@ measure, and each was seen to fail on a bad input:
 | `make final-renderer` | top to GDS with the partition's views and layout |
 | `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh) |
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
+| `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too |
 | `make model` | the two Murphi models (outside CI) |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 

@@ -636,6 +636,33 @@ def far(volumes):
     return case
 
 
+def header_wait(volumes):
+    # rays of engine 0 that read one brick only, so that under a steady stream some ray
+    # always pins its slot. The bench sends a header for that slot while they run.
+    case = Case("header_wait", volumes)
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(41))
+    case.configure({"tile_shift": 5})
+    case.configure(brick_box((1, 1, 2), (1, 1, 2)))
+    case.configure(camera((13.3, 13.4, 24.2), (0.3, 0, 0), (0, 0.3, 0), (0.03, 0.02, 0.12)))
+    case.rays(grid(16, 6, 2, 5))
+    return case
+
+
+def header_refine(volumes):
+    # rays of engine 0 that cross at their first or second sample, in the brick that the
+    # header of header_wait leaves in slot 0, so that a burst of them is refining or waiting
+    # for a refinement slot when the bench's next header for that slot arrives
+    case = Case("header_refine", volumes)
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(43))
+    case.configure({"tile_shift": 5})
+    case.configure(brick_box((2, 1, 2), (2, 1, 2)))
+    case.configure(camera((24.3, 13.4, 31.0), (0.4, 0, 0), (0, 0.4, 0), (0.03, 0.02, 0.12)))
+    case.rays(pick(case, grid(32, 32), lambda r: r.hit and r.crossing <= 1, 8, "early crossing"))
+    return case
+
+
 def main(arguments):
     global WEIGHT_WIDTH
     if arguments:
@@ -645,7 +672,8 @@ def main(arguments):
     CASES.mkdir(parents=True, exist_ok=True)
     for name, volume in (("volume_a", volume_a), ("volume_b", volume_b)):
         (CASES / f"{name}.hex").write_text("\n".join(volume.hex_lines()) + "\n")
-    for build in (small, geometry, workload, streaming, frames, lights, residency, companions, far):
+    for build in (small, geometry, workload, streaming, frames, lights, residency, companions, far,
+                  header_wait, header_refine):
         build((volume_a, volume_b)).write()
 
 

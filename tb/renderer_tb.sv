@@ -17,6 +17,11 @@ module renderer_tb;
   localparam real RESET_LENGTH = 80.0;
   localparam int SETTLE_CYCLES = 1500;
   localparam longint STALL_LIMIT = 20000;
+  localparam int HEADER_WAIT_BOUND = 300;
+  localparam int FETCH_TURN_CYCLES = 4;
+  localparam logic [14:0] REFINE_BRICK = {5'd2, 5'd1, 5'd2};
+  localparam longint REFINE_LEAD_WORDS = 150;
+  localparam int HIT_TO_PIXEL_CYCLES = 40;
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;
@@ -109,6 +114,7 @@ module renderer_tb;
   bit          measuring = 1'b0;
   longint      first_ray_cycle = -1;
   longint      last_pixel_cycle = -1;
+  real         last_pixel_time = 0.0;
   longint      last_progress_cycle = 0;
   logic [31:0] status_value [16];
   bit          pix_waiting = 1'b0;
@@ -142,6 +148,17 @@ module renderer_tb;
   logic [63:0] done_header [2];
   longint      done_words [2];
   bit          done_valid [2] = '{1'b0, 1'b0};
+  real         last_fill_time = 0.0;
+  bit          pause_watch = 1'b0;
+  real         longest_pause = 0.0;
+  real         pause_start = 0.0;
+  real         pause_end = 0.0;
+  longint      pause_word = 0;
+  bit          fill_held = 1'b0;
+  logic [18:0] watched_report = '0;
+  bit          report_watch = 1'b0;
+  int          watched_reports = 0;
+  real         first_watched_report = 0.0;
 
   // brick record of the memory controller
   bit          record_valid [4][4];
@@ -343,6 +360,7 @@ module renderer_tb;
                        case_name, pixels_checked, pix_data, expected, command));
       if (measuring)
         last_pixel_cycle = core_cycle;
+      last_pixel_time = $realtime;
     end else begin
       status_value[command[3:0]] = pix_data;
     end
@@ -435,6 +453,13 @@ module renderer_tb;
 
     fill_taken = 1'b0;
     if (fill_valid && fill_ready === 1'b1 && rst_mem_n) begin
+      if (pause_watch && $realtime - last_fill_time > longest_pause) begin
+        longest_pause = $realtime - last_fill_time;
+        pause_start = last_fill_time;
+        pause_end = $realtime;
+        pause_word = fill_words_total;
+      end
+      last_fill_time = $realtime;
       fill_taken = 1'b1;
       fill_words_total++;
       fill_word_index++;
@@ -453,13 +478,21 @@ module renderer_tb;
       end
     end
     fill_current_id = fill_queue_id.size() > 0 ? fill_queue_id[0] : -1;
-    if (fill_valid && fill_ready !== 1'b1)
+    if (fill_valid && fill_ready !== 1'b1) begin
       fill_blocked_run++;
-    else
+      fill_held = 1'b1;
+    end else begin
       fill_blocked_run = 0;
+    end
 
-    if (fill_miss_valid === 1'b1 && fill_miss_ready && rst_mem_n)
+    if (fill_miss_valid === 1'b1 && fill_miss_ready && rst_mem_n) begin
+      if (report_watch && fill_miss_data === watched_report) begin
+        if (watched_reports == 0)
+          first_watched_report = $realtime;
+        watched_reports++;
+      end
       serve_miss(fill_miss_data);
+    end
   endtask
 
   // memory clock drive, after the rising edge
@@ -1352,8 +1385,194 @@ module renderer_tb;
     check_status();
   endtask
 
+  // headers for a slot of engine 0 that rays are using. Three packets for idle engines go
+  // ahead of the header and clk_mem outruns brick fetch, so the staging FIFO is full when
+  // brick fetch takes the header. From then on every fill transfer follows a word taken by
+  // brick fetch, and the longest pause at the fill port runs from the header's take to the
+  // take of its first data word. That is the wait at the engine's ports plus
+  // FETCH_TURN_CYCLES (one cycle from the take to the engine, three from fill_accept to the
+  // next take).
+  task automatic queue_behind_leads(input logic [63:0] header, output int header_id);
+    logic [63:0] lead;
+    for (int e = 1; e <= 3; e++) begin
+      lead = '0;
+      lead[60 + e] = 1'b1;
+      lead[14:0] = {5'd2, 5'd2, 5'd2};
+      void'(queue_packet(lead, markers_sent));
+    end
+    header_id = queue_packet(header, markers_sent);
+    lead = '0;
+    lead[61] = 1'b1;
+    lead[59:58] = 2'd1;
+    lead[14:0] = {5'd2, 5'd2, 5'd2};
+    void'(queue_packet(lead, markers_sent));
+  endtask
+
+  task automatic watch_header(input int header_id, output longint header_word);
+    while (!(fill_current_id == header_id && fill_word_index >= 1) && fill_completed_id < header_id)
+      @(posedge clk_mem);
+    header_word = fill_words_total;
+    fill_held = 1'b0;
+  endtask
+
+  task automatic check_header_wait(input int header_id, input int slot, output real wait_cycles);
+    longint window_end;
+    real    limit;
+    bit     late;
+
+    while (fill_completed_id < header_id)
+      @(posedge clk_mem);
+    if (!fill_held)
+      fatal("staging FIFO was not full behind the header, so the fill port does not show its wait");
+
+    // the header is taken after its last data word has entered, later than the packets
+    // ahead of it, and its data and the next packet keep the FIFO full until well after its
+    // first data word is taken
+    longest_pause = 0.0;
+    pause_watch = 1'b1;
+    limit = real'(HEADER_WAIT_BOUND + FETCH_TURN_CYCLES) * core_period + mem_period;
+    late = 1'b0;
+    window_end = fill_words_total + 64;
+    while (fill_words_total < window_end) begin
+      @(posedge clk_core);
+      if (!late && $realtime - last_fill_time > limit) begin
+        late = 1'b1;
+        fail($sformatf("header for slot %0d of engine 0 not applied %0d cycles after it reached the engine",
+                       slot, HEADER_WAIT_BOUND));
+      end
+    end
+    pause_watch = 1'b0;
+    wait_cycles = longest_pause / core_period - real'(FETCH_TURN_CYCLES);
+    $display("%s: fill port paused %0.1f cycles from %0.3f ns, header for slot %0d applied %0.1f cycles after it reached engine 0",
+             case_name, longest_pause / core_period, pause_start, slot, wait_cycles);
+    if (!late && longest_pause > limit)
+      fail($sformatf("header applied %0.1f cycles after it reached engine 0, at most %0d allowed",
+                     wait_cycles, HEADER_WAIT_BOUND));
+  endtask
+
+  // a stream of rays that keeps reading the brick in slot 0 of engine 0, and a header for
+  // that slot, so that lookups of the old brick must miss while the header waits
+  task automatic test_header_wait(output longint take_offset);
+    logic [63:0] old_header;
+    logic [63:0] header;
+    int          preload_id;
+    int          header_id;
+    int          slot;
+    longint      header_word;
+    real         wait_cycles;
+
+    load_case("header_wait");
+    if (case_headers != 1 || header_mem[0][63:60] != 4'b0001)
+      fatal("case header_wait must preload one brick into engine 0 alone");
+    old_header = header_mem[0];
+    slot = int'(old_header[59:58]);
+    preload_id = queue_preload();
+    send_case_commands(preload_id, 1'b0);
+    wait_core(200);
+
+    header = old_header;
+    header[14:0] = REFINE_BRICK;
+    queue_behind_leads(header, header_id);
+    next_slot[0] = (slot + 1) % 4;
+    watch_header(header_id, header_word);
+    watched_report = {2'd0, old_header[57:56], old_header[14:0]};
+    watched_reports = 0;
+    report_watch = 1'b1;
+    check_header_wait(header_id, slot, wait_cycles);
+    take_offset = pause_word - header_word;
+
+    wait_pixels();
+    report_watch = 1'b0;
+    $display("header_wait: %0d miss reports of brick %04h, the first at %0.3f ns", watched_reports,
+             old_header[14:0], first_watched_report);
+    if (watched_reports == 0)
+      fail($sformatf("no miss report of brick %04h after the header for its slot reached engine 0", old_header[14:0]));
+    else if (first_watched_report < pause_start)
+      fail($sformatf("brick %04h reported at %0.3f ns, before the header for its slot reached engine 0",
+                     old_header[14:0], first_watched_report));
+    read_status();
+    check_status();
+  endtask
+
+  // a burst of rays that cross at once in the brick that test_header_wait left in slot 0,
+  // and a header for that slot timed to reach engine 0 while they refine or wait for a
+  // refinement slot. Their contexts keep the pin until each hit record has left, so none of
+  // them may look the brick up again or take more than 60 added cycles, and the last pixel
+  // trails the header's apply by at most one record's way through the idle shading unit.
+  task automatic test_header_refine(input longint take_offset);
+    logic [63:0] header;
+    int          header_id;
+    int          slot;
+    int          pixel;
+    int          first_ray;
+    longint      header_word;
+    real         wait_cycles;
+
+    while (fill_queue.size() > 0)
+      @(posedge clk_mem);
+    wait_core(SETTLE_CYCLES);
+
+    load_case("header_refine");
+    slot = int'(header_mem[0][59:58]);
+    if (case_headers != 1 || header_mem[0][63:60] != 4'b0001 || header_mem[0][14:0] != REFINE_BRICK
+        || !record_valid[0][slot] || record_brick[0][slot] != REFINE_BRICK || record_frame[0][slot] != markers_sent)
+      fatal("case header_refine must read the brick that header_wait left in engine 0");
+    first_ray = case_commands;
+    for (int i = case_commands - 1; i >= 0; i--)
+      if (command_mem[i][63:62] == 2'd0)
+        first_ray = i;
+    for (int i = 0; i < first_ray; i++)
+      push_command(command_mem[i], '0);
+    for (int r = 0; r < 3; r++)
+      push_status_read(r, 1'b1);
+    wait_pixels();
+    hits_since_clear = 0;
+
+    header = header_mem[0];
+    header[14:0] = {5'd1, 5'd1, 5'd1};
+    queue_behind_leads(header, header_id);
+    watch_header(header_id, header_word);
+    watched_report = {2'd0, header_mem[0][57:56], header_mem[0][14:0]};
+    watched_reports = 0;
+    report_watch = 1'b1;
+
+    // the rays go REFINE_LEAD_WORDS takes before brick fetch reaches the header
+    while (fill_words_total < header_word + take_offset - REFINE_LEAD_WORDS)
+      @(posedge clk_core);
+    pixel = 0;
+    for (int i = first_ray; i < case_commands; i++) begin
+      push_command(command_mem[i], pixel_mem[pixel]);
+      if (command_mem[i][63:62] == 2'd0)
+        pixel++;
+    end
+    hits_expected += longint'(case_hits);
+    hits_since_clear += longint'(case_hits);
+
+    check_header_wait(header_id, slot, wait_cycles);
+    $display("header_refine: header taken %0d fill transfers after its own, %0d expected", pause_word - header_word,
+             take_offset);
+    if (pause_word - header_word > take_offset + 8 || pause_word - header_word < take_offset - 8)
+      fail("header taken away from the expected fill transfer, so the rays were not timed to its arrival");
+    wait_pixels();
+    report_watch = 1'b0;
+    $display("header_refine: last pixel %0.1f cycles after the header was applied",
+             (last_pixel_time - pause_end) / core_period);
+    if (last_pixel_time - pause_end > real'(HIT_TO_PIXEL_CYCLES) * core_period)
+      fail("header applied before the hit records of rays that had crossed when it came");
+    if (watched_reports != 0)
+      fail($sformatf("%0d miss reports of brick %04h from rays that crossed before the header for its slot came",
+                     watched_reports, header_mem[0][14:0]));
+    read_status();
+    $display("header_refine: bisection %0d, added %0d, slot wait %0d over %0d hits", status_value[0],
+             status_value[1], status_value[2], case_hits);
+    if (status_value[1] > 60)
+      fail($sformatf("status 1: %0d added cycles while a header waited for the slot, at most 60", status_value[1]));
+    check_status();
+  endtask
+
   // main
   initial begin
+    longint take_offset;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1361,6 +1580,9 @@ module renderer_tb;
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     verbose = $test$plusargs("verbose");
+    // the fill port shows the header wait only while clk_mem outruns brick fetch
+    if (test_name == "header_wait")
+      mem_period = 5.0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
@@ -1406,6 +1628,10 @@ module renderer_tb;
       test_backpressure();
     else if (test_name == "residency")
       test_residency();
+    else if (test_name == "header_wait") begin
+      test_header_wait(take_offset);
+      test_header_refine(take_offset);
+    end
     else
       fatal($sformatf("unknown test %s", test_name));
 

@@ -11,7 +11,7 @@ document contain the fixes listed below.
 
 The last column names what covers each finding. Testbench runs are given by
 their test name (workload, streaming, geometry, frames, lights, reset_core,
-reset_mem, reset_both, backpressure, residency). The Murphi models of the brick residency
+reset_mem, reset_both, backpressure, residency, header_wait). The Murphi models of the brick residency
 protocol are residency_messages and residency_pipeline. The RTL assertions
 check the 7-cycle bisection iteration and the 60 added cycles per hit in all
 testbench runs. The figures named here are those of the specification, under
@@ -112,7 +112,8 @@ Findings
        writes take only free bank cycles, and the worst case of 58 added
        cycles counts straddles.
      - residency_pipeline, residency run (headers swept over pinned
-       slots), RTL assertion (60 cycles), hit_extra_cycles in workload
+       slots), header_wait run (header for the slot of refining rays), RTL
+       assertion (60 cycles), hit_extra_cycles in workload
    * - L5
      - Tags carried no frame. In 4D imaging a brick of frame N+1 with the
        same coordinate either overwrote one still in use or matched beside
@@ -295,6 +296,13 @@ architecture left, and is covered in the same way.
        slot in the same cycle in which a header for it was applied, and the
        next sample read a slot that was being filled.
      - residency_pipeline
+   * - While a header waits for its slot, lookups of the slot's brick miss,
+       so the slot gains no new pin.
+     - A slot that new rays kept pinning could hold a header off without
+       limit, and with it the fills of every engine that its packet
+       addressed. With ``hit_ready`` high the header is now applied at most
+       300 cycles after it reaches the engine.
+     - header_wait run, which fails on the RTL of 3018df3
    * - A straddling sample is granted only if the next bank cycle is free.
      - Model checking of the engine pipeline: a march sample that straddled
        in cycle 2 took cycle 3, which a crossing had just claimed for its

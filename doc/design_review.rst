@@ -290,11 +290,15 @@ architecture left, and is covered in the same way.
      - As for status reads. Each engine measures its hits and the top keeps
        the maxima.
      - workload
-   * - No header is applied in a cycle in which a lookup hits its slot.
+   * - While a header of the engine's current or next frame waits, a lookup
+       that matches its slot's tag misses (at first: no header is applied in
+       a cycle in which a lookup hits its slot).
      - Model checking of the engine pipeline: a context stepped into the
        slot in the same cycle in which a header for it was applied, and the
-       next sample read a slot that was being filled.
-     - residency_pipeline
+       next sample read a slot that was being filled. The first rule left a
+       waiting header without priority over new pins, so rays that kept
+       pinning the slot could hold it off without limit.
+     - residency_pipeline, residency_messages, header_wait
    * - A straddling sample is granted only if the next bank cycle is free.
      - Model checking of the engine pipeline: a march sample that straddled
        in cycle 2 took cycle 3, which a crossing had just claimed for its

@@ -125,12 +125,13 @@ threads. The figures are from that run.
 =================== ========= =========== =========== ========
 Model               States    Rules fired Check time  Result
 =================== ========= =========== =========== ========
-residency_messages  498,563   1,665,671   22 s        no error
-residency_pipeline  1,187,689 7,342,050   174 s       no error
+residency_messages  8,995,001 37,678,267  374 s       no error
+residency_pipeline  1,192,729 7,352,130   167 s       no error
 =================== ========= =========== =========== ========
 
 Compiling each verifier takes about 20 s more. The complete target took
-3 min 35 s.
+about 9 min. The message model grew from 498,563 states when a missed retry
+began to make a new report.
 
 Rules decided in the models
 ---------------------------
@@ -142,8 +143,8 @@ reproduces the counterexample below.
 ============================= ========== =======================================
 Constant                      Model      Rule
 ============================= ========== =======================================
-``LOOKUP_BLOCKS_APPLY``       pipeline   A header is not applied in a cycle in
-                                         which a lookup hits its slot.
+``WAITING_SLOT_MISSES``       pipeline   While a header waits, a lookup that
+                                         matches its slot's tag misses.
 ``STRADDLE_NEEDS_FREE_CYCLE`` pipeline   A straddling sample is granted only if
                                          the next bank cycle is free. A first
                                          owned cycle is not free while its slot
@@ -166,8 +167,11 @@ B1. A header for slot 0 arrives in the cycle in which context 1's compare
 steps it into B0. In the next cycle context 1's lookup hits slot 0, and the
 header is applied because slot 0 had no pin at the start of the cycle. The
 tag is invalidated while context 1 is pinned to it, and context 1's next
-sample reads slot 0 during the fill (``sample reads an invalid slot``, 24
-cycles). The bench case steps a ray from a brick in one slot into the brick
+sample reads slot 0 during the fill (``sample reads an invalid slot``, 27
+cycles). The rule first chosen against this blocked the apply in a cycle in
+which a lookup hit the header's slot, which left the header without any
+priority over new pins. The present rule answers such a lookup as a miss,
+so the context parks and the slot gains no pin while its header waits. The bench case steps a ray from a brick in one slot into the brick
 of the other slot, while a fill header for that slot arrives. The header
 arrival is swept over the ray's 5-cycle march loop, so that it meets the
 lookup cycle exactly.
@@ -219,9 +223,11 @@ produced a counterexample.
 
 - Brick fetch sends a group only while it holds a credit for every
   addressed engine, because the data words are broadcast.
-- A retry that misses makes no new miss report. Reports of one brick and
-  frame from one engine merge, and a report can reach the memory controller
-  after its ray has resumed.
+- A retry that misses makes a new miss report, as in the RTL. Reports of
+  one brick and frame from one engine merge, and a report can reach the
+  memory controller after its ray has resumed. A parked context whose brick
+  has just been delivered can miss it while a header for that slot waits,
+  and without this report the message model deadlocks.
 - Accepts and credits in flight at a memory reset are lost while brick fetch
   is held in reset, so the reset is modelled as one step.
 - A parked context whose retry flag is clear retries at once. The lookup
@@ -244,9 +250,13 @@ memory controller must not send frame f + 2 to an engine before that
 engine's rays of frame f are done, or the engine must discard such a header
 as well.
 
-A waiting header has no priority over new pins, so a slot that rays keep
-pinning can hold a header off without limit. The runs are finite, so the
-models cannot show this starvation.
+The models show that no sample reads a slot under refill with the waiting
+header's slot answering lookups as misses, but they cannot show the bound on
+the header's wait (Brick residency in the specification), because the runs
+are finite and the liveness properties were removed. A bench case measures
+that wait. The same rule lets a memory controller that keeps sending headers
+for the slot that a parked ray needs hold that ray off, so the controller's
+slot choice (Memory controller in the integration notes) still matters.
 
 Left out
 --------

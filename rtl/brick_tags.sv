@@ -51,16 +51,28 @@ module brick_tags
   logic                   fill_stale;
   logic                   frame_ok;
   logic                   frame_left;
-  logic                   slot_looked_up;
+  logic                   header_waiting;
+  logic [SLOTS-1:0]       slot_open;
   logic                   apply;
 
   // lookups
+  // A slot whose header waits answers every lookup as a miss. Its pins then
+  // drain and no new one is taken, so new rays can't hold the header off.
+  assign frame_ok       = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
+  assign frame_left     = pending_key[16:15] == frame - 2'd1;
+  assign header_waiting = pending && frame_ok;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      slot_open[s] = tag_valid[s] && !(header_waiting && pending_slot == 2'(s));
+  end
+
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       lookup_hit[p]  = 1'b0;
       lookup_slot[p] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (tag_valid[s] && {tag_frame[s], tag_coordinate[s]} == lookup_key[p]) begin
+        if (lookup_valid[p] && slot_open[s] && {tag_frame[s], tag_coordinate[s]} == lookup_key[p]) begin
           lookup_hit[p]  = 1'b1;
           lookup_slot[p] = 2'(s);
         end
@@ -69,21 +81,11 @@ module brick_tags
   end
 
   // header apply
-  always_comb begin
-    slot_looked_up = 1'b0;
-    for (int p = 0; p < 3; p++)
-      if (lookup_valid[p] && lookup_hit[p] && lookup_slot[p] == pending_slot) slot_looked_up = 1'b1;
-  end
-
-  assign frame_ok   = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
-  assign frame_left = pending_key[16:15] == frame - 2'd1;
-
-  // a lookup that hits the slot in this cycle counts as a pin, because its
-  // pin only becomes visible in the next cycle. a header of the frame that the
-  // engine has left is taken at once and its words are discarded, so brick
-  // fetch never waits on it. a header two frames ahead waits for the marker.
+  // a header of the frame that the engine has left is taken at once and its
+  // words are discarded, so brick fetch never waits on it. a header two
+  // frames ahead waits for the marker.
   assign apply = pending && !filling && !fill_complete && !abort && !marker_apply &&
-                 (frame_left || (frame_ok && !pins[pending_slot] && !slot_looked_up && !lookups_outstanding));
+                 (frame_left || (header_waiting && !pins[pending_slot] && !lookups_outstanding));
 
   assign fill_start = apply;
   assign fill_done  = fill_complete && !fill_discard;

@@ -119,7 +119,10 @@ begin
   for s: slot_t do
     if engine[e].tag[s].valid
        & engine[e].tag[s].brick = engine[e].context[c].brick
-       & engine[e].tag[s].frame = engine[e].context[c].frame then
+       & engine[e].tag[s].frame = engine[e].context[c].frame
+       & !(engine[e].fill = PENDING & engine[e].header.slot = s
+           & (engine[e].header.label.frame = engine[e].frame
+              | engine[e].header.label.frame = next_frame(engine[e].frame))) then
       return s;
     end;
   end;
@@ -299,6 +302,7 @@ ruleset e: engine_t; c: context_t do
       pin(e, c, s);
     else
       engine[e].context[c].retried := true;
+      reporting[e][engine[e].context[c].brick][engine[e].context[c].frame] := true;
     end;
   end;
 

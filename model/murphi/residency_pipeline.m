@@ -11,7 +11,7 @@ const
   BUFFER: 3;
 
   -- decided rules, set false to replay the counterexamples
-  LOOKUP_BLOCKS_APPLY: true;
+  WAITING_SLOT_MISSES: true;
   STRADDLE_NEEDS_FREE_CYCLE: true;
 
 type
@@ -77,7 +77,8 @@ end;
 function hit_slot(b: brick_t): 0..SLOTS;
 begin
   for s: slot_t do
-    if tag[s].valid & tag[s].brick = b then
+    if tag[s].valid & tag[s].brick = b
+       & !(WAITING_SLOT_MISSES & header_waiting & header_slot = s) then
       return s;
     end;
   end;
@@ -208,9 +209,6 @@ begin
   apply := header_waiting & !filling
     & !(exists k: context_t do holds_pin(k, header_slot) end)
     & (forall k: context_t do context[k].phase != PARKED | context[k].retried end);
-  if LOOKUP_BLOCKS_APPLY then
-    apply := apply & !(exists k: context_t do lookup_slot[k] = header_slot end);
-  end;
 
   for k: context_t do
     if looks_up(k) then

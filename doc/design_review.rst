@@ -291,11 +291,14 @@ architecture left, and is covered in the same way.
      - As for status reads. Each engine measures its hits and the top keeps
        the maxima.
      - workload
-   * - No header is applied in a cycle in which a lookup hits its slot.
+   * - While a header of the engine's current or next frame waits, a lookup
+       that matches its slot's tag misses (at first: no header is applied in
+       a cycle in which a lookup hits its slot).
      - Model checking of the engine pipeline: a context stepped into the
        slot in the same cycle in which a header for it was applied, and the
-       next sample read a slot that was being filled.
-     - residency_pipeline
+       next sample read a slot that was being filled. The first rule left a
+       waiting header without priority over new pins.
+     - residency_pipeline, residency_messages
    * - While a header waits for its slot, lookups of the slot's brick miss,
        so the slot gains no new pin.
      - A slot that new rays kept pinning could hold a header off without

@@ -301,8 +301,9 @@ these hold:
 While such a header waits, a lookup that matches its slot's tag is answered
 as a miss, so the context parks and reports the brick, and the slot gains no
 new pin. A marching context looks its brick up at every step, so it gives up
-its pin at its next step. A refining context, or one that waits for a
-refinement slot, keeps its pin until its hit record has left. At most eight
+its pin at its next step, unless the sample in flight crosses. A refining
+context, or one that waits for a refinement slot, keeps its pin until its
+hit record has left. At most eight
 contexts hold the pin, and they are refined two at a time in at most 58
 cycles each after a wait of up to 6 cycles for the slot's frame. With
 ``hit_ready`` high the header is therefore applied at most 300 cycles after

@@ -73,7 +73,8 @@
       "+test=reset_mem +seed=4",
       "+test=reset_both +seed=5",
       "+test=reset_core +seed=6",
-      "+test=residency +seed=7"
+      "+test=residency +seed=7",
+      "+test=header_wait +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,12 +35,22 @@ comparison, the gate-level bench and the mutation check (26 of 30), and
 fails setup (-1.059 ns, from `ray_data[160]_reg` to a partition input),
 hold (-0.134 ns at the slow corner on a pixel packer scan path, -0.090 ns
 at the fast corner at staging buffer inputs in `clk_mem`), the load of one
-staging buffer output and clock slew at the typical corner on 9 pins. The
-kit's extra DRC rules are run at the top in a run of their own (Building,
-below). On run t12's GDS they passed; on t13's they found one Metal5 area
-marker on a via pad inside a partition, where the flattened GDS that the
-sign-off command checked lacks a wire that the flow's GDS has. That
-difference is not yet traced (signoff/pending).
+staging buffer output and clock slew at the typical corner on 9 pins.
+
+The top's whole sign-off run leaves out the kit's extra DRC rules, because
+signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
+command allows for a design of over 10,000 cells. They are checked at the
+top only by `make drc-extra-renderer` (Building, below). Run t12's GDS
+passed them. On run t13's GDS they found one M5.d marker (Metal5 area
+0.058 um2 against 0.144 um2) on the Via4 landing pad of `ray_data[156]`
+inside `engine_0` at (1276.1, 1278.8). The flow's GDS is right there: the
+pad lies on a 9.3 um Metal5 wire (1.882 um2 merged), as in the partition's
+own GDS, and no cell name of the partition's GDS is defined differently in
+the top's. The flattened GDS that the sign-off command checked at the top
+holds none of the partition's Via4 cuts and only part of its Metal5 along
+the north edge, and it keeps the pad without the wire. The kit's maximal
+deck on a 60 x 30 um clip around the place finds the M5.d marker in that
+GDS and none in the flow's (signoff/pending).
 
 On run t12's routed top, the ECO stage followed by antenna rounds left
 setup at -0.304 ns with hold, loads and antennas met at sign-off (run t12c,
@@ -128,6 +138,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/scan_shift_sim.sh | an unstitched netlist, and two swapped partition scan ports at the top |
 | scripts/flat_timing.tcl | the top's netlist given as the partition's |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, and 3.5% of summed drop |
+| scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
 
 ## Building
 

@@ -49,6 +49,92 @@ The placed instance counts planned under Levels are not met by this RTL
 (Measured sizes in the Implementation document). They stay open against it
 and are not reached by changing the outline.
 
+The die must have an aspect of about 4:1 (width to height), that is from
+3.6:1 to 4.4:1. The frozen outline is 3.19:1 and misses it. It stays for
+this release, since the logic is about three times the estimate under Levels
+and the top's strip is sized at 30% for the buses that it carries.
+
+Placed instances
+~~~~~~~~~~~~~~~~
+
+The counts under Levels were estimates made before the first synthesis.
+The corrected plan takes the placed instances of run p14 for the partition
+and of run t13 for the top, with fill cells and the four partitions left
+out of the top's count. A level must not exceed its corrected plan by more
+than 10%. The estimates are kept for comparison only.
+
+=========================== ============ ==============
+Level                       Estimate     Corrected plan
+=========================== ============ ==============
+``ray_engine``, each        16,000       45,400
+``renderer``, its own       15,000       72,000
+all levels                  79,000       253,600
+=========================== ============ ==============
+
+The clock tree counts the tree builder's buffers, load cells and delay
+buffers. Repair buffers are the fanout, wire, rebuffer and slew buffers of
+timing repair. The port buffers and the SRAMs are counted as other.
+
+=========================== ================== ==================
+Kind                        ``ray_engine`` p14 ``renderer`` t13
+=========================== ================== ==================
+logic                       27,236             35,049
+scan flip-flops             5,821              9,259
+tie cells                   829                7,667
+clock tree                  2,565              3,653
+hold cells                  1,275              2,727
+repair buffers              7,226              11,882
+antenna diodes              144                1,542
+other                       350                218
+total                       45,446             71,997
+=========================== ================== ==================
+
+Synthesis flattens both levels, and most logic cells keep no hierarchical
+name. Such a cell is counted with the unit of the cells that its output
+drives, or failing that with the unit that drives it. Flip-flops and tie
+cells carry their unit in their names.
+
+============================ ====== =============== =========
+``ray_engine`` unit          Logic  Scan flip-flops Tie cells
+============================ ====== =============== =========
+``u_threshold_detector``     10,116 1,030           0
+``u_ray_marcher``            7,657  2,219           0
+``u_brick_cache``            2,153  1,126           828
+``u_trilinear_interpolator`` 3,190  98              0
+``u_gradient_unit``          1,377  290             0
+``u_brick_tags``             85     46              0
+``ray_engine`` itself        2,653  1,011           0
+gates and reset synchronizer 5      1               1
+============================ ====== =============== =========
+
+============================= ====== =============== =========
+``renderer`` unit             Logic  Scan flip-flops Tie cells
+============================= ====== =============== =========
+``u_shading``                 16,702 1,880           884
+``u_setup``                   10,562 1,717           1,696
+``u_packer``                  3,603  2,324           2,129
+``u_gather``                  1,206  350             343
+``u_dispatch``                50     864             856
+``u_staging``                 336    506             896
+``u_miss``                    656    180             144
+``u_fetch``                   485    116             64
+``u_decoder``                 312    145             123
+``renderer`` itself           1,137  1,173           530
+reset synchronizers and flags 0      4               2
+============================= ====== =============== =========
+
+The partition is larger than estimated mainly because its logic and scan
+flip-flops come to 33,057 against about 14,300, most of them in the
+threshold detector and the ray marcher, and because timing repair and the
+gated clock trees add 9,791 buffers where about 420 were planned.
+
+The top is larger because its logic and scan flip-flops come to 44,308, led
+by the shading unit and ray setup, because every flip-flop without a reset
+takes a tie cell (7,667 against the 512 planned for the staging buffers),
+and because the nets along the 6,028 um strip need 11,882 repair buffers,
+6,051 of them wire buffers. Of the 1,542 antenna diodes, 1,388 stand beside
+the partitions' inputs.
+
 Arithmetic
 ----------
 

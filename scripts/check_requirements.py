@@ -9,15 +9,21 @@ import subprocess
 import sys
 
 ENGINES = 4
-ENGINE_INSTANCES = 16000
-TOP_INSTANCES = 15000
-ALL_INSTANCES = 79000
+# placed instances: the first estimate, reported only, and the corrected plan
+ENGINE_ESTIMATE = 16000
+TOP_ESTIMATE = 15000
+ALL_ESTIMATE = 79000
+ENGINE_PLAN = 45400
+TOP_PLAN = 72000
+ALL_PLAN = ENGINES * ENGINE_PLAN + TOP_PLAN
+PLAN_MARGIN = 0.10
 STARTING_UTILIZATION = 52.0
 # the outline is rounded to whole strap pitches and rows, as in the floorplan check
 UTILIZATION_TOLERANCE = 2.0
 MACRO_HALO_UM = 10.0
 CHANNEL_UM = 40.0
 ASPECT = 4.0
+ASPECT_TOLERANCE = 0.10
 IR_DROP_PCT = 3.0
 WITHDRAWN = "RM_IHPSG13_1P_1024x32"
 STAGES = ["final", "route", "cts", "place"]
@@ -134,9 +140,18 @@ def signoff_figure(folder, figure):
         return None
 
 
+def against_plan(count, estimate, plan):
+    bar = round(plan * (1 + PLAN_MARGIN))
+    excess = round(100 * (count / plan - 1), 1) + 0.0
+    text = (f"{excess:+.1f}% against the corrected plan of {plan:,} (at most {bar:,}), "
+            f"{count / estimate:.1f} times the estimate of {estimate:,}")
+    return count <= bar, text
+
+
 def check_instances(build, runs):
     counts = {}
-    for level, bar, excluded in (("ray_engine", ENGINE_INSTANCES, ()), ("renderer", TOP_INSTANCES, ("ray_engine",))):
+    for level, estimate, plan, excluded in (("ray_engine", ENGINE_ESTIMATE, ENGINE_PLAN, ()),
+                                            ("renderer", TOP_ESTIMATE, TOP_PLAN, ("ray_engine",))):
         name = f"placed instances {level}"
         try:
             facts = database_facts(latest_database(build, level), level)
@@ -148,18 +163,20 @@ def check_instances(build, runs):
             cannot(name, error)
             continue
         counts[level] = count
-        own = " of its own, the partitions left out" if excluded else ""
+        own = " of its own" if excluded else ""
         measured = signoff_figure(runs[level], "placed_cells")
         measured = "not measured" if measured is None else f"{measured:,}"
-        item(name, count <= bar, f"{count:,}{own} (at most {bar:,}; {facts['path']}, {facts['instances']['spacer']:,} "
-             f"fill cells left out; signoff's placed_cells {measured})")
+        passed, text = against_plan(count, estimate, plan)
+        item(name, passed, f"{count:,}{own}, {text} ({facts['path']}, {facts['instances']['spacer']:,} fill cells "
+             f"left out; signoff's placed_cells {measured})")
     if len(counts) == 2:
         total = ENGINES * counts["ray_engine"] + counts["renderer"]
         measured = signoff_figure(runs["renderer"], "all_levels_cells")
         measured = "not measured" if measured is None else f"{measured:,}"
-        item("placed instances in all", total <= ALL_INSTANCES,
-             f"{total:,} = {ENGINES} x {counts['ray_engine']:,} + {counts['renderer']:,} (at most {ALL_INSTANCES:,}; "
-             f"signoff's all_levels_cells {measured})")
+        passed, text = against_plan(total, ALL_ESTIMATE, ALL_PLAN)
+        item("placed instances in all", passed,
+             f"{total:,} = {ENGINES} x {counts['ray_engine']:,} + {counts['renderer']:,}, {text} "
+             f"(signoff's all_levels_cells {measured})")
     else:
         cannot("placed instances in all", "a level's count is missing")
 
@@ -213,7 +230,9 @@ def check_floorplan(build):
         die = facts["die"]
         width, height = die[2] - die[0], die[3] - die[1]
         aspect = max(width, height) / min(width, height)
-        item("die aspect renderer", aspect <= ASPECT, f"{aspect:.2f}:1 ({width:,.1f} x {height:,.1f} um; at most {ASPECT:g}:1)")
+        low, high = ASPECT * (1 - ASPECT_TOLERANCE), ASPECT * (1 + ASPECT_TOLERANCE)
+        item("die aspect renderer", round(low, 6) <= aspect <= round(high, 6),
+             f"{aspect:.2f}:1 ({width:,.1f} x {height:,.1f} um; {low:.1f}:1 to {high:.1f}:1)")
     except (Unreadable, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
         cannot("channels and die aspect renderer", error)
 

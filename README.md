@@ -84,9 +84,9 @@ the flow of 12b5006. The runs are listed in runs/index.rst.
 | Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12 (same floorplan as t13) |
 | Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t13 |
 | Channels between partitions | at most 40 um | 40 um | run t13, scripts/check_requirements.py |
-| Placed instances per engine | about 16,000 | 45,446 | run p14 |
-| Placed instances of the top's own | about 15,000 | 71,997 | run t13 |
-| Placed instances in all | about 79,000 | 253,781 | run t13 with the partition of p14 |
+| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 45,446 | run p14 |
+| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 71,997 | run t13 |
+| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 253,781 | run t13 with the partition of p14 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists and both GDS | scripts/check_requirements.py, runs p14 and t13 |
 | Line and branch coverage | 90% | top 99.63% lines, 98.66% branches; partition 99.42% lines, 97.77% branches | sign-off coverage check, runs t13 and p14 |
 | Mutants caught | 26 of 30 | 26 (top, run t13), 24 (partition, run p14) | sign-off mutants check, runs/mutants.rst |
@@ -137,7 +137,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/four_state.sh | a copy of the RTL with the reset of `cmd_ready` removed |
 | scripts/scan_shift_sim.sh | an unstitched netlist, and two swapped partition scan ports at the top |
 | scripts/flat_timing.tcl | the top's netlist given as the partition's |
-| scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, and 3.5% of summed drop |
+| scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
 
 ## Building

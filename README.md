@@ -61,8 +61,10 @@ Flat timing across the levels (scripts/flat_timing.tcl) misses setup by
 2.410 ns on the partitions' bank address paths and hold by up to 0.505 ns
 on top scan chain heads fed from `scan_in` ports, whose budget flat timing
 counts from an earlier reference register than the top's own run does
-(runs/p14-t13-make-signoff.rst). Every level is well over its planned
-placed-instance count.
+(runs/p14-t13-make-signoff.rst). Every level is about three times its
+first placed-instance estimate; the specification now plans the sizes from
+runs p14 and t13 (Placed instances), and the die aspect of 3.19:1 misses
+the required 4:1 (signoff/pending).
 
 ## Targets and results
 

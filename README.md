@@ -50,7 +50,12 @@ the top's. The flattened GDS that the sign-off command checked at the top
 holds none of the partition's Via4 cuts and only part of its Metal5 along
 the north edge, and it keeps the pad without the wire. The kit's maximal
 deck on a 60 x 30 um clip around the place finds the M5.d marker in that
-GDS and none in the flow's (signoff/pending).
+GDS and none in the flow's. The item stays open as a `tool:` row in
+signoff/pending. In its place, `make drc-extra-renderer` re-checks every
+marker that the command reports inside a partition on a clip of the flow's
+GDS with the kit's deck (scripts/drc_partition_clip.py), and fails on a
+marker outside the partitions or one that the clip repeats. On t13's
+markers it passes: the one M5.d marker is not repeated.
 
 On run t12's routed top, the ECO stage followed by antenna rounds left
 setup at -0.304 ns with hold, loads and antennas met at sign-off (run t12c,
@@ -141,6 +146,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/flat_timing.tcl | the top's netlist given as the partition's |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
+| scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine` |
 
 ## Building
 

@@ -2,7 +2,7 @@ module brick_cache
   import engine_pkg::*;
 #(
   parameter int WEIGHT_WIDTH = 6,
-  localparam int REQUEST = 14 + 3 * WEIGHT_WIDTH
+  localparam int REQUEST = 2 + CODE + 3 * WEIGHT_WIDTH
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -22,6 +22,8 @@ module brick_cache
   output logic                          fill_complete,
 
   // S0 read issue
+  input  logic                          bank_request,
+  input  logic [3:0][8:0]               read_address,
   input  logic                          read_issue,
   input  logic [REQUEST-1:0]            read_request,
   input  logic [1:0]                    read_kind,
@@ -50,6 +52,7 @@ module brick_cache
   end
 
   localparam int W = WEIGHT_WIDTH;
+  localparam int SLOT = 3 * W + CODE;
 
   // gather buffer of three groups, one word for each bank
   logic [2:0][3:0][63:0]  group_word;
@@ -75,7 +78,7 @@ module brick_cache
   logic [1:0]             s1_kind;
   logic [3:0]             s1_id;
   logic [1:0]             s1_slot;
-  logic [2:0][3:0]        s1_local;
+  logic [CODE-2:0]        s1_code;
   logic [2:0][W-1:0]      s1_weight;
   logic                   s2_valid_q;
   logic                   s2_straddle;
@@ -90,8 +93,6 @@ module brick_cache
   logic [3:0]             hold_clk;
 
   logic                   second_issue;
-  logic [1:0]             issue_slot;
-  logic [2:0][3:0]        issue_local;
 
   // gather
   always_comb begin
@@ -168,27 +169,26 @@ module brick_cache
   assign write_ready = groups_full != 2'd0;
 
   // S0 word addresses
+  // The scheduler hands over the read word of every bank. Only the second
+  // word of a straddle and the fill write are chosen here, both from
+  // registers, so this select can be placed beside the bank pins.
   assign second_issue = s1_valid && s1_straddle && !s1_second;
-  assign issue_slot   = second_issue ? s1_slot : read_request[3*W+13:3*W+12];
-  assign issue_local  = second_issue ? s1_local : read_request[3*W+11:3*W];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [2:0] column_x;
-      logic [2:0] column_y;
-      logic       half_z;
-      column_x = 3'((issue_local[0] + 4'(issue_local[0][0] ^ b[0])) >> 1);
-      column_y = 3'((issue_local[1] + 4'(issue_local[1][0] ^ b[1])) >> 1);
-      half_z   = second_issue ? 1'b1 : issue_local[2][3];
+      logic [8:0] second_word;
+      second_word = bank_word(s1_slot, s1_code[PARTS-1:0], 2'(b)) | 9'd1;
 
-      bank_enable[b]     = read_issue || second_issue || write_issue;
+      bank_enable[b]     = bank_request || second_issue;
       bank_write[b]      = write_issue;
       bank_write_data[b] = group_word[write_group][b];
       // data word w carries x = 2 w[4:2] + w[0], y = 2 w[7:5] + w[1], z half w[8]
-      if (write_issue)
+      if (second_issue)
+        bank_address[b] = second_word;
+      else if (write_issue)
         bank_address[b] = {fill_slot, write_count[5:3], write_count[2:0], write_count[6]};
       else
-        bank_address[b] = {issue_slot, column_y, column_x, half_z};
+        bank_address[b] = read_address[b];
     end
   end
 
@@ -212,7 +212,7 @@ module brick_cache
       s1_kind     <= '0;
       s1_id       <= '0;
       s1_slot     <= '0;
-      s1_local    <= '0;
+      s1_code     <= '0;
       s1_weight   <= '0;
     end else begin
       if (second_issue) begin
@@ -221,11 +221,11 @@ module brick_cache
         s1_valid  <= read_issue;
         s1_second <= 1'b0;
         if (read_issue) begin
-          s1_straddle <= read_request[3*W+11:3*W+8] == 4'd7;
+          s1_straddle <= read_request[SLOT-1];
           s1_kind     <= read_kind;
           s1_id       <= read_id;
-          s1_slot     <= read_request[3*W+13:3*W+12];
-          s1_local    <= read_request[3*W+11:3*W];
+          s1_slot     <= read_request[SLOT+1:SLOT];
+          s1_code     <= read_request[SLOT-2:3*W];
           s1_weight   <= read_request[3*W-1:0];
         end
       end
@@ -280,9 +280,9 @@ module brick_cache
         s2_straddle <= s1_straddle;
         s2_kind_q   <= s1_kind;
         s2_id_q     <= s1_id;
-        s2_z_select <= s1_straddle ? 7'd0 : 7'd1 << s1_local[2][2:0];
-        s2_x_odd    <= s1_local[0][0];
-        s2_y_odd    <= s1_local[1][0];
+        s2_z_select <= s1_straddle ? 7'd0 : 7'd1 << s1_code[17:15];
+        s2_x_odd    <= s1_code[14];
+        s2_y_odd    <= s1_code[13];
         s2_weight_q <= s1_weight;
       end
     end
@@ -311,9 +311,9 @@ module brick_cache
   // no read of a slot that is invalid or being filled
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed && read_issue)
-      assert (tag_valid[read_request[3*W+13:3*W+12]] && !(filling && !discard && fill_slot == read_request[3*W+13:3*W+12]))
+      assert (tag_valid[read_request[SLOT+1:SLOT]] && !(filling && !discard && fill_slot == read_request[SLOT+1:SLOT]))
         else $error("sample read of slot %0d while its tag is invalid or being written",
-                    read_request[3*W+13:3*W+12]);
+                    read_request[SLOT+1:SLOT]);
   end
 
 endmodule

@@ -42,6 +42,35 @@ package engine_pkg;
     return {quotient, remainder};
   endfunction
 
+  // Local voxel of a sample request, stored with the parts of every bank's
+  // word address so that the grant only selects. The low 13 bits are the
+  // address parts {z[3], y[3:1] + y[0], y[3:1], x[3:1] + x[0], x[3:1]}, and
+  // above them come y[0], x[0], z[2:0] and the straddle bit. A sample
+  // straddles the two z halves when its local z is 7.
+  localparam int CODE = 19;
+  localparam int PARTS = 13;
+
+  function automatic logic [CODE-1:0] voxel_code(input logic [2:0][3:0] voxel);
+    logic [2:0] x_up;
+    logic [2:0] y_up;
+    x_up = voxel[0][3:1] + 3'(voxel[0][0]);
+    y_up = voxel[1][3:1] + 3'(voxel[1][0]);
+    return {voxel[2] == 4'd7, voxel[2][2:0], voxel[0][0], voxel[1][0],
+            voxel[2][3], y_up, voxel[1][3:1], x_up, voxel[0][3:1]};
+  endfunction
+
+  // word of bank b, {slot, y column, x column, z half}. Bank b holds x odd
+  // for b[0] and y odd for b[1], so an odd coordinate takes the next column
+  // in the banks of even x or y.
+  function automatic logic [8:0] bank_word(input logic [1:0] slot, input logic [PARTS-1:0] parts,
+                                           input logic [1:0] bank);
+    logic [2:0] column_x;
+    logic [2:0] column_y;
+    column_x = bank[0] ? parts[2:0] : parts[5:3];
+    column_y = bank[1] ? parts[8:6] : parts[11:9];
+    return {slot, column_y, column_x, parts[12]};
+  endfunction
+
   // low four bits of 11 * coordinate
   function automatic logic [3:0] brick_base(input logic [3:0] coordinate);
     return {coordinate[0], 3'b000} + {coordinate[2:0], 1'b0} + coordinate;

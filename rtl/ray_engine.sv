@@ -31,7 +31,7 @@ module ray_engine
 );
 
   localparam int W = WEIGHT_WIDTH;
-  localparam int REQUEST = 14 + 3 * W;
+  localparam int REQUEST = 2 + CODE + 3 * W;
 
   logic clk;
   logic rst_n;
@@ -199,6 +199,8 @@ module ray_engine
   logic [1:0]                  gradient_issue;
   logic                        write_ready;
   logic                        write_issue;
+  logic                        bank_request;
+  logic [3:0][8:0]             read_address;
   logic                        read_issue;
   logic [REQUEST-1:0]          read_request;
   logic [1:0]                  read_kind;
@@ -305,6 +307,8 @@ module ray_engine
     .gradient_issue      (gradient_issue),
     .write_ready         (write_ready),
     .write_issue         (write_issue),
+    .bank_request        (bank_request),
+    .read_address        (read_address),
     .read_issue          (read_issue),
     .read_request        (read_request),
     .read_kind           (read_kind),
@@ -382,6 +386,8 @@ module ray_engine
     .write_issue   (write_issue),
     .credit        (fill_credit),
     .fill_complete (fill_complete),
+    .bank_request  (bank_request),
+    .read_address  (read_address),
     .read_issue    (read_issue),
     .read_request  (read_request),
     .read_kind     (read_kind),

@@ -2,7 +2,7 @@ module ray_marcher
   import engine_pkg::*;
 #(
   parameter int WEIGHT_WIDTH = 6,
-  localparam int REQUEST = 14 + 3 * WEIGHT_WIDTH
+  localparam int REQUEST = 2 + CODE + 3 * WEIGHT_WIDTH
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -51,6 +51,8 @@ module ray_marcher
   output logic [1:0]                         gradient_issue,
   input  logic                               write_ready,
   output logic                               write_issue,
+  output logic                               bank_request,
+  output logic [3:0][8:0]                    read_address,
   output logic                               read_issue,
   output logic [REQUEST-1:0]                 read_request,
   output logic [1:0]                         read_kind,
@@ -96,6 +98,7 @@ module ray_marcher
   end
 
   localparam int W = WEIGHT_WIDTH;
+  localparam int STRADDLE = 3 * W + CODE - 1;
 
   // context registers
   context_state_t                    state          [CONTEXTS];
@@ -103,7 +106,7 @@ module ray_marcher
   logic [2:0][17:0]                  direction      [CONTEXTS];
   logic [2:0][7:0]                   floor_position [CONTEXTS];
   logic [2:0][W-1:0]                 weight         [CONTEXTS];
-  logic [2:0][3:0]                   local_voxel    [CONTEXTS];
+  logic [CODE-1:0]                   local_code     [CONTEXTS];
   logic [14:0]                       brick          [CONTEXTS];
   logic [5:0]                        tag            [CONTEXTS];
   logic [1:0]                        frame          [CONTEXTS];
@@ -163,10 +166,16 @@ module ray_marcher
   logic [CONTEXTS-1:0]               blocked;
   logic [2:0]                        ready_context;
   logic [CONTEXTS-1:0]               ready_select;
+  logic [CONTEXTS-1:0]               result_select;
+  logic [CONTEXTS-1:0]               result_ahead;
   logic [CONTEXTS-1:0]               march_select;
   logic                              any_ready;
   logic                              resumed;
   logic                              resumed_first;
+  logic                              take_resumed;
+  logic                              load_hold;
+  logic [3:0][8:0]                   march_word;
+  logic [1:0][3:0][8:0]              slot_word;
   logic [REQUEST-1:0]                march_request;
   logic                              march_issue;
   logic [2:0]                        march_context;
@@ -325,8 +334,7 @@ module ray_marcher
   // bank-cycle scheduler
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      context_request[c] = {request_slot[c], local_voxel[c][2], local_voxel[c][1], local_voxel[c][0],
-                            weight[c][2], weight[c][1], weight[c][0]};
+      context_request[c] = {request_slot[c], local_code[c], weight[c][2], weight[c][1], weight[c][0]};
     end
   end
 
@@ -341,44 +349,82 @@ module ray_marcher
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      gradient_ok[r] = gradient_ready[r] && !(slot_request[r][3*W+11:3*W+8] == 4'd7 && next_claimed);
+      gradient_ok[r] = gradient_ready[r] && !(slot_request[r][STRADDLE] && next_claimed);
     end
     gradient_pick = gradient_order ? gradient_ok[1] : !gradient_ok[0];
     for (int c = 0; c < CONTEXTS; c++) begin
-      blocked[c]  = local_voxel[c][2] == 4'd7 && (next_claimed || gradient_soon);
+      blocked[c]  = local_code[c][CODE-1] && (next_claimed || gradient_soon);
       eligible[c] = state[c] == CONTEXT_READY && !blocked[c];
     end
   end
 
   // round robin over the contexts that wait in READY, which is known at the
-  // start of the cycle
+  // start of the cycle. The contexts after the last issue go first, so the
+  // pick is the lowest of those or else the lowest of all.
+  function automatic logic [CONTEXTS-1:0] lowest_set(input logic [CONTEXTS-1:0] value);
+    logic [CONTEXTS-1:0] below;
+    below[0] = 1'b0;
+    for (int c = 1; c < CONTEXTS; c++) below[c] = below[c - 1] || value[c - 1];
+    return value & ~below;
+  endfunction
+
   always_comb begin
-    logic found;
+    logic [CONTEXTS-1:0] later;
+    for (int c = 0; c < CONTEXTS; c++) later[c] = 3'(c) > round_robin;
+    ready_select = |(eligible & later) ? lowest_set(eligible & later) : lowest_set(eligible);
     ready_context = '0;
-    ready_select = '0;
-    found = 1'b0;
-    for (int i = 1; i <= CONTEXTS; i++) begin
-      logic [2:0] c;
-      c = round_robin + 3'(i);
-      if (!found && eligible[c]) begin
-        found = 1'b1;
-        ready_context = c;
-        ready_select[c] = 1'b1;
-      end
-    end
+    for (int c = 0; c < CONTEXTS; c++) if (ready_select[c]) ready_context = ready_context | 3'(c);
   end
 
   // a context whose sample has just passed the compare can issue at once,
-  // which keeps the march loop at five cycles. The compare arrives late, so
-  // it only chooses between the context that it resumes and the round-robin
-  // pick, in round-robin order.
+  // which keeps the march loop at five cycles. It goes ahead of the
+  // round-robin pick unless an eligible context comes before it in
+  // round-robin order. That mask depends on registers only, so it is formed
+  // beside the pick, and the late compare only steers the last select.
+  always_comb begin
+    logic [CONTEXTS-1:0] resume_ok;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result_select[c] = result_context == 3'(c);
+      result_ahead[c]  = 3'(3'(c) - round_robin - 3'd1) < 3'(result_context - round_robin - 3'd1);
+      resume_ok[c]     = remaining[c] != 10'd0 && request_hit[c] && !blocked[c];
+    end
+    resumed = march_result && !result_above && |(result_select & resume_ok);
+  end
+
   assign any_ready     = |eligible;
-  assign resumed       = march_result && !result_above && remaining[result_context] != 10'd0 &&
-                         request_hit[result_context] && !blocked[result_context];
-  assign resumed_first = !any_ready || 3'(result_context - round_robin - 3'd1) <= 3'(ready_context - round_robin - 3'd1);
-  assign march_context = (resumed && resumed_first) ? result_context : ready_context;
-  assign march_select  = (resumed && resumed_first) ? CONTEXTS'(1) << result_context : ready_select;
-  assign march_request = (resumed && resumed_first) ? context_request[result_context] : context_request[ready_context];
+  assign resumed_first = !(|(eligible & result_ahead));
+  assign take_resumed  = resumed && resumed_first;
+  assign march_context = take_resumed ? result_context : ready_context;
+  assign march_select  = take_resumed ? result_select : ready_select;
+
+  always_comb begin
+    logic [REQUEST-1:0] ready_request;
+    ready_request = '0;
+    for (int c = 0; c < CONTEXTS; c++) if (ready_select[c]) ready_request = ready_request | context_request[c];
+    march_request = take_resumed ? context_request[result_context] : ready_request;
+  end
+
+  // word address of every bank, an AND-OR over the one-hot grants
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] ready_word;
+      ready_word = '0;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ready_select[c]) ready_word = ready_word | bank_word(request_slot[c], local_code[c][PARTS-1:0], 2'(b));
+      march_word[b] = take_resumed ? bank_word(request_slot[result_context], local_code[result_context][PARTS-1:0], 2'(b))
+                                   : ready_word;
+      for (int r = 0; r < 2; r++)
+        slot_word[r][b] = bank_word(slot_request[r][3*W+CODE+1:3*W+CODE], slot_request[r][3*W+PARTS-1:3*W], 2'(b));
+      if (owned_midpoint)    read_address[b] = slot_word[owned_slot][b];
+      else if (|gradient_ok) read_address[b] = slot_word[gradient_pick][b];
+      else                   read_address[b] = march_word[b];
+    end
+  end
+
+  // a new ray takes the write port of the step pipeline while both steps are busy
+  assign load_hold    = load_waiting && e2_valid && e1_valid;
+  assign bank_request = !second_cycle && (owned_midpoint || |gradient_ok || write_ready ||
+                                          ((any_ready || resumed) && !load_hold));
 
   always_comb begin
     midpoint_issue = '0;
@@ -405,7 +451,7 @@ module ray_marcher
       read_id      = slot_id[gradient_pick];
     end else if (write_ready) begin
       write_issue = 1'b1;
-    end else if ((any_ready || resumed) && !(load_waiting && e2_valid && e1_valid)) begin
+    end else if ((any_ready || resumed) && !load_hold) begin
       march_issue = 1'b1;
       read_issue  = 1'b1;
     end
@@ -425,7 +471,7 @@ module ray_marcher
       round_robin  <= '0;
     end else begin
       phase        <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
-      second_cycle <= read_issue && read_request[3*W+11:3*W+8] == 4'd7;
+      second_cycle <= read_issue && read_request[STRADDLE];
       if (march_issue) round_robin <= march_context;
     end
   end
@@ -487,7 +533,7 @@ module ray_marcher
     logic [2:0][27:0]  unclamped_q;
     logic [2:0][7:0]   floor_q;
     logic [2:0][W-1:0] weight_q;
-    logic [2:0][3:0]   local_q;
+    logic [CODE-1:0]   code_q;
     logic [14:0]       brick_q;
     logic [2:0][17:0]  direction_q;
     logic [5:0]        tag_q;
@@ -498,13 +544,13 @@ module ray_marcher
         unclamped_q <= '0;
         floor_q     <= '0;
         weight_q    <= '0;
-        local_q     <= '0;
+        code_q      <= '0;
         brick_q     <= '0;
       end else begin
         unclamped_q <= write_unclamped;
         floor_q     <= write_floor;
         weight_q    <= write_weight;
-        local_q     <= write_local;
+        code_q      <= voxel_code(write_local);
         brick_q     <= write_brick;
       end
     end
@@ -532,7 +578,7 @@ module ray_marcher
     assign direction[c]      = direction_q;
     assign floor_position[c] = floor_q;
     assign weight[c]         = weight_q;
-    assign local_voxel[c]    = local_q;
+    assign local_code[c]     = code_q;
     assign brick[c]          = brick_q;
     assign tag[c]            = tag_q;
     assign frame[c]          = frame_q;

@@ -2,7 +2,7 @@ module threshold_detector
   import engine_pkg::*;
 #(
   parameter int WEIGHT_WIDTH = 6,
-  localparam int REQUEST = 14 + 3 * WEIGHT_WIDTH
+  localparam int REQUEST = 2 + CODE + 3 * WEIGHT_WIDTH
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -135,13 +135,11 @@ module threshold_detector
     return W'(position >> (16 - W));
   endfunction
 
-  function automatic logic [REQUEST-1:0] make_request(input logic [1:0] slot,
-                                                      input logic [2:0][3:0] brick_base_low,
-                                                      input logic [2:0][23:0] position);
+  function automatic logic [CODE-1:0] position_code(input logic [2:0][3:0] brick_base_low,
+                                                     input logic [2:0][23:0] position);
     logic [2:0][3:0] local_voxel;
     for (int a = 0; a < 3; a++) local_voxel[a] = position[a][19:16] - brick_base_low[a];
-    return {slot, local_voxel[2], local_voxel[1], local_voxel[0],
-            position_weight(position[2]), position_weight(position[1]), position_weight(position[0])};
+    return voxel_code(local_voxel);
   endfunction
 
   function automatic logic [23:0] one_up(input logic [23:0] value, input logic [23:0] high);
@@ -317,6 +315,9 @@ module threshold_detector
     logic [2:0][23:0] midpoint_q;
     logic [2:0][23:0] candidate_low_q;
     logic [2:0][23:0] candidate_high_q;
+    logic [2:0][23:0] candidate_high_next;
+    logic [CODE-1:0]  code_low_q;
+    logic [CODE-1:0]  code_high_q;
 
     assign interval_enable       = state[r] == SLOT_CLAMP || midpoint_result;
     assign candidate_high_enable = averaging || gradient_issue[r];
@@ -368,15 +369,28 @@ module threshold_detector
       else        midpoint_q <= selected_candidate;
     end
 
+    assign candidate_high_next = gradient_issue[r] ? gradient_next : average_second;
+
+    // the local voxel of a candidate is coded as it is written, with the base
+    // of the slot's brick, which stays fixed from allocation to release
     always_ff @(posedge candidate_low_clk or negedge rst_n) begin
-      if (!rst_n) candidate_low_q <= '0;
-      else        candidate_low_q <= average_first;
+      if (!rst_n) begin
+        candidate_low_q <= '0;
+        code_low_q      <= '0;
+      end else begin
+        candidate_low_q <= average_first;
+        code_low_q      <= position_code(base[r], average_first);
+      end
     end
 
     always_ff @(posedge candidate_high_clk or negedge rst_n) begin
-      if (!rst_n)                 candidate_high_q <= '0;
-      else if (gradient_issue[r]) candidate_high_q <= gradient_next;
-      else                        candidate_high_q <= average_second;
+      if (!rst_n) begin
+        candidate_high_q <= '0;
+        code_high_q      <= '0;
+      end else begin
+        candidate_high_q <= candidate_high_next;
+        code_high_q      <= position_code(base[r], candidate_high_next);
+      end
     end
 
     assign interval_low[r]   = interval_low_q;
@@ -478,13 +492,15 @@ module threshold_detector
       end
     end
 
-    // both requests are formed from the candidates before the compare
-    // arrives, so the result only steers the last select
+    // both requests are stored with the candidates, so the compare result
+    // only steers this select
     logic [REQUEST-1:0] request_low;
     logic [REQUEST-1:0] request_high;
 
-    assign request_low     = make_request(brick_slot[r], base[r], candidate_low[r]);
-    assign request_high    = make_request(brick_slot[r], base[r], candidate_high[r]);
+    assign request_low     = {brick_slot[r], code_low_q, position_weight(candidate_low_q[2]),
+                              position_weight(candidate_low_q[1]), position_weight(candidate_low_q[0])};
+    assign request_high    = {brick_slot[r], code_high_q, position_weight(candidate_high_q[2]),
+                              position_weight(candidate_high_q[1]), position_weight(candidate_high_q[0])};
     assign slot_request[r] = current_select[r] ? request_low : request_high;
 
     assign slot_id[r]        = {gradient_index[r], 1'(r)};

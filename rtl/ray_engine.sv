@@ -194,6 +194,9 @@ module ray_engine
   logic                        gradient_soon;
   logic                        gradient_order;
   logic [1:0][REQUEST-1:0]     slot_request;
+  logic [1:0]                  slot_select;
+  logic [1:0][1:0][PARTS+1:0]  slot_parts;
+  logic [1:0][1:0]             slot_straddle;
   logic [1:0][3:0]             slot_id;
   logic [1:0]                  midpoint_issue;
   logic [1:0]                  gradient_issue;
@@ -302,6 +305,9 @@ module ray_engine
     .gradient_soon       (gradient_soon),
     .gradient_order      (gradient_order),
     .slot_request        (slot_request),
+    .slot_select         (slot_select),
+    .slot_parts          (slot_parts),
+    .slot_straddle       (slot_straddle),
     .slot_id             (slot_id),
     .midpoint_issue      (midpoint_issue),
     .gradient_issue      (gradient_issue),
@@ -452,6 +458,9 @@ module ray_engine
     .gradient_soon       (gradient_soon),
     .gradient_order      (gradient_order),
     .slot_request        (slot_request),
+    .slot_select         (slot_select),
+    .slot_parts          (slot_parts),
+    .slot_straddle       (slot_straddle),
     .slot_id             (slot_id),
     .midpoint_issue      (midpoint_issue),
     .gradient_issue      (gradient_issue),

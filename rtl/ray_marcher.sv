@@ -46,6 +46,9 @@ module ray_marcher
   input  logic                               gradient_soon,
   input  logic                               gradient_order,
   input  logic [1:0][REQUEST-1:0]            slot_request,
+  input  logic [1:0]                         slot_select,
+  input  logic [1:0][1:0][PARTS+1:0]         slot_parts,
+  input  logic [1:0][1:0]                    slot_straddle,
   input  logic [1:0][3:0]                    slot_id,
   output logic [1:0]                         midpoint_issue,
   output logic [1:0]                         gradient_issue,
@@ -175,7 +178,9 @@ module ray_marcher
   logic                              take_resumed;
   logic                              load_hold;
   logic [3:0][8:0]                   march_word;
-  logic [1:0][3:0][8:0]              slot_word;
+  logic [1:0]                        slot_taken;
+  logic [1:0][1:0]                   slot_grant;
+  logic                              march_taken;
   logic [REQUEST-1:0]                march_request;
   logic                              march_issue;
   logic [2:0]                        march_context;
@@ -349,7 +354,7 @@ module ray_marcher
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      gradient_ok[r] = gradient_ready[r] && !(slot_request[r][STRADDLE] && next_claimed);
+      gradient_ok[r] = gradient_ready[r] && !(next_claimed && slot_straddle[r][slot_select[r]]);
     end
     gradient_pick = gradient_order ? gradient_ok[1] : !gradient_ok[0];
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -404,6 +409,18 @@ module ray_marcher
     march_request = take_resumed ? context_request[result_context] : ready_request;
   end
 
+  // one grant for each candidate of each refinement slot. The compare result
+  // picks the candidate inside the grant, which keeps it off a wide select.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      slot_taken[r]    = (owned_midpoint && owned_slot == 1'(r)) ||
+                         (!owned_midpoint && gradient_ok[r] && gradient_pick == 1'(r));
+      slot_grant[r][1] = slot_taken[r] && slot_select[r];
+      slot_grant[r][0] = slot_taken[r] && !slot_select[r];
+    end
+    march_taken = !owned_midpoint && !(|gradient_ok);
+  end
+
   // word address of every bank, an AND-OR over the one-hot grants
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -413,11 +430,11 @@ module ray_marcher
         if (ready_select[c]) ready_word = ready_word | bank_word(request_slot[c], local_code[c][PARTS-1:0], 2'(b));
       march_word[b] = take_resumed ? bank_word(request_slot[result_context], local_code[result_context][PARTS-1:0], 2'(b))
                                    : ready_word;
+      read_address[b] = march_taken ? march_word[b] : 9'd0;
       for (int r = 0; r < 2; r++)
-        slot_word[r][b] = bank_word(slot_request[r][3*W+CODE+1:3*W+CODE], slot_request[r][3*W+PARTS-1:3*W], 2'(b));
-      if (owned_midpoint)    read_address[b] = slot_word[owned_slot][b];
-      else if (|gradient_ok) read_address[b] = slot_word[gradient_pick][b];
-      else                   read_address[b] = march_word[b];
+        for (int v = 0; v < 2; v++)
+          if (slot_grant[r][v])
+            read_address[b] = read_address[b] | bank_word(slot_parts[r][v][PARTS+1:PARTS], slot_parts[r][v][PARTS-1:0], 2'(b));
     end
   end
 

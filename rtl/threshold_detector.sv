@@ -38,6 +38,9 @@ module threshold_detector
   output logic                      gradient_soon,
   output logic                      gradient_order,
   output logic [1:0][REQUEST-1:0]   slot_request,
+  output logic [1:0]                slot_select,
+  output logic [1:0][1:0][PARTS+1:0] slot_parts,
+  output logic [1:0][1:0]           slot_straddle,
   output logic [1:0][3:0]           slot_id,
   input  logic [1:0]                midpoint_issue,
   input  logic [1:0]                gradient_issue,
@@ -502,6 +505,13 @@ module threshold_detector
     assign request_high    = {brick_slot[r], code_high_q, position_weight(candidate_high_q[2]),
                               position_weight(candidate_high_q[1]), position_weight(candidate_high_q[0])};
     assign slot_request[r] = current_select[r] ? request_low : request_high;
+
+    // the same two candidates for the bank words, selected by the grant
+    assign slot_select[r]      = current_select[r];
+    assign slot_parts[r][1]    = {brick_slot[r], code_low_q[PARTS-1:0]};
+    assign slot_parts[r][0]    = {brick_slot[r], code_high_q[PARTS-1:0]};
+    assign slot_straddle[r][1] = code_low_q[CODE-1];
+    assign slot_straddle[r][0] = code_high_q[CODE-1];
 
     assign slot_id[r]        = {gradient_index[r], 1'(r)};
     assign midpoint_ready[r] = state[r] == SLOT_BISECT && (result_in[r] || midpoint_result) && issued[r] != 3'd6;

@@ -31,7 +31,7 @@ module ray_engine
 );
 
   localparam int W = WEIGHT_WIDTH;
-  localparam int REQUEST = 14 + 3 * W;
+  localparam int REQUEST = 2 + CODE + 3 * W;
 
   logic clk;
   logic rst_n;
@@ -194,11 +194,16 @@ module ray_engine
   logic                        gradient_soon;
   logic                        gradient_order;
   logic [1:0][REQUEST-1:0]     slot_request;
+  logic [1:0]                  slot_select;
+  logic [1:0][1:0][PARTS+1:0]  slot_parts;
+  logic [1:0][1:0]             slot_straddle;
   logic [1:0][3:0]             slot_id;
   logic [1:0]                  midpoint_issue;
   logic [1:0]                  gradient_issue;
   logic                        write_ready;
   logic                        write_issue;
+  logic                        bank_request;
+  logic [3:0][8:0]             read_address;
   logic                        read_issue;
   logic [REQUEST-1:0]          read_request;
   logic [1:0]                  read_kind;
@@ -300,11 +305,16 @@ module ray_engine
     .gradient_soon       (gradient_soon),
     .gradient_order      (gradient_order),
     .slot_request        (slot_request),
+    .slot_select         (slot_select),
+    .slot_parts          (slot_parts),
+    .slot_straddle       (slot_straddle),
     .slot_id             (slot_id),
     .midpoint_issue      (midpoint_issue),
     .gradient_issue      (gradient_issue),
     .write_ready         (write_ready),
     .write_issue         (write_issue),
+    .bank_request        (bank_request),
+    .read_address        (read_address),
     .read_issue          (read_issue),
     .read_request        (read_request),
     .read_kind           (read_kind),
@@ -382,6 +392,8 @@ module ray_engine
     .write_issue   (write_issue),
     .credit        (fill_credit),
     .fill_complete (fill_complete),
+    .bank_request  (bank_request),
+    .read_address  (read_address),
     .read_issue    (read_issue),
     .read_request  (read_request),
     .read_kind     (read_kind),
@@ -446,6 +458,9 @@ module ray_engine
     .gradient_soon       (gradient_soon),
     .gradient_order      (gradient_order),
     .slot_request        (slot_request),
+    .slot_select         (slot_select),
+    .slot_parts          (slot_parts),
+    .slot_straddle       (slot_straddle),
     .slot_id             (slot_id),
     .midpoint_issue      (midpoint_issue),
     .gradient_issue      (gradient_issue),

@@ -41,7 +41,18 @@ module miss_report
       else if (grant[e])                           stage_valid[e] <= 1'b0;
     end
 
-    always_ff @(posedge clk_core) if (engine_valid[e] && engine_ready[e]) stage_data[e] <= engine_data[e];
+    // a clock gate rather than a load enable, so that the stage register
+    // takes the partition pins with no logic between
+    logic stage_clk;
+
+    clock_gate u_stage_gate (
+      .clk         (clk_core),
+      .enable      (engine_valid[e] && engine_ready[e]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) stage_data[e] <= engine_data[e];
   end
 
   // round robin into the crossing

@@ -46,8 +46,8 @@ module ray_dispatch
     logic            held;
     logic            pop;
     logic            stage_valid;
-    dispatch_entry_t stage;
     logic [161:0]    packet;
+    logic [161:0]    stage_packet;
 
     logic entry_clk;
 
@@ -85,14 +85,16 @@ module ray_dispatch
       .gated_clk   (stage_clk)
     );
 
-    always_ff @(posedge stage_clk) stage <= entry;
-
-    // configuration fields come from the live registers, which hold still
-    // until every ray in the queues has left
+    // The packet is formed from the queue entry as it enters the stage, so
+    // the stage register drives the partition pins with no logic between.
+    // Configuration fields come from the live registers, which hold still
+    // until every ray in the queues has left. A configuration packet waiting
+    // in the stage keeps the values it entered with, and a later write to
+    // any of its fields sends a packet of its own.
     always_comb begin
       packet = '0;
-      packet[161:160] = stage.kind;
-      unique case (stage.kind)
+      packet[161:160] = entry.kind;
+      unique case (entry.kind)
         KIND_CONFIG: begin
           packet[11:0] = settings.threshold;
           for (int a = 0; a < 3; a++) begin
@@ -100,22 +102,24 @@ module ray_dispatch
             packet[84 + 24*a +: 24] = settings.bound_hi[a];
           end
         end
-        KIND_MARKER: packet[1:0] = stage.frame;
+        KIND_MARKER: packet[1:0] = entry.frame;
         default: begin
           for (int a = 0; a < 3; a++) begin
-            packet[26*a +: 26]      = stage.start[a];
+            packet[26*a +: 26]      = entry.start[a];
             packet[78 + 18*a +: 18] = settings.direction[a];
           end
-          packet[141:132] = stage.samples;
-          packet[151:142] = stage.first_sample;
-          packet[157:152] = stage.tag;
-          packet[159:158] = stage.frame;
+          packet[141:132] = entry.samples;
+          packet[151:142] = entry.first_sample;
+          packet[157:152] = entry.tag;
+          packet[159:158] = entry.frame;
         end
       endcase
     end
 
+    always_ff @(posedge stage_clk) stage_packet <= packet;
+
     assign ray_valid[e] = stage_valid;
-    assign ray_data[e]  = packet;
+    assign ray_data[e]  = stage_packet;
   end
 
   logic unused_settings;

@@ -276,72 +276,54 @@ drives before global routing. The partition repairs antennas on its global
 routes (three rounds of ``repair_antennas``); the top does not, since in its
 congested strip one such round had not ended after 28 minutes (run t9b).
 
-After detailed routing the route stage and the ECO stage run the same
-antenna rounds (``flow/antenna.tcl``), up to three in each call. Each round
-reads the faulty gate pins from the antenna checker's report, places an
-``sg13g2_antennanp`` beside each, legalizes only the new diodes, takes out
-the wires of their nets and routes those nets again, first globally with
-the overflow that the first global route left and then in detail.
-``repair_antennas`` is not used there, because its own incremental global
-route marked the top's route guides as congested and the detailed router
-refused them (DRT-0352, run t11).
-
-A diode is named after the stage that places it (``route_antenna_N`` or
-``eco_antenna_N``), and the numbers go on from the stage's earlier rounds.
-The ECO works on a database that already holds the route stage's diodes,
-and ``odb::dbInst_create`` returns NULL for a name that exists, so a NULL
-stops the stage with an error. Databases routed before the rounds moved
-into their own file name the route stage's diodes ``routed_antenna_N``.
+After detailed routing both levels run up to three rounds on the routed
+design (``flow/route.tcl``). Each round reads the faulty gate pins from the
+antenna checker's report, puts an ``sg13g2_antennanp`` beside each, legalizes
+only the new diodes, takes out the wires of their nets and routes those nets
+again, first globally with the overflow that the first global route left and
+then in detail. ``repair_antennas`` is not used there: its own incremental
+global route marked the top's route guides as congested, and the detailed
+router refused them (DRT-0352, run t11).
 
 Engineering change
 ------------------
 
-The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) lies between the route
-stage and the final stage at both levels, and the final stage reads its
-database. It repairs the routed database against its own extraction and
-routes again only what it changed. The routed database is extracted in one
-session for each corner with the kit's rules, and the three SPEF files are
-read for the slow, typical and fast corners under the flow constraints.
-
-The stage works in passes. Each pass makes these edits in order:
+The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
+database against its own extraction and routes again only what it changed.
+The routed database is extracted in a session of its own with the kit's
+rules, and the one SPEF is read for the slow, typical and fast corners
+under the flow constraints. The edits are made in this order:
 
 1. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
 2. Chains of three or more repair buffers in series, each driving only the
    next, are taken out.
-3. ``repair_design``, setup repair and hold repair are run. Hold is
-   repaired at all three corners to a margin of 0.05 ns. Endpoints that
+3. ``repair_design``, setup repair and hold repair are run. Endpoints that
    still miss hold get a delay cell where their setup slack allows.
 
 Cells that kept their master are locked while the new and resized cells are
 legalized, so the rest keep their routes. Every net whose pins changed, or
 whose instances moved or changed master, loses its wires and is routed
-again, and the antenna rounds (Antennas above) then run on the new routes.
-The database is extracted again at every corner after the rounds. When the
-rounds placed diodes, the nets have changed since the repair, and a second
-pass repairs on the new extraction. The second pass is the last
-(``eco_passes``). The timing that the stage reports is that of the last
-extraction, on the final routes.
-
-The stage stops with an error when a detailed route, its own or one of the
-antenna rounds, leaves a router violation. ``eco_summary.rpt`` gives the
-worst setup and hold slack at each corner, the cells added and resized,
-the nets routed again, the diodes placed and the faulty pins left.
+again. The router keeps the wires of the other nets.
 
 The edited nets are timed on placement estimates during repair. These match
-the extraction at the median but fall short on long nets that detour, so
-repair works to slew and capacitance limits 30% below the constraints.
+the extraction at the median but fall short on long nets that detour around
+the banks, so repair works to slew and capacitance limits 30% below the
+constraints. Antenna repair is not run in this stage.
 
-On the routed top of run t13 the stage cleared hold at every corner, the
-staging buffer load and the clock slew misses, and took setup TNS from
--28.98 to -1.98 ns, but the worst setup path read -1.123 ns against -1.059
-ns before (run t13e). Nets that it routed again can detour far beyond
-their placement estimates in the top's strip (a two-pin net of 205 um came
-back 2,584 um long), and a second pass cannot shorten such a route. On the
-partition (run p14e) the first pass left setup at -6.125 ns and hold at
--0.61 ns, and OpenROAD stopped with signal 11 in the second pass's
-incremental global route, so the partition's flow does not yet get past
-this stage.
+The stage is not yet on the way to the final stage. On the routed partition
+of run p8 it cleared the clock slew and capacitance misses but left setup
+and hold worse than it found them (Runs, p8e), because the new clock
+buffers' wires and the long address nets extracted well above their
+estimates.
+
+On the routed top of run t12, after antenna rounds (runs t12b and t12c), the
+stage cleared hold at every corner, the staging buffer loads and seven of
+nine clock slew misses, and took setup from -0.833 to -0.328 ns by its own
+extraction. The nets that it routed again broke the antenna rule on 29 nets,
+which two further rounds cleared; sign-off then read setup -0.304 ns with
+hold met. The stage does not yet repair antennas itself, so it is still
+off the top's way to the final stage.
 
 Instance budget
 ---------------

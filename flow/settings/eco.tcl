@@ -28,9 +28,3 @@ set eco_cap_margin 30
 
 # detailed route
 set route_attempts 3
-
-# passes
-# The antenna rounds at the end of a pass change nets after its repair. A
-# second pass times the result on a new extraction and repairs what the
-# rounds broke, and its own rounds are not followed by a third.
-set eco_passes 2

@@ -40,6 +40,7 @@ p14       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a
 p14       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
 p14       ray_engine  3018df3       routed, flow  -2.417    -549.8     -0.16 0        0     45,446            n/a
 p14       ray_engine  3018df3       routed, STA   -2.417    -550.4     -0.16 0        0     45,446            n/a
+p14e      ray_engine  3018df3       ECO, flow     -6.125    -798.1     -0.61 n/a      0     n/a               n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -70,6 +71,7 @@ t13       renderer    3018df3       clock tree    -0.048    -0.05      met   n/a
 t13       renderer    3018df3       global route  -0.095    -0.75      -0.13 2        n/a   n/a               n/a
 t13       renderer    3018df3       routed, flow  -1.059    -28.97     -0.13 2        0     72,001            n/a
 t13       renderer    3018df3       routed, STA   -1.059    -29.06     -0.13 2        0     71,995            n/a
+t13e      renderer    3018df3       ECO, flow     -1.123    -1.98      met   n/a      0     72,839            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -93,6 +95,8 @@ Records
   overflow allowed, and the ECO stage, on t12's routed top (t12a to t12c).
 - ``p14-t13-make-signoff.rst``: both levels rebuilt and signed off by one
   ``make signoff`` from an empty build folder.
+- ``t13e-p14e-eco-on-path.rst``: the ECO stage on the way to the final
+  stage, on the routed databases of t13 and p14.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
@@ -133,6 +137,12 @@ the ECO stage's own figures after extraction, and its DRC column the
 router's markers; t12c's row gives the sign-off command's slack group
 (setup at the slow corner, hold at every corner) on t12b's database after
 two further antenna rounds. Neither was run through DRC.
+
+Runs t13e and p14e start from the routed databases of t13 and p14 and give
+the ECO stage's own figures after extraction, hold as the worst over the
+three corners. p14e's row is that of its first pass, since OpenROAD
+stopped with signal 11 in its second. Neither was run through the final
+stage or sign-off.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

@@ -288,6 +288,27 @@ router refused them (DRT-0352, run t11).
 Engineering change
 ------------------
 
+RTL revisions
+~~~~~~~~~~~~~
+
+These changes were made to the RTL after the freeze at 3018df3. None of
+them has yet been through the flow past placement or through a whole
+sign-off run.
+
+=============================== ===================================================== ======================================
+Change                          Reason                                                Checked so far
+=============================== ===================================================== ======================================
+partition S0 grant (a625651,    setup -2.417 ns at the bank pins in run p14           both benches unchanged; trial placement
+dc4691b)                                                                              WNS -0.540 ns, TNS -6.1 ns (p14: -0.969,
+                                                                                      -90.8)
+brick tags header wait          a waiting header had no priority over new pins        header_wait case fails on 3018df3 (6,264
+(285f35b)                                                                             cycles) and passes (17.6 cycles); both
+                                                                                      Murphi models
+ray dispatch packet register    setup -1.059 ns in run t13 through the packet decode  top bench unchanged; the top's floorplan
+and miss report clock gate      after the stage register                              places the boundary registers beside
+(2237e80)                                                                             their pins
+=============================== ===================================================== ======================================
+
 The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
 database against its own extraction and routes again only what it changed.
 The routed database is extracted in a session of its own with the kit's

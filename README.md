@@ -14,8 +14,10 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
 ![renderer after routing, run t13](runs/renderer_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 3018df3 (RTL
-freeze in doc/specification.rst), and the die is fixed at 6,028 x 1,890 um
+The design is **not signed off**. The RTL was frozen at commit 3018df3 (RTL
+freeze in doc/specification.rst), and main now holds three RTL revisions
+made after it (RTL revisions in doc/implementation.rst) that have not yet
+been through a whole run, so the figures below are those of 3018df3, and the die is fixed at 6,028 x 1,890 um
 (11.393 mm2) with partitions of 1,472 x 1,281.42 um. Both levels were
 rebuilt on the frozen RTL from an empty build folder by one `make signoff`
 (runs p14 and t13, runs/p14-t13-make-signoff.rst), and each had a whole

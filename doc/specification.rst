@@ -236,8 +236,8 @@ Sample pipeline
 ===== ===== ====================================================================
 Stage Cycle Work
 ===== ===== ====================================================================
-S0    0     scheduler grants a bank cycle; position, slot and local coordinate;
-            word addresses into the SRAM input registers
+S0    0     scheduler grants a bank cycle and selects the stored word address
+            of each bank into the SRAM input registers
 S1    1     SRAM access, read data captured in flip-flops beside the pins
 S2    2     8:1 z-pair select in each bank's word, four x lerps
 S3    3     two y lerps
@@ -247,6 +247,43 @@ S4    4     z lerp and threshold compare
 A straddling sample occupies two bank cycles and reaches S2 one cycle later.
 The SRAM's read data arrives 6.4 ns after its clock at the slow corner, so
 nothing else is done in S1.
+
+Every march context and every refinement candidate stores its local
+coordinate together with the parts of the bank word addresses, which are
+formed when the context or the candidate is written: ``x[3:1]``,
+``x[3:1] + x[0]``, ``y[3:1]``, ``y[3:1] + y[0]``, ``z[3]`` and the straddle
+bit (``l_z = 7``). Bank b takes ``x[3:1]`` when ``b[0]`` is set and
+``x[3:1] + x[0]`` otherwise, and likewise for y with ``b[1]``, so S0 adds
+nothing. The scheduler passes the read word of each bank to the brick cache,
+which selects the second word of a straddle (from its S1 registers, with the
+z half set) or a fill write ahead of it beside the pins.
+
+The banks are clocked 1.0 ns ahead of the partition's registers at the slow
+corner and about 0.45 ns ahead at the fast corner (Bank hold in the
+implementation document). The table gives the worst path of each stage in
+run p15s at placement, with estimated parasitics and ideal clocks, the bank
+clock pins advanced by these amounts. Launch is the clock-to-output delay of
+the start point, which for S1 includes the advance and the SRAM access.
+Wire is the delay of the buffers that repair placed for wire and fanout.
+
+===== ====== ===== ======== ======= ======= ============= ========
+Stage Corner Check Launch   Logic   Wire    Setup or hold Slack
+===== ====== ===== ======== ======= ======= ============= ========
+S0    slow   setup 0.373    3.264   5.127   -0.488        -0.986
+S0    slow   hold  0.291    0.189   0.000   0.964         0.466
+S0    fast   setup 0.171    1.450   1.800   -0.197        4.616
+S0    fast   hold  0.124    0.074   0.000   0.378         0.220
+S1    slow   setup 5.888    0.018   0.262   0.356         1.767
+S1    slow   hold  5.003    0.000   0.000   -0.245        5.199
+S1    fast   setup 2.073    0.014   0.089   0.137         5.976
+S1    fast   hold  1.754    0.000   0.000   -0.098        1.802
+===== ====== ===== ======== ======= ======= ============= ========
+
+All figures are in ns. The worst S0 setup path runs from the scheduler's
+straddle register (``second_cycle``) to ``A_ADDR[7]`` of bank 0, and the S0
+hold paths end at ``A_DIN``. The placement stage times the bank pins without
+the advance, so its repair stops at zero slack there and leaves this path
+at 8.76 ns from the clock edge.
 
 Bank-cycle scheduler
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,6 +302,16 @@ it.
 A marching context issues its next sample only after the compare of the
 previous one, a loop of 5 cycles, so eight contexts keep every free bank
 cycle busy while at least five of them march.
+
+Every grant is one-hot. The round-robin pick is the lowest eligible context
+above the one last issued, or else the lowest eligible context. A context
+whose compare arrives in the same cycle and lets it go on is served ahead of
+that pick unless an eligible context comes before it in round-robin order.
+The mask of contexts that come before it depends on registers only (the
+last context issued and the compare's context), so the compare result
+steers only the last select. Each refinement slot offers both of its
+candidates, and the midpoint's compare picks one of them within the slot's
+grant. The word address of each bank is an AND-OR of the granted words.
 
 Threshold detector
 ~~~~~~~~~~~~~~~~~~

@@ -298,8 +298,8 @@ sign-off run.
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far
 =============================== ===================================================== ======================================
-partition S0 grant (a625651,    setup -2.417 ns at the bank pins in run p14           both benches unchanged; trial placement
-dc4691b)                                                                              WNS -0.540 ns, TNS -6.1 ns (p14: -0.969,
+partition S0 grant (a625651,    setup -2.417 ns at the bank pins in run p14           both benches unchanged; placement p15s
+dc4691b)                                                                              WNS -0.417 ns, TNS -4.2 ns (p14: -0.969,
                                                                                       -90.8)
 brick tags header wait          a waiting header had no priority over new pins        header_wait case fails on 3018df3 (6,264
 (285f35b)                                                                             cycles) and passes (17.6 cycles); both

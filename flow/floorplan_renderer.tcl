@@ -130,6 +130,21 @@ proc pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Placement repair resizes fixed cells in place, so each flop keeps room for
+# the widest drive strength of its master.
+proc widest_variant {master} {
+  set family [regsub {_[0-9]+$} [$master getName] ""]
+  set width [$master getWidth]
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regsub {_[0-9]+$} [$other getName] ""] eq $family} {
+        set width [expr {max($width, [$other getWidth])}]
+      }
+    }
+  }
+  return $width
+}
+
 # requests are {flop x} pairs in dbu. Rows are taken within boundary_band of
 # the edge at edge_y, on its north side (side 1) or south side (side -1).
 proc place_beside_edge {requests edge_y side} {
@@ -146,7 +161,7 @@ proc place_beside_edge {requests edge_y side} {
   set worst_y 0
   foreach request [lsort -integer -index 1 $requests] {
     lassign $request flop x
-    set width [[$flop getMaster] getWidth]
+    set width [widest_variant [$flop getMaster]]
     set best {}
     foreach entry $rows {
       lassign $entry distance row
@@ -246,3 +261,4 @@ foreach inst $staging {
   puts [format "%s: %d read data registers placed, at most %.1f um along and %.1f um below its halo" \
     [$inst getName] [llength $requests] {*}$worst]
 }
+

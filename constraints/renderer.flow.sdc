@@ -15,3 +15,26 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 # small drivers and costs more delay than buffering them, so repair works
 # to a tighter limit than sign-off
 set_max_transition 1.0 [current_design]
+
+# hold margin of the flow
+# In run t13 the routed clock skew between gated subtrees of the pixel
+# packer came out 0.13 ns worse than the estimate that the route stage
+# repaired against, so clk_core hold is repaired with 0.15 ns more
+# uncertainty than sign-off uses.
+set_clock_uncertainty -hold 0.2 [get_clocks clk_core]
+
+# staging buffer hold
+# The write ports are held by delay cells from the hold repair (Staging
+# buffer hold in the implementation document). In run t13 the routed write
+# inputs missed hold by up to 0.108 ns against the 0.05 ns that the repair
+# had kept, so their clock pins carry 0.25 ns more uncertainty than
+# sign-off.
+set_clock_uncertainty -hold 0.3 [get_pins u_staging.g_ram*.u_ram.u_macro/A_CLK]
+
+# scan chain heads
+# Flat timing takes the clock's mean arrival over the partitions' registers
+# as well, which at the slow corner was 0.97 ns ahead of the top's own mean
+# in run t13. The heads of the top's clk_core chains are therefore repaired
+# for hold against a scan input 1.2 ns earlier than the sign-off budget, so
+# that they hold under either reference.
+set_input_delay {*}$core_clock -min -1.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -51,6 +51,37 @@ Each engine has 335 signal ports besides its clock, reset and scan ports,
 and 67 of them (fill data, valid, header and abort) can be shared by all
 four.
 
+The last register before every partition input and the first register
+after every partition output are placed in the floorplan stage, in the
+strip's rows above the partition's pin, and fixed there. Each is found from
+the pin's net, as the driver of an input or a load of an output. The
+handshake registers (``u_gather.stage_valid``, ``u_miss.stage_valid`` and
+``engine_reset_q``), which reach their pins through one gate, are found by
+name, and the floorplan stage stops if any other pin is reached through
+logic. That makes 333 registers for each partition:
+
+==================================================== =========
+Pins                                                 Registers
+==================================================== =========
+``ray_data``, ``ray_valid``                          163
+``fill_data``, ``fill_valid``, ``fill_header``,      67
+``fill_abort``
+``fill_accept``, ``fill_credit``                     2
+``hit_data``                                         81
+``fill_miss_data``                                   17
+``hit_ready``, ``fill_miss_ready``, ``rst_core_n``   3
+==================================================== =========
+
+At 16.8 um for an sg13g2_sdfrbpq_1 they take 5,600 um of row, and the pins
+span 645 um of the partition's north edge, so at least nine rows (34 um)
+are needed. Each register takes the free place nearest its pin, nearest
+row first, within 60 um of the partition's edge, and the first row lies
+above the 10 um halo. Each keeps room for the widest drive strength of its
+master, because placement repair resizes fixed cells in place. Because the scan stage recreates every flop that it
+swaps for its scan twin without a location, these flops are swapped in the
+floorplan stage. The read data registers of both staging buffers are placed
+below their ``B_DOUT`` pins in the same way (Staging buffer hold).
+
 =================== ===================== ==================== ===========================
 Object              x (um)                y (um)               Orientation
 =================== ===================== ==================== ===========================
@@ -160,6 +191,47 @@ The capture and straddle-hold registers of each bank have their own clock
 gates. With one gate for all four banks, the hold registers of both
 channels, 830 um apart, were reached about 2.4 ns after the rest of the
 tree once the wires were routed.
+
+Staging buffer hold
+-------------------
+
+The write port of each staging buffer is clocked by ``clk_mem`` and takes
+its inputs from ``clk_mem`` registers: ``A_ADDR`` (9), ``A_DIN`` (32),
+``A_MEN`` and ``A_WEN``, which makes 43 timed pins per buffer and 86 in
+all. The other write port pins are tied. The macro's Liberty views give
+these hold times at a clock slew of 0.1 ns and a data slew of 0.05 ns, the
+larger of rise and fall:
+
+========= ========== ========== ==================
+Corner    ``A_ADDR`` ``A_DIN``  ``A_MEN``, ``A_WEN``
+========= ========== ========== ==================
+slow      0.89 ns    1.03 ns    0.42 ns
+typical   0.56 ns    0.61 ns    0.30 ns
+fast      0.38 ns    0.38 ns    0.22 ns
+========= ========== ========== ==================
+
+They grow with the clock slew, to 0.52 ns on ``A_ADDR`` at the fast corner
+for the 0.27 ns that ``A_CLK`` of buffer 1 had after routing in run t13.
+The figures are those of the banks (Bank hold), but the staging buffers are
+held by delay cells rather than an early clock. The early clock settings
+are shared with the partition, whose stages would all run again for a
+change to them, while the delay cells come from the top's own hold repair.
+
+In run t13 the repair put one sg13g2_dlygate4sd3_1 (0.26 ns at the fast
+corner) on each write input, and after routing the inputs still missed
+hold by up to 0.108 ns (slow), 0.095 ns (typical) and 0.090 ns (fast). The
+tree builder had given the macros a branch of their own, which reached
+``A_CLK`` 0.14 ns after the write registers at the fast corner, and the
+repair kept only 0.05 ns of margin. The flow constraints therefore give the
+two ``A_CLK`` pins 0.3 ns of hold uncertainty, 0.25 ns more than
+sign-off. That is about one more delay cell per input, some 86 cells and
+1,400 um2 at 16.3 um2 each.
+
+The read data pins (``B_DOUT``) may drive at most 64 fF. Each drives one
+capture register, and in run t13 global placement put those registers
+well away from the buffer (``capture_data[31]`` 273 um below its pin), so
+that ``B_DOUT[17]`` of buffer 1 carried 80 fF once routed. The floorplan stage now fixes each capture register in the
+rows below its pin, as for the partition pins (Top level).
 
 Clocks
 ------

@@ -350,6 +350,14 @@ registered inside the partition. The ready inputs (``hit_ready``,
 enables its output register through one gate, because a ready that is first
 registered could not hold valid until the transfer.
 
+On the top's side, the last register before every partition input and the
+first register after every partition output stand above the partition,
+with no logic between register and pin. The handshake is the exception
+there too: ``ray_ready``, ``hit_valid`` and ``fill_miss_valid`` enter the
+stage's valid register through one gate, ``hit_ready`` and
+``fill_miss_ready`` are that register inverted, and ``rst_core_n`` passes
+the scan-mode bypass.
+
 The partition's port budgets are counted from the mean clock arrival at its
 port registers. The top keeps 5.0 ns of every 8.547 ns period for its strip
 register and the wire down to the partition pin, which leaves 3.29 ns inside
@@ -428,7 +436,7 @@ Unit            Function
 =============== ==================================================================
 command decoder packet decode, configuration registers, drain, sequence tags
 ray setup       origin, clipping, start position, engine number
-ray dispatch    a queue for each engine, register stages along the strip
+ray dispatch    a queue for each engine, and a packet register above each engine
 fill staging    fill input registers, two ``staging_ram`` as a 512 x 64 asynchronous
                 FIFO, Gray pointers through ``sync_cell``
 brick fetch     reads the FIFO on ``clk_core``, decodes headers, broadcasts words,

@@ -70,6 +70,7 @@ t13       renderer    3018df3       clock tree    -0.048    -0.05      met   n/a
 t13       renderer    3018df3       global route  -0.095    -0.75      -0.13 2        n/a   n/a               n/a
 t13       renderer    3018df3       routed, flow  -1.059    -28.97     -0.13 2        0     72,001            n/a
 t13       renderer    3018df3       routed, STA   -1.059    -29.06     -0.13 2        0     71,995            n/a
+t14p      renderer    2237e80       placement     -1.111    -2.35      n/a   n/a      n/a   63,892            35.1%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -97,6 +98,8 @@ Records
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the
   top is over its area.
+- ``t14p-top-boundary-registers.rst``: the top's boundary registers placed
+  above the partition pins, on RTL after the freeze.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

@@ -262,3 +262,24 @@ foreach inst $staging {
     [$inst getName] [llength $requests] {*}$worst]
 }
 
+# brick fetch send registers
+# Each engine's send valid register feeds only that engine's fill stage, so
+# global placement drew it to the engine and left the long wire behind the
+# fetch logic (-1.111 ns at placement in run t14p). The four are fixed below
+# the gap between the staging buffers, so that the wire falls on the hop from
+# the send register to the stage.
+set west_box [[lindex $staging 0] getBBox]
+set east_box [[lindex $staging 1] getBBox]
+set centre [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set requests {}
+foreach inst $engines {
+  set stage [[[$inst findITerm fill_valid] getNet] getFirstOutput]
+  set driver [[[[$stage getInst] findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![is_flop [$driver getInst]]} {
+    error "the fill stage of [$inst getName] is not fed by a register"
+  }
+  lappend requests [list [scan_twin [$driver getInst]] $centre]
+}
+set worst [place_beside_edge $requests [expr {[$west_box yMin] - round($macro_halo * $dbu)}] -1]
+puts [format "fill send registers: %d placed, at most %.1f um from the centre and %.1f um below the buffers' halo" \
+  [llength $requests] {*}$worst]

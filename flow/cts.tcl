@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/settings/backend.tcl
 source flow/repair.tcl
-read_checkpoint place
+read_checkpoint place {slow typ fast}
 read_constraints flow
 read_corner_rc
 set_dont_use $dont_use_cells
@@ -171,6 +171,259 @@ foreach blockage $tree_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# macro outlines
+# Over the banks only Metal5 is free, and it runs east-west, so a clock
+# wire between points on either side of a bank is routed around its end.
+# In run p14 such wires were several times their placement estimate (a
+# gated leaf net in channel B driven from channel A extracted at 441 fF
+# against 88 fF), which put 99 register clock pins over the slew limit.
+set macro_boxes [macro_keepouts 0]
+
+proc inside_span {value low high} {
+  return [expr {$value > $low && $value < $high}]
+}
+
+# A macro's own pins lie just inside its outline, so a wire must pass more
+# than a halo into a macro to count as crossing it.
+proc vertical_blocked {x y0 y1} {
+  set low [expr {min($y0, $y1) + $::macro_halo * $::dbu}]
+  set high [expr {max($y0, $y1) - $::macro_halo * $::dbu}]
+  foreach box $::macro_boxes {
+    lassign $box x0 b0 x1 b1
+    if {[inside_span $x $x0 $x1] && $b0 < $high && $b1 > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# both L-shaped routes between the points run across a macro
+proc crosses_macro {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {[vertical_blocked $x0 $y0 $y1] && [vertical_blocked $x1 $y0 $y1]}]
+}
+
+# Points between the same macros share a region, as do all points clear of
+# the macros' x spans.
+proc region_of {point} {
+  lassign $point x y
+  set below 0
+  set spanned 0
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[inside_span $x $x0 $x1]} {
+      set spanned 1
+      if {$y1 <= $y} {
+        incr below
+      }
+    }
+  }
+  return [expr {$spanned ? "between_$below" : "open"}]
+}
+
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc net_loads {net} {
+  set driver [$net getFirstOutput]
+  return [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+}
+
+proc driver_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [iterm_point $driver]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+# every net from the clock ports down through buffers, inverters and gates
+proc clock_tree_nets {} {
+  set nets {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$::block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# the slew at the limit's corner, or the worst over the corners where
+# that is within the limit
+proc load_slew {pin {exact 0}} {
+  if {!$exact && [get_property $pin slew_max] <= $::cts_slew_limit} {
+    return [get_property $pin slew_max]
+  }
+  utl::redirectStringBegin
+  report_slews -scenes $::cts_slew_corner -digits 4 $pin
+  set text [utl::redirectStringEnd]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew at the $::cts_slew_corner corner for [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc new_clock_buffer {name master input location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc centre {points} {
+  set count [llength $points]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double($count))}]]
+}
+
+# gated trees
+# The tree builder clusters the sinks of a net only above 200 sinks, and
+# every gated net has fewer. Its trees below the clock gates are therefore
+# taken out and built again here. Each level groups at most
+# clock_fanout_limit points by halving along the longer side until a group
+# fits its diameter, and never groups points of different regions. A group
+# gets a buffer at its centre, which lies inside the group's region. The
+# levels go on until each region has one point, and those are driven by a
+# root buffer beside the gate.
+proc tree_below {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    lappend buffers $inst
+    if {$output ne "NULL"} {
+      lassign [tree_below $output] more_sinks more_buffers
+      lappend sinks {*}$more_sinks
+      lappend buffers {*}$more_buffers
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc halve {points limit diameter} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $limit && max($width, $height) <= $diameter)} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [halve [lrange $points 0 [expr {$half - 1}]] $limit $diameter] \
+    [halve [lrange $points $half end] $limit $diameter]]
+}
+
+proc group_points {points diameter} {
+  set regions {}
+  foreach point $points {
+    dict lappend regions [region_of [lrange $point 1 2]] $point
+  }
+  set groups {}
+  foreach region [lsort [dict keys $regions]] {
+    lappend groups {*}[halve [dict get $regions $region] $::clock_fanout_limit $diameter]
+  }
+  return [list [dict size $regions] $groups]
+}
+
+proc build_gated_tree {gate name} {
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [tree_below $net] sinks buffers
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set points [lmap iterm $sinks {list $iterm {*}[iterm_point $iterm]}]
+  set diameter [expr {$::cts_cluster_diameter * $::dbu}]
+  set level 0
+  while {1} {
+    lassign [group_points $points $diameter] regions groups
+    if {$level > 0 && [llength $points] <= $regions} break
+    incr level
+    set index 0
+    set next {}
+    foreach group $groups {
+      # a lone point above the leaves keeps its place
+      if {$level > 1 && [llength $group] == 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
+      set location [centre $group]
+      set master [expr {$level == 1 ? $::gated_tree_buffer : $::cts_root_buffer}]
+      set buffer [new_clock_buffer ${name}_${level}_[incr index] $master $net $location]
+      move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
+      lappend next [list [$buffer findITerm A] {*}$location]
+    }
+    set points $next
+    set diameter [expr {$diameter * $::gated_tree_diameter_growth}]
+  }
+  set root [new_clock_buffer ${name}_root $::cts_root_buffer $net [$gate getLocation]]
+  move_loads [lmap point $points {lindex $point 0}] [[$root findITerm X] getNet]
+  return [list [llength $sinks] [llength $buffers] $level]
+}
+
+set gated_tree_buffer sg13g2_buf_8
+set gated_tree_diameter_growth 2.0
+set gate_index 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+  lassign [build_gated_tree $gate gated_tree_[incr gate_index]] sinks removed levels
+  puts "gated tree [$gate getName]: $sinks sinks, $levels levels, $removed tree buffers replaced"
+}
+
 # clock fanout
 # Where the lower levels of a small tree are too short to be buffered, one
 # tree buffer drives every leaf buffer below it (16 on queue_clk in run p9).
@@ -250,9 +503,162 @@ foreach group $groups {
     $iterm connect [add_clock_buffer ${name}_leaf_[incr index] $early_leaf_buffer $branch [pin_location $iterm]]
   }
 }
-update_timing
+
+# around the macros
+# A load across a macro from its driver gets an entry buffer in the
+# nearest clear column at the height of its group, so that both wires run
+# where the router can put them. The cells are legalized first, because
+# the tree builder moves clock gates to the centre of their sinks, which
+# can lie over a bank.
+proc clear_column {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set core [$::block getCoreArea]
+  set offset [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+  set best {}
+  foreach box $::macro_boxes {
+    foreach x [list [expr {[lindex $box 0] - $offset}] [expr {[lindex $box 2] + $offset}]] {
+      if {$x <= [$core xMin] || $x >= [$core xMax] || [vertical_blocked $x $y0 $y1]} continue
+      set length [expr {abs($x0 - $x) + abs($x - $x1)}]
+      if {$best eq "" || $length < [lindex $best 1]} {
+        set best [list $x $length]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clear column between ($x0, $y0) and ($x1, $y1)"
+  }
+  return [lindex $best 0]
+}
+
+proc route_around_macros {} {
+  detailed_placement -max_displacement {2000 400}
+  set entries 0
+  foreach net [clock_tree_nets] {
+    set from [driver_point $net]
+    if {$from eq ""} continue
+    set groups {}
+    foreach iterm [net_loads $net] {
+      set to [iterm_point $iterm]
+      if {[crosses_macro $from $to]} {
+        dict lappend groups [region_of $to] [list $iterm {*}$to]
+      }
+    }
+    dict for {region members} $groups {
+      lassign [centre $members] x y
+      set buffer [new_clock_buffer clock_entry_[incr ::clock_entries] $::cts_root_buffer $net \
+        [list [clear_column $from [list $x $y]] $y]]
+      move_loads [lmap member $members {lindex $member 0}] [[$buffer findITerm X] getNet]
+      incr entries
+    }
+  }
+  puts "clock entry buffers $entries"
+  update_timing
+}
+set clock_entries 0
+
+route_around_macros
 repair_clock_nets -max_wire_length $early_wire_length
 update_timing
+
+# repair_clock_nets buffers along a straight estimate of each wire, which
+# can cross a bank, so the loads that it left across a macro get entries
+route_around_macros
+
+# clock slew
+# A net still over the slew limit gets two buffers, each at the centre of
+# half its loads in a region, and a lone far load gets one halfway along a
+# route clear of the macros. Long buffered wires of the main tree are
+# estimated at up to 1.4 times their routed slew, but the limit is held
+# here as well, to keep one rule for every clock net.
+proc inside_macro {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[inside_span $x $x0 $x1] && [inside_span $y $y0 $y1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc halfway {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    if {[vertical_blocked $cx $y0 $y1] && [vertical_blocked $x0 $y0 $y1]} continue
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    if {$first >= $length / 2.0} {
+      set share [expr {$first > 0 ? ($length / 2.0) / $first : 0}]
+      set point [list [expr {round($x0 + ($cx - $x0) * $share)}] [expr {round($y0 + ($cy - $y0) * $share)}]]
+    } else {
+      set share [expr {($length / 2.0 - $first) / ($length - $first)}]
+      set point [list [expr {round($cx + ($x1 - $cx) * $share)}] [expr {round($cy + ($y1 - $cy) * $share)}]]
+    }
+    if {![inside_macro $point]} {
+      return $point
+    }
+  }
+  return {}
+}
+
+proc slow_clock_nets {} {
+  set nets {}
+  foreach net [clock_tree_nets] {
+    foreach iterm [net_loads $net] {
+      if {[load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc repair_clock_slew {round} {
+  set added 0
+  foreach net [slow_clock_nets] {
+    set from [driver_point $net]
+    set points [lmap iterm [net_loads $net] {list $iterm {*}[iterm_point $iterm]}]
+    set regions {}
+    foreach point $points {
+      dict lappend regions [region_of [lrange $point 1 2]] $point
+    }
+    set index 0
+    foreach region [lsort [dict keys $regions]] {
+      set members [dict get $regions $region]
+      set size [expr {max(1, ([llength $members] + 1) / 2)}]
+      foreach group [halve $members $size [expr {1e12}]] {
+        set location [expr {[llength $group] > 1 ? [centre $group] : [halfway $from [lrange [lindex $group 0] 1 2]]}]
+        if {$location eq ""} continue
+        set buffer [new_clock_buffer [$net getName]_slew_${round}_[incr index] $::cts_root_buffer $net $location]
+        move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
+        incr added
+      }
+    }
+  }
+  update_timing
+  puts "clock slew round $round: $added buffers"
+  return $added
+}
+
+# Sign-off holds clock pins to 150 ps of slew at the typical corner. In run
+# p14 the routed slew of 95 in 100 clock nets that crossed no bank was
+# within 1.16 times its placement estimate, so the stage holds the estimate
+# to 120 ps. These settings stay out of the backend settings, which are an
+# input of the placement stage as well.
+set cts_slew_limit 0.12
+set cts_slew_corner typ
+set clock_slew_rounds 4
+
+proc repair_clock_slews {stage} {
+  for {set round 1} {$round <= $::clock_slew_rounds} {incr round} {
+    if {![repair_clock_slew ${stage}_$round]} break
+  }
+}
+repair_clock_slews tree
 
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
@@ -329,6 +735,7 @@ remove_rebuffer_chains
 update_timing
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+repair_clock_slews repair
 global_connect
 
 detailed_placement -max_displacement {2000 400}
@@ -388,5 +795,63 @@ lassign [starting_utilization] cell_area row_area utilization
 puts $channel [format "utilization %.1f%%" [expr {100 * $utilization}]]
 close $channel
 report_design_area
+
+# clock tree check
+# Every clock net must drive at most clock_fanout_limit loads, keep the
+# estimated slew at each load within cts_slew_limit at cts_slew_corner, and
+# reach no load across a macro. The stage stops if any net misses.
+proc check_clock_tree {file} {
+  set misses {}
+  set worst {0.0 none}
+  set nets [clock_tree_nets]
+  foreach net $nets {
+    set loads [net_loads $net]
+    set fanout [expr {[llength $loads] + [llength [$net getBTerms]] - ([$net getFirstOutput] eq "NULL")}]
+    set reasons {}
+    if {$fanout > $::clock_fanout_limit} {
+      lappend reasons "fanout $fanout"
+    }
+    set from [driver_point $net]
+    set slowest 0.0
+    foreach iterm $loads {
+      set slowest [expr {max($slowest, [load_slew [iterm_pin $iterm] 1])}]
+      if {$from ne "" && [crosses_macro $from [iterm_point $iterm]]} {
+        lappend reasons "[[$iterm getInst] getName] across a macro"
+      }
+    }
+    if {$slowest > [lindex $worst 0]} {
+      set worst [list $slowest [$net getName]]
+    }
+    if {$slowest > $::cts_slew_limit} {
+      lappend reasons [format "slew %.3f ns" $slowest]
+    }
+    if {[llength $reasons]} {
+      lappend misses [list [$net getName] [join $reasons ", "]]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "clock nets %d, fanout limit %d, slew limit %.3f ns at the %s corner" \
+    [llength $nets] $::clock_fanout_limit $::cts_slew_limit $::cts_slew_corner]
+  puts $channel [format "worst slew %.3f ns on %s" {*}$worst]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} continue
+    set mean [dict get $means slow]
+    set arrivals [lmap {pin corners} $pins {dict get $corners slow}]
+    puts $channel [format "%s register arrival at the slow corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, %d registers" \
+      $name [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$arrivals] * 1e9}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e9}] [dict size $pins]]
+  }
+  puts $channel "nets over a limit [llength $misses]"
+  foreach miss $misses {
+    puts $channel [format "  %-64s %s" {*}$miss]
+  }
+  close $channel
+  puts [read [open $file]]
+  return [llength $misses]
+}
+
+if {[check_clock_tree $out/reports/cts_clock_check.rpt]} {
+  error "clock nets over a limit, listed in $out/reports/cts_clock_check.rpt"
+}
 
 write_checkpoint cts

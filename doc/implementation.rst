@@ -186,11 +186,32 @@ blocked, with touching blockages merged. Otherwise the tree builder, which
 keeps its buffers off the macros but not off their halos, puts the centre of
 each partition-wide tree in the 1.8 um seam between banks 1 and 2, and
 legalization moves those buffers up to 215 um into the channels (run p9).
-The tree builder clusters the sinks of a net only above 200 sinks, so the
-gated nets, which have at most 169, get no leaf clusters, and their leaf
-buffers stand 114 to 161 um from their sinks on average. A tree buffer that
-still drives more than 8 loads after the tree is built is split into copies
-beside it.
+The tree builder clusters the sinks of a net only above 200 sinks, and the
+gated nets have at most 169. Their trees are therefore taken out below each
+clock gate and built again by the clock tree stage. Each level groups at
+most 8 points, halving a group along its longer side until it fits its
+diameter (60 um at the leaves, doubled at each level above), and puts a
+buffer at the group's centre. Points on different sides of a bank are never
+grouped, and the levels end when each such region has one point, which a
+root buffer beside the gate drives. A tree buffer that still drives more
+than 8 loads is split into copies beside it.
+
+Over the banks only Metal5 is free, and it runs east-west, so a clock wire
+between points on either side of a bank is routed around the bank's east
+end. In run p14 such leaf wires extracted at several times their
+estimate and put 99 register clock pins over the slew limit at sign-off.
+A load that lies across a bank from its driver now gets an entry buffer
+east of the banks at its own height. A clock net whose estimated slew is
+still over the limit gets two buffers, each at the centre of half its
+loads, in up to four rounds after the trees and again after timing repair.
+
+The stage stops with an error if a clock net drives more than 8 loads,
+reaches a load across a bank, or has an estimated slew above 120 ps at the
+typical corner at any load. Sign-off allows 150 ps, and in run p14 the
+routed slew of 95 in 100 clock nets that crossed no bank was within 1.16
+times the estimate. The nets over a limit are listed in
+``cts_clock_check.rpt``, with the spread of the register clock arrival at
+the slow corner.
 
 ``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
 the write ports of both staging buffers, the write pointer and word counter,

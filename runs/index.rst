@@ -40,6 +40,7 @@ p14       ray_engine  3018df3       clock tree    -1.879    -179.5     met   n/a
 p14       ray_engine  3018df3       global route  -2.526    -673.7     met   0        n/a   n/a               n/a
 p14       ray_engine  3018df3       routed, flow  -2.417    -549.8     -0.16 0        0     45,446            n/a
 p14       ray_engine  3018df3       routed, STA   -2.417    -550.4     -0.16 0        0     45,446            n/a
+p14c      ray_engine  3018df3       clock tree    -1.811    -207.4     -0.01 n/a      n/a   45,911            69.1%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -93,6 +94,8 @@ Records
   overflow allowed, and the ECO stage, on t12's routed top (t12a to t12c).
 - ``p14-t13-make-signoff.rst``: both levels rebuilt and signed off by one
   ``make signoff`` from an empty build folder.
+- ``p14c-partition-gated-clocks.rst``: trees of the partition's own for the
+  gated clock nets, and the clock tree stage's check of every clock net.
 - ``t7-top-strip-routing.rst``: the strip sized for its routing.
 - ``t4-top-strip.rst``: the north strip sized from the top's cells.
 - ``t2-top-grid.rst``: the top's grid was cut off at the partitions, and the

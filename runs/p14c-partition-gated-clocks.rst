@@ -71,8 +71,9 @@ Not run
 
 The route, final and sign-off stages were not run, so the sign-off clock
 slew and skew of this tree are not known. The clock check was seen to fail
-only on a shortened run of the stage, with the gated trees and the slew
-rounds left out. The larger hold repair and the 2,036 added instances have
+on a shortened run of the stage (up to legalization, then the check) with
+the gated trees and the slew rounds left out: it listed 30 nets, worst
+slew 289 ps, and stopped with its error. The larger hold repair and the 2,036 added instances have
 not been looked into.
 
 The top's clock slew in run t13 (219 ps on 9 pins) comes from the same

@@ -171,3 +171,10 @@ drc-extra-renderer:
 .PHONY: signoff
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
+# cycle figures of the bench, simulated on the RTL as the sign-off bench check
+# does, against the specification's bounds
+.PHONY: cycles
+cycles:
+	mkdir -p build/cycles
+	$${PYTHON_EXE:-python3} scripts/cycles.py build/cycles

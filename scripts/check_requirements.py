@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import mmap
 import os
@@ -26,6 +27,7 @@ ASPECT = 4.0
 ASPECT_TOLERANCE = 0.10
 IR_DROP_PCT = 3.0
 WITHDRAWN = "RM_IHPSG13_1P_1024x32"
+VIEW_LAYOUTS = ["final.v", "final.gds"]
 STAGES = ["final", "route", "cts", "place"]
 
 
@@ -181,23 +183,37 @@ def check_instances(build, runs):
         cannot("placed instances in all", "a level's count is missing")
 
 
+def withdrawn_in(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} is missing")
+    if path.endswith(".gds"):
+        return sorted(structure for structure in gds_structures(path) if structure.startswith(WITHDRAWN))
+    with open(path, errors="replace") as stream:
+        return sorted(set(re.findall(rf"\b{WITHDRAWN}\w*", stream.read())))
+
+
 def check_withdrawn(build):
+    paths = []
     for level in ("ray_engine", "renderer"):
-        for stem in ("synth.v", "final.v", "final.gds"):
-            path = os.path.join(build, level, stem)
-            name = f"no {WITHDRAWN} in {level}/{stem}"
-            try:
-                if not os.path.isfile(path):
-                    raise Unreadable(f"{path} is missing")
-                if stem.endswith(".gds"):
-                    found = sorted(structure for structure in gds_structures(path) if structure.startswith(WITHDRAWN))
-                else:
-                    with open(path, errors="replace") as stream:
-                        found = sorted(set(re.findall(rf"\b{WITHDRAWN}\w*", stream.read())))
-            except (Unreadable, OSError) as error:
-                cannot(name, error)
-                continue
-            item(name, not found, f"{path}: " + (", ".join(found) if found else "not instantiated"))
+        paths += [(f"{level}/{stem}", os.path.join(build, level, stem)) for stem in ("synth.v", "final.v", "final.gds")]
+
+    # hand-off views: the netlist and GDS that make views copies, and any other
+    # netlist or GDS found beside them
+    for level in ("ray_engine", "renderer"):
+        folder = os.path.join(build, "views", level)
+        required = [os.path.join(folder, stem) for stem in VIEW_LAYOUTS]
+        found = sorted(glob.glob(os.path.join(folder, "*.v")) + glob.glob(os.path.join(folder, "*.gds")))
+        for path in required + [path for path in found if path not in required]:
+            paths.append((f"views/{level}/{os.path.basename(path)}", path))
+
+    for label, path in paths:
+        name = f"no {WITHDRAWN} in {label}"
+        try:
+            found = withdrawn_in(path)
+        except (Unreadable, OSError) as error:
+            cannot(name, error)
+            continue
+        item(name, not found, f"{path}: " + (", ".join(found) if found else "not instantiated"))
 
 
 def check_floorplan(build):

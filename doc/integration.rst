@@ -1,52 +1,219 @@
 Integration notes
 =================
 
-The renderer (``renderer``) is a hard block of about 5,340 x 1,370 um that
-lies between the memory controller to the north and the display pipeline to
-the south. The frame sequencer drives its command port on the west edge. The
-block takes bricks of volume data from the memory controller, casts one ray
-for each ray command and returns one pixel for each ray command and status
-read, in command order. Ports, packet formats and registers are defined in
-the Interface document. These notes give what the surrounding blocks and the
-chip must provide.
+The renderer (``renderer``) is a hard block of 6,028 x 1,890 um (11.393 mm2)
+that lies between the memory controller to the north and the display
+pipeline to the south. The frame sequencer drives its command port on the
+west edge. The block takes bricks of volume data from the memory controller,
+casts one ray for each ray command and returns one pixel for each ray
+command and status read, in command order. It contains four ray engines
+(``ray_engine``, a hardened partition placed as ``engine_0`` to ``engine_3``
+from west to east along the south edge) and a north strip with the top's
+logic and two staging buffers. Ports, packet formats and registers are
+defined in the Interface document. These notes give what the chip must
+provide to place and connect the block.
 
-The die is fixed at 6,028 x 1,890 um (11.393 mm2) since RTL freeze (RTL
-freeze in the Specification). Pin positions are given by the routed top's
-DEF, build/renderer/final.def.
+The outline is fixed since RTL freeze (RTL freeze in the Specification).
+Built figures below come from run p14 (partition) and run t13 (top), both
+on the RTL of 3018df3, and each is marked with its run. They will be
+replaced by those of the next whole run on the current RTL, which changes
+no port (Open items).
 
-Edges and clocks
-----------------
+Pins
+----
 
-============ ================= ========= ===============================================
-Edge         Interface         Clock     Ports
-============ ================= ========= ===============================================
-north        volume fill       clk_mem   ``fill_valid``, ``fill_ready``, ``fill_data``
-north        miss reports      clk_mem   ``fill_miss_valid``, ``fill_miss_ready``, ``fill_miss_data``
-north        clocks and resets           ``clk_core``, ``clk_mem``, ``rst_core_n``, ``rst_mem_n``
-south        pixels            clk_core  ``pix_valid``, ``pix_ready``, ``pix_data``
-west         commands          clk_core  ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-west         test                        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-============ ================= ========= ===============================================
+Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
+bit 0 at the lower coordinate of its bus. The east edge has no pin.
+Positions are those of run t13, in um from the die's lower left corner.
 
-The fill and miss report pins sit near the middle of the north edge, between
-the two staging buffers, with the clock and reset pins beside them. The pixel
-pins sit at the middle of the south edge.
+====== ============================================ ========= ======== =========================
+Edge   Ports                                        Clock     Layer    Position (t13)
+====== ============================================ ========= ======== =========================
+north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,779.20
+north  ``fill_miss_data[18:0]``                     clk_mem   Metal4   x 2,787.84 to 2,947.20
+north  ``fill_miss_ready``, ``fill_miss_valid``,    clk_mem   Metal4   x 2,955.84 to 2,982.24
+       ``fill_ready``, ``fill_valid``
+north  ``clk_core``, ``clk_mem``                              Metal4   x 2,993.28, 3,001.92
+north  ``rst_core_n``, ``rst_mem_n``                async     Metal4   x 3,011.04, 3,019.68
+south  ``pix_data[31:0]``                           clk_core  Metal4   x 2,996.64 to 3,029.28
+south  ``pix_ready``, ``pix_valid``                 clk_core  Metal4   x 3,030.24, 3,031.68
+west   ``cmd_data[63:0]``                           clk_core  Metal3   y 1,294.02 to 1,612.80
+west   ``cmd_ready``, ``cmd_valid``                 clk_core  Metal3   y 1,617.84, 1,622.88
+west   ``scan_en``                                            Metal3   y 1,629.60
+west   ``scan_in[23:0]``                            scan      Metal3   y 1,634.64 to 1,750.98
+west   ``scan_mode``                                          Metal3   y 1,756.02
+west   ``scan_out[23:0]``                           scan      Metal3   y 1,761.06 to 1,877.40
+====== ============================================ ========= ======== =========================
 
-============ ======================= ==================================================
-Clock        Period                  Drives
-============ ======================= ==================================================
-clk_core     8.547 ns (117 MHz)      all logic except the fill input side
-clk_mem      10.0 ns (100 MHz)       fill input registers, staging buffer write ports,
-                                     word counter, miss report output
-scan shift   40 ns (25 MHz)          both clock ports in the scan_shift mode
-============ ======================= ==================================================
+The fill, clock and reset pins lie between the two staging buffers. The
+pixel pins lie in the 40 um channel between ``engine_1`` and ``engine_2``,
+and the command and scan pins on the west edge above ``engine_0``.
+
+The block's LEF abstract obstructs Metal1 to TopMetal1 over the whole
+outline, so the chip can route over the block on TopMetal2 only. The
+abstract declares ``clk_core`` and ``clk_mem`` as signal pins, so the chip's
+clock tree must take them as clock sinks from the constraints.
+
+Clocks
+------
+
+============ ================== =================================================
+Clock        Period             Drives
+============ ================== =================================================
+clk_core     8.547 ns (117 MHz) all logic except the fill input side
+clk_mem      10.0 ns (100 MHz)  fill input registers, staging buffer write ports,
+                                word counter, miss report output, scan chain 7
+scan shift   40 ns (25 MHz)     both clock pins in the scan_shift mode
+============ ================== =================================================
 
 ``clk_mem`` is asynchronous to ``clk_core``, and the chip needs no phase
-relation between them. In the func mode ``scan_en`` and ``scan_mode`` are
-held at 0. In the scan_shift mode both are held at 1. ``scan_mode`` bypasses
-the reset synchronizers, and the clock gates take their test enable from
-``scan_en``. The assignment of the 24 scan chains to clocks and engines is
-given in the Interface document, under Top-level ports.
+relation between them. Each crossing is held to one period of its launching
+clock in the constraints.
+
+The block's own trees put a large insertion delay between each clock pin
+and the registers. The port budgets count from the mean arrival at the
+block's port registers (Port timing), so the chip's tree and its interface
+timing must include this delay. The sign-off of run t13 measured:
+
+============ ========= ========= ========= =====================================
+Clock        Slow      Typical   Fast      Spread of the port registers (slow)
+============ ========= ========= ========= =====================================
+clk_core     4.607 ns  2.864 ns  1.906 ns  0.413 ns over 129 registers
+clk_mem      1.293 ns  0.803 ns  0.533 ns  0.104 ns over 87 registers
+============ ========= ========= ========= =====================================
+
+The partition's Liberty views carry its insertion delay as the clock tree
+paths of ``clk_core``, rising edge, from its abstract in run p14:
+
+=========================== ========= ========= =========
+Clock tree path             Slow      Typical   Fast
+=========================== ========= ========= =========
+``max_clock_tree_path``     3.548 ns  2.382 ns  1.690 ns
+``min_clock_tree_path``     1.087 ns  0.696 ns  0.481 ns
+=========================== ========= ========= =========
+
+The top's clock tree stage reaches each partition clock pin earlier than
+the top's registers by the rising ``max_clock_tree_path`` at the slow and
+fast corners, so that the top's dispatch stages and the partition's port
+registers see one clock. In run t13 it asked for 3.548 ns and 1.690 ns and
+reached a mean of 3.199 ns at the slow corner (2.774 to 3.516 ns over the
+four pins) and 1.272 ns at the fast corner, on estimated parasitics. The
+top's sign-off in run t13 timed the partitions with exactly the three
+Liberty files and the LEF that the abstract stage of run p14 wrote: their
+SHA-256 sums in its report equal those of the files, which were written
+before the top's floorplan began and not changed after it.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_mem_n`` are active low, asserted asynchronously
+and released through a two-stage synchronizer into their own clock. Each
+engine receives the core reset through one register stage above it and
+releases it through a synchronizer of its own. Either reset may be asserted
+alone, and each must be held low for at least 8 cycles of ``clk_mem``
+(80 ns). The pins carry no timing relation to the clocks beyond that
+length.
+
+=============== ============================================= ================================
+Reset           Clears                                        Ports held off
+=============== ============================================= ================================
+``rst_core_n``  all ``clk_core`` registers, the engines with   ``cmd_ready``, ``pix_valid``,
+                their bricks and rays, the configuration,      ``fill_ready``
+                the read side of the staging FIFO and brick
+                fetch
+``rst_mem_n``   all ``clk_mem`` registers with the word        ``fill_ready``
+                counter, the read side of the staging FIFO
+                and brick fetch, and through ``fill_abort`` a
+                pending header and partial brick in each
+                engine
+=============== ============================================= ================================
+
+``fill_ready`` stays low until both sides have left reset. With
+``scan_mode`` high both reset pins reach the flops directly, bypassing every
+synchronizer, so the tester must change them only while the clocks are
+stopped.
+
+Scan
+----
+
+The block has 24 scan chains of mux-D flops. In the scan_shift mode
+``scan_en`` and ``scan_mode`` are held at 1 and both clock pins carry the
+40 ns shift clock. The clock gates take their test enable from
+``scan_en``. In the func mode both are held at 0.
+
+========= ================================= ========== =================
+Chains    Flops                             Clock      Length (p14, t13)
+========= ================================= ========== =================
+0 to 5    the top's                         clk_core   1,299
+6         the top's                         clk_core   1,298
+7         the top's                         clk_mem    167
+8 to 23   ``engine_e``'s, in chains         clk_core   1,455 or 1,456
+          8 + 4e to 11 + 4e
+========= ================================= ========== =================
+
+A full load of the longest chain takes 1,456 shift cycles (58.2 us). The
+scan shift simulation of the final netlists shifted every chain at its
+exact length in runs p14 and t13.
+
+Port timing
+-----------
+
+Each port is registered directly behind its pin. The budgets below are the
+external delays of the specification's port limits. They count from the
+mean clock arrival at the block's port registers (Clocks), and they apply
+to both directions of a handshake. The ports are timed with an sg13g2_buf_4
+driver and a 20 fF load.
+
+============================= =========== ========= ========== =========== =============
+Interface                     Clock       Input     Output     Left inside Left inside
+                                          delay     delay      (inputs)    (outputs)
+============================= =========== ========= ========== =========== =============
+commands (``cmd_*``)          clk_core    3.8 ns    3.8 ns     4.75 ns     4.75 ns
+pixels (``pix_*``)            clk_core    3.4 ns    3.4 ns     5.15 ns     5.15 ns
+fill and miss reports         clk_mem     5.0 ns    4.5 ns     5.0 ns      5.5 ns
+(``fill_*``)
+scan, func mode               clk_core    2.14 ns   2.14 ns    6.41 ns     6.41 ns
+scan chain 7, func mode       clk_mem     2.5 ns    2.5 ns     7.5 ns      7.5 ns
+scan, scan_shift mode         scan shift  10 ns     10 ns      30 ns       30 ns
+============================= =========== ========= ========== =========== =============
+
+The part left inside is the period less the external delay, before the setup
+uncertainty of 3% of the period. Because each port has its register at the
+pin, that part is spent on one register and the wire to it. The miss report
+ports are on ``clk_mem`` at the same edge as the fill ports and carry the
+same budgets. The resets are asynchronous and carry no budget.
+
+Power
+-----
+
+The block has one supply pair (``VDD``, ``VSS``), and the array supply of
+every SRAM is connected to ``VDD`` inside it. The top's supply pins are
+TopMetal1 straps of 2.2 um that run north-south over the full height of the
+die at a pitch of 75.6 um: 80 ``VSS`` straps from x = 23.6 um and 79
+``VDD`` straps from x = 61.4 um, each 37.8 um from its neighbours. Over the
+partitions they join the partitions' own TopMetal1 straps, which are on the
+same pitch. TopMetal2 belongs to chip power and the block draws nothing on
+it. The chip's TopMetal2 straps must run east-west across the TopMetal1
+straps and connect to them.
+
+The static IR-drop limit is 3% of the supply on each rail, measured from
+the block's TopMetal1 supply pins, and shared as 2% inside a partition and
+1% in the top. The drop of the chip's own grid up to those pins is outside
+this share.
+
+========================================= ================= ============
+Figure (typical corner, workload)         Value             Run
+========================================= ================= ============
+power of the block, partitions included   271.7 mW          t13
+power of one partition                    56.3 mW           p14
+drop in a partition, VDD and VSS          0.076%, 0.086%    p14
+drop in the top, VDD and VSS              0.065%, 0.082%    t13
+summed drop, VDD and VSS                  0.141%, 0.168%    p14 and t13
+========================================= ================= ============
+
+The power is that of the testbench's workload run at the signed-off
+periods, about 226 mA at 1.20 V. The summed drop is taken by
+``scripts/check_requirements.py`` from the two sign-off runs.
 
 Memory controller
 -----------------
@@ -73,10 +240,11 @@ brick is written into spends 128 bank cycles on it.
 Any slot choice is safe, because an engine refuses a header while the slot is
 pinned by one of its rays. The cost of a poor choice is time. Brick fetch
 waits until each addressed engine has accepted the header, so a header for a
-slot still in use holds back the fills of all four engines until the rays
-using that slot have moved on. An empty slot or, failing that, the slot filled
-least recently is the usual choice when rays move through the volume in
-order.
+slot still in use holds back the fills of all four engines until the engine
+applies it. With ``hit_ready`` high an engine applies such a header within
+300 cycles of ``clk_core`` (Brick residency in the Specification). An empty
+slot or, failing that, the slot filled least recently is the usual choice
+when rays move through the volume in order.
 
 A header must carry the frame number of the rays that will use the brick. The
 number counts the frame markers since the last core reset, modulo 4, and is 0
@@ -99,7 +267,10 @@ report needs no packet of its own when a packet for the same brick, engine
 and frame is already queued or in progress. A controller that also drops
 reports for bricks that it believes resident must keep that record exact. A
 core reset empties every engine, a frame marker removes the bricks of other
-frames, and a header removes the brick that its slot held.
+frames, and a header removes the brick that its slot held. While a header
+waits for its slot, lookups of the brick that the slot still holds are
+answered as misses and reported, so such a report does not mean that the
+brick was lost.
 
 After a reset
 ~~~~~~~~~~~~~
@@ -118,9 +289,8 @@ bricks must be cleared.
 The controller does not need to know which packets were lost. After the
 memory reset every parked ray retries and reports its brick again, so the
 controller clears its record of queued packets and sends a brick again
-whenever it is reported. Miss reports inside the
-crossing FIFO at the reset are lost, and the reports that follow the retry
-replace them.
+whenever it is reported. Miss reports inside the crossing FIFO at the reset
+are lost, and the reports that follow the retry replace them.
 
 Frame sequencer
 ---------------
@@ -168,83 +338,74 @@ display pipeline must know from the sequencer where the status reads fall.
 reorder buffer is full, and fills go on. ``pix_valid`` is low while the core
 is in reset, and the pixels of rays in flight at a core reset are lost.
 
-Resets
-------
-
-``rst_core_n`` and ``rst_mem_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer into their own clock. Either may be
-asserted alone. Each must be held low for at least 8 cycles of ``clk_mem``
-(80 ns).
-
-=============== ============================================= ================================
-Reset           Clears                                        Ports held off
-=============== ============================================= ================================
-``rst_core_n``  all ``clk_core`` registers, the engines with   ``cmd_ready``, ``pix_valid``,
-                their bricks and rays, the configuration,      ``fill_ready``
-                the read side of the staging FIFO and brick
-                fetch
-``rst_mem_n``   all ``clk_mem`` registers with the word        ``fill_ready``
-                counter, the read side of the staging FIFO
-                and brick fetch, and through ``fill_abort`` a
-                pending header and partial brick in each
-                engine
-=============== ============================================= ================================
-
-``fill_ready`` stays low until both sides have left reset.
-
-Port timing
------------
-
-Each port is registered directly behind its pin. The budgets below are the
-external delays of the specification's port limits. They count from the mean
-clock arrival at the port registers, and they apply to both directions of a
-handshake. The ports are timed with an sg13g2_buf_4 driver and a 20 fF load.
-
-============================= =========== ========= ========== =========== =============
-Interface                     Clock       Input     Output     Left inside Left inside
-                                          delay     delay      (inputs)    (outputs)
-============================= =========== ========= ========== =========== =============
-commands (``cmd_*``)          clk_core    3.8 ns    3.8 ns     4.75 ns     4.75 ns
-pixels (``pix_*``)            clk_core    3.4 ns    3.4 ns     5.15 ns     5.15 ns
-fill and miss reports         clk_mem     5.0 ns    4.5 ns     5.0 ns      5.5 ns
-(``fill_*``)
-scan                          scan shift  10 ns     10 ns      30 ns       30 ns
-============================= =========== ========= ========== =========== =============
-
-The part left inside is the period less the external delay, before the setup
-uncertainty of 3% of the period. Because each port has its register at the
-pin, that part is spent on one register and the wire to it. The miss report
-ports are on ``clk_mem`` at the same edge as the fill ports and carry the
-same budgets. The resets are asynchronous and carry no budget.
-
-Power
------
-
-The static IR-drop limit is 3% on each rail, shared as 2% inside a partition
-and 1% in the top. It is measured at the feed points where the chip's
-TopMetal2 straps cross the top's TopMetal1 straps. TopMetal2 belongs to chip
-power and the block draws nothing on it. The top's TopMetal1 straps run
-north-south for the full height of the die, so the chip's TopMetal2 straps
-must run east-west across them. The block has one supply pair (``VDD``,
-``VSS``), and the array supply of each SRAM is connected to ``VDD`` inside
-the block.
-
-No IR-drop or power figure has been measured yet. The activity for the power
-analysis comes from the workload run of the testbench.
-
 Hand-off views
 --------------
 
-========== ===================================================================
-View       Contents
-========== ===================================================================
-GDS        routed layout of ``ray_engine`` and ``renderer``
-LEF        abstract of each level, with pins and routing blockages
-Liberty    timing model of each level at the slow and fast corners
-netlist    Verilog netlist of each level after the last ECO
-SPEF       extracted parasitics of each level
-SDC        constraints of each level for the func and scan_shift modes
-========== ===================================================================
+``make views`` writes the views of both levels under ``build/views/LEVEL``
+from the final databases. The partition's LEF and Liberty are those of its
+abstract, which the top was timed with.
 
-The views are written by make targets of the flow that are being built. None
-of them has been produced yet.
+====================================== ======================================================
+File                                   Use
+====================================== ======================================================
+``final.gds``                          layout for the chip's GDS merge; the top's holds the
+                                       partitions' layout
+``final.v``                            netlist for chip LVS, equivalence and gate-level
+                                       simulation; the top's instantiates ``ray_engine``,
+                                       whose netlist is the partition's own
+``final_slow.spef``, ``_typ``,         parasitics for chip timing of the block's own nets
+``_fast``
+``LEVEL.func.sdc``,                    constraints of each mode, resolved on the final
+``LEVEL.scan_shift.sdc``               database
+``LEVEL.lef``                          abstract for placement and routing over the block
+``LEVEL_slow.lib``, ``_typ``,          timing model for the chip's timing without the
+``_fast``                              block's netlist
+====================================== ======================================================
+
+The views have so far been written once, as a trial on the databases of
+runs p14 and t13.
+
+Open items
+----------
+
+The block is not signed off. Each item below stands in the pending list of
+the sign-off configurations or in the README, and affects the chip as
+given.
+
+============================ ================================================================
+Item                         Effect on integration
+============================ ================================================================
+RTL after the freeze         The views and figures are those of 3018df3. Three RTL revisions
+                             (RTL revisions in the Implementation document) have not been
+                             through a whole run. They change no port. The bounded header
+                             wait under Memory controller holds only for the current RTL;
+                             on the netlists of p14 and t13 a slot that new rays keep
+                             pinning can hold a header off without limit.
+setup and hold, top          setup -1.059 ns at the slow corner into ``engine_0``; hold
+                             -0.134 ns (pixel packer scan path) and -0.090 ns at the staging
+                             buffer inputs in ``clk_mem`` (t13). The block does not yet run
+                             at 117 MHz at the slow corner.
+setup and hold, partition    setup -2.417 ns on the bank address paths; hold -0.160 ns at
+                             the fast corner on scan paths (p14).
+flat timing                  across the levels setup -2.410 ns and hold -0.505 ns at the
+                             slow corner, the worst hold at top scan chain heads fed from
+                             ``scan_in``, whose budget flat timing counts from an earlier
+                             reference (t13 with p14).
+top Liberty clock paths      The trial views' top Liberty gives ``clk_core`` a
+                             ``max_clock_tree_path`` of 1.649 ns at the slow corner, while
+                             the sign-off of t13 measured 4.607 ns at the port registers.
+                             The chip must take the sign-off figure until this is
+                             explained.
+electrical                   ``B_DOUT[17]`` of staging buffer 1 drives 80 fF against 64 fF
+                             (t13); bank pin slew and load in the partition (p14).
+clock slew                   219.1 ps against 150 ps on 9 pins of the top (t13) and
+                             740.6 ps on 99 pins of the partition (p14), typical corner.
+die aspect                   3.19:1 against the required 4:1 (3.6:1 to 4.4:1); the outline
+                             of 6,028 x 1,890 um stays for this release.
+extra DRC rules, top         The top's sign-off leaves out the kit's extra rules. A separate
+                             run found one M5.d marker inside ``engine_0`` on the flattened
+                             GDS that the sign-off command checks, which a clip of the
+                             flow's GDS does not repeat; one deck had not ended (t13).
+ECO stage                    not on the way to the final stage, so no routed repair is in
+                             the views.
+============================ ================================================================

@@ -161,7 +161,8 @@ measure, and each was seen to fail on a bad input:
 | `make final-renderer` | top to GDS with the partition's views and layout |
 | `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh) |
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
-| `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too |
+| `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too. Hand-off views in the Integration notes gives the use of each file |
+| `make cycles` | the bench's cycle figures (bisection iteration, added cycles per hit, refinement slot wait, samples per cycle with bricks resident and while streaming) against the specification, with a pass or fail per line, from the workload, streaming, lights and header_wait runs (scripts/cycles.py). It simulates the RTL with Verilator, as the sign-off bench check does, and no netlist; the bench and its run logs are under build/cycles |
 | `make model` | the two Murphi models (outside CI) |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 

@@ -107,6 +107,9 @@ Records
   top is over its area.
 - ``t14p-top-boundary-registers.rst``: the top's boundary registers placed
   above the partition pins, on RTL after the freeze.
+- ``c1-cycles-rtl.rst``: ``make cycles`` on the RTL of cedbc72, bench only;
+  the bisection latency, added cycles and samples per cycle of run p14 are
+  unchanged.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

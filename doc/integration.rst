@@ -394,8 +394,11 @@ flat timing                  across the levels setup -2.410 ns and hold -0.505 n
 top Liberty clock paths      The trial views' top Liberty gives ``clk_core`` a
                              ``max_clock_tree_path`` of 1.649 ns at the slow corner, while
                              the sign-off of t13 measured 4.607 ns at the port registers.
-                             The chip must take the sign-off figure until this is
-                             explained.
+                             The arcs of the same view include the later arrival
+                             (``cmd_data`` setup down to -3.29 ns, ``cmd_ready`` clock to
+                             output from 5.58 ns), so only a clock tree tool that balances
+                             to the clock tree path is misled. The chip must balance to
+                             the sign-off figure until this is explained.
 electrical                   ``B_DOUT[17]`` of staging buffer 1 drives 80 fF against 64 fF
                              (t13); bank pin slew and load in the partition (p14).
 clock slew                   219.1 ps against 150 ps on 9 pins of the top (t13) and

@@ -82,9 +82,20 @@ header_wait log deleted                        run failed as missing, its three 
 lights
 ============================================== ===========================================
 
+Sign-off of cedbc72
+-------------------
+
+The whole ``make signoff`` of main at cedbc72 (started at 14:51 UTC) ran
+the partition's sign-off on the same RTL. ``--logs`` read from its bench
+logs, and with ``--start`` from its gate-level logs of the partition's
+synthesized netlist at all four starts, the same sixteen passing lines as
+c1's.
+
 Not run
 -------
 
-The final netlists of the current RTL were not simulated. The whole run of
-main at cedbc72 that will build them had not reached them when this record
-was written.
+No final netlist of the current RTL was simulated. In that whole run the
+partition's route stage stopped on global routing congestion
+(``GRT-0232``), so it wrote no final netlist, its sign-off's gate-level
+check of the final netlist failed for the missing database, and the top's
+flow did not start.

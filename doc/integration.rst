@@ -377,7 +377,10 @@ Item                         Effect on integration
 ============================ ================================================================
 RTL after the freeze         The views and figures are those of 3018df3. Three RTL revisions
                              (RTL revisions in the Implementation document) have not been
-                             through a whole run. They change no port. The bounded header
+                             through a whole run: one started on cedbc72 stopped in the
+                             partition's route stage, where the global route of antenna
+                             repair reported congestion (GRT-0232). The revisions change
+                             no port. The bounded header
                              wait under Memory controller holds only for the current RTL;
                              on the netlists of p14 and t13 a slot that new rays keep
                              pinning can hold a header off without limit.

@@ -95,7 +95,7 @@ Not run
 -------
 
 No final netlist of the current RTL was simulated. In that whole run the
-partition's route stage stopped on global routing congestion
-(``GRT-0232``), so it wrote no final netlist, its sign-off's gate-level
+partition's route stage stopped in antenna repair, whose global route
+reported congestion (``GRT-0232``), so it wrote no final netlist, its sign-off's gate-level
 check of the final netlist failed for the missing database, and the top's
 flow did not start.

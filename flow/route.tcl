@@ -98,13 +98,32 @@ estimate_parasitics -global_routing
 # B around banks 1 and 2. In run p9 such a net loaded A_ADDR[3] with 0.54 pF
 # against 0.12 pF estimated, and its slew there was 1.49 ns against the
 # bank's 0.595 ns. The design is therefore repaired again on its routes.
+# The design is then routed again from scratch. The incremental route cannot
+# move other nets aside, so in run p16 two nets that repair had split by
+# wire buffers in the bank data columns were routed straight over banks 1
+# and 2, where there are no vertical tracks. That overflow stopped the
+# antenna repair (GRT-0232). A whole route took 2 min and left none.
 repair_design {*}$design_margins
 repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement -max_displacement {2000 400}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $out/reports/route_congestion_second_repair.rpt
+estimate_parasitics -global_routing
+
+# setup on the new routes
+# The whole route takes the nets that cross the bank columns around the
+# banks, and in run p16 the worst setup went from -0.77 ns on the
+# incremental routes to -2.00 ns, on the interpolator's column select.
+# Sizing alone moves no net, so the incremental route after it has only pin
+# shifts to follow (-0.54 ns and no overflow in a trial on that database).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes \
+  -skip_buffering -skip_gate_cloning
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $out/reports/route_congestion_second_repair.rpt
+  -congestion_report_file $out/reports/route_congestion_sizing.rpt
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/global_route_repair_summary.rpt "global route, after repair"
 # the repaired, globally routed database is kept for diagnosis and for

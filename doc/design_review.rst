@@ -320,3 +320,89 @@ architecture left, and is covered in the same way.
      - Model checking of the messages: a two-engine header for a frame that
        one engine had already left waited for ever for that engine's accept.
      - residency_messages
+
+Review of the RTL revisions
+---------------------------
+
+The three RTL revisions made after freeze (the header-wait bound in brick
+tags, the S0 restructure and the top's boundary registers, listed under RTL
+revisions in the Implementation document) were reviewed against the
+requirements and the specification alone, with the change and its stated
+reasons. The S0 restructure was compared with the frozen RTL in a
+differential Verilator simulation of the marcher, threshold detector and
+brick cache: 28 runs of about 4.27 million cycles in all, weight widths 6, 8
+and 10 and 150 resets in mid-traffic, with no mismatch at any bank pin, S2
+output or signal between the units. Assertions in the same runs held the
+grant one-hot and ``second_cycle`` equal to the cache's second issue. The
+address coding was checked exhaustively against the frozen formula (65,536
+cases, no error). A reduced engine with the real marcher, tags, cache and
+detector and a modelled interpolator and gradient unit applied a header for
+a brick with eight marching rays after 13 to 16 cycles, where the frozen RTL
+waited 1,048 to 1,384 cycles. With eight contexts crossing as the header
+arrived the longest wait was 239 cycles in about 80 trials, which depends on
+the gradient model. No functional bug was found. The findings below are
+risks and gaps, and the last column gives what covers each one or says that
+it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Kind
+     - Finding
+     - Covered by
+   * - risk
+     - A header that repeats the brick already valid in its slot still
+       closes the slot, so every ray that uses the resident brick parks and
+       reports it (8 misses in a unit testbench). The memory controller can
+       send such a header after serving two reports of one brick.
+     - Open. The specification's rule makes these lookups miss, so no
+       port test can hold the RTL to anything else. Either the rule is
+       changed to keep a slot open when the header's key equals its tag, or
+       the controller's duties exclude such headers.
+   * - risk
+     - Rays in the brick being replaced now park and report it while its
+       header waits, so the controller is asked to fetch back the brick it
+       evicts (8 reports in 16 cycles in the reduced engine), which can
+       thrash when an engine works on more than four bricks.
+     - Partly. The streaming figure (0.622 samples per cycle) and the
+       resident figure (3.567) are unchanged in run c1, but the lights run
+       now makes 50 miss reports where run p14's made none. A workload whose
+       rays cross more than four bricks per engine was not run.
+   * - risk
+     - The 300-cycle bound on a header's wait has no testbench assertion,
+       and its derivation leaves out the detector's allocation rule and a
+       previous fill still being written.
+     - header_wait run (17.6 cycles). Open: an assertion of the bound in
+       every run, as for the 7-cycle and 60-cycle bounds, and the crossing
+       case on the whole engine.
+   * - spec mismatch
+     - A ray packet now carries the configuration of the cycle in which it
+       enters its strip stage, not of its transfer to the engine. The two
+       differ when a configuration is accepted while a ray waits in a
+       stage.
+     - The specification (Top level) now states the new behaviour, which
+       is the one that is correct for the ray. Open: a directed top case
+       that changes the direction while a ray waits.
+   * - risk
+     - ``fill_miss_valid`` of each engine also drives the enable of the miss
+       report's stage clock gate, a clock-gating check that the port budget
+       does not cover.
+     - Top static timing of the whole run on the current RTL, at the gates
+       ``u_miss/g_engine[*].u_stage_gate``.
+   * - risk
+     - The S0 grant still depends on ``second_cycle`` through the owned
+       midpoint, and the registered compare result still reaches the bank
+       enable and the cache's write select, so the restructure leaves the
+       specification's named worst S0 path in place.
+     - Partition static timing of the whole run on the current RTL.
+       Function is unchanged (differential simulation above).
+   * - risk
+     - The stored address code adds a subtract and two increments after
+       late selects in the threshold detector and the marcher.
+     - Partition static timing of the whole run on the current RTL.
+   * - style
+     - The comments added by the revisions are long capitalised paragraphs,
+       unlike the rest of the RTL.
+     - Open. They are left until the next RTL revision, since a change to
+       any RTL file reruns both levels.

@@ -585,7 +585,9 @@ pixel packer    reorder buffer of 64 entries indexed by sequence tag
 Ray setup accepts one ray every 6 cycles, which keeps 3.5 samples per cycle
 supplied while rays average 21 samples or more. Ray dispatch holds one queued
 packet and one strip stage for each engine, and stops when the reorder buffer
-has no free entry. Shading takes 8 cycles a hit, whatever the number of
+has no free entry. A ray packet takes the configuration registers as they are
+in the cycle in which it enters its strip stage, so a configuration accepted
+while the ray waits there applies from the next ray. Shading takes 8 cycles a hit, whatever the number of
 enabled lights, so the block reaches 3.5 samples per cycle only while hits
 average 28 samples or more (16 march samples with the 12 of refinement and
 gradient). The workload's rays take 34 on average.

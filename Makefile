@@ -55,7 +55,7 @@ build/$(1)/pdn.stamp: build/$(1)/scan.stamp FORCE
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/pdn.log flow/pdn.tcl
 
 build/$(1)/global_place.stamp: build/$(1)/pdn.stamp FORCE
-	@$(STAMP) $$@ $$< flow/global_place.tcl $(FLOW_COMMON) $$($(1)_settings) $$($(1)_sdc) -- \
+	@$(STAMP) $$@ $$< flow/global_place.tcl $(FLOW_COMMON) flow/settings/backend.tcl $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/global_place.log flow/global_place.tcl
 
 build/$(1)/place.stamp: build/$(1)/global_place.stamp FORCE

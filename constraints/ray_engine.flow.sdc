@@ -15,3 +15,24 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 # small drivers and costs more delay than buffering them, so repair works
 # to a tighter limit than sign-off
 set_max_transition 1.0 [current_design]
+
+# bank clock advance
+# The clock tree stage clocks the banks early by the advance that the
+# backend settings give (early_clock_pins). Until the tree exists, the bank
+# clock pins carry that advance as an ideal latency, so that global
+# placement and placement repair time the S0 paths against the time they
+# will have. A pin latency replaces the propagated arrival once clocks are
+# propagated, so it is removed again when the constraints are read on a
+# built tree. The stages before global placement load no backend settings
+# and time nothing at the banks.
+if {[info exists ::early_clock_pins]} {
+  foreach {bank_clock_master bank_clock_pin bank_clock_advance} $::early_clock_pins {
+    set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $bank_clock_master"] \
+      -filter "name == $bank_clock_pin"]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      unset_clock_latency $bank_clock_pins
+    } else {
+      set_clock_latency [expr {-$bank_clock_advance}] $bank_clock_pins
+    }
+  }
+}

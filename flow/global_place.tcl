@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings/backend.tcl
 read_checkpoint pdn
 read_constraints flow
 read_corner_rc

@@ -8,10 +8,71 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# bank pins
+# In run p14 the routed slew at bank inputs came out up to 1.62 times its
+# placement estimate (A_MEN of bank 0) and the routed load of the read data
+# pins up to 1.25 times (A_DOUT[53]), and sign-off found both over the
+# macro's limits of 0.595 ns and 64 fF. The constraints can't set a limit on
+# a macro pin, so a bank pin whose estimate is over its limit divided by
+# those ratios gets a buffer just outside the halo, which leaves the pin a
+# short wire.
+set bank_slew_limit 0.36
+set bank_load_limit 0.045
+set bank_pin_buffer sg13g2_buf_4
+
+proc buffer_bank_pins {round} {
+  if {![info exists ::bank_master]} {
+    return 0
+  }
+  set early_pins [lmap {master pin advance} $::early_clock_pins {set pin}]
+  set dbu [$::block getDbUnitsPerMicron]
+  set offset [expr {$::macro_halo + $::row_height}]
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::bank_master"]] {
+    if {[get_property $pin lib_pin_name] in $early_pins} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      if {[get_property $pin slew_max] <= $::bank_slew_limit} continue
+      set args [list -load_pins $pin]
+    } elseif {$direction eq "output"} {
+      if {[$net capacitance slow max] * 1e12 <= $::bank_load_limit} continue
+      set args [list -net $net]
+    } else {
+      continue
+    }
+
+    # the pin lies on the macro's edge, and the buffer goes outside it
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] / double($dbu) - $offset}]
+    } else {
+      set y [expr {[$box yMax] / double($dbu) + $offset}]
+    }
+    set name bank_pin_${round}_[incr count]
+    insert_buffer -buffer_cell $::bank_pin_buffer {*}$args -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts "bank pin buffers ($round): $count"
+
+  # the new cells' supplies are connected ahead of the estimate, because
+  # a later global_connect that binds them leaves the estimate stale, which
+  # repair_timing refuses (EST-0104)
+  global_connect
+  estimate_parasitics -placement
+  return $count
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
+buffer_bank_pins design
 global_connect
 
 # setup repair
@@ -28,6 +89,7 @@ if {[remove_rebuffer_chains]} {
   repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
   remove_rebuffer_chains
 }
+buffer_bank_pins setup
 global_connect
 
 # legalization
@@ -57,6 +119,21 @@ foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynch
     set total [expr {$total + $slack}]
   }
   puts $summary [format "%-12s wns %.3f ns tns %.3f ns (slow, estimated parasitics)" $group $worst $total]
+}
+if {[info exists bank_master]} {
+  set worst_slew 0.0
+  set worst_load 0.0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $bank_master"]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $pin lib_pin_name] in [lmap {master name advance} $early_clock_pins {set name}]} continue
+    if {[get_property $pin direction] eq "input"} {
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    } else {
+      set worst_load [expr {max($worst_load, [$net capacitance slow max] * 1e12)}]
+    }
+  }
+  puts $summary [format "bank pins: worst input slew %.3f ns (limit %.3f), worst output load %.1f fF (limit %.1f)" \
+    $worst_slew $bank_slew_limit [expr {1e3 * $worst_load}] [expr {1e3 * $bank_load_limit}]]
 }
 puts $summary "instances [llength [$block getInsts]]"
 lassign [starting_utilization] cell_area row_area utilization

@@ -97,6 +97,20 @@ global_connect
 # with the default 40 cells of the top found no site near the staging
 # buffers, where the rows are fuller than the strip's average.
 detailed_placement -max_displacement {2000 400}
+
+# repair on the legal placement
+# Repair puts its buffers along straight routes, some of them over the
+# banks, and legalization moves those up to 200 um into the channels. In
+# run p15a the worst path went from -0.022 ns before legalization to
+# -0.477 ns after it, on a bank 0 address net whose wire buffers had moved
+# off bank 2. The repairs are therefore run once more on the legal
+# placement, and what they add is legalized again.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
+remove_rebuffer_chains
+buffer_bank_pins legal
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

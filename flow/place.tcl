@@ -8,19 +8,6 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# the lower left corner of a row just outside the halo at a macro pin, in um
-proc beside_pin {iterm} {
-  set dbu [$::block getDbUnitsPerMicron]
-  set box [[$iterm getInst] getBBox]
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    return [list $x [expr {[$box yMin] / double($dbu) - $::macro_halo - $::row_height}]]
-  }
-  return [list $x [expr {[$box yMax] / double($dbu) + $::macro_halo}]]
-}
-
 # bank pins
 # In run p14 the routed slew at bank inputs came out up to 1.62 times its
 # placement estimate (A_MEN of bank 0) and the routed load of the read data
@@ -38,6 +25,8 @@ proc buffer_bank_pins {round} {
     return 0
   }
   set early_pins [lmap {master pin advance} $::early_clock_pins {set pin}]
+  set dbu [$::block getDbUnitsPerMicron]
+  set offset [expr {$::macro_halo + $::row_height}]
   set count 0
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::bank_master"]] {
     if {[get_property $pin lib_pin_name] in $early_pins} continue
@@ -54,7 +43,17 @@ proc buffer_bank_pins {round} {
       continue
     }
 
-    lassign [beside_pin [sta::sta_to_db_pin $pin]] x y
+    # the pin lies on the macro's edge, and the buffer goes outside it
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] / double($dbu) - $offset}]
+    } else {
+      set y [expr {[$box yMax] / double($dbu) + $offset}]
+    }
     set name bank_pin_${round}_[incr count]
     insert_buffer -buffer_cell $::bank_pin_buffer {*}$args -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
@@ -69,86 +68,7 @@ proc buffer_bank_pins {round} {
   return $count
 }
 
-# bank input selects
-# The brick cache's last select of each bank address and enable is meant to
-# stand beside the pins (Sample pipeline in the specification), but
-# synthesis shares a select among the banks whose address bits are equal,
-# and global placement drew such selects toward the fill logic. In run
-# p15b the select of A_ADDR[5] for banks 0 and 1 stood at the partition's
-# south end, and its net to channel A took 1.66 ns in seven wire buffers.
-# A cell that drives bank pins alone is therefore moved before repair to
-# the middle of its pins' rows, or, where that falls on a bank, to the
-# logic column's edge at the same height. The write data pins are left
-# alone, because a shorter wire from their registers takes from their hold.
-set bank_select_pins {A_ADDR* A_MEN A_WEN A_REN}
-
-proc inside_macro_halo {x y} {
-  set dbu [$::block getDbUnitsPerMicron]
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x > [$box xMin] / double($dbu) - $::macro_halo && $x < [$box xMax] / double($dbu) + $::macro_halo
-        && $y > [$box yMin] / double($dbu) - $::macro_halo && $y < [$box yMax] / double($dbu) + $::macro_halo} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc move_bank_selects {} {
-  if {![info exists ::bank_master]} {
-    return
-  }
-  set dbu [$::block getDbUnitsPerMicron]
-  set column_x 0.0
-  set nets {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne $::bank_master} continue
-    set column_x [expr {max($column_x, [[$inst getBBox] xMax] / double($dbu) + $::macro_halo + $::row_height)}]
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[llength [lmap pattern $::bank_select_pins {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
-        dict set nets [$iterm getNet] 1
-      }
-    }
-  }
-
-  set moved 0
-  set farthest 0.0
-  foreach net [dict keys $nets] {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} continue
-      if {[[[$iterm getInst] getMaster] getName] ne $::bank_master} {
-        set points {}
-        break
-      }
-      lappend points [beside_pin $iterm]
-    }
-    set cell [$driver getInst]
-    set master [$cell getMaster]
-    if {![llength $points] || [$master isBlock] || [$master isSequential] || [$cell isFixed]} continue
-
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    if {[inside_macro_halo $x $y]} {
-      set x $column_x
-    }
-    lassign [$cell getLocation] old_x old_y
-    set new_x [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
-    set new_y [expr {round($y * $dbu)}]
-    set farthest [expr {max($farthest, (abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu))}]
-    $cell setLocation $new_x $new_y
-    incr moved
-  }
-  puts [format "bank input selects: %d moved, the farthest by %.1f um" $moved $farthest]
-}
-
 # electrical repair
-move_bank_selects
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -182,9 +102,9 @@ detailed_placement -max_displacement {2000 400}
 # Repair puts its buffers along straight routes, some of them over the
 # banks, and legalization moves those up to 200 um into the channels. In
 # run p15a the worst path went from -0.022 ns before legalization to
-# -0.477 ns after it, on a bank 0 address net whose wire buffers had moved
-# off bank 2. The repairs are therefore run once more on the legal
-# placement, and what they add is legalized again.
+# -0.477 ns after it, on a bank 0 address net whose wire buffers stood just
+# outside the halos of banks 1 and 2. The repairs are therefore run once
+# more on the legal placement, and what they add is legalized again.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes

@@ -184,13 +184,38 @@ built and gives them a branch of their own from the clock port, with a root
 buffer beside the port and a leaf buffer beside each bank. Delay cells ahead
 of each leaf buffer then trim every bank to 1.0 ns ahead of the mean arrival
 at the partition's registers at the slow corner, within 0.1 ns. The offset
-shrinks with the tree delays at the fast corner (about 0.45 ns), so hold at
+shrinks with the tree delays at the fast corner (about 0.43 ns), so hold at
 the bank inputs is checked at both corners.
+
+Before the tree exists, the flow constraints give the bank clock pins the
+same advance as an ideal clock latency, read from the clock tree stage's
+own setting, so that global placement and the placement stage's repair
+time S0 against the time that it will have. The latency is removed when
+the constraints are read on a built tree, since a pin latency would replace
+the propagated arrival. The fast corner's advance is not known before the
+tree, so the slow corner's is used at both corners up to then. Without the
+advance, placement stopped at zero slack at the bank pins with S0 paths of
+up to 8.76 ns from the clock edge, -0.986 ns once the advance was applied
+(run p15s).
 
 The capture and straddle-hold registers of each bank have their own clock
 gates. With one gate for all four banks, the hold registers of both
 channels, 830 um apart, were reached about 2.4 ns after the rest of the
 tree once the wires were routed.
+
+Bank pin limits
+---------------
+
+The bank inputs allow at most 0.595 ns of slew and the read data pins
+(``A_DOUT``) drive at most 64 fF. In run p14 the routed slew at bank inputs
+came out up to 1.62 times its placement estimate (``A_MEN`` of bank 0), and
+the routed load of the read data pins up to 1.25 times (``A_DOUT[53]``).
+The constraints cannot set a limit on a macro pin, so the placement stage
+puts a buffer just outside the halo of every bank input whose estimated
+slew is over 0.36 ns and every read data pin whose load is over 45 fF,
+after the first electrical repair and after each setup repair. In run p15b
+that gave 167 buffers, and the worst estimates after legalization were
+0.358 ns and 44.7 fF.
 
 Staging buffer hold
 -------------------
@@ -316,6 +341,12 @@ stage now removes such chains after its setup repair and repairs again. A
 trial of that on p12's global placement read -0.969 ns after legalization,
 and run p13 is the partition's first run with it.
 
+Repair puts its buffers along straight routes, some of them over the banks,
+and legalization moves them into the channels. In run p15a that took the
+worst path from -0.022 ns before legalization to -0.477 ns after it. The
+placement stage therefore repairs once more on the legal placement and
+legalizes what that adds, which left run p15b at -0.079 ns.
+
 Paths expected to bind
 ----------------------
 
@@ -385,15 +416,17 @@ RTL revisions
 ~~~~~~~~~~~~~
 
 These changes were made to the RTL after the freeze at 3018df3. None of
-them has yet been through the flow past placement or through a whole
-sign-off run.
+them has yet been routed or through a whole sign-off run.
 
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far
 =============================== ===================================================== ======================================
 partition S0 grant (a625651,    setup -2.417 ns at the bank pins in run p14           both benches unchanged; placement p15s
 dc4691b)                                                                              WNS -0.417 ns, TNS -4.2 ns (p14: -0.969,
-                                                                                      -90.8)
+                                                                                      -90.8); with the bank advance p15b
+                                                                                      -0.079 ns at placement, -0.354 ns at
+                                                                                      the clock tree stage, which stopped at
+                                                                                      its clock check
 brick tags header wait          a waiting header had no priority over new pins        header_wait case fails on 3018df3 (6,264
 (285f35b)                                                                             cycles) and passes (17.6 cycles); both
                                                                                       Murphi models

@@ -345,31 +345,35 @@ which selects the second word of a straddle (from its S1 registers, with the
 z half set) or a fill write ahead of it beside the pins.
 
 The banks are clocked 1.0 ns ahead of the partition's registers at the slow
-corner and about 0.45 ns ahead at the fast corner (Bank hold in the
+corner and about 0.43 ns ahead at the fast corner (Bank hold in the
 implementation document). The table gives the worst path of each stage in
-run p15s at placement, with estimated parasitics and ideal clocks, the bank
-clock pins advanced by these amounts. Launch is the clock-to-output delay of
-the start point, which for S1 includes the advance and the SRAM access.
-Wire is the delay of the buffers that repair placed for wire and fanout.
+run p15b at placement, with estimated parasitics and ideal clocks, the bank
+clock pins advanced by 1.0 ns at the slow corner and by 0.435 ns at the
+fast corner, the advance that the clock tree stage of the same run built.
+It was made by scripts/bank_stage_budget.tcl from the placement database
+and that stage's early clock report. Launch is the clock-to-output delay
+of the start point, which for S1 includes the advance and the SRAM access.
+Wire is the delay of the wires and of the buffers that repair placed.
 
 ===== ====== ===== ======== ======= ======= ============= ========
 Stage Corner Check Launch   Logic   Wire    Setup or hold Slack
 ===== ====== ===== ======== ======= ======= ============= ========
-S0    slow   setup 0.373    3.264   5.127   -0.488        -0.986
-S0    slow   hold  0.291    0.189   0.000   0.964         0.466
-S0    fast   setup 0.171    1.450   1.800   -0.197        4.616
-S0    fast   hold  0.124    0.074   0.000   0.378         0.220
-S1    slow   setup 5.888    0.018   0.262   0.356         1.767
-S1    slow   hold  5.003    0.000   0.000   -0.245        5.199
-S1    fast   setup 2.073    0.014   0.089   0.137         5.976
-S1    fast   hold  1.754    0.000   0.000   -0.098        1.802
+S0    slow   setup 0.416    2.698   4.736   -0.601        0.041
+S0    slow   hold  0.286    0.184   0.000   0.966         0.454
+S0    fast   setup 0.156    0.956   1.931   -0.192        5.003
+S0    fast   hold  0.122    0.072   0.000   0.378         0.202
+S1    slow   setup 5.756    0.000   0.451   0.356         1.727
+S1    slow   hold  5.004    0.000   0.000   -0.245        5.199
+S1    fast   setup 2.038    0.000   0.179   0.137         5.936
+S1    fast   hold  1.769    0.000   0.000   -0.098        1.817
 ===== ====== ===== ======== ======= ======= ============= ========
 
-All figures are in ns. The worst S0 setup path runs from the scheduler's
-straddle register (``second_cycle``) to ``A_ADDR[7]`` of bank 0, and the S0
-hold paths end at ``A_DIN``. The placement stage times the bank pins without
-the advance, so its repair stops at zero slack there and leaves this path
-at 8.76 ns from the clock edge.
+All figures are in ns. The worst S0 setup path runs from the S5 result's
+slot bit (``u_threshold_detector.result_slot_reg``) through the midpoint
+grant to ``A_ADDR[5]`` of bank 0, and the S0 hold paths end at ``A_DIN``.
+Of its 4.736 ns of wire, about 1.5 ns is the address net from the logic
+column to the pin row of channel A. After the clock tree of the same run,
+with propagated clocks, that path read -0.354 ns.
 
 Bank-cycle scheduler
 ~~~~~~~~~~~~~~~~~~~~

@@ -42,6 +42,12 @@ p14       ray_engine  3018df3       routed, flow  -2.417    -549.8     -0.16 0  
 p14       ray_engine  3018df3       routed, STA   -2.417    -550.4     -0.16 0        0     45,446            n/a
 p14e      ray_engine  3018df3       ECO, flow     -6.125    -798.1     -0.61 n/a      0     n/a               n/a
 p14c      ray_engine  3018df3       clock tree    -1.811    -207.4     -0.01 n/a      n/a   45,911            69.1%
+p15s      ray_engine  dc4691b       placement     -0.417    -4.25      n/a   n/a      n/a   41,708            58.3%
+p15a      ray_engine  cedbc72       placement     -0.477    -6.11      n/a   n/a      n/a   41,636            58.4%
+p15b      ray_engine  cedbc72       placement     -0.079    -0.33      n/a   n/a      n/a   41,693            58.5%
+p15b      ray_engine  cedbc72       clock tree    -0.354    -3.61      -0.08 n/a      n/a   46,836            70.3%
+p15c      ray_engine  cedbc72       placement     -0.364    -1.90      n/a   n/a      n/a   41,688            58.5%
+p15c      ray_engine  cedbc72       clock tree    -0.288    -2.92      -0.08 n/a      n/a   46,845            70.4%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -107,6 +113,10 @@ Records
   top is over its area.
 - ``t14p-top-boundary-registers.rst``: the top's boundary registers placed
   above the partition pins, on RTL after the freeze.
+- ``p15s-partition-s0-grant.rst``: the partition placed with the S0 grant
+  after the freeze, and the failing endpoints of run p14 grouped by cause.
+- ``p15a-p15c-partition-bank-advance.rst``: placement timed with the bank
+  clock advance, bank pin buffers and a repair on the legal placement.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -149,6 +159,12 @@ the ECO stage's own figures after extraction, hold as the worst over the
 three corners. p14e's row is that of its first pass, since OpenROAD
 stopped with signal 11 in its second. Neither was run through the final
 stage or sign-off.
+
+Run p15s's placement stage timed the bank clock pins without their
+advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a
+to p15c time them with it from global placement on. The clock tree rows of
+p15b and p15c come from the stage's reports, since the stage stopped at its
+clock check on two gated nets over the slew limit and wrote no database.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

@@ -1,5 +1,5 @@
 Runs p15a to p15c: the partition placed with the bank clock advance
-==================================================================
+===================================================================
 
 Runs p15a, p15b and p15c placed the partition on the RTL of cedbc72 (the
 S0 grant of run p15s and the brick tags header wait), on 3 threads pinned to
@@ -59,7 +59,7 @@ WNS with the advance            -0.986 ns    -1.112 ns    -0.477 ns    -0.079 ns
 TNS with the advance            -16.5 ns     -36.0 ns     -6.1 ns      -0.33 ns     -1.9 ns
 failing endpoints               87           162          62           12           18
 worst bank input slew           not checked  not checked  0.386 ns     0.358 ns     0.358 ns
-worst read data load            not checked  not checked  44.7 fF      44.7 fF     44.7 fF
+worst read data load            not checked  not checked  44.7 fF      44.7 fF      44.7 fF
 bank pin buffers                none         none         165          167          168
 placed instances                41,708       41,458       41,636       41,693       41,688
 utilization after repair        58.3%        58.1%        58.4%        58.5%        58.5%

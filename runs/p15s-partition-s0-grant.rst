@@ -1,5 +1,5 @@
 Run p15s: the partition placed with the S0 grant of dc4691b
-==========================================================
+===========================================================
 
 Run p15s took the partition from synthesis through the placement stage on
 the RTL of dc4691b (the S0 grant of a625651 and dc4691b, RTL revisions in
@@ -11,8 +11,8 @@ Failing endpoints of run p14
 
 Sign-off of run p14 listed the failing setup endpoints at the slow corner
 with their slack and start point. The list holds 737 endpoints summing to
--551.9 ns, against the 733 and -550.4 ns that sign-off gives in its summary,
-so a few endpoints within a picosecond of zero are counted differently.
+-551.9 ns, against the 733 and -550.4 ns of the sign-off summary. Where the
+four further endpoints come from was not traced.
 Each group's worst path was timed again on p14's final database with its
 slow SPEF. Launch is the clock arrival and clock-to-output at the start
 point, about 3.0 ns in every group. Logic and buffers are the delays of the
@@ -60,8 +60,8 @@ output ports                     12        -0.788  0      0.71    ``fill_accept`
                                                                   the mean register clock
 context gates and report flags   12        -0.528  3.77   2.20    the marcher's context state into the context
                                                                   clock gate enables and ``report_due``
-wait count                       8         -0.584  3.05   4.75    ``second_cycle`` into ``record_wait`` over a
-                                                                  buffered fanout of 13 registers
+wait count                       8         -0.584  3.05   4.75    ``second_cycle`` into ``record_wait`` through
+                                                                  13 buffers
 other                            4         -0.665  3.97   3.29    ``s5_kind`` to ``fill_credit``, the gradient
                                                                   record slot to ``hit_data``, ``bound_low`` to
                                                                   ``floor_position``
@@ -123,8 +123,8 @@ slot state and ``result_slot`` to bank address           10        met         -
 Without the advance the repair left the bank address paths at up to 8.76 ns
 from the clock edge, with zero slack at the pin. The worst of them starts at
 ``u_ray_marcher.second_cycle_reg``, an sg13g2_sdfrbpq_1 whose fanout goes
-through three sg13g2_buf_1 levels of eight loads each (1.47 ns), and ends
-in nine wire buffers along channel A (1.86 ns):
+through three sg13g2_buf_1 levels of seven or eight loads (1.47 ns), and
+ends in nine wire buffers (1.86 ns):
 
 ::
 

@@ -81,10 +81,10 @@ module brick_cache
   logic [CODE-2:0]        s1_code;
   logic [2:0][W-1:0]      s1_weight;
   logic                   s2_valid_q;
-  logic                   s2_straddle;
+  logic [1:0]             s2_straddle;
   logic [1:0]             s2_kind_q;
   logic [3:0]             s2_id_q;
-  logic [6:0]             s2_z_select;
+  logic [1:0][6:0]        s2_z_select;
   logic [2:0][W-1:0]      s2_weight_q;
   logic [3:0][63:0]       capture;
   logic [3:0][7:0]        straddle_hold;
@@ -267,20 +267,16 @@ module brick_cache
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid_q  <= 1'b0;
-      s2_straddle <= 1'b0;
       s2_kind_q   <= '0;
       s2_id_q     <= '0;
-      s2_z_select <= '0;
       s2_x_odd    <= 1'b0;
       s2_y_odd    <= 1'b0;
       s2_weight_q <= '0;
     end else begin
       s2_valid_q <= s1_valid && (!s1_straddle || s1_second);
       if (s1_valid) begin
-        s2_straddle <= s1_straddle;
         s2_kind_q   <= s1_kind;
         s2_id_q     <= s1_id;
-        s2_z_select <= s1_straddle ? 7'd0 : 7'd1 << s1_code[17:15];
         s2_x_odd    <= s1_code[14];
         s2_y_odd    <= s1_code[13];
         s2_weight_q <= s1_weight;
@@ -288,16 +284,35 @@ module brick_cache
     end
   end
 
+  // S2 select, one copy for each channel
+  // The z-pair select of each bank stands beside its capture registers, so
+  // a single select register was wired to both channels around the banks.
+  // Each channel has its own copy, kept so that synthesis does not merge
+  // the two.
+  for (genvar c = 0; c < 2; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_straddle[c] <= 1'b0;
+        s2_z_select[c] <= '0;
+      end else if (s1_valid) begin
+        s2_straddle[c] <= s1_straddle;
+        s2_z_select[c] <= s1_straddle ? 7'd0 : 7'd1 << s1_code[17:15];
+      end
+    end
+  end
+
   // S2: z pair of every bank, selected by a one-hot base decoded in S1 to
-  // keep the select off the lerp path
+  // keep the select off the lerp path. Banks 0 and 1 stand at channel A,
+  // banks 2 and 3 at channel B.
   always_comb begin
     logic [3:0][1:0][7:0] pair;
     for (int b = 0; b < 4; b++) begin
-      pair[b][0] = s2_straddle ? straddle_hold[b] : 8'd0;
-      pair[b][1] = s2_straddle ? capture[b][7:0] : 8'd0;
+      pair[b][0] = s2_straddle[b / 2] ? straddle_hold[b] : 8'd0;
+      pair[b][1] = s2_straddle[b / 2] ? capture[b][7:0] : 8'd0;
       for (int k = 0; k < 7; k++) begin
-        pair[b][0] = pair[b][0] | (s2_z_select[k] ? capture[b][8*k +: 8] : 8'd0);
-        pair[b][1] = pair[b][1] | (s2_z_select[k] ? capture[b][8*k + 8 +: 8] : 8'd0);
+        pair[b][0] = pair[b][0] | (s2_z_select[b / 2][k] ? capture[b][8*k +: 8] : 8'd0);
+        pair[b][1] = pair[b][1] | (s2_z_select[b / 2][k] ? capture[b][8*k + 8 +: 8] : 8'd0);
       end
     end
     for (int v = 0; v < 8; v++) s2_voxel[v] = pair[v % 4][v / 4];

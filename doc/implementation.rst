@@ -130,7 +130,8 @@ therefore takes both of its inputs from one channel, and the y lerps join the
 two channels' results at mid-height (y = 540) in the logic column.
 
 Each channel holds its two banks' address, write and capture registers and
-the z-pair select. That is 280 flip-flops (64 capture, 64 write data, 9
+the z-pair select, with a copy of the select register of its own (the
+select bits would otherwise be wired to both channels around the banks). That is 280 flip-flops (64 capture, 64 write data, 9
 address and 3 control bits for each bank) at 63.5 um2 as scan flops, 414 tie
 cells at 7.3 um2, and about 4,100 um2 of select logic, some 25,000 um2 in the
 94,100 um2 between the halos (120 x 784.48). The rest is left for hold delay
@@ -433,6 +434,11 @@ brick tags header wait          a waiting header had no priority over new pins  
 ray dispatch packet register    setup -1.059 ns in run t13 through the packet decode  top bench unchanged; the top's floorplan
 and miss report clock gate      after the stage register                              places the boundary registers beside
 (2237e80)                                                                             their pins
+S2 select register for each     S2 path at -2.286 ns in the final timing of the       both benches unchanged; placement p15d
+channel (ef0bfe0)               make signoff run of cedbc72, its select wired to      -0.294 ns, clock tree -0.401 ns; S2
+                                both channels                                         at -0.747 ns in a global route of
+                                                                                      p15d's placement against -3.807 ns
+                                                                                      for p15b's
 =============================== ===================================================== ======================================
 
 The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed

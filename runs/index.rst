@@ -48,6 +48,8 @@ p15b      ray_engine  cedbc72       placement     -0.079    -0.33      n/a   n/a
 p15b      ray_engine  cedbc72       clock tree    -0.354    -3.61      -0.08 n/a      n/a   46,836            70.3%
 p15c      ray_engine  cedbc72       placement     -0.364    -1.90      n/a   n/a      n/a   41,688            58.5%
 p15c      ray_engine  cedbc72       clock tree    -0.288    -2.92      -0.08 n/a      n/a   46,845            70.4%
+p15d      ray_engine  ef0bfe0       placement     -0.294    -0.36      n/a   n/a      n/a   41,687            58.5%
+p15d      ray_engine  ef0bfe0       clock tree    -0.401    -2.38      -0.12 n/a      n/a   46,886            70.1%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -115,8 +117,9 @@ Records
   above the partition pins, on RTL after the freeze.
 - ``p15s-partition-s0-grant.rst``: the partition placed with the S0 grant
   after the freeze, and the failing endpoints of run p14 grouped by cause.
-- ``p15a-p15c-partition-bank-advance.rst``: placement timed with the bank
-  clock advance, bank pin buffers and a repair on the legal placement.
+- ``p15a-p15d-partition-bank-advance.rst``: placement timed with the bank
+  clock advance, bank pin buffers, a repair on the legal placement, and the
+  S2 select register copied for each channel.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -162,7 +165,7 @@ stage or sign-off.
 
 Run p15s's placement stage timed the bank clock pins without their
 advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a
-to p15c time them with it from global placement on. The clock tree rows of
+to p15d time them with it from global placement on. The clock tree rows of
 p15b and p15c come from the stage's reports, since the stage stopped at its
 clock check on two gated nets over the slew limit and wrote no database.
 

@@ -1,12 +1,14 @@
-Runs p15a to p15c: the partition placed with the bank clock advance
+Runs p15a to p15d: the partition placed with the bank clock advance
 ===================================================================
 
 Runs p15a, p15b and p15c placed the partition on the RTL of cedbc72 (the
 S0 grant of run p15s and the brick tags header wait), on 3 threads pinned to
 3 of the shared cores. p15a ran from synthesis. p15b and p15c changed only
 the placement stage, so they kept p15a's global placement, whose inputs
-were the same. Every figure is at the slow corner with estimated parasitics,
-the bank clock pins advanced by 1.0 ns until the clock tree is built.
+were the same. p15d ran the flow of p15b from synthesis on ef0bfe0, which
+gives each channel its own S2 select register. Every figure is at the slow
+corner with estimated parasitics, the bank clock pins advanced by 1.0 ns
+until the clock tree is built.
 
 Cause
 -----
@@ -32,13 +34,15 @@ Changes
 - p15c: before repair, each cell that drove bank address or enable pins
   alone was moved to the middle of its pins' rows, or to the logic
   column's edge where that fell on a bank. It was not kept.
+- p15d: the flow of p15b on ef0bfe0, where each channel has its own copy of
+  the S2 z-pair select register.
 
 The latency was checked on the databases of p15s and p14 before the runs.
 With ideal clocks the bank 0 address slack moved by exactly the advance
-(0.014 to -0.986 ns). On p14's clock tree database, a pin latency set
-before clocks were propagated replaced the propagated arrival
-(-1.684 ns became -3.565 ns), so the constraints remove it when they are
-read on a built tree. Read first without a tree and then on it, as the
+(0.014 to -0.986 ns). On p14's clock tree database with propagated
+clocks, a pin latency replaced the propagated arrival (-1.684 ns became
+-3.565 ns), so the constraints remove it when they are read on a built
+tree. Read first without a tree and then on it, as the
 clock tree stage does, the slack was the same as with no latency at all
 (-1.879 ns).
 
@@ -156,14 +160,103 @@ must, on p14's clock tree database (it times ideal clocks only), on a
 report without a fast advance, and, before its units were fixed, on a path
 whose terms did not add up to its arrival.
 
+The make signoff run of cedbc72
+-------------------------------
+
+The make signoff run of cedbc72 (main) routed the partition with the flow of
+cedbc72, whose placement times the banks without their advance. Its final
+stage and its sign-off agree at the slow corner: setup -2.286 ns on 151 of
+12,273 endpoints (TNS -60.4 ns), and hold -0.249 ns at the fast corner (486
+endpoints). Sign-off also found ``A_WEN`` of banks 0 and 1 at 0.932 ns of
+slew against 0.595 ns and ``A_DOUT[58]`` of bank 0 at 74.69 fF against
+64 fF. Grouped in a session of its own on its final database and slow
+SPEF, the setup misses are:
+
+============================================================== ========= ======
+Group                                                          Endpoints Worst
+============================================================== ========= ======
+S2 select to x lerps (``s2_z_select`` to ``s3_column``)        19        -2.286
+march step writeback (``e2_unclamped`` to ``context_request``) 37        -1.124
+bounds to ``context_request`` and ``floor_position``           40        -0.657
+bank address (slot state and ``result_slot`` to ``A_ADDR``)    3         -0.562
+clamp (bounds to ``interval_low_q``, ``interval_high_q``)      34        -0.488
+march step (``e1_context`` to ``step_key`` and ``e2``)         6         -0.363
+============================================================== ========= ======
+
+The S2 path starts with a select register that steers the z-pair select of
+all four banks, and the buffer after it drives 0.520 pF, a net wired to both
+channels around the banks:
+
+::
+
+   0.239    3.176 v wire33185/X (sg13g2_buf_8)         5 loads, 0.520 pF
+   1.048    4.224 v fanout33183/X (sg13g2_buf_8)
+   ...
+   1.468    9.245 v _57699_/Y (sg13g2_nand2_2)         0.444 pF, slew 2.169 ns
+           -2.286   slack (VIOLATED)
+
+A global route of p15b's placement in a session of its own (the route
+stage's layer settings, ideal clocks, no clock tree and no repair) also put
+this group first, at -3.807 ns on 28 endpoints, in a total of -257.4 ns on
+417 endpoints, with the bank address group at -0.997 ns (17 endpoints).
+
+S2 select copy for each channel
+-------------------------------
+
+ef0bfe0 gives each channel a select register of its own, loaded from the
+same S1 terms at the same enable. A keep attribute holds the two apart,
+since synthesis merges equal flops: a trial gave 8 flops for two 8-bit
+copies without it and 16 with it, and the synthesized netlist of p15d has
+all 16 (14 select and 2 straddle bits). Both benches gave the same figures
+before and after (ray_engine 15 of 15, renderer 16 of 16, 3.567 samples per
+cycle, 6 bisection cycles, 51 added cycles, 84 refine wait cycles, 0.622
+streamed), and the copies hold the old register's value in every cycle.
+
+Run p15d, from synthesis on ef0bfe0 with the flow of p15b, placed the
+partition at -0.294 ns (two endpoints, bank 0's ``A_ADDR[0]``, which one
+select drives for all four banks, and ``slot_straddle[2]``). Its clock tree
+stage passed its clock check (worst slew 118 ps, no net over a limit) and
+left -0.401 ns on 16 endpoints, the worst again ``result_slot`` to bank 0's
+address and then the S2 select of channel A (-0.226 ns). A global route in
+a session of its own, as for p15b above, put the S2 group at -0.747 ns on
+5 endpoints, against -3.807 ns on 28 for p15b, and ended without overflow,
+where p15b's had left 270 congestion markers. The two have
+different global placements, so only the S2 group's change is set down to
+the new registers. The same global route on p15d's clock tree database,
+with propagated clocks and no repair, read -1.437 ns (TNS -93.6 ns, 332
+endpoints), still led by the S2 group (-1.437 ns from ``s2_z_select`` and
+-1.400 ns from ``s2_straddle``, 17 endpoints), with the bank address at
+-0.971 ns. The route stage of main read -2.929 ns (TNS -240.6 ns, 481
+endpoints) at the same point, before its repair, also led by the S2 group.
+
+=================================== ================== ==================
+Figure                              p15b               p15d
+=================================== ================== ==================
+placement, WNS / TNS                -0.079 / -0.33 ns  -0.294 / -0.36 ns
+placement, failing endpoints        12                 2
+bank pin buffers                    167                152
+worst bank input slew, read load    0.358 ns, 44.7 fF  0.356 ns, 42.6 fF
+placed instances                    41,693             41,687
+clock tree, clock check             2 nets over        passed
+clock tree, setup after repair      -0.354 / -3.6 ns   -0.401 / -2.4 ns
+clock tree, failing endpoints       22                 16
+clock tree, hold (slow)             -0.029 ns (2)      -0.122 ns (1)
+clock tree, hold (fast)             -0.080 ns (21)     -0.063 ns (7)
+bank advance, slow and fast         1.060, 0.435 ns    1.029, 0.428 ns
+bank input hold slack, fast         0.086 ns           0.045 ns
+global route session, no tree       -3.807 / -257 ns   -1.560 / -159 ns
+  failing endpoints                 417                418
+  S2 select group                   -3.807 ns (28)     -0.747 ns (5)
+  bank address group                -0.997 ns (17)     -1.017 ns (17)
+  worst group                       S2 select          bounds to
+                                                       ``context_request``
+                                                       (-1.560 ns, 63)
+=================================== ================== ==================
+
 RTL changes not made
 --------------------
 
-The groups that p14 failed on at sign-off are met at placement in p15b
-(Run p15s record), and the clock tree stage left 22 endpoints within
-0.36 ns. Since that stage stopped, no routed figure exists for this flow,
-and no RTL was changed. The changes below would act at the cause of the
-groups that remain:
+The changes below would act at the cause of the other groups:
 
 - Bank address and enables: the midpoint grant depends on the S5 result's
   kind and slot in the same cycle. Decoding ``midpoint_result`` for each
@@ -175,6 +268,12 @@ groups that remain:
   60). Registering the march pick one cycle ahead acts only on the march
   grant, which was not on the worst S0 path of p15b, and makes the march
   loop 6 cycles, whose samples per cycle are not known without the bench.
+- March step writeback: since a625651 the context's address parts are
+  formed when the step writes the context, so ``e2_unclamped`` is clamped
+  against the bounds and split into the parts in the same cycle
+  (``context_request``, -1.124 ns routed on main). A register after the
+  clamp would take it apart, at a cycle in the step pipeline whose cost to
+  the march loop was not measured.
 - Shared selects: a select for each bank, kept apart in synthesis, would let
   each stand in its own channel.
 - Fill credit: ``fill_credit_reg`` is loaded from the scheduler's fill write
@@ -184,7 +283,13 @@ groups that remain:
 Not run
 -------
 
-Routing, the final stage and sign-off were not run on p15a to p15c, since
-the clock tree stage stopped at its clock check on p15b. The bank pin slew
-and load are therefore known only as placement estimates, and the routed
-ratios of run p14 have not been checked against these nets.
+Routing, the final stage and sign-off were not run. The clock tree stage
+stopped at its clock check on p15b and p15c. On p15d it passed, but the
+route stage of the make signoff run of cedbc72 took about 90 minutes on 8
+threads, and a route on 3 threads would not have ended before this record
+was due. The bank pin slew and load are therefore known only as placement
+and global route estimates (up to 0.416 ns and 45.7 fF in p15d's global
+route session), and the routed ratios of run p14 have not been checked
+against these nets. The global route sessions had ideal clocks and no
+repair, so their figures compare with each other and not with a route
+stage.

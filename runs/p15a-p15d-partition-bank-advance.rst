@@ -211,6 +211,8 @@ all 16 (14 select and 2 straddle bits). Both benches gave the same figures
 before and after (ray_engine 15 of 15, renderer 16 of 16, 3.567 samples per
 cycle, 6 bisection cycles, 51 added cycles, 84 refine wait cycles, 0.622
 streamed), and the copies hold the old register's value in every cycle.
+The partition's coverage check gave 98.42% of lines and 96.43% of branches
+before and 98.43% and 96.46% after.
 
 Run p15d, from synthesis on ef0bfe0 with the flow of p15b, placed the
 partition at -0.294 ns (two endpoints, bank 0's ``A_ADDR[0]``, which one

@@ -345,8 +345,10 @@ and run p13 is the partition's first run with it.
 Repair puts its buffers along straight routes, some of them over the banks,
 and legalization moves them into the channels. In run p15a that took the
 worst path from -0.022 ns before legalization to -0.477 ns after it. The
-placement stage therefore repairs once more on the legal placement and
-legalizes what that adds, which left run p15b at -0.079 ns.
+partition's placement stage therefore repairs once more on the legal
+placement and legalizes what that adds, which left run p15b at -0.079 ns
+(``place_repair_legalized`` in the flow settings). The top does not yet
+take this step.
 
 Paths expected to bind
 ----------------------

@@ -103,14 +103,17 @@ detailed_placement -max_displacement {2000 400}
 # banks, and legalization moves those up to 200 um into the channels. In
 # run p15a the worst path went from -0.022 ns before legalization to
 # -0.477 ns after it, on a bank 0 address net whose wire buffers stood just
-# outside the halos of banks 1 and 2. The repairs are therefore run once
-# more on the legal placement, and what they add is legalized again.
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
-remove_rebuffer_chains
-buffer_bank_pins legal
-detailed_placement -max_displacement {2000 400}
+# outside the halos of banks 1 and 2. A level that sets
+# place_repair_legalized runs the repairs once more on the legal placement
+# and legalizes what they add. The top has not been run with it.
+if {[info exists place_repair_legalized] && $place_repair_legalized} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes
+  remove_rebuffer_chains
+  buffer_bank_pins legal
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 check_placement -verbose
 

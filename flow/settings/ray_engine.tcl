@@ -49,3 +49,4 @@ set place_density 0.60
 set place_timing_driven 1
 set place_routability_driven 0
 set setup_repair_passes 10
+set place_repair_legalized 1

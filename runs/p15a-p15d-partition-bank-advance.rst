@@ -224,7 +224,9 @@ a session of its own, as for p15b above, put the S2 group at -0.747 ns on
 5 endpoints, against -3.807 ns on 28 for p15b, and ended without overflow,
 where p15b's had left 270 congestion markers. The two have
 different global placements, so only the S2 group's change is set down to
-the new registers. The same global route on p15d's clock tree database,
+the new registers. After b931f85 made the repair on the legal placement a
+setting of the partition's, a run from synthesis repeated p15d's placement
+database exactly. The same global route on p15d's clock tree database,
 with propagated clocks and no repair, read -1.437 ns (TNS -93.6 ns, 332
 endpoints), still led by the S2 group (-1.437 ns from ``s2_z_select`` and
 -1.400 ns from ``s2_straddle``, 17 endpoints), with the bank address at

@@ -1245,8 +1245,10 @@ module renderer_tb;
   // of its own slot, so its six gradient samples take 6 + s cycles after the 36 of
   // bisection (s straddling samples), and 5 pipeline cycles and the record follow. It
   // takes the free slot whose frame starts first, and the two slots' frames start three
-  // cycles apart, so the waits of lone crossings lie within three consecutive values.
-  // From its first midpoint on, a lone crossing's cycles depend on s alone.
+  // cycles apart, so the wait of a lone crossing is one of three consecutive values, set by
+  // the phase of its compare modulo 3. The case's crossings fall at every phase, so all
+  // three values must appear. From its first midpoint on, a lone crossing's cycles depend
+  // on s alone.
   task automatic test_isolated(input string name);
     int          pixel;
     int          preload_id;
@@ -1255,6 +1257,7 @@ module renderer_tb;
     logic [31:0] wait_low;
     logic [31:0] wait_high;
     logic [31:0] added_high;
+    bit          wait_seen [256];
 
     load_case(name);
     require_file({case_root, "/", name, "/straddles.hex"});
@@ -1271,6 +1274,8 @@ module renderer_tb;
     hits = 0;
     wait_low = '1;
     wait_high = '0;
+    foreach (wait_seen[k])
+      wait_seen[k] = 1'b0;
     added_high = '0;
     foreach (lone_added[k])
       lone_added[k] = '1;
@@ -1305,6 +1310,7 @@ module renderer_tb;
           wait_low = status_value[2];
         if (status_value[2] > wait_high)
           wait_high = status_value[2];
+        wait_seen[status_value[2][7:0]] = 1'b1;
         if (status_value[1] > added_high)
           added_high = status_value[1];
         if (verbose)
@@ -1317,8 +1323,9 @@ module renderer_tb;
              wait_low, wait_high);
     if (hits != case_hits)
       fail($sformatf("%0d lone hits, the case has %0d", hits, case_hits));
-    else if (wait_high - wait_low > 2)
-      fail($sformatf("lone crossings waited %0d to %0d cycles for a slot", wait_low, wait_high));
+    else if (wait_high - wait_low != 2 || !wait_seen[8'(wait_low + 1)])
+      fail($sformatf("lone crossings waited %0d to %0d cycles for a slot, expected three consecutive values",
+                     wait_low, wait_high));
     hits_expected += longint'(case_hits);
     hits_since_clear = 0;
     read_status();

@@ -22,6 +22,10 @@ module renderer_tb;
   localparam logic [14:0] REFINE_BRICK = {5'd2, 5'd1, 5'd2};
   localparam longint REFINE_LEAD_WORDS = 150;
   localparam int HIT_TO_PIXEL_CYCLES = 40;
+  localparam logic [14:0] BLOCKED_BRICK = {5'd3, 5'd4, 5'd0};
+  localparam logic [14:0] SOLID_BRICK = {5'd3, 5'd2, 5'd2};
+  localparam int BLOCKED_PASSES = 4;
+  localparam int BLOCKED_STEP_CYCLES = 30;
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;
@@ -1577,6 +1581,43 @@ module renderer_tb;
     check_status();
   endtask
 
+  // a marching ray whose samples straddle two bank words, behind seven crossings that keep
+  // both refinement slots busy. A straddling sample is granted only with the next bank cycle
+  // free, so the ray waits for its bank cycle while it pins its slot, and a header for that
+  // slot, sent at swept delays with a brick from inside the solid, must wait for it. The
+  // ray's pixel is that of the old brick, a miss. The memory controller answers the ray's
+  // report with its brick in the same slot, which leaves both bricks resident for the next
+  // pass and never holds one brick twice.
+  task automatic test_header_blocked();
+    logic [63:0] header;
+    int          preload_id;
+    int          slot;
+
+    while (fill_queue.size() > 0)
+      @(posedge clk_mem);
+    load_case("header_blocked");
+    if (case_headers != 2 || header_mem[1][63:60] != 4'b0001 || header_mem[1][14:0] != BLOCKED_BRICK)
+      fatal("case header_blocked must preload the marching ray's brick into engine 0 last");
+    slot = int'(header_mem[1][59:58]);
+    preload_id = queue_preload();
+    for (int pass = 0; pass < BLOCKED_PASSES; pass++) begin
+      send_case_commands(preload_id, 1'b0);
+      while (command_queue.size() > 0)
+        @(posedge clk_core);
+      wait_core(BLOCKED_STEP_CYCLES * pass);
+      header = header_mem[1];
+      header[14:0] = SOLID_BRICK;
+      void'(queue_packet(header, markers_sent));
+      next_slot[0] = slot;
+      wait_pixels();
+      preload_id = fill_completed_id;
+    end
+    $display("header_blocked: %0d passes, header sent %0d to %0d cycles after the last ray", BLOCKED_PASSES, 0,
+             BLOCKED_STEP_CYCLES * (BLOCKED_PASSES - 1));
+    read_status();
+    check_status();
+  endtask
+
   // main
   initial begin
     longint take_offset;
@@ -1638,6 +1679,7 @@ module renderer_tb;
     else if (test_name == "header_wait") begin
       test_header_wait(take_offset);
       test_header_refine(take_offset);
+      test_header_blocked();
     end
     else
       fatal($sformatf("unknown test %s", test_name));

@@ -24,8 +24,8 @@ module renderer_tb;
   localparam int HIT_TO_PIXEL_CYCLES = 40;
   localparam logic [14:0] BLOCKED_BRICK = {5'd3, 5'd4, 5'd0};
   localparam logic [14:0] SOLID_BRICK = {5'd3, 5'd2, 5'd2};
-  localparam int BLOCKED_PASSES = 4;
-  localparam int BLOCKED_STEP_CYCLES = 30;
+  localparam int BLOCKED_PASSES = 6;
+  localparam int BLOCKED_STEP_CYCLES = 20;
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;

@@ -2,7 +2,136 @@ Mutation check survivors
 ========================
 
 The sign-off mutation check draws 30 mutants over all modules at each level
-and needs 26 caught. On the RTL of the commit in the README's table the
+and needs 26 caught, and 20 more in control logic with 14 caught. On the
+RTL of main after the freeze (cedbc72) the partition catches 25 of 30 and
+stays short of the bar, and the top catches 26 of 30. The last section
+records the state on the frozen RTL of 3018df3.
+
+RTL of cedbc72
+--------------
+
+Each level was run on one core with ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage,mutants -j 1`` (signoff 1.6d), into
+``build/signoff_mut_ray_engine`` and ``build/signoff_mut_renderer`` on the
+bench of cedbc72, and into ``build/signoff_mut_ray_engine_after`` on the
+bench of 2c4477d, which adds the two tests below. Design, bench and coverage
+passed in every run.
+
+=========== ============= ============== ================= ==================
+Level       Bench         All (26)       Control (14)      Mutants check
+=========== ============= ============== ================= ==================
+ray_engine  cedbc72       25 of 30       18 of 20          3688 s, open
+ray_engine  2c4477d       25 of 30       18 of 20          4177 s, open
+renderer    cedbc72       26 of 30       15 of 20          6978 s, pass
+renderer    2c4477d       not run        not run
+=========== ============= ============== ================= ==================
+
+At the partition one mutant was proved equivalent (6, ``s4_kind_q`` never
+reset) and two were set aside and redrawn (8 and 12). The header-wait
+revision of the brick tags removed the logic of the frozen RTL's survivor 4
+(``slot_looked_up``), so the partition catches one more than on 3018df3
+with the same kinds of survivor. The top's rerun on 2c4477d was not made in
+the time available.
+
+Coverage is unchanged by the new tests: the partition reaches 98.42% of
+lines (871 of 885) and 96.43% of branches (351 of 364), the top 99.16%
+(1,892 of 1,908) and 98.15% (956 of 974). The partition's runs took 29.2 s
+of simulation on cedbc72 and 26.7 s on 2c4477d in the bench check, whose
+time on a shared core varies by some seconds. The header_wait run grows from
+131 to 230 us of simulated time.
+
+Tests added on cedbc72
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================== =========================================================== ====================
+Test                 What it checks                                              Drawn mutant caught
+==================== =========================================================== ====================
+lone slot waits      the lone crossings of the small case must show three        none
+(lights)             consecutive slot waits, because the slots' frames start
+                     three cycles apart and the crossings' compares fall at
+                     every phase
+header_blocked       a marching ray of engine 0 at local z 7, whose samples all  none
+(header_wait)        straddle, sent ahead of seven crossings that keep both
+                     refinement slots busy, with a header for its slot carrying
+                     a brick from inside the solid at six delays. The ray pins
+                     its slot while its sample waits for a bank cycle, so its
+                     pixel must stay a miss.
+==================== =========================================================== ====================
+
+Both tests were seen to fail on the RTL with the fault applied to every
+ray context, built from a copy of the sources with Verilator and run with
+assertions off as the check runs its mutants. With ``state[c] ==
+CONTEXT_WAIT`` inverted for all contexts the lone waits read 255 to 255.
+With ``state[c] == CONTEXT_READY`` left out of the pins of all contexts,
+two of the six header_blocked passes returned a hit (``04b000c1``) for the
+miss ``0123ffff``. Both pass on the RTL of cedbc72 (lone waits 5, 6 and 7,
+ten, sixteen and eleven times).
+
+The drawn mutants are narrower. Each inverts the comparison of one ray
+context only, and neither test reaches that context: a lone ray always
+takes context 0, and the marching ray of header_blocked takes context 0
+when it is sent first. Drawn mutant 26 is in context 6 (found from the
+check's netlist). A version of header_blocked that sends the marching ray
+after 0 to 7 crossings, so that it waits once in every context, with the
+header at three delays (24 passes), passed with the drawn mutant 26 in a
+bench built around the check's mutated netlist, so it was not kept. Drawn
+mutant 90 was run the same way on the lights run and passed (waits 5 to
+7). Both tests stay in the bench, since each finds its fault in context 0.
+
+Survivors at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=== ====================================================== =========================================================
+No. Change                                                 Reason
+=== ====================================================== =========================================================
+3   bit 2 of ``value + 1`` stuck at 0 where a queued       A record that waited in the hit queue reports 4 fewer
+    record enters the hit port register                    added cycles when its count leaves the queue at 3 to 6
+    (gradient_unit.sv:81)                                  modulo 8. Only status 1 shows it, and the specification
+                                                           gives no figure for the wait of a record behind the hit
+                                                           port, so no exact value can be required.
+14  slot 1 keeps the previous hit's iteration maximum      Every iteration takes exactly 6 cycles (Bank-cycle
+    (threshold_detector.sv:426)                            scheduler), so the kept maximum equals the new one.
+24  ``fill_complete`` never reset (brick_cache.sv:128)     A one-cycle pulse written on every clock edge. Its inputs
+                                                           are held in reset, so the clock clears it during any
+                                                           reset of the specified length.
+26  ``state[c] == CONTEXT_READY`` inverted in the pins,    A header can be applied while that context waits for a
+    context 6 (ray_marcher.sv:694)                         bank cycle on the slot, and the pixel changes only if
+                                                           the refill writes the words of its sample first. The
+                                                           fill writes the brick's words in column order at about
+                                                           one group every 6 cycles, so the wait must run past
+                                                           about 60 cycles at a low column. header_blocked reaches
+                                                           this in context 0 but not yet in context 6.
+28  ``g_context[3].unclamped_q`` never reset               Written when a ray is loaded into the context, before it
+    (ray_marcher.sv:559)                                   is read.
+=== ====================================================== =========================================================
+
+In the control draw, 90 (``state[c] == CONTEXT_WAIT`` inverted in
+``wait_cycles``, one context) is answered by the lone slot waits in
+context 0 only, as above. 96 (``context_load[2]`` stuck at 1 for
+``request_hit``) replaces context 2's lookup result on every cycle by that
+of the load lookup, which is low except in the cycle in which a new ray's
+first lookup hits. Context 2 then looks its brick up again before each
+sample, which costs time only, and its pin lapses while it waits as for 26.
+A wrong read needs a hit of a new ray in the cycle before context 2's
+compare after a step that missed. header_blocked with the marching ray in
+context 2 passed with a copy of the RTL carrying 96, so it stays open,
+within the control bar.
+
+Survivors at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The main draw's survivors are those of the frozen RTL (below), now numbered
+5, 16, 21 and 24. The control draw left 90 (engine 2's ``round_robin``
+loaded on every cycle), 91 (``value == 7'd127`` stuck at 0 in engine 2's
+``push_extra``), 104 (engine 1's ``pending`` never reset), 107
+(``skid_valid`` of ray set-up never reset) and 108 (engine 2's
+``fill_complete`` read as 0 in the header apply), 15 of 20 caught. No test
+was written for them in this round.
+
+Frozen RTL
+----------
+
+On the RTL of the commit in the README's table the
 testbench caught 23 at the top and 21 at the partition. New tests now catch
 three more at the top. At the partition the lone rays brought the figure to
 22, and the far case and the paired misses bring it to 24. The partition
@@ -27,8 +156,8 @@ numbers below differ from those of earlier draws. The top's come from
 --out build/signoff_renderer -j 4`` with the same bench, which passed every
 check it ran, the mutants in 986 s.
 
-On the frozen RTL
------------------
+Whole sign-off runs
+~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off runs on the frozen RTL of 3018df3 (runs p13 and t12,
 signoff 1.6d, and again runs p14 and t13 with the same survivors) drew the
@@ -42,7 +171,7 @@ engine 1's brick tags never reset) and 108 (``skid_valid`` of ray set-up
 never reset), 16 of 20 caught.
 
 New tests
----------
+~~~~~~~~~
 
 ========================= ===================================================== ==================
 Test                      What it checks                                        Caught
@@ -87,8 +216,8 @@ The two tests add 155 us of simulated time to the 2,494 us of the eleven
 runs (geometry 193 to 220 us, lights 311 to 439 us). The eleven runs took
 29.7 s together in the bench check of the same tree.
 
-Survivors at the top
---------------------
+Top survivors
+~~~~~~~~~~~~~
 
 === ==================================================================== ===================================================
 No. Change                                                               Reason
@@ -108,8 +237,8 @@ No. Change                                                               Reason
                                                                          changes.
 === ==================================================================== ===================================================
 
-Survivors at the partition
---------------------------
+Partition survivors
+~~~~~~~~~~~~~~~~~~~
 
 === ==================================================================== ===================================================
 No. Change                                                               Reason

@@ -22,6 +22,10 @@ module renderer_tb;
   localparam logic [14:0] REFINE_BRICK = {5'd2, 5'd1, 5'd2};
   localparam longint REFINE_LEAD_WORDS = 150;
   localparam int HIT_TO_PIXEL_CYCLES = 40;
+  localparam logic [14:0] BLOCKED_BRICK = {5'd3, 5'd4, 5'd0};
+  localparam logic [14:0] SOLID_BRICK = {5'd3, 5'd2, 5'd2};
+  localparam int BLOCKED_PASSES = 6;
+  localparam int BLOCKED_STEP_CYCLES = 20;
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;
@@ -1245,8 +1249,10 @@ module renderer_tb;
   // of its own slot, so its six gradient samples take 6 + s cycles after the 36 of
   // bisection (s straddling samples), and 5 pipeline cycles and the record follow. It
   // takes the free slot whose frame starts first, and the two slots' frames start three
-  // cycles apart, so the waits of lone crossings lie within three consecutive values.
-  // From its first midpoint on, a lone crossing's cycles depend on s alone.
+  // cycles apart, so the wait of a lone crossing is one of three consecutive values, set by
+  // the phase of its compare modulo 3. The case's crossings fall at every phase, so all
+  // three values must appear. From its first midpoint on, a lone crossing's cycles depend
+  // on s alone.
   task automatic test_isolated(input string name);
     int          pixel;
     int          preload_id;
@@ -1255,6 +1261,7 @@ module renderer_tb;
     logic [31:0] wait_low;
     logic [31:0] wait_high;
     logic [31:0] added_high;
+    bit          wait_seen [256];
 
     load_case(name);
     require_file({case_root, "/", name, "/straddles.hex"});
@@ -1271,6 +1278,8 @@ module renderer_tb;
     hits = 0;
     wait_low = '1;
     wait_high = '0;
+    foreach (wait_seen[k])
+      wait_seen[k] = 1'b0;
     added_high = '0;
     foreach (lone_added[k])
       lone_added[k] = '1;
@@ -1305,6 +1314,7 @@ module renderer_tb;
           wait_low = status_value[2];
         if (status_value[2] > wait_high)
           wait_high = status_value[2];
+        wait_seen[status_value[2][7:0]] = 1'b1;
         if (status_value[1] > added_high)
           added_high = status_value[1];
         if (verbose)
@@ -1317,8 +1327,9 @@ module renderer_tb;
              wait_low, wait_high);
     if (hits != case_hits)
       fail($sformatf("%0d lone hits, the case has %0d", hits, case_hits));
-    else if (wait_high - wait_low > 2)
-      fail($sformatf("lone crossings waited %0d to %0d cycles for a slot", wait_low, wait_high));
+    else if (wait_high - wait_low != 2 || !wait_seen[8'(wait_low + 1)])
+      fail($sformatf("lone crossings waited %0d to %0d cycles for a slot, expected three consecutive values",
+                     wait_low, wait_high));
     hits_expected += longint'(case_hits);
     hits_since_clear = 0;
     read_status();
@@ -1570,6 +1581,43 @@ module renderer_tb;
     check_status();
   endtask
 
+  // a marching ray whose samples straddle two bank words, behind seven crossings that keep
+  // both refinement slots busy. A straddling sample is granted only with the next bank cycle
+  // free, so the ray waits for its bank cycle while it pins its slot, and a header for that
+  // slot, sent at swept delays with a brick from inside the solid, must wait for it. The
+  // ray's pixel is that of the old brick, a miss. The memory controller answers the ray's
+  // report with its brick in the same slot, which leaves both bricks resident for the next
+  // pass and never holds one brick twice.
+  task automatic test_header_blocked();
+    logic [63:0] header;
+    int          preload_id;
+    int          slot;
+
+    while (fill_queue.size() > 0)
+      @(posedge clk_mem);
+    load_case("header_blocked");
+    if (case_headers != 2 || header_mem[1][63:60] != 4'b0001 || header_mem[1][14:0] != BLOCKED_BRICK)
+      fatal("case header_blocked must preload the marching ray's brick into engine 0 last");
+    slot = int'(header_mem[1][59:58]);
+    preload_id = queue_preload();
+    for (int pass = 0; pass < BLOCKED_PASSES; pass++) begin
+      send_case_commands(preload_id, 1'b0);
+      while (command_queue.size() > 0)
+        @(posedge clk_core);
+      wait_core(BLOCKED_STEP_CYCLES * pass);
+      header = header_mem[1];
+      header[14:0] = SOLID_BRICK;
+      void'(queue_packet(header, markers_sent));
+      next_slot[0] = slot;
+      wait_pixels();
+      preload_id = fill_completed_id;
+    end
+    $display("header_blocked: %0d passes, header sent %0d to %0d cycles after the last ray", BLOCKED_PASSES, 0,
+             BLOCKED_STEP_CYCLES * (BLOCKED_PASSES - 1));
+    read_status();
+    check_status();
+  endtask
+
   // main
   initial begin
     longint take_offset;
@@ -1631,6 +1679,7 @@ module renderer_tb;
     else if (test_name == "header_wait") begin
       test_header_wait(take_offset);
       test_header_refine(take_offset);
+      test_header_blocked();
     end
     else
       fatal($sformatf("unknown test %s", test_name));

@@ -406,3 +406,41 @@ it is open.
        unlike the rest of the RTL.
      - Open. They are left until the next RTL revision, since a change to
        any RTL file reruns both levels.
+
+The copy of the S2 z-pair select register for each bank channel, made after
+this review, was reviewed in the same way. The old and new brick cache ran
+side by side on random stimulus (8 seeds, 689,393 cycles, 3,200
+asynchronous resets in mid-traffic, ``scan_en`` high in about 5% of cycles)
+with no mismatch at any port and both copies equal to the old register in
+every cycle. A copy that loaded without ``s1_valid`` was caught. Yosys with
+``read_slang`` kept both copies under their ``keep`` attribute (16 select
+flops against 8). No functional failure was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Kind
+     - Finding
+     - Covered by
+   * - risk
+     - The change was justified with timing from before it. Its two repair
+       buffers account for about 1.3 ns of the -2.286 ns path in run p16,
+       so the gain is known only once the changed RTL is routed.
+     - Placement and a global route of run p15d. Open: a routed run.
+   * - risk
+     - After a scan load the two copies can differ until the next
+       ``s1_valid`` cycle or reset. The chains gain 8 flops per engine.
+     - Function from reset is unchanged (simulation above). Scan shift is
+       covered by the scan shift simulation of the next whole run.
+   * - note
+     - ``s2_z_select`` becomes a 14-bit bus and ``s2_straddle`` 2 bits, so
+       a constraint or script that names them must name both copies.
+     - Partition flow through global placement in CI, which fails on a
+       constraint that matches nothing.
+   * - note
+     - The change edits the RTL after freeze directly rather than as a
+       patch on the frozen design. Closure takes its RTL revisions this
+       way, each with its reason in the commit and a review, and lists
+       them under RTL revisions in the Implementation document.
+     - This table.

@@ -660,6 +660,234 @@ proc repair_clock_slews {stage} {
 }
 repair_clock_slews tree
 
+# gate balance
+# The tree builder balanced the main trees for its own gated trees, and the
+# ones built again here are deeper, so the registers below a gate come out
+# late. A gate whose registers are late against the mean of their clock is
+# moved to an earlier net of the main tree, and a gate whose registers are
+# early gets delay cells ahead of its clock pin. The moved gate's entry
+# buffer sits beside the driver of the chosen net, so that the long wire to
+# the gate is its own. A far load on a main tree net took that net over the
+# slew limit, and the buffers that the slew repair put in series then
+# delayed every register below it by up to 1.3 ns (run p17a).
+set gate_balance_tolerance 0.1
+set gate_balance_rounds 2
+set gate_entry_buffer sg13g2_buf_8
+# the entry buffer costs about one tree level and its buffered wire about
+# 0.5 ns per mm at the slow corner, and each ns of extra advance on the
+# chosen net is weighed like 1 mm of wire
+set gate_entry_delay 0.15
+set gate_wire_delay 0.0005
+set gate_advance_weight 1000.0
+
+proc clock_gates {} {
+  return [lmap inst [$::block getInsts] {expr {[[$inst getMaster] getName] eq $::clock_gate_master ? $inst : [continue]}}]
+}
+
+# mean arrival of each clock's registers and every register's arrival, in
+# ns at the slow corner
+proc slow_register_arrivals {} {
+  sta::worst_slack_cmd max
+  set means {}
+  set arrivals {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    if {![dict size $pins]} continue
+    dict set means $name [expr {[dict get $clock_means slow] * 1e9}]
+    dict for {pin corners} $pins {
+      dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return [list $means $arrivals]
+}
+
+# a gate's clock, its registers' mean arrival and how much later that is
+# than the clock's mean
+proc gate_lateness {gate means arrivals} {
+  set clock [clock_port [$gate findITerm CLK]]
+  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
+  set times {}
+  foreach iterm $sinks {
+    set name [get_full_name [iterm_pin $iterm]]
+    if {[dict exists $arrivals $name]} {
+      lappend times [dict get $arrivals $name]
+    }
+  }
+  if {![llength $times] || ![dict exists $means $clock]} {
+    return [list $clock 0 0.0 0.0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $clock [llength $times] $mean [expr {$mean - [dict get $means $clock]}]]
+}
+
+# gated trees against their clocks
+proc report_gated_trees {file} {
+  lassign [slow_register_arrivals] means arrivals
+  set rows {}
+  foreach gate [clock_gates] {
+    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
+    lappend rows [list [$gate getName] $clock $count [pin_clock_arrival [$gate findITerm CLK] slow] $mean $lateness]
+  }
+  set channel [open $file w]
+  dict for {clock mean} $means {
+    set own [lmap row $rows {expr {[lindex $row 1] eq $clock && [lindex $row 2] ? [lindex $row 5] : [continue]}}]
+    if {![llength $own]} continue
+    set over [llength [lmap value $own {expr {abs($value) > $::gate_balance_tolerance ? 1 : [continue]}}]]
+    puts $channel [format "%s register mean %.3f ns at the slow corner, %d gates, gated registers against the mean from %.3f to %.3f ns, %d gates beyond %.3f ns" \
+      $clock $mean [llength $own] [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $over $::gate_balance_tolerance]
+  }
+  puts $channel [format "%-56s %-10s %5s %9s %9s %9s" gate clock sinks "gate ns" "mean ns" "late ns"]
+  foreach row [lsort -real -decreasing -index 5 $rows] {
+    puts $channel [format "%-56s %-10s %5d %9.3f %9.3f %9.3f" {*}$row]
+  }
+  close $channel
+}
+
+# nets from a clock port through buffers, short of the gates and of the
+# early branches. Nets below an inverter are left out, since a gate moved
+# there would be clocked on the other edge.
+proc main_tree_nets {clock} {
+  set roots [lmap group $::groups {format %s_root [dict get $group name]}]
+  set nets {}
+  set queue [list [[$::block findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[$inst getName] in $roots || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [lmap net [dict keys $nets] {expr {[$net getFirstOutput] eq "NULL" ? [continue] : $net}}]
+}
+
+# buffers left driving nothing are taken out up to the first shared net
+proc remove_unloaded {name} {
+  set net [$::block findNet $name]
+  while {$net ne "NULL" && ![llength [net_loads $net]] && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc move_late_gates {round} {
+  lassign [slow_register_arrivals] means arrivals
+  set late {}
+  foreach gate [clock_gates] {
+    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
+    if {$lateness > $::gate_balance_tolerance} {
+      dict lappend late $clock [list $gate $lateness]
+    }
+  }
+
+  set moved 0
+  set kept 0
+  set old_nets {}
+  dict for {clock gates} $late {
+    set candidates {}
+    foreach net [main_tree_nets $clock] {
+      set driver [$net getFirstOutput]
+      lappend candidates [list $net [pin_clock_arrival $driver slow] [iterm_point $driver] [llength [net_loads $net]]]
+    }
+    foreach entry $gates {
+      lassign $entry gate lateness
+      set clock_pin [$gate findITerm CLK]
+      set to [iterm_point $clock_pin]
+      set target [expr {[pin_clock_arrival $clock_pin slow] - $lateness}]
+      set best {}
+      set index 0
+      foreach candidate $candidates {
+        lassign $candidate net arrival from loads
+        set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($::dbu)}]
+        set spare [expr {$target - $arrival - $::gate_entry_delay - $distance * $::gate_wire_delay}]
+        if {$spare >= 0 && $loads < $::clock_fanout_limit && ![crosses_macro $from $to]} {
+          set score [expr {$distance + $spare * $::gate_advance_weight}]
+          if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $index $score]
+          }
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        puts [format "gate balance %s: %s %.3f ns late, no earlier net with a free load" $round [$gate getName] $lateness]
+        incr kept
+        continue
+      }
+      set index [lindex $best 0]
+      lassign [lindex $candidates $index] net arrival
+      lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
+      lappend old_nets [[$clock_pin getNet] getName]
+      set entry_buffer [new_clock_buffer gate_entry_[incr ::gate_entries] $::gate_entry_buffer $net \
+        [[[$net getFirstOutput] getInst] getLocation]]
+      move_loads [list $clock_pin] [[$entry_buffer findITerm X] getNet]
+      incr moved
+    }
+  }
+  foreach name $old_nets {
+    remove_unloaded $name
+  }
+  puts "gate balance $round: $moved gates moved, $kept late gates kept"
+  if {$moved} {
+    update_timing
+    route_around_macros
+    repair_clock_nets -max_wire_length $::early_wire_length
+    update_timing
+    route_around_macros
+    repair_clock_slews balance_$round
+  }
+  return $moved
+}
+set gate_entries 0
+
+report_gated_trees $out/reports/cts_gated_trees_built.rpt
+for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  if {![move_late_gates $round]} break
+}
+
+# Early gates get one delay cell each to measure the step, then the rest
+# at once.
+proc delay_early_gates {} {
+  lassign [slow_register_arrivals] means arrivals
+  set early {}
+  foreach gate [clock_gates] {
+    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
+    if {$count && $lateness < -$::gate_balance_tolerance} {
+      set clock_pin [$gate findITerm CLK]
+      set first [insert_clock_delay {} [list $clock_pin] 1 [microns [$gate getLocation]] gate]
+      lappend early [list $gate $lateness $first $clock]
+    }
+  }
+  if {![llength $early]} return
+  update_timing
+  lassign [slow_register_arrivals] unused arrivals
+  set cells 0
+  foreach entry $early {
+    lassign $entry gate before first clock
+    lassign [gate_lateness $gate $means $arrivals] clock count mean after
+    set step [expr {$after - $before}]
+    set count [expr {$step > 0 ? int(round((-$before - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count [microns [$gate getLocation]] gate
+      incr cells $count
+    }
+  }
+  update_timing
+  puts "gate balance: [llength $early] early gates, [expr {$cells + [llength $early]}] delay cells"
+}
+delay_early_gates
+
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
 # tree at the port instead. Every pin is then trimmed to its advance at the
@@ -788,6 +1016,8 @@ puts $channel "clock delay cells $delay_cells"
 close $channel
 puts [read [open $out/reports/cts_early_clock.rpt]]
 
+report_gated_trees $out/reports/cts_gated_trees.rpt
+
 write_slack_summary $out/reports/cts_summary.rpt "clock tree, estimated parasitics"
 set channel [open $out/reports/cts_summary.rpt a]
 puts $channel "instances [llength [$block getInsts]]"
@@ -838,8 +1068,10 @@ proc check_clock_tree {file} {
     if {![dict size $pins]} continue
     set mean [dict get $means slow]
     set arrivals [lmap {pin corners} $pins {dict get $corners slow}]
-    puts $channel [format "%s register arrival at the slow corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, %d registers" \
-      $name [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$arrivals] * 1e9}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e9}] [dict size $pins]]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts $channel [format "%s register arrival at the slow corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, spread %.3f ns, %d registers" \
+      $name [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [dict size $pins]]
   }
   puts $channel "nets over a limit [llength $misses]"
   foreach miss $misses {

@@ -294,6 +294,20 @@ grouped, and the levels end when each such region has one point, which a
 root buffer beside the gate drives. A tree buffer that still drives more
 than 8 loads is split into copies beside it.
 
+The main trees were balanced by the tree builder for its own gated trees,
+which are shallower, so the registers below a gate arrive late. After the
+trees and their slew repair, the stage compares the mean clock arrival of
+each gate's registers at the slow corner with that of every register of
+the clock. A gate more than 0.1 ns late is moved to an earlier net of the
+main tree, chosen for its arrival and its distance, through an entry
+buffer beside that net's driver, and this is done twice. The long wire to
+the gate is then the entry buffer's own, because a far load on a main tree
+net took it over the slew limit, and the slew buffers that followed
+delayed every register below that net (run p17a). A gate more than 0.1 ns
+early gets delay cells ahead of its clock pin. ``cts_gated_trees.rpt``
+lists each gate's registers against the mean of their clock, and
+``cts_gated_trees_built.rpt`` gives the same before the gates are moved.
+
 Over the banks only Metal5 is free, and it runs east-west, so a clock wire
 between points on either side of a bank is routed around the bank's east
 end. In run p14 such leaf wires extracted at several times their
@@ -308,8 +322,8 @@ reaches a load across a bank, or has an estimated slew above 120 ps at the
 typical corner at any load. Sign-off allows 150 ps, and in run p14 the
 routed slew of 95 in 100 clock nets that crossed no bank was within 1.16
 times the estimate. The nets over a limit are listed in
-``cts_clock_check.rpt``, with the spread of the register clock arrival at
-the slow corner.
+``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
+register clock arrival at the slow corner for each clock.
 
 ``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
 the write ports of both staging buffers, the write pointer and word counter,

@@ -50,6 +50,8 @@ p15c      ray_engine  cedbc72       placement     -0.364    -1.90      n/a   n/a
 p15c      ray_engine  cedbc72       clock tree    -0.288    -2.92      -0.08 n/a      n/a   46,845            70.4%
 p15d      ray_engine  ef0bfe0       placement     -0.294    -0.36      n/a   n/a      n/a   41,687            58.5%
 p15d      ray_engine  ef0bfe0       clock tree    -0.401    -2.38      -0.12 n/a      n/a   46,886            70.1%
+p17a      ray_engine  031fd85       clock tree    -0.753    -12.77     met   n/a      n/a   46,752            69.9%
+p17b      ray_engine  031fd85       clock tree    -0.563    -10.93     met   n/a      n/a   46,756            69.9%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -82,6 +84,8 @@ t13       renderer    3018df3       routed, flow  -1.059    -28.97     -0.13 2  
 t13       renderer    3018df3       routed, STA   -1.059    -29.06     -0.13 2        0     71,995            n/a
 t13e      renderer    3018df3       ECO, flow     -1.123    -1.98      met   n/a      0     72,839            n/a
 t14p      renderer    2237e80       placement     -1.111    -2.35      n/a   n/a      n/a   63,892            35.1%
+t17a      renderer    031fd85       clock tree    -2.042    -109.7     met   n/a      n/a   80,803            46.9%
+t17b      renderer    031fd85       clock tree    -1.831    -96.79     met   n/a      n/a   80,706            46.9%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -123,6 +127,8 @@ Records
 - ``p15a-p15d-partition-bank-advance.rst``: placement timed with the bank
   clock advance, bank pin buffers, a repair on the legal placement, and the
   S2 select register copied for each channel.
+- ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
+  the main tree, or delayed, to balance their registers with the rest.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

@@ -81,10 +81,25 @@ second move. The partition's bank clock advance held at 1.037 to
 Open
 ----
 
-At the top the gated registers now arrive with the rest, but the spread of
-``clk_core`` is almost unchanged, because the earliest and latest
-registers are not below a gate. Setup before repair is 0.52 ns worse and
-TNS after repair is higher. The fast-corner hold endpoints before repair
+At the top the gated means now agree with the clock's, but the spread of
+``clk_core`` is almost unchanged. Timed again from t17b's database, 6,039
+of the 9,308 registers arrive between 5.2 and 5.4 ns, and the tails have
+two causes:
+
+::
+
+   4.508 ns  u_staging.buffer[109]_reg   gated_tree_177_1_26, _3_6, _root
+   4.561 ns  u_staging.buffer[226]_reg   gated_tree_179_1_24, _3_5, _4_2, _6_1, ...
+   6.337 ns  u_decoder.queue[44]_reg     clkbuf_leaf_13_clk_core_regs, then four
+                                         slew buffers in series on net19417
+   6.346 ns  u_decoder.pin_data[63]_reg  clkbuf_leaf_54_clk_core_regs, the same
+
+The late registers are not gated. They sit below a main tree net on which
+each of the four slew rounds put another buffer in series. The early ones
+are gated, and their paths skip the levels where a lone point keeps its
+place, so one gated tree spans several levels while its mean is near the
+clock's. Setup before repair is 0.52 ns worse and TNS after repair is
+higher. The fast-corner hold endpoints before repair
 rose from 5,845 to 6,301 although their TNS fell. The port register skew
 and the hold of the partition at sign-off were not checked, since neither
 level was routed or signed off. Faster diameter growth of the gated trees

@@ -50,6 +50,11 @@ p15c      ray_engine  cedbc72       placement     -0.364    -1.90      n/a   n/a
 p15c      ray_engine  cedbc72       clock tree    -0.288    -2.92      -0.08 n/a      n/a   46,845            70.4%
 p15d      ray_engine  ef0bfe0       placement     -0.294    -0.36      n/a   n/a      n/a   41,687            58.5%
 p15d      ray_engine  ef0bfe0       clock tree    -0.401    -2.38      -0.12 n/a      n/a   46,886            70.1%
+p16       ray_engine  031fd85       placement     -0.746    -20.86     n/a   n/a      n/a   41,458            58.1%
+p16       ray_engine  031fd85       clock tree    -0.676    -14.28     met   n/a      n/a   46,924            70.1%
+p16       ray_engine  031fd85       global route  -1.252    -7.64      -0.10 0        n/a   n/a               n/a
+p16       ray_engine  031fd85       routed, flow  -2.286    -60.38     -0.25 0        0     48,078            n/a
+p16       ray_engine  031fd85       routed, STA   -2.286    -60.38     -0.25 0        0     48,078            n/a
 p17a      ray_engine  031fd85       clock tree    -0.753    -12.77     met   n/a      n/a   46,752            69.9%
 p17b      ray_engine  031fd85       clock tree    -0.563    -10.93     met   n/a      n/a   46,756            69.9%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
@@ -84,6 +89,9 @@ t13       renderer    3018df3       routed, flow  -1.059    -28.97     -0.13 2  
 t13       renderer    3018df3       routed, STA   -1.059    -29.06     -0.13 2        0     71,995            n/a
 t13e      renderer    3018df3       ECO, flow     -1.123    -1.98      met   n/a      0     72,839            n/a
 t14p      renderer    2237e80       placement     -1.111    -2.35      n/a   n/a      n/a   63,892            35.1%
+t16       renderer    031fd85       placement     -0.178    -3.09      n/a   n/a      n/a   63,959            35.2%
+t16       renderer    031fd85       clock tree    -1.851    -67.54     -0.11 n/a      n/a   81,262            47.2%
+t16       renderer    031fd85       global route  -2.259    -43.52     -0.07 14,320   n/a   n/a               n/a
 t17a      renderer    031fd85       clock tree    -2.042    -109.7     met   n/a      n/a   80,803            46.9%
 t17b      renderer    031fd85       clock tree    -1.831    -96.79     met   n/a      n/a   80,706            46.9%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
@@ -108,6 +116,8 @@ Records
   partition of run p13 inside.
 - ``t12a-t12b-top-antenna-and-eco.rst``: antenna rounds with the router's
   overflow allowed, and the ECO stage, on t12's routed top (t12a to t12c).
+- ``p16-t16-make-signoff.rst``: the whole run on the RTL after freeze, the
+  partition routed and signed off, the top stopped in its detailed route.
 - ``p14-t13-make-signoff.rst``: both levels rebuilt and signed off by one
   ``make signoff`` from an empty build folder.
 - ``t13e-p14e-eco-on-path.rst``: the ECO stage on the way to the final

@@ -1,10 +1,11 @@
 Runs p16 and t16: ``make signoff`` on the RTL after freeze
 ==========================================================
 
-Runs p16 (partition) and t16 (top) are one ``make signoff THREADS=8``
-pinned to 8 cores, in a clean clone with an empty build folder, on the RTL
-of main with the three revisions made after freeze (header-wait bound, S0
-restructure, top boundary registers) and the partition's gated clock trees.
+Runs p16 (partition) and t16 (top) were one ``make signoff THREADS=8``
+pinned to 8 cores, in a clean worktree with an empty build folder, on the
+RTL of main with the three revisions made after freeze (header-wait bound,
+S0 restructure, top boundary registers) and the clock tree stage that
+rebuilds every gated clock tree (run p14c).
 It was started at cedbc72. The partition's route stage stopped on
 ``GRT-0232`` in the antenna repair:
 
@@ -29,7 +30,7 @@ overflow. The route stage now does exactly that (031fd85): the second
 repair is followed by a whole route, a sizing-only setup repair and an
 incremental route of the resized cells' nets.
 
-The run was started again in the same clone and build folder at 031fd85.
+The run was started again in the same worktree and build folder at 031fd85.
 Since a stage reruns when the content of its inputs changes, synthesis to
 the clock tree stage were kept from the first start and every later stage
 ran on the files of 031fd85.
@@ -98,3 +99,39 @@ are at -0.56 ns. Hold is worse than p14's, on scan paths between registers
 of the ray marcher's contexts, whose clocks come through the rebuilt gated
 trees. This was not traced further. The ECO stage, which repairs hold on
 the routed design, is not yet on the way to the final stage.
+
+Run t16: the top
+----------------
+
+The top's flow started on p16's views and was stopped in its detailed
+route, which was not converging in the time left: 169,102 router
+violations after the first pass and 96,762 after the second, where t13 had
+36,631 and 7,425. No final database, sign-off, views or own checks exist
+for it.
+
+============================== ==================================== ====================================
+Stage                          t13 (RTL of 3018df3)                 t16
+============================== ==================================== ====================================
+placement                      -0.101 ns (TNS -0.540), 63,595       -0.178 ns (TNS -3.09)
+                               instances
+clock tree                     -0.048 ns (TNS -0.053), 69,571       -1.851 ns (TNS -67.5, 213 endpoints),
+                               instances, 2,184 hold buffers        81,262 instances, 10,078 hold buffers
+global route, first pass       26.3% usage, 2 overflowing edges     33.4% usage, 14,320 overflowing edges
+global route, after repair     -0.095 ns (16)                       -2.259 ns (74)
+detailed route                 0 markers after 7 passes             96,762 markers after 2 passes, stopped
+============================== ==================================== ====================================
+
+Placement is close to t13's, so the brick fetch registers fixed below the
+staging gap (4d02828) took away the -1.111 ns of run t14p. The loss comes at
+the clock tree stage. Its gated trees, rebuilt below every clock gate as on
+the partition, put the top's ``clk_core`` registers between 4.443 and 6.349
+ns at the slow corner (mean 5.475 ns, against 4.607 ns in t13). Setup before
+repair read -3.851 ns and hold -1.641 ns on 2,499 endpoints, and hold repair
+then inserted 10,078 delay cells, which crowd the strip and account for
+the route's overflow. The worst setup path after repair runs from
+``u_packer.head_select[42]_reg`` (clock at 5.727 ns) through a hold delay
+cell on its shared segment to ``pix_data[14]_reg`` (clock at 4.918 ns).
+Balancing the gates against their clocks (runs p17a to t17b,
+runs/p17-t17-gated-tree-balance.rst) brought every top gate within 0.25 ns
+of its clock's mean but left the spread at 1.84 ns, which comes from the
+main tree's own slew rounds. That is the next change at the top.

@@ -10,34 +10,45 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![ray_engine after routing, run p14](runs/ray_engine_final.png)
+![ray_engine after routing, run p16](runs/ray_engine_final.png)
 
 ![renderer after routing, run t13](runs/renderer_final.png)
 
 The design is **not signed off**. The RTL was frozen at commit 3018df3 (RTL
-freeze in doc/specification.rst), and main now holds three RTL revisions
-made after it (RTL revisions in doc/implementation.rst) that have not yet
-been through a whole run, so the figures below are those of 3018df3, and the die is fixed at 6,028 x 1,890 um
-(11.393 mm2) with partitions of 1,472 x 1,281.42 um. Both levels were
-rebuilt on the frozen RTL from an empty build folder by one `make signoff`
-(runs p14 and t13, runs/p14-t13-make-signoff.rst), and each had a whole
-sign-off run, which ended in SIGNOFF OPEN: every check that fails stands in
-signoff/pending.
+freeze in doc/specification.rst), and the die is fixed at 6,028 x 1,890 um
+(11.393 mm2) with partitions of 1,472 x 1,281.42 um. Closure has since
+revised the RTL (RTL revisions in doc/implementation.rst): a bound on a
+waiting brick header, a shorter S0 stage, boundary registers at the top and
+a copy of the S2 select register for each bank channel. Each revision was
+reviewed against the requirements and the specification
+(doc/design_review.rst), and both benches pass with the cycle figures of
+the frozen RTL.
 
-The partition's run (p14) passes DRC with the kit's extra rules, LVS,
-antennas, IR drop, crossings, equivalence, the register comparison with the
-RTL, the gate-level bench and coverage, and fails setup (-2.417 ns, on the
-bank address paths), hold (-0.160 ns at the fast corner), bank pin slew and
-load, clock slew at the typical corner, scan-shift port skew and the
-mutation check (24 of 30).
+The latest whole run, `make signoff` at 031fd85 (runs p16 and t16,
+runs/p16-t16-make-signoff.rst), routed and signed off the partition on the
+revised RTL. Its sign-off ended in SIGNOFF OPEN. It passes DRC with the
+kit's extra rules, LVS, antennas, IR drop, crossings, equivalence, the
+register comparison with the RTL, the gate-level bench, coverage, the bench
+figures and the die area goal, and fails setup (-2.286 ns on 151 endpoints,
+on the S2 select register that drives both bank channels, against p14's
+-2.417 ns on 733), hold (-0.249 ns at the fast corner), the slew of two bank
+write enables, the load of five bank read-data pins, the skew of one port
+register below a clock gate, and the mutation check (25 of 30). The top of
+that run was stopped in its detailed route, which did not converge: the
+clock tree stage, which now rebuilds the tree below every clock gate, left
+the top's registers spread over 1.9 ns and hold repair inserted 10,078
+delay cells, which overflowed the global route. The top's latest routed
+and signed-off database is therefore still run t13, on the frozen RTL with
+the partition of run p14 (runs/p14-t13-make-signoff.rst). It fails setup
+(-1.059 ns), hold (-0.134 ns at the slow corner), the load of one staging
+buffer output and clock slew on 9 pins.
 
-The top's run (t13) passes DRC (the kit's main rules), LVS with the
-partition's own LVS result, antennas, IR drop, crossings, the register
-comparison, the gate-level bench and the mutation check (26 of 30), and
-fails setup (-1.059 ns, from `ray_data[160]_reg` to a partition input),
-hold (-0.134 ns at the slow corner on a pixel packer scan path, -0.090 ns
-at the fast corner at staging buffer inputs in `clk_mem`), the load of one
-staging buffer output and clock slew at the typical corner on 9 pins.
+Since p16, main holds changes that no whole run has measured yet: the S2
+select copies and placement timed with the bank clock advance (runs p15b
+and p15d: -0.079 ns and -0.294 ns at placement, against -0.746 ns in p16),
+and clock gates balanced against their clocks (runs p17b and t17b, clock
+tree stage only). The ECO stage, which would repair the routed design at
+every corner, is not yet on the way to the final stage.
 
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
@@ -59,47 +70,43 @@ GDS with the kit's deck (scripts/drc_partition_clip.py), and fails on a
 marker outside the partitions or one that the clip repeats. On t13's
 markers it passes: the one M5.d marker is not repeated.
 
-On run t12's routed top, the ECO stage followed by antenna rounds left
-setup at -0.304 ns with hold, loads and antennas met at sign-off (run t12c,
-runs/t12a-t12b-top-antenna-and-eco.rst). That stage is not yet on the top's
-way to the final stage, so t13 does not include it.
-
 Flat timing across the levels (scripts/flat_timing.tcl) misses setup by
 2.410 ns on the partitions' bank address paths and hold by up to 0.505 ns
 on top scan chain heads fed from `scan_in` ports, whose budget flat timing
 counts from an earlier reference register than the top's own run does
-(runs/p14-t13-make-signoff.rst). Every level is about three times its
-first placed-instance estimate; the specification now plans the sizes from
-runs p14 and t13 (Placed instances), and the die aspect of 3.19:1 misses
-the required 4:1 (signoff/pending).
+(run t13 with p14). Every level is about three times its first
+placed-instance estimate; the specification now plans the sizes from runs
+p14 and t13 (Placed instances), and the die aspect of 3.19:1 misses the
+required 4:1 (signoff/pending).
 
 ## Targets and results
 
-Figures from the runs named; runs p14 and t13 built the RTL of 3018df3 with
-the flow of 12b5006. The runs are listed in runs/index.rst.
+Figures from the runs named. Runs p14 and t13 built the RTL of 3018df3 with
+the flow of 12b5006; run p16 built the revised RTL with the flow of
+031fd85. The runs are listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p14 |
-| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p14 |
-| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p14 |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p14 |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.969 ns (maximum RC) | run p14 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.101 ns (maximum RC) | run t13 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.417 ns, hold -0.160 ns | run p14 |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.059 ns, hold -0.134 ns | run t13 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p16; `make cycles`, run c1 |
+| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p16 |
+| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p16 |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p16 |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.746 ns (maximum RC) | run p16 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.178 ns (maximum RC) | run t16 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.286 ns, hold -0.249 ns | run p16 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.059 ns, hold -0.134 ns | run t13 (t16 not routed) |
 | `clk_core` 117 MHz, flat across the levels | no violation | setup -2.410 ns, hold -0.505 ns (slow), -0.177 ns (fast) | scripts/flat_timing.tcl, run t13 with p14 |
 | Starting utilization, partition | 52% | 51.8% in the flow, 51.6% by scripts/check_requirements.py | run p14 |
 | Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12 (same floorplan as t13) |
 | Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t13 |
 | Channels between partitions | at most 40 um | 40 um | run t13, scripts/check_requirements.py |
-| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 45,446 | run p14 |
+| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 48,078 (p16, flow count); 45,446 (p14, scripts/check_requirements.py) | runs p16 and p14 |
 | Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 71,997 | run t13 |
 | Placed instances in all | estimate about 79,000, corrected plan 253,600 | 253,781 | run t13 with the partition of p14 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists and both GDS | scripts/check_requirements.py, runs p14 and t13 |
-| Line and branch coverage | 90% | top 99.63% lines, 98.66% branches; partition 99.42% lines, 97.77% branches | sign-off coverage check, runs t13 and p14 |
-| Mutants caught | 26 of 30 | 26 (top, run t13), 24 (partition, run p14) | sign-off mutants check, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.086% partition (p14), 0.082% top (t13), 0.168% summed on VSS | sign-off ir check, scripts/check_requirements.py |
+| Line and branch coverage | 90% | top 99.63% lines, 98.66% branches (t13); partition 98.42% lines, 96.43% branches (p16) | sign-off coverage check |
+| Mutants caught | 26 of 30 | 26 (top, run t13), 25 (partition, run p16) | sign-off mutants check, runs/mutants.rst |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.115% partition (p16), 0.082% top (t13) | sign-off ir check |
 
 ## Documents
 

@@ -17,11 +17,14 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 set_max_transition 1.0 [current_design]
 
 # hold margin of the flow
-# In run t13 the routed clock skew between gated subtrees of the pixel
-# packer came out 0.13 ns worse than the estimate that the route stage
-# repaired against, so clk_core hold is repaired with 0.15 ns more
-# uncertainty than sign-off uses.
-set_clock_uncertainty -hold 0.2 [get_clocks clk_core]
+# clk_core hold is repaired against sign-off's uncertainty. Run t13 missed
+# hold by up to 0.134 ns at the slow corner on pixel packer scan paths,
+# where the routed skew between gated subtrees came out worse than its
+# estimate. Held with 0.15 ns more on every clk_core register, the margin
+# took hold repair from 2,184 delay cells (t13) to 10,078 (t16), which
+# overflowed the global route, and on the pixel packer's registers alone
+# it still cost 2,097 cells there (run t18f). The routed misses are left to
+# repair after routing.
 
 # staging buffer hold
 # The write ports are held by delay cells from the hold repair (Staging

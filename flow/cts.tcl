@@ -320,6 +320,15 @@ proc centre {points} {
     [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double($count))}]]
 }
 
+# Sign-off holds clock pins to 150 ps of slew at the typical corner. In run
+# p14 the routed slew of 95 in 100 clock nets that crossed no bank was
+# within 1.16 times its placement estimate, so the stage holds the estimate
+# to 120 ps (clock slew, below). A level can set a limit of its own.
+if {![info exists cts_slew_limit]} {
+  set cts_slew_limit 0.12
+}
+set cts_slew_corner typ
+
 # gated trees
 # The tree builder clusters the sinks of a net only above 200 sinks, and
 # every gated net has fewer. Its trees below the clock gates are therefore
@@ -417,9 +426,44 @@ proc build_gated_tree {gate name} {
 
 set gated_tree_buffer sg13g2_buf_8
 set gated_tree_diameter_growth 2.0
-set gate_index 0
+
+# Which gates get their trees built again is a level setting
+# (gated_tree_scope): every gate (all), only a gate with a register over
+# the clock slew limit in the tree builder's tree (over_limit), or none.
+# The default is all.
+if {![info exists gated_tree_scope]} {
+  set gated_tree_scope all
+}
+if {$gated_tree_scope ni {all over_limit none}} {
+  error "gated_tree_scope is $gated_tree_scope, not all, over_limit or none"
+}
+proc gate_over_limit {gate} {
+  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
+  foreach iterm $sinks {
+    if {[load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
+      return 1
+    }
+  }
+  return 0
+}
+set rebuilt_gates {}
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $clock_gate_master} continue
+  if {[[$gate getMaster] getName] eq $clock_gate_master} {
+    lappend rebuilt_gates $gate
+  }
+}
+if {$gated_tree_scope eq "none"} {
+  set rebuilt_gates {}
+} elseif {$gated_tree_scope eq "over_limit"} {
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_propagated_clock [all_clocks]
+  update_timing
+  set rebuilt_gates [lmap gate $rebuilt_gates {expr {[gate_over_limit $gate] ? $gate : [continue]}}]
+}
+puts "gated trees: scope $gated_tree_scope, [llength $rebuilt_gates] gates to build again"
+set gate_index 0
+foreach gate $rebuilt_gates {
   lassign [build_gated_tree $gate gated_tree_[incr gate_index]] sinks removed levels
   puts "gated tree [$gate getName]: $sinks sinks, $levels levels, $removed tree buffers replaced"
 }
@@ -604,11 +648,27 @@ proc halfway {from to} {
   return {}
 }
 
+# Which loads the slew limit holds is a level setting (clock_slew_loads):
+# every load of a clock net (all), or only the registers' and macros'
+# clock pins (sinks), which are the pins that sign-off holds to its limit.
+if {![info exists clock_slew_loads]} {
+  set clock_slew_loads all
+}
+if {$clock_slew_loads ni {all sinks}} {
+  error "clock_slew_loads is $clock_slew_loads, not all or sinks"
+}
+proc slew_held {iterm} {
+  if {$::clock_slew_loads eq "all"} {
+    return 1
+  }
+  return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
 proc slow_clock_nets {} {
   set nets {}
   foreach net [clock_tree_nets] {
     foreach iterm [net_loads $net] {
-      if {[load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
+      if {[slew_held $iterm] && [load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
         lappend nets $net
         break
       }
@@ -644,14 +704,10 @@ proc repair_clock_slew {round} {
   return $added
 }
 
-# Sign-off holds clock pins to 150 ps of slew at the typical corner. In run
-# p14 the routed slew of 95 in 100 clock nets that crossed no bank was
-# within 1.16 times its placement estimate, so the stage holds the estimate
-# to 120 ps. These settings stay out of the backend settings, which are an
-# input of the placement stage as well.
-set cts_slew_limit 0.12
-set cts_slew_corner typ
-set clock_slew_rounds 4
+# The number of slew rounds is a level setting, 4 by default.
+if {![info exists clock_slew_rounds]} {
+  set clock_slew_rounds 4
+}
 
 proc repair_clock_slews {stage} {
   for {set round 1} {$round <= $::clock_slew_rounds} {incr round} {
@@ -671,7 +727,9 @@ repair_clock_slews tree
 # slew limit, and the buffers that the slew repair put in series then
 # delayed every register below it by up to 1.3 ns (run p17a).
 set gate_balance_tolerance 0.1
-set gate_balance_rounds 2
+if {![info exists gate_balance_rounds]} {
+  set gate_balance_rounds 2
+}
 set gate_entry_buffer sg13g2_buf_8
 # the entry buffer costs about one tree level and its buffered wire about
 # 0.5 ns per mm at the slow corner, and each ns of extra advance on the
@@ -886,7 +944,9 @@ proc delay_early_gates {} {
   update_timing
   puts "gate balance: [llength $early] early gates, [expr {$cells + [llength $early]}] delay cells"
 }
-delay_early_gates
+if {$gate_balance_rounds > 0} {
+  delay_early_gates
+}
 
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
@@ -1044,7 +1104,9 @@ proc check_clock_tree {file} {
     set from [driver_point $net]
     set slowest 0.0
     foreach iterm $loads {
-      set slowest [expr {max($slowest, [load_slew [iterm_pin $iterm] 1])}]
+      if {[slew_held $iterm]} {
+        set slowest [expr {max($slowest, [load_slew [iterm_pin $iterm] 1])}]
+      }
       if {$from ne "" && [crosses_macro $from [iterm_point $iterm]]} {
         lappend reasons "[[$iterm getInst] getName] across a macro"
       }
@@ -1060,8 +1122,8 @@ proc check_clock_tree {file} {
     }
   }
   set channel [open $file w]
-  puts $channel [format "clock nets %d, fanout limit %d, slew limit %.3f ns at the %s corner" \
-    [llength $nets] $::clock_fanout_limit $::cts_slew_limit $::cts_slew_corner]
+  puts $channel [format "clock nets %d, fanout limit %d, slew limit %.3f ns at the %s corner on %s loads" \
+    [llength $nets] $::clock_fanout_limit $::cts_slew_limit $::cts_slew_corner $::clock_slew_loads]
   puts $channel [format "worst slew %.3f ns on %s" {*}$worst]
   foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means

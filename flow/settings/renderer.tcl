@@ -50,3 +50,20 @@ set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 37.8
 set strap_origin $die_margin
+
+# clock tree
+# The tree builder's own trees below the clock gates are kept at the top,
+# with no gate moved or delayed after them. Rebuilt as in the partition,
+# the gated trees spread the top's registers over 1.9 ns (run t16).
+# Only the registers' and macros' clock pins are held to a slew limit, and
+# the limit is sign-off's own 150 ps on the placement estimate, since in
+# run t13 the estimate of long main tree nets was up to 2.5 times their
+# routed slew. The slew rounds are left out. Their buffers went in series
+# on long gated-tree wires and delayed those registers by up to 0.43 ns
+# (runs t18c to t18e), while without them every register's estimated
+# slew stayed within 141 ps (run t18f).
+set gated_tree_scope none
+set gate_balance_rounds 0
+set clock_slew_loads sinks
+set cts_slew_limit 0.15
+set clock_slew_rounds 0

@@ -325,6 +325,21 @@ times the estimate. The nets over a limit are listed in
 ``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
 register clock arrival at the slow corner for each clock.
 
+The top keeps the tree builder's own gated trees, moves and delays no gate,
+and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
+estimate, held at the registers' and macros' clock pins only. The reasons
+come from the top's own runs. Rebuilt as in the partition, its gated trees
+spread the registers from 4.44 to 6.35 ns (run t16). The estimate of its
+long main tree nets was up to 2.5 times their routed slew in run t13, and
+held to 120 ps it made the slew rounds put up to four buffers in series on
+long gated-tree wires, which delayed those registers by up to 0.43 ns
+(runs t18c to t18e). With these settings the registers of run t18f arrive
+between 4.41 and 5.17 ns, the worst estimated register slew is 141 ps, and
+setup after repair is -0.765 ns against t16's -1.851 ns. The settings are
+level settings (``gated_tree_scope``, ``gate_balance_rounds``,
+``clock_slew_loads``, ``cts_slew_limit`` and ``clock_slew_rounds``), with
+the partition's values as defaults.
+
 ``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
 the write ports of both staging buffers, the write pointer and word counter,
 the output side of the miss report FIFO and scan chain 7. Its sinks lie in

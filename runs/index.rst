@@ -94,6 +94,9 @@ t16       renderer    031fd85       clock tree    -1.851    -67.54     -0.11 n/a
 t16       renderer    031fd85       global route  -2.259    -43.52     -0.07 14,320   n/a   n/a               n/a
 t17a      renderer    031fd85       clock tree    -2.042    -109.7     met   n/a      n/a   80,803            46.9%
 t17b      renderer    031fd85       clock tree    -1.831    -96.79     met   n/a      n/a   80,706            46.9%
+t18d      renderer    031fd85       clock tree    -0.572    -3.08      met   n/a      n/a   77,596            43.9%
+t18e      renderer    031fd85       clock tree    -0.567    -4.43      met   n/a      n/a   72,839            41.6%
+t18f      renderer    031fd85       clock tree    -0.765    -7.07      met   n/a      n/a   72,414            41.0%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -140,6 +143,9 @@ Records
   S2 select register copied for each channel.
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
+- ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
+  gated-tree rebuild and slew rounds, and the top's hold margin as the
+  cause of t16's hold cells.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -188,6 +194,10 @@ advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a
 to p15d time them with it from global placement on. The clock tree rows of
 p15b and p15c come from the stage's reports, since the stage stopped at its
 clock check on two gated nets over the slew limit and wrote no database.
+
+Runs t18d to t18f ran the clock tree stage of the top's settings on
+t16's placed database with the stage of 20c0a29 and the constraint changes
+given in their record, so their commit is that of the placement.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

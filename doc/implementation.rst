@@ -1,63 +1,166 @@
 Implementation
 ==============
 
-The floorplan follows the data flow. Commands enter at the west end of the
-die, where the command decoder and ray setup sit, and rays travel east along
-a north strip to the four engines. Bricks enter at the middle of the north
-edge, pass through the two staging buffers and are broadcast along the same
-strip. Hit records return along the strip to hit gather, shading and the
-pixel packer at the centre, and pixels leave through the south edge in the
-channel between ``engine_1`` and ``engine_2``. Fill and ray dispatch have one
-register stage above each partition, and hit records return the same way, so
-the outer engines see the same number of cycles as the inner ones.
+The renderer is built in two levels. The partition ``ray_engine`` is
+hardened once and placed four times along the south edge of the die, as
+``engine_0`` to ``engine_3`` from west to east. The top level ``renderer``
+fills a north strip above the partitions with its own logic and the two
+staging buffers. Commands enter on the west edge, bricks and both clocks in
+the middle of the north edge between the staging buffers, and pixels leave
+on the south edge in the channel between ``engine_1`` and ``engine_2``.
+Every partition port lies on the partition's north edge, so rays, fill data
+and hit records pass between the strip and a partition through that edge
+alone. Fill and ray dispatch have one register stage above each partition,
+and hit records return the same way, so the outer engines see the same
+number of cycles as the inner ones.
 
-The sizes and budgets below were derived from the macro views and the cell
-library before the first synthesis. The figures measured since then, which
-differ widely from them, are given at the end under Measured sizes.
+Positions, pins, the power grid and the clock trees below are read from the
+databases of the latest whole run, ``make signoff`` at 031fd85. Run p16 is
+its partition, routed and signed off. Run t16 is its top, which stopped in
+its detailed route, so the top's figures are those of its placement, clock
+tree and global route. The floorplan, pin and power grid scripts of both
+levels are unchanged on main since that run. A figure from any other run
+names that run, and every run is listed in the Runs document.
 
 Top level
 ---------
 
-The die was planned at about 5,340 x 1,370 um, and was fixed at RTL freeze
-at 6,028 x 1,890 um (RTL freeze in the Specification). In the plan the four
-partitions of 1,300 um and the three channels of 40 um between them take
-4 x 1,300 + 3 x 40 = 5,320 um, and 10 um is left at each end. The height is
-the partition's 1,080 um, the north strip's 280 um and a 10 um gap between
-them (1,080 + 280 + 10 = 1,370). The aspect ratio is 5,340 / 1,370 = 3.9.
+Outline
+~~~~~~~
 
-The strip was first given 280 um, set by the staging buffer (219.77 um), its
-10 um halo and a logic band of about 50 um for the buses past the buffers.
-At the measured size of the top's logic (Measured sizes below) that strip was
-77.5% full after repair, and its long wires missed timing by several
-nanoseconds. The floorplan stage now derives the strip from the top's cell
-area, with scan flops and tie cells counted as in the partition:
+The die is 6,028 x 1,890 um (11.393 mm2) and was fixed at RTL freeze (RTL
+freeze in the Specification). Its width is set by the partitions. Four
+partitions of 1,472 um with a channel of 40 um between each pair and a
+margin of 10 um at each end give 2 x 10 + 4 x 1,472 + 3 x 40 = 6,028 um.
+The partition pitch of 1,512 um is exactly 20 pitches of the TopMetal1
+supply straps (75.6 um), so every partition falls on the top's strap grid
+(Power grid). Its height is the partition's 1,281.42 um and the north
+strip's 608.58 um.
 
-   strip height = 10 um + (cell area / strip utilization + 2 x (buffer width + 20 um) x (buffer height + 10 um)) / die width
+Partitions and staging buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The second term is the area that the two buffers and their halos take from
-the strip's rows. The strip carries every bus between the partitions along
-its length, so its size is set by the demand on its horizontal layers
-(Metal3 and Metal5) and not by its cells. At 52%, as in the partition, run
-t6 gave a strip of 382 um, the demand was 89% of the horizontal capacity,
-and global routing did not converge. At 40% (run t7, 473 um) 15 passes
-left 14,894 overflowing edges, most of them in the band below the east
-staging buffer, where the buffer leaves only Metal5 over half the strip's
-height, and half of them as strip nets that the router had sent across
-``engine_2``. The strip is therefore sized at 30% starting utilization.
-With the 985,100 um2 of cells of run t8 this gives a strip of 609 um and
-a die of 6,028 x 1,890 um (aspect 3.19). That outline routed (run t9).
+The floorplan stage places the partitions and the staging buffers at fixed
+locations (run t16):
 
-Each engine has 335 signal ports besides its clock, reset and scan ports,
-and 67 of them (fill data, valid, header and abort) can be shared by all
-four.
+=========================== ======================= ======================= ===========
+Instance                    x (um)                  y (um)                  Orientation
+=========================== ======================= ======================= ===========
+``engine_0``                10.00 to 1,482.00       0 to 1,281.42           R0
+``engine_1``                1,522.00 to 2,994.00    0 to 1,281.42           R0
+``engine_2``                3,034.00 to 4,506.00    0 to 1,281.42           R0
+``engine_3``                4,546.00 to 6,018.00    0 to 1,281.42           R0
+west staging buffer         1,522.08 to 2,207.57    1,670.23 to 1,890.00    R0
+(``u_staging.g_ram[0]``)
+east staging buffer         3,034.08 to 3,719.57    1,670.23 to 1,890.00    R0
+(``u_staging.g_ram[1]``)
+=========================== ======================= ======================= ===========
+
+The staging buffers (RM_IHPSG13_2P_512x32, 685.49 x 219.77 um) touch the
+north edge and stand above the bank columns of ``engine_1`` and
+``engine_2``, so no partition's port column lies under a macro. Their
+signal pins are on their south edge (y = 1,670.36 um). Every macro and
+partition has a halo of 10 um in which no row is kept.
+
+North strip
+~~~~~~~~~~~
+
+The strip carries every bus between the partitions along its length, so
+its height is set by the demand on its horizontal layers (Metal3 and
+Metal5) rather than by its cells. The floorplan stage derives it from the
+top's cell area, with every flop counted as its scan version and every tied
+pin as a tie cell:
+
+   strip height = 10 um + (cell area / 0.30 + 2 x (685.49 um + 20 um) x (219.77 um + 10 um)) / 6,028 um
+
+The second term is the area that the two staging buffers and their halos
+take from the strip's rows, 324,200 um2. The starting utilization of 30%
+comes from the top's routing runs. At 52% (run t6, strip of 382 um) global
+routing needed 89% of the strip's horizontal capacity and did not converge.
+At 40% (run t7, 473 um) 15 passes left 14,894 overflowing edges, most of
+them in the band below the east staging buffer and half of them on strip
+nets that the router had sent across ``engine_2``. With the 985,100 um2 of
+cells of run t8, 30% gave a die of 6,028 x 1,890 um, the height rounded up
+to whole rows of 3.78 um. That outline routed in run t9 and is the one
+fixed at RTL freeze.
+
+The stage still prints the outline that the formula gives and then uses
+the fixed one. With the 1,005,147 um2 of run t16 the formula asks for a
+die height of 1,901.34 um, and the fixed strip starts at 30.7% (1,005,089
+um2 of cells over 3,274,896 um2 of rows after global placement, against
+30.1% in run t13).
+
+The strip's rows start at y = 1,292.76 um, the first row above the
+partitions' halo. In run t16 they are arranged as follows:
+
+========================== ======================= ======= ====================================
+Band                       y (um)                  Rows    x (um)
+========================== ======================= ======= ====================================
+below the buffers' halos   1,292.76 to 1,659.42    97      0 to 6,027.84
+beside the buffers         1,659.42 to 1,890.00    61      0 to 1,512.00, 2,217.60 to 3,024.00
+                                                           and 3,729.60 to 6,027.84
+========================== ======================= ======= ====================================
+
+The rows that fall in the channels between the partitions below the strip
+are removed, since what is left of them beside the halos is 20 um wide,
+less than the strap pitch, and rails there would meet only one of the two
+supplies. The channels carry wires
+only. Each holds one VDD strap of the top's grid, and the channel between
+``engine_1`` and ``engine_2`` also holds the pixel pins.
+
+Timing-driven global placement is off at the top, because its trial
+buffering of every long strip net ran for over 15 minutes without
+finishing. Routability-driven placement is on. The placer is therefore
+free to spread each unit along the strip, and in run t16 the units' registers
+lie as follows:
+
+==================== ========== =========================== ==================
+Unit                 Registers  x, median and middle 80%     y, median (um)
+                                (um)
+==================== ========== =========================== ==================
+command decoder      145        547 (490 to 2,534)          1,414
+shading              1,880      1,200 (693 to 2,499)        1,554
+staging FIFO         506        2,327 (1,734 to 3,691)      1,648
+hit gather           350        2,969 (1,371 to 5,929)      1,308
+pixel packer         2,324      3,517 (2,792 to 4,096)      1,569
+ray dispatch         440        3,731 (2,540 to 4,608)      1,372
+ray setup            1,717      4,449 (2,912 to 4,975)      1,652
+==================== ========== =========================== ==================
+
+Pins
+~~~~
+
+The top's 241 signal pins are placed in groups on three edges. The east
+edge has none. Each port's position is listed under Pins in the
+Integration notes.
+
+====== ====================================== ======== ====== ============================ ============
+Edge   Ports                                  Layer    Pins   Span (run t16)               Spacing
+====== ====================================== ======== ====== ============================ ============
+north  fill, miss reports, clocks, resets     Metal4   91     x 2,221.92 to 3,019.68 um    about 8.8 um
+south  pixels                                 Metal4   34     x 2,996.64 to 3,031.68 um    about 1.06 um
+west   commands, scan                         Metal3   116    y 1,294.02 to 1,877.40 um    about 5.0 um
+====== ====================================== ======== ====== ============================ ============
+
+The north pins lie between the halos of the two staging buffers, and the
+middle of the die (x = 3,014 um) falls in the channel between ``engine_1``
+and ``engine_2``, so the clock entry, the fill bus and the pixel bus share
+one line. The pixel pins take the channel less 2 um at each side, 36 um for
+34 pins, and each is rounded to a Metal4 track (0.48 um), so neighbours
+stand 0.96 or 1.44 um apart. The command and scan pins lie on the west
+edge above ``engine_0``.
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
 
 The last register before every partition input and the first register
-after every partition output are placed in the floorplan stage, in the
-strip's rows above the partition's pin, and fixed there. Each is found from
-the pin's net, as the driver of an input or a load of an output. The
+after every partition output are placed by the floorplan stage in the
+strip's rows just above the partition's pin, and fixed there. Each is found
+from the pin's net, as the driver of an input or a load of an output. The
 handshake registers (``u_gather.stage_valid``, ``u_miss.stage_valid`` and
 ``engine_reset_q``), which reach their pins through one gate, are found by
-name, and the floorplan stage stops if any other pin is reached through
+name. The outputs ``ray_ready``, ``hit_valid`` and ``fill_miss_valid`` feed
+those same registers. The stage stops if any other pin is reached through
 logic. That makes 333 registers for each partition:
 
 ==================================================== =========
@@ -72,93 +175,217 @@ Pins                                                 Registers
 ``hit_ready``, ``fill_miss_ready``, ``rst_core_n``   3
 ==================================================== =========
 
-At 16.8 um for an sg13g2_sdfrbpq_1 they take 5,600 um of row, and the pins
-span 645 um of the partition's north edge, so at least nine rows (34 um)
-are needed. Each register takes the free place nearest its pin, nearest
-row first, within 60 um of the partition's edge, and the first row lies
-above the 10 um halo. Each keeps room for the widest drive strength of its
-master, because placement repair resizes fixed cells in place. Because the scan stage recreates every flop that it
-swaps for its scan twin without a location, these flops are swapped in the
-floorplan stage. The read data registers of both staging buffers are placed
-below their ``B_DOUT`` pins in the same way (Staging buffer hold).
+Each register takes the free place nearest its pin within 60 um of the
+partition's edge, nearest row first, and keeps room for the widest drive
+strength of its master, because placement repair resizes fixed cells in
+place. At 17.28 um for an sg13g2_sdfrbpq_2 the 333 registers need 5,754 um
+of row above the 665 um of pins, so at least nine rows (34 um). In run t16
+they lie at most 27.9 um along from their pins and in rows up to 41.6 um
+above the partition's edge.
 
-=================== ===================== ==================== ===========================
-Object              x (um)                y (um)               Orientation
-=================== ===================== ==================== ===========================
-``engine_0``        10 to 1,310           0 to 1,080           R0
-``engine_1``        1,350 to 2,650        0 to 1,080           R0
-``engine_2``        2,690 to 3,990        0 to 1,080           R0
-``engine_3``        4,030 to 5,330        0 to 1,080           R0
-west staging buffer 1,350 to 2,035        1,150 to 1,370       R0, pins facing south
-east staging buffer 2,690 to 3,375        1,150 to 1,370       R0, pins facing south
-=================== ===================== ==================== ===========================
+The read data of each staging buffer leave it on one register for each
+``B_DOUT`` pin, and those 32 registers are fixed in the rows below the
+buffer's halo in the same way (run t16: at most 0.2 um along and 4.6 um
+below the halo), so that each pin drives a short wire (Staging buffer
+hold). The send valid register of brick fetch for each engine feeds only
+that engine's fill stage, and global placement had drawn it to the engine
+and left the long wire behind the fetch logic (-1.111 ns at placement in
+run t14p). The four are fixed below the gap between the staging buffers
+(run t16: 15.9 um below the buffers' halo).
 
-The staging buffers stand above the bank columns of ``engine_1`` and
-``engine_2``, so that no partition's port column lies under a macro. The fill
-bus comes down from the north edge between them. The middle of the die
-(x = 2,670) falls in the channel between ``engine_1`` and ``engine_2``, so
-the clock entry, the centre units and the pixel bus share one line. The 34
-pixel pins in that 40 um channel need a pin about every 1.2 um.
+The scan stage recreates every flop that it swaps for its scan twin, and
+the new flop has no location. The floorplan stage therefore swaps the flops
+that it places itself, with the scan enable connected, so that the scan
+stage passes over them.
 
 Partition
 ---------
 
-The partition's height follows from the top (1,370 - 280 - 10 = 1,080 um).
-The four banks of 784.48 x 191.34 um stand at the west edge in two facing
-pairs. Bank 0 and bank 1 face channel A, bank 2 and bank 3 face channel B,
-and bank 1 and bank 2 stand back to back. The banks' wells reach their
-edges, so banks 1 and 2 stand at least 1.8 um apart (NW.b1, PWell width
-between NWells of different nets), which with the rows' snapping is
-5.22 um. The banks take 4 x 191.34 = 765.36
-um of the height, the two channels 2 x 140 = 280 um, and the remaining 34.64
-um is split between the north and south ends for the outer halos.
+Outline and banks
+~~~~~~~~~~~~~~~~~
 
-======= =========== ===================== ===================================
-Bank    Orientation y (um)                Pins face
-======= =========== ===================== ===================================
-bank 0  R0          871.34 to 1,062.68    south, channel A
-bank 1  MX          540.00 to 731.34      north, channel A
-bank 2  R0          348.66 to 540.00      south, channel B
-bank 3  MX          17.32 to 208.66       north, channel B
-======= =========== ===================== ===================================
+The partition is 1,472 x 1,281.42 um and was fixed at RTL freeze. Its core
+runs from (5.28, 7.56) to (1,466.88, 1,273.86) um and holds 335 rows. The
+floorplan stage sizes an outline from the synthesized cell area, with scan
+flops and tie cells counted as they will stand after global placement:
 
-The banks lie at x = 0 to 784.48. The macro pins are on Metal2 along one long
-edge, so mirrored pairs bring the pins of two banks onto one channel. Bank
-``x[0] + 2 y[0]`` holds one parity of voxel columns, so channel A carries
-both x parities of one y parity and channel B those of the other. Each x lerp
-therefore takes both of its inputs from one channel, and the y lerps join the
-two channels' results at mid-height (y = 540) in the logic column.
+   core area = cell area / 0.52 + (784.48 + 10 + 0.48) um x (4 x 191.34 + 4 x 10 + 4 x 3.78) um
 
-Each channel holds its two banks' address, write and capture registers and
-the z-pair select, with a copy of the select register of its own (the
-select bits would otherwise be wired to both channels around the banks). That is 280 flip-flops (64 capture, 64 write data, 9
-address and 3 control bits for each bank) at 63.5 um2 as scan flops, 414 tie
-cells at 7.3 um2, and about 4,100 um2 of select logic, some 25,000 um2 in the
-94,100 um2 between the halos (120 x 784.48). The rest is left for hold delay
-cells, if they are used, and for the wiring from the pin rows. Over the banks
-only Metal5 is free, and it runs east-west, so each channel reaches the logic
-column along its length.
+The second term is the area that the banks and their halos take from the
+rows, with one more row lost at each halo edge. The core has the aspect
+1,300:1,080, the die width is rounded to whole strap pitches less one
+channel (20 x 75.6 - 40 = 1,472 um), and the height then gives 52%
+starting utilization. With the 621,403 um2 of cells of the frozen RTL (run
+p14) that gives exactly 1,472 x 1,281.42 um, the outline fixed at RTL
+freeze. With the
+635,856 um2 of run p16 the stage asks for 1,547.60 x 1,236.06 um and uses
+the fixed outline, which starts at 53.1% (635,827 um2 over 1,198,422 um2
+of rows, against 51.8% in run p14). Starting utilization is the
+standard-cell area after global placement, before timing repair and the
+clock tree, over the rows outside the macros and their halos.
 
-The logic column east of the banks is about 500 um wide (1,300 - 784.48 - 10
-for the halo = 505.5). It holds the port registers at the north, the marcher
-and brick tags, and the interpolator, threshold detector and gradient unit
-at mid-height between the channels. All 347 partition ports sit on the north
-edge above it, about one every 1.46 um.
+The four banks (RM_IHPSG13_1P_512x64, 784.48 x 191.34 um) stand at the west
+edge of the core, one above the other, in two facing pairs (run p16):
 
-Starting utilization is the standard-cell area after global placement, with
-scan flops and before timing repair and the clock tree, over the core area
-outside the macros and their 10 um halos. Its target is 52%. The banks with
-their halos block 794.48 x 825.36 = 655,700 um2 of the 1,300 x 1,080 =
-1,404,000 um2, which leaves 748,300 um2 and room for 389,100 um2 of cells at
-52%. With some 14,300 instances at global placement this is about 27 um2 an
-instance. The first synthesis replaces this figure, and only the logic column
-width moves with it:
+======= =========== ======================= ===================== ===========================
+Bank    Orientation x (um)                  y (um)                Pins face
+======= =========== ======================= ===================== ===========================
+bank 0  R0          5.70 to 790.18          1,081.08 to 1,272.42  south, channel A
+bank 1  MX          5.70 to 790.18          638.82 to 830.16      north, channel A
+bank 2  R0          5.70 to 790.18          442.26 to 633.60      south, channel B
+bank 3  MX          5.70 to 790.18          7.56 to 198.90        north, channel B
+======= =========== ======================= ===================== ===========================
 
-   width = (cell area / 0.52 - 202,300 um2) / 1,080 um
+The macro's signal pins lie on Metal2 along one long edge, so the mirrored
+pairs bring the pins of two banks onto one channel. Bank ``x[0] + 2 y[0]``
+holds one parity of voxel columns, so channel A carries both x parities of
+one y parity and channel B those of the other. Each x lerp therefore takes
+both of its inputs from one channel, and the y lerps join the two
+channels' results in the logic column.
 
-where 202,300 um2 is the free area of the bank column (794.48 x 254.64). Each
-micron of logic column adds four to the die width, so the outline had to be
-settled before RTL freeze. The partition was fixed at 1,472 x 1,281.42 um.
+Banks 1 and 2 stand back to back. The banks' wells reach their edges, so
+the two must stand at least 1.8 um apart (NW.b1, PWell width between NWells
+of different nets), which the rows' grid makes 5.22 um.
+
+Channels and logic column
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two channels share what the banks leave of the core height,
+(1,266.30 - 4 x 191.34) / 2 = 250.47 um each before the banks snap to rows.
+As built (run p16):
+
+============ ==================== =========== ==================== ======
+Channel      Between banks (um)   Height      Rows (um)            Rows
+============ ==================== =========== ==================== ======
+A            830.16 to 1,081.08   250.92 um   842.94 to 1,069.74   60
+B            198.90 to 442.26     243.36 um   211.68 to 430.92     58
+============ ==================== =========== ==================== ======
+
+The channel rows run the full core width. Each channel holds its two
+banks' address, write and capture registers and the z-pair select, and on
+main a copy of the select register of its own (RTL revisions). Over the
+banks only Metal5 is free, and it runs east-west, so each channel reaches
+the logic column along its length.
+
+The logic column lies east of the banks' halo. Its rows run from x =
+800.64 to 1,466.88 um (666.24 um) over the full height, 217 rows beside the
+banks as well as the channels' rows. Global placement puts the units'
+registers as follows (run p16). Only the channels have rows west of x =
+800 um.
+
+========================= ========== ==================== =========================
+Registers                 Count      x, median (um)       y, median and middle
+                                                          80% (um)
+========================= ========== ==================== =========================
+brick cache words         768        415                  in the channels
+brick cache capture       257        330                  in the channels
+straddle hold             32         347                  in the channels
+ray ports (``ray_data``)  162        1,099                1,236 (1,187 to 1,266)
+hit ports (``hit_data``)  81         1,381                1,240 (1,142 to 1,266)
+gradient unit             290        1,351                1,104 (987 to 1,202)
+ray marcher               2,275      1,020                911 (140 to 1,115)
+threshold detector        1,050      1,123                552 (382 to 820)
+trilinear interpolator    98         583                  291 (64 to 359)
+========================= ========== ==================== =========================
+
+Pins
+~~~~
+
+The partition has 347 ports, all on the north edge above the logic column
+on Metal4, in groups from west to east (run p16). Within a group the pins
+stand 1.92 um apart (four Metal4 tracks), at times 1.44 um where rounding
+to the track falls short, and a gap of four tracks separates the groups.
+
+========================= ======= ==========================
+Group                     Pins    x (um)
+========================= ======= ==========================
+fill and miss reports     88      800.64 to 966.24
+rays                      164     970.08 to 1,279.68
+``clk_core``,             2       1,283.52, 1,285.44
+``rst_core_n``
+hits                      83      1,289.28 to 1,444.80
+scan                      10      1,448.64 to 1,465.92
+========================= ======= ==========================
+
+Of the 335 signal ports besides the clock, reset and scan ports, 67 (fill
+data, valid, header and abort) could be shared by all four partitions. At
+the top each partition's ports have registers of their own (Boundary
+registers).
+
+Routing layers
+--------------
+
+============== ======================= =============================== ================================
+Level          Signal and clock        Pins                            Other layers
+============== ======================= =============================== ================================
+``ray_engine`` Metal2 to Metal5        Metal4, north edge              TopMetal1 supply straps only
+``renderer``   Metal2 to TopMetal1     Metal4 north and south,         TopMetal2 left to chip power
+                                       Metal3 west
+============== ======================= =============================== ================================
+
+Metal1, Metal3 and Metal5 run east-west, Metal2, Metal4 and TopMetal1
+north-south. The kit's own tracks miss the cell pins, so the floorplan
+stage lays Metal1 to Metal5 on the cell grid, 0.48 um apart along x and
+0.42 um along y from the origin, TopMetal1 on 2.28 um from 1.46 um and
+TopMetal2 on 4.0 um from 2.0 um. The partition's abstract leaves TopMetal1
+unobstructed, so the top's straps can run over the partitions and join
+theirs (Power grid).
+
+Global routing takes a share of each layer's capacity off, most from the
+lower layers, which carry most of the pin access:
+
+============== ======== ======== ======== ======== ==========
+Level          Metal2   Metal3   Metal4   Metal5   TopMetal1
+============== ======== ======== ======== ======== ==========
+``ray_engine`` 0.65     0.5      0.15     0.15     not used
+``renderer``   0.5      0.3      0.1      0.1      0.1
+============== ======== ======== ======== ======== ==========
+
+Power grid
+----------
+
+Each level has one supply pair (``VDD``, ``VSS``). The SRAMs' supply pins
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright Metal4 shapes and are
+connected to ``VDD`` and ``VSS``. The grid of both levels is built from
+the same three kinds of shape (runs p16 and t16):
+
+============== ================= ======== ============== ==========================================
+Level          Layer             Width    Pitch          Shapes
+============== ================= ======== ============== ==========================================
+``ray_engine`` Metal1 rails      0.44 um  every row      on the cell rows
+``ray_engine`` Metal5 straps     2.0 um   37.8 um        5 ``VDD`` and 5 ``VSS`` across each bank,
+                                                         x = 9.96 to 785.92 um
+``ray_engine`` TopMetal1 straps  2.2 um   75.6 um        20 ``VSS`` from x = 13.6 um and 19 ``VDD``
+                                                         from x = 51.4 um, full height
+``renderer``   Metal1 rails      0.44 um  every row      on the strip's rows
+``renderer``   Metal5 straps     2.0 um   37.8 um        6 ``VDD`` and 6 ``VSS`` across each
+                                                         staging buffer
+``renderer``   TopMetal1 straps  2.2 um   75.6 um        80 ``VSS`` from x = 23.6 um and 79 ``VDD``
+                                                         from x = 61.4 um, full height
+============== ================= ======== ============== ==========================================
+
+The pitch is that of one net, and ``VDD`` and ``VSS`` straps alternate
+37.8 um apart on TopMetal1 and 18.9 um apart on Metal5. The rails join the
+TopMetal1 straps through via stacks at every crossing. The Metal5 straps
+cross the SRAMs' Metal4 supply pins and join both those pins and the
+TopMetal1 straps above them.
+
+The partition's TopMetal1 straps are its supply pins. They run from its
+south to its north edge, and its abstract carries them as pins with no
+TopMetal1 obstruction. The top's grid is built with the same width, pitch
+and offset counted from ``engine_0``'s origin (x = 10 um), so its straps
+fall on the partitions' own. The power grid stage draws a TopMetal1 strap
+over each partition supply pin for the full height of the die, and its own
+straps in the strip run from y = 1,284.70 um to the north edge, so every
+TopMetal1 strap of the die reaches from the strip across the partitions.
+Of the 79 ``VDD`` straps, 76 lie over the partitions and three in the
+channels (x = 1,497.8, 3,009.8 and 4,521.8 um), which reach the south
+edge on the top's grid alone. TopMetal2 belongs to chip power and is not
+drawn.
+
+The static IR-drop limit is shared as 2% inside a partition and 1% in the
+top (Power in the Integration notes). Sign-off measured 0.115% in the
+partition (run p16) and 0.082% in the top (run t13).
 
 Bank hold
 ---------
@@ -402,26 +629,6 @@ engines                              register stage
 
 The bisection loop cannot be pipelined further, because each midpoint
 depends on the previous compare.
-
-Layers and power grid
----------------------
-
-============== =============== ===================================================================
-Level          Signal layers   Power grid
-============== =============== ===================================================================
-``ray_engine`` Metal1 to       Metal1 rails on the cell rows, Metal5 straps east-west that cross
-               Metal5          and connect the banks' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-                               ``VSS!``), TopMetal1 straps north-south that are the partition's
-                               supply pins
-``renderer``   Metal1 to       Metal1 rails and Metal5 straps in the strip, the latter across the
-               TopMetal1       staging buffers' Metal4 supply pins, and TopMetal1 straps
-                               north-south on the partitions' pitch and offset, each running the
-                               full height of the die
-============== =============== ===================================================================
-
-TopMetal2 belongs to chip power and is not drawn. The strap pitch and width
-are set in the power grid stage to keep each level within its share of the
-IR-drop limit, given in the Integration notes under Power.
 
 Antennas
 --------

@@ -387,170 +387,157 @@ The static IR-drop limit is shared as 2% inside a partition and 1% in the
 top (Power in the Integration notes). Sign-off measured 0.115% in the
 partition (run p16) and 0.082% in the top (run t13).
 
-Bank hold
----------
-
-At the slow corner the bank inputs need about 0.9 ns of hold on ``A_ADDR``
-and 1.0 ns on ``A_DIN``, more with a slow clock edge, and about 0.4 ns at
-the fast corner. The address setup is negative (-0.74 ns). Of
-the pins of a bank, 76 are timed (``A_ADDR`` 9, ``A_DIN`` 64, ``A_MEN``,
-``A_WEN``, ``A_REN``), which makes 304 per engine. The tied pins carry no
-timing. Two fixes are possible:
-
-- delay cells at the inputs, one or two each, which makes 300 to 600 cells
-  and 4,900 to 9,800 um2 per engine at 16.3 um2 for sg13g2_dlygate4sd3_1
-- the banks clocked about 1.0 ns early from the partition's tree
-
-Early clocking is used. It costs few instances and gives the read path the
-same 1.0 ns. The S0 path from the bank-cycle grant to the address pins loses
-1.0 ns, but because the address setup is negative it keeps nearly the time
-of a path ending at a flip-flop. The write data path loses the same and runs
-from a register straight to the pins.
-
-The clock tree stage takes the banks' clock pins off the tree before it is
-built and gives them a branch of their own from the clock port, with a root
-buffer beside the port and a leaf buffer beside each bank. Delay cells ahead
-of each leaf buffer then trim every bank to 1.0 ns ahead of the mean arrival
-at the partition's registers at the slow corner, within 0.1 ns. The offset
-shrinks with the tree delays at the fast corner (about 0.43 ns), so hold at
-the bank inputs is checked at both corners.
-
-Before the tree exists, the flow constraints give the bank clock pins the
-same advance as an ideal clock latency, read from the clock tree stage's
-own setting, so that global placement and the placement stage's repair
-time S0 against the time that it will have. The latency is removed when
-the constraints are read on a built tree, since a pin latency would replace
-the propagated arrival. The fast corner's advance is not known before the
-tree, so the slow corner's is used at both corners up to then. Without the
-advance, placement stopped at zero slack at the bank pins with S0 paths of
-up to 8.76 ns from the clock edge, -0.986 ns once the advance was applied
-(run p15s).
-
-The capture and straddle-hold registers of each bank have their own clock
-gates. With one gate for all four banks, the hold registers of both
-channels, 830 um apart, were reached about 2.4 ns after the rest of the
-tree once the wires were routed.
-
-Bank pin limits
----------------
-
-The bank inputs allow at most 0.595 ns of slew and the read data pins
-(``A_DOUT``) drive at most 64 fF. In run p14 the routed slew at bank inputs
-came out up to 1.62 times its placement estimate (``A_MEN`` of bank 0), and
-the routed load of the read data pins up to 1.25 times (``A_DOUT[53]``).
-The constraints cannot set a limit on a macro pin, so the placement stage
-puts a buffer just outside the halo of every bank input whose estimated
-slew is over 0.36 ns and every read data pin whose load is over 45 fF,
-after the first electrical repair and after each setup repair. In run p15b
-that gave 167 buffers, and the worst estimates after legalization were
-0.358 ns and 44.7 fF.
-
-Staging buffer hold
--------------------
-
-The write port of each staging buffer is clocked by ``clk_mem`` and takes
-its inputs from ``clk_mem`` registers: ``A_ADDR`` (9), ``A_DIN`` (32),
-``A_MEN`` and ``A_WEN``, which makes 43 timed pins per buffer and 86 in
-all. The other write port pins are tied. The macro's Liberty views give
-these hold times at a clock slew of 0.1 ns and a data slew of 0.05 ns, the
-larger of rise and fall:
-
-========= ========== ========== ==================
-Corner    ``A_ADDR`` ``A_DIN``  ``A_MEN``, ``A_WEN``
-========= ========== ========== ==================
-slow      0.89 ns    1.03 ns    0.42 ns
-typical   0.56 ns    0.61 ns    0.30 ns
-fast      0.38 ns    0.38 ns    0.22 ns
-========= ========== ========== ==================
-
-They grow with the clock slew, to 0.52 ns on ``A_ADDR`` at the fast corner
-for the 0.27 ns that ``A_CLK`` of buffer 1 had after routing in run t13.
-The figures are those of the banks (Bank hold), but the staging buffers are
-held by delay cells rather than an early clock. The early clock settings
-are shared with the partition, whose stages would all run again for a
-change to them, while the delay cells come from the top's own hold repair.
-
-In run t13 the repair put one sg13g2_dlygate4sd3_1 (0.26 ns at the fast
-corner) on each write input, and after routing the inputs still missed
-hold by up to 0.108 ns (slow), 0.095 ns (typical) and 0.090 ns (fast). The
-tree builder had given the macros a branch of their own, which reached
-``A_CLK`` 0.14 ns after the write registers at the fast corner, and the
-repair kept only 0.05 ns of margin. The flow constraints therefore give the
-two ``A_CLK`` pins 0.3 ns of hold uncertainty, 0.25 ns more than
-sign-off. That is about one more delay cell per input, some 86 cells and
-1,400 um2 at 16.3 um2 each.
-
-The read data pins (``B_DOUT``) may drive at most 64 fF. Each drives one
-capture register, and in run t13 global placement put those registers
-well away from the buffer (``capture_data[31]`` 273 um below its pin), so
-that ``B_DOUT[17]`` of buffer 1 carried 80 fF once routed. The floorplan stage now fixes each capture register in the
-rows below its pin, as for the partition pins (Top level).
-
 Clocks
 ------
 
-``clk_core`` enters at the middle of the north edge. A balanced trunk in the
-strip feeds the four partition clock pins and the top's registers. The
-partition clock pins sit in the port columns, so from the entry the branch
-to ``engine_1`` is about 0.3 mm, to ``engine_2`` about 1.1 mm, to
-``engine_0`` about 1.6 mm and to ``engine_3`` about 2.4 mm. The other
-branches are matched to the longest.
+``clk_core`` (8.547 ns) drives every register of the partitions and all of
+the top's logic except the fill input side. ``clk_mem`` (10.0 ns) drives the
+fill input registers, the write ports of both staging buffers, the write
+pointer and word counter, the output side of the miss report FIFO and scan
+chain 7. The two are asynchronous, and every crossing is bounded by a
+maximum delay of one launching period in the constraints. Both ports enter
+in the middle of the north edge (x = 2,993.28 and 3,001.92 um). In the
+scan_shift mode both carry the 40 ns shift clock through the same trees.
 
-Inside a partition the tree adds an insertion delay from the clock pin to the
-registers, which the partition's Liberty views give for each corner. The
-top's tree delivers the clock to each partition pin earlier than to the top's
-registers by that delay, to keep the top's dispatch stages and the partition
-port registers balanced. Without it the partition inputs fall about 0.7 ns
-short of hold. The insertion delay will be known after the partition's first
-clock tree run. The partition's port budgets follow from the top's paths
-after its first placement and are then added to the specification.
+The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, 51 in
+a partition (run p16) and 179 at the top (run t16). The capture and
+straddle-hold registers of each bank have gates of their own. With one gate
+for all four banks, the hold registers of both channels, 830 um apart, were
+reached about 2.4 ns after the rest of the tree once the wires were routed.
 
-The trees are built with a buffer every 150 um and leaf clusters of at most
-8 sinks within 60 um. While they are built, every macro and its halo is
-blocked, with touching blockages merged. Otherwise the tree builder, which
-keeps its buffers off the macros but not off their halos, puts the centre of
-each partition-wide tree in the 1.8 um seam between banks 1 and 2, and
-legalization moves those buffers up to 215 um into the channels (run p9).
-The tree builder clusters the sinks of a net only above 200 sinks, and the
-gated nets have at most 169. Their trees are therefore taken out below each
-clock gate and built again by the clock tree stage. Each level groups at
+Both levels start from the tree builder with the same settings: buffers
+sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf
+clusters of at most 8 sinks within 60 um, a buffer every 150 um and no
+non-default rule. At 100 um the partition's register arrivals spread over
+1.88 ns and at 200 um the lower levels drove up to 32 loads. With the wider
+spacing of a non-default rule the global router detoured a gated net
+through the bank channels and clocked its registers 3 ns late. While the
+trees are built, every macro and partition with its halo is blocked, with
+touching blockages merged. Otherwise the tree builder, which keeps its
+buffers off the macros but not off their halos, puts the centre of each
+partition-wide tree in the seam between banks 1 and 2, and legalization
+moved those buffers up to 215 um into the channels (run p9).
+
+The steps after the tree builder are level settings, with the partition's
+values as defaults:
+
+======================== ================================= =================================
+Step                     ``ray_engine``                    ``renderer``
+======================== ================================= =================================
+gated trees              every tree below a clock gate     the tree builder's own
+                         built again (``all``)             (``none``)
+gate balance             2 rounds                          none
+slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
+placement estimate       every clock load                  register and macro clock pins
+slew rounds              4 after the trees, 4 after        none
+                         timing repair
+early branches           bank clock pins, 1.0 ns           partition clock pins, the
+                                                           partition's insertion delay
+======================== ================================= =================================
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The tree builder clusters the sinks of a net only above 200 sinks, and
+every gated net of the partition has fewer. The stage therefore takes out
+its trees below each clock gate and builds them again. Each level groups at
 most 8 points, halving a group along its longer side until it fits its
 diameter (60 um at the leaves, doubled at each level above), and puts a
-buffer at the group's centre. Points on different sides of a bank are never
-grouped, and the levels end when each such region has one point, which a
-root buffer beside the gate drives. A tree buffer that still drives more
-than 8 loads is split into copies beside it.
-
-The main trees were balanced by the tree builder for its own gated trees,
-which are shallower, so the registers below a gate arrive late. After the
-trees and their slew repair, the stage compares the mean clock arrival of
-each gate's registers at the slow corner with that of every register of
-the clock. A gate more than 0.1 ns late is moved to an earlier net of the
-main tree, chosen for its arrival and its distance, through an entry
-buffer beside that net's driver, and this is done twice. The long wire to
-the gate is then the entry buffer's own, because a far load on a main tree
-net took it over the slew limit, and the slew buffers that followed
-delayed every register below that net (run p17a). A gate more than 0.1 ns
-early gets delay cells ahead of its clock pin. ``cts_gated_trees.rpt``
-lists each gate's registers against the mean of their clock, and
-``cts_gated_trees_built.rpt`` gives the same before the gates are moved.
+buffer at the group's centre, sg13g2_buf_8 at the leaves and sg13g2_buf_16
+above. Points on different sides of a bank are never grouped, and the
+levels end when each such region has one point, which a root buffer beside
+the gate drives. A tree buffer that still drives more than 8 loads is split
+into copies beside it.
 
 Over the banks only Metal5 is free, and it runs east-west, so a clock wire
 between points on either side of a bank is routed around the bank's east
-end. In run p14 such leaf wires extracted at several times their
-estimate and put 99 register clock pins over the slew limit at sign-off.
-A load that lies across a bank from its driver now gets an entry buffer
+end. In run p14 such leaf wires extracted at several times their estimate
+and put 99 register clock pins over the slew limit at sign-off. A load
+that lies across a bank from its driver therefore gets an entry buffer
 east of the banks at its own height. A clock net whose estimated slew is
 still over the limit gets two buffers, each at the centre of half its
 loads, in up to four rounds after the trees and again after timing repair.
+The limit is held at 120 ps against sign-off's 150 ps, because in run p14
+the routed slew of 95 in 100 clock nets that crossed no bank was within
+1.16 times the estimate.
+
+The rebuilt gated trees are deeper than the ones that the tree builder
+balanced its main tree for, so the registers below a gate arrive late.
+After the trees and their slew repair the stage compares the mean clock
+arrival of each gate's registers at the slow corner with that of every
+register of the clock. A gate more than 0.1 ns late is moved to an earlier
+net of the main tree, chosen for its arrival and its distance, through an
+entry buffer beside that net's driver, and this is done twice. The long
+wire to the gate is then the entry buffer's own, because a far load on a
+main tree net took it over the slew limit, and the slew buffers that
+followed delayed every register below that net (run p17a). A gate more
+than 0.1 ns early gets delay cells ahead of its clock pin.
+``cts_gated_trees.rpt`` lists each gate's registers against the mean of
+their clock, and ``cts_gated_trees_built.rpt`` gives the same before the
+gates are moved. The gate balance came after run p16. At the clock tree
+stage on p16's placement it brought the partition's gated registers within
+-0.110 to 0.240 ns of their clock's mean, from up to 0.783 ns late, and
+setup after repair from -0.676 to -0.563 ns (run p17b).
 
 The stage stops with an error if a clock net drives more than 8 loads,
-reaches a load across a bank, or has an estimated slew above 120 ps at the
-typical corner at any load. Sign-off allows 150 ps, and in run p14 the
-routed slew of 95 in 100 clock nets that crossed no bank was within 1.16
-times the estimate. The nets over a limit are listed in
+reaches a load across a bank, or has an estimated slew above its limit at
+any load it holds. The nets over a limit are listed in
 ``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
-register clock arrival at the slow corner for each clock.
+register clock arrival at the slow corner for each clock. The partition's
+tree of run p16, built without the gate balance:
+
+================================================ =====================================
+Figure (run p16)                                 Value
+================================================ =====================================
+registers                                        5,959
+clock nets                                       3,819
+gated tree buffers                               2,027 sg13g2_buf_8, 1,006 sg13g2_buf_16,
+                                                 51 roots
+entry buffers around the banks                   3
+cells from the port to a register                10 to 24
+worst estimated slew, typical corner             119 ps, no net over a limit
+register arrival, slow corner, estimated         1.595 to 3.353 ns, mean 2.546 ns
+register mean arrival, slow corner, routed       2.740 ns
+register mean arrival, fast corner, routed       1.211 ns
+================================================ =====================================
+
+The routed means come from the final database of run p16 timed with its
+extracted parasitics and the func constraints. Sign-off of that run passed
+the clock slew and failed the skew of one port register below a clock gate
+(1.002 ns against 0.5 ns, ``u_brick_cache.g_group[2].g_bank[1].word[4]_reg``
+at 3.742 ns against the mean of 2.74 ns).
+
+Top tree
+~~~~~~~~
+
+``clk_core`` reaches the four partition clock pins from the north edge.
+Each partition's pin sits in its port column (x = 1,293.52, 2,805.52,
+4,317.52 and 5,829.52 um, y = 1,280.92 um), so its branch runs 0.2 mm
+(``engine_1``), 1.3 mm (``engine_2``), 1.7 mm (``engine_0``) or 2.8 mm
+(``engine_3``) along the strip and 0.6 mm down it.
+
+Inside a partition the tree adds an insertion delay from the clock pin to
+the registers, which the partition's Liberty views give as the rising
+``max_clock_tree_path`` of ``clk_core``. The top's tree reaches each
+partition pin earlier than the top's registers by that delay, so that the
+top's dispatch stages and the partitions' port registers see one clock.
+The clock tree stage takes the four pins off the tree and gives them a
+branch of their own, in the same way as the banks in the partition (Bank
+hold): a root sg13g2_buf_16 at the clock port and an sg13g2_buf_8 leaf
+38 um above each partition pin (y = 1,319.22 um in run t16).
+
+============================ ============== ==============
+Partition pins' advance      Slow           Fast
+============================ ============== ==============
+wanted, p16's views          3.646 ns       1.647 ns
+built in run t16, mean       2.869 ns       1.202 ns
+built in run t16, range      2.367 to       0.927 to
+                             3.372 ns       1.478 ns
+============================ ============== ==============
+
+The figures are estimates at the end of the clock tree stage. The advance
+fell short in run t13 as well (3.199 ns against 3.548 ns) and in every run
+of t18 (2.24 to 3.22 ns). The shortfall is not yet traced.
 
 The top keeps the tree builder's own gated trees, moves and delays no gate,
 and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
@@ -562,21 +549,224 @@ held to 120 ps it made the slew rounds put up to four buffers in series on
 long gated-tree wires, which delayed those registers by up to 0.43 ns
 (runs t18c to t18e). With these settings the registers of run t18f arrive
 between 4.41 and 5.17 ns, the worst estimated register slew is 141 ps, and
-setup after repair is -0.765 ns against t16's -1.851 ns. The settings are
-level settings (``gated_tree_scope``, ``gate_balance_rounds``,
-``clock_slew_loads``, ``cts_slew_limit`` and ``clock_slew_rounds``), with
-the partition's values as defaults.
+setup after repair is -0.765 ns against t16's -1.851 ns. The routed clock
+of these settings has not been measured. The last routed top, run t13,
+reached its port registers at a mean of 4.607 ns at the slow corner
+(Clocks in the Integration notes).
 
-``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
-the write ports of both staging buffers, the write pointer and word counter,
-the output side of the miss report FIFO and scan chain 7. Its sinks lie in
-the strip between the two buffers and along their south edges, about 2 mm
-end to end. Its tree is not balanced to ``clk_core``, and the crossings are
-bounded by maximum delays in the constraints.
+The staging buffers' clock pins have no early branch. In run t16 the read
+clocks (``B_CLK``, ``clk_core``) hang on the tree builder's tree behind its
+macro delay buffers, and the write clocks (``A_CLK``, ``clk_mem``) sit at
+the same depth of the ``clk_mem`` tree as its registers. Their hold is met
+by delay cells (Staging buffer hold).
 
-The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper. In the
-scan_shift mode both clock ports carry the 40 ns shift clock through the same
-trees.
+``clk_mem`` has a tree of its own, not balanced to ``clk_core``. In run t16
+it has 59 nets and 169 sinks, 167 registers and the two ``A_CLK`` pins,
+between x = 1,522 and 3,392 um and y = 1,618 and 1,882 um, and its
+registers arrive between 1.035 and 1.120 ns at the slow corner (mean
+1.059 ns, estimated).
+
+Bank hold
+---------
+
+The bank inputs need a long hold. OpenSTA gives these figures from the
+SRAMs' Liberty views at a clock slew of 0.1 ns and a data slew of
+0.05 ns, the larger of rise and fall:
+
+========= ========== ============== ============== ============================
+Corner    ``A_ADDR`` ``A_DIN``,     ``A_DIN``,     ``A_MEN``, ``A_WEN``,
+                     bank           staging buffer ``A_REN``
+========= ========== ============== ============== ============================
+slow      0.89 ns    1.04 ns        1.03 ns        0.42 to 0.46 ns
+typical   0.56 ns    0.62 ns        0.61 ns        0.29 to 0.31 ns
+fast      0.38 ns    0.39 ns        0.38 ns        0.22 to 0.23 ns
+========= ========== ============== ============== ============================
+
+They grow with the clock slew, to 1.05 ns on ``A_ADDR`` at the slow corner
+and 0.52 ns at the fast corner for a clock slew of 0.27 ns. The address
+setup is negative (-0.64 ns at the slow corner). Of the pins of a bank, 76
+are timed (``A_ADDR`` 9, ``A_DIN`` 64, ``A_MEN``, ``A_WEN``, ``A_REN``),
+which makes 304 in each partition. The tied pins carry no timing.
+
+The banks are clocked early instead of being held by delay cells, which
+would take one or two sg13g2_dlygate4sd3_1 at each of the 304 inputs.
+Early clocking costs few cells and gives the read path the same time. The
+S0 path from the bank-cycle grant to the address pins loses it, but since
+the address setup is negative it keeps nearly the time of a path ending at
+a flip-flop (Bank stage budgets).
+
+The clock tree stage takes the banks' clock pins off the tree before it is
+built and gives them a branch of their own from the clock port, with a
+root sg13g2_buf_16 beside the port and a leaf sg13g2_buf_8 beside each
+bank's ``A_CLK``. Its long wires are buffered at most every 600 um.
+sg13g2_buf_2 delay cells ahead of each leaf then trim every bank to 1.0 ns
+ahead of the mean arrival at the partition's registers at the slow corner,
+within 0.1 ns. A pin that comes out later than its advance allows delays
+the rest of the tree at the port instead. The offset shrinks with the tree
+delays at the fast corner, so hold at the bank inputs is checked at both
+corners. In run p16 the root stands at (1,275.36, 1,270.08) um beside the
+clock port, and the leaves at mid-length of each bank in the channel
+beside its pins:
+
+======= ====================== ====== ========== ========== ========== ==========
+Bank    Leaf buffer (um)       Delay  Slow,      Slow,      Fast,      Fast,
+                               cells  estimated  routed     estimated  routed
+======= ====================== ====== ========== ========== ========== ==========
+bank 0  (392.16, 1,065.96)     7      1.022 ns   1.224 ns   0.451 ns   0.563 ns
+bank 1  (391.20, 842.94)       6      1.089 ns   1.279 ns   0.474 ns   0.588 ns
+bank 2  (392.16, 423.36)       0      0.999 ns   1.240 ns   0.384 ns   0.543 ns
+bank 3  (392.16, 211.68)       0      0.984 ns   1.236 ns   0.371 ns   0.539 ns
+======= ====================== ====== ========== ========== ========== ==========
+
+The advance is that of each bank's ``A_CLK`` against the registers' mean
+arrival. The estimated figures are those of the clock tree stage's early
+clock report, and one more delay cell at the port delays the rest of the
+tree. The routed figures come from p16's final database with its extracted
+parasitics. Routing made the registers' mean about 0.19 ns later at the
+slow corner while the branch kept its delay, so the routed advance is
+larger than the one that the stage trimmed to.
+
+=========================== =============== ============== ==============
+Bank inputs (run p16)       Clock tree      Routed, slow   Routed, fast
+                            stage, slow
+=========================== =============== ============== ==============
+worst hold slack            0.237 ns        0.690 ns       0.231 ns
+worst setup slack           -0.266 ns       -0.562 ns      4.555 ns
+=========================== =============== ============== ==============
+
+The fast corner's worst hold slack at the clock tree stage was 0.086 ns.
+The routed worst hold is on ``A_ADDR[0]`` of bank 3 from
+``u_brick_cache.write_count[6]_reg``, and the routed worst setup on
+``A_ADDR[7]`` of bank 0 from ``u_threshold_detector.state[3]_reg``.
+
+Before the tree exists, the flow constraints give the bank clock pins the
+same advance as an ideal clock latency, read from the clock tree stage's
+own setting, so that global placement and the placement stage's repair
+time S0 against the time that it will have. The latency is removed when
+the constraints are read on a built tree, since a pin latency would replace
+the propagated arrival. The fast corner's advance is not known before the
+tree, so the slow corner's is used at both corners up to then. Without the
+advance, placement stopped at zero slack at the bank pins with S0 paths of
+up to 8.76 ns from the clock edge, -0.986 ns once the advance was applied
+(run p15s). Run p16 was placed before the constraints carried the
+advance.
+
+Bank pin limits
+---------------
+
+The bank inputs allow at most 0.595 ns of slew and the read data pins
+(``A_DOUT``) drive at most 64 fF. In run p14 the routed slew at bank inputs
+came out up to 1.62 times its placement estimate (``A_MEN`` of bank 0), and
+the routed load of the read data pins up to 1.25 times (``A_DOUT[53]``).
+The constraints cannot set a limit on a macro pin, so the placement stage
+puts an sg13g2_buf_4 just outside the halo of every bank input whose
+estimated slew is over 0.36 ns and every read data pin whose load is over
+45 fF, after the first electrical repair, after each setup repair and on
+the legal placement. In run p15b that gave 167 buffers, and the worst
+estimates after legalization were 0.358 ns and 44.7 fF.
+
+Run p16 was placed without these buffers. Its sign-off found ``A_WEN`` of
+banks 0 and 1 at 0.932 ns of slew at the slow corner and five ``A_DOUT``
+pins over 64 fF, the worst ``A_DOUT[58]`` of bank 0 at 74.69 fF.
+
+Staging buffer hold
+-------------------
+
+The write port of each staging buffer is clocked by ``clk_mem`` and takes
+its inputs from ``clk_mem`` registers: ``A_ADDR`` (9), ``A_DIN`` (32),
+``A_MEN`` and ``A_WEN``, which makes 43 timed pins per buffer and 86 in
+all. The other write port pins are tied. Their hold figures are those of
+the banks (Bank hold), but the staging buffers are held by delay cells
+rather than an early clock. The early clock settings are shared with the
+partition, whose stages would all run again for a change to them, while
+the delay cells come from the top's own hold repair.
+
+In run t13 the repair put one sg13g2_dlygate4sd3_1 (0.26 ns at the fast
+corner) on each write input, and after routing the inputs still missed
+hold by up to 0.108 ns (slow), 0.095 ns (typical) and 0.090 ns (fast). The
+tree builder had given the macros a branch of their own, which reached
+``A_CLK`` 0.14 ns after the write registers at the fast corner, and the
+repair kept only 0.05 ns of margin. ``A_CLK`` of buffer 1 had a routed slew
+of 0.27 ns, at which the fast corner's ``A_ADDR`` hold is 0.52 ns. The flow
+constraints therefore give the two ``A_CLK`` pins 0.3 ns of hold
+uncertainty, 0.25 ns more than sign-off. That is about one more delay cell
+per input, some 86 cells and 1,400 um2 at 16.3 um2 each. No routed run has
+measured it yet.
+
+The read data pins (``B_DOUT``) may drive at most 64 fF. Each drives one
+capture register, and in run t13 global placement put those registers
+well away from the buffer (``capture_data[31]`` 273 um below its pin), so
+that ``B_DOUT[17]`` of buffer 1 carried 80 fF once routed. The floorplan
+stage now fixes each capture register in the rows below its pin (Boundary
+registers under Top level), which took the largest estimated ``B_DOUT``
+load from 62.9 fF to 6.4 fF (run t14p).
+
+Bank stage budgets
+------------------
+
+The S0 and S1 stages of the sample pipeline end and begin at the banks
+(Sample pipeline in the Specification). The table below gives the worst
+path of each at placement, made by ``scripts/bank_stage_budget.tcl`` from
+run p16's placement database with estimated parasitics and ideal clocks,
+the bank clock pins advanced by 1.0 ns at the slow corner and by 0.420 ns
+at the fast corner, the advance that p16's clock tree stage built. Launch
+is the clock-to-output delay of the start point, which for S1 includes the
+advance and the SRAM access. Wire is the delay of the wires and of the
+buffers that repair placed.
+
+===== ====== ===== ======== ======= ======= ============= ========
+Stage Corner Check Launch   Logic   Wire    Setup or hold Slack
+===== ====== ===== ======== ======= ======= ============= ========
+S0    slow   setup 0.405    3.978   4.618   -0.600        -1.112
+S0    slow   hold  0.292    0.194   0.000   0.963         0.473
+S0    fast   setup 0.173    1.781   1.451   -0.191        4.656
+S0    fast   hold  0.124    0.075   0.000   0.377         0.192
+S1    slow   setup 5.858    0.000   0.280   0.356         1.796
+S1    slow   hold  5.005    0.000   0.000   -0.246        5.201
+S1    fast   setup 2.090    0.000   0.108   0.137         5.954
+S1    fast   hold  1.784    0.000   0.000   -0.098        1.833
+===== ====== ===== ======== ======= ======= ============= ========
+
+All figures are in ns. S1 has the period less the setup uncertainty,
+8.547 - 0.257 = 8.290 ns, and 1.796 ns of it is left after the advanced
+access, the capture wire and the setup. The worst S0 setup path runs from
+``u_threshold_detector.state[3]_reg`` through the grant to ``A_ADDR[6]``
+of bank 0, and the S0 hold paths end at ``A_DIN``. Run p16 was placed
+before the flow constraints timed the bank pins with their advance, so its
+placement repair did not work on S0 and the path reads -1.112 ns here. Run
+p15b, placed with the advance, read 0.041 ns on the same stage (Sample
+pipeline in the Specification). After routing, p16's worst bank address
+path read -0.562 ns (Bank hold).
+
+The bisection loop of S2 cannot be pipelined further, because each midpoint
+depends on the previous compare.
+
+Scan chains
+-----------
+
+The scan stage swaps every flop for its scan twin before the power grid is
+built, and the chains are stitched by location after global placement.
+The flops of each clock are laid out in a serpentine over bands of 10
+rows and cut into chains of equal length, so each chain covers one compact
+area. A chain that would end on a synchronizer's first stage has that flop
+moved up one place, so that the shift out of it is not timed as a crossing.
+
+=============== ======== ============ ============================== ==============================
+Level           Chains   Clock        Lengths, run p16 or t16        Lengths, run p14 or t13
+=============== ======== ============ ============================== ==============================
+``ray_engine``  0 to 3   clk_core     1,490, 1,490, 1,490, 1,489     1,456, 1,455, 1,455, 1,455
+``renderer``    0 to 6   clk_core     1,330 (0 to 4), 1,329 (5, 6)   1,299 (0 to 5), 1,298 (6)
+``renderer``    7        clk_mem      167                            167
+=============== ======== ============ ============================== ==============================
+
+At the top the partitions' chains are chains 8 to 23 (Scan in the
+Integration notes). The flow constraints leave ``scan_en`` and
+``scan_mode`` free, so the shift paths are repaired together with the
+functional ones, and hold the heads of the top's ``clk_core`` chains
+against a scan input 1.2 ns earlier than the sign-off budget. Flat timing
+takes the clock's mean arrival over the partitions' registers as well,
+which at the slow corner was 0.97 ns ahead of the top's own mean in run
+t13, and the heads must hold under either reference.
 
 Timing corners
 --------------
@@ -605,30 +795,6 @@ partition's placement stage therefore repairs once more on the legal
 placement and legalizes what that adds, which left run p15b at -0.079 ns
 (``place_repair_legalized`` in the flow settings). The top does not yet
 take this step.
-
-Paths expected to bind
-----------------------
-
-========================== ========= ==========================================================
-Path                       Stage     Budget
-========================== ========= ==========================================================
-bank read into the capture S1        8.547 - 0.257 = 8.29 ns, of which the access takes 6.42 ns
-register                             (6.74 ns with the 5% late derate), leaving 1.55 ns for
-                                     the wire, the setup and skew, plus any early bank clock
-bank-cycle grant to the    S0        position, slot and word address to the bank pins, less
-address pins                         any early bank clock
-z-pair select and x lerps  S2        8:1 select ahead of the 8 x (WEIGHT_WIDTH + 1) bit
-                                     products, inside the bisection loop
-ray setup                  top       pixel products (10 x 20 bits), clipping products
-                                     (about 25 x 24 bits), start position (10 x 18 bits)
-reciprocal square root     top       26-bit length normalized, table of 192 entries
-                                     (i = 64 to 255), 13 x 14 bit product
-fill and hit to the outer  top       wire of one partition pitch (1,340 um) for each
-engines                              register stage
-========================== ========= ==========================================================
-
-The bisection loop cannot be pipelined further, because each midpoint
-depends on the previous compare.
 
 Antennas
 --------

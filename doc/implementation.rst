@@ -799,20 +799,30 @@ take this step.
 Antennas
 --------
 
-A partition's abstract carries no antenna values, so the top puts a diode
-beside each partition input and beside each gate that a partition output
-drives before global routing. The partition repairs antennas on its global
-routes (three rounds of ``repair_antennas``); the top does not, since in its
-congested strip one such round had not ended after 28 minutes (run t9b).
+A partition's abstract carries no antenna values, so before global routing
+the top puts a diode beside each partition input and beside each gate that
+a partition output drives (1,388 diodes in runs t13 and t16). The
+partition repairs antennas on its global routes with three rounds of
+``repair_antennas`` (61 diodes in run p16). The top does not, because in
+its congested strip one such round had not ended after 28 minutes (run
+t9b).
 
 After detailed routing both levels run up to three rounds on the routed
 design (``flow/route.tcl``). Each round reads the faulty gate pins from the
-antenna checker's report, puts an ``sg13g2_antennanp`` beside each, legalizes
-only the new diodes, takes out the wires of their nets and routes those nets
-again, first globally with the overflow that the first global route left and
-then in detail. ``repair_antennas`` is not used there: its own incremental
-global route marked the top's route guides as congested, and the detailed
-router refused them (DRT-0352, run t11).
+antenna checker's report, puts an ``sg13g2_antennanp`` beside each,
+legalizes only the new diodes, takes out the wires of their nets and routes
+those nets again, first globally with the overflow that the first global
+route left and then in detail. ``repair_antennas`` is not used there,
+because its own incremental global route marked the top's route guides as
+congested and the detailed router refused them (DRT-0352, run t11).
+
+========= ======== ======== ===========================
+Run       Rounds   Diodes   Faulty pins left
+========= ======== ======== ===========================
+p14       2        24       none
+t13       3        154      none
+p16       1        13       none
+========= ======== ======== ===========================
 
 Engineering change
 ------------------
@@ -820,8 +830,11 @@ Engineering change
 RTL revisions
 ~~~~~~~~~~~~~
 
-These changes were made to the RTL after the freeze at 3018df3. None of
-them has yet been routed or through a whole sign-off run.
+These changes were made to the RTL after the freeze at 3018df3. The first
+three went through the whole run at 031fd85, in which the partition was
+routed and signed off (run p16) and the top stopped in its detailed route
+(run t16). The S2 select copy came after that run and has been placed but
+not routed.
 
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far
@@ -831,32 +844,43 @@ dc4691b)                                                                        
                                                                                       -90.8); with the bank advance p15b
                                                                                       -0.079 ns at placement, -0.354 ns at
                                                                                       the clock tree stage, which stopped at
-                                                                                      its clock check
+                                                                                      its clock check; routed in p16, worst
+                                                                                      bank address path -0.562 ns
 brick tags header wait          a waiting header had no priority over new pins        header_wait case fails on 3018df3 (6,264
 (285f35b)                                                                             cycles) and passes (17.6 cycles); both
-                                                                                      Murphi models
+                                                                                      Murphi models; p16's sign-off bench
+                                                                                      figures pass
 ray dispatch packet register    setup -1.059 ns in run t13 through the packet decode  top bench unchanged; the top's floorplan
 and miss report clock gate      after the stage register                              places the boundary registers beside
-(2237e80)                                                                             their pins
-S2 select register for each     S2 path at -2.286 ns in the final timing of the       both benches unchanged; placement p15d
-channel (ef0bfe0)               make signoff run of cedbc72, its select wired to      -0.294 ns, clock tree -0.401 ns; S2
-                                both channels                                         at -0.747 ns in a global route of
+(2237e80)                                                                             their pins; t16 placement -0.178 ns
+                                                                                      (t13: -0.101 ns), not routed
+S2 select register for each     S2 path at -2.286 ns in the final timing of run p16,  both benches unchanged; placement p15d
+channel (ef0bfe0)               its select wired to both channels                     -0.294 ns, clock tree -0.401 ns; S2
+                                                                                      at -0.747 ns in a global route of
                                                                                       p15d's placement against -3.807 ns
                                                                                       for p15b's
 =============================== ===================================================== ======================================
 
+ECO stage
+~~~~~~~~~
+
 The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
 database against its own extraction and routes again only what it changed.
-The routed database is extracted in a session of its own with the kit's
-rules, and the one SPEF is read for the slow, typical and fast corners
-under the flow constraints. The edits are made in this order:
+On main it is not on the way to the final stage. The final stage reads the
+route stage's database, and the ECO stage runs only when it is asked for.
+
+The routed database is extracted in a session of its own for each corner
+with the kit's rules, and the SPEF files are read for the slow, typical
+and fast corners under the flow constraints. The edits are made in this
+order:
 
 1. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
 2. Chains of three or more repair buffers in series, each driving only the
    next, are taken out.
 3. ``repair_design``, setup repair and hold repair are run. Endpoints that
-   still miss hold get a delay cell where their setup slack allows.
+   still miss hold get a delay cell where at least 1.0 ns of setup slack
+   remains.
 
 Cells that kept their master are locked while the new and resized cells are
 legalized, so the rest keep their routes. Every net whose pins changed, or
@@ -866,92 +890,87 @@ again. The router keeps the wires of the other nets.
 The edited nets are timed on placement estimates during repair. These match
 the extraction at the median but fall short on long nets that detour around
 the banks, so repair works to slew and capacitance limits 30% below the
-constraints. Antenna repair is not run in this stage.
+constraints. The stage checks antennas and reports the faulty nets, but
+does not repair them.
 
-The stage is not yet on the way to the final stage. On the routed partition
-of run p8 it cleared the clock slew and capacitance misses but left setup
-and hold worse than it found them (Runs, p8e), because the new clock
-buffers' wires and the long address nets extracted well above their
-estimates.
+====== ======================================================================
+Run    Result of the stage
+====== ======================================================================
+p8e    On the routed partition of p8 it cleared the clock slew and
+       capacitance misses but left setup and hold worse than it found them,
+       because the new clock buffers' wires and the long address nets
+       extracted well above their estimates.
+t12b   On the routed top of t12 it cleared hold at every corner, the staging
+       buffer loads and seven of nine clock slew misses, and took setup from
+       -0.833 to -0.328 ns by its own extraction. The nets that it routed
+       again broke the antenna rule on 29 nets, which two further rounds
+       cleared (t12c), and sign-off then read setup -0.304 ns with hold met.
+t13e   Put on the way to the final stage (832f65b), on the routed top of
+       t13 it cleared hold, the staging buffer load and the clock slew, and
+       left setup at -1.123 ns against -1.059 ns, on a net whose new global
+       route ran 2,584 um for pins 205 um apart.
+p14e   On the routed partition of p14 its first pass took setup from
+       -2.417 to -6.125 ns, and OpenROAD stopped with signal 11 in the
+       second pass's incremental global route.
+====== ======================================================================
 
-On the routed top of run t12, after antenna rounds (runs t12b and t12c), the
-stage cleared hold at every corner, the staging buffer loads and seven of
-nine clock slew misses, and took setup from -0.833 to -0.328 ns by its own
-extraction. The nets that it routed again broke the antenna rule on 29 nets,
-which two further rounds cleared; sign-off then read setup -0.304 ns with
-hold met. The stage does not yet repair antennas itself, so it is still
-off the top's way to the final stage.
-
-Instance budget
----------------
-
-The budget counts placed instances, with the clock trees, tie cells and hold
-cells included.
-
-=================================== ============= ===================================================
-Part of ``ray_engine``              Instances     Basis
-=================================== ============= ===================================================
-logic from synthesis, scan flops    about 14,300  the planned total less the items below
-tie cells                           828           207 tied pins on each of four banks
-hold delay cells                    about 450     304 bank inputs with one or two cells each, none
-                                                  if the banks are clocked early
-clock tree and repair buffers       about 420     estimate
-placed total                        16,000        specification, Levels
-=================================== ============= ===================================================
-
-The top's 15,000 instances of its own include 512 tie cells for the 256 tied
-pins of each staging buffer.
-
-``WEIGHT_WIDTH`` is chosen from 6 to 10 to bring each engine nearest 16,000
-placed instances:
-
-1. ``ray_engine`` is synthesized at ``WEIGHT_WIDTH`` = 8 and its instances
-   are counted.
-2. It is placed, and the growth from synthesis to placement is measured. The
-   clock tree and hold cells are added from the table above until the first
-   routed run gives their counts.
-3. Each weight bit widens one operand of the seven lerps. That is 68
-   partial-product bits with one product per lerp (4 x 8 + 3 x 12), or 136
-   with two, at five or six cells each because the library has no
-   full-adder cell, so one bit moves the engine by about 400 to 750
-   instances. Synthesis at 7 and 9 replaces this estimate.
-4. The width whose predicted placed count is nearest 16,000 is taken. If it
-   still misses by more than half the step of one bit, the planned size in
-   the specification is corrected. No logic is added or removed to reach a
-   size.
-
-Throughput does not depend on ``WEIGHT_WIDTH``, but the samples and pixels
-do, so the test cases are generated again by the reference model for the
-chosen width.
+Because of p14e the stage was taken off the way to the final stage again,
+and main keeps the route stage's own antenna rounds and the final stage on
+the routed database. Runs t13e and p14e went through neither the final
+stage nor sign-off.
 
 Measured sizes
 --------------
 
-Both levels came out far larger than planned. The flow derives each outline
-from the synthesized cell area, so the outlines have grown with them.
+Both levels came out far larger than planned, and the outlines grew with
+them, since the flow derives each outline from the synthesized cell area.
+The plan was made from the macro views and the cell library before the
+first synthesis.
 
-=================================== =================== ================================
-Figure                              Planned             Measured (run in runs/index.rst)
-=================================== =================== ================================
-``ray_engine`` placed instances     16,000              43,906 at ``WEIGHT_WIDTH`` 8 (p2)
-``ray_engine`` placed instances     16,000              39,691 at ``WEIGHT_WIDTH`` 6 (p4)
-``ray_engine`` outline              1,300 x 1,080 um    1,472 um wide (p4)
-``ray_engine`` placed instances     16,000              40,305 at ``WEIGHT_WIDTH`` 6 (p8)
-``ray_engine`` routed instances     16,000              44,640 without fillers (p8)
-top's own placed instances          15,000              57,298 (t2)
-top's own placed instances          15,000              63,401 (t6)
-top's own placed instances          15,000              63,166 (t8)
-die                                 5,340 x 1,370 um    6,028 x 1,565 um (t2)
-die                                 5,340 x 1,370 um    6,028 x 1,663.2 um, strip at 52% (t6)
-die                                 5,340 x 1,370 um    6,028 x 1,753.92 um, strip at 40% (t7)
-die                                 5,340 x 1,370 um    6,028 x 1,890 um, strip at 30% (t8)
-=================================== =================== ================================
+=================================== ==================== ========================================
+Figure                              Planned              Built
+=================================== ==================== ========================================
+die                                 5,340 x 1,370 um     6,028 x 1,890 um, fixed at RTL freeze
+north strip height                  280 um               608.58 um (t16)
+channels between partitions         40 um                40 um (t16)
+partition outline                   1,300 x 1,080 um     1,472 x 1,281.42 um, fixed at RTL freeze
+bank channels (A, B)                140 um each          250.92 um and 243.36 um (p16)
+logic column width                  505.5 um             666.70 um (p16)
+partition pin spacing               1.46 um              1.92 um (p16)
+pixel pin spacing                   1.2 um               0.96 or 1.44 um (t16)
+partition starting utilization      52%                  53.1% (p16)
+partition placed instances          16,000               41,458 placed, 48,078 routed (p16)
+top's own placed instances          15,000               63,959 (t16), 72,001 routed (t13)
+=================================== ==================== ========================================
 
-``WEIGHT_WIDTH`` was set to 6, the nearest accepted value to the budget,
-since every width leaves the partition well above 16,000 instances. In the
-partition the eight contexts' wide read multiplexers, the refinement slots'
-interval registers and the 5,900 scan flops dominate. In the top the twelve
-10 x 10 lighting products, the 2,048 flops of the reorder buffer, the light
-table and the tie cells of flops without a reset dominate. The planned sizes
-are therefore corrected to the measured ones until the RTL is reduced
-further. The die outline was fixed at RTL freeze at the last row's size.
+The earlier runs show how the sizes grew:
+
+=================================== =======================================
+Figure                              Measured (run)
+=================================== =======================================
+``ray_engine`` placed instances     43,906 at ``WEIGHT_WIDTH`` 8 (p2)
+``ray_engine`` placed instances     39,691 at ``WEIGHT_WIDTH`` 6 (p4)
+``ray_engine`` outline              1,472 um wide (p4)
+``ray_engine`` placed instances     40,305 at ``WEIGHT_WIDTH`` 6 (p8)
+``ray_engine`` routed instances     44,640 without fillers (p8)
+``ray_engine`` routed instances     45,446 without fillers (p14)
+top's own placed instances          57,298 (t2)
+top's own placed instances          63,401 (t6)
+top's own placed instances          63,166 (t8)
+die                                 6,028 x 1,565 um (t2)
+die                                 6,028 x 1,663.2 um, strip at 52% (t6)
+die                                 6,028 x 1,753.92 um, strip at 40% (t7)
+die                                 6,028 x 1,890 um, strip at 30% (t8)
+=================================== =======================================
+
+``WEIGHT_WIDTH`` was chosen from 6 to 10 to bring each engine nearest
+16,000 placed instances, and was set to 6, the smallest accepted value,
+since every width leaves the partition well above that count. Throughput
+does not depend on it, but the samples and pixels do, so the test cases
+were generated again by the reference model for that width. In the
+partition the eight contexts' wide read multiplexers, the refinement
+slots' interval registers and the 5,959 scan flops (run p16) dominate. In
+the top the twelve 10 x 10 lighting products, the 2,048 flops of the
+reorder buffer, the light table and the tie cells of flops without a reset
+dominate. The specification now plans the sizes from runs p14 and t13
+(Placed instances in the Specification).

@@ -104,9 +104,9 @@ beside the buffers         1,659.42 to 1,890.00    61      0 to 1,512.00, 2,217.
 The rows that fall in the channels between the partitions below the strip
 are removed, since what is left of them beside the halos is 20 um wide,
 less than the strap pitch, and rails there would meet only one of the two
-supplies. The channels carry wires
-only. Each holds one VDD strap of the top's grid, and the channel between
-``engine_1`` and ``engine_2`` also holds the pixel pins.
+supplies. The channels carry wires only. Each holds one VDD strap of the
+top's grid, and the channel between ``engine_1`` and ``engine_2`` also
+holds the pixel pins.
 
 Timing-driven global placement is off at the top, because its trial
 buffering of every long strip net ran for over 15 minutes without
@@ -120,7 +120,7 @@ Unit                 Registers  x, median and middle 80%     y, median (um)
 ==================== ========== =========================== ==================
 command decoder      145        547 (490 to 2,534)          1,414
 shading              1,880      1,200 (693 to 2,499)        1,554
-staging FIFO         506        2,327 (1,734 to 3,691)      1,648
+fill staging         506        2,327 (1,734 to 3,691)      1,648
 hit gather           350        2,969 (1,371 to 5,929)      1,308
 pixel packer         2,324      3,517 (2,792 to 4,096)      1,569
 ray dispatch         440        3,731 (2,540 to 4,608)      1,372
@@ -144,8 +144,7 @@ west   commands, scan                         Metal3   116    y 1,294.02 to 1,87
 
 The north pins lie between the halos of the two staging buffers, and the
 middle of the die (x = 3,014 um) falls in the channel between ``engine_1``
-and ``engine_2``, so the clock entry, the fill bus and the pixel bus share
-one line. The pixel pins take the channel less 2 um at each side, 36 um for
+and ``engine_2``, so the clock entry and the pixel bus share one line. The pixel pins take the channel less 2 um at each side, 36 um for
 34 pins, and each is rounded to a Metal4 track (0.48 um), so neighbours
 stand 0.96 or 1.44 um apart. The command and scan pins lie on the west
 edge above ``engine_0``.
@@ -185,13 +184,13 @@ above the partition's edge.
 
 The read data of each staging buffer leave it on one register for each
 ``B_DOUT`` pin, and those 32 registers are fixed in the rows below the
-buffer's halo in the same way (run t16: at most 0.2 um along and 4.6 um
-below the halo), so that each pin drives a short wire (Staging buffer
-hold). The send valid register of brick fetch for each engine feeds only
+buffer's halo in the same way, so that each pin drives a short wire
+(Staging buffer hold). In run t16 they lie at most 0.2 um along from their
+pins and 4.6 um below the halo. The send valid register of brick fetch for each engine feeds only
 that engine's fill stage, and global placement had drawn it to the engine
 and left the long wire behind the fetch logic (-1.111 ns at placement in
-run t14p). The four are fixed below the gap between the staging buffers
-(run t16: 15.9 um below the buffers' halo).
+run t14p). The four are fixed below the gap between the staging buffers,
+15.9 um below the buffers' halo in run t16.
 
 The scan stage recreates every flop that it swaps for its scan twin, and
 the new flop has no location. The floorplan stage therefore swaps the flops
@@ -212,13 +211,12 @@ flops and tie cells counted as they will stand after global placement:
    core area = cell area / 0.52 + (784.48 + 10 + 0.48) um x (4 x 191.34 + 4 x 10 + 4 x 3.78) um
 
 The second term is the area that the banks and their halos take from the
-rows, with one more row lost at each halo edge. The core has the aspect
-1,300:1,080, the die width is rounded to whole strap pitches less one
+rows, with one more row lost at each halo edge. The sizing takes the core's
+aspect as 1,300:1,080, the die width is rounded to whole strap pitches less one
 channel (20 x 75.6 - 40 = 1,472 um), and the height then gives 52%
 starting utilization. With the 621,403 um2 of cells of the frozen RTL (run
 p14) that gives exactly 1,472 x 1,281.42 um, the outline fixed at RTL
-freeze. With the
-635,856 um2 of run p16 the stage asks for 1,547.60 x 1,236.06 um and uses
+freeze. With the 635,856 um2 of run p16 the stage asks for 1,547.60 x 1,236.06 um and uses
 the fixed outline, which starts at 53.1% (635,827 um2 over 1,198,422 um2
 of rows, against 51.8% in run p14). Starting utilization is the
 standard-cell area after global placement, before timing repair and the
@@ -241,7 +239,7 @@ pairs bring the pins of two banks onto one channel. Bank ``x[0] + 2 y[0]``
 holds one parity of voxel columns, so channel A carries both x parities of
 one y parity and channel B those of the other. Each x lerp therefore takes
 both of its inputs from one channel, and the y lerps join the two
-channels' results in the logic column.
+channels' results.
 
 Banks 1 and 2 stand back to back. The banks' wells reach their edges, so
 the two must stand at least 1.8 um apart (NW.b1, PWell width between NWells
@@ -261,9 +259,9 @@ A            830.16 to 1,081.08   250.92 um   842.94 to 1,069.74   60
 B            198.90 to 442.26     243.36 um   211.68 to 430.92     58
 ============ ==================== =========== ==================== ======
 
-The channel rows run the full core width. Each channel holds its two
-banks' address, write and capture registers and the z-pair select, and on
-main a copy of the select register of its own (RTL revisions). Over the
+The channel rows run the full core width. Each channel holds the write
+data and read capture registers of its two banks (table below) and the S2
+z-pair select, of which main has a copy in each channel (RTL revisions). Over the
 banks only Metal5 is free, and it runs east-west, so each channel reaches
 the logic column along its length.
 
@@ -377,7 +375,7 @@ and offset counted from ``engine_0``'s origin (x = 10 um), so its straps
 fall on the partitions' own. The power grid stage draws a TopMetal1 strap
 over each partition supply pin for the full height of the die, and its own
 straps in the strip run from y = 1,284.70 um to the north edge, so every
-TopMetal1 strap of the die reaches from the strip across the partitions.
+strap over a partition runs the full height of the die.
 Of the 79 ``VDD`` straps, 76 lie over the partitions and three in the
 channels (x = 1,497.8, 3,009.8 and 4,521.8 um), which reach the south
 edge on the top's grid alone. TopMetal2 belongs to chip power and is not
@@ -535,9 +533,11 @@ built in run t16, range      2.367 to       0.927 to
                              3.372 ns       1.478 ns
 ============================ ============== ==============
 
-The figures are estimates at the end of the clock tree stage. The advance
-fell short in run t13 as well (3.199 ns against 3.548 ns) and in every run
-of t18 (2.24 to 3.22 ns). The shortfall is not yet traced.
+The figures are estimates at the end of the clock tree stage. Since the
+pins came out later than their advance allows, the stage delayed the rest
+of the tree by seven delay cells at the port, and the advance still fell
+short. It fell short in run t13 as well (3.199 ns against 3.548 ns) and in
+every run of t18 (2.24 to 3.22 ns). No run has traced the shortfall.
 
 The top keeps the tree builder's own gated trees, moves and delays no gate,
 and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
@@ -707,9 +707,10 @@ Bank stage budgets
 The S0 and S1 stages of the sample pipeline end and begin at the banks
 (Sample pipeline in the Specification). The table below gives the worst
 path of each at placement, made by ``scripts/bank_stage_budget.tcl`` from
-run p16's placement database with estimated parasitics and ideal clocks,
-the bank clock pins advanced by 1.0 ns at the slow corner and by 0.420 ns
-at the fast corner, the advance that p16's clock tree stage built. Launch
+run p16's placement database with estimated parasitics and ideal clocks.
+The bank clock pins are advanced by the setting's 1.0 ns at the slow
+corner and by the 0.420 ns that p16's clock tree stage built at the fast
+corner. Launch
 is the clock-to-output delay of the start point, which for S1 includes the
 advance and the SRAM access. Wire is the delay of the wires and of the
 buffers that repair placed.
@@ -776,10 +777,10 @@ The flow times three corners: slow (1.08 V, 125 C) with maximum RC, fast
 figures and its extraction rules are nominal, and the maximum and minimum RC
 corners take their capacitance times 1.12 and 0.88, as sign-off does
 (``rc_capacitance_factor`` in the flow settings). Placement, clock tree and
-routing estimates and each corner's extracted SPEF carry that factor. Up to
-run p10 every stage timed the slow corner with nominal capacitance: that
-partition's final slow setup read -1.320 ns in the flow and -1.964 ns at
-sign-off.
+routing estimates and each corner's extracted SPEF carry that factor. The
+SRAMs' fast views are characterized at -55 C. Up to run p10 every stage
+timed the slow corner with nominal capacitance, and that partition's final
+slow setup read -1.320 ns in the flow against -1.964 ns at sign-off.
 
 With the maximum RC, setup repair in the placement stage strung a chain of
 over 60 rebuffer cells on the threshold detector's state register, and the
@@ -939,11 +940,13 @@ logic column width                  505.5 um             666.70 um (p16)
 partition pin spacing               1.46 um              1.92 um (p16)
 pixel pin spacing                   1.2 um               0.96 or 1.44 um (t16)
 partition starting utilization      52%                  53.1% (p16)
-partition placed instances          16,000               41,458 placed, 48,078 routed (p16)
-top's own placed instances          15,000               63,959 (t16), 72,001 routed (t13)
+partition instances                 16,000               41,458 placed, 48,078 routed (p16)
+top's instances                     15,000               63,959 placed (t16), 72,001 routed (t13)
 =================================== ==================== ========================================
 
-The earlier runs show how the sizes grew:
+Instance counts are the flow's, which include the partition and SRAM
+instances and leave out fill cells. The earlier runs show how the sizes
+grew:
 
 =================================== =======================================
 Figure                              Measured (run)

@@ -110,7 +110,7 @@ holds the pixel pins.
 
 Timing-driven global placement is off at the top, because its trial
 buffering of every long strip net ran for over 15 minutes without
-finishing. Routability-driven placement is on. The placer is therefore
+finishing (run t2). Routability-driven placement is on. The placer is therefore
 free to spread each unit along the strip, and in run t16 the units' registers
 lie as follows:
 
@@ -400,21 +400,20 @@ scan_shift mode both carry the 40 ns shift clock through the same trees.
 The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, 51 in
 a partition (run p16) and 179 at the top (run t16). The capture and
 straddle-hold registers of each bank have gates of their own. With one gate
-for all four banks, the hold registers of both channels, 830 um apart, were
-reached about 2.4 ns after the rest of the tree once the wires were routed.
+for all four banks, whose registers lie in both channels 830 um apart, a
+clock tree trial before run p8 clocked the 32 straddle-hold registers about
+4.8 ns after the edge at global route, against about 2.4 ns for the rest of
+the tree.
 
 Both levels start from the tree builder with the same settings: buffers
 sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf
-clusters of at most 8 sinks within 60 um, a buffer every 150 um and no
-non-default rule. At 100 um the partition's register arrivals spread over
-1.88 ns and at 200 um the lower levels drove up to 32 loads. With the wider
-spacing of a non-default rule the global router detoured a gated net
-through the bank channels and clocked its registers 3 ns late. While the
-trees are built, every macro and partition with its halo is blocked, with
-touching blockages merged. Otherwise the tree builder, which keeps its
-buffers off the macros but not off their halos, puts the centre of each
-partition-wide tree in the seam between banks 1 and 2, and legalization
-moved those buffers up to 215 um into the channels (run p9).
+clusters of at most 8 sinks within 60 um, a buffer every 150 um and no non-
+default rule. While the trees are built, every macro and partition with its
+halo is blocked, with touching blockages merged. Otherwise the tree
+builder, which keeps its buffers off the macros but not off their halos,
+puts the centre of each partition-wide tree in the seam between banks 1 and
+2, and legalization moved those buffers up to 215 um into the channels (run
+p9).
 
 The steps after the tree builder are level settings, with the partition's
 values as defaults:
@@ -557,7 +556,11 @@ reached its port registers at a mean of 4.607 ns at the slow corner
 The staging buffers' clock pins have no early branch. In run t16 the read
 clocks (``B_CLK``, ``clk_core``) hang on the tree builder's tree behind its
 macro delay buffers, and the write clocks (``A_CLK``, ``clk_mem``) sit at
-the same depth of the ``clk_mem`` tree as its registers. Their hold is met
+the same depth of the ``clk_mem`` tree as its registers. On t16's
+estimates the write clocks arrive 0.031 ns (slow) and 0.017 ns (fast)
+before the mean of the ``clk_mem`` registers. The read clocks arrive
+0.347 ns before (west buffer) and 0.265 ns after (east buffer) the mean of
+the ``clk_core`` registers at the slow corner. The write ports' hold is met
 by delay cells (Staging buffer hold).
 
 ``clk_mem`` has a tree of its own, not balanced to ``clk_core``. In run t16

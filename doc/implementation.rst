@@ -532,7 +532,9 @@ built in run t16, range      2.367 to       0.927 to
                              3.372 ns       1.478 ns
 ============================ ============== ==============
 
-The figures are estimates at the end of the clock tree stage. Since the
+The figures are estimates at the end of the clock tree stage. Run t16
+built its tree with the partition's settings, which the top no longer
+uses (below), so only its branches and pins describe main. Since the
 pins came out later than their advance allows, the stage delayed the rest
 of the tree by seven delay cells at the port, and the advance still fell
 short. It fell short in run t13 as well (3.199 ns against 3.548 ns) and in
@@ -560,8 +562,8 @@ the same depth of the ``clk_mem`` tree as its registers. On t16's
 estimates the write clocks arrive 0.031 ns (slow) and 0.017 ns (fast)
 before the mean of the ``clk_mem`` registers. The read clocks arrive
 0.347 ns before (west buffer) and 0.265 ns after (east buffer) the mean of
-the ``clk_core`` registers at the slow corner. The write ports' hold is met
-by delay cells (Staging buffer hold).
+the ``clk_core`` registers at the slow corner. The write ports' hold is left
+to delay cells (Staging buffer hold).
 
 ``clk_mem`` has a tree of its own, not balanced to ``clk_core``. In run t16
 it has 59 nets and 169 sinks, 167 registers and the two ``A_CLK`` pins,

@@ -1,63 +1,165 @@
 Implementation
 ==============
 
-The floorplan follows the data flow. Commands enter at the west end of the
-die, where the command decoder and ray setup sit, and rays travel east along
-a north strip to the four engines. Bricks enter at the middle of the north
-edge, pass through the two staging buffers and are broadcast along the same
-strip. Hit records return along the strip to hit gather, shading and the
-pixel packer at the centre, and pixels leave through the south edge in the
-channel between ``engine_1`` and ``engine_2``. Fill and ray dispatch have one
-register stage above each partition, and hit records return the same way, so
-the outer engines see the same number of cycles as the inner ones.
+The renderer is built in two levels. The partition ``ray_engine`` is
+hardened once and placed four times along the south edge of the die, as
+``engine_0`` to ``engine_3`` from west to east. The top level ``renderer``
+fills a north strip above the partitions with its own logic and the two
+staging buffers. Commands enter on the west edge, bricks and both clocks in
+the middle of the north edge between the staging buffers, and pixels leave
+on the south edge in the channel between ``engine_1`` and ``engine_2``.
+Every partition port lies on the partition's north edge, so rays, fill data
+and hit records pass between the strip and a partition through that edge
+alone. Fill and ray dispatch have one register stage above each partition,
+and hit records return the same way, so the outer engines see the same
+number of cycles as the inner ones.
 
-The sizes and budgets below were derived from the macro views and the cell
-library before the first synthesis. The figures measured since then, which
-differ widely from them, are given at the end under Measured sizes.
+Positions, pins, the power grid and the clock trees below are read from the
+databases of the latest whole run, ``make signoff`` at 031fd85. Run p16 is
+its partition, routed and signed off. Run t16 is its top, which stopped in
+its detailed route, so the top's figures are those of its placement, clock
+tree and global route. The floorplan, pin and power grid scripts of both
+levels are unchanged on main since that run. A figure from any other run
+names that run, and every run is listed in the Runs document.
 
 Top level
 ---------
 
-The die was planned at about 5,340 x 1,370 um, and was fixed at RTL freeze
-at 6,028 x 1,890 um (RTL freeze in the Specification). In the plan the four
-partitions of 1,300 um and the three channels of 40 um between them take
-4 x 1,300 + 3 x 40 = 5,320 um, and 10 um is left at each end. The height is
-the partition's 1,080 um, the north strip's 280 um and a 10 um gap between
-them (1,080 + 280 + 10 = 1,370). The aspect ratio is 5,340 / 1,370 = 3.9.
+Outline
+~~~~~~~
 
-The strip was first given 280 um, set by the staging buffer (219.77 um), its
-10 um halo and a logic band of about 50 um for the buses past the buffers.
-At the measured size of the top's logic (Measured sizes below) that strip was
-77.5% full after repair, and its long wires missed timing by several
-nanoseconds. The floorplan stage now derives the strip from the top's cell
-area, with scan flops and tie cells counted as in the partition:
+The die is 6,028 x 1,890 um (11.393 mm2) and was fixed at RTL freeze (RTL
+freeze in the Specification). Its width is set by the partitions. Four
+partitions of 1,472 um with a channel of 40 um between each pair and a
+margin of 10 um at each end give 2 x 10 + 4 x 1,472 + 3 x 40 = 6,028 um.
+The partition pitch of 1,512 um is exactly 20 pitches of the TopMetal1
+supply straps (75.6 um), so every partition falls on the top's strap grid
+(Power grid). Its height is the partition's 1,281.42 um and the north
+strip's 608.58 um.
 
-   strip height = 10 um + (cell area / strip utilization + 2 x (buffer width + 20 um) x (buffer height + 10 um)) / die width
+Partitions and staging buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The second term is the area that the two buffers and their halos take from
-the strip's rows. The strip carries every bus between the partitions along
-its length, so its size is set by the demand on its horizontal layers
-(Metal3 and Metal5) and not by its cells. At 52%, as in the partition, run
-t6 gave a strip of 382 um, the demand was 89% of the horizontal capacity,
-and global routing did not converge. At 40% (run t7, 473 um) 15 passes
-left 14,894 overflowing edges, most of them in the band below the east
-staging buffer, where the buffer leaves only Metal5 over half the strip's
-height, and half of them as strip nets that the router had sent across
-``engine_2``. The strip is therefore sized at 30% starting utilization.
-With the 985,100 um2 of cells of run t8 this gives a strip of 609 um and
-a die of 6,028 x 1,890 um (aspect 3.19). That outline routed (run t9).
+The floorplan stage places the partitions and the staging buffers at fixed
+locations (run t16):
 
-Each engine has 335 signal ports besides its clock, reset and scan ports,
-and 67 of them (fill data, valid, header and abort) can be shared by all
-four.
+=========================== ======================= ======================= ===========
+Instance                    x (um)                  y (um)                  Orientation
+=========================== ======================= ======================= ===========
+``engine_0``                10.00 to 1,482.00       0 to 1,281.42           R0
+``engine_1``                1,522.00 to 2,994.00    0 to 1,281.42           R0
+``engine_2``                3,034.00 to 4,506.00    0 to 1,281.42           R0
+``engine_3``                4,546.00 to 6,018.00    0 to 1,281.42           R0
+west staging buffer         1,522.08 to 2,207.57    1,670.23 to 1,890.00    R0
+(``u_staging.g_ram[0]``)
+east staging buffer         3,034.08 to 3,719.57    1,670.23 to 1,890.00    R0
+(``u_staging.g_ram[1]``)
+=========================== ======================= ======================= ===========
+
+The staging buffers (RM_IHPSG13_2P_512x32, 685.49 x 219.77 um) touch the
+north edge and stand above the bank columns of ``engine_1`` and
+``engine_2``, so no partition's port column lies under a macro. Their
+signal pins are on their south edge (y = 1,670.36 um). Every macro and
+partition has a halo of 10 um in which no row is kept.
+
+North strip
+~~~~~~~~~~~
+
+The strip carries every bus between the partitions along its length, so
+its height is set by the demand on its horizontal layers (Metal3 and
+Metal5) rather than by its cells. The floorplan stage derives it from the
+top's cell area, with every flop counted as its scan version and every tied
+pin as a tie cell:
+
+   strip height = 10 um + (cell area / 0.30 + 2 x (685.49 um + 20 um) x (219.77 um + 10 um)) / 6,028 um
+
+The second term is the area that the two staging buffers and their halos
+take from the strip's rows, 324,200 um2. The starting utilization of 30%
+comes from the top's routing runs. At 52% (run t6, strip of 382 um) global
+routing needed 89% of the strip's horizontal capacity and did not converge.
+At 40% (run t7, 473 um) 15 passes left 14,894 overflowing edges, most of
+them in the band below the east staging buffer and half of them on strip
+nets that the router had sent across ``engine_2``. With the 985,100 um2 of
+cells of run t8, 30% gave a die of 6,028 x 1,890 um, the height rounded up
+to whole rows of 3.78 um. That outline routed in run t9 and is the one
+fixed at RTL freeze.
+
+The stage still prints the outline that the formula gives and then uses
+the fixed one. With the 1,005,147 um2 of run t16 the formula asks for a
+die height of 1,901.34 um, and the fixed strip starts at 30.7% (1,005,089
+um2 of cells over 3,274,896 um2 of rows after global placement, against
+30.1% in run t13).
+
+The strip's rows start at y = 1,292.76 um, the first row above the
+partitions' halo. In run t16 they are arranged as follows:
+
+========================== ======================= ======= ====================================
+Band                       y (um)                  Rows    x (um)
+========================== ======================= ======= ====================================
+below the buffers' halos   1,292.76 to 1,659.42    97      0 to 6,027.84
+beside the buffers         1,659.42 to 1,890.00    61      0 to 1,512.00, 2,217.60 to 3,024.00
+                                                           and 3,729.60 to 6,027.84
+========================== ======================= ======= ====================================
+
+The rows that fall in the channels between the partitions below the strip
+are removed, since what is left of them beside the halos is 20 um wide,
+less than the strap pitch, and rails there would meet only one of the two
+supplies. The channels carry wires only. Each holds one VDD strap of the
+top's grid, and the channel between ``engine_1`` and ``engine_2`` also
+holds the pixel pins.
+
+Timing-driven global placement is off at the top, because its trial
+buffering of every long strip net ran for over 15 minutes without
+finishing (run t2). Routability-driven placement is on. The placer is therefore
+free to spread each unit along the strip, and in run t16 the units' registers
+lie as follows:
+
+==================== ========== =========================== ==================
+Unit                 Registers  x, median and middle 80%     y, median (um)
+                                (um)
+==================== ========== =========================== ==================
+command decoder      145        547 (490 to 2,534)          1,414
+shading              1,880      1,200 (693 to 2,499)        1,554
+fill staging         506        2,327 (1,734 to 3,691)      1,648
+hit gather           350        2,969 (1,371 to 5,929)      1,308
+pixel packer         2,324      3,517 (2,792 to 4,096)      1,569
+ray dispatch         440        3,731 (2,540 to 4,608)      1,372
+ray setup            1,717      4,449 (2,912 to 4,975)      1,652
+==================== ========== =========================== ==================
+
+Pins
+~~~~
+
+The top's 241 signal pins are placed in groups on three edges. The east
+edge has none. Each port's position is listed under Pins in the
+Integration notes.
+
+====== ====================================== ======== ====== ============================ ============
+Edge   Ports                                  Layer    Pins   Span (run t16)               Spacing
+====== ====================================== ======== ====== ============================ ============
+north  fill, miss reports, clocks, resets     Metal4   91     x 2,221.92 to 3,019.68 um    about 8.8 um
+south  pixels                                 Metal4   34     x 2,996.64 to 3,031.68 um    about 1.06 um
+west   commands, scan                         Metal3   116    y 1,294.02 to 1,877.40 um    about 5.0 um
+====== ====================================== ======== ====== ============================ ============
+
+The north pins lie between the halos of the two staging buffers, and the
+middle of the die (x = 3,014 um) falls in the channel between ``engine_1``
+and ``engine_2``, so the clock entry and the pixel bus share one line. The pixel pins take the channel less 2 um at each side, 36 um for
+34 pins, and each is rounded to a Metal4 track (0.48 um), so neighbours
+stand 0.96 or 1.44 um apart. The command and scan pins lie on the west
+edge above ``engine_0``.
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
 
 The last register before every partition input and the first register
-after every partition output are placed in the floorplan stage, in the
-strip's rows above the partition's pin, and fixed there. Each is found from
-the pin's net, as the driver of an input or a load of an output. The
+after every partition output are placed by the floorplan stage in the
+strip's rows just above the partition's pin, and fixed there. Each is found
+from the pin's net, as the driver of an input or a load of an output. The
 handshake registers (``u_gather.stage_valid``, ``u_miss.stage_valid`` and
 ``engine_reset_q``), which reach their pins through one gate, are found by
-name, and the floorplan stage stops if any other pin is reached through
+name. The outputs ``ray_ready``, ``hit_valid`` and ``fill_miss_valid`` feed
+those same registers. The stage stops if any other pin is reached through
 logic. That makes 333 registers for each partition:
 
 ==================================================== =========
@@ -72,258 +174,371 @@ Pins                                                 Registers
 ``hit_ready``, ``fill_miss_ready``, ``rst_core_n``   3
 ==================================================== =========
 
-At 16.8 um for an sg13g2_sdfrbpq_1 they take 5,600 um of row, and the pins
-span 645 um of the partition's north edge, so at least nine rows (34 um)
-are needed. Each register takes the free place nearest its pin, nearest
-row first, within 60 um of the partition's edge, and the first row lies
-above the 10 um halo. Each keeps room for the widest drive strength of its
-master, because placement repair resizes fixed cells in place. Because the scan stage recreates every flop that it
-swaps for its scan twin without a location, these flops are swapped in the
-floorplan stage. The read data registers of both staging buffers are placed
-below their ``B_DOUT`` pins in the same way (Staging buffer hold).
+Each register takes the free place nearest its pin within 60 um of the
+partition's edge, nearest row first, and keeps room for the widest drive
+strength of its master, because placement repair resizes fixed cells in
+place. At 17.28 um for an sg13g2_sdfrbpq_2 the 333 registers need 5,754 um
+of row above the 665 um of pins, so at least nine rows (34 um). In run t16
+they lie at most 27.9 um along from their pins and in rows up to 41.6 um
+above the partition's edge.
 
-=================== ===================== ==================== ===========================
-Object              x (um)                y (um)               Orientation
-=================== ===================== ==================== ===========================
-``engine_0``        10 to 1,310           0 to 1,080           R0
-``engine_1``        1,350 to 2,650        0 to 1,080           R0
-``engine_2``        2,690 to 3,990        0 to 1,080           R0
-``engine_3``        4,030 to 5,330        0 to 1,080           R0
-west staging buffer 1,350 to 2,035        1,150 to 1,370       R0, pins facing south
-east staging buffer 2,690 to 3,375        1,150 to 1,370       R0, pins facing south
-=================== ===================== ==================== ===========================
+The read data of each staging buffer leave it on one register for each
+``B_DOUT`` pin, and those 32 registers are fixed in the rows below the
+buffer's halo in the same way, so that each pin drives a short wire
+(Staging buffer hold). In run t16 they lie at most 0.2 um along from their
+pins and 4.6 um below the halo. The send valid register of brick fetch for each engine feeds only
+that engine's fill stage, and global placement had drawn it to the engine
+and left the long wire behind the fetch logic (-1.111 ns at placement in
+run t14p). The four are fixed below the gap between the staging buffers,
+15.9 um below the buffers' halo in run t16.
 
-The staging buffers stand above the bank columns of ``engine_1`` and
-``engine_2``, so that no partition's port column lies under a macro. The fill
-bus comes down from the north edge between them. The middle of the die
-(x = 2,670) falls in the channel between ``engine_1`` and ``engine_2``, so
-the clock entry, the centre units and the pixel bus share one line. The 34
-pixel pins in that 40 um channel need a pin about every 1.2 um.
+The scan stage recreates every flop that it swaps for its scan twin, and
+the new flop has no location. The floorplan stage therefore swaps the flops
+that it places itself, with the scan enable connected, so that the scan
+stage passes over them.
 
 Partition
 ---------
 
-The partition's height follows from the top (1,370 - 280 - 10 = 1,080 um).
-The four banks of 784.48 x 191.34 um stand at the west edge in two facing
-pairs. Bank 0 and bank 1 face channel A, bank 2 and bank 3 face channel B,
-and bank 1 and bank 2 stand back to back. The banks' wells reach their
-edges, so banks 1 and 2 stand at least 1.8 um apart (NW.b1, PWell width
-between NWells of different nets), which with the rows' snapping is
-5.22 um. The banks take 4 x 191.34 = 765.36
-um of the height, the two channels 2 x 140 = 280 um, and the remaining 34.64
-um is split between the north and south ends for the outer halos.
+Outline and banks
+~~~~~~~~~~~~~~~~~
 
-======= =========== ===================== ===================================
-Bank    Orientation y (um)                Pins face
-======= =========== ===================== ===================================
-bank 0  R0          871.34 to 1,062.68    south, channel A
-bank 1  MX          540.00 to 731.34      north, channel A
-bank 2  R0          348.66 to 540.00      south, channel B
-bank 3  MX          17.32 to 208.66       north, channel B
-======= =========== ===================== ===================================
+The partition is 1,472 x 1,281.42 um and was fixed at RTL freeze. Its core
+runs from (5.28, 7.56) to (1,466.88, 1,273.86) um and holds 335 rows. The
+floorplan stage sizes an outline from the synthesized cell area, with scan
+flops and tie cells counted as they will stand after global placement:
 
-The banks lie at x = 0 to 784.48. The macro pins are on Metal2 along one long
-edge, so mirrored pairs bring the pins of two banks onto one channel. Bank
-``x[0] + 2 y[0]`` holds one parity of voxel columns, so channel A carries
-both x parities of one y parity and channel B those of the other. Each x lerp
-therefore takes both of its inputs from one channel, and the y lerps join the
-two channels' results at mid-height (y = 540) in the logic column.
+   core area = cell area / 0.52 + (784.48 + 10 + 0.48) um x (4 x 191.34 + 4 x 10 + 4 x 3.78) um
 
-Each channel holds its two banks' address, write and capture registers and
-the z-pair select, with a copy of the select register of its own (the
-select bits would otherwise be wired to both channels around the banks). That is 280 flip-flops (64 capture, 64 write data, 9
-address and 3 control bits for each bank) at 63.5 um2 as scan flops, 414 tie
-cells at 7.3 um2, and about 4,100 um2 of select logic, some 25,000 um2 in the
-94,100 um2 between the halos (120 x 784.48). The rest is left for hold delay
-cells, if they are used, and for the wiring from the pin rows. Over the banks
-only Metal5 is free, and it runs east-west, so each channel reaches the logic
-column along its length.
+The second term is the area that the banks and their halos take from the
+rows, with one more row lost at each halo edge. The sizing takes the core's
+aspect as 1,300:1,080, the die width is rounded to whole strap pitches less one
+channel (20 x 75.6 - 40 = 1,472 um), and the height then gives 52%
+starting utilization. With the 621,403 um2 of cells of the frozen RTL (run
+p14) that gives exactly 1,472 x 1,281.42 um, the outline fixed at RTL
+freeze. With the 635,856 um2 of run p16 the stage asks for 1,547.60 x 1,236.06 um and uses
+the fixed outline, which starts at 53.1% (635,827 um2 over 1,198,422 um2
+of rows, against 51.8% in run p14). Starting utilization is the
+standard-cell area after global placement, before timing repair and the
+clock tree, over the rows outside the macros and their halos.
 
-The logic column east of the banks is about 500 um wide (1,300 - 784.48 - 10
-for the halo = 505.5). It holds the port registers at the north, the marcher
-and brick tags, and the interpolator, threshold detector and gradient unit
-at mid-height between the channels. All 347 partition ports sit on the north
-edge above it, about one every 1.46 um.
+The four banks (RM_IHPSG13_1P_512x64, 784.48 x 191.34 um) stand at the west
+edge of the core, one above the other, in two facing pairs (run p16):
 
-Starting utilization is the standard-cell area after global placement, with
-scan flops and before timing repair and the clock tree, over the core area
-outside the macros and their 10 um halos. Its target is 52%. The banks with
-their halos block 794.48 x 825.36 = 655,700 um2 of the 1,300 x 1,080 =
-1,404,000 um2, which leaves 748,300 um2 and room for 389,100 um2 of cells at
-52%. With some 14,300 instances at global placement this is about 27 um2 an
-instance. The first synthesis replaces this figure, and only the logic column
-width moves with it:
+======= =========== ======================= ===================== ===========================
+Bank    Orientation x (um)                  y (um)                Pins face
+======= =========== ======================= ===================== ===========================
+bank 0  R0          5.70 to 790.18          1,081.08 to 1,272.42  south, channel A
+bank 1  MX          5.70 to 790.18          638.82 to 830.16      north, channel A
+bank 2  R0          5.70 to 790.18          442.26 to 633.60      south, channel B
+bank 3  MX          5.70 to 790.18          7.56 to 198.90        north, channel B
+======= =========== ======================= ===================== ===========================
 
-   width = (cell area / 0.52 - 202,300 um2) / 1,080 um
+The macro's signal pins lie on Metal2 along one long edge, so the mirrored
+pairs bring the pins of two banks onto one channel. Bank ``x[0] + 2 y[0]``
+holds one parity of voxel columns, so channel A carries both x parities of
+one y parity and channel B those of the other. Each x lerp therefore takes
+both of its inputs from one channel, and the y lerps join the two
+channels' results.
 
-where 202,300 um2 is the free area of the bank column (794.48 x 254.64). Each
-micron of logic column adds four to the die width, so the outline had to be
-settled before RTL freeze. The partition was fixed at 1,472 x 1,281.42 um.
+Banks 1 and 2 stand back to back. The banks' wells reach their edges, so
+the two must stand at least 1.8 um apart (NW.b1, PWell width between NWells
+of different nets), which the rows' grid makes 5.22 um.
 
-Bank hold
----------
+Channels and logic column
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the slow corner the bank inputs need about 0.9 ns of hold on ``A_ADDR``
-and 1.0 ns on ``A_DIN``, more with a slow clock edge, and about 0.4 ns at
-the fast corner. The address setup is negative (-0.74 ns). Of
-the pins of a bank, 76 are timed (``A_ADDR`` 9, ``A_DIN`` 64, ``A_MEN``,
-``A_WEN``, ``A_REN``), which makes 304 per engine. The tied pins carry no
-timing. Two fixes are possible:
+The two channels share what the banks leave of the core height,
+(1,266.30 - 4 x 191.34) / 2 = 250.47 um each before the banks snap to rows.
+As built (run p16):
 
-- delay cells at the inputs, one or two each, which makes 300 to 600 cells
-  and 4,900 to 9,800 um2 per engine at 16.3 um2 for sg13g2_dlygate4sd3_1
-- the banks clocked about 1.0 ns early from the partition's tree
+============ ==================== =========== ==================== ======
+Channel      Between banks (um)   Height      Rows (um)            Rows
+============ ==================== =========== ==================== ======
+A            830.16 to 1,081.08   250.92 um   842.94 to 1,069.74   60
+B            198.90 to 442.26     243.36 um   211.68 to 430.92     58
+============ ==================== =========== ==================== ======
 
-Early clocking is used. It costs few instances and gives the read path the
-same 1.0 ns. The S0 path from the bank-cycle grant to the address pins loses
-1.0 ns, but because the address setup is negative it keeps nearly the time
-of a path ending at a flip-flop. The write data path loses the same and runs
-from a register straight to the pins.
+The channel rows run the full core width. Each channel holds the write
+data and read capture registers of its two banks (table below) and the S2
+z-pair select, of which main has a copy in each channel (RTL revisions). Over the
+banks only Metal5 is free, and it runs east-west, so each channel reaches
+the logic column along its length.
 
-The clock tree stage takes the banks' clock pins off the tree before it is
-built and gives them a branch of their own from the clock port, with a root
-buffer beside the port and a leaf buffer beside each bank. Delay cells ahead
-of each leaf buffer then trim every bank to 1.0 ns ahead of the mean arrival
-at the partition's registers at the slow corner, within 0.1 ns. The offset
-shrinks with the tree delays at the fast corner (about 0.43 ns), so hold at
-the bank inputs is checked at both corners.
+The logic column lies east of the banks' halo. Its rows run from x =
+800.64 to 1,466.88 um (666.24 um) over the full height, 217 rows beside the
+banks as well as the channels' rows. Global placement puts the units'
+registers as follows (run p16). Only the channels have rows west of x =
+800 um.
 
-Before the tree exists, the flow constraints give the bank clock pins the
-same advance as an ideal clock latency, read from the clock tree stage's
-own setting, so that global placement and the placement stage's repair
-time S0 against the time that it will have. The latency is removed when
-the constraints are read on a built tree, since a pin latency would replace
-the propagated arrival. The fast corner's advance is not known before the
-tree, so the slow corner's is used at both corners up to then. Without the
-advance, placement stopped at zero slack at the bank pins with S0 paths of
-up to 8.76 ns from the clock edge, -0.986 ns once the advance was applied
-(run p15s).
+========================= ========== ==================== =========================
+Registers                 Count      x, median (um)       y, median and middle
+                                                          80% (um)
+========================= ========== ==================== =========================
+brick cache words         768        415                  in the channels
+brick cache capture       257        330                  in the channels
+straddle hold             32         347                  in the channels
+ray ports (``ray_data``)  162        1,099                1,236 (1,187 to 1,266)
+hit ports (``hit_data``)  81         1,381                1,240 (1,142 to 1,266)
+gradient unit             290        1,351                1,104 (987 to 1,202)
+ray marcher               2,275      1,020                911 (140 to 1,115)
+threshold detector        1,050      1,123                552 (382 to 820)
+trilinear interpolator    98         583                  291 (64 to 359)
+========================= ========== ==================== =========================
 
-The capture and straddle-hold registers of each bank have their own clock
-gates. With one gate for all four banks, the hold registers of both
-channels, 830 um apart, were reached about 2.4 ns after the rest of the
-tree once the wires were routed.
+Pins
+~~~~
 
-Bank pin limits
----------------
+The partition has 347 ports, all on the north edge above the logic column
+on Metal4, in groups from west to east (run p16). Within a group the pins
+stand 1.92 um apart (four Metal4 tracks), at times 1.44 um where rounding
+to the track falls short, and a gap of four tracks separates the groups.
 
-The bank inputs allow at most 0.595 ns of slew and the read data pins
-(``A_DOUT``) drive at most 64 fF. In run p14 the routed slew at bank inputs
-came out up to 1.62 times its placement estimate (``A_MEN`` of bank 0), and
-the routed load of the read data pins up to 1.25 times (``A_DOUT[53]``).
-The constraints cannot set a limit on a macro pin, so the placement stage
-puts a buffer just outside the halo of every bank input whose estimated
-slew is over 0.36 ns and every read data pin whose load is over 45 fF,
-after the first electrical repair and after each setup repair. In run p15b
-that gave 167 buffers, and the worst estimates after legalization were
-0.358 ns and 44.7 fF.
+========================= ======= ==========================
+Group                     Pins    x (um)
+========================= ======= ==========================
+fill and miss reports     88      800.64 to 966.24
+rays                      164     970.08 to 1,279.68
+``clk_core``,             2       1,283.52, 1,285.44
+``rst_core_n``
+hits                      83      1,289.28 to 1,444.80
+scan                      10      1,448.64 to 1,465.92
+========================= ======= ==========================
 
-Staging buffer hold
--------------------
+Of the 335 signal ports besides the clock, reset and scan ports, 67 (fill
+data, valid, header and abort) could be shared by all four partitions. At
+the top each partition's ports have registers of their own (Boundary
+registers).
 
-The write port of each staging buffer is clocked by ``clk_mem`` and takes
-its inputs from ``clk_mem`` registers: ``A_ADDR`` (9), ``A_DIN`` (32),
-``A_MEN`` and ``A_WEN``, which makes 43 timed pins per buffer and 86 in
-all. The other write port pins are tied. The macro's Liberty views give
-these hold times at a clock slew of 0.1 ns and a data slew of 0.05 ns, the
-larger of rise and fall:
+Routing layers
+--------------
 
-========= ========== ========== ==================
-Corner    ``A_ADDR`` ``A_DIN``  ``A_MEN``, ``A_WEN``
-========= ========== ========== ==================
-slow      0.89 ns    1.03 ns    0.42 ns
-typical   0.56 ns    0.61 ns    0.30 ns
-fast      0.38 ns    0.38 ns    0.22 ns
-========= ========== ========== ==================
+============== ======================= =============================== ================================
+Level          Signal and clock        Pins                            Other layers
+============== ======================= =============================== ================================
+``ray_engine`` Metal2 to Metal5        Metal4, north edge              TopMetal1 supply straps only
+``renderer``   Metal2 to TopMetal1     Metal4 north and south,         TopMetal2 left to chip power
+                                       Metal3 west
+============== ======================= =============================== ================================
 
-They grow with the clock slew, to 0.52 ns on ``A_ADDR`` at the fast corner
-for the 0.27 ns that ``A_CLK`` of buffer 1 had after routing in run t13.
-The figures are those of the banks (Bank hold), but the staging buffers are
-held by delay cells rather than an early clock. The early clock settings
-are shared with the partition, whose stages would all run again for a
-change to them, while the delay cells come from the top's own hold repair.
+Metal1, Metal3 and Metal5 run east-west, Metal2, Metal4 and TopMetal1
+north-south. The kit's own tracks miss the cell pins, so the floorplan
+stage lays Metal1 to Metal5 on the cell grid, 0.48 um apart along x and
+0.42 um along y from the origin, TopMetal1 on 2.28 um from 1.46 um and
+TopMetal2 on 4.0 um from 2.0 um. The partition's abstract leaves TopMetal1
+unobstructed, so the top's straps can run over the partitions and join
+theirs (Power grid).
 
-In run t13 the repair put one sg13g2_dlygate4sd3_1 (0.26 ns at the fast
-corner) on each write input, and after routing the inputs still missed
-hold by up to 0.108 ns (slow), 0.095 ns (typical) and 0.090 ns (fast). The
-tree builder had given the macros a branch of their own, which reached
-``A_CLK`` 0.14 ns after the write registers at the fast corner, and the
-repair kept only 0.05 ns of margin. The flow constraints therefore give the
-two ``A_CLK`` pins 0.3 ns of hold uncertainty, 0.25 ns more than
-sign-off. That is about one more delay cell per input, some 86 cells and
-1,400 um2 at 16.3 um2 each.
+Global routing takes a share of each layer's capacity off, most from the
+lower layers, which carry most of the pin access:
 
-The read data pins (``B_DOUT``) may drive at most 64 fF. Each drives one
-capture register, and in run t13 global placement put those registers
-well away from the buffer (``capture_data[31]`` 273 um below its pin), so
-that ``B_DOUT[17]`` of buffer 1 carried 80 fF once routed. The floorplan stage now fixes each capture register in the
-rows below its pin, as for the partition pins (Top level).
+============== ======== ======== ======== ======== ==========
+Level          Metal2   Metal3   Metal4   Metal5   TopMetal1
+============== ======== ======== ======== ======== ==========
+``ray_engine`` 0.65     0.5      0.15     0.15     not used
+``renderer``   0.5      0.3      0.1      0.1      0.1
+============== ======== ======== ======== ======== ==========
+
+Power grid
+----------
+
+Each level has one supply pair (``VDD``, ``VSS``). The SRAMs' supply pins
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright Metal4 shapes and are
+connected to ``VDD`` and ``VSS``. The grid of both levels is built from
+the same three kinds of shape (runs p16 and t16):
+
+============== ================= ======== ============== ==========================================
+Level          Layer             Width    Pitch          Shapes
+============== ================= ======== ============== ==========================================
+``ray_engine`` Metal1 rails      0.44 um  every row      on the cell rows
+``ray_engine`` Metal5 straps     2.0 um   37.8 um        5 ``VDD`` and 5 ``VSS`` across each bank,
+                                                         x = 9.96 to 785.92 um
+``ray_engine`` TopMetal1 straps  2.2 um   75.6 um        20 ``VSS`` from x = 13.6 um and 19 ``VDD``
+                                                         from x = 51.4 um, full height
+``renderer``   Metal1 rails      0.44 um  every row      on the strip's rows
+``renderer``   Metal5 straps     2.0 um   37.8 um        6 ``VDD`` and 6 ``VSS`` across each
+                                                         staging buffer
+``renderer``   TopMetal1 straps  2.2 um   75.6 um        80 ``VSS`` from x = 23.6 um and 79 ``VDD``
+                                                         from x = 61.4 um, full height
+============== ================= ======== ============== ==========================================
+
+The pitch is that of one net, and ``VDD`` and ``VSS`` straps alternate
+37.8 um apart on TopMetal1 and 18.9 um apart on Metal5. The rails join the
+TopMetal1 straps through via stacks at every crossing. The Metal5 straps
+cross the SRAMs' Metal4 supply pins and join both those pins and the
+TopMetal1 straps above them.
+
+The partition's TopMetal1 straps are its supply pins. They run from its
+south to its north edge, and its abstract carries them as pins with no
+TopMetal1 obstruction. The top's grid is built with the same width, pitch
+and offset counted from ``engine_0``'s origin (x = 10 um), so its straps
+fall on the partitions' own. The power grid stage draws a TopMetal1 strap
+over each partition supply pin for the full height of the die, and its own
+straps in the strip run from y = 1,284.70 um to the north edge, so every
+strap over a partition runs the full height of the die.
+Of the 79 ``VDD`` straps, 76 lie over the partitions and three in the
+channels (x = 1,497.8, 3,009.8 and 4,521.8 um), which reach the south
+edge on the top's grid alone. TopMetal2 belongs to chip power and is not
+drawn.
+
+The static IR-drop limit is shared as 2% inside a partition and 1% in the
+top (Power in the Integration notes). Sign-off measured 0.115% in the
+partition (run p16) and 0.082% in the top (run t13).
 
 Clocks
 ------
 
-``clk_core`` enters at the middle of the north edge. A balanced trunk in the
-strip feeds the four partition clock pins and the top's registers. The
-partition clock pins sit in the port columns, so from the entry the branch
-to ``engine_1`` is about 0.3 mm, to ``engine_2`` about 1.1 mm, to
-``engine_0`` about 1.6 mm and to ``engine_3`` about 2.4 mm. The other
-branches are matched to the longest.
+``clk_core`` (8.547 ns) drives every register of the partitions and all of
+the top's logic except the fill input side. ``clk_mem`` (10.0 ns) drives the
+fill input registers, the write ports of both staging buffers, the write
+pointer and word counter, the output side of the miss report FIFO and scan
+chain 7. The two are asynchronous, and every crossing is bounded by a
+maximum delay of one launching period in the constraints. Both ports enter
+in the middle of the north edge (x = 2,993.28 and 3,001.92 um). In the
+scan_shift mode both carry the 40 ns shift clock through the same trees.
 
-Inside a partition the tree adds an insertion delay from the clock pin to the
-registers, which the partition's Liberty views give for each corner. The
-top's tree delivers the clock to each partition pin earlier than to the top's
-registers by that delay, to keep the top's dispatch stages and the partition
-port registers balanced. Without it the partition inputs fall about 0.7 ns
-short of hold. The insertion delay will be known after the partition's first
-clock tree run. The partition's port budgets follow from the top's paths
-after its first placement and are then added to the specification.
+The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, 51 in
+a partition (run p16) and 179 at the top (run t16). The capture and
+straddle-hold registers of each bank have gates of their own. With one gate
+for all four banks, whose registers lie in both channels 830 um apart, a
+clock tree trial before run p8 clocked the 32 straddle-hold registers about
+4.8 ns after the edge at global route, against about 2.4 ns for the rest of
+the tree.
 
-The trees are built with a buffer every 150 um and leaf clusters of at most
-8 sinks within 60 um. While they are built, every macro and its halo is
-blocked, with touching blockages merged. Otherwise the tree builder, which
-keeps its buffers off the macros but not off their halos, puts the centre of
-each partition-wide tree in the 1.8 um seam between banks 1 and 2, and
-legalization moves those buffers up to 215 um into the channels (run p9).
-The tree builder clusters the sinks of a net only above 200 sinks, and the
-gated nets have at most 169. Their trees are therefore taken out below each
-clock gate and built again by the clock tree stage. Each level groups at
+Both levels start from the tree builder with the same settings: buffers
+sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf
+clusters of at most 8 sinks within 60 um, a buffer every 150 um and no non-
+default rule. While the trees are built, every macro and partition with its
+halo is blocked, with touching blockages merged. Otherwise the tree
+builder, which keeps its buffers off the macros but not off their halos,
+puts the centre of each partition-wide tree in the seam between banks 1 and
+2, and legalization moved those buffers up to 215 um into the channels (run
+p9).
+
+The steps after the tree builder are level settings, with the partition's
+values as defaults:
+
+======================== ================================= =================================
+Step                     ``ray_engine``                    ``renderer``
+======================== ================================= =================================
+gated trees              every tree below a clock gate     the tree builder's own
+                         built again (``all``)             (``none``)
+gate balance             2 rounds                          none
+slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
+placement estimate       every clock load                  register and macro clock pins
+slew rounds              4 after the trees, 4 after        none
+                         timing repair
+early branches           bank clock pins, 1.0 ns           partition clock pins, the
+                                                           partition's insertion delay
+======================== ================================= =================================
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The tree builder clusters the sinks of a net only above 200 sinks, and
+every gated net of the partition has fewer. The stage therefore takes out
+its trees below each clock gate and builds them again. Each level groups at
 most 8 points, halving a group along its longer side until it fits its
 diameter (60 um at the leaves, doubled at each level above), and puts a
-buffer at the group's centre. Points on different sides of a bank are never
-grouped, and the levels end when each such region has one point, which a
-root buffer beside the gate drives. A tree buffer that still drives more
-than 8 loads is split into copies beside it.
-
-The main trees were balanced by the tree builder for its own gated trees,
-which are shallower, so the registers below a gate arrive late. After the
-trees and their slew repair, the stage compares the mean clock arrival of
-each gate's registers at the slow corner with that of every register of
-the clock. A gate more than 0.1 ns late is moved to an earlier net of the
-main tree, chosen for its arrival and its distance, through an entry
-buffer beside that net's driver, and this is done twice. The long wire to
-the gate is then the entry buffer's own, because a far load on a main tree
-net took it over the slew limit, and the slew buffers that followed
-delayed every register below that net (run p17a). A gate more than 0.1 ns
-early gets delay cells ahead of its clock pin. ``cts_gated_trees.rpt``
-lists each gate's registers against the mean of their clock, and
-``cts_gated_trees_built.rpt`` gives the same before the gates are moved.
+buffer at the group's centre, sg13g2_buf_8 at the leaves and sg13g2_buf_16
+above. Points on different sides of a bank are never grouped, and the
+levels end when each such region has one point, which a root buffer beside
+the gate drives. A tree buffer that still drives more than 8 loads is split
+into copies beside it.
 
 Over the banks only Metal5 is free, and it runs east-west, so a clock wire
 between points on either side of a bank is routed around the bank's east
-end. In run p14 such leaf wires extracted at several times their
-estimate and put 99 register clock pins over the slew limit at sign-off.
-A load that lies across a bank from its driver now gets an entry buffer
+end. In run p14 such leaf wires extracted at several times their estimate
+and put 99 register clock pins over the slew limit at sign-off. A load
+that lies across a bank from its driver therefore gets an entry buffer
 east of the banks at its own height. A clock net whose estimated slew is
 still over the limit gets two buffers, each at the centre of half its
 loads, in up to four rounds after the trees and again after timing repair.
+The limit is held at 120 ps against sign-off's 150 ps, because in run p14
+the routed slew of 95 in 100 clock nets that crossed no bank was within
+1.16 times the estimate.
+
+The rebuilt gated trees are deeper than the ones that the tree builder
+balanced its main tree for, so the registers below a gate arrive late.
+After the trees and their slew repair the stage compares the mean clock
+arrival of each gate's registers at the slow corner with that of every
+register of the clock. A gate more than 0.1 ns late is moved to an earlier
+net of the main tree, chosen for its arrival and its distance, through an
+entry buffer beside that net's driver, and this is done twice. The long
+wire to the gate is then the entry buffer's own, because a far load on a
+main tree net took it over the slew limit, and the slew buffers that
+followed delayed every register below that net (run p17a). A gate more
+than 0.1 ns early gets delay cells ahead of its clock pin.
+``cts_gated_trees.rpt`` lists each gate's registers against the mean of
+their clock, and ``cts_gated_trees_built.rpt`` gives the same before the
+gates are moved. The gate balance came after run p16. At the clock tree
+stage on p16's placement it brought the partition's gated registers within
+-0.110 to 0.240 ns of their clock's mean, from up to 0.783 ns late, and
+setup after repair from -0.676 to -0.563 ns (run p17b).
 
 The stage stops with an error if a clock net drives more than 8 loads,
-reaches a load across a bank, or has an estimated slew above 120 ps at the
-typical corner at any load. Sign-off allows 150 ps, and in run p14 the
-routed slew of 95 in 100 clock nets that crossed no bank was within 1.16
-times the estimate. The nets over a limit are listed in
+reaches a load across a bank, or has an estimated slew above its limit at
+any load it holds. The nets over a limit are listed in
 ``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
-register clock arrival at the slow corner for each clock.
+register clock arrival at the slow corner for each clock. The partition's
+tree of run p16, built without the gate balance:
+
+================================================ =====================================
+Figure (run p16)                                 Value
+================================================ =====================================
+registers                                        5,959
+clock nets                                       3,819
+gated tree buffers                               2,027 sg13g2_buf_8, 1,006 sg13g2_buf_16,
+                                                 51 roots
+entry buffers around the banks                   3
+cells from the port to a register                10 to 24
+worst estimated slew, typical corner             119 ps, no net over a limit
+register arrival, slow corner, estimated         1.595 to 3.353 ns, mean 2.546 ns
+register mean arrival, slow corner, routed       2.740 ns
+register mean arrival, fast corner, routed       1.211 ns
+================================================ =====================================
+
+The routed means come from the final database of run p16 timed with its
+extracted parasitics and the func constraints. Sign-off of that run passed
+the clock slew and failed the skew of one port register below a clock gate
+(1.002 ns against 0.5 ns, ``u_brick_cache.g_group[2].g_bank[1].word[4]_reg``
+at 3.742 ns against the mean of 2.74 ns).
+
+Top tree
+~~~~~~~~
+
+``clk_core`` reaches the four partition clock pins from the north edge.
+Each partition's pin sits in its port column (x = 1,293.52, 2,805.52,
+4,317.52 and 5,829.52 um, y = 1,280.92 um), so its branch runs 0.2 mm
+(``engine_1``), 1.3 mm (``engine_2``), 1.7 mm (``engine_0``) or 2.8 mm
+(``engine_3``) along the strip and 0.6 mm down it.
+
+Inside a partition the tree adds an insertion delay from the clock pin to
+the registers, which the partition's Liberty views give as the rising
+``max_clock_tree_path`` of ``clk_core``. The top's tree reaches each
+partition pin earlier than the top's registers by that delay, so that the
+top's dispatch stages and the partitions' port registers see one clock.
+The clock tree stage takes the four pins off the tree and gives them a
+branch of their own, in the same way as the banks in the partition (Bank
+hold): a root sg13g2_buf_16 at the clock port and an sg13g2_buf_8 leaf
+38 um above each partition pin (y = 1,319.22 um in run t16).
+
+============================ ============== ==============
+Partition pins' advance      Slow           Fast
+============================ ============== ==============
+wanted, p16's views          3.646 ns       1.647 ns
+built in run t16, mean       2.869 ns       1.202 ns
+built in run t16, range      2.367 to       0.927 to
+                             3.372 ns       1.478 ns
+============================ ============== ==============
+
+The figures are estimates at the end of the clock tree stage. Run t16
+built its tree with the partition's settings, which the top no longer
+uses (below), so only its branches and pins describe main. Since the
+pins came out later than their advance allows, the stage delayed the rest
+of the tree by seven delay cells at the port, and the advance still fell
+short. It fell short in run t13 as well (3.199 ns against 3.548 ns) and in
+every run of t18 (2.24 to 3.22 ns). No run has traced the shortfall.
 
 The top keeps the tree builder's own gated trees, moves and delays no gate,
 and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
@@ -335,21 +550,229 @@ held to 120 ps it made the slew rounds put up to four buffers in series on
 long gated-tree wires, which delayed those registers by up to 0.43 ns
 (runs t18c to t18e). With these settings the registers of run t18f arrive
 between 4.41 and 5.17 ns, the worst estimated register slew is 141 ps, and
-setup after repair is -0.765 ns against t16's -1.851 ns. The settings are
-level settings (``gated_tree_scope``, ``gate_balance_rounds``,
-``clock_slew_loads``, ``cts_slew_limit`` and ``clock_slew_rounds``), with
-the partition's values as defaults.
+setup after repair is -0.765 ns against t16's -1.851 ns. The routed clock
+of these settings has not been measured. The last routed top, run t13,
+reached its port registers at a mean of 4.607 ns at the slow corner
+(Clocks in the Integration notes).
 
-``clk_mem`` enters beside ``clk_core``. It drives the fill input registers,
-the write ports of both staging buffers, the write pointer and word counter,
-the output side of the miss report FIFO and scan chain 7. Its sinks lie in
-the strip between the two buffers and along their south edges, about 2 mm
-end to end. Its tree is not balanced to ``clk_core``, and the crossings are
-bounded by maximum delays in the constraints.
+The staging buffers' clock pins have no early branch. In run t16 the read
+clocks (``B_CLK``, ``clk_core``) hang on the tree builder's tree behind its
+macro delay buffers, and the write clocks (``A_CLK``, ``clk_mem``) sit at
+the same depth of the ``clk_mem`` tree as its registers. On t16's
+estimates the write clocks arrive 0.031 ns (slow) and 0.017 ns (fast)
+before the mean of the ``clk_mem`` registers. The read clocks arrive
+0.347 ns before (west buffer) and 0.265 ns after (east buffer) the mean of
+the ``clk_core`` registers at the slow corner. The write ports' hold is left
+to delay cells (Staging buffer hold).
 
-The clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper. In the
-scan_shift mode both clock ports carry the 40 ns shift clock through the same
-trees.
+``clk_mem`` has a tree of its own, not balanced to ``clk_core``. In run t16
+it has 59 nets and 169 sinks, 167 registers and the two ``A_CLK`` pins,
+between x = 1,522 and 3,392 um and y = 1,618 and 1,882 um, and its
+registers arrive between 1.035 and 1.120 ns at the slow corner (mean
+1.059 ns, estimated).
+
+Bank hold
+---------
+
+The bank inputs need a long hold. OpenSTA gives these figures from the
+SRAMs' Liberty views at a clock slew of 0.1 ns and a data slew of
+0.05 ns, the larger of rise and fall:
+
+========= ========== ============== ============== ============================
+Corner    ``A_ADDR`` ``A_DIN``,     ``A_DIN``,     ``A_MEN``, ``A_WEN``,
+                     bank           staging buffer ``A_REN``
+========= ========== ============== ============== ============================
+slow      0.89 ns    1.04 ns        1.03 ns        0.42 to 0.46 ns
+typical   0.56 ns    0.62 ns        0.61 ns        0.29 to 0.31 ns
+fast      0.38 ns    0.39 ns        0.38 ns        0.22 to 0.23 ns
+========= ========== ============== ============== ============================
+
+They grow with the clock slew, to 1.05 ns on ``A_ADDR`` at the slow corner
+and 0.52 ns at the fast corner for a clock slew of 0.27 ns. The address
+setup is negative (-0.64 ns at the slow corner). Of the pins of a bank, 76
+are timed (``A_ADDR`` 9, ``A_DIN`` 64, ``A_MEN``, ``A_WEN``, ``A_REN``),
+which makes 304 in each partition. The tied pins carry no timing.
+
+The banks are clocked early instead of being held by delay cells, which
+would take one or two sg13g2_dlygate4sd3_1 at each of the 304 inputs.
+Early clocking costs few cells and gives the read path the same time. The
+S0 path from the bank-cycle grant to the address pins loses it, but since
+the address setup is negative it keeps nearly the time of a path ending at
+a flip-flop (Bank stage budgets).
+
+The clock tree stage takes the banks' clock pins off the tree before it is
+built and gives them a branch of their own from the clock port, with a
+root sg13g2_buf_16 beside the port and a leaf sg13g2_buf_8 beside each
+bank's ``A_CLK``. Its long wires are buffered at most every 600 um.
+sg13g2_buf_2 delay cells ahead of each leaf then trim every bank to 1.0 ns
+ahead of the mean arrival at the partition's registers at the slow corner,
+within 0.1 ns. A pin that comes out later than its advance allows delays
+the rest of the tree at the port instead. The offset shrinks with the tree
+delays at the fast corner, so hold at the bank inputs is checked at both
+corners. In run p16 the root stands at (1,275.36, 1,270.08) um beside the
+clock port, and the leaves at mid-length of each bank in the channel
+beside its pins:
+
+======= ====================== ====== ========== ========== ========== ==========
+Bank    Leaf buffer (um)       Delay  Slow,      Slow,      Fast,      Fast,
+                               cells  estimated  routed     estimated  routed
+======= ====================== ====== ========== ========== ========== ==========
+bank 0  (392.16, 1,065.96)     7      1.022 ns   1.224 ns   0.451 ns   0.563 ns
+bank 1  (391.20, 842.94)       6      1.089 ns   1.279 ns   0.474 ns   0.588 ns
+bank 2  (392.16, 423.36)       0      0.999 ns   1.240 ns   0.384 ns   0.543 ns
+bank 3  (392.16, 211.68)       0      0.984 ns   1.236 ns   0.371 ns   0.539 ns
+======= ====================== ====== ========== ========== ========== ==========
+
+The advance is that of each bank's ``A_CLK`` against the registers' mean
+arrival. The estimated figures are those of the clock tree stage's early
+clock report, and one more delay cell at the port delays the rest of the
+tree. The routed figures come from p16's final database with its extracted
+parasitics. Routing made the registers' mean about 0.19 ns later at the
+slow corner while the branch kept its delay, so the routed advance is
+larger than the one that the stage trimmed to.
+
+=========================== =============== ============== ==============
+Bank inputs (run p16)       Clock tree      Routed, slow   Routed, fast
+                            stage, slow
+=========================== =============== ============== ==============
+worst hold slack            0.237 ns        0.690 ns       0.231 ns
+worst setup slack           -0.266 ns       -0.562 ns      4.555 ns
+=========================== =============== ============== ==============
+
+The fast corner's worst hold slack at the clock tree stage was 0.086 ns.
+The routed worst hold is on ``A_ADDR[0]`` of bank 3 from
+``u_brick_cache.write_count[6]_reg``, and the routed worst setup on
+``A_ADDR[7]`` of bank 0 from ``u_threshold_detector.state[3]_reg``.
+
+Before the tree exists, the flow constraints give the bank clock pins the
+same advance as an ideal clock latency, read from the clock tree stage's
+own setting, so that global placement and the placement stage's repair
+time S0 against the time that it will have. The latency is removed when
+the constraints are read on a built tree, since a pin latency would replace
+the propagated arrival. The fast corner's advance is not known before the
+tree, so the slow corner's is used at both corners up to then. Without the
+advance, placement stopped at zero slack at the bank pins with S0 paths of
+up to 8.76 ns from the clock edge, -0.986 ns once the advance was applied
+(run p15s). Run p16 was placed before the constraints carried the
+advance.
+
+Bank pin limits
+---------------
+
+The bank inputs allow at most 0.595 ns of slew and the read data pins
+(``A_DOUT``) drive at most 64 fF. In run p14 the routed slew at bank inputs
+came out up to 1.62 times its placement estimate (``A_MEN`` of bank 0), and
+the routed load of the read data pins up to 1.25 times (``A_DOUT[53]``).
+The constraints cannot set a limit on a macro pin, so the placement stage
+puts an sg13g2_buf_4 just outside the halo of every bank input whose
+estimated slew is over 0.36 ns and every read data pin whose load is over
+45 fF, after the first electrical repair, after each setup repair and on
+the legal placement. In run p15b that gave 167 buffers, and the worst
+estimates after legalization were 0.358 ns and 44.7 fF.
+
+Run p16 was placed without these buffers. Its sign-off found ``A_WEN`` of
+banks 0 and 1 at 0.932 ns of slew at the slow corner and five ``A_DOUT``
+pins over 64 fF, the worst ``A_DOUT[58]`` of bank 0 at 74.69 fF.
+
+Staging buffer hold
+-------------------
+
+The write port of each staging buffer is clocked by ``clk_mem`` and takes
+its inputs from ``clk_mem`` registers: ``A_ADDR`` (9), ``A_DIN`` (32),
+``A_MEN`` and ``A_WEN``, which makes 43 timed pins per buffer and 86 in
+all. The other write port pins are tied. Their hold figures are those of
+the banks (Bank hold), but the staging buffers are held by delay cells
+rather than an early clock. The early clock settings are shared with the
+partition, whose stages would all run again for a change to them, while
+the delay cells come from the top's own hold repair.
+
+In run t13 the repair put one sg13g2_dlygate4sd3_1 (0.26 ns at the fast
+corner) on each write input, and after routing the inputs still missed
+hold by up to 0.108 ns (slow), 0.095 ns (typical) and 0.090 ns (fast). The
+tree builder had given the macros a branch of their own, which reached
+``A_CLK`` 0.14 ns after the write registers at the fast corner, and the
+repair kept only 0.05 ns of margin. ``A_CLK`` of buffer 1 had a routed slew
+of 0.27 ns, at which the fast corner's ``A_ADDR`` hold is 0.52 ns. The flow
+constraints therefore give the two ``A_CLK`` pins 0.3 ns of hold
+uncertainty, 0.25 ns more than sign-off. That is about one more delay cell
+per input, some 86 cells and 1,400 um2 at 16.3 um2 each. No routed run has
+measured it yet.
+
+The read data pins (``B_DOUT``) may drive at most 64 fF. Each drives one
+capture register, and in run t13 global placement put those registers
+well away from the buffer (``capture_data[31]`` 273 um below its pin), so
+that ``B_DOUT[17]`` of buffer 1 carried 80 fF once routed. The floorplan
+stage now fixes each capture register in the rows below its pin (Boundary
+registers under Top level), which took the largest estimated ``B_DOUT``
+load from 62.9 fF to 6.4 fF (run t14p).
+
+Bank stage budgets
+------------------
+
+The S0 and S1 stages of the sample pipeline end and begin at the banks
+(Sample pipeline in the Specification). The table below gives the worst
+path of each at placement, made by ``scripts/bank_stage_budget.tcl`` from
+run p16's placement database with estimated parasitics and ideal clocks.
+The bank clock pins are advanced by the setting's 1.0 ns at the slow
+corner and by the 0.420 ns that p16's clock tree stage built at the fast
+corner. Launch
+is the clock-to-output delay of the start point, which for S1 includes the
+advance and the SRAM access. Wire is the delay of the wires and of the
+buffers that repair placed.
+
+===== ====== ===== ======== ======= ======= ============= ========
+Stage Corner Check Launch   Logic   Wire    Setup or hold Slack
+===== ====== ===== ======== ======= ======= ============= ========
+S0    slow   setup 0.405    3.978   4.618   -0.600        -1.112
+S0    slow   hold  0.292    0.194   0.000   0.963         0.473
+S0    fast   setup 0.173    1.781   1.451   -0.191        4.656
+S0    fast   hold  0.124    0.075   0.000   0.377         0.192
+S1    slow   setup 5.858    0.000   0.280   0.356         1.796
+S1    slow   hold  5.005    0.000   0.000   -0.246        5.201
+S1    fast   setup 2.090    0.000   0.108   0.137         5.954
+S1    fast   hold  1.784    0.000   0.000   -0.098        1.833
+===== ====== ===== ======== ======= ======= ============= ========
+
+All figures are in ns. S1 has the period less the setup uncertainty,
+8.547 - 0.257 = 8.290 ns, and 1.796 ns of it is left after the advanced
+access, the capture wire and the setup. The worst S0 setup path runs from
+``u_threshold_detector.state[3]_reg`` through the grant to ``A_ADDR[6]``
+of bank 0, and the S0 hold paths end at ``A_DIN``. Run p16 was placed
+before the flow constraints timed the bank pins with their advance, so its
+placement repair did not work on S0 and the path reads -1.112 ns here. Run
+p15b, placed with the advance, read 0.041 ns on the same stage (Sample
+pipeline in the Specification). After routing, p16's worst bank address
+path read -0.562 ns (Bank hold).
+
+The bisection loop of S2 cannot be pipelined further, because each midpoint
+depends on the previous compare.
+
+Scan chains
+-----------
+
+The scan stage swaps every flop for its scan twin before the power grid is
+built, and the chains are stitched by location after global placement.
+The flops of each clock are laid out in a serpentine over bands of 10
+rows and cut into chains of equal length, so each chain covers one compact
+area. A chain that would end on a synchronizer's first stage has that flop
+moved up one place, so that the shift out of it is not timed as a crossing.
+
+=============== ======== ============ ============================== ==============================
+Level           Chains   Clock        Lengths, run p16 or t16        Lengths, run p14 or t13
+=============== ======== ============ ============================== ==============================
+``ray_engine``  0 to 3   clk_core     1,490, 1,490, 1,490, 1,489     1,456, 1,455, 1,455, 1,455
+``renderer``    0 to 6   clk_core     1,330 (0 to 4), 1,329 (5, 6)   1,299 (0 to 5), 1,298 (6)
+``renderer``    7        clk_mem      167                            167
+=============== ======== ============ ============================== ==============================
+
+At the top the partitions' chains are chains 8 to 23 (Scan in the
+Integration notes). The flow constraints leave ``scan_en`` and
+``scan_mode`` free, so the shift paths are repaired together with the
+functional ones, and hold the heads of the top's ``clk_core`` chains
+against a scan input 1.2 ns earlier than the sign-off budget. Flat timing
+takes the clock's mean arrival over the partitions' registers as well,
+which at the slow corner was 0.97 ns ahead of the top's own mean in run
+t13, and the heads must hold under either reference.
 
 Timing corners
 --------------
@@ -359,10 +782,10 @@ The flow times three corners: slow (1.08 V, 125 C) with maximum RC, fast
 figures and its extraction rules are nominal, and the maximum and minimum RC
 corners take their capacitance times 1.12 and 0.88, as sign-off does
 (``rc_capacitance_factor`` in the flow settings). Placement, clock tree and
-routing estimates and each corner's extracted SPEF carry that factor. Up to
-run p10 every stage timed the slow corner with nominal capacitance: that
-partition's final slow setup read -1.320 ns in the flow and -1.964 ns at
-sign-off.
+routing estimates and each corner's extracted SPEF carry that factor. The
+SRAMs' fast views are characterized at -55 C. Up to run p10 every stage
+timed the slow corner with nominal capacitance, and that partition's final
+slow setup read -1.320 ns in the flow against -1.964 ns at sign-off.
 
 With the maximum RC, setup repair in the placement stage strung a chain of
 over 60 rebuffer cells on the threshold detector's state register, and the
@@ -379,67 +802,33 @@ placement and legalizes what that adds, which left run p15b at -0.079 ns
 (``place_repair_legalized`` in the flow settings). The top does not yet
 take this step.
 
-Paths expected to bind
-----------------------
-
-========================== ========= ==========================================================
-Path                       Stage     Budget
-========================== ========= ==========================================================
-bank read into the capture S1        8.547 - 0.257 = 8.29 ns, of which the access takes 6.42 ns
-register                             (6.74 ns with the 5% late derate), leaving 1.55 ns for
-                                     the wire, the setup and skew, plus any early bank clock
-bank-cycle grant to the    S0        position, slot and word address to the bank pins, less
-address pins                         any early bank clock
-z-pair select and x lerps  S2        8:1 select ahead of the 8 x (WEIGHT_WIDTH + 1) bit
-                                     products, inside the bisection loop
-ray setup                  top       pixel products (10 x 20 bits), clipping products
-                                     (about 25 x 24 bits), start position (10 x 18 bits)
-reciprocal square root     top       26-bit length normalized, table of 192 entries
-                                     (i = 64 to 255), 13 x 14 bit product
-fill and hit to the outer  top       wire of one partition pitch (1,340 um) for each
-engines                              register stage
-========================== ========= ==========================================================
-
-The bisection loop cannot be pipelined further, because each midpoint
-depends on the previous compare.
-
-Layers and power grid
----------------------
-
-============== =============== ===================================================================
-Level          Signal layers   Power grid
-============== =============== ===================================================================
-``ray_engine`` Metal1 to       Metal1 rails on the cell rows, Metal5 straps east-west that cross
-               Metal5          and connect the banks' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-                               ``VSS!``), TopMetal1 straps north-south that are the partition's
-                               supply pins
-``renderer``   Metal1 to       Metal1 rails and Metal5 straps in the strip, the latter across the
-               TopMetal1       staging buffers' Metal4 supply pins, and TopMetal1 straps
-                               north-south on the partitions' pitch and offset, each running the
-                               full height of the die
-============== =============== ===================================================================
-
-TopMetal2 belongs to chip power and is not drawn. The strap pitch and width
-are set in the power grid stage to keep each level within its share of the
-IR-drop limit, given in the Integration notes under Power.
-
 Antennas
 --------
 
-A partition's abstract carries no antenna values, so the top puts a diode
-beside each partition input and beside each gate that a partition output
-drives before global routing. The partition repairs antennas on its global
-routes (three rounds of ``repair_antennas``); the top does not, since in its
-congested strip one such round had not ended after 28 minutes (run t9b).
+A partition's abstract carries no antenna values, so before global routing
+the top puts a diode beside each partition input and beside each gate that
+a partition output drives (1,388 diodes in runs t13 and t16). The
+partition repairs antennas on its global routes with three rounds of
+``repair_antennas`` (61 diodes in run p16). The top does not, because in
+its congested strip one such round had not ended after 28 minutes (run
+t9b).
 
 After detailed routing both levels run up to three rounds on the routed
 design (``flow/route.tcl``). Each round reads the faulty gate pins from the
-antenna checker's report, puts an ``sg13g2_antennanp`` beside each, legalizes
-only the new diodes, takes out the wires of their nets and routes those nets
-again, first globally with the overflow that the first global route left and
-then in detail. ``repair_antennas`` is not used there: its own incremental
-global route marked the top's route guides as congested, and the detailed
-router refused them (DRT-0352, run t11).
+antenna checker's report, puts an ``sg13g2_antennanp`` beside each,
+legalizes only the new diodes, takes out the wires of their nets and routes
+those nets again, first globally with the overflow that the first global
+route left and then in detail. ``repair_antennas`` is not used there,
+because its own incremental global route marked the top's route guides as
+congested and the detailed router refused them (DRT-0352, run t11).
+
+========= ======== ======== ===========================
+Run       Rounds   Diodes   Faulty pins left
+========= ======== ======== ===========================
+p14       2        24       none
+t13       3        154      none
+p16       1        13       none
+========= ======== ======== ===========================
 
 Engineering change
 ------------------
@@ -447,8 +836,11 @@ Engineering change
 RTL revisions
 ~~~~~~~~~~~~~
 
-These changes were made to the RTL after the freeze at 3018df3. None of
-them has yet been routed or through a whole sign-off run.
+These changes were made to the RTL after the freeze at 3018df3. The first
+three went through the whole run at 031fd85, in which the partition was
+routed and signed off (run p16) and the top stopped in its detailed route
+(run t16). The S2 select copy came after that run and has been placed but
+not routed.
 
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far
@@ -458,32 +850,43 @@ dc4691b)                                                                        
                                                                                       -90.8); with the bank advance p15b
                                                                                       -0.079 ns at placement, -0.354 ns at
                                                                                       the clock tree stage, which stopped at
-                                                                                      its clock check
+                                                                                      its clock check; routed in p16, worst
+                                                                                      bank address path -0.562 ns
 brick tags header wait          a waiting header had no priority over new pins        header_wait case fails on 3018df3 (6,264
 (285f35b)                                                                             cycles) and passes (17.6 cycles); both
-                                                                                      Murphi models
+                                                                                      Murphi models; p16's sign-off bench
+                                                                                      figures pass
 ray dispatch packet register    setup -1.059 ns in run t13 through the packet decode  top bench unchanged; the top's floorplan
 and miss report clock gate      after the stage register                              places the boundary registers beside
-(2237e80)                                                                             their pins
-S2 select register for each     S2 path at -2.286 ns in the final timing of the       both benches unchanged; placement p15d
-channel (ef0bfe0)               make signoff run of cedbc72, its select wired to      -0.294 ns, clock tree -0.401 ns; S2
-                                both channels                                         at -0.747 ns in a global route of
+(2237e80)                                                                             their pins; t16 placement -0.178 ns
+                                                                                      (t13: -0.101 ns), not routed
+S2 select register for each     S2 path at -2.286 ns in the final timing of run p16,  both benches unchanged; placement p15d
+channel (ef0bfe0)               its select wired to both channels                     -0.294 ns, clock tree -0.401 ns; S2
+                                                                                      at -0.747 ns in a global route of
                                                                                       p15d's placement against -3.807 ns
                                                                                       for p15b's
 =============================== ===================================================== ======================================
 
+ECO stage
+~~~~~~~~~
+
 The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
 database against its own extraction and routes again only what it changed.
-The routed database is extracted in a session of its own with the kit's
-rules, and the one SPEF is read for the slow, typical and fast corners
-under the flow constraints. The edits are made in this order:
+On main it is not on the way to the final stage. The final stage reads the
+route stage's database, and the ECO stage runs only when it is asked for.
+
+The routed database is extracted in a session of its own for each corner
+with the kit's rules, and the SPEF files are read for the slow, typical
+and fast corners under the flow constraints. The edits are made in this
+order:
 
 1. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
 2. Chains of three or more repair buffers in series, each driving only the
    next, are taken out.
 3. ``repair_design``, setup repair and hold repair are run. Endpoints that
-   still miss hold get a delay cell where their setup slack allows.
+   still miss hold get a delay cell where at least 1.0 ns of setup slack
+   remains.
 
 Cells that kept their master are locked while the new and resized cells are
 legalized, so the rest keep their routes. Every net whose pins changed, or
@@ -493,92 +896,89 @@ again. The router keeps the wires of the other nets.
 The edited nets are timed on placement estimates during repair. These match
 the extraction at the median but fall short on long nets that detour around
 the banks, so repair works to slew and capacitance limits 30% below the
-constraints. Antenna repair is not run in this stage.
+constraints. The stage checks antennas and reports the faulty nets, but
+does not repair them.
 
-The stage is not yet on the way to the final stage. On the routed partition
-of run p8 it cleared the clock slew and capacitance misses but left setup
-and hold worse than it found them (Runs, p8e), because the new clock
-buffers' wires and the long address nets extracted well above their
-estimates.
+====== ======================================================================
+Run    Result of the stage
+====== ======================================================================
+p8e    On the routed partition of p8 it cleared the clock slew and
+       capacitance misses but left setup and hold worse than it found them,
+       because the new clock buffers' wires and the long address nets
+       extracted well above their estimates.
+t12b   On the routed top of t12 it cleared hold at every corner, the staging
+       buffer loads and seven of nine clock slew misses, and took setup from
+       -0.833 to -0.328 ns by its own extraction. The nets that it routed
+       again broke the antenna rule on 29 nets, which two further rounds
+       cleared (t12c), and sign-off then read setup -0.304 ns with hold met.
+t13e   Put on the way to the final stage (832f65b), on the routed top of
+       t13 it cleared hold, the staging buffer load and the clock slew, and
+       left setup at -1.123 ns against -1.059 ns, on a net whose new global
+       route ran 2,584 um for pins 205 um apart.
+p14e   On the routed partition of p14 its first pass took setup from
+       -2.417 to -6.125 ns, and OpenROAD stopped with signal 11 in the
+       second pass's incremental global route.
+====== ======================================================================
 
-On the routed top of run t12, after antenna rounds (runs t12b and t12c), the
-stage cleared hold at every corner, the staging buffer loads and seven of
-nine clock slew misses, and took setup from -0.833 to -0.328 ns by its own
-extraction. The nets that it routed again broke the antenna rule on 29 nets,
-which two further rounds cleared; sign-off then read setup -0.304 ns with
-hold met. The stage does not yet repair antennas itself, so it is still
-off the top's way to the final stage.
-
-Instance budget
----------------
-
-The budget counts placed instances, with the clock trees, tie cells and hold
-cells included.
-
-=================================== ============= ===================================================
-Part of ``ray_engine``              Instances     Basis
-=================================== ============= ===================================================
-logic from synthesis, scan flops    about 14,300  the planned total less the items below
-tie cells                           828           207 tied pins on each of four banks
-hold delay cells                    about 450     304 bank inputs with one or two cells each, none
-                                                  if the banks are clocked early
-clock tree and repair buffers       about 420     estimate
-placed total                        16,000        specification, Levels
-=================================== ============= ===================================================
-
-The top's 15,000 instances of its own include 512 tie cells for the 256 tied
-pins of each staging buffer.
-
-``WEIGHT_WIDTH`` is chosen from 6 to 10 to bring each engine nearest 16,000
-placed instances:
-
-1. ``ray_engine`` is synthesized at ``WEIGHT_WIDTH`` = 8 and its instances
-   are counted.
-2. It is placed, and the growth from synthesis to placement is measured. The
-   clock tree and hold cells are added from the table above until the first
-   routed run gives their counts.
-3. Each weight bit widens one operand of the seven lerps. That is 68
-   partial-product bits with one product per lerp (4 x 8 + 3 x 12), or 136
-   with two, at five or six cells each because the library has no
-   full-adder cell, so one bit moves the engine by about 400 to 750
-   instances. Synthesis at 7 and 9 replaces this estimate.
-4. The width whose predicted placed count is nearest 16,000 is taken. If it
-   still misses by more than half the step of one bit, the planned size in
-   the specification is corrected. No logic is added or removed to reach a
-   size.
-
-Throughput does not depend on ``WEIGHT_WIDTH``, but the samples and pixels
-do, so the test cases are generated again by the reference model for the
-chosen width.
+Because of p14e the stage was taken off the way to the final stage again,
+and main keeps the route stage's own antenna rounds and the final stage on
+the routed database. Runs t13e and p14e went through neither the final
+stage nor sign-off.
 
 Measured sizes
 --------------
 
-Both levels came out far larger than planned. The flow derives each outline
-from the synthesized cell area, so the outlines have grown with them.
+Both levels came out far larger than planned, and the outlines grew with
+them, since the flow derives each outline from the synthesized cell area.
+The plan was made from the macro views and the cell library before the
+first synthesis.
 
-=================================== =================== ================================
-Figure                              Planned             Measured (run in runs/index.rst)
-=================================== =================== ================================
-``ray_engine`` placed instances     16,000              43,906 at ``WEIGHT_WIDTH`` 8 (p2)
-``ray_engine`` placed instances     16,000              39,691 at ``WEIGHT_WIDTH`` 6 (p4)
-``ray_engine`` outline              1,300 x 1,080 um    1,472 um wide (p4)
-``ray_engine`` placed instances     16,000              40,305 at ``WEIGHT_WIDTH`` 6 (p8)
-``ray_engine`` routed instances     16,000              44,640 without fillers (p8)
-top's own placed instances          15,000              57,298 (t2)
-top's own placed instances          15,000              63,401 (t6)
-top's own placed instances          15,000              63,166 (t8)
-die                                 5,340 x 1,370 um    6,028 x 1,565 um (t2)
-die                                 5,340 x 1,370 um    6,028 x 1,663.2 um, strip at 52% (t6)
-die                                 5,340 x 1,370 um    6,028 x 1,753.92 um, strip at 40% (t7)
-die                                 5,340 x 1,370 um    6,028 x 1,890 um, strip at 30% (t8)
-=================================== =================== ================================
+=================================== ==================== ========================================
+Figure                              Planned              Built
+=================================== ==================== ========================================
+die                                 5,340 x 1,370 um     6,028 x 1,890 um, fixed at RTL freeze
+north strip height                  280 um               608.58 um (t16)
+channels between partitions         40 um                40 um (t16)
+partition outline                   1,300 x 1,080 um     1,472 x 1,281.42 um, fixed at RTL freeze
+bank channels (A, B)                140 um each          250.92 um and 243.36 um (p16)
+logic column width                  505.5 um             666.70 um (p16)
+partition pin spacing               1.46 um              1.92 um (p16)
+pixel pin spacing                   1.2 um               0.96 or 1.44 um (t16)
+partition starting utilization      52%                  53.1% (p16)
+partition instances                 16,000               41,458 placed, 48,078 routed (p16)
+top's instances                     15,000               63,959 placed (t16), 72,001 routed (t13)
+=================================== ==================== ========================================
 
-``WEIGHT_WIDTH`` was set to 6, the nearest accepted value to the budget,
-since every width leaves the partition well above 16,000 instances. In the
-partition the eight contexts' wide read multiplexers, the refinement slots'
-interval registers and the 5,900 scan flops dominate. In the top the twelve
-10 x 10 lighting products, the 2,048 flops of the reorder buffer, the light
-table and the tie cells of flops without a reset dominate. The planned sizes
-are therefore corrected to the measured ones until the RTL is reduced
-further. The die outline was fixed at RTL freeze at the last row's size.
+Instance counts are the flow's, which include the partition and SRAM
+instances and leave out fill cells. The earlier runs show how the sizes
+grew:
+
+=================================== =======================================
+Figure                              Measured (run)
+=================================== =======================================
+``ray_engine`` placed instances     43,906 at ``WEIGHT_WIDTH`` 8 (p2)
+``ray_engine`` placed instances     39,691 at ``WEIGHT_WIDTH`` 6 (p4)
+``ray_engine`` outline              1,472 um wide (p4)
+``ray_engine`` placed instances     40,305 at ``WEIGHT_WIDTH`` 6 (p8)
+``ray_engine`` routed instances     44,640 without fillers (p8)
+``ray_engine`` routed instances     45,446 without fillers (p14)
+top's own placed instances          57,298 (t2)
+top's own placed instances          63,401 (t6)
+top's own placed instances          63,166 (t8)
+die                                 6,028 x 1,565 um (t2)
+die                                 6,028 x 1,663.2 um, strip at 52% (t6)
+die                                 6,028 x 1,753.92 um, strip at 40% (t7)
+die                                 6,028 x 1,890 um, strip at 30% (t8)
+=================================== =======================================
+
+``WEIGHT_WIDTH`` was chosen from 6 to 10 to bring each engine nearest
+16,000 placed instances, and was set to 6, the smallest accepted value,
+since every width leaves the partition well above that count. Throughput
+does not depend on it, but the samples and pixels do, so the test cases
+were generated again by the reference model for that width. In the
+partition the eight contexts' wide read multiplexers, the refinement
+slots' interval registers and the 5,959 scan flops (run p16) dominate. In
+the top the twelve 10 x 10 lighting products, the 2,048 flops of the
+reorder buffer, the light table and the tie cells of flops without a reset
+dominate. The specification now plans the sizes from runs p14 and t13
+(Placed instances in the Specification).

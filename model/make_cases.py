@@ -666,22 +666,24 @@ def header_refine(volumes):
 
 def header_blocked(volumes):
     # rays of engine 0 along x at local z 7 of their bricks, so that every sample, midpoint and
-    # x or y gradient sample straddles two bank words. The first ray marches through empty
-    # space for all of its samples. The seven after it cross at their second sample and keep
-    # both refinement slots busy, which holds back the first ray's straddling samples while
-    # the bench sends a header for its slot with a brick from inside the solid.
+    # x or y gradient sample straddles two bank words. The marching ray goes through empty space
+    # for all of its samples. The seven crossings start half a voxel further in x for each pixel
+    # column and cross at their first sample, so that a crossing takes a refinement slot within
+    # one march loop of its start. They keep both slots busy, which holds back the marching
+    # ray's straddling samples while the bench sends a header for its slot with a brick from
+    # inside the solid.
     case = Case("header_blocked", volumes)
     case.configure(BASE_SETTINGS)
     case.configure(light_table(47))
     case.configure({"tile_shift": 5, "max_samples": 20})
     case.configure(box((2.0, 2.0, 38.0), (46.0, 58.0, 42.0)))
-    case.configure(camera((2.3, 22.3, 40.1), (0, 0.5, 0), (0, 6.0, 0), (0.45, 0, 0)))
+    case.configure(camera((2.3, 22.3, 40.1), (0.5, 0.5, 0), (0, 6.0, 0), (0.45, 0, 0)))
     marching = [(0, 4)]
     crossing = [(x, 0) for x in range(4, 11)]
     for result in case.probe(marching):
         assert not result.hit and result.read_bricks == [(0, 4, 3)]
     for result in case.probe(crossing):
-        assert result.hit and result.crossing == 1 and result.read_bricks == [(0, 2, 3)]
+        assert result.hit and result.crossing == 0 and result.read_bricks == [(0, 2, 3)]
     case.rays(marching + crossing)
     return case
 

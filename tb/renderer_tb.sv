@@ -24,8 +24,9 @@ module renderer_tb;
   localparam int HIT_TO_PIXEL_CYCLES = 40;
   localparam logic [14:0] BLOCKED_BRICK = {5'd3, 5'd4, 5'd0};
   localparam logic [14:0] SOLID_BRICK = {5'd3, 5'd2, 5'd2};
-  localparam int BLOCKED_PASSES = 6;
-  localparam int BLOCKED_STEP_CYCLES = 20;
+  localparam int BLOCKED_PASSES = 9;
+  localparam int BLOCKED_POSITION [BLOCKED_PASSES] = '{0, 0, 0, 0, 0, 0, 6, 6, 6};
+  localparam int BLOCKED_DELAY [BLOCKED_PASSES] = '{0, 20, 40, 60, 80, 100, 40, 50, 60};
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;
@@ -1581,39 +1582,73 @@ module renderer_tb;
     check_status();
   endtask
 
-  // a marching ray whose samples straddle two bank words, behind seven crossings that keep
-  // both refinement slots busy. A straddling sample is granted only with the next bank cycle
-  // free, so the ray waits for its bank cycle while it pins its slot, and a header for that
-  // slot, sent at swept delays with a brick from inside the solid, must wait for it. The
-  // ray's pixel is that of the old brick, a miss. The memory controller answers the ray's
-  // report with its brick in the same slot, which leaves both bricks resident for the next
-  // pass and never holds one brick twice.
+  // a marching ray whose samples straddle two bank words, among seven crossings that cross at
+  // their first sample and keep both refinement slots busy. A straddling sample is granted only
+  // with the next bank cycle free, so the ray waits for its bank cycle while it pins its slot,
+  // and a header for that slot, sent at swept delays with a brick from inside the solid, must
+  // wait for it. The ray's pixel is that of the old brick, a miss, and it must report that
+  // brick. The memory controller answers with the brick in the same slot, which leaves both
+  // bricks resident for the next pass and never holds one brick twice.
+  //
+  // Sent first, the ray takes its first samples before the slots fill. Sent seventh, it waits
+  // from its first sample for over 100 cycles, because the crossings that came while the slots
+  // were busy are held back too, come before it in round-robin order and take a slot again as
+  // each crosses. A refill writes the words of that first sample well within that wait.
   task automatic test_header_blocked();
     logic [63:0] header;
     int          preload_id;
     int          slot;
+    int          first_ray;
+    int          position;
+    int          order [8];
 
     while (fill_queue.size() > 0)
       @(posedge clk_mem);
     load_case("header_blocked");
     if (case_headers != 2 || header_mem[1][63:60] != 4'b0001 || header_mem[1][14:0] != BLOCKED_BRICK)
       fatal("case header_blocked must preload the marching ray's brick into engine 0 last");
+    if (case_pixels != 8 || case_hits != 7 || pixel_mem[0][15:0] != 16'hffff)
+      fatal("case header_blocked must hold the marching ray and then seven crossings");
     slot = int'(header_mem[1][59:58]);
     preload_id = queue_preload();
+    wait_fill_done(preload_id);
+    wait_core(SETTLE_CYCLES);
+    first_ray = case_commands;
+    for (int i = case_commands - 1; i >= 0; i--)
+      if (command_mem[i][63:62] == 2'd0)
+        first_ray = i;
+
     for (int pass = 0; pass < BLOCKED_PASSES; pass++) begin
-      send_case_commands(preload_id, 1'b0);
+      position = BLOCKED_POSITION[pass];
+      for (int k = 0; k < 8; k++)
+        order[k] = (k < position) ? k + 1 : (k == position) ? 0 : k;
+      for (int i = 0; i < first_ray; i++)
+        push_command(command_mem[i], '0);
+      foreach (order[k])
+        push_command(command_mem[first_ray + order[k]], pixel_mem[order[k]]);
+      hits_expected += longint'(case_hits);
+      hits_since_clear += longint'(case_hits);
       while (command_queue.size() > 0)
         @(posedge clk_core);
-      wait_core(BLOCKED_STEP_CYCLES * pass);
+      wait_core(BLOCKED_DELAY[pass]);
+
       header = header_mem[1];
       header[14:0] = SOLID_BRICK;
       void'(queue_packet(header, markers_sent));
       next_slot[0] = slot;
+      watched_report = {2'd0, header_mem[1][57:56], BLOCKED_BRICK};
+      watched_reports = 0;
+      report_watch = 1'b1;
       wait_pixels();
-      preload_id = fill_completed_id;
+      report_watch = 1'b0;
+      if (verbose)
+        $display("header_blocked: marching ray sent at %0d, header %0d cycles after the last ray, %0d reports",
+                 position, BLOCKED_DELAY[pass], watched_reports);
+      if (watched_reports == 0)
+        fail($sformatf("header_blocked: no report of brick %04h, marching ray sent at %0d, header %0d cycles later",
+                       BLOCKED_BRICK, position, BLOCKED_DELAY[pass]));
     end
-    $display("header_blocked: %0d passes, header sent %0d to %0d cycles after the last ray", BLOCKED_PASSES, 0,
-             BLOCKED_STEP_CYCLES * (BLOCKED_PASSES - 1));
+    $display("header_blocked: %0d passes, the marching ray sent first and seventh", BLOCKED_PASSES);
     read_status();
     check_status();
   endtask

@@ -668,10 +668,10 @@ def header_blocked(volumes):
     # rays of engine 0 along x at local z 7 of their bricks, so that every sample, midpoint and
     # x or y gradient sample straddles two bank words. The marching ray goes through empty space
     # for all of its samples. The seven crossings start half a voxel further in x for each pixel
-    # column and cross at their first sample, so that a crossing takes a refinement slot within
-    # one march loop of its start. They keep both slots busy, which holds back the marching
-    # ray's straddling samples while the bench sends a header for its slot with a brick from
-    # inside the solid.
+    # column and cross at their first sample, so that the first of them take both refinement
+    # slots before the later rays are loaded. They keep both slots busy, which holds back the
+    # marching ray's straddling samples while the bench sends a header for its slot with a
+    # brick from inside the solid.
     case = Case("header_blocked", volumes)
     case.configure(BASE_SETTINGS)
     case.configure(light_table(47))

@@ -105,7 +105,8 @@ Records
 - ``p2-bisection-path.rst``: the full engine RTL missed timing by 12.9 ns.
 - ``p4-partition-reset.rst``: the partition's reset input and the one-adder lerps.
 - ``mutants.rst``: survivors of the mutation check at both levels, on the
-  frozen RTL and on cedbc72.
+  frozen RTL and on cedbc72, and at the partition on ef0bfe0, where the
+  bench of e604dce catches 26 of 30.
 - ``p8-partition-backend.rst``: the partition through routing to GDS.
 - ``p8e-partition-eco.rst``: the first ECO round on the routed partition.
 - ``p9-partition-second-pass.rst``: the partition's second pass and whole sign-off run.

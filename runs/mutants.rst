@@ -3,9 +3,119 @@ Mutation check survivors
 
 The sign-off mutation check draws 30 mutants over all modules at each level
 and needs 26 caught, and 20 more in control logic with 14 caught. On the
-RTL of main after the freeze (cedbc72) the partition catches 25 of 30 and
-stays short of the bar, and the top catches 26 of 30. The last section
-records the state on the frozen RTL of 3018df3.
+RTL of main (ef0bfe0) the partition catches 26 of 30 with the bench of
+e604dce, which makes the marching ray of header_blocked wait in context 6.
+On the RTL of cedbc72 the partition caught 25 of 30 and the top 26 of 30.
+The last section records the state on the frozen RTL of 3018df3.
+
+RTL of ef0bfe0
+--------------
+
+The partition was run on one core with ``signoff run signoff/ray_engine.toml
+--only design,bench,coverage,mutants -j 1 --out
+build/signoff_mut3_ray_engine`` (signoff 1.6d) on the clean tree of e604dce.
+Design, bench and coverage passed, and both bars of the mutation check were
+met.
+
+=============== ============== ============== ===============================
+Bench           All (26)       Control (14)   Mutants check
+=============== ============== ============== ===============================
+6866ba0         25 of 30       18 of 20       header_wait run only, below
+e604dce         26 of 30       18 of 20       1921 s, fails on pending row
+=============== ============== ============== ===============================
+
+The check still fails, on its item ``pending/*``: "nothing fails under the
+pending row ray_engine:mutants: remove the row". The row in signoff/pending
+(25 of 30 in run p16) no longer applies and must be removed.
+
+The bench of 6866ba0 was not run whole on this RTL. The two benches differ
+only in the header_wait run, so that run of the older bench was repeated on
+the mutated netlist of this check for the mutants that the newer bench
+caught first in header_wait (7, 27, 94 and 108) and for every survivor (3,
+14, 25, 29, 90 and 96). Mutant 27 passed and so did every survivor, while
+7, 94 and 108 failed. The other eleven runs are the same in both benches.
+
+The S2 select copies of ef0bfe0 add one expression to the draw
+(brick_cache.sv:315, now mutant 23, caught by reset_mem), so the numbers
+from 23 on are one higher than on cedbc72. The pins mutant of context 6 is
+now 27, and ``fill_complete`` and ``unclamped_q`` are 25 and 29. The draw
+also now takes slot 0 for survivor 14 (slot 1 before) and context 3 for
+control mutant 96 (context 2 before).
+
+The bench check took 27.7 s of simulation over the twelve runs, against the
+limit of 40 s, and the header_wait run grew from 230 to 270 us of simulated
+time (3.4 s). Coverage reached 98.43% of lines (875 of 889) and 96.46% of
+branches (354 of 367), with the same 13 lines and branches left uncovered
+as on cedbc72. The select copies account for the larger totals.
+
+Test changed on ef0bfe0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== =========================================================== ====================
+Test                 What it checks                                              Drawn mutant caught
+==================== =========================================================== ====================
+header_blocked       as on cedbc72, but the seven crossings cross at their first 27
+(header_wait)        sample, and three passes send the marching ray seventh,
+                     behind six crossings, with the header 40, 50 and 60 cycles
+                     after the last ray. Every pass must also give a miss
+                     report of the marching ray's brick.
+==================== =========================================================== ====================
+
+A crossing at its first sample takes a refinement slot about 8 cycles after
+it is loaded, so the first three rays of a pass cross before both slots are
+busy. The later crossings hold back their straddling samples as the
+marching ray does, and they come before it in round-robin order. Each of
+them takes a slot again as soon as it crosses, so the marching ray sent
+seventh waits over 100 cycles for its first sample. With eight rays the
+engine's eight contexts are all in use. A trial bench with probes on the
+contexts and the bank writes showed the ray sent seventh in context 6. In
+the first pass that sends it there, with the fault below, it waited 104
+cycles for its first sample. The header was applied 12 cycles into that wait,
+the refill wrote the tenth group (local voxels 2 and 3 in x and y at z 7,
+the words of that sample) 58 cycles later, and the sample was issued 92
+cycles after the header.
+
+On an RTL copy with ``state[c] == CONTEXT_READY`` inverted in the pins of
+context 6 only (ray_marcher.sv:694), built with Verilator as the check
+builds its mutants and run with assertions off, the header_wait run failed
+in the first and third passes that send the ray seventh: pixel ``04b00001``
+for the miss ``0123ffff``, and no report of brick ``0c80``. The second of
+those passes starts without the marching ray's brick, because the ray that
+hit did not report it. A bench built around the mutated netlist of the
+cedbc72 check failed in the same way with its mutant 26, and in this run
+the check caught it as 27, also in header_wait. On the RTL of ef0bfe0 every
+run passes.
+
+In trials with the comparison inverted in one context at a time and the
+marching ray sent in each of the eight places of a pass (header 0 to 95
+cycles after the last ray, in steps of 5), the ray sent first, second,
+third, seventh or eighth was caught over windows of 40 to 75 cycles of
+delay. Sent fourth to sixth, it was caught only at two or three scattered
+delays between 70 and 135 cycles, because fewer held-back crossings come
+before it in round-robin order. Only the seventh place was kept, to hold
+the bench's time.
+
+Survivors at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=== ====================================================== =========================================================
+No. Change                                                 Reason
+=== ====================================================== =========================================================
+3   bit 2 of ``value + 1`` stuck at 0 where a queued       As on cedbc72: only the wait of a record behind the hit
+    record enters the hit port register                    port shows it, and the specification gives no figure
+    (gradient_unit.sv:81)                                  for that wait.
+14  slot 0 keeps the previous hit's iteration maximum      Every iteration takes exactly 6 cycles (Bank-cycle
+    (threshold_detector.sv:426)                            scheduler), so the kept maximum equals the new one.
+25  ``fill_complete`` never reset (brick_cache.sv:128)     A one-cycle pulse that the clock clears during any reset
+                                                           of the specified length.
+29  ``g_context[3].unclamped_q`` never reset               Written when a ray is loaded into the context, before it
+    (ray_marcher.sv:559)                                   is read.
+=== ====================================================== =========================================================
+
+The control draw leaves 90 (``state[c] == CONTEXT_WAIT`` inverted in
+``wait_cycles``, one context) and 96 (``context_load[3]`` stuck at 1 for
+``request_hit``), as on cedbc72 but with 96 in context 3. No test was
+written for them in this round.
 
 RTL of cedbc72
 --------------

@@ -57,6 +57,11 @@ p16       ray_engine  031fd85       routed, flow  -2.286    -60.38     -0.25 0  
 p16       ray_engine  031fd85       routed, STA   -2.286    -60.38     -0.25 0        0     48,078            n/a
 p17a      ray_engine  031fd85       clock tree    -0.753    -12.77     met   n/a      n/a   46,752            69.9%
 p17b      ray_engine  031fd85       clock tree    -0.563    -10.93     met   n/a      n/a   46,756            69.9%
+p18       ray_engine  20c0a29       placement     -0.294    -0.36      n/a   n/a      n/a   41,687            58.5%
+p18       ray_engine  20c0a29       clock tree    -0.538    -2.33      met   n/a      n/a   46,888            70.2%
+p18       ray_engine  20c0a29       global route  -0.285    -1.07      -0.06 0        n/a   n/a               n/a
+p18       ray_engine  20c0a29       routed, flow  -0.930    -32.29     -0.16 0        0     47,910            n/a
+p18       ray_engine  20c0a29       routed, STA   -0.930    -30.56     -0.16 0        0     47,910            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -97,6 +102,11 @@ t17b      renderer    031fd85       clock tree    -1.831    -96.79     met   n/a
 t18d      renderer    031fd85       clock tree    -0.572    -3.08      met   n/a      n/a   77,596            43.9%
 t18e      renderer    031fd85       clock tree    -0.567    -4.43      met   n/a      n/a   72,839            41.6%
 t18f      renderer    031fd85       clock tree    -0.765    -7.07      met   n/a      n/a   72,414            41.0%
+t19       renderer    20c0a29       placement     -0.178    -3.27      n/a   n/a      n/a   63,960            35.2%
+t19       renderer    20c0a29       clock tree    -0.765    -5.36      met   n/a      n/a   70,714            40.2%
+t19       renderer    20c0a29       global route  met       0          -0.03 0        n/a   n/a               n/a
+t19       renderer    20c0a29       routed, flow  -1.173    -66.56     -0.02 0        0     73,264            n/a
+t19       renderer    20c0a29       routed, STA   -1.173    -66.56     -0.02 0        0     73,264            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -144,6 +154,7 @@ Records
   S2 select register copied for each channel.
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
+- ``p18-t19-make-signoff.rst``: the whole run of release 1.0 at 20c0a29.
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
@@ -161,7 +172,7 @@ global placement). The RTL is that of p5 and t3. The top's worst path moved
 to the command decoder's status read counters, ``clk_mem`` and recovery are
 met, and the top's TNS fell from -3,099.9 to -33.65 ns.
 
-The ``routed, STA`` rows of p12, p13, p14, t12, t12c and t13 give the sign-off command's
+The ``routed, STA`` rows of p12, p13, p14, p16, p18, t12, t12c, t13 and t19 give the sign-off command's
 timing figures; the ``routed, flow`` rows give the flow's final reports.
 The routed row of p8 gives the sign-off command's figures (setup at the slow
 corner, hold at the fast corner, router violations). The flow's own timing

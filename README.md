@@ -10,103 +10,137 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![ray_engine after routing, run p16](runs/ray_engine_final.png)
+![renderer after routing, run t19: the north strip with the two staging buffers above the four partitions](runs/renderer_final.png)
 
-![renderer after routing, run t13](runs/renderer_final.png)
+**Release 1.0. The design is not signed off.** Release 1.0 is the RTL,
+testbench, constraints, flow, sign-off configuration and documents of this
+commit. Its figures come from runs p18 (partition) and t19 (top), one
+`make signoff THREADS=8 SIGNOFF_THREADS=3` at 20c0a29 from a fresh clone
+with an empty build folder (runs/p18-t19-make-signoff.rst). Every later
+commit up to the release changes only the pending list, the testbench's
+header_blocked case and its reference cases, documents and run records,
+and no flow input. The
+partition's sign-off inside that run was stopped when its DRC decks were
+ended from outside, and the same command was run again on the same
+databases. Both levels end in SIGNOFF OPEN:
 
-The design is **not signed off**. The RTL was frozen at commit 3018df3 (RTL
-freeze in doc/specification.rst), and the die is fixed at 6,028 x 1,890 um
-(11.393 mm2) with partitions of 1,472 x 1,281.42 um. Closure has since
-revised the RTL (RTL revisions in doc/implementation.rst): a bound on a
-waiting brick header, a shorter S0 stage, boundary registers at the top and
-a copy of the S2 select register for each bank channel. Each revision was
-reviewed against the requirements and the specification
-(doc/design_review.rst), and both benches pass with the cycle figures of
-the frozen RTL.
+- `ray_engine` (p18): 26 checks pass, among them DRC with the kit's extra
+  rules, LVS, antennas, electrical, IR drop, crossings, equivalence, the
+  gate-level bench and the die area goal. Open are setup (-0.930 ns on 150
+  endpoints) and hold (-0.163 ns at the fast corner), the skew of 9 port
+  registers (0.671 ns against 0.5 ns), the mutation check (25 of 30 with
+  the bench of that commit, 26 of 30 with the release's) and the record.
+- `renderer` (t19): 26 checks pass, among them DRC without the kit's extra
+  rules, LVS, antennas, IR drop, crossings, equivalence, the gate-level
+  bench and the mutation check (26 of 30). Open are setup (-1.173 ns on 173
+  endpoints) and hold (-0.018 ns at the fast corner), the address slew of
+  staging buffer 1 (2 pins), clock slew on 6 registers (292.7 ps against
+  150 ps), the levels check (the partition is open) and the record.
 
-The latest whole run, `make signoff` at 031fd85 (runs p16 and t16,
-runs/p16-t16-make-signoff.rst), routed and signed off the partition on the
-revised RTL. Its sign-off ended in SIGNOFF OPEN. It passes DRC with the
-kit's extra rules, LVS, antennas, IR drop, crossings, equivalence, the
-register comparison with the RTL, the gate-level bench, coverage, the bench
-figures and the die area goal, and fails setup (-2.286 ns on 151 endpoints,
-on the S2 select register that drives both bank channels, against p14's
--2.417 ns on 733), hold (-0.249 ns at the fast corner), the slew of two bank
-write enables, the load of five bank read-data pins, the skew of one port
-register below a clock gate, and the mutation check (25 of 30). The top of
-that run was stopped in its detailed route, which did not converge: the
-clock tree stage, which now rebuilds the tree below every clock gate, left
-the top's registers spread over 1.9 ns and hold repair inserted 10,078
-delay cells, which overflowed the global route. The top's latest routed
-and signed-off database is therefore still run t13, on the frozen RTL with
-the partition of run p14 (runs/p14-t13-make-signoff.rst). It fails setup
-(-1.059 ns), hold (-0.134 ns at the slow corner), the load of one staging
-buffer output and clock slew on 9 pins.
+The RTL was frozen at 3018df3 (RTL freeze in doc/specification.rst) and
+revised four times in closure (RTL revisions in doc/implementation.rst),
+each revision reviewed against the requirements and the specification
+(doc/design_review.rst) with the bench figures of the frozen RTL kept. The
+die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
+1,281.42 um.
 
-Since p16, main holds changes that no whole run has measured yet: the S2
-select copies and placement timed with the bank clock advance (runs p15b
-and p15d: -0.079 ns and -0.294 ns at placement, against -0.746 ns in p16),
-and clock gates balanced against their clocks (runs p17b and t17b, clock
-tree stage only). The ECO stage, which would repair the routed design at
-every corner, is not yet on the way to the final stage.
+## Targets and results
+
+Figures from runs p18 and t19 at 20c0a29 unless another run is named
+(runs/index.rst lists every run).
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p18 sign-off bench, 20c0a29; `make cycles` run c1 |
+| Bisection iteration | at most 7 cycles | 6 | p18 sign-off bench (status register 0), 20c0a29 |
+| Cycles added per hit | at most 60 | 51 (workload) | p18 sign-off bench (status register 1), 20c0a29 |
+| Wait for a refinement slot | reported | 84 cycles | p18 sign-off bench, 20c0a29 |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | p18 sign-off bench, 20c0a29 |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.294 ns (maximum RC) | p18, 20c0a29 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.178 ns (maximum RC) | t19, 20c0a29 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -0.930 ns, hold -0.163 ns | p18, 20c0a29 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.173 ns, hold -0.018 ns | t19, 20c0a29 |
+| `clk_core` 117 MHz, flat across the levels | no violation | setup -1.173 ns, hold -0.371 ns (slow) and -0.163 ns (fast) | scripts/flat_timing.tcl, t19 with p18, 20c0a29 |
+| Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p18, 20c0a29 |
+| Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | t12 (same floorplan since) |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2) | 3018df3, routed in t19 |
+| Die aspect | about 4:1 | 3.19:1, fixed at RTL freeze (signoff/pending) | scripts/check_requirements.py, t19 |
+| Channels between partitions | at most 40 um | 40 um | scripts/check_requirements.py, t19 |
+| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 47,910 (+5.5% against the corrected plan) | scripts/check_requirements.py, p18 |
+| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 73,260 (+1.8%) | scripts/check_requirements.py, t19 |
+| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 264,900 (+4.5%) | scripts/check_requirements.py, t19 with p18 |
+| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p18 and t19 |
+| Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p18 and t19 |
+| Mutants caught | 26 of 30 | partition 25 (bench of 20c0a29, p18) and 26 (bench of e604dce, runs/mutants.rst); top 26 | sign-off mutants check |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.187% partition, 0.108% top | sign-off ir check, p18 and t19 |
+
+## Closed and open
+
+Closed in this release: the partition's bank pin slew and load limits and
+its clock slew, the top's read data loads at the staging buffers, the
+partition's mutation bar with the release's bench, every DRC, LVS,
+antenna, IR drop, crossing, equivalence, gate-level and coverage check at
+both levels, and the own checks listed under Test command.
+
+Open, each with its figure, cause and the attempts made in signoff/pending:
+
+- setup at both levels: the partition's march step writeback and the top's
+  pixel packer, both captured well earlier than launched by the clock
+  trees' spread;
+- hold by up to 0.163 ns at the partition and 0.018 ns at the top, which
+  the ECO stage repaired on p16 but which is not yet on the flow's path;
+- the port register skew of the partition and the clock slew of 6 top
+  registers;
+- the address slew of staging buffer 1 at the top;
+- the partition's mutation check on the bench of 20c0a29 (25 of 30),
+  which the release's bench raises to 26 in a run of that check alone;
+- flat timing across the levels;
+- the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
+  at RTL freeze;
+- the kit's extra DRC rules on the top's final GDS, which the top's
+  sign-off leaves out and no run has yet finished on t19's GDS;
+- no whole run has passed, so no run was recorded with `--record`.
 
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
 command allows for a design of over 10,000 cells. They are checked at the
-top only by `make drc-extra-renderer` (Building, below). Run t12's GDS
-passed them. On run t13's GDS they found one M5.d marker (Metal5 area
-0.058 um2 against 0.144 um2) on the Via4 landing pad of `ray_data[156]`
-inside `engine_0` at (1276.1, 1278.8). The flow's GDS is right there: the
-pad lies on a 9.3 um Metal5 wire (1.882 um2 merged), as in the partition's
-own GDS, and no cell name of the partition's GDS is defined differently in
-the top's. The flattened GDS that the sign-off command checked at the top
-holds none of the partition's Via4 cuts and only part of its Metal5 along
-the north edge, and it keeps the pad without the wire. The kit's maximal
-deck on a 60 x 30 um clip around the place finds the M5.d marker in that
-GDS and none in the flow's. The item stays open as a `tool:` row in
-signoff/pending. In its place, `make drc-extra-renderer` re-checks every
-marker that the command reports inside a partition on a clip of the flow's
-GDS with the kit's deck (scripts/drc_partition_clip.py), and fails on a
-marker outside the partitions or one that the clip repeats. On t13's
-markers it passes: the one M5.d marker is not repeated.
+top only by `make drc-extra-renderer`. Run t12's GDS passed them. On run
+t13's GDS they found one M5.d marker inside `engine_0` that the flow's GDS
+does not hold: the flattened GDS that the command checked then kept only
+part of the partition's Metal5. The flattened GDS of the same command now
+holds that Metal5, and the row stays open as a `tool:` row until the extra
+rules pass on a final top GDS. In its place, `make drc-extra-renderer`
+re-checks every marker that the command reports inside a partition on a
+clip of the flow's GDS with the kit's deck (scripts/drc_partition_clip.py).
 
-Flat timing across the levels (scripts/flat_timing.tcl) misses setup by
-2.410 ns on the partitions' bank address paths and hold by up to 0.505 ns
-on top scan chain heads fed from `scan_in` ports, whose budget flat timing
-counts from an earlier reference register than the top's own run does
-(run t13 with p14). Every level is about three times its first
-placed-instance estimate; the specification now plans the sizes from runs
-p14 and t13 (Placed instances), and the die aspect of 3.19:1 misses the
-required 4:1 (signoff/pending).
+## Release notes 1.0
 
-## Targets and results
+Release 1.0 contains the RTL with its four revisions after freeze, the
+testbench and reference model, the constraints of both levels and modes,
+the Yosys and OpenROAD flow driven by make, the sign-off configurations
+with the locked limits and the pending list, the documents and the run
+records. `make views` builds the hand-off views from the final databases
+(Building, below), and doc/integration.rst describes their use.
 
-Figures from the runs named. Runs p14 and t13 built the RTL of 3018df3 with
-the flow of 12b5006; run p16 built the revised RTL with the flow of
-031fd85. The runs are listed in runs/index.rst.
+The figures come from `make signoff` at 20c0a29 (runs p18 and t19), which
+ended with 4 of 11 steps failed:
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | sign-off bench figures, run p16; `make cycles`, run c1 |
-| Bisection iteration | at most 7 cycles | 6 | status register 0, sign-off bench, run p16 |
-| Cycles added per hit | at most 60 | 51 (workload) | status register 1, sign-off bench, run p16 |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | streaming run, sign-off bench, run p16 |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.746 ns (maximum RC) | run p16 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.178 ns (maximum RC) | run t16 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -2.286 ns, hold -0.249 ns | run p16 |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.059 ns, hold -0.134 ns | run t13 (t16 not routed) |
-| `clk_core` 117 MHz, flat across the levels | no violation | setup -2.410 ns, hold -0.505 ns (slow), -0.177 ns (fast) | scripts/flat_timing.tcl, run t13 with p14 |
-| Starting utilization, partition | 52% | 51.8% in the flow, 51.6% by scripts/check_requirements.py | run p14 |
-| Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | run t12 (same floorplan as t13) |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2), fixed at RTL freeze | 3018df3, routed in run t13 |
-| Channels between partitions | at most 40 um | 40 um | run t13, scripts/check_requirements.py |
-| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 48,078 (p16, flow count); 45,446 (p14, scripts/check_requirements.py) | runs p16 and p14 |
-| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 71,997 | run t13 |
-| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 253,781 | run t13 with the partition of p14 |
-| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists and both GDS | scripts/check_requirements.py, runs p14 and t13 |
-| Line and branch coverage | 90% | top 99.63% lines, 98.66% branches (t13); partition 98.42% lines, 96.43% branches (p16) | sign-off coverage check |
-| Mutants caught | 26 of 30 | 26 (top, run t13), 25 (partition, run p16) | sign-off mutants check, runs/mutants.rst |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.115% partition (p16), 0.082% top (t13) | sign-off ir check |
+| Step | Result |
+| --- | --- |
+| flow, partition and top | pass (68 and 110 minutes) |
+| sign-off, partition | stopped after 820 s when its DRC decks were ended from outside; run again on the same databases at 51b182c: SIGNOFF OPEN, 26 passed |
+| sign-off, top | SIGNOFF OPEN, 26 passed |
+| views | pass |
+| flat timing, slow and fast | fail: setup -1.173 ns, hold -0.371 ns (slow) and -0.163 ns (fast) |
+| scan shift, partition and top | pass |
+| four-state simulation | pass |
+| scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
+
+A check of the partition's mutation bar on the release's bench (26 of 30)
+and the pending list's reasons were added after that run, with no change to
+any flow input. The ECO stage, which on p16's routed partition met hold at
+every corner and took setup from -2.286 to -0.941 ns, is not in this
+release's flow, since it has not yet run on the top.
 
 ## Documents
 
@@ -177,13 +211,13 @@ Every result is written under `build/`, which is never committed. Stages rerun
 when the content of their inputs changes. The thread count (`THREADS`) is not
 part of that content, and a run repeats exactly only at the same count.
 
-The released figures come from runs p14 and t13, one `make signoff
-THREADS=8` (runs/p14-t13-make-signoff.rst): 3 hours 22 minutes on 11
-cores, of which the partition's flow took 79 minutes, the top's flow 90,
-the top's sign-off 26 and the own checks 7; the partition's sign-off (33
-minutes) ran beside the top's flow. A `make signoff` at another thread count
-rebuilds the same flow but is not bound to repeat their figures exactly;
-p14 did repeat p13's figures, made on 4 threads, up to the antenna rounds.
+The released figures come from runs p18 and t19, one `make signoff
+THREADS=8 SIGNOFF_THREADS=3` pinned to 11 cores (runs/p18-t19-make-signoff.rst):
+3 hours 38 minutes in all, of which the partition's flow took 68 minutes, the top's
+flow 110, the top's sign-off 29 and the own checks 10;
+the partition's sign-off ran beside the top's flow. A `make signoff` at
+another thread count rebuilds the same flow but is not bound to repeat
+their figures exactly.
 
 `make signoff` runs the partition's sign-off (on `SIGNOFF_THREADS`, 4 by
 default) beside the top's flow, which reads only the partition's views and

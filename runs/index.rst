@@ -144,6 +144,8 @@ Records
   top is over its area.
 - ``t14p-top-boundary-registers.rst``: the top's boundary registers placed
   above the partition pins, on RTL after the freeze.
+- ``c2-cycles-release.rst``: ``make cycles`` on release 1.0, bench only; every
+  figure as in run c1.
 - ``c1-cycles-rtl.rst``: ``make cycles`` on the RTL of cedbc72, bench only;
   the bisection latency, added cycles and samples per cycle of run p14 are
   unchanged.

@@ -51,7 +51,7 @@ Figures from runs p18 and t19 at 20c0a29 unless another run is named
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p18 sign-off bench, 20c0a29; `make cycles` run c1 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p18 sign-off bench, 20c0a29; `make cycles` run c2, afbed78 |
 | Bisection iteration | at most 7 cycles | 6 | p18 sign-off bench (status register 0), 20c0a29 |
 | Cycles added per hit | at most 60 | 51 (workload) | p18 sign-off bench (status register 1), 20c0a29 |
 | Wait for a refinement slot | reported | 84 cycles | p18 sign-off bench, 20c0a29 |

@@ -15,12 +15,13 @@ and hit records return the same way, so the outer engines see the same
 number of cycles as the inner ones.
 
 Positions, pins, the power grid and the clock trees below are read from the
-databases of the latest whole run, ``make signoff`` at 031fd85. Run p16 is
-its partition, routed and signed off. Run t16 is its top, which stopped in
-its detailed route, so the top's figures are those of its placement, clock
-tree and global route. The floorplan, pin and power grid scripts of both
-levels are unchanged on main since that run. A figure from any other run
-names that run, and every run is listed in the Runs document.
+databases of runs p16 and t16 (``make signoff`` at 031fd85). The top of
+that run stopped in its detailed route, so its figures are those of its
+placement, clock tree and global route. The floorplan, pin and power grid
+scripts of both levels are unchanged since. Release 1.0 was built by runs
+p18 and t19 at 20c0a29, with the top's own clock tree settings (Clocks),
+and their routed figures are given in their run record. A figure from any
+other run names that run, and every run is listed in the Runs document.
 
 Top level
 ---------

@@ -14,20 +14,21 @@ defined in the Interface document. These notes give what the chip must
 provide to place and connect the block.
 
 The outline is fixed since RTL freeze (RTL freeze in the Specification).
-Built figures below come from run p14 (partition) and run t13 (top), both
-on the RTL of 3018df3, and each is marked with its run. They will be
-replaced by those of the next whole run on the current RTL, which changes
-no port (Open items).
+Built figures below come from run p18 (partition) and run t19 (top), one
+``make signoff`` at 20c0a29 on the RTL with its four revisions after freeze,
+and each is marked with its run.
 
 Pins
 ----
 
 Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
 bit 0 at the lower coordinate of its bus. The east edge has no pin.
-Positions are those of run t13, in um from the die's lower left corner.
+Positions are those of run t19, in um from the die's lower left corner.
+They are the same as in run t13, since the pin placement of the top's
+floorplan has not changed.
 
 ====== ============================================ ========= ======== =========================
-Edge   Ports                                        Clock     Layer    Position (t13)
+Edge   Ports                                        Clock     Layer    Position (t19)
 ====== ============================================ ========= ======== =========================
 north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,779.20
 north  ``fill_miss_data[18:0]``                     clk_mem   Metal4   x 2,787.84 to 2,947.20
@@ -73,35 +74,42 @@ clock in the constraints.
 The block's own trees put a large insertion delay between each clock pin
 and the registers. The port budgets count from the mean arrival at the
 block's port registers (Port timing), so the chip's tree and its interface
-timing must include this delay. The sign-off of run t13 measured:
+timing must include this delay. The sign-off of run t19 measured:
 
 ============ ========= ========= ========= =====================================
 Clock        Slow      Typical   Fast      Spread of the port registers (slow)
 ============ ========= ========= ========= =====================================
-clk_core     4.607 ns  2.864 ns  1.906 ns  0.413 ns over 129 registers
-clk_mem      1.293 ns  0.803 ns  0.533 ns  0.104 ns over 87 registers
+clk_core     4.837 ns  3.012 ns  2.010 ns  0.276 ns over 129 registers
+clk_mem      1.046 ns  0.651 ns  0.430 ns  0.040 ns over 87 registers
 ============ ========= ========= ========= =====================================
 
+The top's Liberty view gives ``clk_core`` a ``max_clock_tree_path`` of
+5.421 ns and a ``min_clock_tree_path`` of 1.115 ns at the slow corner
+(run t19). Neither is the mean arrival at the port registers, so the chip
+balances its tree to the figures of the table above.
+
 The partition's Liberty views carry its insertion delay as the clock tree
-paths of ``clk_core``, rising edge, from its abstract in run p14:
+paths of ``clk_core``, rising edge, from its abstract in run p18:
 
 =========================== ========= ========= =========
 Clock tree path             Slow      Typical   Fast
 =========================== ========= ========= =========
-``max_clock_tree_path``     3.548 ns  2.382 ns  1.690 ns
-``min_clock_tree_path``     1.087 ns  0.696 ns  0.481 ns
+``max_clock_tree_path``     3.391 ns  2.147 ns  1.477 ns
+``min_clock_tree_path``     1.422 ns  0.902 ns  0.620 ns
 =========================== ========= ========= =========
 
 The top's clock tree stage reaches each partition clock pin earlier than
 the top's registers by the rising ``max_clock_tree_path`` at the slow and
 fast corners, so that the top's dispatch stages and the partition's port
-registers see one clock. In run t13 it asked for 3.548 ns and 1.690 ns and
-reached a mean of 3.199 ns at the slow corner (2.774 to 3.516 ns over the
-four pins) and 1.272 ns at the fast corner, on estimated parasitics. The
-top's sign-off in run t13 timed the partitions with exactly the three
-Liberty files and the LEF that the abstract stage of run p14 wrote: their
-SHA-256 sums in its report equal those of the files, which were written
-before the top's floorplan began and not changed after it.
+registers see one clock. In run t19 it asked for 3.391 ns and 1.477 ns.
+The tree as first built was 2.243 to 3.224 ns early at the slow corner,
+and with 11 clock delay cells the stage ended at a mean of 3.319 ns at the
+slow corner (3.008 to 3.465 ns over the four pins) and 1.336 ns at the fast
+corner (1.131 to 1.449 ns), on estimated parasitics. The top's sign-off in
+run t19 timed the partitions with exactly the three Liberty files and the
+LEF that the abstract stage of run p18 wrote. Their SHA-256 sums in its
+report equal those of the files, which were written before the top's
+floorplan began and not changed after it.
 
 Resets
 ------
@@ -142,18 +150,19 @@ The block has 24 scan chains of mux-D flops. In the scan_shift mode
 ``scan_en``. In the func mode both are held at 0.
 
 ========= ================================= ========== =================
-Chains    Flops                             Clock      Length (p14, t13)
+Chains    Flops                             Clock      Length (p18, t19)
 ========= ================================= ========== =================
-0 to 5    the top's                         clk_core   1,299
-6         the top's                         clk_core   1,298
+0 to 4    the top's                         clk_core   1,330
+5 and 6   the top's                         clk_core   1,329
 7         the top's                         clk_mem    167
-8 to 23   ``engine_e``'s, in chains         clk_core   1,455 or 1,456
+8 to 23   ``engine_e``'s, in chains         clk_core   1,492 or 1,491
           8 + 4e to 11 + 4e
 ========= ================================= ========== =================
 
-A full load of the longest chain takes 1,456 shift cycles (58.2 us). The
-scan shift simulation of the final netlists shifted every chain at its
-exact length in runs p14 and t13.
+In each engine the first three chains hold 1,492 flops and the last one
+1,491. A full load of the longest chain takes 1,492 shift cycles (59.7 us).
+The scan shift simulation of the final netlists shifted every chain at its
+exact length in runs p18 and t19.
 
 Port timing
 -----------
@@ -204,15 +213,15 @@ this share.
 ========================================= ================= ============
 Figure (typical corner, workload)         Value             Run
 ========================================= ================= ============
-power of the block, partitions included   271.7 mW          t13
-power of one partition                    56.3 mW           p14
-drop in a partition, VDD and VSS          0.076%, 0.086%    p14
-drop in the top, VDD and VSS              0.065%, 0.082%    t13
-summed drop, VDD and VSS                  0.141%, 0.168%    p14 and t13
+power of the block, partitions included   285.2 mW          t19
+power of one partition                    59.5 mW           p18
+drop in a partition, VDD and VSS          0.137%, 0.187%    p18
+drop in the top, VDD and VSS              0.094%, 0.108%    t19
+summed drop, VDD and VSS                  0.231%, 0.295%    p18 and t19
 ========================================= ================= ============
 
 The power is that of the testbench's workload run at the signed-off
-periods, about 226 mA at 1.20 V. The summed drop is taken by
+periods, about 238 mA at 1.20 V. The summed drop is taken by
 ``scripts/check_requirements.py`` from the two sign-off runs.
 
 Memory controller
@@ -343,17 +352,19 @@ Hand-off views
 
 ``make views`` writes the views of both levels under ``build/views/LEVEL``
 from the final databases. The partition's LEF and Liberty are those of its
-abstract, which the top was timed with.
+abstract, which the top was timed with. The top's Liberty is written for
+each corner in the func mode with that corner's parasitics. The views of
+release 1.0 are those that the views step of runs p18 and t19 wrote.
 
 ====================================== ======================================================
 File                                   Use
 ====================================== ======================================================
-``final.gds``                          layout for the chip's GDS merge; the top's holds the
-                                       partitions' layout
+``final.gds``                          layout for the chip's GDS merge (the top's holds the
+                                       partitions' layout)
 ``final.v``                            netlist for chip LVS, equivalence and gate-level
-                                       simulation; the top's instantiates ``ray_engine``,
-                                       whose netlist is the partition's own
-``final_slow.spef``, ``_typ``,         parasitics for chip timing of the block's own nets
+                                       simulation (the top's instantiates ``ray_engine``
+                                       four times, whose netlist is the partition's own)
+``final_slow.spef``, ``_typ``,         parasitics for chip timing of the level's own nets
 ``_fast``
 ``LEVEL.func.sdc``,                    constraints of each mode, resolved on the final
 ``LEVEL.scan_shift.sdc``               database
@@ -361,9 +372,6 @@ File                                   Use
 ``LEVEL_slow.lib``, ``_typ``,          timing model for the chip's timing without the
 ``_fast``                              block's netlist
 ====================================== ======================================================
-
-The views have so far been written once, as a trial on the databases of
-runs p14 and t13.
 
 Open items
 ----------
@@ -375,43 +383,53 @@ given.
 ============================ ================================================================
 Item                         Effect on integration
 ============================ ================================================================
-RTL after the freeze         The views and figures are those of 3018df3. Three RTL revisions
-                             (RTL revisions in the Implementation document) have not been
-                             through a whole run: one started on cedbc72 stopped in the
-                             partition's route stage, where the global route of antenna
-                             repair reported congestion (GRT-0232). The revisions change
-                             no port. The bounded header
-                             wait under Memory controller holds only for the current RTL;
-                             on the netlists of p14 and t13 a slot that new rays keep
-                             pinning can hold a header off without limit.
-setup and hold, top          setup -1.059 ns at the slow corner into ``engine_0``; hold
-                             -0.134 ns (pixel packer scan path) and -0.090 ns at the staging
-                             buffer inputs in ``clk_mem`` (t13). The block does not yet run
-                             at 117 MHz at the slow corner.
-setup and hold, partition    setup -2.417 ns on the bank address paths; hold -0.160 ns at
-                             the fast corner on scan paths (p14).
-flat timing                  across the levels setup -2.410 ns and hold -0.505 ns at the
-                             slow corner, the worst hold at top scan chain heads fed from
-                             ``scan_in``, whose budget flat timing counts from an earlier
-                             reference (t13 with p14).
-top Liberty clock paths      The trial views' top Liberty gives ``clk_core`` a
-                             ``max_clock_tree_path`` of 1.649 ns at the slow corner, while
-                             the sign-off of t13 measured 4.607 ns at the port registers.
-                             The arcs of the same view include the later arrival
-                             (``cmd_data`` setup down to -3.29 ns, ``cmd_ready`` clock to
-                             output from 5.58 ns), so only a clock tree tool that balances
-                             to the clock tree path is misled. The chip must balance to
-                             the sign-off figure until this is explained.
-electrical                   ``B_DOUT[17]`` of staging buffer 1 drives 80 fF against 64 fF
-                             (t13); bank pin slew and load in the partition (p14).
-clock slew                   219.1 ps against 150 ps on 9 pins of the top (t13) and
-                             740.6 ps on 99 pins of the partition (p14), typical corner.
-die aspect                   3.19:1 against the required 4:1 (3.6:1 to 4.4:1); the outline
-                             of 6,028 x 1,890 um stays for this release.
-extra DRC rules, top         The top's sign-off leaves out the kit's extra rules. A separate
-                             run found one M5.d marker inside ``engine_0`` on the flattened
-                             GDS that the sign-off command checks, which a clip of the
-                             flow's GDS does not repeat; one deck had not ended (t13).
-ECO stage                    not on the way to the final stage, so no routed repair is in
-                             the views.
+RTL after the freeze         The views and figures are those of 20c0a29, which holds the RTL
+                             with its four revisions after freeze (RTL revisions in the
+                             Implementation document). The revisions change no port, and
+                             the bounded header wait under Memory controller holds for
+                             these netlists.
+setup and hold, top          Setup misses by 1.173 ns at the slow corner on 173 endpoints,
+                             from the pixel packer's ``head_select`` registers to
+                             ``pix_data[21]``, which the top's tree captures 0.94 ns
+                             earlier than it launches. Hold misses by 0.018 ns at the
+                             fast corner (14 endpoints at the fill data registers above
+                             the partitions) and 0.008 ns at the typical corner (1
+                             endpoint). The block does not yet run at 117 MHz at the
+                             slow corner (t19).
+setup and hold, partition    Setup misses by 0.930 ns at the slow corner on 150 endpoints
+                             of the march step writeback (``u_ray_marcher.e2_unclamped`` to
+                             ``context_request``). Hold misses by 0.163 ns at the fast
+                             corner on 214 endpoints of ray marcher scan paths (p18).
+port skew, partition         The ``clk_core`` port registers spread by up to 0.671 ns
+                             against 0.5 ns at the slow corner. Nine of 366 are over, the
+                             worst ``fill_data_q[36]`` at 3.484 ns against their mean of
+                             2.813 ns (p18).
+clock slew, top              The clock slew reaches 292.7 ps against 150 ps at the typical
+                             corner on 6 of 9,475 register pins (``u_setup.issue_y``)
+                             (t19). The partition meets its clock slew limit (p18).
+address slew, top            ``B_ADDR[4]`` and ``A_ADDR[1]`` of staging buffer 1 have
+                             0.638 ns and 0.629 ns of slew against 0.595 ns at the slow
+                             corner (t19). The partition's bank pins meet their slew and
+                             load limits (p18).
+flat timing                  Timed flat across the levels, setup misses by 1.173 ns (749
+                             endpoints, the top's pixel packer path the worst) and hold
+                             by 0.371 ns at the slow corner (71 endpoints, the worst at
+                             ``u_decoder.pin_data[2]``, which the top's own run meets).
+                             At the fast corner hold misses by 0.163 ns on 876 endpoints
+                             of the partitions' ray marcher scan paths. ``clk_mem`` meets
+                             hold at the staging buffer inputs at both corners (t19 with
+                             p18).
+die aspect                   The aspect is 3.19:1 against the required 4:1 (3.6:1 to
+                             4.4:1). The outline of 6,028 x 1,890 um fixed at RTL freeze
+                             stays for this release.
+extra DRC rules, top         The top's sign-off leaves out the kit's extra rules, and no
+                             run of them has finished on the GDS of t19. On the GDS of t13
+                             they found one M5.d marker inside ``engine_0``, which came
+                             from partition Metal5 missing in the flattened GDS that the
+                             sign-off command checked. Its flattened GDS now holds that
+                             Metal5.
+ECO stage                    The ECO stage is not on the way to the final stage, so no
+                             routed repair is in the views. On the routed partition of
+                             run p16 it met hold at every corner and took setup from
+                             -2.286 ns to -0.941 ns, and it has not yet run on the top.
 ============================ ================================================================

@@ -87,8 +87,8 @@ Open, each with its figure, cause and the attempts made in signoff/pending:
 - setup at both levels: the partition's march step writeback and the top's
   pixel packer, both captured well earlier than launched by the clock
   trees' spread;
-- hold by up to 0.163 ns at the partition and 0.018 ns at the top, which
-  the ECO stage repaired on p16 but which is not yet on the flow's path;
+- hold by up to 0.163 ns at the partition and 0.018 ns at the top, left
+  to an ECO stage that is not yet on the flow's path;
 - the port register skew of the partition and the clock slew of 6 top
   registers;
 - the address slew of staging buffer 1 at the top;
@@ -138,9 +138,8 @@ ended with 4 of 11 steps failed:
 
 A check of the partition's mutation bar on the release's bench (26 of 30)
 and the pending list's reasons were added after that run, with no change to
-any flow input. The ECO stage, which on p16's routed partition met hold at
-every corner and took setup from -2.286 to -0.941 ns, is not in this
-release's flow, since it has not yet run on the top.
+any flow input. The ECO stage, which repairs the routed design at every
+corner, is not in this release's flow.
 
 ## Documents
 

@@ -178,3 +178,12 @@ signoff:
 cycles:
 	mkdir -p build/cycles
 	$${PYTHON_EXE:-python3} scripts/cycles.py build/cycles
+
+# clock budget of each level's routed trees, one corner to a session. The
+# target has no prerequisite, so that it never starts a flow stage, and it
+# fails where the final database or a SPEF is missing.
+.PHONY: $(LEVELS:%=clock-budget-%)
+$(LEVELS:%=clock-budget-%): clock-budget-%:
+	status=0; for corner in slow fast; do \
+	  env LEVEL=$* CORNER=$$corner $(OPENROAD) -log build/$*/clock_budget_$$corner.log scripts/clock_budget.tcl || status=1; \
+	done; exit $$status

@@ -46,6 +46,9 @@ step views make views THREADS="$threads"
 for corner in slow fast; do
   step "flat_timing_$corner" env CORNER=$corner sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
 done
+for level in ray_engine renderer; do
+  step "clock_budget_$level" make "clock-budget-$level" THREADS="$threads"
+done
 step scan_shift_ray_engine scripts/scan_shift_sim.sh ray_engine
 step scan_shift_renderer scripts/scan_shift_sim.sh renderer
 step four_state bash scripts/four_state.sh

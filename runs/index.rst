@@ -146,6 +146,9 @@ Records
   above the partition pins, on RTL after the freeze.
 - ``c2-cycles-release.rst``: ``make cycles`` on release 1.0, bench only; every
   figure as in run c1.
+- ``cb1-clock-budget-release.rst``: the clock budget check on release
+  1.0's routed trees; both levels over their working budgets at both
+  corners.
 - ``c1-cycles-rtl.rst``: ``make cycles`` on the RTL of cedbc72, bench only;
   the bisection latency, added cycles and samples per cycle of run p14 are
   unchanged.

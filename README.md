@@ -186,7 +186,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/four_state.sh | a copy of the RTL with the reset of `cmd_ready` removed |
 | scripts/scan_shift_sim.sh | an unstitched netlist, and two swapped partition scan ports at the top |
 | scripts/flat_timing.tcl | the top's netlist given as the partition's |
-| scripts/clock_budget.tcl (`make clock-budget-LEVEL`) | release 1.0's routed trees of both levels at the slow and fast corners, and the partition without its slow SPEF |
+| scripts/clock_budget.tcl (`make clock-budget-LEVEL`) | release 1.0's routed trees of both levels at the slow and fast corners, the partition without its slow SPEF, and a partition view without its clock tree path |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
 | scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine` |

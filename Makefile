@@ -152,6 +152,24 @@ ci-flow: build/ray_engine/global_place.stamp
 	done
 	env LEVEL=ray_engine $(OPENROAD) -log build/ray_engine/check_floorplan.log scripts/check_floorplan.tcl
 
+# layout pictures
+# drawn into runs/ from each level's final database and slow-corner SPEF. The
+# top's north strip is drawn again in two halves from just below the
+# partitions' north edge.
+PICTURE := $${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	for level in $(LEVELS); do \
+	  env LEVEL=$$level $(OPENROAD) -log build/pictures/$$level.log scripts/picture_data.tcl || exit 1; \
+	  $(PICTURE) units build/pictures/$$level.txt $$level runs/$${level}_place_units.png || exit 1; \
+	  $(PICTURE) clock build/pictures/$$level.txt $$level runs/$${level}_clock_tree.png || exit 1; \
+	  $(PICTURE) path build/pictures/$$level.txt $$level runs/$${level}_worst_path.png || exit 1; \
+	done
+	$(PICTURE) units build/pictures/renderer.txt renderer runs/renderer_place_units_strip.png 0 1230 6028 1890
+	$(PICTURE) clock build/pictures/renderer.txt renderer runs/renderer_clock_tree_strip.png 0 1230 6028 1890
+
 # residency protocol models, run outside CI
 include model/murphi/Makefile
 

@@ -43,12 +43,12 @@ proc walk_clock {net depth from} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    puts $::channel "flyline $depth $from [centre $inst]"
+    puts $::channel "flyline $depth $from [centre $iterm]"
     if {[clock_input $iterm]} {
       set ::clock_depth([$inst getName]) [expr {$depth + 1}]
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          walk_clock [$output getNet] [expr {$depth + 1}] [centre $inst]
+          walk_clock [$output getNet] [expr {$depth + 1}] [centre $output]
         }
       }
     }
@@ -104,7 +104,7 @@ proc pin_point {pin} {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
   if {[string match *dbITerm $iterm]} {
-    return [concat $name [centre [$iterm getInst]]]
+    return [concat $name [centre $iterm]]
   }
   return [concat $name [centre [sta::sta_to_db_port [get_ports $name]]]]
 }

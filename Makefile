@@ -153,10 +153,11 @@ ci-flow: build/ray_engine/global_place.stamp
 	env LEVEL=ray_engine $(OPENROAD) -log build/ray_engine/check_floorplan.log scripts/check_floorplan.tcl
 
 # layout pictures
-# drawn into runs/ from each level's final database and slow-corner SPEF. The
-# top's north strip is drawn again in two halves from just below the
-# partitions' north edge.
+# drawn into runs/ from each level's final database and slow-corner SPEF.
+# The top's clock tree lies wholly in the north strip, which is drawn in two
+# halves from just below the partitions' north edge (1,281.42 um).
 PICTURE := $${PYTHON_EXE:-python3} scripts/layout_picture.py
+STRIP := 0 1230 6028 1890
 
 .PHONY: pictures
 pictures:
@@ -164,11 +165,11 @@ pictures:
 	for level in $(LEVELS); do \
 	  env LEVEL=$$level $(OPENROAD) -log build/pictures/$$level.log scripts/picture_data.tcl || exit 1; \
 	  $(PICTURE) units build/pictures/$$level.txt $$level runs/$${level}_place_units.png || exit 1; \
-	  $(PICTURE) clock build/pictures/$$level.txt $$level runs/$${level}_clock_tree.png || exit 1; \
 	  $(PICTURE) path build/pictures/$$level.txt $$level runs/$${level}_worst_path.png || exit 1; \
 	done
-	$(PICTURE) units build/pictures/renderer.txt renderer runs/renderer_place_units_strip.png 0 1230 6028 1890
-	$(PICTURE) clock build/pictures/renderer.txt renderer runs/renderer_clock_tree_strip.png 0 1230 6028 1890
+	$(PICTURE) units build/pictures/renderer.txt renderer runs/renderer_place_units_strip.png $(STRIP)
+	$(PICTURE) clock build/pictures/ray_engine.txt ray_engine runs/ray_engine_clock_tree.png
+	$(PICTURE) clock build/pictures/renderer.txt renderer runs/renderer_clock_tree.png $(STRIP)
 
 # residency protocol models, run outside CI
 include model/murphi/Makefile

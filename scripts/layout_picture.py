@@ -40,7 +40,7 @@ def read_dump(path):
                 dump["worst"] = (float(field[1]), field[2], field[3])
             else:
                 raise SystemExit(f"{path}:{number}: unknown record {line.strip()!r}")
-    if dump["die"] is None or not dump["cells"] or not dump["flylines"] or not dump["path"]:
+    if dump["die"] is None or not dump["cells"] or not dump["flylines"] or not dump["path"] or not dump["worst"]:
         raise SystemExit(f"{path}: die, cells, clock flylines or worst path missing")
     return dump
 

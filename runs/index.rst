@@ -157,6 +157,9 @@ Records
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
 - ``p18-t19-make-signoff.rst``: the whole run of release 1.0 at 20c0a29.
+- ``pictures-release-1.0.rst``: layout pictures of runs p18 and t19 by
+  ``make pictures``, with cells by unit, the clock trees by depth and the
+  worst setup path of each level.
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.

@@ -10,7 +10,7 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![renderer after routing, run t19: the north strip with the two staging buffers above the four partitions](runs/renderer_final.png)
+![placement of the renderer top, run t19: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
 **Release 1.0. The design is not signed off.** Release 1.0 is the RTL,
 testbench, constraints, flow, sign-off configuration and documents of this
@@ -202,6 +202,7 @@ measure, and each was seen to fail on a bad input:
 | `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh) |
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
 | `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too. Hand-off views in the Integration notes gives the use of each file |
+| `make pictures` | layout pictures under runs/ from both levels' final databases and slow-corner SPEF: cells by unit, clock trees by depth and each level's worst setup path (scripts/picture_data.tcl and scripts/layout_picture.py, described in the run record Layout pictures of release 1.0) |
 | `make cycles` | the bench's cycle figures (bisection iteration, added cycles per hit, refinement slot wait, samples per cycle with bricks resident and while streaming) against the specification, with a pass or fail per line, from the workload, streaming, lights and header_wait runs (scripts/cycles.py). It simulates the RTL with Verilator, as the sign-off bench check does, and no netlist; the bench and its run logs are under build/cycles |
 | `make model` | the two Murphi models (outside CI) |
 | `python3 model/make_cases.py` | regenerates tests/cases |

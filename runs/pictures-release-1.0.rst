@@ -1,7 +1,7 @@
 Layout pictures of release 1.0
 ==============================
 
-The pictures below were drawn by one ``make pictures`` on the final
+The pictures below were drawn by one ``make pictures`` at dc49fc9 on the final
 databases and slow-corner SPEF of runs p18 (partition) and t19 (top), the
 ``make signoff`` of release 1.0 at 20c0a29. For each level
 ``scripts/picture_data.tcl`` reads ``final.odb`` in OpenROAD and writes the
@@ -9,8 +9,7 @@ cells, macros, small nets, clock flylines and worst setup path to
 ``build/pictures/LEVEL.txt``, and ``scripts/layout_picture.py`` draws them
 with KLayout's Python module. The whole target took 1 min 59 s on one core
 (``taskset -c 12``, ``THREADS=1``). Six of the pictures had been drawn
-before from an earlier dump by the same scripts, and the two drawings are
-byte-identical.
+before from an earlier dump, and the two drawings are byte-identical.
 
 ================================== ===== ================================= ==================================================
 Picture                            Run   Drawn from                        Contents

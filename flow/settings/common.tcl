@@ -6,7 +6,19 @@ set kit_dir build/kit/sram
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_gds $platform/gds/sg13g2_stdcell.gds
-set rc_script $platform/setRC.tcl
+set kit_rc_script $platform/setRC.tcl
+
+# wire models
+# The kit's figures are read first, and each level's wire_rc then replaces
+# them for Metal2 to Metal5, their vias and the placement wires. The level's
+# figures are nominal and were fitted to the extraction of its routed
+# release 1.0 database (run e1). A layer's figures are per um of global-route
+# length, so they take in detours and pin access, and the via resistance
+# comes from the same fit. The kit gives a via 2 ohm where the extraction
+# takes 20, and makes up for it with up to 2.5 ohm per um of Metal2 where the
+# extraction shows 0.45. The wire figures are per um of the placement
+# estimate's Steiner length.
+set rc_script flow/settings/wire_rc.tcl
 
 # the SRAMs were characterized at -55 C where the cells use -40 C
 set corner_names {slow typ fast}

@@ -5,6 +5,20 @@ set synth_blackboxes {}
 set blocks {}
 set abc_period_ps 8547
 
+# wire models, in kohm and pF per um
+set wire_rc {
+  set_layer_rc {-layer Metal2 -resistance 6.162e-04 -capacitance 1.102e-04}
+  set_layer_rc {-layer Metal3 -resistance 2.661e-04 -capacitance 1.508e-04}
+  set_layer_rc {-layer Metal4 -resistance 3.107e-04 -capacitance 2.003e-04}
+  set_layer_rc {-layer Metal5 -resistance 2.829e-04 -capacitance 2.062e-04}
+  set_layer_rc {-via Via1 -resistance 1.572e-02}
+  set_layer_rc {-via Via2 -resistance 1.572e-02}
+  set_layer_rc {-via Via3 -resistance 1.572e-02}
+  set_layer_rc {-via Via4 -resistance 1.572e-02}
+  set_wire_rc {-signal -resistance 2.176e-03 -capacitance 1.906e-04}
+  set_wire_rc {-clock -resistance 1.671e-03 -capacitance 1.834e-04}
+}
+
 # floorplan
 # The outline was sized for 52% starting utilization at an aspect of
 # 1300:1080 and is fixed since RTL freeze (RTL freeze in the specification).

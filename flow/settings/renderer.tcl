@@ -5,6 +5,22 @@ set synth_blackboxes {ray_engine}
 set blocks {ray_engine}
 set abc_period_ps 8547
 
+# wire models, in kohm and pF per um
+# The strip's Metal3 and Metal5 buses run side by side over long lengths, so
+# they show more capacitance per um than in the partition.
+set wire_rc {
+  set_layer_rc {-layer Metal2 -resistance 4.783e-04 -capacitance 9.268e-05}
+  set_layer_rc {-layer Metal3 -resistance 3.459e-04 -capacitance 1.955e-04}
+  set_layer_rc {-layer Metal4 -resistance 3.158e-04 -capacitance 1.560e-04}
+  set_layer_rc {-layer Metal5 -resistance 4.384e-04 -capacitance 2.309e-04}
+  set_layer_rc {-via Via1 -resistance 1.624e-02}
+  set_layer_rc {-via Via2 -resistance 1.624e-02}
+  set_layer_rc {-via Via3 -resistance 1.624e-02}
+  set_layer_rc {-via Via4 -resistance 1.624e-02}
+  set_wire_rc {-signal -resistance 1.710e-03 -capacitance 2.040e-04}
+  set_wire_rc {-clock -resistance 1.195e-03 -capacitance 1.726e-04}
+}
+
 # floorplan
 # The strip carries every bus between the partitions along its length, so
 # its rows are sized for the horizontal routing rather than the cells. At

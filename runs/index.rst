@@ -107,6 +107,8 @@ t19       renderer    20c0a29       clock tree    -0.765    -5.36      met   n/a
 t19       renderer    20c0a29       global route  met       0          -0.03 0        n/a   n/a               n/a
 t19       renderer    20c0a29       routed, flow  -1.173    -66.56     -0.02 0        0     73,264            n/a
 t19       renderer    20c0a29       routed, STA   -1.173    -66.56     -0.02 0        0     73,264            n/a
+e1        ray_engine  20c0a29       global route  -1.070    -49.32     -0.12 n/a      n/a   n/a               n/a
+e1        renderer    20c0a29       global route  -0.781    -20.00     -0.02 n/a      n/a   n/a               n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -144,6 +146,9 @@ Records
   top is over its area.
 - ``t14p-top-boundary-registers.rst``: the top's boundary registers placed
   above the partition pins, on RTL after the freeze.
+- ``e1-estimate-against-extraction.rst``: p18's and t19's global-route
+  databases re-timed with wire models fitted to their extraction, and the
+  split of the estimate's difference from sign-off.
 - ``c2-cycles-release.rst``: ``make cycles`` on release 1.0, bench only; every
   figure as in run c1.
 - ``c1-cycles-rtl.rst``: ``make cycles`` on the RTL of cedbc72, bench only;
@@ -215,3 +220,7 @@ given in their record, so their commit is that of the placement.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.
+
+Runs e1 re-time p18's and t19's global-route databases with the wire
+models of their own settings and the functional constraints, one corner to
+a session. Their commit is that of the databases.

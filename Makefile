@@ -19,7 +19,7 @@ $(KIT): FORCE
 # flow stages
 # each stage is rerun when the content of its inputs changes, whatever their
 # dates. A stage's inputs include the stamp of the stage before it.
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/settings/wire_rc.tcl
 BACKEND := flow/settings/backend.tcl flow/repair.tcl
 
 define level_rules

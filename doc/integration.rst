@@ -89,14 +89,27 @@ The top's Liberty view gives ``clk_core`` a ``max_clock_tree_path`` of
 balances its tree to the figures of the table above.
 
 The partition's Liberty views carry its insertion delay as the clock tree
-paths of ``clk_core``, rising edge, from its abstract in run p18:
+paths of ``clk_core``, rising edge, from its abstract in run p18. The
+abstract also writes the mean arrival at the partition's registers beside
+each view, in a file named after the view with the extension ``.arrival``.
+It is measured as the port budgets measure it, with the clock pin driven
+ideally, and the figures below come from the abstract stage run again on
+p18's final database (run f1):
 
 =========================== ========= ========= =========
 Clock tree path             Slow      Typical   Fast
 =========================== ========= ========= =========
 ``max_clock_tree_path``     3.391 ns  2.147 ns  1.477 ns
 ``min_clock_tree_path``     1.422 ns  0.902 ns  0.620 ns
+mean register arrival       2.720 ns  1.755 ns  1.212 ns
 =========================== ========= ========= =========
+
+The ``max_clock_tree_path`` is the latest register, ``fill_data_q[36]``,
+one of the fill port registers that the partition's sign-off finds 0.671 ns
+after the mean. Balanced to it, the tree of run t19 clocks the partitions'
+registers 0.733 ns (slow) and 0.188 ns (fast) before the top's own. Flat
+timing, whose port reference is the mean over every register of the die,
+then misses hold at the command inputs (run f1).
 
 The top's clock tree stage reaches each partition clock pin earlier than
 the top's registers by the rising ``max_clock_tree_path`` at the slow and

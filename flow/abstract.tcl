@@ -25,6 +25,16 @@ if {$stage eq "final"} {
 }
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
+# mean register arrival
+# The view's clock tree paths give only the earliest and the latest register.
+# The port budgets count from the mean, so it is written beside the view for
+# the top's tree to balance the partition's registers against its own.
+set channel [open $views/${top}_$corner.arrival w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $channel [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $channel
+
 # TopMetal1 carries nothing but the supply straps, which are the partition's
 # pins. Its blockage is taken out of the abstract so that the top's straps
 # can run over the partition and join them.

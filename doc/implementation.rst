@@ -524,6 +524,14 @@ branch of their own, in the same way as the banks in the partition (Bank
 hold): a root sg13g2_buf_16 at the clock port and an sg13g2_buf_8 leaf
 38 um above each partition pin (y = 1,319.22 um in run t16).
 
+The ``max_clock_tree_path`` is the partition's latest register, not its
+mean. Routed in run t19, the partitions' registers arrive 0.733 ns (slow)
+and 0.188 ns (fast) before the top's own, so the mean over the whole die
+lies 0.533 ns (slow) ahead of the top's, and flat timing misses hold on the
+command inputs against it (run f1). The abstract writes the partition's
+mean register arrival beside each view (Clocks in the Integration notes),
+and the advance is to be taken from that figure.
+
 ============================ ============== ==============
 Partition pins' advance      Slow           Fast
 ============================ ============== ==============

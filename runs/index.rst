@@ -107,6 +107,8 @@ t19       renderer    20c0a29       clock tree    -0.765    -5.36      met   n/a
 t19       renderer    20c0a29       global route  met       0          -0.03 0        n/a   n/a               n/a
 t19       renderer    20c0a29       routed, flow  -1.173    -66.56     -0.02 0        0     73,264            n/a
 t19       renderer    20c0a29       routed, STA   -1.173    -66.56     -0.02 0        0     73,264            n/a
+f1        flat        20c0a29       routed, STA   -1.173    -187.7     -0.37 n/a      n/a   264,900           n/a
+f1        flat        20c0a29       prototype     -1.173    -187.7     -0.16 n/a      n/a   264,900           n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -157,6 +159,8 @@ Records
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
 - ``p18-t19-make-signoff.rst``: the whole run of release 1.0 at 20c0a29.
+- ``f1-flat-hold.rst``: flat timing's hold miss at the command decoder,
+  traced to the partitions' registers being clocked ahead of the top's.
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
@@ -184,6 +188,11 @@ The routed rows of p10 and t9 give the sign-off command's figures in the
 same way. Run t9's hold at the slow corner is -0.383 ns, and the flow's own
 timing of its final database read -2.233 ns of setup. Run p10's clock tree
 row gives hold at the fast corner.
+
+The f1 rows give flat timing (the check of scripts/flat_timing.tcl) of t19
+with p18's partition, and the prototype row the same with each partition's
+registers delayed to the top's mean arrival. Their hold is the worst of the
+slow and fast corners, and the instances are the die's.
 
 Run t5 left the top's worst paths on the command decoder's counters, which
 5abc5d6 steps from sums taken ahead of the allocation. Run t6 on that RTL

@@ -183,6 +183,31 @@ top's mean. Hold into the partitions loses what the early clock gave them,
 and the top's hold repair would have to keep it. Setup is unchanged at the
 slow corner, where its worst path lies in the top.
 
+Clock tree trial
+----------------
+
+The clock tree stage was run on t19's placed database, on one thread, with
+a copy of the stage that takes the advance from the new figure and stops
+after legalization, ahead of timing repair. Its estimates, against t19's
+own stage:
+
+=================================== ================ ================
+Partition clock pin advance         t19              trial
+=================================== ================ ================
+wanted, slow                        3.391 ns         2.720 ns
+built, slow, mean (range)           3.319 ns         2.766 ns
+                                    (3.008 to 3.465) (2.720 to 2.815)
+wanted, fast                        1.477 ns         1.212 ns
+built, fast, mean (range)           1.336 ns         1.103 ns
+                                    (1.131 to 1.449) (1.005 to 1.174)
+clock delay cells                   11               19
+=================================== ================ ================
+
+As first built, the trial's pins were 2.243 to 3.224 ns early at the slow
+corner, as in t19, and the stage's delay cells brought them within 0.095 ns
+of the new figure. The fast corner, which the stage does not trim, came out
+0.109 ns short. The trial was not repaired, routed or timed further.
+
 Fix
 ---
 
@@ -194,8 +219,8 @@ tree stage is to take the advance of the partition pins from that figure,
 the ``clk_core`` line of the corner's file, in place of the rising
 ``max_clock_tree_path`` of the view, so that the partitions' registers
 arrive with the top's and the two means agree. That change to the clock
-tree stage and the rebuild of the top from its clock tree stage were not
-made in this run.
+tree stage (tried above in a copy) and the rebuild of the top from its
+clock tree stage were not made in this run.
 
 The check was left as it is. Its port reference differs from sign-off's
 only because the two levels are not clocked together, and the
@@ -205,9 +230,9 @@ reference.
 Not checked
 -----------
 
-The top was not rebuilt, so neither the advance that the clock tree stage
-will build to the new figure nor the routed hold and setup at the partition
-boundary after it are known. The prototype moves the partitions' clocks by
+The top was not rebuilt. The advance after routing and the hold and setup
+at the partition boundary after repair are known only from the prototype,
+and the trial's estimates stop before timing repair. The prototype moves the partitions' clocks by
 an assigned wire delay in the flat session alone, and the top's own timing
 was not run with it. The cause of the views' extra hold slack at the
 partition inputs was not found.

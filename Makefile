@@ -79,14 +79,14 @@ build/$(1)/route.stamp: build/$(1)/cts.stamp FORCE
 	@$(STAMP) $$@ $$< flow/route.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/route.log flow/route.tcl
 
-# The ECO stage repairs the routed database and routes again what it
-# changed. It is not yet on the way to the final stage, because on the
-# partition of run p8 it left setup and hold worse than it found them.
+# The ECO stage repairs the routed database against each corner's
+# extraction, routes again what it changed and repeats while no corner
+# loses. The final stage starts from the best of its passes.
 build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
-	@$(STAMP) $$@ $$< flow/eco.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
+	@$(STAMP) $$@ $$< flow/eco.tcl flow/eco_rule.tcl flow/antenna.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
 
-build/$(1)/final.stamp: build/$(1)/route.stamp FORCE
+build/$(1)/final.stamp: build/$(1)/eco.stamp FORCE
 	@$(STAMP) $$@ $$< flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) $$($(1)_final_inputs) -- \
 	  sh -c 'env LEVEL=$(1) $(OPENROAD) -log build/$(1)/finish.log flow/finish.tcl || exit 1; \
 	    for corner in slow typ fast; do \

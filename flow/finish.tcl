@@ -23,7 +23,7 @@ if {[info exists ::env(CORNER)]} {
   exit
 }
 
-read_checkpoint route
+read_checkpoint eco
 set block [ord::get_db_block]
 
 # net names

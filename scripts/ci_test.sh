@@ -44,6 +44,7 @@ background signoff_ray_engine signoff run signoff/ray_engine.toml --only lock,de
 step model_checks python3 model/test_renderer_model.py
 step model_replay python3 model/renderer_model.py
 step four_state bash scripts/four_state.sh
+step eco_rule tclsh scripts/eco_rule_test.tcl
 
 # partition through global placement, then early checks of both levels
 step flow make ci-flow THREADS=6

@@ -1,3 +1,10 @@
+# passes
+# A pass is kept when no figure at any corner loses more than
+# eco_slack_tolerance ns of slack or gains a violation. Each pass of run
+# p16's partition took about an hour at 4 threads.
+set eco_passes 3
+set eco_slack_tolerance 0.005
+
 # clock slew
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. A group
 # of pins over it gets a buffer when they lie within clock_slew_cluster um
@@ -12,8 +19,10 @@ set chain_buffer_names {^(rebuffer|buffer)[0-9]+$}
 set chain_length 3
 
 # hold
-# a delay cell goes only where it leaves at least hold_setup_reserve ns of
-# setup slack
+# Hold is repaired against the flow constraints, which carry sign-off's
+# hold uncertainty of 0.05 ns, with hold_margin on top at every corner. A
+# delay cell goes only where it leaves at least hold_setup_reserve ns of
+# setup slack.
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_setup_reserve 1.0
 
@@ -26,5 +35,9 @@ set hold_setup_reserve 1.0
 set eco_slew_margin 30
 set eco_cap_margin 30
 
-# detailed route
+# routing
+# The edited nets keep the global router's pattern routes. Its congestion
+# passes reroute only the edited nets, around the overflow of every other
+# net's guides (Routing in the implementation document).
+set eco_congestion_iterations 0
 set route_attempts 3

@@ -1,0 +1,95 @@
+# the ECO stage's stop rule on stored and altered figures
+# usage: tclsh scripts/eco_rule_test.tcl ?RULE_FILE?
+set rule [expr {$argc ? [lindex $argv 0] : "flow/eco_rule.tcl"}]
+source $rule
+set corners {slow typ fast}
+set tolerance 0.005
+set failures 0
+
+proc expect {name result wanted {reason ""}} {
+  lassign $result verdict reasons
+  set ok [expr {$verdict eq $wanted && ($reason eq "" || [string match *$reason* [join $reasons]])}]
+  puts [format "%-4s %-46s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $verdict [join $reasons {, }]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc expect_error {name script pattern} {
+  set failed [catch {uplevel #0 $script} message]
+  set ok [expr {$failed && [string match $pattern $message]}]
+  puts [format "%-4s %-46s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $message]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# routed partition of run p18, as the stage extracts it
+set routed {
+  slow {setup_wns -0.930 setup_tns -32.294 hold_wns -0.135 slew 91 cap 0 fanout 3 clock_pins 0}
+  typ  {setup_wns  1.138 setup_tns   0.000 hold_wns -0.162 slew  9 cap 0 fanout 3 clock_pins 0}
+  fast {setup_wns  1.809 setup_tns   0.000 hold_wns -0.163 slew  0 cap 0 fanout 3 clock_pins 0}
+}
+
+set repaired $routed
+dict set repaired slow setup_wns -0.400
+dict set repaired slow setup_tns -5.000
+foreach corner $corners {
+  dict set repaired $corner hold_wns 0.040
+}
+expect "every failing figure better" [judge_pass $routed $repaired $corners $tolerance] accept
+
+set typical_loss $repaired
+dict set typical_loss typ setup_wns [expr {1.138 - 0.45}]
+expect "typical setup 0.45 ns lower, still met" [judge_pass $routed $typical_loss $corners $tolerance] refuse "typ setup_wns"
+
+set hold_loss $repaired
+dict set hold_loss fast hold_wns -0.200
+expect "fast hold worse" [judge_pass $routed $hold_loss $corners $tolerance] refuse "fast hold_wns"
+
+set met_hold_loss $repaired
+dict set met_hold_loss slow hold_wns 0.010
+expect "met slow hold lower by 0.03 ns" [judge_pass $repaired $met_hold_loss $corners $tolerance] refuse "slow hold_wns"
+
+set slew_loss $repaired
+dict set slew_loss fast slew 1
+expect "one more slew violation at fast" [judge_pass $routed $slew_loss $corners $tolerance] refuse "fast slew"
+
+set clock_loss $repaired
+dict set clock_loss typ clock_pins 2
+expect "clock pins over the limit" [judge_pass $routed $clock_loss $corners $tolerance] refuse "typ clock_pins"
+
+set within $repaired
+dict set within typ setup_wns [expr {[dict get $repaired typ setup_wns] - 0.004}]
+expect "loss inside the tolerance, no gain" [judge_pass $repaired $within $corners $tolerance] stop
+
+expect "same figures" [judge_pass $repaired $repaired $corners $tolerance] stop
+
+set met_gain $repaired
+dict set met_gain typ setup_wns 2.0
+expect "gain only where already met" [judge_pass $repaired $met_gain $corners $tolerance] stop
+
+set missing $repaired
+dict unset missing typ hold_wns
+expect_error "figure missing at one corner" {judge_pass $routed $missing $corners $tolerance} "*no hold_wns at the typ corner*"
+
+set file [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] eco_rule_test_[pid].figures]
+set channel [open $file w]
+puts $channel "slow setup_wns -0.930"
+puts $channel "slow setup_tns slack"
+close $channel
+expect_error "unreadable figures line" {read_figures $file} "*unreadable line*"
+file delete $file
+
+if {[figures_met $routed $corners] || ![figures_met [dict create \
+    slow {setup_wns 0 setup_tns 0 hold_wns 0 slew 0 cap 0 fanout 0 clock_pins 0} \
+    typ {setup_wns 1 setup_tns 0 hold_wns 0.1 slew 0 cap 0 fanout 0 clock_pins 0} \
+    fast {setup_wns 1 setup_tns 0 hold_wns 0.1 slew 0 cap 0 fanout 0 clock_pins 0}] $corners]} {
+  puts "FAIL figures_met"
+  incr failures
+} else {
+  puts "PASS figures_met"
+}
+
+puts "$failures failed"
+exit [expr {$failures ? 1 : 0}]

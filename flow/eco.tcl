@@ -92,9 +92,8 @@ if {[info exists ::env(EXTRACT)]} {
 }
 
 # repair pass
-# Each pass runs in a session of its own, so that the global router starts
-# from the database alone. Run p14e's second pass, in the session of the
-# first, stopped with signal 11 in the incremental global route.
+# Each pass runs in a session of its own and routes no net incrementally
+# (Routing in the implementation document).
 if {[info exists ::env(PASS)]} {
   set stage eco_pass$::env(PASS)
   set source $::env(SOURCE)
@@ -126,25 +125,24 @@ if {[info exists ::env(PASS)]} {
     return [lsort $pins]
   }
 
+  proc span {boxes} {
+    set xs [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]
+    set ys [concat {*}[lmap box $boxes {list [$box yMin] [$box yMax]}]]
+    return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                   + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}]
+  }
+
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
   }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set signature([$net getName]) [net_signature $net]
-  }
-
-  # global route
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-  set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
-  set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-  foreach {layer adjustment} $route_layer_adjustments {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level >= $lowest && $level <= $highest} {
-      set_global_routing_layer_adjustment $layer $adjustment
+    set name [$net getName]
+    set signature($name) [net_signature $net]
+    if {[llength [$net getGuides]]} {
+      set guides_before($name) [span [lmap guide [$net getGuides] {$guide getBox}]]
     }
   }
-  global_route -start_incremental
 
   # buffer chains
   # Setup repair can leave long strings of buffers in series, which it then
@@ -187,9 +185,7 @@ if {[info exists ::env(PASS)]} {
     }
   }
 
-  # The chains are taken out in odb, since in an incremental global route
-  # remove_buffers stops with GRT-0703 (the routes loaded from the guides
-  # don't reach the pins). This is done before any estimate, because the
+  # The chains are taken out in odb before any estimate, because the
   # estimator stops on nets edited outside its own commands (EST-0104).
   set chain_buffers 0
   set joined {}
@@ -272,7 +268,7 @@ if {[info exists ::env(PASS)]} {
 
   # timing repair
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  # buffer removal is left out for the same GRT-0703
+  # buffers are not removed, so that fewer nets lose their routes
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
 
@@ -329,6 +325,8 @@ if {[info exists ::env(PASS)]} {
   set removed [expr {[array size master_before] - ([llength [$block getInsts]] - $added)}]
 
   # changed nets
+  # A changed net loses its wires and its guides, and the global router
+  # then routes only the nets without wires.
   set changed {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -336,6 +334,9 @@ if {[info exists ::env(PASS)]} {
     if {[info exists signature($name)] && $signature($name) eq [net_signature $net]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
     }
     lappend changed $net
   }
@@ -354,48 +355,43 @@ if {[info exists ::env(PASS)]} {
     exit
   }
 
-  # Nets routed again keep their pattern routes. With the route stage's
-  # congestion passes, the router took the few edited nets of run t13e far
-  # around the strip (Routing in the implementation document).
-  global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations \
+  # global route
+  # An incremental route started before the edits sent some of run p18e1's
+  # edited nets out to the partition's east edge and back, as it had sent
+  # run t13e's to the die's north edge.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+  set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+  foreach {layer adjustment} $route_layer_adjustments {
+    set layer_level [[$tech findLayer $layer] getRoutingLevel]
+    if {$layer_level >= $lowest && $layer_level <= $highest} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -allow_congestion -congestion_iterations $eco_congestion_iterations \
     -congestion_report_file $out/reports/${stage}_congestion.rpt
 
-  # detour of each net routed again: the half perimeter of its guides over
-  # that of its pins
+  # guides of each net routed again against its pins and its guides before
   set detours {}
   foreach net $changed {
-    set boxes {}
-    foreach guide [$net getGuides] {
-      lappend boxes [$guide getBox]
-    }
-    foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-    set pins [expr {[llength $boxes] - [llength [$net getGuides]]}]
-    if {$pins < 2 || ![llength [$net getGuides]]} continue
-    set extent {}
-    foreach {from to} [list 0 $pins $pins [llength $boxes]] {
-      set part [lrange [lreverse $boxes] $from [expr {$to - 1}]]
-      set xs [concat {*}[lmap box $part {list [$box xMin] [$box xMax]}]]
-      set ys [concat {*}[lmap box $part {list [$box yMin] [$box yMax]}]]
-      lappend extent [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                             + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-    }
-    lassign $extent pin_span guide_span
-    lappend detours [list [$net getName] $pin_span $guide_span [expr {$guide_span - $pin_span}]]
+    set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+    if {[llength $boxes] < 2 || ![llength [$net getGuides]]} continue
+    set name [$net getName]
+    set pins [span $boxes]
+    set guides [span [lmap guide [$net getGuides] {$guide getBox}]]
+    set before [expr {[info exists guides_before($name)] ? $guides_before($name) : $pins}]
+    lappend detours [list $name $pins $before $guides [expr {$guides - max($pins, $before)}]]
   }
-  set detours [lsort -real -decreasing -index 3 $detours]
+  set detours [lsort -real -decreasing -index 4 $detours]
   set channel [open $out/reports/${stage}_detours.rpt w]
-  puts $channel [format "%-50s %12s %12s" net "pins (um)" "guides (um)"]
+  puts $channel [format "%-50s %10s %14s %10s" net "pins (um)" "before (um)" "guides (um)"]
   foreach row [lrange $detours 0 19] {
-    puts $channel [format "%-50s %12.1f %12.1f" {*}[lrange $row 0 2]]
+    puts $channel [format "%-50s %10.1f %14.1f %10.1f" {*}[lrange $row 0 3]]
   }
   close $channel
   if {[llength $detours]} {
-    puts $edits [format "widest detour %s, pins %.1f um, guides %.1f um" {*}[lrange [lindex $detours 0] 0 2]]
+    puts $edits [format "guides longest over pins and earlier guides: %s, pins %.1f um, before %.1f um, guides %.1f um" \
+      {*}[lrange [lindex $detours 0] 0 3]]
   }
 
   # detailed route

@@ -1,7 +1,7 @@
 # passes
 # A pass is kept when no figure at any corner loses more than
-# eco_slack_tolerance ns of slack or gains a violation. Each pass of run
-# p16's partition took about an hour at 4 threads.
+# eco_slack_tolerance ns of slack or gains a violation. One pass on run
+# p16's routed partition took 65 minutes at 4 threads.
 set eco_passes 3
 set eco_slack_tolerance 0.005
 
@@ -36,8 +36,7 @@ set eco_slew_margin 30
 set eco_cap_margin 30
 
 # routing
-# The edited nets keep the global router's pattern routes. Its congestion
-# passes reroute only the edited nets, around the overflow of every other
-# net's guides (Routing in the implementation document).
+# The edited nets are routed against the wires of all the others, and any
+# overflow among them is left to the detailed router.
 set eco_congestion_iterations 0
 set route_attempts 3

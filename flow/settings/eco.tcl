@@ -1,8 +1,8 @@
 # passes
 # A pass is kept when no figure at any corner loses more than
-# eco_slack_tolerance ns of slack or gains a violation. One pass on run
-# p16's routed partition took 65 minutes at 4 threads.
-set eco_passes 3
+# eco_slack_tolerance ns of slack or gains a violation. A partition pass
+# takes about half an hour at 4 threads.
+set eco_passes 2
 set eco_slack_tolerance 0.005
 
 # clock slew
@@ -36,7 +36,9 @@ set eco_slew_margin 30
 set eco_cap_margin 30
 
 # routing
-# The edited nets are routed against the wires of all the others, and any
-# overflow among them is left to the detailed router.
-set eco_congestion_iterations 0
+# The edited nets are routed against the wires of all the others with the
+# route stage's congestion passes. Without passes, in run p18e2, 997 gcells
+# overflowed, and the detailed router still had 859 Metal4 shorts after 12
+# of its passes.
+set eco_congestion_iterations $congestion_iterations
 set route_attempts 3

@@ -871,34 +871,93 @@ channel (ef0bfe0)               its select wired to both channels               
 ECO stage
 ~~~~~~~~~
 
-The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) repairs the routed
-database against its own extraction and routes again only what it changed.
-On main it is not on the way to the final stage. The final stage reads the
-route stage's database, and the ECO stage runs only when it is asked for.
+The ECO stage (``flow/eco.tcl``, ``make eco-LEVEL``) stands between the
+route and final stages at both levels. It repairs the routed database
+against its own extraction, routes again only what it changed, and repeats
+while no corner loses. The final stage reads the stage's database
+(``eco.odb``), which is the best of the routed database and its passes.
 
-The routed database is extracted in a session of its own for each corner
-with the kit's rules, and the SPEF files are read for the slow, typical
-and fast corners under the flow constraints. The edits are made in this
+Each database is extracted in a session of its own for each corner with
+the kit's rules, scaled to the corner's RC, and timed there with that
+corner alone under the flow constraints, which carry sign-off's hold
+uncertainty of 0.05 ns. A pass runs in a session of its own from the best
+database so far, reads the three SPEF files and makes its edits in this
 order:
 
-1. Clock pins over 150 ps of slew at the typical corner get a buffer at the
+1. Chains of three or more repair buffers in series, each driving only the
+   next, are taken out, and each joined net is estimated again from
+   placement.
+2. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
-2. Chains of three or more repair buffers in series, each driving only the
-   next, are taken out.
-3. ``repair_design``, setup repair and hold repair are run. Endpoints that
-   still miss hold get a delay cell where at least 1.0 ns of setup slack
-   remains.
+3. ``repair_design``, setup repair and hold repair are run, the last two
+   with a margin of 0.05 ns at every corner. Endpoints that still miss
+   hold get a delay cell where at least 1.0 ns of setup slack remains.
 
 Cells that kept their master are locked while the new and resized cells are
-legalized, so the rest keep their routes. Every net whose pins changed, or
-whose instances moved or changed master, loses its wires and is routed
-again. The router keeps the wires of the other nets.
+legalized. Every net whose pins changed, or whose instances moved or
+changed master, loses its wires and guides and is routed again, first
+globally and then in detail. Up to three antenna rounds follow, as in the
+route stage. The edited nets are timed on placement estimates during
+repair, which fall short on long nets that detour around the banks, so
+repair works to slew and capacitance limits 30% below the constraints.
 
-The edited nets are timed on placement estimates during repair. These match
-the extraction at the median but fall short on long nets that detour around
-the banks, so repair works to slew and capacitance limits 30% below the
-constraints. The stage checks antennas and reports the faulty nets, but
-does not repair them.
+A pass is then extracted like the routed database and compared with the
+best so far, figure by figure at every corner:
+
+========================================= ================ =====================
+Figure                                    Corners          A loss
+========================================= ================ =====================
+setup WNS and TNS, hold WNS               slow, typ, fast  more than 5 ps lower
+pins over a slew, load or fanout limit    slow, typ, fast  any rise
+clock pins over 150 ps of slew            typ              any rise
+========================================= ================ =====================
+
+Slacks are compared as timed, positive where a corner meets, so a loss at a
+corner that still meets is seen. A pass is kept when it loses nothing and
+improves a figure that fails. The stage stops at the first pass that is
+not kept, at a pass that changes no net, when every figure is met, or after
+two passes. The figures of every database and the verdict on each pass
+are written to ``reports/eco_passes.rpt``.
+
+Routing
+^^^^^^^
+
+Once the edits are legalized, the changed nets are routed by a plain
+``global_route`` with the route stage's congestion passes (30 at the
+partition, 15 at the top). On a routed database it routes only the nets
+that have no wires, against the wires of all the others, and keeps every
+other net's guides. Without congestion passes (run p18e2) the edited nets
+left 997 overflow markers, and the detailed router was still at 859
+Metal4 shorts after 12 of its passes. With them the passes lengthen a few
+edited nets, each of which the stage lists against its earlier guides in
+``reports/eco_passN_detours.rpt``.
+
+Earlier versions of the stage started an incremental global route before
+their edits and ended it once they were legalized. In run p18e1 that route
+sent edited nets out to the partition's east edge and back. The net
+``_05507_``, with pins at x = 711 and 844 um, got guides from x = 705.6 to
+1,447.2 um and loaded its driver with 0.353 pF, and the pass's worst path
+(-1.606 ns against -0.930 ns before) ran through it. In a fresh session on
+that pass's database, the same net routed again alone got guides from
+x = 705.6 to 849.6 um by the plain route, and from 727.2 to 849.6 um by an
+incremental route with its load moved 21.6 um. Run t13e's ``net9653``,
+whose guides had run to the die's north edge, got 230 um of guides for
+pins 218 um apart when its load ``wire9660`` was resized alone (buf_4 to
+buf_8) on t13's routed database and the net routed again incrementally,
+with 15 congestion passes and with none. The detours therefore come from
+the router's state carried through a session of edits, not from the nets
+themselves or the congestion passes. The line of the router at fault was
+not found.
+
+Run p14e's second pass stopped with signal 11 in its incremental global
+route, in the session that had run the first pass. The stack ends at an
+address outside the program, a call through a freed object. Each pass
+now runs in a session of its own and routes its edits by the plain global
+route. The antenna rounds after detailed routing still use an incremental
+route, over the diode nets alone, as the route stage does.
+
+Results
+^^^^^^^
 
 ====== ======================================================================
 Run    Result of the stage
@@ -919,12 +978,19 @@ t13e   Put on the way to the final stage (832f65b), on the routed top of
 p14e   On the routed partition of p14 its first pass took setup from
        -2.417 to -6.125 ns, and OpenROAD stopped with signal 11 in the
        second pass's incremental global route.
+p18e1  On the release's routed partition (p18) its first pass met hold at
+       every corner and took setup from -0.930 to -1.606 ns on detoured
+       nets. The stop rule refused the pass and the stage kept the routed
+       database.
+p18e2  With the plain global route and no congestion passes its detailed
+       route stalled at 859 Metal4 shorts and was stopped.
+p18e3  With the route stage's congestion passes its first pass met hold at
+       every corner and took setup from -0.930 to -0.206 ns, but added a
+       slew violation at bank 0's ``A_ADDR[1]``, which sign-off fails at
+       every corner. The stop rule refused the pass on that pin and a 7 ps
+       loss of setup at the fast corner, and the final stage ran on p18's
+       routed database.
 ====== ======================================================================
-
-Because of p14e the stage was taken off the way to the final stage again,
-and main keeps the route stage's own antenna rounds and the final stage on
-the routed database. Runs t13e and p14e went through neither the final
-stage nor sign-off.
 
 Measured sizes
 --------------

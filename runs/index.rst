@@ -62,6 +62,8 @@ p18       ray_engine  20c0a29       clock tree    -0.538    -2.33      met   n/a
 p18       ray_engine  20c0a29       global route  -0.285    -1.07      -0.06 0        n/a   n/a               n/a
 p18       ray_engine  20c0a29       routed, flow  -0.930    -32.29     -0.16 0        0     47,910            n/a
 p18       ray_engine  20c0a29       routed, STA   -0.930    -30.56     -0.16 0        0     47,910            n/a
+p18e1     ray_engine  20c0a29       ECO, flow     -1.606    -65.47     met   n/a      0     48,485            n/a
+p18e3     ray_engine  20c0a29       ECO, flow     -0.206    -1.21      met   0        0     48,479            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -157,6 +159,8 @@ Records
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
 - ``p18-t19-make-signoff.rst``: the whole run of release 1.0 at 20c0a29.
+- ``p18e-t19e-eco-on-path.rst``: the ECO stage on the way to the final
+  stage, on release 1.0's routed partition (p18e1 to p18e3).
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
@@ -202,6 +206,13 @@ the ECO stage's own figures after extraction, hold as the worst over the
 three corners. p14e's row is that of its first pass, since OpenROAD
 stopped with signal 11 in its second. Neither was run through the final
 stage or sign-off.
+
+Runs p18e1 to p18e3 start from p18's routed database and give the ECO
+stage's own figures after extraction, hold as the worst over the three
+corners, and their instances are those of the pass's database. The stage
+refused p18e1's pass and kept p18's database, and p18e2 was stopped in its
+detailed route. The stage refused p18e3's pass as well, whose figures the
+p18e3 row gives, and its final database is p18's.
 
 Run p15s's placement stage timed the bank clock pins without their
 advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a

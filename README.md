@@ -139,7 +139,9 @@ ended with 4 of 11 steps failed:
 A check of the partition's mutation bar on the release's bench (26 of 30)
 and the pending list's reasons were added after that run, with no change to
 any flow input. The ECO stage, which repairs the routed design at every
-corner, is not in this release's flow.
+corner, is not in this release's flow. From 207f74c it stands between the
+route and final stages at both levels (ECO stage in the implementation
+document).
 
 ## Documents
 

@@ -95,7 +95,7 @@ if {[info exists ::env(EXTRACT)]} {
 # Each pass runs in a session of its own and routes no net incrementally
 # (Routing in the implementation document).
 if {[info exists ::env(PASS)]} {
-  set stage eco_pass$::env(PASS)
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco_pass$::env(PASS)"}]
   set source $::env(SOURCE)
   read_timing_views $source $corner_names
   read_corner_rc
@@ -164,6 +164,10 @@ if {[info exists ::env(PASS)]} {
     return [expr {[chain_buffer $next] ? $next : ""}]
   }
 
+  # An electrical pass mends only the slew, load and clock pin misses that
+  # the routes of the pass before it brought.
+  set electrical [info exists ::env(ELECTRICAL)]
+
   set followers {}
   foreach inst [$block getInsts] {
     if {[chain_buffer $inst]} {
@@ -175,6 +179,7 @@ if {[info exists ::env(PASS)]} {
   }
   set chains {}
   foreach inst [$block getInsts] {
+    if {$electrical} break
     if {![chain_buffer $inst] || [dict exists $followers $inst]} continue
     set chain [list $inst]
     while {[set next [next_in_chain [lindex $chain end]]] ne ""} {
@@ -268,14 +273,19 @@ if {[info exists ::env(PASS)]} {
 
   # timing repair
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  # buffers are not removed, so that fewer nets lose their routes
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
+  if {!$electrical} {
+    # buffers are not removed, so that fewer nets lose their routes
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   # Hold repair can leave a few endpoints unmended in every round
   # (RSZ-0064). Each gets a delay cell ahead of it when its setup slack can
   # take one.
-  set hold_paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  set hold_paths {}
+  if {!$electrical} {
+    set hold_paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  }
   set hold_pins [lmap path $hold_paths {get_full_name [get_property $path endpoint]}]
   set hold_cells 0
   foreach pin_name $hold_pins {
@@ -500,9 +510,23 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     break
   }
   set figures [extract_stage $stage]
-  lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance] verdict reasons
+  lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] verdict reasons
   add_rows $stage $figures $verdict
   lappend verdicts "$stage: $verdict[expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]"
+
+  # A pass whose only losses are new slew, load or clock pin misses on its
+  # own routes gets an electrical pass before it is judged again.
+  lassign [compare_figures $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] losses gains
+  if {$verdict eq "refuse" && [count_losses_only $losses] && [llength $gains]} {
+    set source $stage
+    set stage ${source}e
+    set channel [session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$source ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
+    close $channel
+    set figures [extract_stage $stage]
+    lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] verdict reasons
+    add_rows $stage $figures $verdict
+    lappend verdicts "$stage: $verdict[expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]"
+  }
   if {$verdict ne "accept"} break
   set best $stage
   set best_figures $figures

@@ -32,9 +32,12 @@ proc check_figures {figures corners} {
 }
 
 # Each figure of the candidate against the best so far, at every corner.
-# A slack counts as a loss when it falls by more than the tolerance, and as
-# a gain only where the best so far fails and it rises by more than that.
-proc compare_figures {best candidate corners tolerance} {
+# A slack counts as a loss when it falls by more than the tolerance to below
+# the guard, and as a gain only where the best so far fails and it rises by
+# more than the tolerance. A slack that stays above the guard is left to the
+# pass table, since a few picoseconds lost at a corner with over a
+# nanosecond to spare refused run p18e3's only pass.
+proc compare_figures {best candidate corners tolerance guard} {
   check_figures $best $corners
   check_figures $candidate $corners
   set losses {}
@@ -44,7 +47,7 @@ proc compare_figures {best candidate corners tolerance} {
       set before [dict get $best $corner $name]
       set after [dict get $candidate $corner $name]
       set change [format "%s %s %.3f -> %.3f ns" $corner $name $before $after]
-      if {$after < $before - $tolerance} {
+      if {$after < $before - $tolerance && $after < $guard} {
         lappend losses $change
       } elseif {$before < 0.0 && $after > $before + $tolerance} {
         lappend gains $change
@@ -66,8 +69,8 @@ proc compare_figures {best candidate corners tolerance} {
 
 # accept: no figure lost and at least one gained. refuse: some figure lost
 # at some corner. stop: nothing lost and nothing gained.
-proc judge_pass {best candidate corners tolerance} {
-  lassign [compare_figures $best $candidate $corners $tolerance] losses gains
+proc judge_pass {best candidate corners tolerance guard} {
+  lassign [compare_figures $best $candidate $corners $tolerance $guard] losses gains
   if {[llength $losses]} {
     return [list refuse $losses]
   }
@@ -75,6 +78,19 @@ proc judge_pass {best candidate corners tolerance} {
     return [list stop {}]
   }
   return [list accept $gains]
+}
+
+# losses that are all violation counts, which an electrical pass can mend
+proc count_losses_only {losses} {
+  if {![llength $losses]} {
+    return 0
+  }
+  foreach loss $losses {
+    if {[lindex $loss 1] ni $::eco_count_figures} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc figures_met {figures corners} {

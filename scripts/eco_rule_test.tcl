@@ -4,6 +4,7 @@ set rule [expr {$argc ? [lindex $argv 0] : "flow/eco_rule.tcl"}]
 source $rule
 set corners {slow typ fast}
 set tolerance 0.005
+set guard 1.0
 set failures 0
 
 proc expect {name result wanted {reason ""}} {
@@ -37,41 +38,57 @@ dict set repaired slow setup_tns -5.000
 foreach corner $corners {
   dict set repaired $corner hold_wns 0.040
 }
-expect "every failing figure better" [judge_pass $routed $repaired $corners $tolerance] accept
+expect "every failing figure better" [judge_pass $routed $repaired $corners $tolerance $guard] accept
 
 set typical_loss $repaired
 dict set typical_loss typ setup_wns [expr {1.138 - 0.45}]
-expect "typical setup 0.45 ns lower, still met" [judge_pass $routed $typical_loss $corners $tolerance] refuse "typ setup_wns"
+expect "typical setup 0.45 ns lower, still met" [judge_pass $routed $typical_loss $corners $tolerance $guard] refuse "typ setup_wns"
 
 set hold_loss $repaired
 dict set hold_loss fast hold_wns -0.200
-expect "fast hold worse" [judge_pass $routed $hold_loss $corners $tolerance] refuse "fast hold_wns"
+expect "fast hold worse" [judge_pass $routed $hold_loss $corners $tolerance $guard] refuse "fast hold_wns"
 
 set met_hold_loss $repaired
 dict set met_hold_loss slow hold_wns 0.010
-expect "met slow hold lower by 0.03 ns" [judge_pass $repaired $met_hold_loss $corners $tolerance] refuse "slow hold_wns"
+expect "met slow hold lower by 0.03 ns" [judge_pass $repaired $met_hold_loss $corners $tolerance $guard] refuse "slow hold_wns"
 
 set slew_loss $repaired
 dict set slew_loss fast slew 1
-expect "one more slew violation at fast" [judge_pass $routed $slew_loss $corners $tolerance] refuse "fast slew"
+expect "one more slew violation at fast" [judge_pass $routed $slew_loss $corners $tolerance $guard] refuse "fast slew"
 
 set clock_loss $repaired
 dict set clock_loss typ clock_pins 2
-expect "clock pins over the limit" [judge_pass $routed $clock_loss $corners $tolerance] refuse "typ clock_pins"
+expect "clock pins over the limit" [judge_pass $routed $clock_loss $corners $tolerance $guard] refuse "typ clock_pins"
+
+set spare_loss $repaired
+dict set spare_loss fast setup_wns 1.802
+expect "fast setup 7 ps lower, over the guard" [judge_pass $routed $spare_loss $corners $tolerance $guard] accept
+
+set guard_crossed $repaired
+dict set guard_crossed typ setup_wns 0.990
+expect "typical setup lower, under the guard" [judge_pass $routed $guard_crossed $corners $tolerance $guard] refuse "typ setup_wns"
+
+lassign [compare_figures $routed $slew_loss $corners $tolerance $guard] losses gains
+if {![count_losses_only $losses] || [count_losses_only [list "typ setup_wns 1.138 -> 0.688 ns"]] || [count_losses_only {}]} {
+  puts "FAIL count_losses_only"
+  incr failures
+} else {
+  puts "PASS count_losses_only"
+}
 
 set within $repaired
 dict set within typ setup_wns [expr {[dict get $repaired typ setup_wns] - 0.004}]
-expect "loss inside the tolerance, no gain" [judge_pass $repaired $within $corners $tolerance] stop
+expect "loss inside the tolerance, no gain" [judge_pass $repaired $within $corners $tolerance $guard] stop
 
-expect "same figures" [judge_pass $repaired $repaired $corners $tolerance] stop
+expect "same figures" [judge_pass $repaired $repaired $corners $tolerance $guard] stop
 
 set met_gain $repaired
 dict set met_gain typ setup_wns 2.0
-expect "gain only where already met" [judge_pass $repaired $met_gain $corners $tolerance] stop
+expect "gain only where already met" [judge_pass $repaired $met_gain $corners $tolerance $guard] stop
 
 set missing $repaired
 dict unset missing typ hold_wns
-expect_error "figure missing at one corner" {judge_pass $routed $missing $corners $tolerance} "*no hold_wns at the typ corner*"
+expect_error "figure missing at one corner" {judge_pass $routed $missing $corners $tolerance $guard} "*no hold_wns at the typ corner*"
 
 set file [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] eco_rule_test_[pid].figures]
 set channel [open $file w]

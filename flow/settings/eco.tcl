@@ -1,9 +1,13 @@
 # passes
 # A pass is kept when no figure at any corner loses more than
-# eco_slack_tolerance ns of slack or gains a violation. A partition pass
-# takes about half an hour at 4 threads.
+# eco_slack_tolerance ns of slack to below eco_slack_guard ns, or gains a
+# violation. The guard lies above the largest difference between estimate
+# and extraction that run e1 measured on a worst endpoint (0.32 ns), so a
+# slack above it cannot be lost to the next pass's estimates. A partition
+# pass takes about half an hour at 4 threads.
 set eco_passes 2
 set eco_slack_tolerance 0.005
+set eco_slack_guard 1.0
 
 # clock slew
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. A group

@@ -436,74 +436,110 @@ early branches           bank clock pins, 1.0 ns           partition clock pins,
 Partition tree
 ~~~~~~~~~~~~~~
 
-The tree builder clusters the sinks of a net only above 200 sinks, and
-every gated net of the partition has fewer. The stage therefore takes out
-its trees below each clock gate and builds them again. Each level groups at
-most 8 points, halving a group along its longer side until it fits its
-diameter (60 um at the leaves, doubled at each level above), and puts a
-buffer at the group's centre, sg13g2_buf_8 at the leaves and sg13g2_buf_16
-above. Points on different sides of a bank are never grouped, and the
-levels end when each such region has one point, which a root buffer beside
-the gate drives. A tree buffer that still drives more than 8 loads is split
-into copies beside it.
+The partition's tree is built by the clock tree stage itself rather than by
+the tree builder, as a tree of equal depth. Every register is reached from
+the clock pin through the same cells: a root sg13g2_buf_16 beside the
+clock port, four levels of tree buffers and one leaf driver. Each leaf
+driver serves a cluster of at most 8 registers. A cluster of ungated
+registers is driven by an sg13g2_buf_8, and a cluster of registers behind a
+clock gate by a copy of that gate, so that the gate is the leaf driver and
+adds no level of its own.
+
+The gates are copied down to the leaves because their registers do not lie
+together. Each of the eight ray marcher contexts gates 160 registers spread
+over 1.4 x 1.1 mm, the start gate of the threshold detector 169 registers
+over 0.8 x 0.3 mm, and a bank's capture gate 64 registers along 0.5 mm of
+its channel (run p18's placement). A gate at the centre of its registers
+needs a tree of its own below it, as wide as its registers and as deep as
+their number, and the main tree must then make up the difference from gate
+to gate. Release 1.0 did that by moving gates and adding delay cells, and
+its registers still arrived between 1.67 and 3.38 ns at the slow corner
+through 10 to 24 cells (run p18). A copy of the gate at every cluster
+puts each register in the one tree. The copies share the gate's enable and
+scan enable nets, which timing repair buffers like any other net, and
+sign-off proves a gate copy equal to its gate, since clock gates are
+proved as enables. The first cluster of each gate keeps the synthesized
+gate instance, and every other cluster gets a copy named after it.
 
 Over the banks only Metal5 is free, and it runs east-west, so a clock wire
 between points on either side of a bank is routed around the bank's east
-end. In run p14 such leaf wires extracted at several times their estimate
-and put 99 register clock pins over the slew limit at sign-off. A load
-that lies across a bank from its driver therefore gets an entry buffer
-east of the banks at its own height. A clock net whose estimated slew is
-still over the limit gets two buffers, each at the centre of half its
-loads, in up to four rounds after the trees and again after timing repair.
-The limit is held at 120 ps against sign-off's 150 ps, because in run p14
-the routed slew of 95 in 100 clock nets that crossed no bank was within
-1.16 times the estimate.
+end (p14 extracted such leaf wires at several times their estimate). The
+tree therefore never groups points of different regions. The regions are
+channel A, channel B and the open area east of the banks, and every buffer
+stands at the centre of its group, inside its group's region. A region
+that has one point left before the others is carried down by single
+buffers, so that every register keeps the same depth.
 
-The rebuilt gated trees are deeper than the ones that the tree builder
-balanced its main tree for, so the registers below a gate arrive late.
-After the trees and their slew repair the stage compares the mean clock
-arrival of each gate's registers at the slow corner with that of every
-register of the clock. A gate more than 0.1 ns late is moved to an earlier
-net of the main tree, chosen for its arrival and its distance, through an
-entry buffer beside that net's driver, and this is done twice. The long
-wire to the gate is then the entry buffer's own, because a far load on a
-main tree net took it over the slew limit, and the slew buffers that
-followed delayed every register below that net (run p17a). A gate more
-than 0.1 ns early gets delay cells ahead of its clock pin.
-``cts_gated_trees.rpt`` lists each gate's registers against the mean of
-their clock, and ``cts_gated_trees_built.rpt`` gives the same before the
-gates are moved. The gate balance came after run p16. At the clock tree
-stage on p16's placement it brought the partition's gated registers within
--0.110 to 0.240 ns of their clock's mean, from up to 0.783 ns late, and
-setup after repair from -0.676 to -0.563 ns (run p17b).
+=========== ===================== ================================ =================
+Level       Cell                  Loads                            Wire
+=========== ===================== ================================ =================
+root        sg13g2_buf_16 beside  one point per region             Metal2 to Metal5
+            the clock port
+1 to 3      sg13g2_buf_16         at most 8 buffers of the level   Metal2 to Metal5
+                                  below, in one region
+4           sg13g2_buf_8          at most 8 leaf drivers in one    Metal2 to Metal5
+                                  region
+leaf        sg13g2_slgcp_1 (gate  at most 8 register clock pins,   Metal2 to Metal5
+            copy) or              load within 25 fF (gate copy) or
+            sg13g2_buf_8          within 60 um (sg13g2_buf_8)
+=========== ===================== ================================ =================
 
+A leaf cluster is halved along its longer side until it holds at most 8
+registers and fits its limit. A gate copy is an sg13g2_slgcp_1, the only
+gate that the library has, whose output slew at the typical corner is
+about 111 ps at 25 fF. Its cluster's load is estimated as the clock pins
+plus a star wire from the cluster's centre at the kit's clock wire figure
+(0.145 fF/um). On p18's placement the rule gives about 2,200 gate copies
+with 2.2 registers each and about 360 ungated clusters, and the four levels
+above them end at one point per region. No level has a non-default rule,
+because with the wider spacing the global router once detoured a gated net
+through the crowded bank channels (GRT-0273 on
+``u_brick_cache.hold_clk``), which clocked its registers 3 ns late. Each
+level is routed on Metal2 to Metal5 as the router chooses.
+
+The banks keep their early branch (Bank hold). The branch is built in the
+same way as before, and when its pins come out later than the 1.0 ns
+advance allows, delay cells at the clock port delay the whole tree. Those
+cells lie on the path that every register shares, so they add to the
+insertion delay but not to the skew.
+
+The tree is held to these budgets at the end of the clock tree stage, on
+estimated parasitics:
+
+=============================== ================ ===========================================
+Figure                          Budget           Reason
+=============================== ================ ===========================================
+cells from clock pin to         6 for every      equal depth, so that launch and capture
+register                        register, and    share all but their last levels
+                                the shared delay
+                                cells at the port
+mean register arrival, slow     at most 2.0 ns   the bank branch's own delay plus the 1.0 ns
+                                                 advance sets the least, and the tree's six
+                                                 levels need about 1.2 ns
+register arrival spread (latest at most 0.35 ns  sign-off holds the port registers within
+less earliest), slow                             0.5 ns of the mean, and routing has moved
+                                                 single arrivals by up to 0.2 ns (p16)
+register arrival spread, fast   at most 0.2 ns   the fast corner's delays are about half
+                                                 the slow corner's
+bank clock advance, slow        1.0 ns within    the bank input hold (Bank hold)
+                                0.1 ns
+clock slew, typical corner      at most 120 ps   sign-off's 150 ps, since routed clock slew
+                                at every         came out at up to 1.16 times the estimate
+                                register and     on nets that cross no bank (p14)
+                                gate copy
+clock net fanout                at most 8        the library's fanout limit
+=============================== ================ ===========================================
+
+Under the 5% derates every ns of clock path that launch and capture do not
+share costs about 0.1 ns. Registers whose clocks part at the root share
+only the root, so a path between them loses about 0.12 ns to the 1.2 ns of
+the levels below it, on top of their skew.
 The stage stops with an error if a clock net drives more than 8 loads,
-reaches a load across a bank, or has an estimated slew above its limit at
-any load it holds. The nets over a limit are listed in
-``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
-register clock arrival at the slow corner for each clock. The partition's
-tree of run p16, built without the gate balance:
-
-================================================ =====================================
-Figure (run p16)                                 Value
-================================================ =====================================
-registers                                        5,959
-clock nets                                       3,819
-gated tree buffers                               2,027 sg13g2_buf_8, 1,006 sg13g2_buf_16,
-                                                 51 roots
-entry buffers around the banks                   3
-cells from the port to a register                10 to 24
-worst estimated slew, typical corner             119 ps, no net over a limit
-register arrival, slow corner, estimated         1.595 to 3.353 ns, mean 2.546 ns
-register mean arrival, slow corner, routed       2.740 ns
-register mean arrival, fast corner, routed       1.211 ns
-================================================ =====================================
-
-The routed means come from the final database of run p16 timed with its
-extracted parasitics and the func constraints. Sign-off of that run passed
-the clock slew and failed the skew of one port register below a clock gate
-(1.002 ns against 0.5 ns, ``u_brick_cache.g_group[2].g_bank[1].word[4]_reg``
-at 3.742 ns against the mean of 2.74 ns).
+reaches a load across a bank, or has an estimated slew above 120 ps at a
+register or gate copy. ``cts_clock_check.rpt`` gives the mean, earliest,
+latest and spread of the register arrival, and ``cts_gated_trees.rpt``
+gives the mean arrival of each gate's registers against the mean of every
+register, with the number of copies of each gate.
 
 Top tree
 ~~~~~~~~

@@ -162,11 +162,23 @@ foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
 # The tree is built without non-default rules. With the wider spacing the
 # global router detoured a gated net through the crowded bank channels
 # (GRT-0273 on u_brick_cache.hold_clk), which clocked its registers 3 ns late.
+# Whether the tree builder's own trees below the clock gates are kept is a
+# level setting (gated_tree_scope): every gated tree is built by the stage
+# together with the rest of the tree (all, the default), or the tree
+# builder builds the whole tree (none).
+if {![info exists gated_tree_scope]} {
+  set gated_tree_scope all
+}
+if {$gated_tree_scope ni {all none}} {
+  error "gated_tree_scope is $gated_tree_scope, not all or none"
+}
 repair_clock_inverters
-set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none]
-clock_tree_synthesis {*}$cts_args
+if {$gated_tree_scope eq "none"} {
+  set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none]
+  clock_tree_synthesis {*}$cts_args
+}
 foreach blockage $tree_blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -323,21 +335,18 @@ proc centre {points} {
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. In run
 # p14 the routed slew of 95 in 100 clock nets that crossed no bank was
 # within 1.16 times its placement estimate, so the stage holds the estimate
-# to 120 ps (clock slew, below). A level can set a limit of its own.
+# to 120 ps. A level can set a limit of its own.
 if {![info exists cts_slew_limit]} {
   set cts_slew_limit 0.12
 }
 set cts_slew_corner typ
 
-# gated trees
-# The tree builder clusters the sinks of a net only above 200 sinks, and
-# every gated net has fewer. Its trees below the clock gates are therefore
-# taken out and built again here. Each level groups at most
-# clock_fanout_limit points by halving along the longer side until a group
-# fits its diameter, and never groups points of different regions. A group
-# gets a buffer at its centre, which lies inside the group's region. The
-# levels go on until each region has one point, and those are driven by a
-# root buffer beside the gate.
+# planned tree
+# A level that keeps no gated tree of the tree builder (gated_tree_scope
+# all) has its whole tree built here instead (Partition tree in the
+# implementation document). Each register hangs on a leaf driver, an
+# sg13g2_buf_8 or a copy of its clock gate, and every leaf driver is
+# reached through the same number of tree buffers.
 proc tree_below {net} {
   set sinks {}
   set buffers {}
@@ -358,114 +367,197 @@ proc tree_below {net} {
   return [list $sinks $buffers]
 }
 
-proc halve {points limit diameter} {
+proc halve {points limit fits} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] == 1 || ([llength $points] <= $limit && max($width, $height) <= $diameter)} {
+  if {[llength $points] == 1 || ([llength $points] <= $limit && [{*}$fits $points])} {
     return [list $points]
   }
   set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [halve [lrange $points 0 [expr {$half - 1}]] $limit $diameter] \
-    [halve [lrange $points $half end] $limit $diameter]]
+  return [concat [halve [lrange $points 0 [expr {$half - 1}]] $limit $fits] \
+    [halve [lrange $points $half end] $limit $fits]]
 }
 
-proc group_points {points diameter} {
+proc group_points {points fits} {
   set regions {}
   foreach point $points {
     dict lappend regions [region_of [lrange $point 1 2]] $point
   }
   set groups {}
   foreach region [lsort [dict keys $regions]] {
-    lappend groups {*}[halve [dict get $regions $region] $::clock_fanout_limit $diameter]
+    lappend groups {*}[halve [dict get $regions $region] $::clock_fanout_limit $fits]
   }
   return [list [dict size $regions] $groups]
 }
 
-proc build_gated_tree {gate name} {
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [tree_below $net] sinks buffers
-  foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+set leaf_buffer sg13g2_buf_8
+set leaf_diameter [expr {$cts_cluster_diameter * $dbu}]
+# register clock pins are taken at 3 fF (2.94 fF for sg13g2_sdfrbpq_1 at
+# the typical corner), and leaf wires at the kit's clock wire figure
+set leaf_pin_load 3.0
+set clock_wire_load 0.145
+# sg13g2_slgcp_1 gives about 100 ps of slew at 22 fF at the typical corner
+set gate_leaf_load 22.0
+
+proc within_diameter {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::leaf_diameter}]
+}
+
+proc leaf_load {points} {
+  lassign [centre $points] x y
+  set length 0
+  foreach point $points {
+    set length [expr {$length + abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+  }
+  return [expr {[llength $points] * $::leaf_pin_load + $length / double($::dbu) * $::clock_wire_load}]
+}
+
+proc within_gate_load {points} {
+  return [expr {[leaf_load $points] <= $::gate_leaf_load}]
+}
+
+proc anywhere {points} {
+  return 1
+}
+
+# A point over a macro or its halo is moved past the macro's east end,
+# where the banks' channels open onto the logic column.
+proc clear_point {point} {
+  lassign $point x y
+  set halo [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      set x [expr {$x1 + $halo}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc channel_mouth {} {
+  return [expr {[tcl::mathfunc::max {*}[lmap box $::macro_boxes {lindex $box 2}]] + round(($::macro_halo + 1.0) * $::dbu)}]
+}
+
+proc copy_gate {gate name location} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+  $copy setLocation {*}$location
+  $copy setPlacementStatus PLACED
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
+}
+
+proc build_planned_tree {clock} {
+  set port_net [[$::block findBTerm $clock] getNet]
+  set ungated {}
+  set gates {}
+  foreach iterm [net_loads $port_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      lappend gates $inst
+    } else {
+      lappend ungated [list $iterm {*}[iterm_point $iterm]]
     }
   }
 
-  set points [lmap iterm $sinks {list $iterm {*}[iterm_point $iterm]}]
-  set diameter [expr {$::cts_cluster_diameter * $::dbu}]
+  # leaf drivers
+  set leaves {}
+  set index 0
+  lassign [group_points $ungated within_diameter] regions groups
+  foreach group $groups {
+    set location [centre $group]
+    set buffer [new_clock_buffer ${clock}_leaf_[incr index] $::leaf_buffer $port_net $location]
+    move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
+    lappend leaves [list [$buffer findITerm A] {*}$location]
+  }
+  set buffer_leaves [llength $leaves]
+  foreach gate $gates {
+    set sinks {}
+    foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        error "[$gate getName] drives [[$iterm getInst] getName] ahead of its registers"
+      }
+      lappend sinks [list $iterm {*}[iterm_point $iterm]]
+    }
+    lassign [group_points $sinks within_gate_load] regions groups
+    set copies 0
+    foreach group $groups {
+      set location [centre $group]
+      if {$copies} {
+        set driver [copy_gate $gate [$gate getName]_copy_$copies $location]
+        move_loads [lmap point $group {lindex $point 0}] [[$driver findITerm GCLK] getNet]
+      } else {
+        set driver $gate
+        $gate setLocation {*}$location
+      }
+      incr copies
+      lappend leaves [list [$driver findITerm CLK] {*}$location]
+    }
+  }
+  puts "planned tree $clock: [llength $ungated] ungated registers on $buffer_leaves leaf buffers,\
+    [llength $gates] gates copied to [expr {[llength $leaves] - $buffer_leaves}] leaves"
+
+  # A region left with one point still gets a buffer at every level, so
+  # that each register keeps the same depth.
+  set points $leaves
   set level 0
   while {1} {
-    lassign [group_points $points $diameter] regions groups
-    if {$level > 0 && [llength $points] <= $regions} break
+    lassign [group_points $points anywhere] regions groups
+    if {[llength $points] <= $regions} break
     incr level
-    set index 0
+    set master [expr {$level == 1 ? $::leaf_buffer : $::cts_root_buffer}]
     set next {}
     foreach group $groups {
-      # a lone point above the leaves keeps its place
-      if {$level > 1 && [llength $group] == 1} {
-        lappend next [lindex $group 0]
-        continue
-      }
-      set location [centre $group]
-      set master [expr {$level == 1 ? $::gated_tree_buffer : $::cts_root_buffer}]
-      set buffer [new_clock_buffer ${name}_${level}_[incr index] $master $net $location]
+      set location [clear_point [centre $group]]
+      set buffer [new_clock_buffer ${clock}_tree_${level}_[incr index] $master $port_net $location]
       move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
       lappend next [list [$buffer findITerm A] {*}$location]
     }
+    puts "planned tree $clock: level $level above the leaves, [llength $next] buffers"
     set points $next
-    set diameter [expr {$diameter * $::gated_tree_diameter_growth}]
   }
-  set root [new_clock_buffer ${name}_root $::cts_root_buffer $net [$gate getLocation]]
+
+  # The last buffer of each bank channel stands at the channel's east end,
+  # so that no wire of the root or of that buffer is long enough for
+  # repair_clock_nets, whose straight buffering ran across a bank and was
+  # then led around it, 0.5 ns late for channel B (run p19a).
+  set mouth [channel_mouth]
+  set points [lmap point $points {
+    if {[string match between_* [region_of [lrange $point 1 2]]]} {
+      set point [list [lindex $point 0] $mouth [lindex $point 2]]
+      [[lindex $point 0] getInst] setLocation {*}[lrange $point 1 2]
+    }
+    set point
+  }]
+
+  # the root stands midway between the regions' last points
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set location [clear_point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+  set root [new_clock_buffer ${clock}_root $::cts_root_buffer $port_net $location]
   move_loads [lmap point $points {lindex $point 0}] [[$root findITerm X] getNet]
-  return [list [llength $sinks] [llength $buffers] $level]
+  puts "planned tree $clock: root at ([join [microns $location] {, }]) um driving [llength $points] regions"
 }
 
-set gated_tree_buffer sg13g2_buf_8
-set gated_tree_diameter_growth 2.0
-
-# Which gates get their trees built again is a level setting
-# (gated_tree_scope): every gate (all), only a gate with a register over
-# the clock slew limit in the tree builder's tree (over_limit), or none.
-# The default is all.
-if {![info exists gated_tree_scope]} {
-  set gated_tree_scope all
-}
-if {$gated_tree_scope ni {all over_limit none}} {
-  error "gated_tree_scope is $gated_tree_scope, not all, over_limit or none"
-}
-proc gate_over_limit {gate} {
-  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
-  foreach iterm $sinks {
-    if {[load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
-      return 1
+if {$gated_tree_scope eq "all"} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      build_planned_tree [get_full_name $source]
     }
   }
-  return 0
-}
-set rebuilt_gates {}
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] eq $clock_gate_master} {
-    lappend rebuilt_gates $gate
-  }
-}
-if {$gated_tree_scope eq "none"} {
-  set rebuilt_gates {}
-} elseif {$gated_tree_scope eq "over_limit"} {
-  set ::clock_tree_built 1
-  read_constraints flow
-  set_propagated_clock [all_clocks]
-  update_timing
-  set rebuilt_gates [lmap gate $rebuilt_gates {expr {[gate_over_limit $gate] ? $gate : [continue]}}]
-}
-puts "gated trees: scope $gated_tree_scope, [llength $rebuilt_gates] gates to build again"
-set gate_index 0
-foreach gate $rebuilt_gates {
-  lassign [build_gated_tree $gate gated_tree_[incr gate_index]] sinks removed levels
-  puts "gated tree [$gate getName]: $sinks sinks, $levels levels, $removed tree buffers replaced"
 }
 
 # clock fanout
@@ -516,6 +608,13 @@ read_constraints flow
 set_propagated_clock [all_clocks]
 update_timing
 
+# the gate copies share their gate's enable and scan enable nets, which are
+# buffered before the tree is timed
+if {$gated_tree_scope eq "all"} {
+  repair_design
+  update_timing
+}
+
 # early branches
 # Each branch has a root buffer beside the clock port and a leaf buffer
 # beside each pin. The tree builder can't be run a second time in a session
@@ -523,6 +622,14 @@ update_timing
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a macro pin's point one halo outside its macro's edge
+proc beside_pin {iterm} {
+  lassign [pin_location $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  return [list $x [expr {2 * $y < [$box yMin] + [$box yMax] ? $y - $halo : $y + $halo}]]
 }
 
 proc add_clock_buffer {name master input location} {
@@ -542,9 +649,31 @@ foreach group $groups {
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set branch [add_clock_buffer ${name}_root $cts_root_buffer [$port getNet] $location]
+
+  # With the planned tree, the pins of each bank channel hang on a buffer
+  # at the channel's east end, as its registers do. One net from the port
+  # to every bank was buffered by repair_clock_nets across bank 1 and led
+  # around it, and reached banks 2 and 3 0.54 ns after banks 0 and 1 (run
+  # p19c).
+  set parents {}
+  if {$gated_tree_scope eq "all"} {
+    foreach iterm [dict get $group pins] {
+      set point [beside_pin $iterm]
+      dict lappend parents [region_of $point] $point
+    }
+    dict for {region points} $parents {
+      set net $branch
+      if {[string match between_* $region]} {
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+        set net [add_clock_buffer ${name}_${region} $cts_root_buffer $branch [list [channel_mouth] $y]]
+      }
+      dict set parents $region $net
+    }
+  }
   set index 0
   foreach iterm [dict get $group pins] {
-    $iterm connect [add_clock_buffer ${name}_leaf_[incr index] $early_leaf_buffer $branch [pin_location $iterm]]
+    set parent [expr {[dict size $parents] ? [dict get $parents [region_of [beside_pin $iterm]]] : $branch}]
+    $iterm connect [add_clock_buffer ${name}_leaf_[incr index] $early_leaf_buffer $parent [pin_location $iterm]]
   }
 }
 
@@ -609,134 +738,23 @@ update_timing
 # can cross a bank, so the loads that it left across a macro get entries
 route_around_macros
 
-# clock slew
-# A net still over the slew limit gets two buffers, each at the centre of
-# half its loads in a region, and a lone far load gets one halfway along a
-# route clear of the macros. Long buffered wires of the main tree are
-# estimated at up to 1.4 times their routed slew, but the limit is held
-# here as well, to keep one rule for every clock net.
-proc inside_macro {point} {
-  lassign $point x y
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {[inside_span $x $x0 $x1] && [inside_span $y $y0 $y1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc halfway {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $corner cx cy
-    if {[vertical_blocked $cx $y0 $y1] && [vertical_blocked $x0 $y0 $y1]} continue
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    if {$first >= $length / 2.0} {
-      set share [expr {$first > 0 ? ($length / 2.0) / $first : 0}]
-      set point [list [expr {round($x0 + ($cx - $x0) * $share)}] [expr {round($y0 + ($cy - $y0) * $share)}]]
-    } else {
-      set share [expr {($length / 2.0 - $first) / ($length - $first)}]
-      set point [list [expr {round($cx + ($x1 - $cx) * $share)}] [expr {round($cy + ($y1 - $cy) * $share)}]]
-    }
-    if {![inside_macro $point]} {
-      return $point
-    }
-  }
-  return {}
-}
-
 # Which loads the slew limit holds is a level setting (clock_slew_loads):
-# every load of a clock net (all), or only the registers' and macros'
-# clock pins (sinks), which are the pins that sign-off holds to its limit.
+# the registers', macros' and clock gates' clock pins (leaves, the default),
+# or the registers' and macros' alone (sinks), which are the pins that
+# sign-off holds to its limit.
 if {![info exists clock_slew_loads]} {
-  set clock_slew_loads all
+  set clock_slew_loads leaves
 }
-if {$clock_slew_loads ni {all sinks}} {
-  error "clock_slew_loads is $clock_slew_loads, not all or sinks"
+if {$clock_slew_loads ni {leaves sinks}} {
+  error "clock_slew_loads is $clock_slew_loads, not leaves or sinks"
 }
 proc slew_held {iterm} {
-  if {$::clock_slew_loads eq "all"} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$::clock_slew_loads eq "leaves" && [regexp {^sg13g2_(slgcp|lgcp)} $master]} {
     return 1
   }
-  return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]}]
+  return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]}]
 }
-
-proc slow_clock_nets {} {
-  set nets {}
-  foreach net [clock_tree_nets] {
-    foreach iterm [net_loads $net] {
-      if {[slew_held $iterm] && [load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-proc repair_clock_slew {round} {
-  set added 0
-  foreach net [slow_clock_nets] {
-    set from [driver_point $net]
-    set points [lmap iterm [net_loads $net] {list $iterm {*}[iterm_point $iterm]}]
-    set regions {}
-    foreach point $points {
-      dict lappend regions [region_of [lrange $point 1 2]] $point
-    }
-    set index 0
-    foreach region [lsort [dict keys $regions]] {
-      set members [dict get $regions $region]
-      set size [expr {max(1, ([llength $members] + 1) / 2)}]
-      foreach group [halve $members $size [expr {1e12}]] {
-        set location [expr {[llength $group] > 1 ? [centre $group] : [halfway $from [lrange [lindex $group 0] 1 2]]}]
-        if {$location eq ""} continue
-        set buffer [new_clock_buffer [$net getName]_slew_${round}_[incr index] $::cts_root_buffer $net $location]
-        move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
-        incr added
-      }
-    }
-  }
-  update_timing
-  puts "clock slew round $round: $added buffers"
-  return $added
-}
-
-# The number of slew rounds is a level setting, 4 by default.
-if {![info exists clock_slew_rounds]} {
-  set clock_slew_rounds 4
-}
-
-proc repair_clock_slews {stage} {
-  for {set round 1} {$round <= $::clock_slew_rounds} {incr round} {
-    if {![repair_clock_slew ${stage}_$round]} break
-  }
-}
-repair_clock_slews tree
-
-# gate balance
-# The tree builder balanced the main trees for its own gated trees, and the
-# ones built again here are deeper, so the registers below a gate come out
-# late. A gate whose registers are late against the mean of their clock is
-# moved to an earlier net of the main tree, and a gate whose registers are
-# early gets delay cells ahead of its clock pin. The moved gate's entry
-# buffer sits beside the driver of the chosen net, so that the long wire to
-# the gate is its own. A far load on a main tree net took that net over the
-# slew limit, and the buffers that the slew repair put in series then
-# delayed every register below it by up to 1.3 ns (run p17a).
-set gate_balance_tolerance 0.1
-if {![info exists gate_balance_rounds]} {
-  set gate_balance_rounds 2
-}
-set gate_entry_buffer sg13g2_buf_8
-# the entry buffer costs about one tree level and its buffered wire about
-# 0.5 ns per mm at the slow corner, and each ns of extra advance on the
-# chosen net is weighed like 1 mm of wire
-set gate_entry_delay 0.15
-set gate_wire_delay 0.0005
-set gate_advance_weight 1000.0
 
 proc clock_gates {} {
   return [lmap inst [$::block getInsts] {expr {[[$inst getMaster] getName] eq $::clock_gate_master ? $inst : [continue]}}]
@@ -759,193 +777,49 @@ proc slow_register_arrivals {} {
   return [list $means $arrivals]
 }
 
-# a gate's clock, its registers' mean arrival and how much later that is
-# than the clock's mean
-proc gate_lateness {gate means arrivals} {
-  set clock [clock_port [$gate findITerm CLK]]
-  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
-  set times {}
-  foreach iterm $sinks {
-    set name [get_full_name [iterm_pin $iterm]]
-    if {[dict exists $arrivals $name]} {
-      lappend times [dict get $arrivals $name]
-    }
-  }
-  if {![llength $times] || ![dict exists $means $clock]} {
-    return [list $clock 0 0.0 0.0]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $clock [llength $times] $mean [expr {$mean - [dict get $means $clock]}]]
-}
-
 # gated trees against their clocks
+# A gate and its copies are reported as one, with each copy named after
+# its gate.
 proc report_gated_trees {file} {
   lassign [slow_register_arrivals] means arrivals
-  set rows {}
+  set gates {}
   foreach gate [clock_gates] {
-    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
-    lappend rows [list [$gate getName] $clock $count [pin_clock_arrival [$gate findITerm CLK] slow] $mean $lateness]
+    regsub {_copy_[0-9]+$} [$gate getName] {} name
+    dict lappend gates $name $gate
+  }
+  set rows {}
+  dict for {name copies} $gates {
+    set clock [clock_port [[lindex $copies 0] findITerm CLK]]
+    set times {}
+    foreach gate $copies {
+      lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
+      foreach iterm $sinks {
+        set pin [get_full_name [iterm_pin $iterm]]
+        if {[dict exists $arrivals $pin]} {
+          lappend times [dict get $arrivals $pin]
+        }
+      }
+    }
+    if {![llength $times] || ![dict exists $means $clock]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [list $name $clock [llength $copies] [llength $times] $mean [expr {$mean - [dict get $means $clock]}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
   set channel [open $file w]
   dict for {clock mean} $means {
-    set own [lmap row $rows {expr {[lindex $row 1] eq $clock && [lindex $row 2] ? [lindex $row 5] : [continue]}}]
+    set own [lmap row $rows {expr {[lindex $row 1] eq $clock ? $row : [continue]}}]
     if {![llength $own]} continue
-    set over [llength [lmap value $own {expr {abs($value) > $::gate_balance_tolerance ? 1 : [continue]}}]]
-    puts $channel [format "%s register mean %.3f ns at the slow corner, %d gates, gated registers against the mean from %.3f to %.3f ns, %d gates beyond %.3f ns" \
-      $clock $mean [llength $own] [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $over $::gate_balance_tolerance]
+    set lateness [lmap row $own {lindex $row 5}]
+    puts $channel [format "%s register mean %.3f ns at the slow corner, %d gates on %d leaves, gated registers' means against it from %.3f to %.3f ns, registers from %.3f to %.3f ns" \
+      $clock $mean [llength $own] [tcl::mathop::+ {*}[lmap row $own {lindex $row 2}]] \
+      [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness] \
+      [tcl::mathfunc::min {*}[lmap row $own {lindex $row 6}]] [tcl::mathfunc::max {*}[lmap row $own {lindex $row 7}]]]
   }
-  puts $channel [format "%-56s %-10s %5s %9s %9s %9s" gate clock sinks "gate ns" "mean ns" "late ns"]
+  puts $channel [format "%-56s %-10s %6s %5s %9s %9s %9s %9s" gate clock copies sinks "mean ns" "late ns" "first ns" "last ns"]
   foreach row [lsort -real -decreasing -index 5 $rows] {
-    puts $channel [format "%-56s %-10s %5d %9.3f %9.3f %9.3f" {*}$row]
+    puts $channel [format "%-56s %-10s %6d %5d %9.3f %9.3f %9.3f %9.3f" {*}$row]
   }
   close $channel
-}
-
-# nets from a clock port through buffers, short of the gates and of the
-# early branches. Nets below an inverter are left out, since a gate moved
-# there would be clocked on the other edge.
-proc main_tree_nets {clock} {
-  set roots [lmap group $::groups {format %s_root [dict get $group name]}]
-  set nets {}
-  set queue [list [[$::block findBTerm $clock] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $nets $net]} continue
-    dict set nets $net 1
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      if {[$inst getName] in $roots || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [lmap net [dict keys $nets] {expr {[$net getFirstOutput] eq "NULL" ? [continue] : $net}}]
-}
-
-# buffers left driving nothing are taken out up to the first shared net
-proc remove_unloaded {name} {
-  set net [$::block findNet $name]
-  while {$net ne "NULL" && ![llength [net_loads $net]] && ![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
-proc move_late_gates {round} {
-  lassign [slow_register_arrivals] means arrivals
-  set late {}
-  foreach gate [clock_gates] {
-    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
-    if {$lateness > $::gate_balance_tolerance} {
-      dict lappend late $clock [list $gate $lateness]
-    }
-  }
-
-  set moved 0
-  set kept 0
-  set old_nets {}
-  dict for {clock gates} $late {
-    set candidates {}
-    foreach net [main_tree_nets $clock] {
-      set driver [$net getFirstOutput]
-      lappend candidates [list $net [pin_clock_arrival $driver slow] [iterm_point $driver] [llength [net_loads $net]]]
-    }
-    foreach entry $gates {
-      lassign $entry gate lateness
-      set clock_pin [$gate findITerm CLK]
-      set to [iterm_point $clock_pin]
-      set target [expr {[pin_clock_arrival $clock_pin slow] - $lateness}]
-      set best {}
-      set index 0
-      foreach candidate $candidates {
-        lassign $candidate net arrival from loads
-        set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($::dbu)}]
-        set spare [expr {$target - $arrival - $::gate_entry_delay - $distance * $::gate_wire_delay}]
-        if {$spare >= 0 && $loads < $::clock_fanout_limit && ![crosses_macro $from $to]} {
-          set score [expr {$distance + $spare * $::gate_advance_weight}]
-          if {$best eq "" || $score < [lindex $best 1]} {
-            set best [list $index $score]
-          }
-        }
-        incr index
-      }
-      if {$best eq ""} {
-        puts [format "gate balance %s: %s %.3f ns late, no earlier net with a free load" $round [$gate getName] $lateness]
-        incr kept
-        continue
-      }
-      set index [lindex $best 0]
-      lassign [lindex $candidates $index] net arrival
-      lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
-      lappend old_nets [[$clock_pin getNet] getName]
-      set entry_buffer [new_clock_buffer gate_entry_[incr ::gate_entries] $::gate_entry_buffer $net \
-        [[[$net getFirstOutput] getInst] getLocation]]
-      move_loads [list $clock_pin] [[$entry_buffer findITerm X] getNet]
-      incr moved
-    }
-  }
-  foreach name $old_nets {
-    remove_unloaded $name
-  }
-  puts "gate balance $round: $moved gates moved, $kept late gates kept"
-  if {$moved} {
-    update_timing
-    route_around_macros
-    repair_clock_nets -max_wire_length $::early_wire_length
-    update_timing
-    route_around_macros
-    repair_clock_slews balance_$round
-  }
-  return $moved
-}
-set gate_entries 0
-
-report_gated_trees $out/reports/cts_gated_trees_built.rpt
-for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
-  if {![move_late_gates $round]} break
-}
-
-# Early gates get one delay cell each to measure the step, then the rest
-# at once.
-proc delay_early_gates {} {
-  lassign [slow_register_arrivals] means arrivals
-  set early {}
-  foreach gate [clock_gates] {
-    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
-    if {$count && $lateness < -$::gate_balance_tolerance} {
-      set clock_pin [$gate findITerm CLK]
-      set first [insert_clock_delay {} [list $clock_pin] 1 [microns [$gate getLocation]] gate]
-      lappend early [list $gate $lateness $first $clock]
-    }
-  }
-  if {![llength $early]} return
-  update_timing
-  lassign [slow_register_arrivals] unused arrivals
-  set cells 0
-  foreach entry $early {
-    lassign $entry gate before first clock
-    lassign [gate_lateness $gate $means $arrivals] clock count mean after
-    set step [expr {$after - $before}]
-    set count [expr {$step > 0 ? int(round((-$before - $step) / $step)) : 0}]
-    if {$count > 0} {
-      insert_clock_delay {} $first $count [microns [$gate getLocation]] gate
-      incr cells $count
-    }
-  }
-  update_timing
-  puts "gate balance: [llength $early] early gates, [expr {$cells + [llength $early]}] delay cells"
-}
-if {$gate_balance_rounds > 0} {
-  delay_early_gates
 }
 
 # branch delays
@@ -1023,7 +897,6 @@ remove_rebuffer_chains
 update_timing
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-repair_clock_slews repair
 global_connect
 
 detailed_placement -max_displacement {2000 400}
@@ -1086,6 +959,37 @@ puts $channel [format "utilization %.1f%%" [expr {100 * $utilization}]]
 close $channel
 report_design_area
 
+# the number of cells from its clock port to each sink of the tree
+proc sink_depths {} {
+  set depths {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$::block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [list [$bterm getNet] 0]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        dict set depths $iterm $depth
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $depths
+}
+
 # clock tree check
 # Every clock net must drive at most clock_fanout_limit loads, keep the
 # estimated slew at each load within cts_slew_limit at cts_slew_corner, and
@@ -1128,13 +1032,20 @@ proc check_clock_tree {file} {
   foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict size $pins]} continue
-    set mean [dict get $means slow]
-    set arrivals [lmap {pin corners} $pins {dict get $corners slow}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts $channel [format "%s register arrival at the slow corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, spread %.3f ns, %d registers" \
-      $name [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [dict size $pins]]
+    foreach corner {slow fast} {
+      set mean [dict get $means $corner]
+      set arrivals [lmap {pin corners} $pins {dict get $corners $corner}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      puts $channel [format "%s register arrival at the %s corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, spread %.3f ns, %d registers" \
+        $name $corner [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [dict size $pins]]
+    }
   }
+  set depths {}
+  dict for {iterm depth} [sink_depths] {
+    dict incr depths $depth
+  }
+  puts $channel "cells from a clock port to a sink, with the number of sinks: [lsort -integer -stride 2 -index 0 $depths]"
   puts $channel "nets over a limit [llength $misses]"
   foreach miss $misses {
     puts $channel [format "  %-64s %s" {*}$miss]

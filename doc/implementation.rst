@@ -406,29 +406,27 @@ clock tree trial before run p8 clocked the 32 straddle-hold registers about
 4.8 ns after the edge at global route, against about 2.4 ns for the rest of
 the tree.
 
-Both levels start from the tree builder with the same settings: buffers
-sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf
-clusters of at most 8 sinks within 60 um, a buffer every 150 um and no non-
-default rule. While the trees are built, every macro and partition with its
-halo is blocked, with touching blockages merged. Otherwise the tree
-builder, which keeps its buffers off the macros but not off their halos,
-puts the centre of each partition-wide tree in the seam between banks 1 and
-2, and legalization moved those buffers up to 215 um into the channels (run
-p9).
+The top's tree starts from the tree builder: buffers sg13g2_buf_2,
+sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf clusters of at
+most 8 sinks within 60 um, a buffer every 150 um and no non-default rule.
+While the trees are built, every macro and partition with its halo is
+blocked, with touching blockages merged. Otherwise the tree builder, which
+keeps its buffers off the macros but not off their halos, puts the centre
+of each partition-wide tree in the seam between banks 1 and 2, and
+legalization moved those buffers up to 215 um into the channels (run p9).
+The partition's tree is built by the clock tree stage itself (Partition
+tree).
 
-The steps after the tree builder are level settings, with the partition's
+The steps of the clock tree stage are level settings, with the partition's
 values as defaults:
 
 ======================== ================================= =================================
 Step                     ``ray_engine``                    ``renderer``
 ======================== ================================= =================================
-gated trees              every tree below a clock gate     the tree builder's own
-                         built again (``all``)             (``none``)
-gate balance             2 rounds                          none
+tree                     built by the stage, gates copied  the tree builder's, with its own
+                         to the leaves (``all``)           gated trees (``none``)
 slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
 placement estimate       every clock load                  register and macro clock pins
-slew rounds              4 after the trees, 4 after        none
-                         timing repair
 early branches           bank clock pins, 1.0 ns           partition clock pins, the
                                                            partition's insertion delay
 ======================== ================================= =================================
@@ -438,9 +436,10 @@ Partition tree
 
 The partition's tree is built by the clock tree stage itself rather than by
 the tree builder, as a tree of equal depth. Every register is reached from
-the clock pin through the same cells: a root sg13g2_buf_16 beside the
-clock port, four levels of tree buffers and one leaf driver. Each leaf
-driver serves a cluster of at most 8 registers. A cluster of ungated
+the clock pin through the same cells: a trunk from the port to a root
+sg13g2_buf_16 near the middle of the partition, four levels of tree
+buffers and one leaf driver. Each leaf driver serves a cluster of at most
+8 registers. A cluster of ungated
 registers is driven by an sg13g2_buf_8, and a cluster of registers behind a
 clock gate by a copy of that gate, so that the gate is the leaf driver and
 adds no level of its own.
@@ -468,40 +467,50 @@ tree therefore never groups points of different regions. The regions are
 channel A, channel B and the open area east of the banks, and every buffer
 stands at the centre of its group, inside its group's region. A region
 that has one point left before the others is carried down by single
-buffers, so that every register keeps the same depth.
+buffers, so that every register keeps the same depth. The last buffer of
+each channel stands at the channel's east end (x = 801.18 um), and the
+root midway between the regions' last buffers, so that no wire of the
+upper levels is longer than the 600 um at which ``repair_clock_nets``
+buffers it. That repair buffers along a straight line, which crossed bank
+2 on the way to channel B, and the entry buffer that led the wire around
+the bank made channel B's registers 0.5 ns late (run p19a).
 
 =========== ===================== ================================ =================
 Level       Cell                  Loads                            Wire
 =========== ===================== ================================ =================
-root        sg13g2_buf_16 beside  one point per region             Metal2 to Metal5
-            the clock port
-1 to 3      sg13g2_buf_16         at most 8 buffers of the level   Metal2 to Metal5
+root        sg13g2_buf_16 midway  the last buffer of each region   Metal2 to Metal5
+            between the regions
+4           sg13g2_buf_16, at the the region's buffers of level 3  Metal2 to Metal5
+            east end of a channel
+2 and 3     sg13g2_buf_16         at most 8 buffers of the level   Metal2 to Metal5
                                   below, in one region
-4           sg13g2_buf_8          at most 8 leaf drivers in one    Metal2 to Metal5
+1           sg13g2_buf_8          at most 8 leaf drivers in one    Metal2 to Metal5
                                   region
 leaf        sg13g2_slgcp_1 (gate  at most 8 register clock pins,   Metal2 to Metal5
-            copy) or              load within 25 fF (gate copy) or
+            copy) or              load within 22 fF (gate copy) or
             sg13g2_buf_8          within 60 um (sg13g2_buf_8)
 =========== ===================== ================================ =================
 
 A leaf cluster is halved along its longer side until it holds at most 8
 registers and fits its limit. A gate copy is an sg13g2_slgcp_1, the only
 gate that the library has, whose output slew at the typical corner is
-about 111 ps at 25 fF. Its cluster's load is estimated as the clock pins
-plus a star wire from the cluster's centre at the kit's clock wire figure
-(0.145 fF/um). On p18's placement the rule gives about 2,200 gate copies
-with 2.2 registers each and about 360 ungated clusters, and the four levels
-above them end at one point per region. No level has a non-default rule,
+about 100 ps at 22 fF. Its cluster's load is estimated as the clock pins
+at 3 fF each plus a star wire from the cluster's centre at the kit's clock
+wire figure (0.145 fF/um). At 25 fF five leaf nets came out between 121
+and 124 ps (run p19a). No level has a non-default rule,
 because with the wider spacing the global router once detoured a gated net
 through the crowded bank channels (GRT-0273 on
 ``u_brick_cache.hold_clk``), which clocked its registers 3 ns late. Each
 level is routed on Metal2 to Metal5 as the router chooses.
 
-The banks keep their early branch (Bank hold). The branch is built in the
-same way as before, and when its pins come out later than the 1.0 ns
-advance allows, delay cells at the clock port delay the whole tree. Those
-cells lie on the path that every register shares, so they add to the
-insertion delay but not to the skew.
+The banks keep their early branch (Bank hold), with a buffer at the east
+end of each channel between the branch's root and the two banks' leaves.
+Without it, ``repair_clock_nets`` buffered the branch across bank 1 and
+banks 2 and 3 were reached 0.54 ns after banks 0 and 1 (run p19c). When
+the bank pins come out later than the 1.0 ns advance allows, delay cells
+at the clock port delay the whole tree. Those cells lie on the path that
+every register shares, so they add to the insertion delay but not to the
+skew.
 
 The tree is held to these budgets at the end of the clock tree stage, on
 estimated parasitics:
@@ -534,12 +543,40 @@ Under the 5% derates every ns of clock path that launch and capture do not
 share costs about 0.1 ns. Registers whose clocks part at the root share
 only the root, so a path between them loses about 0.12 ns to the 1.2 ns of
 the levels below it, on top of their skew.
+
 The stage stops with an error if a clock net drives more than 8 loads,
 reaches a load across a bank, or has an estimated slew above 120 ps at a
 register or gate copy. ``cts_clock_check.rpt`` gives the mean, earliest,
-latest and spread of the register arrival, and ``cts_gated_trees.rpt``
+latest and spread of the register arrival at the slow and fast corners and
+the number of cells from the port to each sink, and ``cts_gated_trees.rpt``
 gives the mean arrival of each gate's registers against the mean of every
 register, with the number of copies of each gate.
+
+The tree of run p19e, built on the placement of release 1.0 (run p18),
+holds every budget but the insertion delay:
+
+================================================ =====================================
+Figure (run p19e, clock tree stage)              Value
+================================================ =====================================
+registers                                        5,967
+leaf drivers                                     355 sg13g2_buf_8 (1,428 ungated
+                                                 registers), 2,369 sg13g2_slgcp_1 (51
+                                                 gates and 2,318 copies)
+tree buffers, levels 1 to 4                      422 sg13g2_buf_8, 56, 7 and 3
+                                                 sg13g2_buf_16
+shared cells ahead of the root                   4 delay cells, 1 trunk buffer
+cells from the port to a register                11 for every register
+worst estimated slew, typical corner             113 ps, at a gate copy's registers
+register arrival, slow corner, estimated         1.951 to 2.249 ns (0.298 ns), mean 2.119 ns
+register arrival, fast corner, estimated         0.900 to 1.052 ns (0.151 ns), mean 0.973 ns
+gated registers' means against the mean, slow    -0.072 to 0.050 ns
+bank clock advance, slow corner                  0.927 to 1.045 ns
+================================================ =====================================
+
+The mean arrival is 0.119 ns over its budget. The branch reaches banks 2
+and 3 in 1.252 ns at the slow corner, where the plan had taken it at about
+0.8 ns, and the trim then delays the whole tree by four delay cells, so
+that the registers' mean lies 0.927 ns after those banks.
 
 Top tree
 ~~~~~~~~

@@ -62,6 +62,8 @@ p18       ray_engine  20c0a29       clock tree    -0.538    -2.33      met   n/a
 p18       ray_engine  20c0a29       global route  -0.285    -1.07      -0.06 0        n/a   n/a               n/a
 p18       ray_engine  20c0a29       routed, flow  -0.930    -32.29     -0.16 0        0     47,910            n/a
 p18       ray_engine  20c0a29       routed, STA   -0.930    -30.56     -0.16 0        0     47,910            n/a
+p19a      ray_engine  20c0a29       clock tree    -0.368    -1.19      met   n/a      n/a   n/a               n/a
+p19e      ray_engine  20c0a29       clock tree    -0.304    -0.87      met   n/a      n/a   45,816            67.0%
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -157,6 +159,9 @@ Records
 - ``p17-t17-gated-tree-balance.rst``: clock gates moved to earlier nets of
   the main tree, or delayed, to balance their registers with the rest.
 - ``p18-t19-make-signoff.rst``: the whole run of release 1.0 at 20c0a29.
+- ``p19-partition-clock-plan.rst``: the partition's clock tree built to a
+  plan of equal depth, with its clock gates copied to the leaf clusters,
+  on p18's placement.
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
@@ -208,6 +213,10 @@ advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a
 to p15d time them with it from global placement on. The clock tree rows of
 p15b and p15c come from the stage's reports, since the stage stopped at its
 clock check on two gated nets over the slew limit and wrote no database.
+
+Runs p19a to p19e ran the clock tree stage of their commits on p18's
+placed database, so their commit is that of the placement. p19a stopped
+at its clock check, and its row gives the stage's figures from its log.
 
 Runs t18d to t18f ran the clock tree stage of the top's settings on
 t16's placed database with the stage of 20c0a29 and the constraint changes

@@ -439,10 +439,9 @@ the tree builder, as a tree of equal depth. Every register is reached from
 the clock pin through the same cells: a trunk from the port to a root
 sg13g2_buf_16 near the middle of the partition, four levels of tree
 buffers and one leaf driver. Each leaf driver serves a cluster of at most
-8 registers. A cluster of ungated
-registers is driven by an sg13g2_buf_8, and a cluster of registers behind a
-clock gate by a copy of that gate, so that the gate is the leaf driver and
-adds no level of its own.
+8 registers. A cluster of ungated registers is driven by an sg13g2_buf_8,
+and a cluster of registers behind a clock gate by a copy of that gate, so
+that the gate is the leaf driver and adds no level of its own.
 
 The gates are copied down to the leaves because their registers do not lie
 together. Each of the eight ray marcher contexts gates 160 registers spread
@@ -453,7 +452,7 @@ needs a tree of its own below it, as wide as its registers and as deep as
 their number, and the main tree must then make up the difference from gate
 to gate. Release 1.0 did that by moving gates and adding delay cells, and
 its registers still arrived between 1.67 and 3.38 ns at the slow corner
-through 10 to 24 cells (run p18). A copy of the gate at every cluster
+through 10 to 28 cells (run p18). A copy of the gate at every cluster
 puts each register in the one tree. The copies share the gate's enable and
 scan enable nets, which timing repair buffers like any other net, and
 sign-off proves a gate copy equal to its gate, since clock gates are
@@ -677,7 +676,9 @@ a flip-flop (Bank stage budgets).
 The clock tree stage takes the banks' clock pins off the tree before it is
 built and gives them a branch of their own from the clock port, with a
 root sg13g2_buf_16 beside the port and a leaf sg13g2_buf_8 beside each
-bank's ``A_CLK``. Its long wires are buffered at most every 600 um.
+bank's ``A_CLK``, with a buffer at the east end of each channel between the
+root and that channel's two leaves (Partition tree). Its long wires are
+buffered at most every 600 um.
 sg13g2_buf_2 delay cells ahead of each leaf then trim every bank to 1.0 ns
 ahead of the mean arrival at the partition's registers at the slow corner,
 within 0.1 ns. A pin that comes out later than its advance allows delays

@@ -124,13 +124,66 @@ Sign-off's equivalence check passed (6 of 6 items) on a copy of p19e's
 database in which the nets named like their driver were renamed, as the
 final stage does, so the gate copies are proved equal to their gates. The
 same check failed (5 of 6, ``u_ray_marcher.floor_position[151]_reg``) on a
-copy in which that register was moved to a copy of another context's gate.
+copy of p19b's database in which that register was moved to a copy of
+another context's gate, and passed on p19b's database as built.
+
+The scan shift simulation (``scripts/scan_shift_sim.sh``) on p19e's
+database passed all four chains (1,492, 1,492, 1,492 and 1,491 flops),
+so the gate copies pass the shift clock.
+
+The top's clock tree stage was run with the new script on t19's placed
+database, outside make and on 4 threads. Its database is byte for byte
+that of t19, and its reports are t19's apart from the lines that the
+clock check now adds and the columns of ``cts_gated_trees.rpt``.
+
+Routed
+------
+
+``make route-ray_engine`` took p19e's database through global routing
+(no overflow), detailed routing (no router violation) and three antenna
+rounds (25 diodes, no faulty pin left). The routed database was then
+timed in one session for each corner from a scratch script with the
+final stage's extraction (the kit's rules scaled to the corner's RC) and
+the func constraints, since the final stage was not run. p18's figures
+are those of its final stage:
+
+======================================= ========================== ==========================
+Figure                                  p18                        p19e
+======================================= ========================== ==========================
+setup, global route after repair        -0.285 (-1.07), 8          -0.455 (-1.38), 12
+hold fast, global route after repair    -0.060, 39                 met
+setup slow, routed and extracted        -0.930 (-32.29), 160       -1.071 (-45.95), 178
+hold slow, routed and extracted         -0.135, 16                 met
+hold fast, routed and extracted         -0.163, 217                -0.061, 65
+register arrival, slow, routed          not measured               1.963 to 2.449 ns
+                                                                   (0.486), mean 2.229 ns
+register arrival, fast, routed          not measured               0.833 to 1.099 ns
+                                                                   (0.266), mean 0.984 ns
+instances                               47,910                     46,747
+======================================= ========================== ==========================
+
+Hold is better at every corner, but setup is worse, and the spread of
+the routed arrivals (0.486 ns at the slow corner) is over the 0.35 ns
+that the plan holds the estimate to. The worst path is the march step
+writeback again::
+
+  u_ray_marcher.e1_context[0]_reg/CLK  launch 2.348 ns  (region top clk_core_tree_4_843, 4 loads, 404 fF)
+  u_ray_marcher.e2_base[11]_reg/CLK    capture 1.982 ns (region top clk_core_tree_4_841, 1 load, 100 fF)
+  _67506_/Y (sg13g2_nor2b_2)           0.344 pF, slew 2.216 ns, delay 1.617 ns
+  slack -1.071 ns
+
+It loses 0.366 ns to the tree, less 0.106 ns of reconvergence credit,
+against 0.68 ns in p18, but one routed net of its data path carries
+344 fF from a drive-2 gate. The ten worst paths all launch from
+registers of the open region (2.35 to 2.42 ns) and capture in registers
+reached through a channel's single top buffer (1.98 to 2.17 ns). The
+levels are equal in number but not in load: the open region's top buffer
+drives four buffers of level 3 over 404 fF and each channel's drives one.
 
 Unchecked
 ---------
 
-The route stage's figures are given below. Neither the ECO nor the final
-stage was run, so no sign-off of p19 exists, and the port register skew
-and clock slew at sign-off were not measured. The scan chains were not
-traced after the stage, though the stage changes no scan connection and
-every gate copy shares its gate's scan enable.
+Neither the ECO nor the final stage was run, so no sign-off of p19
+exists, and the port register skew and clock slew were not judged by the
+sign-off command. The routed figures come from the scratch timing of the
+route stage's database, not from the final stage's reports.

@@ -577,6 +577,14 @@ and 3 in 1.252 ns at the slow corner, where the plan had taken it at about
 0.8 ns, and the trim then delays the whole tree by four delay cells, so
 that the registers' mean lies 0.927 ns after those banks.
 
+Routed and timed with extracted parasitics, p19e's registers arrive
+between 1.963 and 2.449 ns at the slow corner (0.486 ns, mean 2.229 ns)
+and between 0.833 and 1.099 ns at the fast corner (0.266 ns), which is
+over the spread budget. The levels are equal in number but not in load.
+The open region's top buffer drives four buffers of level 3 over 404 fF
+and each channel's top buffer drives one, so the open region's registers
+come out late against the channels'.
+
 Top tree
 ~~~~~~~~
 

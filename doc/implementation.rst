@@ -514,29 +514,29 @@ skew.
 The tree is held to these budgets at the end of the clock tree stage, on
 estimated parasitics:
 
-=============================== ================ ===========================================
-Figure                          Budget           Reason
-=============================== ================ ===========================================
-cells from clock pin to         6 for every      equal depth, so that launch and capture
-register                        register, and    share all but their last levels
+=============================== ================== ===========================================
+Figure                          Budget             Reason
+=============================== ================== ===========================================
+cells from clock pin to         6 for every        equal depth, so that launch and capture
+register                        register, and      share all but their last levels
                                 the shared delay
                                 cells at the port
-mean register arrival, slow     at most 2.0 ns   the bank branch's own delay plus the 1.0 ns
-                                                 advance sets the least, and the tree's six
-                                                 levels need about 1.2 ns
-register arrival spread (latest at most 0.35 ns  sign-off holds the port registers within
-less earliest), slow                             0.5 ns of the mean, and routing has moved
-                                                 single arrivals by up to 0.2 ns (p16)
-register arrival spread, fast   at most 0.2 ns   the fast corner's delays are about half
-                                                 the slow corner's
-bank clock advance, slow        1.0 ns within    the bank input hold (Bank hold)
+mean register arrival, slow     at most 2.0 ns     the bank branch's own delay plus the 1.0 ns
+                                                   advance sets the least, and the tree's six
+                                                   levels need about 1.2 ns
+register arrival spread (latest at most 0.35 ns    sign-off holds the port registers within
+less earliest), slow                               0.5 ns of the mean, and routing has moved
+                                                   single arrivals by up to 0.2 ns (p16)
+register arrival spread, fast   at most 0.2 ns     the fast corner's delays are about half
+                                                   the slow corner's
+bank clock advance, slow        1.0 ns within      the bank input hold (Bank hold)
                                 0.1 ns
-clock slew, typical corner      at most 120 ps   sign-off's 150 ps, since routed clock slew
-                                at every         came out at up to 1.16 times the estimate
-                                register and     on nets that cross no bank (p14)
+clock slew, typical corner      at most 120 ps     sign-off's 150 ps, since routed clock slew
+                                at every           came out at up to 1.16 times the estimate
+                                register and       on nets that cross no bank (p14)
                                 gate copy
-clock net fanout                at most 8        the library's fanout limit
-=============================== ================ ===========================================
+clock net fanout                at most 8          the library's fanout limit
+=============================== ================== ===========================================
 
 Under the 5% derates every ns of clock path that launch and capture do not
 share costs about 0.1 ns. Registers whose clocks part at the root share

@@ -180,10 +180,25 @@ reached through a channel's single top buffer (1.98 to 2.17 ns). The
 levels are equal in number but not in load: the open region's top buffer
 drives four buffers of level 3 over 404 fF and each channel's drives one.
 
+Sign-off's clock check, run alone on a copy of the routed database
+(with the nets renamed as above), passed 10 of 10 items. Release 1.0
+failed its port register skew:
+
+======================================= ========================== ==========================
+Sign-off clock check (func mode)        p18                        p19e, routed
+======================================= ========================== ==========================
+port register skew, slow                0.671 ns, 9 of 366 over    0.230 ns, none over
+port register skew, typical and fast    0.393 and 0.265 ns         0.165 and 0.124 ns
+clock slew, typical                     84.7 ps                    125.1 ps (limit 150 ps)
+mean register arrival, slow             2.813 ns                   2.229 ns
+register clock skew                     1.619 ns                   0.486 ns
+======================================= ========================== ==========================
+
 Unchecked
 ---------
 
 Neither the ECO nor the final stage was run, so no sign-off of p19
-exists, and the port register skew and clock slew were not judged by the
-sign-off command. The routed figures come from the scratch timing of the
-route stage's database, not from the final stage's reports.
+exists. Besides its clock check, the sign-off command judged only the
+equivalence of the clock tree stage's database. The routed slack comes
+from the scratch timing of the route stage's database, not from the final
+stage's reports.

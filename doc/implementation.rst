@@ -583,7 +583,9 @@ and between 0.833 and 1.099 ns at the fast corner (0.266 ns), which is
 over the spread budget. The levels are equal in number but not in load.
 The open region's top buffer drives four buffers of level 3 over 404 fF
 and each channel's top buffer drives one, so the open region's registers
-come out late against the channels'.
+come out late against the channels'. Sign-off's clock check passes on
+that database, with the port registers within 0.230 ns of the mean at the
+slow corner and a clock slew of at most 125 ps at the typical corner.
 
 Top tree
 ~~~~~~~~

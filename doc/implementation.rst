@@ -586,6 +586,11 @@ and each channel's top buffer drives one, so the open region's registers
 come out late against the channels'. Sign-off's clock check passes on
 that database, with the port registers within 0.230 ns of the mean at the
 slow corner and a clock slew of at most 125 ps at the typical corner.
+Its slack check misses hold at the inputs of bank 2 by up to 0.136 ns,
+because the routed branch reaches bank 2 at 1.571 ns against 1.252 ns
+estimated, which leaves it only 0.66 ns ahead of the registers. The
+branch's second buffer from ``repair_clock_nets``, an sg13g2_buf_8, drives
+255 fF once routed.
 
 Top tree
 ~~~~~~~~

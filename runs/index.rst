@@ -66,6 +66,7 @@ p19a      ray_engine  20c0a29       clock tree    -0.368    -1.19      met   n/a
 p19e      ray_engine  20c0a29       clock tree    -0.304    -0.87      met   n/a      n/a   45,816            67.0%
 p19e      ray_engine  20c0a29       global route  -0.455    -1.38      met   0        n/a   n/a               n/a
 p19e      ray_engine  20c0a29       routed, RCX   -1.071    -45.95     -0.06 0        0     46,747            n/a
+p19e      ray_engine  20c0a29       routed, STA   -1.072    -44.25     -0.14 0        0     46,747            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -220,7 +221,9 @@ Runs p19a to p19e ran the clock tree stage of their commits on p18's
 placed database, so their commit is that of the placement. p19a stopped
 at its clock check, and its row gives the stage's figures from its log.
 p19e's ``routed, RCX`` row is the route stage's database timed with the final
-stage's extraction from a scratch script, as the final stage was not run.
+stage's extraction from a scratch script, as the final stage was not run,
+and its ``routed, STA`` row gives the sign-off command's slack check alone
+on that database.
 
 Runs t18d to t18f ran the clock tree stage of the top's settings on
 t16's placed database with the stage of 20c0a29 and the constraint changes

@@ -152,9 +152,9 @@ Figure                                  p18                        p19e
 ======================================= ========================== ==========================
 setup, global route after repair        -0.285 (-1.07), 8          -0.455 (-1.38), 12
 hold fast, global route after repair    -0.060, 39                 met
-setup slow, routed and extracted        -0.930 (-32.29), 160       -1.071 (-45.95), 178
-hold slow, routed and extracted         -0.135, 16                 met
-hold fast, routed and extracted         -0.163, 217                -0.061, 65
+setup slow, routed, scratch timing      -0.930 (-32.29), 160       -1.071 (-45.95), 178
+hold slow, routed, scratch timing       -0.135, 16                 met
+hold fast, routed, scratch timing       -0.163, 217                -0.061, 65
 register arrival, slow, routed          not measured               1.963 to 2.449 ns
                                                                    (0.486), mean 2.229 ns
 register arrival, fast, routed          not measured               0.833 to 1.099 ns
@@ -162,7 +162,26 @@ register arrival, fast, routed          not measured               0.833 to 1.09
 instances                               47,910                     46,747
 ======================================= ========================== ==========================
 
-Hold is better at every corner, but setup is worse, and the spread of
+Sign-off's slack check, run alone on the same copy as its clock check,
+gives the same setup (-1.072 ns, 176 endpoints, -44.25 ns in all) but
+misses hold at the inputs of bank 2 by up to 0.134 ns at the slow corner
+(44 endpoints), 0.136 ns at the typical corner (99) and 0.133 ns at the
+fast corner (117), where the scratch timing read met and -0.061 ns. The
+difference between the two was not traced. p18's sign-off missed hold by
+0.135 ns (slow) and 0.163 ns (fast). In sign-off's worst hold path the
+bank branch reaches bank 2's ``A_CLK`` at 1.571 ns against 1.252 ns at
+the clock tree stage. Its second ``repair_clock_nets`` buffer, an
+sg13g2_buf_8, drives 255 fF once routed (0.504 ns), and the channel B
+buffer 111 fF (0.375 ns), so bank 2 is clocked only 0.66 ns ahead of the
+registers' mean of 2.229 ns::
+
+  u_brick_cache.g_group[1].g_bank[2].word[8]_reg/Q to u_brick_cache.g_bank[2].u_bank.u_macro/A_DIN[8]
+  wire36085/X (sg13g2_buf_8)                      255.26 fF  0.5040 ns  1.0358 ns
+  RM_IHPSG13_1P_512x64_c2_bm_bist_A_CLK_between_1  110.89 fF  0.3754 ns  1.4111 ns
+  A_CLK 1.5711 ns, hold time 0.9628 ns, slack -0.1337 ns
+
+Hold is better than p18's in the scratch timing, but setup is worse, and
+the spread of
 the routed arrivals (0.486 ns at the slow corner) is over the 0.35 ns
 that the plan holds the estimate to. The worst path is the march step
 writeback again::
@@ -198,7 +217,7 @@ Unchecked
 ---------
 
 Neither the ECO nor the final stage was run, so no sign-off of p19
-exists. Besides its clock check, the sign-off command judged only the
-equivalence of the clock tree stage's database. The routed slack comes
-from the scratch timing of the route stage's database, not from the final
-stage's reports.
+exists. The sign-off command judged only the equivalence of the clock
+tree stage's database and the clocks and slack of the route stage's
+database, each check alone. The electrical, DRC, LVS and other checks
+were not run on p19.

@@ -539,7 +539,18 @@ uses (below), so only its branches and pins describe main. Since the
 pins came out later than their advance allows, the stage delayed the rest
 of the tree by seven delay cells at the port, and the advance still fell
 short. It fell short in run t13 as well (3.199 ns against 3.548 ns) and in
-every run of t18 (2.24 to 3.22 ns). No run has traced the shortfall.
+every run of t18 (2.24 to 3.22 ns). In run t19 the branch to ``engine_3``
+took 1.754 ns at the slow corner, so the top's registers had to be reached
+at 5.15 ns, and the tree builder's tree reached them 1.148 ns too soon. The
+port delay that was to make this up was sized from the step of its first
+cell, which drove the whole tree (0.311 ns), while each of the four cells
+put ahead of it drove one cell input (0.10 ns). The five cells gave
+0.74 ns of the 1.148 ns, and ``engine_3`` ended 0.38 ns short (3.008 ns).
+Behind them the tree builder's latency balancing puts 9 sg13g2_buf_16
+(``delaybuf``) ahead of the tree of the registers that no gate clocks, to
+match the deepest gated tree, and its tree cuts each long segment of its
+H-tree along the strip every 150 um, which makes the chains of fanout 1
+(a 1,260 um segment in 9 buffers).
 
 The top keeps the tree builder's own gated trees, moves and delays no gate,
 and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
@@ -571,6 +582,128 @@ it has 59 nets and 169 sinks, 167 registers and the two ``A_CLK`` pins,
 between x = 1,522 and 3,392 um and y = 1,618 and 1,882 um, and its
 registers arrive between 1.035 and 1.120 ns at the slow corner (mean
 1.059 ns, estimated).
+
+Top trunk
+~~~~~~~~~
+
+``clk_core`` at the top is distributed by a trunk along the strip. A root
+sg13g2_buf_16 stands beside the port, two rows inside the north edge, and
+the trunk drops from it to the middle of the die at y = 1,480 um, which is
+mid-height of the band of rows below the staging buffers' halos (1,292.76
+to 1,659.42 um). From there it halves three times along x, so that eight
+taps of equal wire length and equal buffer count each serve one eighth of
+the die's width (753.48 um). Every load of the clock port except the
+partition pins hangs on the tap of its own eighth: registers, clock gates
+and the staging buffers' read clocks. The tree builder then builds one
+tree below each tap, with the settings of both levels, and the gated trees
+below the gates of that tap.
+
+Every trunk wire is cut into equal steps of at most 400 um with an
+sg13g2_buf_16 at the end of each step. The steps of one level have the
+same length on every branch, so the trunk itself adds no skew between
+taps:
+
+======== ============================== ============ ======= ===============
+Level    Wire                           Length       Steps   Planned layers
+======== ============================== ============ ======= ===============
+root     beside the port                none         1       none
+drop     root to x = 3,013.92 um        423 um       2       Metal4, Metal5
+first    to x = 1,506.96, 4,520.88 um   1,506.96 um  4       Metal5
+second   to the four quarters           753.48 um    2       Metal5
+taps     to the eight taps              376.74 um    1       Metal5
+======== ============================== ============ ======= ===============
+
+The taps stand at x = 376.74 + 753.48 k um (k = 0 to 7). A tap buffer
+drives the root of its tap's tree, and every trunk buffer drives two
+branches at most, well within the fanout limit of 8. The trunk's
+horizontal wires are planned on Metal5, which at 0.68 ohm/um has less than
+half the resistance of Metal3. The flow assigns no layer to them, and the
+global router puts long horizontal runs on Metal3 or Metal5, so the routed
+layers are checked after the route stage. Below the taps the tree builder's
+leaf clusters of at most 8 sinks within 60 um run on Metal2 to Metal4.
+Every clock wire at the top (trunk, tap trees, gated trees and partition
+branches) is buffered at 400 um at most (``clock_wire_length``), because a
+longer leaf wire can be detoured by the router (Clock slew at the top,
+below).
+
+The clock gates sit on the tap of their own eighth, next to the registers
+that no gate clocks. The tree builder balances each tap on its own,
+delaying the shallower side of the tap to match the deepest gated tree
+below it. A tap whose gated trees are deep therefore comes out later than
+the others, so the stage measures the mean register arrival below each tap
+at the slow corner and delays every tap that is more than 0.05 ns early by
+sg13g2_buf_2 cells ahead of its buffer. Each such cell drives one input
+only, so the step that the first cell makes holds for the rest.
+
+Partition branches
+''''''''''''''''''
+
+The four partition pins keep their own branch from the port, with a root
+sg13g2_buf_16 at the port and an sg13g2_buf_8 leaf above each pin. Each
+pin must be reached earlier than the top's registers by the partition's
+insertion delay, which is read from the rising ``max_clock_tree_path`` of
+the partition's views at the slow and fast corners (3.391 and 1.477 ns with
+the views of run p18). The partition's tree is being made shorter, so the
+trunk is planned for any such delay, and the delay is never a setting.
+
+The register arrival at the top is set by the slowest branch. If the
+longest branch (``engine_3``, 2.8 mm along the strip and 0.6 mm down it)
+takes B ns and the partition's insertion delay is D ns, the top's
+registers must be reached at D + B ns at least. When the trunk and tap
+trees reach the registers earlier than that, sg13g2_buf_2 cells are put
+ahead of the trunk's root, where every register shares them, so they add
+latency but no skew between the top's registers. The nearer pins then get
+cells ahead of their leaves until each is within 0.1 ns of its advance.
+The port cells are measured again after they are added, and added again up
+to three times, because the step of the first cell need not hold for the
+others.
+
+The advance is trimmed at the slow corner only. At the fast corner the
+branches and the registers' trees shrink in about the same proportion as
+the partition's own tree, so the fast advance follows. It is reported but
+not trimmed.
+
+Budgets
+'''''''
+
+The figures below are the targets for the clock tree stage on estimated
+parasitics, at the slow corner unless stated otherwise:
+
+============================== ================ =========================================
+Figure                         Budget           Reason
+============================== ================ =========================================
+trunk, root to each tap        about 1.4 ns     10 sg13g2_buf_16 stages of about 0.12 ns
+                                                and 3,060 um of wire
+tap trees to the registers     about 1.5 ns     the tree builder's tap trees with the
+                                                gated trees below them
+register arrival               D + B, at least  about 3 ns with a partition of
+                               3 ns             D = 1.5 ns
+spread of the top's registers  0.3 ns           taps balanced to 0.05 ns, the rest from
+                                                the tree builder's tap trees
+partition pins' advance        D to D + 0.1 ns  the early clock tolerance, never short
+port registers against the     within 0.15 ns   half of sign-off's 300 ps, to leave room
+mean                                            for routing
+clock slew, typical corner     150 ps           sign-off's limit, held on the estimate at
+                                                every register and macro clock pin
+============================== ================ =========================================
+
+The pixel packer's output registers and the dispatch stages above each
+partition time their ports against the mean arrival of all registers, so
+neither may be clocked late against it. Both lie in taps near the middle
+of the die, and no tap carries a delay of its own beyond the balancing,
+so they are reached with the rest.
+
+Clock slew at the top
+'''''''''''''''''''''
+
+In run t19 the six registers over the limit (four ``u_setup.issue_y`` and
+two ``u_setup.issue_x`` registers at 292.7 ps) hang on nets of
+``u_setup.issue_clk`` whose buffers the clock net repair left up to 430 um
+east of them, under the east staging buffer's halo. The router took the
+worst of them down to y = 1,288 um and back up in the gap beside the
+buffer. Routed, it runs 1.28 mm on Metal2 to Metal4 and loads its
+sg13g2_buf_16 with 257 fF. With every clock wire buffered at 400 um, no
+single leaf wire of that length is left to detour.
 
 Bank hold
 ---------

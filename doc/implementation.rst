@@ -424,13 +424,15 @@ Step                     ``ray_engine``                    ``renderer``
 ======================== ================================= =================================
 gated trees              every tree below a clock gate     the tree builder's own
                          built again (``all``)             (``none``)
-gate balance             2 rounds                          none
+gate balance             2 rounds                          2 rounds
 slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
 placement estimate       every clock load                  register and macro clock pins
 slew rounds              4 after the trees, 4 after        none
                          timing repair
 early branches           bank clock pins, 1.0 ns           partition clock pins, the
                                                            partition's insertion delay
+clock trunk              none                              eight taps (Top trunk)
+clock wires buffered at  600 um                            400 um
 ======================== ================================= =================================
 
 Partition tree
@@ -552,8 +554,8 @@ match the deepest gated tree, and its tree cuts each long segment of its
 H-tree along the strip every 150 um, which makes the chains of fanout 1
 (a 1,260 um segment in 9 buffers).
 
-The top keeps the tree builder's own gated trees, moves and delays no gate,
-and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
+The top keeps the tree builder's own gated trees and runs no slew rounds.
+Until run t20 it moved and delayed no gate either. Its clock slew limit is sign-off's 150 ps on the
 estimate, held at the registers' and macros' clock pins only. The reasons
 come from the top's own runs. Rebuilt as in the partition, its gated trees
 spread the registers from 4.44 to 6.35 ns (run t16). The estimate of its
@@ -621,19 +623,26 @@ half the resistance of Metal3. The flow assigns no layer to them, and the
 global router puts long horizontal runs on Metal3 or Metal5, so the routed
 layers are checked after the route stage. Below the taps the tree builder's
 leaf clusters of at most 8 sinks within 60 um run on Metal2 to Metal4.
-Every clock wire at the top (trunk, tap trees, gated trees and partition
-branches) is buffered at 400 um at most (``clock_wire_length``), because a
-longer leaf wire can be detoured by the router (Clock slew at the top,
-below).
+After the trees are built, every clock wire at the top (trunk, tap trees,
+gated trees and partition branches) is buffered at 400 um at most
+(``clock_wire_length``), because a longer leaf wire can be detoured by the
+router (Clock slew at the top, below). The entry wires of gates moved
+later by the gate balance are buffered at 600 um, as in the partition.
 
 The clock gates sit on the tap of their own eighth, next to the registers
-that no gate clocks. The tree builder balances each tap on its own,
-delaying the shallower side of the tap to match the deepest gated tree
-below it. A tap whose gated trees are deep therefore comes out later than
-the others, so the stage measures the mean register arrival below each tap
-at the slow corner and delays every tap that is more than 0.05 ns early by
-sg13g2_buf_2 cells ahead of its buffer. Each such cell drives one input
-only, so the step that the first cell makes holds for the rest.
+that no gate clocks. Below the trunk the tree builder does not balance the
+gated trees against the rest of the clock, because it takes each tap for a
+clock of its own. Without the trunk it did, by putting delay buffers ahead
+of the shallower trees (the 9 sg13g2_buf_16 of run t19). The stage's gate
+balance (Partition tree) therefore runs at the top as well, in two rounds:
+a late gate is moved to an earlier net of the trunk or of its tap's tree,
+and an early gate gets delay cells ahead of its clock pin. The taps still
+differ in their mean, so the stage then measures the mean register arrival
+below each tap at the slow corner and delays every tap that is more than
+0.05 ns early by
+sg13g2_buf_2 cells ahead of its buffer. The first cell drives the tap's
+sg13g2_buf_16 and steps further than the cells put ahead of it, so the
+taps are measured and delayed again, in up to three rounds.
 
 Partition branches
 ''''''''''''''''''

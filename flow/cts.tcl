@@ -158,6 +158,110 @@ foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
   lappend tree_blockages [odb::dbBlockage_create $block {*}$box]
 }
 
+# clock trunk
+# A level with clock_trunk_taps takes every load off the clock port net and
+# hangs it on one of that many taps of a trunk along the die's long axis
+# (Top trunk in the implementation document). From a root beside the port
+# the trunk drops to the middle of the strip and halves until each tap
+# covers an equal share of the die's width. Every branch of a level has the
+# same length and the same repeaters, so the taps are reached at the same
+# time. The tree builder then builds one tree below each tap.
+proc trunk_buffer {name input location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::cts_root_buffer] $name]
+  $buffer setLocation {*}[lmap value $location {expr {round($value * $::dbu)}}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  incr ::trunk_buffers
+  return $net
+}
+
+# a buffered wire, vertical leg first, in equal steps of at most
+# clock_trunk_spacing with a buffer at the end of each
+proc trunk_wire {name input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_spacing - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y1 > $y0 ? $y0 + $along : $y0 - $along}]]
+    } else {
+      set run [expr {$along - $rise}]
+      set point [list [expr {$x1 > $x0 ? $x0 + $run : $x0 - $run}] $y1]
+    }
+    set net [trunk_buffer ${name}_$step $net $point]
+  }
+  return $net
+}
+
+proc trunk_node {name input from low high loads} {
+  set middle [expr {($low + $high) / 2.0}]
+  set centre [list $middle $::clock_trunk_y]
+  set net [trunk_wire $name $input $from $centre]
+  if {$high - $low <= $::trunk_pitch * 1.001} {
+    foreach {iterm x} $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock trunk tap %s: x %.1f to %.1f um, %d loads" [$net getName] $low $high [expr {[llength $loads] / 2}]]
+    if {[llength $loads]} {
+      lappend ::trunk_taps [$net getName]
+    }
+    return
+  }
+  set west {}
+  set east {}
+  foreach {iterm x} $loads {
+    if {$x < $middle} {
+      lappend west $iterm $x
+    } else {
+      lappend east $iterm $x
+    }
+  }
+  trunk_node ${name}_w $net $centre $low $middle $west
+  trunk_node ${name}_e $net $centre $middle $high $east
+}
+
+proc build_clock_trunk {clock} {
+  set port [$::block findBTerm $clock]
+  set port_net [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set low [expr {[$core xMin] / double($::dbu)}]
+  set high [expr {[$core xMax] / double($::dbu)}]
+  set ::trunk_pitch [expr {($high - $low) / $::clock_trunk_taps}]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [lindex [[$iterm getInst] getLocation] 0]
+    }
+    lappend loads $iterm [expr {$x / double($::dbu)}]
+  }
+  set root [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {min([$box yMin] / double($::dbu), [$core yMax] / double($::dbu) - 2 * $::row_height)}]]
+  set ::trunk_buffers 0
+  set net [trunk_buffer ${clock}_trunk_root $port_net $root]
+  trunk_node ${clock}_trunk $net $root $low $high $loads
+  puts "clock trunk $clock: root at ([format %.1f [lindex $root 0]], [format %.1f [lindex $root 1]]) um, [llength $::trunk_taps] taps, $::trunk_buffers buffers"
+}
+
+# The tree builder walks from the port through the trunk's buffers as it
+# does through clock gates. Given the taps as its roots instead, it built
+# no tree below the gates (run t20a).
+set trunk_taps {}
+if {[info exists clock_trunk_taps]} {
+  foreach clock $clock_trunk_clocks {
+    build_clock_trunk $clock
+  }
+}
+
 # clock trees
 # The tree is built without non-default rules. With the wider spacing the
 # global router detoured a gated net through the crowded bank channels
@@ -601,8 +705,13 @@ proc route_around_macros {} {
 }
 set clock_entries 0
 
+# A level can hold every clock wire to a shorter length (clock_wire_length)
+# than the early branches' buffering.
+if {![info exists clock_wire_length]} {
+  set clock_wire_length $early_wire_length
+}
 route_around_macros
-repair_clock_nets -max_wire_length $early_wire_length
+repair_clock_nets -max_wire_length $clock_wire_length
 update_timing
 
 # repair_clock_nets buffers along a straight estimate of each wire, which
@@ -948,6 +1057,107 @@ if {$gate_balance_rounds > 0} {
   delay_early_gates
 }
 
+# trunk taps
+# Below the trunk the tree builder balances no gated tree (run t20b), and
+# after the gate balance the taps still differ in their mean. Every tap
+# more than tap_tolerance ahead of the latest one
+# gets delay cells ahead of its buffer. The first cell drives the tap's
+# sg13g2_buf_16 and makes a larger step than the cells put ahead of it, so
+# the taps are measured again and delayed again, in up to tap_rounds rounds.
+set tap_tolerance 0.05
+set tap_rounds 3
+
+proc tap_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        lappend sinks [get_full_name [iterm_pin $iterm]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tap_means {} {
+  lassign [slow_register_arrivals] means arrivals
+  set result {}
+  foreach name $::trunk_taps {
+    set times {}
+    foreach pin [dict get $::tap_sinks $name] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    dict set result $name [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+  }
+  return $result
+}
+
+proc report_taps {label tap_means} {
+  dict for {name mean} $tap_means {
+    puts [format "clock trunk %s: %-28s %5d sinks, register mean %.3f ns at the slow corner" \
+      $label $name [llength [dict get $::tap_sinks $name]] $mean]
+  }
+}
+
+proc balance_taps {round} {
+  set before [tap_means]
+  report_taps "round $round" $before
+  set latest [tcl::mathfunc::max {*}[dict values $before]]
+  set early {}
+  foreach name $::trunk_taps {
+    set excess [expr {$latest - [dict get $before $name]}]
+    if {$excess <= $::tap_tolerance} continue
+    set input [[[[$::block findNet $name] getFirstOutput] getInst] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {[string match *_delay_* [[$driver getInst] getName]]} {
+      set input [[$driver getInst] findITerm A]
+    }
+    set location [microns [[$input getInst] getLocation]]
+    set first [insert_clock_delay {} [list $input] 1 $location $name]
+    lappend early [list $name $excess $first $location]
+  }
+  if {![llength $early]} {
+    return 0
+  }
+  update_timing
+  set after [tap_means]
+  set cells [llength $early]
+  foreach entry $early {
+    lassign $entry name excess first location
+    set step [expr {[dict get $after $name] - [dict get $before $name]}]
+    set count [expr {$step > 0 ? int(round(($excess - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count $location $name
+      incr cells $count
+    }
+  }
+  update_timing
+  puts "clock trunk round $round: [llength $early] taps delayed by $cells cells"
+  return $cells
+}
+
+if {[llength $trunk_taps]} {
+  set tap_sinks {}
+  foreach name $trunk_taps {
+    dict set tap_sinks $name [tap_sinks [$block findNet $name]]
+  }
+  for {set round 1} {$round <= $tap_rounds} {incr round} {
+    if {![balance_taps $round]} break
+  }
+  report_taps balanced [tap_means]
+}
+
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
 # tree at the port instead. Every pin is then trimmed to its advance at the
@@ -978,17 +1188,23 @@ proc pin_advance {group iterm corner} {
   return [expr {[register_arrival [dict get $group clock] $corner] - [pin_clock_arrival $iterm $corner]}]
 }
 
-set shortfall 0.0
-foreach group $groups {
-  foreach iterm [dict get $group pins] {
-    set advance [pin_advance $group $iterm slow]
-    set wanted [dict get $group advance slow]
-    puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
-    set shortfall [expr {max($shortfall, $wanted - $advance)}]
-  }
+# The port's delay is measured again after it is added, and a level can
+# allow more than one round (early_trim_rounds).
+if {![info exists early_trim_rounds]} {
+  set early_trim_rounds 1
 }
-if {$shortfall > $early_clock_tolerance} {
+for {set round 1} {$round <= $early_trim_rounds} {incr round} {
+  set shortfall 0.0
+  foreach group $groups {
+    foreach iterm [dict get $group pins] {
+      set advance [pin_advance $group $iterm slow]
+      set wanted [dict get $group advance slow]
+      puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
+      set shortfall [expr {max($shortfall, $wanted - $advance)}]
+    }
+  }
+  if {$shortfall <= $early_clock_tolerance} break
   foreach clock [lsort -unique [lmap group $groups {dict get $group clock}]] {
     set port_net [[$block findBTerm $clock] getNet]
     set roots [lmap group $groups {$block findInst [dict get $group name]_root}]

@@ -52,9 +52,11 @@ set macro_strap_pitch 37.8
 set strap_origin $die_margin
 
 # clock tree
-# The tree builder's own trees below the clock gates are kept at the top,
-# with no gate moved or delayed after them. Rebuilt as in the partition,
-# the gated trees spread the top's registers over 1.9 ns (run t16).
+# The tree builder's own trees below the clock gates are kept at the top.
+# Rebuilt as in the partition, the gated trees spread the top's registers
+# over 1.9 ns (run t16). Below the trunk's taps the tree builder no longer
+# balances the gates against the rest of the clock (run t20c), so the
+# gates are moved and delayed as in the partition.
 # Only the registers' and macros' clock pins are held to a slew limit, and
 # the limit is sign-off's own 150 ps on the placement estimate, since in
 # run t13 the estimate of long main tree nets was up to 2.5 times their
@@ -63,7 +65,26 @@ set strap_origin $die_margin
 # (runs t18c to t18e), while without them every register's estimated
 # slew stayed within 141 ps (run t18f).
 set gated_tree_scope none
-set gate_balance_rounds 0
+set gate_balance_rounds 2
 set clock_slew_loads sinks
 set cts_slew_limit 0.15
 set clock_slew_rounds 0
+
+# clock trunk
+# clk_core runs from the port to a trunk at mid-height of the band below
+# the staging buffers, which halves three times to eight taps 753.48 um
+# apart. Every trunk wire is cut into equal steps of at most 400 um, so each
+# level's branches match and no wire of the trunk is buffered again (Top
+# trunk in the implementation document).
+set clock_trunk_clocks {clk_core}
+set clock_trunk_taps 8
+set clock_trunk_y 1480.0
+set clock_trunk_spacing 400.0
+# In run t19 a 555 um leaf wire of u_setup.issue_clk was detoured by the
+# router to 1.28 mm on Metal2 to Metal4 and reached 292.7 ps of slew at its
+# registers. Every clock wire of the top is therefore buffered at 400 um.
+set clock_wire_length 400
+# the port delay that sets the partition pins' advance is measured again
+# after it is added
+set early_trim_rounds 3
+

@@ -107,6 +107,9 @@ t19       renderer    20c0a29       clock tree    -0.765    -5.36      met   n/a
 t19       renderer    20c0a29       global route  met       0          -0.03 0        n/a   n/a               n/a
 t19       renderer    20c0a29       routed, flow  -1.173    -66.56     -0.02 0        0     73,264            n/a
 t19       renderer    20c0a29       routed, STA   -1.173    -66.56     -0.02 0        0     73,264            n/a
+t20b      renderer    20c0a29       clock tree    -0.039    -0.10      -0.56 n/a      n/a   71,396            40.4%
+t20c      renderer    20c0a29       clock tree    -0.461    -1.59      -0.56 n/a      n/a   71,485            40.4%
+t20d      renderer    20c0a29       clock tree    -0.257    -1.56      met   n/a      n/a   71,225            40.3%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -160,6 +163,9 @@ Records
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
+- ``t20-top-clock-plan.rst``: the top's ``clk_core`` on a trunk with eight
+  taps of equal delay, and the partition pins' shortfall of t19 traced to
+  the port delay cells.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

@@ -631,16 +631,16 @@ later by the gate balance are buffered at 600 um, as in the partition.
 
 The clock gates sit on the tap of their own eighth, next to the registers
 that no gate clocks. Below the trunk the tree builder does not balance the
-gated trees against the rest of the clock, because it takes each tap for a
-clock of its own. Without the trunk it did, by putting delay buffers ahead
-of the shallower trees (the 9 sg13g2_buf_16 of run t19). The stage's gate
+gated trees against the rest of the clock (in run t20b its latency
+balancing inserted no delay buffer on ``clk_core``). Without the trunk it
+did, by putting delay buffers ahead of the shallower trees (the 9
+sg13g2_buf_16 of run t19). The stage's gate
 balance (Partition tree) therefore runs at the top as well, in two rounds:
 a late gate is moved to an earlier net of the trunk or of its tap's tree,
 and an early gate gets delay cells ahead of its clock pin. The taps still
 differ in their mean, so the stage then measures the mean register arrival
 below each tap at the slow corner and delays every tap that is more than
-0.05 ns early by
-sg13g2_buf_2 cells ahead of its buffer. The first cell drives the tap's
+0.05 ns early by sg13g2_buf_2 cells ahead of its buffer. The first cell drives the tap's
 sg13g2_buf_16 and steps further than the cells put ahead of it, so the
 taps are measured and delayed again, in up to three rounds.
 
@@ -698,20 +698,30 @@ clock slew, typical corner     150 ps           sign-off's limit, held on the es
 
 The pixel packer's output registers and the dispatch stages above each
 partition time their ports against the mean arrival of all registers, so
-neither may be clocked late against it. Both lie in taps near the middle
-of the die, and no tap carries a delay of its own beyond the balancing,
-so they are reached with the rest.
+neither may be clocked late against it. The packer lies in the taps beside
+the pixel pins and each dispatch stage in the tap above its partition, and
+no tap carries a delay of its own beyond the balancing.
+
+In run t20d, at the clock tree stage on t19's placement, the taps were
+balanced to 3.575 to 3.650 ns before the port delay, the partition pins
+came out 3.433 to 3.554 ns early at the slow corner and 1.454 to 1.558 ns
+at the fast corner, and the worst register clock slew was 108 ps. The
+registers arrived from 4.926 to 7.576 ns (mean 5.367 ns) at the slow
+corner, far beyond the 0.3 ns budget, because one gate
+(``u_gather.u_out_gate``) found no earlier net and stayed 1.755 ns late.
+The packer's output registers came within +0.006 to +0.137 ns of the mean
+and the dispatch registers within -0.419 to +0.401 ns, so the dispatch
+stages are not yet within their budget.
 
 Clock slew at the top
 '''''''''''''''''''''
 
-In run t19 the six registers over the limit (four ``u_setup.issue_y`` and
-two ``u_setup.issue_x`` registers at 292.7 ps) hang on nets of
-``u_setup.issue_clk`` whose buffers the clock net repair left up to 430 um
-east of them, under the east staging buffer's halo. The router took the
-worst of them down to y = 1,288 um and back up in the gap beside the
-buffer. Routed, it runs 1.28 mm on Metal2 to Metal4 and loads its
-sg13g2_buf_16 with 257 fF. With every clock wire buffered at 400 um, no
+In run t19 the worst register over the limit, ``u_setup.issue_y[5]``
+(292.7 ps), hangs with three other ``u_setup.issue`` registers on a net of
+``u_setup.issue_clk`` whose buffer the clock net repair left 430 um east
+of them, under the east staging buffer's halo. The router took that net
+down to y = 1,288 um and back up in the gap beside the buffer. Routed, it
+runs 1.28 mm on Metal2 to Metal4 and loads its sg13g2_buf_16 with 257 fF. With every clock wire buffered at 400 um, no
 single leaf wire of that length is left to detour.
 
 Bank hold

@@ -151,9 +151,10 @@ The staging buffers' inputs are the same on t20d's clock tree database.
 At the slow corner 22 of their input pins have an estimated slew over
 0.35 ns, every one driven by an sg13g2_dlygate4sd3_1 hold cell 179 to
 248 um away, the worst being ``u_staging.g_ram[1].u_ram.u_macro/A_ADDR[1]``
-at 0.491 ns from ``hold20714`` 246 um away. Hold repair puts its delay
-cells beside the launching register rather than beside the pin, so the
-weak delay cell drives the whole wire to the macro.
+at 0.491 ns from ``hold20714`` 246 um away. The weak delay cell that hold
+repair leaves last on each path drives the whole wire to the macro, and
+no repair after it looks at its slew. Where the cells are put against the
+launching registers was not checked.
 
 Not checked
 -----------

@@ -110,6 +110,7 @@ t19       renderer    20c0a29       routed, STA   -1.173    -66.56     -0.02 0  
 t20b      renderer    20c0a29       clock tree    -0.039    -0.10      -0.56 n/a      n/a   71,396            40.4%
 t20c      renderer    20c0a29       clock tree    -0.461    -1.59      -0.56 n/a      n/a   71,485            40.4%
 t20d      renderer    20c0a29       clock tree    -0.257    -1.56      met   n/a      n/a   71,225            40.3%
+t20d      renderer    20c0a29       global route  met       0          -0.11 8        n/a   n/a               n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records

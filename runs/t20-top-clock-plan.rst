@@ -141,6 +141,22 @@ Run t20b, from its log: setup -0.039 ns (-0.104 ns, 4 endpoints), hold
 to 3.513 ns (slow) and 1.459 to 1.554 ns (fast), 63 clock delay cells,
 71,396 instances.
 
+Run t20d was then taken through the route stage, started in the same way,
+and stopped in its detailed route once global routing and its repair had
+ended (21 minutes on 3 threads). Against t19's route stage:
+
+============================== ====================== ======================
+Global route                   t19                    t20d
+============================== ====================== ======================
+total overflow                 14 (2 horizontal)      8 (2 horizontal)
+setup, slow, before repair     -0.826 (-33.76), 144   -0.692 (-21.00), 92
+hold, slow, before repair      -0.256 (-9.94), 92     -0.320 (-1.87), 32
+hold, fast, before repair      -0.508 (-10.45), 208   -0.603 (-4.66), 105
+setup after repair             met                    met
+hold after repair, slow        met                    -0.090 (-0.19), 4
+hold after repair, fast        -0.033 (-0.18), 10     -0.111 (-0.86), 35
+============================== ====================== ======================
+
 The pixel packer's output registers are the 32 ``pix_data`` registers and
 the dispatch registers the 440 of ``u_dispatch``. Before the port delay the
 taps of t20d were reached at 3.575 to 3.650 ns, against the plan's 2.9 ns
@@ -159,9 +175,9 @@ launching registers was not checked.
 Not checked
 -----------
 
-No t20 run was routed, so the routed clock slew of the ``u_setup.issue``
-registers, the routed advance and the routed layers of the trunk are not
-known. The staging buffer address slew was traced but not fixed: the
+No t20 run was routed in detail, so the routed clock slew of the
+``u_setup.issue`` registers, the routed advance and the routed layers of
+the trunk are not known, and no t20 database was signed off. The staging buffer address slew was traced but not fixed: the
 flow constraints cannot hold those pins to a margin, because OpenSTA
 takes no pin in ``set_max_transition`` (STA-0100). The register spread of
 t20d is far above the plan's 0.3 ns. Its late end is the registers below

@@ -157,6 +157,10 @@ hold after repair, slow        met                    -0.090 (-0.19), 4
 hold after repair, fast        -0.033 (-0.18), 10     -0.111 (-0.86), 35
 ============================== ====================== ======================
 
+The overflow is that of the first global route's final congestion report
+(Metal3 and Metal5), which for t19 reads 14 where its row in the index
+gives 0.
+
 The pixel packer's output registers are the 32 ``pix_data`` registers and
 the dispatch registers the 440 of ``u_dispatch``. Before the port delay the
 taps of t20d were reached at 3.575 to 3.650 ns, against the plan's 2.9 ns

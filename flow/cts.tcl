@@ -47,17 +47,21 @@ proc group_advance {group corner} {
   return [expr {$registers - $total / [llength $pins]}]
 }
 
-# a partition's insertion delay, from the rising clock tree path of its view
-proc insertion_delay {lib pin_name} {
-  set channel [open $lib]
-  set text [read $channel]
+# a partition's insertion delay, the mean arrival at its registers that its
+# abstract writes beside each view. The view's max_clock_tree_path is its
+# latest register, and balanced to that the partitions ran 0.733 ns ahead of
+# the top's registers (run f1).
+proc insertion_delay {block corner clock} {
+  set path build/$block/views/${block}_$corner.arrival
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  set start [expr {$start < 0 ? -1 : [string first max_clock_tree_path $text $start]}]
-  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "$lib gives no insertion delay for $pin_name"
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
   }
-  return $delay
+  error "$path gives no mean arrival for $clock"
 }
 
 proc microns {point} {
@@ -109,7 +113,7 @@ foreach {master_name pin_name advance} $early_clock_pins {
   if {$advance eq "views"} {
     set advance {}
     foreach corner {slow fast} {
-      dict set advance $corner [insertion_delay [block_lib $master_name $corner] $pin_name]
+      dict set advance $corner [insertion_delay $master_name $corner $pin_name]
     }
   } else {
     set advance [dict create slow $advance]
@@ -156,6 +160,110 @@ proc macro_keepouts {halo} {
 set tree_blockages {}
 foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
   lappend tree_blockages [odb::dbBlockage_create $block {*}$box]
+}
+
+# clock trunk
+# A level with clock_trunk_taps takes every load off the clock port net and
+# hangs it on one of that many taps of a trunk along the die's long axis
+# (Top trunk in the implementation document). From a root beside the port
+# the trunk drops to the middle of the strip and halves until each tap
+# covers an equal share of the die's width. Every branch of a level has the
+# same length and the same repeaters, so the taps are reached at the same
+# time. The tree builder then builds one tree below each tap.
+proc trunk_buffer {name input location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::cts_root_buffer] $name]
+  $buffer setLocation {*}[lmap value $location {expr {round($value * $::dbu)}}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  incr ::trunk_buffers
+  return $net
+}
+
+# a buffered wire, vertical leg first, in equal steps of at most
+# clock_trunk_spacing with a buffer at the end of each
+proc trunk_wire {name input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_spacing - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y1 > $y0 ? $y0 + $along : $y0 - $along}]]
+    } else {
+      set run [expr {$along - $rise}]
+      set point [list [expr {$x1 > $x0 ? $x0 + $run : $x0 - $run}] $y1]
+    }
+    set net [trunk_buffer ${name}_$step $net $point]
+  }
+  return $net
+}
+
+proc trunk_node {name input from low high loads} {
+  set middle [expr {($low + $high) / 2.0}]
+  set centre [list $middle $::clock_trunk_y]
+  set net [trunk_wire $name $input $from $centre]
+  if {$high - $low <= $::trunk_pitch * 1.001} {
+    foreach {iterm x} $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock trunk tap %s: x %.1f to %.1f um, %d loads" [$net getName] $low $high [expr {[llength $loads] / 2}]]
+    if {[llength $loads]} {
+      lappend ::trunk_taps [$net getName]
+    }
+    return
+  }
+  set west {}
+  set east {}
+  foreach {iterm x} $loads {
+    if {$x < $middle} {
+      lappend west $iterm $x
+    } else {
+      lappend east $iterm $x
+    }
+  }
+  trunk_node ${name}_w $net $centre $low $middle $west
+  trunk_node ${name}_e $net $centre $middle $high $east
+}
+
+proc build_clock_trunk {clock} {
+  set port [$::block findBTerm $clock]
+  set port_net [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set low [expr {[$core xMin] / double($::dbu)}]
+  set high [expr {[$core xMax] / double($::dbu)}]
+  set ::trunk_pitch [expr {($high - $low) / $::clock_trunk_taps}]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [lindex [[$iterm getInst] getLocation] 0]
+    }
+    lappend loads $iterm [expr {$x / double($::dbu)}]
+  }
+  set root [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {min([$box yMin] / double($::dbu), [$core yMax] / double($::dbu) - 2 * $::row_height)}]]
+  set ::trunk_buffers 0
+  set net [trunk_buffer ${clock}_trunk_root $port_net $root]
+  trunk_node ${clock}_trunk $net $root $low $high $loads
+  puts "clock trunk $clock: root at ([format %.1f [lindex $root 0]], [format %.1f [lindex $root 1]]) um, [llength $::trunk_taps] taps, $::trunk_buffers buffers"
+}
+
+# The tree builder walks from the port through the trunk's buffers as it
+# does through clock gates. Given the taps as its roots instead, it built
+# no tree below the gates (run t20a).
+set trunk_taps {}
+if {[info exists clock_trunk_taps]} {
+  foreach clock $clock_trunk_clocks {
+    build_clock_trunk $clock
+  }
 }
 
 # clock trees
@@ -730,8 +838,13 @@ proc route_around_macros {} {
 }
 set clock_entries 0
 
+# A level can hold every clock wire to a shorter length (clock_wire_length)
+# than the early branches' buffering.
+if {![info exists clock_wire_length]} {
+  set clock_wire_length $early_wire_length
+}
 route_around_macros
-repair_clock_nets -max_wire_length $early_wire_length
+repair_clock_nets -max_wire_length $clock_wire_length
 update_timing
 
 # repair_clock_nets buffers along a straight estimate of each wire, which
@@ -756,6 +869,23 @@ proc slew_held {iterm} {
   return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]}]
 }
 
+# gate balance
+# A gate whose registers are late against the mean of their clock is moved to
+# an earlier net of the main tree, and a gate whose registers are early gets
+# delay cells ahead of its clock pin. Only a level that keeps the tree
+# builder's gated trees sets rounds.
+set gate_balance_tolerance 0.1
+if {![info exists gate_balance_rounds]} {
+  set gate_balance_rounds 0
+}
+set gate_entry_buffer sg13g2_buf_8
+# the entry buffer costs about one tree level and its buffered wire about
+# 0.5 ns per mm at the slow corner, and each ns of extra advance on the
+# chosen net is weighed like 1 mm of wire
+set gate_entry_delay 0.15
+set gate_wire_delay 0.0005
+set gate_advance_weight 1000.0
+
 proc clock_gates {} {
   return [lmap inst [$::block getInsts] {expr {[[$inst getMaster] getName] eq $::clock_gate_master ? $inst : [continue]}}]
 }
@@ -775,6 +905,25 @@ proc slow_register_arrivals {} {
     }
   }
   return [list $means $arrivals]
+}
+
+# a gate's clock, its registers' mean arrival and how much later that is
+# than the clock's mean
+proc gate_lateness {gate means arrivals} {
+  set clock [clock_port [$gate findITerm CLK]]
+  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
+  set times {}
+  foreach iterm $sinks {
+    set name [get_full_name [iterm_pin $iterm]]
+    if {[dict exists $arrivals $name]} {
+      lappend times [dict get $arrivals $name]
+    }
+  }
+  if {![llength $times] || ![dict exists $means $clock]} {
+    return [list $clock 0 0.0 0.0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $clock [llength $times] $mean [expr {$mean - [dict get $means $clock]}]]
 }
 
 # gated trees against their clocks
@@ -822,6 +971,253 @@ proc report_gated_trees {file} {
   close $channel
 }
 
+# nets from a clock port through buffers, short of the gates and of the
+# early branches. Nets below an inverter are left out, since a gate moved
+# there would be clocked on the other edge.
+proc main_tree_nets {clock} {
+  set roots [lmap group $::groups {format %s_root [dict get $group name]}]
+  set nets {}
+  set queue [list [[$::block findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[$inst getName] in $roots || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [lmap net [dict keys $nets] {expr {[$net getFirstOutput] eq "NULL" ? [continue] : $net}}]
+}
+
+# buffers left driving nothing are taken out up to the first shared net
+proc remove_unloaded {name} {
+  set net [$::block findNet $name]
+  while {$net ne "NULL" && ![llength [net_loads $net]] && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc move_late_gates {round} {
+  lassign [slow_register_arrivals] means arrivals
+  set late {}
+  foreach gate [clock_gates] {
+    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
+    if {$lateness > $::gate_balance_tolerance} {
+      dict lappend late $clock [list $gate $lateness]
+    }
+  }
+
+  set moved 0
+  set kept 0
+  set old_nets {}
+  dict for {clock gates} $late {
+    set candidates {}
+    foreach net [main_tree_nets $clock] {
+      set driver [$net getFirstOutput]
+      lappend candidates [list $net [pin_clock_arrival $driver slow] [iterm_point $driver] [llength [net_loads $net]]]
+    }
+    foreach entry $gates {
+      lassign $entry gate lateness
+      set clock_pin [$gate findITerm CLK]
+      set to [iterm_point $clock_pin]
+      set target [expr {[pin_clock_arrival $clock_pin slow] - $lateness}]
+      set best {}
+      set index 0
+      foreach candidate $candidates {
+        lassign $candidate net arrival from loads
+        set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($::dbu)}]
+        set spare [expr {$target - $arrival - $::gate_entry_delay - $distance * $::gate_wire_delay}]
+        if {$spare >= 0 && $loads < $::clock_fanout_limit && ![crosses_macro $from $to]} {
+          set score [expr {$distance + $spare * $::gate_advance_weight}]
+          if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $index $score]
+          }
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        puts [format "gate balance %s: %s %.3f ns late, no earlier net with a free load" $round [$gate getName] $lateness]
+        incr kept
+        continue
+      }
+      set index [lindex $best 0]
+      lassign [lindex $candidates $index] net arrival
+      lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
+      lappend old_nets [[$clock_pin getNet] getName]
+      set entry_buffer [new_clock_buffer gate_entry_[incr ::gate_entries] $::gate_entry_buffer $net \
+        [[[$net getFirstOutput] getInst] getLocation]]
+      move_loads [list $clock_pin] [[$entry_buffer findITerm X] getNet]
+      incr moved
+    }
+  }
+  foreach name $old_nets {
+    remove_unloaded $name
+  }
+  puts "gate balance $round: $moved gates moved, $kept late gates kept"
+  if {$moved} {
+    update_timing
+    route_around_macros
+    repair_clock_nets -max_wire_length $::early_wire_length
+    update_timing
+    route_around_macros
+  }
+  return $moved
+}
+set gate_entries 0
+
+report_gated_trees $out/reports/cts_gated_trees_built.rpt
+for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  if {![move_late_gates $round]} break
+}
+
+# Early gates get one delay cell each to measure the step, then the rest
+# at once.
+proc delay_early_gates {} {
+  lassign [slow_register_arrivals] means arrivals
+  set early {}
+  foreach gate [clock_gates] {
+    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
+    if {$count && $lateness < -$::gate_balance_tolerance} {
+      set clock_pin [$gate findITerm CLK]
+      set first [insert_clock_delay {} [list $clock_pin] 1 [microns [$gate getLocation]] gate]
+      lappend early [list $gate $lateness $first $clock]
+    }
+  }
+  if {![llength $early]} return
+  update_timing
+  lassign [slow_register_arrivals] unused arrivals
+  set cells 0
+  foreach entry $early {
+    lassign $entry gate before first clock
+    lassign [gate_lateness $gate $means $arrivals] clock count mean after
+    set step [expr {$after - $before}]
+    set count [expr {$step > 0 ? int(round((-$before - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count [microns [$gate getLocation]] gate
+      incr cells $count
+    }
+  }
+  update_timing
+  puts "gate balance: [llength $early] early gates, [expr {$cells + [llength $early]}] delay cells"
+}
+if {$gate_balance_rounds > 0} {
+  delay_early_gates
+}
+
+# trunk taps
+# Below the trunk the tree builder balances no gated tree (run t20b), and
+# after the gate balance the taps still differ in their mean. Every tap
+# more than tap_tolerance ahead of the latest one
+# gets delay cells ahead of its buffer. The first cell drives the tap's
+# sg13g2_buf_16 and makes a larger step than the cells put ahead of it, so
+# the taps are measured again and delayed again, in up to tap_rounds rounds.
+set tap_tolerance 0.05
+set tap_rounds 3
+
+proc tap_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        lappend sinks [get_full_name [iterm_pin $iterm]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tap_means {} {
+  lassign [slow_register_arrivals] means arrivals
+  set result {}
+  foreach name $::trunk_taps {
+    set times {}
+    foreach pin [dict get $::tap_sinks $name] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    dict set result $name [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+  }
+  return $result
+}
+
+proc report_taps {label tap_means} {
+  dict for {name mean} $tap_means {
+    puts [format "clock trunk %s: %-28s %5d sinks, register mean %.3f ns at the slow corner" \
+      $label $name [llength [dict get $::tap_sinks $name]] $mean]
+  }
+}
+
+proc balance_taps {round} {
+  set before [tap_means]
+  report_taps "round $round" $before
+  set latest [tcl::mathfunc::max {*}[dict values $before]]
+  set early {}
+  foreach name $::trunk_taps {
+    set excess [expr {$latest - [dict get $before $name]}]
+    if {$excess <= $::tap_tolerance} continue
+    set input [[[[$::block findNet $name] getFirstOutput] getInst] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {[string match *_delay_* [[$driver getInst] getName]]} {
+      set input [[$driver getInst] findITerm A]
+    }
+    set location [microns [[$input getInst] getLocation]]
+    set first [insert_clock_delay {} [list $input] 1 $location $name]
+    lappend early [list $name $excess $first $location]
+  }
+  if {![llength $early]} {
+    return 0
+  }
+  update_timing
+  set after [tap_means]
+  set cells [llength $early]
+  foreach entry $early {
+    lassign $entry name excess first location
+    set step [expr {[dict get $after $name] - [dict get $before $name]}]
+    set count [expr {$step > 0 ? int(round(($excess - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count $location $name
+      incr cells $count
+    }
+  }
+  update_timing
+  puts "clock trunk round $round: [llength $early] taps delayed by $cells cells"
+  return $cells
+}
+
+if {[llength $trunk_taps]} {
+  set tap_sinks {}
+  foreach name $trunk_taps {
+    dict set tap_sinks $name [tap_sinks [$block findNet $name]]
+  }
+  for {set round 1} {$round <= $tap_rounds} {incr round} {
+    if {![balance_taps $round]} break
+  }
+  report_taps balanced [tap_means]
+}
+
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
 # tree at the port instead. Every pin is then trimmed to its advance at the
@@ -852,17 +1248,23 @@ proc pin_advance {group iterm corner} {
   return [expr {[register_arrival [dict get $group clock] $corner] - [pin_clock_arrival $iterm $corner]}]
 }
 
-set shortfall 0.0
-foreach group $groups {
-  foreach iterm [dict get $group pins] {
-    set advance [pin_advance $group $iterm slow]
-    set wanted [dict get $group advance slow]
-    puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
-    set shortfall [expr {max($shortfall, $wanted - $advance)}]
-  }
+# The port's delay is measured again after it is added, and a level can
+# allow more than one round (early_trim_rounds).
+if {![info exists early_trim_rounds]} {
+  set early_trim_rounds 1
 }
-if {$shortfall > $early_clock_tolerance} {
+for {set round 1} {$round <= $early_trim_rounds} {incr round} {
+  set shortfall 0.0
+  foreach group $groups {
+    foreach iterm [dict get $group pins] {
+      set advance [pin_advance $group $iterm slow]
+      set wanted [dict get $group advance slow]
+      puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
+      set shortfall [expr {max($shortfall, $wanted - $advance)}]
+    }
+  }
+  if {$shortfall <= $early_clock_tolerance} break
   foreach clock [lsort -unique [lmap group $groups {dict get $group clock}]] {
     set port_net [[$block findBTerm $clock] getNet]
     set roots [lmap group $groups {$block findInst [dict get $group name]_root}]

@@ -406,104 +406,194 @@ clock tree trial before run p8 clocked the 32 straddle-hold registers about
 4.8 ns after the edge at global route, against about 2.4 ns for the rest of
 the tree.
 
-Both levels start from the tree builder with the same settings: buffers
-sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf
-clusters of at most 8 sinks within 60 um, a buffer every 150 um and no non-
-default rule. While the trees are built, every macro and partition with its
-halo is blocked, with touching blockages merged. Otherwise the tree
-builder, which keeps its buffers off the macros but not off their halos,
-puts the centre of each partition-wide tree in the seam between banks 1 and
-2, and legalization moved those buffers up to 215 um into the channels (run
-p9).
+The top's tree starts from the tree builder: buffers sg13g2_buf_2,
+sg13g2_buf_4 and sg13g2_buf_8, an sg13g2_buf_16 root, leaf clusters of at
+most 8 sinks within 60 um, a buffer every 150 um and no non-default rule.
+While the trees are built, every macro and partition with its halo is
+blocked, with touching blockages merged. Otherwise the tree builder, which
+keeps its buffers off the macros but not off their halos, puts the centre
+of each partition-wide tree in the seam between banks 1 and 2, and
+legalization moved those buffers up to 215 um into the channels (run p9).
+The partition's tree is built by the clock tree stage itself (Partition
+tree).
 
-The steps after the tree builder are level settings, with the partition's
+The steps of the clock tree stage are level settings, with the partition's
 values as defaults:
 
 ======================== ================================= =================================
 Step                     ``ray_engine``                    ``renderer``
 ======================== ================================= =================================
-gated trees              every tree below a clock gate     the tree builder's own
-                         built again (``all``)             (``none``)
-gate balance             2 rounds                          none
+tree                     built by the stage, gates copied  the tree builder's, below the
+                         to the leaves (``all``)           clock trunk (``none``)
+gate balance             none                              2 rounds
 slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
 placement estimate       every clock load                  register and macro clock pins
-slew rounds              4 after the trees, 4 after        none
-                         timing repair
 early branches           bank clock pins, 1.0 ns           partition clock pins, the
                                                            partition's insertion delay
+clock trunk              none                              eight taps (Top trunk)
+clock wires buffered at  600 um                            400 um
 ======================== ================================= =================================
 
 Partition tree
 ~~~~~~~~~~~~~~
 
-The tree builder clusters the sinks of a net only above 200 sinks, and
-every gated net of the partition has fewer. The stage therefore takes out
-its trees below each clock gate and builds them again. Each level groups at
-most 8 points, halving a group along its longer side until it fits its
-diameter (60 um at the leaves, doubled at each level above), and puts a
-buffer at the group's centre, sg13g2_buf_8 at the leaves and sg13g2_buf_16
-above. Points on different sides of a bank are never grouped, and the
-levels end when each such region has one point, which a root buffer beside
-the gate drives. A tree buffer that still drives more than 8 loads is split
-into copies beside it.
+The partition's tree is built by the clock tree stage itself rather than by
+the tree builder, as a tree of equal depth. Every register is reached from
+the clock pin through the same cells: a trunk from the port to a root
+sg13g2_buf_16 near the middle of the partition, four levels of tree
+buffers and one leaf driver. Each leaf driver serves a cluster of at most
+8 registers. A cluster of ungated registers is driven by an sg13g2_buf_8,
+and a cluster of registers behind a clock gate by a copy of that gate, so
+that the gate is the leaf driver and adds no level of its own.
+
+The gates are copied down to the leaves because their registers do not lie
+together. Each of the eight ray marcher contexts gates 160 registers spread
+over 1.4 x 1.1 mm, the start gate of the threshold detector 169 registers
+over 0.8 x 0.3 mm, and a bank's capture gate 64 registers along 0.5 mm of
+its channel (run p18's placement). A gate at the centre of its registers
+needs a tree of its own below it, as wide as its registers and as deep as
+their number, and the main tree must then make up the difference from gate
+to gate. Release 1.0 did that by moving gates and adding delay cells, and
+its registers still arrived between 1.67 and 3.38 ns at the slow corner
+through 10 to 28 cells (run p18). A copy of the gate at every cluster
+puts each register in the one tree. The copies share the gate's enable and
+scan enable nets, which timing repair buffers like any other net, and
+sign-off proves a gate copy equal to its gate, since clock gates are
+proved as enables. The first cluster of each gate keeps the synthesized
+gate instance, and every other cluster gets a copy named after it.
 
 Over the banks only Metal5 is free, and it runs east-west, so a clock wire
 between points on either side of a bank is routed around the bank's east
-end. In run p14 such leaf wires extracted at several times their estimate
-and put 99 register clock pins over the slew limit at sign-off. A load
-that lies across a bank from its driver therefore gets an entry buffer
-east of the banks at its own height. A clock net whose estimated slew is
-still over the limit gets two buffers, each at the centre of half its
-loads, in up to four rounds after the trees and again after timing repair.
-The limit is held at 120 ps against sign-off's 150 ps, because in run p14
-the routed slew of 95 in 100 clock nets that crossed no bank was within
-1.16 times the estimate.
+end (p14 extracted such leaf wires at several times their estimate). The
+tree therefore never groups points of different regions. The regions are
+channel A, channel B and the open area east of the banks, and every buffer
+stands at the centre of its group, inside its group's region. A region
+that has one point left before the others is carried down by single
+buffers, so that every register keeps the same depth. The last buffer of
+each channel stands at the channel's east end (x = 801.18 um), and the
+root midway between the regions' last buffers, so that no wire of the
+upper levels is longer than the 600 um at which ``repair_clock_nets``
+buffers it. That repair buffers along a straight line, which crossed bank
+2 on the way to channel B, and the entry buffer that led the wire around
+the bank made channel B's registers 0.5 ns late (run p19a).
 
-The rebuilt gated trees are deeper than the ones that the tree builder
-balanced its main tree for, so the registers below a gate arrive late.
-After the trees and their slew repair the stage compares the mean clock
-arrival of each gate's registers at the slow corner with that of every
-register of the clock. A gate more than 0.1 ns late is moved to an earlier
-net of the main tree, chosen for its arrival and its distance, through an
-entry buffer beside that net's driver, and this is done twice. The long
-wire to the gate is then the entry buffer's own, because a far load on a
-main tree net took it over the slew limit, and the slew buffers that
-followed delayed every register below that net (run p17a). A gate more
-than 0.1 ns early gets delay cells ahead of its clock pin.
-``cts_gated_trees.rpt`` lists each gate's registers against the mean of
-their clock, and ``cts_gated_trees_built.rpt`` gives the same before the
-gates are moved. The gate balance came after run p16. At the clock tree
-stage on p16's placement it brought the partition's gated registers within
--0.110 to 0.240 ns of their clock's mean, from up to 0.783 ns late, and
-setup after repair from -0.676 to -0.563 ns (run p17b).
+=========== ===================== ================================ =================
+Level       Cell                  Loads                            Wire
+=========== ===================== ================================ =================
+root        sg13g2_buf_16 midway  the last buffer of each region   Metal2 to Metal5
+            between the regions
+4           sg13g2_buf_16, at the the region's buffers of level 3  Metal2 to Metal5
+            east end of a channel
+2 and 3     sg13g2_buf_16         at most 8 buffers of the level   Metal2 to Metal5
+                                  below, in one region
+1           sg13g2_buf_8          at most 8 leaf drivers in one    Metal2 to Metal5
+                                  region
+leaf        sg13g2_slgcp_1 (gate  at most 8 register clock pins,   Metal2 to Metal5
+            copy) or              load within 22 fF (gate copy) or
+            sg13g2_buf_8          within 60 um (sg13g2_buf_8)
+=========== ===================== ================================ =================
+
+A leaf cluster is halved along its longer side until it holds at most 8
+registers and fits its limit. A gate copy is an sg13g2_slgcp_1, the only
+gate that the library has, whose output slew at the typical corner is
+about 100 ps at 22 fF. Its cluster's load is estimated as the clock pins
+at 3 fF each plus a star wire from the cluster's centre at the kit's clock
+wire figure (0.145 fF/um). At 25 fF five leaf nets came out between 121
+and 124 ps (run p19a). No level has a non-default rule,
+because with the wider spacing the global router once detoured a gated net
+through the crowded bank channels (GRT-0273 on
+``u_brick_cache.hold_clk``), which clocked its registers 3 ns late. Each
+level is routed on Metal2 to Metal5 as the router chooses.
+
+The banks keep their early branch (Bank hold), with a buffer at the east
+end of each channel between the branch's root and the two banks' leaves.
+Without it, ``repair_clock_nets`` buffered the branch across bank 1 and
+banks 2 and 3 were reached 0.54 ns after banks 0 and 1 (run p19c). When
+the bank pins come out later than the 1.0 ns advance allows, delay cells
+at the clock port delay the whole tree. Those cells lie on the path that
+every register shares, so they add to the insertion delay but not to the
+skew.
+
+The tree is held to these budgets at the end of the clock tree stage, on
+estimated parasitics:
+
+=============================== ================== ===========================================
+Figure                          Budget             Reason
+=============================== ================== ===========================================
+cells from clock pin to         6 for every        equal depth, so that launch and capture
+register                        register, and      share all but their last levels
+                                the shared delay
+                                cells at the port
+mean register arrival, slow     at most 2.0 ns     the bank branch's own delay plus the 1.0 ns
+                                                   advance sets the least, and the tree's six
+                                                   levels need about 1.2 ns
+register arrival spread (latest at most 0.35 ns    sign-off holds the port registers within
+less earliest), slow                               0.5 ns of the mean, and routing has moved
+                                                   single arrivals by up to 0.2 ns (p16)
+register arrival spread, fast   at most 0.2 ns     the fast corner's delays are about half
+                                                   the slow corner's
+bank clock advance, slow        1.0 ns within      the bank input hold (Bank hold)
+                                0.1 ns
+clock slew, typical corner      at most 120 ps     sign-off's 150 ps, since routed clock slew
+                                at every           came out at up to 1.16 times the estimate
+                                register and       on nets that cross no bank (p14)
+                                gate copy
+clock net fanout                at most 8          the library's fanout limit
+=============================== ================== ===========================================
+
+Under the 5% derates every ns of clock path that launch and capture do not
+share costs about 0.1 ns. Registers whose clocks part at the root share
+only the root, so a path between them loses about 0.12 ns to the 1.2 ns of
+the levels below it, on top of their skew.
 
 The stage stops with an error if a clock net drives more than 8 loads,
-reaches a load across a bank, or has an estimated slew above its limit at
-any load it holds. The nets over a limit are listed in
-``cts_clock_check.rpt``, with the mean, earliest, latest and spread of the
-register clock arrival at the slow corner for each clock. The partition's
-tree of run p16, built without the gate balance:
+reaches a load across a bank, or has an estimated slew above 120 ps at a
+register or gate copy. ``cts_clock_check.rpt`` gives the mean, earliest,
+latest and spread of the register arrival at the slow and fast corners and
+the number of cells from the port to each sink, and ``cts_gated_trees.rpt``
+gives the mean arrival of each gate's registers against the mean of every
+register, with the number of copies of each gate.
+
+The tree of run p19e, built on the placement of release 1.0 (run p18),
+holds every budget but the insertion delay:
 
 ================================================ =====================================
-Figure (run p16)                                 Value
+Figure (run p19e, clock tree stage)              Value
 ================================================ =====================================
-registers                                        5,959
-clock nets                                       3,819
-gated tree buffers                               2,027 sg13g2_buf_8, 1,006 sg13g2_buf_16,
-                                                 51 roots
-entry buffers around the banks                   3
-cells from the port to a register                10 to 24
-worst estimated slew, typical corner             119 ps, no net over a limit
-register arrival, slow corner, estimated         1.595 to 3.353 ns, mean 2.546 ns
-register mean arrival, slow corner, routed       2.740 ns
-register mean arrival, fast corner, routed       1.211 ns
+registers                                        5,967
+leaf drivers                                     355 sg13g2_buf_8 (1,428 ungated
+                                                 registers), 2,369 sg13g2_slgcp_1 (51
+                                                 gates and 2,318 copies)
+tree buffers, levels 1 to 4                      422 sg13g2_buf_8, 56, 7 and 3
+                                                 sg13g2_buf_16
+shared cells ahead of the root                   4 delay cells, 1 trunk buffer
+cells from the port to a register                11 for every register
+worst estimated slew, typical corner             113 ps, at a gate copy's registers
+register arrival, slow corner, estimated         1.951 to 2.249 ns (0.298 ns), mean 2.119 ns
+register arrival, fast corner, estimated         0.900 to 1.052 ns (0.151 ns), mean 0.973 ns
+gated registers' means against the mean, slow    -0.072 to 0.050 ns
+bank clock advance, slow corner                  0.927 to 1.045 ns
 ================================================ =====================================
 
-The routed means come from the final database of run p16 timed with its
-extracted parasitics and the func constraints. Sign-off of that run passed
-the clock slew and failed the skew of one port register below a clock gate
-(1.002 ns against 0.5 ns, ``u_brick_cache.g_group[2].g_bank[1].word[4]_reg``
-at 3.742 ns against the mean of 2.74 ns).
+The mean arrival is 0.119 ns over its budget. The branch reaches banks 2
+and 3 in 1.252 ns at the slow corner, where the plan had taken it at about
+0.8 ns, and the trim then delays the whole tree by four delay cells, so
+that the registers' mean lies 0.927 ns after those banks.
+
+Routed and timed with extracted parasitics, p19e's registers arrive
+between 1.963 and 2.449 ns at the slow corner (0.486 ns, mean 2.229 ns)
+and between 0.833 and 1.099 ns at the fast corner (0.266 ns), which is
+over the spread budget. The levels are equal in number but not in load.
+The open region's top buffer drives four buffers of level 3 over 404 fF
+and each channel's top buffer drives one, so the open region's registers
+come out late against the channels'. Sign-off's clock check passes on
+that database, with the port registers within 0.230 ns of the mean at the
+slow corner and a clock slew of at most 125 ps at the typical corner.
+Its slack check misses hold at the inputs of bank 2 by up to 0.136 ns,
+because the routed branch reaches bank 2 at 1.571 ns against 1.252 ns
+estimated, which leaves it only 0.66 ns ahead of the registers. The
+branch's second buffer from ``repair_clock_nets``, an sg13g2_buf_8, drives
+255 fF once routed.
 
 Top tree
 ~~~~~~~~
@@ -547,10 +637,21 @@ uses (below), so only its branches and pins describe main. Since the
 pins came out later than their advance allows, the stage delayed the rest
 of the tree by seven delay cells at the port, and the advance still fell
 short. It fell short in run t13 as well (3.199 ns against 3.548 ns) and in
-every run of t18 (2.24 to 3.22 ns). No run has traced the shortfall.
+every run of t18 (2.24 to 3.22 ns). In run t19 the branch to ``engine_3``
+took 1.754 ns at the slow corner, so the top's registers had to be reached
+at 5.15 ns, and the tree builder's tree reached them 1.148 ns too soon. The
+port delay that was to make this up was sized from the step of its first
+cell, which drove the whole tree (0.311 ns), while each of the four cells
+put ahead of it drove one cell input (0.10 ns). The five cells gave
+0.74 ns of the 1.148 ns, and ``engine_3`` ended 0.38 ns short (3.008 ns).
+Behind them the tree builder's latency balancing puts 9 sg13g2_buf_16
+(``delaybuf``) ahead of the tree of the registers that no gate clocks, to
+match the deepest gated tree, and its tree cuts each long segment of its
+H-tree along the strip every 150 um, which makes the chains of fanout 1
+(a 1,260 um segment in 9 buffers).
 
-The top keeps the tree builder's own gated trees, moves and delays no gate,
-and runs no slew rounds. Its clock slew limit is sign-off's 150 ps on the
+The top keeps the tree builder's own gated trees and runs no slew rounds.
+Until run t20 it moved and delayed no gate either. Its clock slew limit is sign-off's 150 ps on the
 estimate, held at the registers' and macros' clock pins only. The reasons
 come from the top's own runs. Rebuilt as in the partition, its gated trees
 spread the registers from 4.44 to 6.35 ns (run t16). The estimate of its
@@ -579,6 +680,145 @@ it has 59 nets and 169 sinks, 167 registers and the two ``A_CLK`` pins,
 between x = 1,522 and 3,392 um and y = 1,618 and 1,882 um, and its
 registers arrive between 1.035 and 1.120 ns at the slow corner (mean
 1.059 ns, estimated).
+
+Top trunk
+~~~~~~~~~
+
+``clk_core`` at the top is distributed by a trunk along the strip. A root
+sg13g2_buf_16 stands beside the port, two rows inside the north edge, and
+the trunk drops from it to the middle of the die at y = 1,480 um, which is
+mid-height of the band of rows below the staging buffers' halos (1,292.76
+to 1,659.42 um). From there it halves three times along x, so that eight
+taps of equal wire length and equal buffer count each serve one eighth of
+the die's width (753.48 um). Every load of the clock port except the
+partition pins hangs on the tap of its own eighth: registers, clock gates
+and the staging buffers' read clocks. The tree builder then builds one
+tree below each tap, with the settings of both levels, and the gated trees
+below the gates of that tap.
+
+Every trunk wire is cut into equal steps of at most 400 um with an
+sg13g2_buf_16 at the end of each step. The steps of one level have the
+same length on every branch, so the trunk itself adds no skew between
+taps:
+
+======== ============================== ============ ======= ===============
+Level    Wire                           Length       Steps   Planned layers
+======== ============================== ============ ======= ===============
+root     beside the port                none         1       none
+drop     root to x = 3,013.92 um        423 um       2       Metal4, Metal5
+first    to x = 1,506.96, 4,520.88 um   1,506.96 um  4       Metal5
+second   to the four quarters           753.48 um    2       Metal5
+taps     to the eight taps              376.74 um    1       Metal5
+======== ============================== ============ ======= ===============
+
+The taps stand at x = 376.74 + 753.48 k um (k = 0 to 7). A tap buffer
+drives the root of its tap's tree, and every trunk buffer drives two
+branches at most, well within the fanout limit of 8. The trunk's
+horizontal wires are planned on Metal5, which at 0.68 ohm/um has less than
+half the resistance of Metal3. The flow assigns no layer to them, and the
+global router puts long horizontal runs on Metal3 or Metal5, so the routed
+layers are checked after the route stage. Below the taps the tree builder's
+leaf clusters of at most 8 sinks within 60 um run on Metal2 to Metal4.
+After the trees are built, every clock wire at the top (trunk, tap trees,
+gated trees and partition branches) is buffered at 400 um at most
+(``clock_wire_length``), because a longer leaf wire can be detoured by the
+router (Clock slew at the top, below). The entry wires of gates moved
+later by the gate balance are buffered at 600 um, as in the partition.
+
+The clock gates sit on the tap of their own eighth, next to the registers
+that no gate clocks. Below the trunk the tree builder does not balance the
+gated trees against the rest of the clock (in run t20b its latency
+balancing inserted no delay buffer on ``clk_core``). Without the trunk it
+did, by putting delay buffers ahead of the shallower trees (the 9
+sg13g2_buf_16 of run t19). The stage's gate
+balance (Partition tree) therefore runs at the top as well, in two rounds:
+a late gate is moved to an earlier net of the trunk or of its tap's tree,
+and an early gate gets delay cells ahead of its clock pin. The taps still
+differ in their mean, so the stage then measures the mean register arrival
+below each tap at the slow corner and delays every tap that is more than
+0.05 ns early by sg13g2_buf_2 cells ahead of its buffer. The first cell drives the tap's
+sg13g2_buf_16 and steps further than the cells put ahead of it, so the
+taps are measured and delayed again, in up to three rounds.
+
+Partition branches
+''''''''''''''''''
+
+The four partition pins keep their own branch from the port, with a root
+sg13g2_buf_16 at the port and an sg13g2_buf_8 leaf above each pin. Each
+pin must be reached earlier than the top's registers by the partition's
+insertion delay, which is read from the rising ``max_clock_tree_path`` of
+the partition's views at the slow and fast corners (3.391 and 1.477 ns with
+the views of run p18). The partition's tree is being made shorter, so the
+trunk is planned for any such delay, and the delay is never a setting.
+
+The register arrival at the top is set by the slowest branch. If the
+longest branch (``engine_3``, 2.8 mm along the strip and 0.6 mm down it)
+takes B ns and the partition's insertion delay is D ns, the top's
+registers must be reached at D + B ns at least. When the trunk and tap
+trees reach the registers earlier than that, sg13g2_buf_2 cells are put
+ahead of the trunk's root, where every register shares them, so they add
+latency but no skew between the top's registers. The nearer pins then get
+cells ahead of their leaves until each is within 0.1 ns of its advance.
+The port cells are measured again after they are added, and added again up
+to three times, because the step of the first cell need not hold for the
+others.
+
+The advance is trimmed at the slow corner only. At the fast corner the
+branches and the registers' trees shrink in about the same proportion as
+the partition's own tree, so the fast advance follows. It is reported but
+not trimmed.
+
+Budgets
+'''''''
+
+The figures below are the targets for the clock tree stage on estimated
+parasitics, at the slow corner unless stated otherwise:
+
+============================== ================ =========================================
+Figure                         Budget           Reason
+============================== ================ =========================================
+trunk, root to each tap        about 1.4 ns     10 sg13g2_buf_16 stages of about 0.12 ns
+                                                and 3,060 um of wire
+tap trees to the registers     about 1.5 ns     the tree builder's tap trees with the
+                                                gated trees below them
+register arrival               D + B, at least  about 3 ns with a partition of
+                               3 ns             D = 1.5 ns
+spread of the top's registers  0.3 ns           taps balanced to 0.05 ns, the rest from
+                                                the tree builder's tap trees
+partition pins' advance        D to D + 0.1 ns  the early clock tolerance, never short
+port registers against the     within 0.15 ns   half of sign-off's 300 ps, to leave room
+mean                                            for routing
+clock slew, typical corner     150 ps           sign-off's limit, held on the estimate at
+                                                every register and macro clock pin
+============================== ================ =========================================
+
+The pixel packer's output registers and the dispatch stages above each
+partition time their ports against the mean arrival of all registers, so
+neither may be clocked late against it. The packer lies in the taps beside
+the pixel pins and each dispatch stage in the tap above its partition, and
+no tap carries a delay of its own beyond the balancing.
+
+In run t20d, at the clock tree stage on t19's placement, the taps were
+balanced to 3.575 to 3.650 ns before the port delay, the partition pins
+came out 3.433 to 3.554 ns early at the slow corner and 1.454 to 1.558 ns
+at the fast corner, and the worst register clock slew was 108 ps. The
+registers arrived from 4.926 to 7.576 ns (mean 5.367 ns) at the slow
+corner, far beyond the 0.3 ns budget, because one gate
+(``u_gather.u_out_gate``) found no earlier net and stayed 1.755 ns late.
+The packer's output registers came within +0.006 to +0.137 ns of the mean
+and the dispatch registers within -0.419 to +0.401 ns, so the dispatch
+stages are not yet within their budget.
+
+Clock slew at the top
+'''''''''''''''''''''
+
+In run t19 the worst register over the limit, ``u_setup.issue_y[5]``
+(292.7 ps), hangs with three other ``u_setup.issue`` registers on a net of
+``u_setup.issue_clk`` whose buffer the clock net repair left 430 um east
+of them, under the east staging buffer's halo. The router took that net
+down to y = 1,288 um and back up in the gap beside the buffer. Routed, it
+runs 1.28 mm on Metal2 to Metal4 and loads its sg13g2_buf_16 with 257 fF. With every clock wire buffered at 400 um, no
+single leaf wire of that length is left to detour.
 
 Bank hold
 ---------
@@ -612,7 +852,9 @@ a flip-flop (Bank stage budgets).
 The clock tree stage takes the banks' clock pins off the tree before it is
 built and gives them a branch of their own from the clock port, with a
 root sg13g2_buf_16 beside the port and a leaf sg13g2_buf_8 beside each
-bank's ``A_CLK``. Its long wires are buffered at most every 600 um.
+bank's ``A_CLK``, with a buffer at the east end of each channel between the
+root and that channel's two leaves (Partition tree). Its long wires are
+buffered at most every 600 um.
 sg13g2_buf_2 delay cells ahead of each leaf then trim every bank to 1.0 ns
 ahead of the mean arrival at the partition's registers at the slow corner,
 within 0.1 ns. A pin that comes out later than its advance allows delays

@@ -47,17 +47,21 @@ proc group_advance {group corner} {
   return [expr {$registers - $total / [llength $pins]}]
 }
 
-# a partition's insertion delay, from the rising clock tree path of its view
-proc insertion_delay {lib pin_name} {
-  set channel [open $lib]
-  set text [read $channel]
+# a partition's insertion delay, the mean arrival at its registers that its
+# abstract writes beside each view. The view's max_clock_tree_path is its
+# latest register, and balanced to that the partitions ran 0.733 ns ahead of
+# the top's registers (run f1).
+proc insertion_delay {block corner clock} {
+  set path build/$block/views/${block}_$corner.arrival
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  set start [expr {$start < 0 ? -1 : [string first max_clock_tree_path $text $start]}]
-  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "$lib gives no insertion delay for $pin_name"
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
   }
-  return $delay
+  error "$path gives no mean arrival for $clock"
 }
 
 proc microns {point} {
@@ -109,7 +113,7 @@ foreach {master_name pin_name advance} $early_clock_pins {
   if {$advance eq "views"} {
     set advance {}
     foreach corner {slow fast} {
-      dict set advance $corner [insertion_delay [block_lib $master_name $corner] $pin_name]
+      dict set advance $corner [insertion_delay $master_name $corner $pin_name]
     }
   } else {
     set advance [dict create slow $advance]
@@ -158,15 +162,131 @@ foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
   lappend tree_blockages [odb::dbBlockage_create $block {*}$box]
 }
 
+# clock trunk
+# A level with clock_trunk_taps takes every load off the clock port net and
+# hangs it on one of that many taps of a trunk along the die's long axis
+# (Top trunk in the implementation document). From a root beside the port
+# the trunk drops to the middle of the strip and halves until each tap
+# covers an equal share of the die's width. Every branch of a level has the
+# same length and the same repeaters, so the taps are reached at the same
+# time. The tree builder then builds one tree below each tap.
+proc trunk_buffer {name input location} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::cts_root_buffer] $name]
+  $buffer setLocation {*}[lmap value $location {expr {round($value * $::dbu)}}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  incr ::trunk_buffers
+  return $net
+}
+
+# a buffered wire, vertical leg first, in equal steps of at most
+# clock_trunk_spacing with a buffer at the end of each
+proc trunk_wire {name input from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_trunk_spacing - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y1 > $y0 ? $y0 + $along : $y0 - $along}]]
+    } else {
+      set run [expr {$along - $rise}]
+      set point [list [expr {$x1 > $x0 ? $x0 + $run : $x0 - $run}] $y1]
+    }
+    set net [trunk_buffer ${name}_$step $net $point]
+  }
+  return $net
+}
+
+proc trunk_node {name input from low high loads} {
+  set middle [expr {($low + $high) / 2.0}]
+  set centre [list $middle $::clock_trunk_y]
+  set net [trunk_wire $name $input $from $centre]
+  if {$high - $low <= $::trunk_pitch * 1.001} {
+    foreach {iterm x} $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock trunk tap %s: x %.1f to %.1f um, %d loads" [$net getName] $low $high [expr {[llength $loads] / 2}]]
+    if {[llength $loads]} {
+      lappend ::trunk_taps [$net getName]
+    }
+    return
+  }
+  set west {}
+  set east {}
+  foreach {iterm x} $loads {
+    if {$x < $middle} {
+      lappend west $iterm $x
+    } else {
+      lappend east $iterm $x
+    }
+  }
+  trunk_node ${name}_w $net $centre $low $middle $west
+  trunk_node ${name}_e $net $centre $middle $high $east
+}
+
+proc build_clock_trunk {clock} {
+  set port [$::block findBTerm $clock]
+  set port_net [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set low [expr {[$core xMin] / double($::dbu)}]
+  set high [expr {[$core xMax] / double($::dbu)}]
+  set ::trunk_pitch [expr {($high - $low) / $::clock_trunk_taps}]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [lindex [[$iterm getInst] getLocation] 0]
+    }
+    lappend loads $iterm [expr {$x / double($::dbu)}]
+  }
+  set root [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {min([$box yMin] / double($::dbu), [$core yMax] / double($::dbu) - 2 * $::row_height)}]]
+  set ::trunk_buffers 0
+  set net [trunk_buffer ${clock}_trunk_root $port_net $root]
+  trunk_node ${clock}_trunk $net $root $low $high $loads
+  puts "clock trunk $clock: root at ([format %.1f [lindex $root 0]], [format %.1f [lindex $root 1]]) um, [llength $::trunk_taps] taps, $::trunk_buffers buffers"
+}
+
+# The tree builder walks from the port through the trunk's buffers as it
+# does through clock gates. Given the taps as its roots instead, it built
+# no tree below the gates (run t20a).
+set trunk_taps {}
+if {[info exists clock_trunk_taps]} {
+  foreach clock $clock_trunk_clocks {
+    build_clock_trunk $clock
+  }
+}
+
 # clock trees
 # The tree is built without non-default rules. With the wider spacing the
 # global router detoured a gated net through the crowded bank channels
 # (GRT-0273 on u_brick_cache.hold_clk), which clocked its registers 3 ns late.
+# Whether the tree builder's own trees below the clock gates are kept is a
+# level setting (gated_tree_scope): every gated tree is built by the stage
+# together with the rest of the tree (all, the default), or the tree
+# builder builds the whole tree (none).
+if {![info exists gated_tree_scope]} {
+  set gated_tree_scope all
+}
+if {$gated_tree_scope ni {all none}} {
+  error "gated_tree_scope is $gated_tree_scope, not all or none"
+}
 repair_clock_inverters
-set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none]
-clock_tree_synthesis {*}$cts_args
+if {$gated_tree_scope eq "none"} {
+  set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none]
+  clock_tree_synthesis {*}$cts_args
+}
 foreach blockage $tree_blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -323,21 +443,18 @@ proc centre {points} {
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. In run
 # p14 the routed slew of 95 in 100 clock nets that crossed no bank was
 # within 1.16 times its placement estimate, so the stage holds the estimate
-# to 120 ps (clock slew, below). A level can set a limit of its own.
+# to 120 ps. A level can set a limit of its own.
 if {![info exists cts_slew_limit]} {
   set cts_slew_limit 0.12
 }
 set cts_slew_corner typ
 
-# gated trees
-# The tree builder clusters the sinks of a net only above 200 sinks, and
-# every gated net has fewer. Its trees below the clock gates are therefore
-# taken out and built again here. Each level groups at most
-# clock_fanout_limit points by halving along the longer side until a group
-# fits its diameter, and never groups points of different regions. A group
-# gets a buffer at its centre, which lies inside the group's region. The
-# levels go on until each region has one point, and those are driven by a
-# root buffer beside the gate.
+# planned tree
+# A level that keeps no gated tree of the tree builder (gated_tree_scope
+# all) has its whole tree built here instead (Partition tree in the
+# implementation document). Each register hangs on a leaf driver, an
+# sg13g2_buf_8 or a copy of its clock gate, and every leaf driver is
+# reached through the same number of tree buffers.
 proc tree_below {net} {
   set sinks {}
   set buffers {}
@@ -358,114 +475,197 @@ proc tree_below {net} {
   return [list $sinks $buffers]
 }
 
-proc halve {points limit diameter} {
+proc halve {points limit fits} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] == 1 || ([llength $points] <= $limit && max($width, $height) <= $diameter)} {
+  if {[llength $points] == 1 || ([llength $points] <= $limit && [{*}$fits $points])} {
     return [list $points]
   }
   set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [halve [lrange $points 0 [expr {$half - 1}]] $limit $diameter] \
-    [halve [lrange $points $half end] $limit $diameter]]
+  return [concat [halve [lrange $points 0 [expr {$half - 1}]] $limit $fits] \
+    [halve [lrange $points $half end] $limit $fits]]
 }
 
-proc group_points {points diameter} {
+proc group_points {points fits} {
   set regions {}
   foreach point $points {
     dict lappend regions [region_of [lrange $point 1 2]] $point
   }
   set groups {}
   foreach region [lsort [dict keys $regions]] {
-    lappend groups {*}[halve [dict get $regions $region] $::clock_fanout_limit $diameter]
+    lappend groups {*}[halve [dict get $regions $region] $::clock_fanout_limit $fits]
   }
   return [list [dict size $regions] $groups]
 }
 
-proc build_gated_tree {gate name} {
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [tree_below $net] sinks buffers
-  foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+set leaf_buffer sg13g2_buf_8
+set leaf_diameter [expr {$cts_cluster_diameter * $dbu}]
+# register clock pins are taken at 3 fF (2.94 fF for sg13g2_sdfrbpq_1 at
+# the typical corner), and leaf wires at the kit's clock wire figure
+set leaf_pin_load 3.0
+set clock_wire_load 0.145
+# sg13g2_slgcp_1 gives about 100 ps of slew at 22 fF at the typical corner
+set gate_leaf_load 22.0
+
+proc within_diameter {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::leaf_diameter}]
+}
+
+proc leaf_load {points} {
+  lassign [centre $points] x y
+  set length 0
+  foreach point $points {
+    set length [expr {$length + abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+  }
+  return [expr {[llength $points] * $::leaf_pin_load + $length / double($::dbu) * $::clock_wire_load}]
+}
+
+proc within_gate_load {points} {
+  return [expr {[leaf_load $points] <= $::gate_leaf_load}]
+}
+
+proc anywhere {points} {
+  return 1
+}
+
+# A point over a macro or its halo is moved past the macro's east end,
+# where the banks' channels open onto the logic column.
+proc clear_point {point} {
+  lassign $point x y
+  set halo [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      set x [expr {$x1 + $halo}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc channel_mouth {} {
+  return [expr {[tcl::mathfunc::max {*}[lmap box $::macro_boxes {lindex $box 2}]] + round(($::macro_halo + 1.0) * $::dbu)}]
+}
+
+proc copy_gate {gate name location} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+  $copy setLocation {*}$location
+  $copy setPlacementStatus PLACED
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
+}
+
+proc build_planned_tree {clock} {
+  set port_net [[$::block findBTerm $clock] getNet]
+  set ungated {}
+  set gates {}
+  foreach iterm [net_loads $port_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      lappend gates $inst
+    } else {
+      lappend ungated [list $iterm {*}[iterm_point $iterm]]
     }
   }
 
-  set points [lmap iterm $sinks {list $iterm {*}[iterm_point $iterm]}]
-  set diameter [expr {$::cts_cluster_diameter * $::dbu}]
+  # leaf drivers
+  set leaves {}
+  set index 0
+  lassign [group_points $ungated within_diameter] regions groups
+  foreach group $groups {
+    set location [centre $group]
+    set buffer [new_clock_buffer ${clock}_leaf_[incr index] $::leaf_buffer $port_net $location]
+    move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
+    lappend leaves [list [$buffer findITerm A] {*}$location]
+  }
+  set buffer_leaves [llength $leaves]
+  foreach gate $gates {
+    set sinks {}
+    foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        error "[$gate getName] drives [[$iterm getInst] getName] ahead of its registers"
+      }
+      lappend sinks [list $iterm {*}[iterm_point $iterm]]
+    }
+    lassign [group_points $sinks within_gate_load] regions groups
+    set copies 0
+    foreach group $groups {
+      set location [centre $group]
+      if {$copies} {
+        set driver [copy_gate $gate [$gate getName]_copy_$copies $location]
+        move_loads [lmap point $group {lindex $point 0}] [[$driver findITerm GCLK] getNet]
+      } else {
+        set driver $gate
+        $gate setLocation {*}$location
+      }
+      incr copies
+      lappend leaves [list [$driver findITerm CLK] {*}$location]
+    }
+  }
+  puts "planned tree $clock: [llength $ungated] ungated registers on $buffer_leaves leaf buffers,\
+    [llength $gates] gates copied to [expr {[llength $leaves] - $buffer_leaves}] leaves"
+
+  # A region left with one point still gets a buffer at every level, so
+  # that each register keeps the same depth.
+  set points $leaves
   set level 0
   while {1} {
-    lassign [group_points $points $diameter] regions groups
-    if {$level > 0 && [llength $points] <= $regions} break
+    lassign [group_points $points anywhere] regions groups
+    if {[llength $points] <= $regions} break
     incr level
-    set index 0
+    set master [expr {$level == 1 ? $::leaf_buffer : $::cts_root_buffer}]
     set next {}
     foreach group $groups {
-      # a lone point above the leaves keeps its place
-      if {$level > 1 && [llength $group] == 1} {
-        lappend next [lindex $group 0]
-        continue
-      }
-      set location [centre $group]
-      set master [expr {$level == 1 ? $::gated_tree_buffer : $::cts_root_buffer}]
-      set buffer [new_clock_buffer ${name}_${level}_[incr index] $master $net $location]
+      set location [clear_point [centre $group]]
+      set buffer [new_clock_buffer ${clock}_tree_${level}_[incr index] $master $port_net $location]
       move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
       lappend next [list [$buffer findITerm A] {*}$location]
     }
+    puts "planned tree $clock: level $level above the leaves, [llength $next] buffers"
     set points $next
-    set diameter [expr {$diameter * $::gated_tree_diameter_growth}]
   }
-  set root [new_clock_buffer ${name}_root $::cts_root_buffer $net [$gate getLocation]]
+
+  # The last buffer of each bank channel stands at the channel's east end,
+  # so that no wire of the root or of that buffer is long enough for
+  # repair_clock_nets, whose straight buffering ran across a bank and was
+  # then led around it, 0.5 ns late for channel B (run p19a).
+  set mouth [channel_mouth]
+  set points [lmap point $points {
+    if {[string match between_* [region_of [lrange $point 1 2]]]} {
+      set point [list [lindex $point 0] $mouth [lindex $point 2]]
+      [[lindex $point 0] getInst] setLocation {*}[lrange $point 1 2]
+    }
+    set point
+  }]
+
+  # the root stands midway between the regions' last points
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set location [clear_point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+  set root [new_clock_buffer ${clock}_root $::cts_root_buffer $port_net $location]
   move_loads [lmap point $points {lindex $point 0}] [[$root findITerm X] getNet]
-  return [list [llength $sinks] [llength $buffers] $level]
+  puts "planned tree $clock: root at ([join [microns $location] {, }]) um driving [llength $points] regions"
 }
 
-set gated_tree_buffer sg13g2_buf_8
-set gated_tree_diameter_growth 2.0
-
-# Which gates get their trees built again is a level setting
-# (gated_tree_scope): every gate (all), only a gate with a register over
-# the clock slew limit in the tree builder's tree (over_limit), or none.
-# The default is all.
-if {![info exists gated_tree_scope]} {
-  set gated_tree_scope all
-}
-if {$gated_tree_scope ni {all over_limit none}} {
-  error "gated_tree_scope is $gated_tree_scope, not all, over_limit or none"
-}
-proc gate_over_limit {gate} {
-  lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
-  foreach iterm $sinks {
-    if {[load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
-      return 1
+if {$gated_tree_scope eq "all"} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      build_planned_tree [get_full_name $source]
     }
   }
-  return 0
-}
-set rebuilt_gates {}
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] eq $clock_gate_master} {
-    lappend rebuilt_gates $gate
-  }
-}
-if {$gated_tree_scope eq "none"} {
-  set rebuilt_gates {}
-} elseif {$gated_tree_scope eq "over_limit"} {
-  set ::clock_tree_built 1
-  read_constraints flow
-  set_propagated_clock [all_clocks]
-  update_timing
-  set rebuilt_gates [lmap gate $rebuilt_gates {expr {[gate_over_limit $gate] ? $gate : [continue]}}]
-}
-puts "gated trees: scope $gated_tree_scope, [llength $rebuilt_gates] gates to build again"
-set gate_index 0
-foreach gate $rebuilt_gates {
-  lassign [build_gated_tree $gate gated_tree_[incr gate_index]] sinks removed levels
-  puts "gated tree [$gate getName]: $sinks sinks, $levels levels, $removed tree buffers replaced"
 }
 
 # clock fanout
@@ -516,6 +716,13 @@ read_constraints flow
 set_propagated_clock [all_clocks]
 update_timing
 
+# the gate copies share their gate's enable and scan enable nets, which are
+# buffered before the tree is timed
+if {$gated_tree_scope eq "all"} {
+  repair_design
+  update_timing
+}
+
 # early branches
 # Each branch has a root buffer beside the clock port and a leaf buffer
 # beside each pin. The tree builder can't be run a second time in a session
@@ -523,6 +730,14 @@ update_timing
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a macro pin's point one halo outside its macro's edge
+proc beside_pin {iterm} {
+  lassign [pin_location $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  return [list $x [expr {2 * $y < [$box yMin] + [$box yMax] ? $y - $halo : $y + $halo}]]
 }
 
 proc add_clock_buffer {name master input location} {
@@ -542,9 +757,31 @@ foreach group $groups {
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set branch [add_clock_buffer ${name}_root $cts_root_buffer [$port getNet] $location]
+
+  # With the planned tree, the pins of each bank channel hang on a buffer
+  # at the channel's east end, as its registers do. One net from the port
+  # to every bank was buffered by repair_clock_nets across bank 1 and led
+  # around it, and reached banks 2 and 3 0.54 ns after banks 0 and 1 (run
+  # p19c).
+  set parents {}
+  if {$gated_tree_scope eq "all"} {
+    foreach iterm [dict get $group pins] {
+      set point [beside_pin $iterm]
+      dict lappend parents [region_of $point] $point
+    }
+    dict for {region points} $parents {
+      set net $branch
+      if {[string match between_* $region]} {
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+        set net [add_clock_buffer ${name}_${region} $cts_root_buffer $branch [list [channel_mouth] $y]]
+      }
+      dict set parents $region $net
+    }
+  }
   set index 0
   foreach iterm [dict get $group pins] {
-    $iterm connect [add_clock_buffer ${name}_leaf_[incr index] $early_leaf_buffer $branch [pin_location $iterm]]
+    set parent [expr {[dict size $parents] ? [dict get $parents [region_of [beside_pin $iterm]]] : $branch}]
+    $iterm connect [add_clock_buffer ${name}_leaf_[incr index] $early_leaf_buffer $parent [pin_location $iterm]]
   }
 }
 
@@ -601,134 +838,45 @@ proc route_around_macros {} {
 }
 set clock_entries 0
 
+# A level can hold every clock wire to a shorter length (clock_wire_length)
+# than the early branches' buffering.
+if {![info exists clock_wire_length]} {
+  set clock_wire_length $early_wire_length
+}
 route_around_macros
-repair_clock_nets -max_wire_length $early_wire_length
+repair_clock_nets -max_wire_length $clock_wire_length
 update_timing
 
 # repair_clock_nets buffers along a straight estimate of each wire, which
 # can cross a bank, so the loads that it left across a macro get entries
 route_around_macros
 
-# clock slew
-# A net still over the slew limit gets two buffers, each at the centre of
-# half its loads in a region, and a lone far load gets one halfway along a
-# route clear of the macros. Long buffered wires of the main tree are
-# estimated at up to 1.4 times their routed slew, but the limit is held
-# here as well, to keep one rule for every clock net.
-proc inside_macro {point} {
-  lassign $point x y
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {[inside_span $x $x0 $x1] && [inside_span $y $y0 $y1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc halfway {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $corner cx cy
-    if {[vertical_blocked $cx $y0 $y1] && [vertical_blocked $x0 $y0 $y1]} continue
-    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
-    if {$first >= $length / 2.0} {
-      set share [expr {$first > 0 ? ($length / 2.0) / $first : 0}]
-      set point [list [expr {round($x0 + ($cx - $x0) * $share)}] [expr {round($y0 + ($cy - $y0) * $share)}]]
-    } else {
-      set share [expr {($length / 2.0 - $first) / ($length - $first)}]
-      set point [list [expr {round($cx + ($x1 - $cx) * $share)}] [expr {round($cy + ($y1 - $cy) * $share)}]]
-    }
-    if {![inside_macro $point]} {
-      return $point
-    }
-  }
-  return {}
-}
-
 # Which loads the slew limit holds is a level setting (clock_slew_loads):
-# every load of a clock net (all), or only the registers' and macros'
-# clock pins (sinks), which are the pins that sign-off holds to its limit.
+# the registers', macros' and clock gates' clock pins (leaves, the default),
+# or the registers' and macros' alone (sinks), which are the pins that
+# sign-off holds to its limit.
 if {![info exists clock_slew_loads]} {
-  set clock_slew_loads all
+  set clock_slew_loads leaves
 }
-if {$clock_slew_loads ni {all sinks}} {
-  error "clock_slew_loads is $clock_slew_loads, not all or sinks"
+if {$clock_slew_loads ni {leaves sinks}} {
+  error "clock_slew_loads is $clock_slew_loads, not leaves or sinks"
 }
 proc slew_held {iterm} {
-  if {$::clock_slew_loads eq "all"} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$::clock_slew_loads eq "leaves" && [regexp {^sg13g2_(slgcp|lgcp)} $master]} {
     return 1
   }
-  return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[[$iterm getInst] getMaster] getName]]}]
+  return [expr {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]}]
 }
-
-proc slow_clock_nets {} {
-  set nets {}
-  foreach net [clock_tree_nets] {
-    foreach iterm [net_loads $net] {
-      if {[slew_held $iterm] && [load_slew [iterm_pin $iterm]] > $::cts_slew_limit} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-proc repair_clock_slew {round} {
-  set added 0
-  foreach net [slow_clock_nets] {
-    set from [driver_point $net]
-    set points [lmap iterm [net_loads $net] {list $iterm {*}[iterm_point $iterm]}]
-    set regions {}
-    foreach point $points {
-      dict lappend regions [region_of [lrange $point 1 2]] $point
-    }
-    set index 0
-    foreach region [lsort [dict keys $regions]] {
-      set members [dict get $regions $region]
-      set size [expr {max(1, ([llength $members] + 1) / 2)}]
-      foreach group [halve $members $size [expr {1e12}]] {
-        set location [expr {[llength $group] > 1 ? [centre $group] : [halfway $from [lrange [lindex $group 0] 1 2]]}]
-        if {$location eq ""} continue
-        set buffer [new_clock_buffer [$net getName]_slew_${round}_[incr index] $::cts_root_buffer $net $location]
-        move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
-        incr added
-      }
-    }
-  }
-  update_timing
-  puts "clock slew round $round: $added buffers"
-  return $added
-}
-
-# The number of slew rounds is a level setting, 4 by default.
-if {![info exists clock_slew_rounds]} {
-  set clock_slew_rounds 4
-}
-
-proc repair_clock_slews {stage} {
-  for {set round 1} {$round <= $::clock_slew_rounds} {incr round} {
-    if {![repair_clock_slew ${stage}_$round]} break
-  }
-}
-repair_clock_slews tree
 
 # gate balance
-# The tree builder balanced the main trees for its own gated trees, and the
-# ones built again here are deeper, so the registers below a gate come out
-# late. A gate whose registers are late against the mean of their clock is
-# moved to an earlier net of the main tree, and a gate whose registers are
-# early gets delay cells ahead of its clock pin. The moved gate's entry
-# buffer sits beside the driver of the chosen net, so that the long wire to
-# the gate is its own. A far load on a main tree net took that net over the
-# slew limit, and the buffers that the slew repair put in series then
-# delayed every register below it by up to 1.3 ns (run p17a).
+# A gate whose registers are late against the mean of their clock is moved to
+# an earlier net of the main tree, and a gate whose registers are early gets
+# delay cells ahead of its clock pin. Only a level that keeps the tree
+# builder's gated trees sets rounds.
 set gate_balance_tolerance 0.1
 if {![info exists gate_balance_rounds]} {
-  set gate_balance_rounds 2
+  set gate_balance_rounds 0
 }
 set gate_entry_buffer sg13g2_buf_8
 # the entry buffer costs about one tree level and its buffered wire about
@@ -779,24 +927,46 @@ proc gate_lateness {gate means arrivals} {
 }
 
 # gated trees against their clocks
+# A gate and its copies are reported as one, with each copy named after
+# its gate.
 proc report_gated_trees {file} {
   lassign [slow_register_arrivals] means arrivals
-  set rows {}
+  set gates {}
   foreach gate [clock_gates] {
-    lassign [gate_lateness $gate $means $arrivals] clock count mean lateness
-    lappend rows [list [$gate getName] $clock $count [pin_clock_arrival [$gate findITerm CLK] slow] $mean $lateness]
+    regsub {_copy_[0-9]+$} [$gate getName] {} name
+    dict lappend gates $name $gate
+  }
+  set rows {}
+  dict for {name copies} $gates {
+    set clock [clock_port [[lindex $copies 0] findITerm CLK]]
+    set times {}
+    foreach gate $copies {
+      lassign [tree_below [[$gate findITerm GCLK] getNet]] sinks
+      foreach iterm $sinks {
+        set pin [get_full_name [iterm_pin $iterm]]
+        if {[dict exists $arrivals $pin]} {
+          lappend times [dict get $arrivals $pin]
+        }
+      }
+    }
+    if {![llength $times] || ![dict exists $means $clock]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [list $name $clock [llength $copies] [llength $times] $mean [expr {$mean - [dict get $means $clock]}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
   set channel [open $file w]
   dict for {clock mean} $means {
-    set own [lmap row $rows {expr {[lindex $row 1] eq $clock && [lindex $row 2] ? [lindex $row 5] : [continue]}}]
+    set own [lmap row $rows {expr {[lindex $row 1] eq $clock ? $row : [continue]}}]
     if {![llength $own]} continue
-    set over [llength [lmap value $own {expr {abs($value) > $::gate_balance_tolerance ? 1 : [continue]}}]]
-    puts $channel [format "%s register mean %.3f ns at the slow corner, %d gates, gated registers against the mean from %.3f to %.3f ns, %d gates beyond %.3f ns" \
-      $clock $mean [llength $own] [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $over $::gate_balance_tolerance]
+    set lateness [lmap row $own {lindex $row 5}]
+    puts $channel [format "%s register mean %.3f ns at the slow corner, %d gates on %d leaves, gated registers' means against it from %.3f to %.3f ns, registers from %.3f to %.3f ns" \
+      $clock $mean [llength $own] [tcl::mathop::+ {*}[lmap row $own {lindex $row 2}]] \
+      [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness] \
+      [tcl::mathfunc::min {*}[lmap row $own {lindex $row 6}]] [tcl::mathfunc::max {*}[lmap row $own {lindex $row 7}]]]
   }
-  puts $channel [format "%-56s %-10s %5s %9s %9s %9s" gate clock sinks "gate ns" "mean ns" "late ns"]
+  puts $channel [format "%-56s %-10s %6s %5s %9s %9s %9s %9s" gate clock copies sinks "mean ns" "late ns" "first ns" "last ns"]
   foreach row [lsort -real -decreasing -index 5 $rows] {
-    puts $channel [format "%-56s %-10s %5d %9.3f %9.3f %9.3f" {*}$row]
+    puts $channel [format "%-56s %-10s %6d %5d %9.3f %9.3f %9.3f %9.3f" {*}$row]
   }
   close $channel
 }
@@ -903,7 +1073,6 @@ proc move_late_gates {round} {
     repair_clock_nets -max_wire_length $::early_wire_length
     update_timing
     route_around_macros
-    repair_clock_slews balance_$round
   }
   return $moved
 }
@@ -948,6 +1117,107 @@ if {$gate_balance_rounds > 0} {
   delay_early_gates
 }
 
+# trunk taps
+# Below the trunk the tree builder balances no gated tree (run t20b), and
+# after the gate balance the taps still differ in their mean. Every tap
+# more than tap_tolerance ahead of the latest one
+# gets delay cells ahead of its buffer. The first cell drives the tap's
+# sg13g2_buf_16 and makes a larger step than the cells put ahead of it, so
+# the taps are measured again and delayed again, in up to tap_rounds rounds.
+set tap_tolerance 0.05
+set tap_rounds 3
+
+proc tap_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        lappend sinks [get_full_name [iterm_pin $iterm]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tap_means {} {
+  lassign [slow_register_arrivals] means arrivals
+  set result {}
+  foreach name $::trunk_taps {
+    set times {}
+    foreach pin [dict get $::tap_sinks $name] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    dict set result $name [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+  }
+  return $result
+}
+
+proc report_taps {label tap_means} {
+  dict for {name mean} $tap_means {
+    puts [format "clock trunk %s: %-28s %5d sinks, register mean %.3f ns at the slow corner" \
+      $label $name [llength [dict get $::tap_sinks $name]] $mean]
+  }
+}
+
+proc balance_taps {round} {
+  set before [tap_means]
+  report_taps "round $round" $before
+  set latest [tcl::mathfunc::max {*}[dict values $before]]
+  set early {}
+  foreach name $::trunk_taps {
+    set excess [expr {$latest - [dict get $before $name]}]
+    if {$excess <= $::tap_tolerance} continue
+    set input [[[[$::block findNet $name] getFirstOutput] getInst] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {[string match *_delay_* [[$driver getInst] getName]]} {
+      set input [[$driver getInst] findITerm A]
+    }
+    set location [microns [[$input getInst] getLocation]]
+    set first [insert_clock_delay {} [list $input] 1 $location $name]
+    lappend early [list $name $excess $first $location]
+  }
+  if {![llength $early]} {
+    return 0
+  }
+  update_timing
+  set after [tap_means]
+  set cells [llength $early]
+  foreach entry $early {
+    lassign $entry name excess first location
+    set step [expr {[dict get $after $name] - [dict get $before $name]}]
+    set count [expr {$step > 0 ? int(round(($excess - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count $location $name
+      incr cells $count
+    }
+  }
+  update_timing
+  puts "clock trunk round $round: [llength $early] taps delayed by $cells cells"
+  return $cells
+}
+
+if {[llength $trunk_taps]} {
+  set tap_sinks {}
+  foreach name $trunk_taps {
+    dict set tap_sinks $name [tap_sinks [$block findNet $name]]
+  }
+  for {set round 1} {$round <= $tap_rounds} {incr round} {
+    if {![balance_taps $round]} break
+  }
+  report_taps balanced [tap_means]
+}
+
 # branch delays
 # A pin that comes out later than its advance allows delays the rest of the
 # tree at the port instead. Every pin is then trimmed to its advance at the
@@ -978,17 +1248,23 @@ proc pin_advance {group iterm corner} {
   return [expr {[register_arrival [dict get $group clock] $corner] - [pin_clock_arrival $iterm $corner]}]
 }
 
-set shortfall 0.0
-foreach group $groups {
-  foreach iterm [dict get $group pins] {
-    set advance [pin_advance $group $iterm slow]
-    set wanted [dict get $group advance slow]
-    puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
-    set shortfall [expr {max($shortfall, $wanted - $advance)}]
-  }
+# The port's delay is measured again after it is added, and a level can
+# allow more than one round (early_trim_rounds).
+if {![info exists early_trim_rounds]} {
+  set early_trim_rounds 1
 }
-if {$shortfall > $early_clock_tolerance} {
+for {set round 1} {$round <= $early_trim_rounds} {incr round} {
+  set shortfall 0.0
+  foreach group $groups {
+    foreach iterm [dict get $group pins] {
+      set advance [pin_advance $group $iterm slow]
+      set wanted [dict get $group advance slow]
+      puts [format "%s/%s: %.3f ns early at the slow corner, %.3f ns wanted" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $advance $wanted]
+      set shortfall [expr {max($shortfall, $wanted - $advance)}]
+    }
+  }
+  if {$shortfall <= $early_clock_tolerance} break
   foreach clock [lsort -unique [lmap group $groups {dict get $group clock}]] {
     set port_net [[$block findBTerm $clock] getNet]
     set roots [lmap group $groups {$block findInst [dict get $group name]_root}]
@@ -1023,7 +1299,6 @@ remove_rebuffer_chains
 update_timing
 repair_design
 repair_timing -hold -hold_margin $hold_margin
-repair_clock_slews repair
 global_connect
 
 detailed_placement -max_displacement {2000 400}
@@ -1086,6 +1361,37 @@ puts $channel [format "utilization %.1f%%" [expr {100 * $utilization}]]
 close $channel
 report_design_area
 
+# the number of cells from its clock port to each sink of the tree
+proc sink_depths {} {
+  set depths {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$::block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [list [$bterm getNet] 0]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        dict set depths $iterm $depth
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $depths
+}
+
 # clock tree check
 # Every clock net must drive at most clock_fanout_limit loads, keep the
 # estimated slew at each load within cts_slew_limit at cts_slew_corner, and
@@ -1128,13 +1434,20 @@ proc check_clock_tree {file} {
   foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict size $pins]} continue
-    set mean [dict get $means slow]
-    set arrivals [lmap {pin corners} $pins {dict get $corners slow}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts $channel [format "%s register arrival at the slow corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, spread %.3f ns, %d registers" \
-      $name [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [dict size $pins]]
+    foreach corner {slow fast} {
+      set mean [dict get $means $corner]
+      set arrivals [lmap {pin corners} $pins {dict get $corners $corner}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      puts $channel [format "%s register arrival at the %s corner: mean %.3f ns, earliest %.3f ns, latest %.3f ns, spread %.3f ns, %d registers" \
+        $name $corner [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [dict size $pins]]
+    }
   }
+  set depths {}
+  dict for {iterm depth} [sink_depths] {
+    dict incr depths $depth
+  }
+  puts $channel "cells from a clock port to a sink, with the number of sinks: [lsort -integer -stride 2 -index 0 $depths]"
   puts $channel "nets over a limit [llength $misses]"
   foreach miss $misses {
     puts $channel [format "  %-64s %s" {*}$miss]

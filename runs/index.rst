@@ -64,6 +64,11 @@ p18       ray_engine  20c0a29       routed, flow  -0.930    -32.29     -0.16 0  
 p18       ray_engine  20c0a29       routed, STA   -0.930    -30.56     -0.16 0        0     47,910            n/a
 p18e1     ray_engine  20c0a29       ECO, flow     -1.606    -65.47     met   n/a      0     48,485            n/a
 p18e3     ray_engine  20c0a29       ECO, flow     -0.206    -1.21      met   0        0     48,479            n/a
+p19a      ray_engine  20c0a29       clock tree    -0.368    -1.19      met   n/a      n/a   n/a               n/a
+p19e      ray_engine  20c0a29       clock tree    -0.304    -0.87      met   n/a      n/a   45,816            67.0%
+p19e      ray_engine  20c0a29       global route  -0.455    -1.38      met   0        n/a   n/a               n/a
+p19e      ray_engine  20c0a29       routed, RCX   -1.071    -45.95     -0.06 0        0     46,747            n/a
+p19e      ray_engine  20c0a29       routed, STA   -1.072    -44.25     -0.14 0        0     46,747            n/a
 t1        renderer    be3ec5b+      placement     -3.873    -330.8     n/a   n/a      n/a   54,571            69.0%
 t2        renderer    58530a7+      placement     -4.482    -3,156.5   n/a   n/a      n/a   57,298            77.5%
 t3        renderer    3a9af0d       placement     -4.842    -3,099.9   n/a   n/a      n/a   57,299            77.5%
@@ -113,6 +118,10 @@ e1        ray_engine  20c0a29       global route  -1.070    -49.32     -0.12 n/a
 e1        renderer    20c0a29       global route  -0.781    -20.00     -0.02 n/a      n/a   n/a               n/a
 f1        flat        20c0a29       routed, STA   -1.173    -187.7     -0.37 n/a      n/a   264,900           n/a
 f1        flat        20c0a29       prototype     -1.173    -187.7     -0.16 n/a      n/a   264,900           n/a
+t20b      renderer    20c0a29       clock tree    -0.039    -0.10      -0.56 n/a      n/a   71,396            40.4%
+t20c      renderer    20c0a29       clock tree    -0.461    -1.59      -0.56 n/a      n/a   71,485            40.4%
+t20d      renderer    20c0a29       clock tree    -0.257    -1.56      met   n/a      n/a   71,225            40.3%
+t20d      renderer    20c0a29       global route  met       0          -0.11 8        n/a   n/a               n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -176,9 +185,15 @@ Records
   traced to the partitions' registers being clocked ahead of the top's.
 - ``p18e-t19e-eco-on-path.rst``: the ECO stage on the way to the final
   stage, on release 1.0's routed partition (p18e1 to p18e3).
+- ``p19-partition-clock-plan.rst``: the partition's clock tree built to a
+  plan of equal depth, with its clock gates copied to the leaf clusters,
+  on p18's placement.
 - ``t18-top-clock-tree.rst``: the top's clock tree without the partition's
   gated-tree rebuild and slew rounds, and the top's hold margin as the
   cause of t16's hold cells.
+- ``t20-top-clock-plan.rst``: the top's ``clk_core`` on a trunk with eight
+  taps of equal delay, and the partition pins' shortfall of t19 traced to
+  the port delay cells.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -239,6 +254,14 @@ advance; timed with it, its database read -0.986 ns (TNS -16.5). Runs p15a
 to p15d time them with it from global placement on. The clock tree rows of
 p15b and p15c come from the stage's reports, since the stage stopped at its
 clock check on two gated nets over the slew limit and wrote no database.
+
+Runs p19a to p19e ran the clock tree stage of their commits on p18's
+placed database, so their commit is that of the placement. p19a stopped
+at its clock check, and its row gives the stage's figures from its log.
+p19e's ``routed, RCX`` row is the route stage's database timed with the final
+stage's extraction from a scratch script, as the final stage was not run,
+and its ``routed, STA`` row gives the sign-off command's slack check alone
+on that database.
 
 Runs t18d to t18f ran the clock tree stage of the top's settings on
 t16's placed database with the stage of 20c0a29 and the constraint changes

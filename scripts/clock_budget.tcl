@@ -97,22 +97,20 @@ proc rising_arrival {pin} {
   return $found
 }
 
-# a partition's insertion delay, the rising max_clock_tree_path of its pin
-proc partition_insertion {lib pin_name} {
-  set channel [open [need $lib]]
-  set text [read $channel]
+# a partition's insertion delay, the mean register arrival that its
+# abstract writes beside each view, which the top's clock tree stage
+# balances to
+proc partition_insertion {block corner clock} {
+  set path [need build/$block/views/${block}_$corner.arrival]
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {![regexp -indices "pin\\(\"?$pin_name\"?\\)" $text found]} {
-    error "clock budget: $lib has no pin $pin_name"
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [number [lindex $line 1] "mean arrival of $clock in $path"]
+    }
   }
-  set text [string range $text [lindex $found 1] end]
-  if {[regexp -indices {\spin\(} $text next]} {
-    set text [string range $text 0 [lindex $next 0]]
-  }
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([^"]*)"\)} $text -> delay]} {
-    error "clock budget: $lib gives no rising max_clock_tree_path for $pin_name"
-  }
-  return [number $delay "max_clock_tree_path of $pin_name in $lib"]
+  error "clock budget: $path gives no mean arrival for $clock"
 }
 
 proc mean {values} {
@@ -134,7 +132,7 @@ foreach {master_name pin_name advance} $early_clock_pins {
     error "clock budget: no instance of $master_name for an early clock pin"
   }
   if {$advance eq "views"} {
-    set target [partition_insertion [block_lib $master_name $corner] $pin_name]
+    set target [partition_insertion $master_name $corner $pin_name]
   } elseif {$corner eq "slow"} {
     set target [number $advance "early clock advance of $master_name"]
   } else {

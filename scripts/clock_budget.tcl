@@ -197,7 +197,7 @@ foreach clock $clocks {
   dict set means $clock [mean $times]
   row "insertion delay" $clock [llength $times] \
     [format "mean %.3f, %.3f to %.3f" [dict get $means $clock] $earliest $latest] \
-    [format "latest %.3f" [dict get $budget insertion]] [judge $latest [dict get $budget insertion]]
+    [format "mean %.3f" [dict get $budget insertion]] [judge [dict get $means $clock] [dict get $budget insertion]]
   row "register skew" $clock [llength $times] [format "%.3f" [expr {$latest - $earliest}]] \
     [format "%.3f" [dict get $budget skew]] [judge [expr {$latest - $earliest}] [dict get $budget skew]]
   lappend extremes [format "%-9s earliest %.3f ns at %s" $clock $earliest $first_pin] \

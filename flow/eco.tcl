@@ -77,6 +77,17 @@ if {[info exists ::env(EXTRACT)]} {
     cap [count_violators -max_capacitance] \
     fanout [count_violators -max_fanout] \
     clock_pins [llength $clock_rows]]
+  # load pins over their slew limit, for the electrical pass
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set channel [open $out/reports/${stage}_slew_pins.$corner w]
+  foreach line [split [utl::redirectStringEnd] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      puts $channel $pin_name
+    }
+  }
+  close $channel
+
   set channel [open $out/reports/${stage}_figures.$corner w]
   foreach {name value} $figures {
     puts $channel [list $corner $name $value]
@@ -273,6 +284,34 @@ if {[info exists ::env(PASS)]} {
 
   # timing repair
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # The macro input pins still over their slew limit on the routes of the
+  # pass before get a buffer beside them, whose own input takes the cells'
+  # wider limit. In run p18e3 repair_design left bank 0's A_ADDR[1] at
+  # 0.61 ns against 0.60 ns, since its estimate of the rebuilt net read well
+  # under the extraction.
+  set pin_buffers 0
+  if {$electrical} {
+    set slew_pins {}
+    foreach corner $corner_names {
+      set channel [open $out/reports/${source}_slew_pins.$corner]
+      foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} {
+          dict set slew_pins [string trim $line] 1
+        }
+      }
+      close $channel
+    }
+    foreach pin_name [dict keys $slew_pins] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+      if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      insert_buffer -buffer_cell $eco_pin_buffer -load_pins $pin -location [pin_location $pin] \
+        -buffer_name ${stage}_slew -net_name ${stage}_slew_net
+      incr pin_buffers
+    }
+  }
+  puts "slew pin buffers $pin_buffers"
   if {!$electrical} {
     # buffers are not removed, so that fewer nets lose their routes
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
@@ -355,6 +394,7 @@ if {[info exists ::env(PASS)]} {
   set edits [open $out/reports/${stage}_edits.rpt w]
   puts $edits "clock slew buffers $clock_buffers"
   puts $edits "buffer chains [llength $chains], buffers $chain_buffers"
+  puts $edits "slew pin buffers $pin_buffers"
   puts $edits "hold delay cells $hold_cells"
   puts $edits "instances added $added, resized $resized, removed $removed"
   puts $edits "nets routed again [llength $changed]"

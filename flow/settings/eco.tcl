@@ -39,6 +39,9 @@ set hold_setup_reserve 1.0
 set eco_slew_margin 30
 set eco_cap_margin 30
 
+# an input pin left over its slew limit gets this buffer beside it
+set eco_pin_buffer sg13g2_buf_4
+
 # routing
 # The edited nets are routed against the wires of all the others with the
 # route stage's congestion passes. Without passes, in run p18e2, 997 gcells

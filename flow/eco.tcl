@@ -305,7 +305,7 @@ if {[info exists ::env(PASS)]} {
     foreach pin_name [dict keys $slew_pins] {
       set pin [get_pins -quiet $pin_name]
       if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
-      if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       insert_buffer -buffer_cell $eco_pin_buffer -load_pins $pin -location [pin_location $pin] \
         -buffer_name ${stage}_slew -net_name ${stage}_slew_net
       incr pin_buffers

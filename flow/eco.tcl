@@ -116,6 +116,10 @@ if {[info exists ::env(PASS)]} {
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
 
+  proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+
   proc pin_location {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -291,6 +295,7 @@ if {[info exists ::env(PASS)]} {
   # 0.61 ns against 0.60 ns, since its estimate of the rebuilt net read well
   # under the extraction.
   set pin_buffers 0
+  set driver_buffers 0
   if {$electrical} {
     set slew_pins {}
     foreach corner $corner_names {
@@ -302,16 +307,37 @@ if {[info exists ::env(PASS)]} {
       }
       close $channel
     }
+    set weak_nets {}
     foreach pin_name [dict keys $slew_pins] {
       set pin [get_pins -quiet $pin_name]
-      if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
-      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-      insert_buffer -buffer_cell $eco_pin_buffer -load_pins $pin -location [pin_location $pin] \
-        -buffer_name ${stage}_slew -net_name ${stage}_slew_net
-      incr pin_buffers
+      if {$pin eq "" || [get_property $pin is_clock]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_property $pin direction] eq "input" && [[[$iterm getInst] getMaster] isBlock]} {
+        insert_buffer -buffer_cell $eco_pin_buffer -load_pins $pin -location [pin_location $pin] \
+          -buffer_name ${stage}_slew -net_name ${stage}_slew_net
+        incr pin_buffers
+      } elseif {[$iterm getNet] ne "NULL"} {
+        dict set weak_nets [[$iterm getNet] getName] 1
+      }
+    }
+
+    # Any other net over a limit is taken to be a long route from a weak
+    # driver, as in run p20, where repair_design saw only the placement
+    # estimate of such nets. A strong buffer beside the driver takes over
+    # all of its loads.
+    foreach name [dict keys $weak_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
+      if {![llength $loads]} continue
+      insert_buffer -buffer_cell $eco_driver_buffer -load_pins $loads -location [pin_location [sta_pin $driver]] \
+        -buffer_name ${stage}_drive -net_name ${stage}_drive_net
+      incr driver_buffers
     }
   }
-  puts "slew pin buffers $pin_buffers"
+  puts "slew pin buffers $pin_buffers, driver buffers $driver_buffers"
   if {!$electrical} {
     # buffers are not removed, so that fewer nets lose their routes
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
@@ -394,7 +420,7 @@ if {[info exists ::env(PASS)]} {
   set edits [open $out/reports/${stage}_edits.rpt w]
   puts $edits "clock slew buffers $clock_buffers"
   puts $edits "buffer chains [llength $chains], buffers $chain_buffers"
-  puts $edits "slew pin buffers $pin_buffers"
+  puts $edits "slew pin buffers $pin_buffers, driver buffers $driver_buffers"
   puts $edits "hold delay cells $hold_cells"
   puts $edits "instances added $added, resized $resized, removed $removed"
   puts $edits "nets routed again [llength $changed]"
@@ -570,6 +596,39 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {$verdict ne "accept"} break
   set best $stage
   set best_figures $figures
+}
+
+# electrical pass on the kept database
+# Slew and load misses that the passes left on their routes get one
+# electrical pass of their own, kept on the same rule.
+proc electrical_misses {figures} {
+  set count 0
+  foreach corner $::corner_names {
+    foreach name {slew cap} {
+      incr count [dict get $figures $corner $name]
+    }
+  }
+  return $count
+}
+if {[electrical_misses $best_figures] && ![string match *e $best]} {
+  set stage ${best}e
+  set channel [session [list LEVEL=$level THREADS=$threads PASS=electrical SOURCE=$best ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
+  close $channel
+  set channel [open $out/reports/${stage}_edits.rpt]
+  set edits [read $channel]
+  close $channel
+  if {[string match "*no edits*" $edits]} {
+    lappend verdicts "$stage made no edits"
+  } else {
+    set figures [extract_stage $stage]
+    lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] verdict reasons
+    add_rows $stage $figures $verdict
+    lappend verdicts "$stage: $verdict[expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]"
+    if {$verdict eq "accept"} {
+      set best $stage
+      set best_figures $figures
+    }
+  }
 }
 
 file copy -force $out/$best.odb $out/eco.odb

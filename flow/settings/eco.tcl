@@ -41,6 +41,8 @@ set eco_cap_margin 30
 
 # an input pin left over its slew limit gets this buffer beside it
 set eco_pin_buffer sg13g2_buf_4
+# a net left over a limit gets this buffer beside its driver
+set eco_driver_buffer sg13g2_buf_8
 
 # routing
 # The edited nets are routed against the wires of all the others with the

@@ -1154,20 +1154,38 @@ repair works to slew and capacitance limits 30% below the constraints.
 A pass is then extracted like the routed database and compared with the
 best so far, figure by figure at every corner:
 
-========================================= ================ =====================
+========================================= ================ ===============================
 Figure                                    Corners          A loss
-========================================= ================ =====================
-setup WNS and TNS, hold WNS               slow, typ, fast  more than 5 ps lower
+========================================= ================ ===============================
+setup WNS and TNS, hold WNS               slow, typ, fast  more than 5 ps lower, to below
+                                                           1.0 ns
 pins over a slew, load or fanout limit    slow, typ, fast  any rise
 clock pins over 150 ps of slew            typ              any rise
-========================================= ================ =====================
+========================================= ================ ===============================
 
 Slacks are compared as timed, positive where a corner meets, so a loss at a
-corner that still meets is seen. A pass is kept when it loses nothing and
-improves a figure that fails. The stage stops at the first pass that is
-not kept, at a pass that changes no net, when every figure is met, or after
-two passes. The figures of every database and the verdict on each pass
-are written to ``reports/eco_passes.rpt``.
+corner that still meets is seen once it leaves less than 1.0 ns. Above
+that guard a loss is left to the pass table, because run p18e3's only pass
+was refused for 7 ps lost at the fast corner with 1.8 ns to spare. A pass
+is kept when it loses nothing and improves a figure that fails. The stage
+stops at the first pass that is not kept, at a pass that changes no net,
+when every figure is met, or after two passes. The figures of every
+database and the verdict on each pass are written to
+``reports/eco_passes.rpt``.
+
+A pass whose only losses are new slew, load or clock pin misses gets an
+electrical pass on its own extraction before it is judged again, and so
+does the kept database when slew or load misses remain. An electrical pass
+runs ``repair_design`` alone, puts an sg13g2_buf_4 beside each macro input
+pin that the extraction still finds over its limit, and an sg13g2_buf_8
+beside the driver of every other net over a limit, since ``repair_design``
+sees only the placement estimate of the nets that it edits. On p18e3's
+pass the pin buffer took bank 0's ``A_ADDR[1]`` from 0.61 ns of slew
+against 0.60 ns to within its limit, and the pass came to -0.143 ns of
+setup with hold met and no slew miss at the typical and fast corners. On
+run p20's kept pass the driver buffers cleared every slew miss but left
+setup at -0.613 ns on a gate copy's enable, which the rule refuses (runs
+p18e4 and p20).
 
 Routing
 ^^^^^^^

@@ -122,6 +122,12 @@ t20b      renderer    20c0a29       clock tree    -0.039    -0.10      -0.56 n/a
 t20c      renderer    20c0a29       clock tree    -0.461    -1.59      -0.56 n/a      n/a   71,485            40.4%
 t20d      renderer    20c0a29       clock tree    -0.257    -1.56      met   n/a      n/a   71,225            40.3%
 t20d      renderer    20c0a29       global route  met       0          -0.11 8        n/a   n/a               n/a
+p18e4     ray_engine  20c0a29       ECO, by hand  -0.143    -0.88      met   n/a      0     48,500            n/a
+p20       ray_engine  20c0a29       placement     -0.782    -2.80      n/a   n/a      n/a   41,917            58.9%
+p20       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a      n/a   n/a               76%
+p20       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
+p20       ray_engine  20c0a29       ECO, flow     met       0          met   n/a      0     47,230            n/a
+p20       ray_engine  20c0a29       routed, STA   met       0          met   0        0     47,230            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -185,6 +191,8 @@ Records
   traced to the partitions' registers being clocked ahead of the top's.
 - ``p18e-t19e-eco-on-path.rst``: the ECO stage on the way to the final
   stage, on release 1.0's routed partition (p18e1 to p18e3).
+- ``p20-partition-clock-tree-eco.rst``: the partition with the fitted wire
+  models, the equal-depth tree and the ECO stage together, to sign-off.
 - ``p19-partition-clock-plan.rst``: the partition's clock tree built to a
   plan of equal depth, with its clock gates copied to the leaf clusters,
   on p18's placement.

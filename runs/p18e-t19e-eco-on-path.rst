@@ -179,3 +179,36 @@ was not written from the new final database, and the sign-off command was
 run for its timing group alone. The antenna rounds now in
 ``flow/antenna.tcl`` are used by the ECO stage only. The route stage keeps
 its own copy, so that the release's route stamps stay valid.
+
+Run p18e4: an electrical pass on p18e3's pass
+---------------------------------------------
+
+After f925cdf a pass refused only for new slew, load or clock pin misses
+gets an electrical pass, and a slack loss above 1.0 ns no longer refuses a
+pass. p18e3's pass database and its extraction were copied to a scratch
+build folder, and the electrical pass was run by hand in one session
+(``PASS=1 SOURCE=eco_pass1 ELECTRICAL=1 STAGE=eco_pass1e``, 4 threads),
+then extracted at each corner as the stage does. At f925cdf it ran
+``repair_design`` alone (36 nets, 109 routed again), and at 4ec5e23 it also
+put an sg13g2_buf_4 beside bank 0's ``A_ADDR[1]`` (110 nets routed again,
+no router violation, 3 diodes):
+
+::
+
+   database                 corner  setup    hold    slew  fanout
+   eco_pass1 (p18e3)        slow    -0.206   0.198   11    1
+                            typ      1.159   0.106    3    1
+                            fast     1.802   0.029    1    1
+   eco_pass1e, f925cdf      slow    -0.142   0.200    2    0
+                            typ      1.158   0.105    1    0
+                            fast     1.801   0.013    1    0
+   eco_pass1e, 4ec5e23      slow    -0.143   0.200    1    0
+                            typ      1.158   0.105    0    0
+                            fast     1.801   0.014    0    0
+
+Against the routed database (fast slew 0) the first electrical pass would
+still have been refused for bank 0's ``A_ADDR[1]`` (0.39 ns against 0.38 ns
+at the fast corner), and the second would be kept. The slow corner's last
+miss is ``wire30322/A`` (1.13 ns against 1.0 ns), an input of a wire
+buffer, which a buffer beside the pin cannot mend. Neither database was
+taken through the final stage or the sign-off command.

@@ -44,6 +44,34 @@ each revision reviewed against the requirements and the specification
 die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
 1,281.42 um.
 
+## Main after release 1.0
+
+Main has moved on from release 1.0, and no whole `make signoff` has been
+run on it yet. Its changes, each with the run that judged it:
+
+- Wire models fitted to release 1.0's extraction at each level, so that
+  placement, clock tree and global-route estimates track the extracted
+  design (run e1, runs/e1-estimate-against-extraction.rst).
+- The partition's clock tree built by the clock tree stage to a plan of
+  equal depth, with each clock gate copied to its leaf clusters (Partition
+  tree in doc/implementation.rst, run p19).
+- The top's clock distribution as a trunk to eight taps of equal delay,
+  with the partition pins advanced by the partitions' mean register
+  arrival, which the abstract now writes beside each view (Top trunk in
+  doc/implementation.rst, runs t20 and f1).
+- The ECO stage on the path at both levels, with a stop rule over all
+  three corners and electrical passes (runs p18e1 to p18e4).
+- The clock budget check (scripts/clock_budget.tcl) and the layout
+  pictures (`make pictures`).
+
+Run p20 took the partition through all of these from synthesis to its
+views and the sign-off command (runs/p20-partition-clock-tree-eco.rst).
+Setup, hold, the port register skew and electrical passed at sign-off,
+so their pending rows were removed. The clock budget check failed on the
+register mean (2.048 ns against 2.0 ns), the spread (0.454 ns against
+0.35 ns) and the advance of banks 2 and 3 (0.783 ns against 1.0 ns). The
+top has not been routed on main.
+
 ## Targets and results
 
 Figures from runs p18 and t19 at 20c0a29 unless another run is named
@@ -71,7 +99,7 @@ Figures from runs p18 and t19 at 20c0a29 unless another run is named
 | Placed instances in all | estimate about 79,000, corrected plan 253,600 | 264,900 (+4.5%) | scripts/check_requirements.py, t19 with p18 |
 | Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p18 and t19 |
 | Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p18 and t19 |
-| Mutants caught | 26 of 30 | partition 25 (bench of 20c0a29, p18) and 26 (bench of e604dce, runs/mutants.rst); top 26 | sign-off mutants check |
+| Mutants caught | 26 of 30 | partition 25 (bench of 20c0a29); top 26 | sign-off mutants check, p18 and t19 |
 | Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.187% partition, 0.108% top | sign-off ir check, p18 and t19 |
 
 ## Closed and open

@@ -111,6 +111,15 @@ clock differently (the abstract's clock pin is driven ideally), and the
 difference was not traced. The top balances its partition pins to the
 abstract's figure.
 
+Pictures
+--------
+
+``runs/ray_engine_clock_tree_p20.png`` and ``runs/ray_engine_worst_path_p20.png``
+were drawn from p20's final database by ``scripts/picture_data.tcl`` and
+``scripts/layout_picture.py`` (the ``clock`` and ``path`` drawings of ``make
+pictures``), beside the release's p18 pictures. Every register lies ten
+cells below the clock port, against up to 29 in p18's picture.
+
 Not run or not checked
 ----------------------
 

@@ -117,8 +117,8 @@ Pictures
 ``runs/ray_engine_clock_tree_p20.png`` and ``runs/ray_engine_worst_path_p20.png``
 were drawn from p20's final database by ``scripts/picture_data.tcl`` and
 ``scripts/layout_picture.py`` (the ``clock`` and ``path`` drawings of ``make
-pictures``), beside the release's p18 pictures. Every register lies ten
-cells below the clock port, against up to 29 in p18's picture.
+pictures``), beside the release's p18 pictures. Every register's flyline is
+drawn at depth 10, against depths up to 29 in p18's picture.
 
 Not run or not checked
 ----------------------

@@ -128,6 +128,9 @@ p20       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a
 p20       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
 p20       ray_engine  20c0a29       ECO, flow     met       0          met   n/a      0     47,230            n/a
 p20       ray_engine  20c0a29       routed, STA   met       0          met   0        0     47,230            n/a
+t21       renderer    20c0a29       placement     -0.309    -6.30      n/a   n/a      n/a   65,091            35.8%
+t21       renderer    20c0a29       clock tree    -0.154    -0.44      met   n/a      n/a   n/a               n/a
+t21       renderer    20c0a29       global route  met       0          -0.06 38       n/a   n/a               n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -193,6 +196,8 @@ Records
   stage, on release 1.0's routed partition (p18e1 to p18e3).
 - ``p20-partition-clock-tree-eco.rst``: the partition with the fitted wire
   models, the equal-depth tree and the ECO stage together, to sign-off.
+- ``t21-top-trunk-on-p20.rst``: the top's clock trunk on p20's views,
+  to global route.
 - ``p19-partition-clock-plan.rst``: the partition's clock tree built to a
   plan of equal depth, with its clock gates copied to the leaf clusters,
   on p18's placement.

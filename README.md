@@ -69,8 +69,15 @@ views and the sign-off command (runs/p20-partition-clock-tree-eco.rst).
 Setup, hold, the port register skew and electrical passed at sign-off,
 so their pending rows were removed. The clock budget check failed on the
 register mean (2.048 ns against 2.0 ns), the spread (0.454 ns against
-0.35 ns) and the advance of banks 2 and 3 (0.783 ns against 1.0 ns). The
-top has not been routed on main.
+0.35 ns) and the advance of banks 2 and 3 (0.783 ns against 1.0 ns).
+
+Run t21 took the top on p20's views to its global route
+(runs/t21-top-trunk-on-p20.rst). At the clock tree stage setup was
+-0.154 ns with hold met and 1,449 hold cells (t19: -0.765 ns and 2,756),
+and the partition pins came within 0.06 ns of their advance at the slow
+corner. The registers still spread over 1.153 ns against the plan's
+0.3 ns. After global-route repair setup met and hold missed by 0.064 ns at
+the fast corner. The top has not been routed in detail on main.
 
 ## Targets and results
 

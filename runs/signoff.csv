@@ -1,0 +1,19 @@
+name,figure,value
+ray_engine,bench_bisection_cycles,6
+ray_engine,bench_hit_extra_cycles,51
+ray_engine,bench_refine_wait_cycles,84
+ray_engine,bench_samples_per_cycle,3.567
+ray_engine,bench_streaming_samples_per_cycle,0.622
+ray_engine,cell_area_um2,829498
+ray_engine,core_area_um2,1.85082e+06
+ray_engine,die_area_um2,1.88625e+06
+ray_engine,excepted_endpoints,6
+ray_engine,exceptions,6
+ray_engine,hold_slack_ns,0.042069
+ray_engine,max_delays_ns,8.547
+ray_engine,period_ns,8.547
+ray_engine,power_mw,65.2626
+ray_engine,setup_slack_ns,0.029094
+ray_engine,synth_cells,44431
+ray_engine,timed_endpoints,41313
+ray_engine,wire_length_um,3.2801e+06

@@ -120,9 +120,18 @@ were drawn from p20's final database by ``scripts/picture_data.tcl`` and
 pictures``), beside the release's p18 pictures. Every register's flyline is
 drawn at depth 10, against depths up to 29 in p18's picture.
 
+The first sign-off run at 4ec5e23 ended SIGNOFF FAIL with 27 checks
+passed, failing only on the two stale rows, with the record open. DRC with
+the kit's extra rules and the mutation check passed in it. A second run at
+f85ed83 with ``--record`` wrote ``runs/signoff.csv`` (29 passed, the
+record failing only on its stale row). With that row removed, a third run
+at f2dd734 (``signoff run signoff/ray_engine.toml -j 8``) ended SIGNOFF
+PASS with 30 checks passed, setup +0.029 ns and hold +0.042 ns. Its check
+lines are in ``runs/p20-signoff-ray_engine.txt``.
+
 Not run or not checked
 ----------------------
 
-The run is not a whole ``make signoff``. The mutation check, DRC and the
-record were still running when this record was written, and the top was
-not taken past its clock tree stage on p20's views (run t21).
+The run is not one ``make signoff`` from a clean checkout. Its stages ran
+at three commits, as above, and a release run must repeat it. The top
+was not taken past its global route on p20's views (run t21).

@@ -66,8 +66,13 @@ run on it yet. Its changes, each with the run that judged it:
 
 Run p20 took the partition through all of these from synthesis to its
 views and the sign-off command (runs/p20-partition-clock-tree-eco.rst).
-Setup, hold, the port register skew and electrical passed at sign-off,
-so their pending rows were removed. The clock budget check failed on the
+Setup (+0.029 ns), hold (+0.042 ns), the port register skew and
+electrical passed at sign-off, so their pending rows were removed. The
+partition's figures were recorded with `--record` (runs/signoff.csv), and
+the sign-off command then ended SIGNOFF PASS on p20's databases at
+f2dd734 with 30 checks passed (runs/p20-signoff-ray_engine.txt). p20 is
+not one `make signoff` from a clean checkout, and the next release run
+must repeat it. The clock budget check failed on the
 register mean (2.048 ns against 2.0 ns), the spread (0.454 ns against
 0.35 ns) and the advance of banks 2 and 3 (0.783 ns against 1.0 ns).
 

@@ -184,7 +184,7 @@ drc-extra-renderer:
 	mkdir -p build
 	sed -e '/^# The kit.s extra rules are left out/,/^extra_rules = false$$/d' -e '1a name = "renderer"' signoff/renderer.toml >build/renderer_extra_drc.toml
 	-signoff run build/renderer_extra_drc.toml --only drc --out build/signoff/renderer_extra_drc -j $(THREADS)
-	$${PYTHON_EXE:-python3} scripts/drc_partition_clip.py build/signoff/renderer_extra_drc/drc build/renderer/final.gds ray_engine build/renderer_extra_drc_clips
+	$${PYTHON_EXE:-python3} scripts/drc_partition_clip.py build/signoff/renderer_extra_drc/drc build/renderer/final.gds ray_engine build/renderer_extra_drc_clips RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # every level to GDS, the sign-off command at each level and the own checks
 .PHONY: signoff

@@ -2,12 +2,18 @@
 """Re-checks the extra-rule DRC markers that the sign-off command reports
 inside a partition on the top's flattened GDS.
 
-Each marker inside a partition instance is checked again on a clip of the
-flow's own top GDS, with the kit's deck, and passes only if the same rule
-leaves no marker there. A marker outside every partition fails at once.
+A marker outside every partition fails at once. A marker inside one of the
+kit's macros (KIT_MACRO names, which both levels' sign-off configurations
+list as the kit's black boxes) is counted apart, by rule and macro, and
+fails too: the rule stands broken in the kit's own layout, and only the
+configuration's reading of that macro can excuse it. Every other marker
+inside a partition instance is checked again on a clip of the flow's own
+top GDS with the kit's deck, and passes only if that deck checks the rule
+and leaves no marker of it there.
 
-usage: drc_partition_clip.py DRC_FOLDER TOP_GDS PARTITION_CELL WORK_FOLDER
+usage: drc_partition_clip.py DRC_FOLDER TOP_GDS PARTITION_CELL WORK_FOLDER [KIT_MACRO ...]
 """
+import collections
 import glob
 import os
 import subprocess
@@ -20,9 +26,17 @@ MARGIN = 30.0
 DECK = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc")
 
 
-def marker_boxes(report_file):
+def load(report_file):
     report = rdb.ReportDatabase("")
     report.load(report_file)
+    return report
+
+
+def rule_names(report):
+    return {category.name().strip("'") for category in report.each_category()}
+
+
+def marker_boxes(report):
     for item in report.each_item():
         rule = report.category_by_id(item.category_id()).name().strip("'")
         for value in item.each_value():
@@ -39,12 +53,27 @@ def marker_boxes(report_file):
             yield rule, box
 
 
-def main(drc_folder, top_gds, partition_cell, work):
+def placements(layout, top, cell_name):
+    """Outlines, in the top's micrometres, of every placement of a cell at any depth."""
+    cell = layout.cell(cell_name)
+    if cell is None:
+        return []
+    found = []
+    iterator = top.begin_instances_rec()
+    iterator.targets = [cell.cell_index()]
+    while not iterator.at_end():
+        found.append((iterator.dtrans() * iterator.inst_dtrans()) * cell.dbbox())
+        iterator.next()
+    return found
+
+
+def main(drc_folder, top_gds, partition_cell, work, *kit_macros):
+    drc_folder, top_gds, work = (os.path.abspath(path) for path in (drc_folder, top_gds, work))
     reports = sorted(glob.glob(os.path.join(drc_folder, "*.lyrdb")))
     if not reports:
         print(f"FAIL no marker database in {drc_folder}")
         return 1
-    markers = [marker for report in reports for marker in marker_boxes(report)]
+    markers = [marker for report in reports for marker in marker_boxes(load(report))]
 
     layout = db.Layout()
     layout.read(top_gds)
@@ -53,53 +82,70 @@ def main(drc_folder, top_gds, partition_cell, work):
         print(f"FAIL {top_gds} has {len(top)} top cells")
         return 1
     top = top[0]
-    partition = layout.cell(partition_cell)
-    if partition is None:
-        print(f"FAIL {top_gds} holds no cell {partition_cell}")
-        return 1
-    partitions = [instance.dbbox() for instance in top.each_inst() if instance.cell_index == partition.cell_index()]
+    partitions = placements(layout, top, partition_cell)
     if not partitions:
         print(f"FAIL {top_gds} places no {partition_cell}")
         return 1
+    macros = {name: placements(layout, top, name) for name in kit_macros}
+    for name, outlines in macros.items():
+        if not outlines:
+            print(f"FAIL {top_gds} places no {name}")
+            return 1
 
     os.makedirs(work, exist_ok=True)
     failed = 0
-    for index, (rule, box) in enumerate(markers):
-        where = f"{rule} at ({box.center().x:.3f}, {box.center().y:.3f})"
-        if not any(outline.contains(box.p1) and outline.contains(box.p2) for outline in partitions):
+    in_macro = collections.Counter()
+    for rule, box in markers:
+        dbox = box
+        where = f"{rule} at ({dbox.center().x:.3f}, {dbox.center().y:.3f})"
+        if not any(outline.contains(dbox.p1) and outline.contains(dbox.p2) for outline in partitions):
             print(f"FAIL {where}: outside every {partition_cell}")
             failed += 1
             continue
+        macro = next((name for name, outlines in macros.items()
+                      if any(outline.contains(dbox.p1) and outline.contains(dbox.p2) for outline in outlines)), None)
+        if macro is not None:
+            in_macro[rule, macro] += 1
+            failed += 1
+            continue
 
-        window = box.enlarged(MARGIN, MARGIN)
+        window = dbox.enlarged(MARGIN, MARGIN)
         clip = db.Layout()
         clip.dbu = layout.dbu
         clip.create_cell(top.name).copy_tree(layout.cell(layout.clip(top.cell_index(), window)))
+        index = len(glob.glob(os.path.join(work, "clip_*.gds")))
         clip_gds = os.path.join(work, f"clip_{index}.gds")
         clip_report = os.path.join(work, f"clip_{index}.lyrdb")
         clip.write(clip_gds)
         run = subprocess.run(
             ["klayout", "-b", "-r", DECK, "-rd", f"input={clip_gds}", "-rd", f"report={clip_report}",
              "-rd", "run_mode=flat", "-rd", "threads=1", "-rd", f"log={clip_report}.log", "-rd", f"topcell={top.name}"],
-            capture_output=True, text=True)
+            capture_output=True, text=True, cwd=work)
         if run.returncode != 0 or not os.path.exists(clip_report):
             print(f"FAIL {where}: the deck did not run on the clip (exit {run.returncode})")
             failed += 1
             continue
-
-        again = [found for found_rule, found in marker_boxes(clip_report) if found_rule == rule and found.overlaps(box)]
+        clip_rdb = load(clip_report)
+        if rule not in rule_names(clip_rdb):
+            print(f"FAIL {where}: the kit's deck does not check {rule}")
+            failed += 1
+            continue
+        again = [found for found_rule, found in marker_boxes(clip_rdb)
+                 if found_rule == rule and found.overlaps(dbox)]
         if again:
             print(f"FAIL {where}: the flow's GDS breaks the rule there too")
             failed += 1
         else:
             print(f"PASS {where}: no {rule} marker on the flow's GDS within {MARGIN:g} um")
 
+    for (rule, macro), count in sorted(in_macro.items()):
+        print(f"FAIL {count} {rule} markers inside the kit's {macro}, within a {partition_cell}")
     print(f"{len(markers)} markers, {failed} failed")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 5:
         print(__doc__)
         sys.exit(2)
     sys.exit(main(*sys.argv[1:]))

@@ -45,7 +45,16 @@ foreach block $blocks {
 }
 read_checkpoint final [list $corner]
 set ::clock_tree_built 1
+# The tree is measured from its clock port, as the abstract measures the
+# mean arrival that it writes beside each view: the SDC's port drive model
+# (an sg13g2_buf_4 on every input) is left out, since the level above drives
+# the port from its own tree (the chip, for the top). On run p20's partition that model added
+# 0.233 ns to every register (mean 2.048 against the abstract's 1.815 ns).
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
 read_constraints func
+rename set_driving_cell {}
+rename set_driving_cell_unused set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $spef
 

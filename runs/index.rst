@@ -207,6 +207,9 @@ Records
 - ``t20-top-clock-plan.rst``: the top's ``clk_core`` on a trunk with eight
   taps of equal delay, and the partition pins' shortfall of t19 traced to
   the port delay cells.
+- ``d1-extra-drc-t19.rst``: the kit's extra DRC rules on release 1.0's
+  top GDS, ended by the kernel for want of memory, and the Metal1 pin
+  markers that the command finds inside the kit's SRAMs at the top.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

@@ -100,6 +100,13 @@ set ::clock_tree_built 1
 read_sdc constraints/renderer.func.sdc
 set_propagated_clock [all_clocks]
 
+# The partition releases rst_core_n through its own two-stage synchronizer
+# and gives the pin no hold check (Resets in the specification, and the
+# partition's constraints).
+# Flat, the same exception holds at the partition pins, or the synchronizer
+# stages' removal is timed against the top's reset register.
+set_false_path -hold -through [get_pins engine_*/rst_core_n]
+
 proc slacks {group delay} {
   set worst ""
   set total 0.0

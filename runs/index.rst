@@ -131,6 +131,17 @@ p20       ray_engine  20c0a29       routed, STA   met       0          met   0  
 t21       renderer    20c0a29       placement     -0.309    -6.30      n/a   n/a      n/a   65,091            35.8%
 t21       renderer    20c0a29       clock tree    -0.154    -0.44      met   n/a      n/a   n/a               n/a
 t21       renderer    20c0a29       global route  met       0          -0.06 38       n/a   n/a               n/a
+p21       ray_engine  20c0a29       placement     -0.782    -2.80      n/a   n/a      n/a   41,917            58.9%
+p21       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a      n/a   n/a               76%
+p21       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
+p21       ray_engine  20c0a29       ECO, flow     met       0          met   n/a      0     47,230            n/a
+p21       ray_engine  20c0a29       routed, STA   met       0          met   0        0     47,230            n/a
+t23       renderer    20c0a29       placement     -0.309    -6.30      n/a   n/a      n/a   65,091            35.8%
+t23       renderer    20c0a29       clock tree    -0.154    -0.44      met   n/a      n/a   n/a               n/a
+t23       renderer    20c0a29       global route  met       0          -0.06 38       n/a   n/a               n/a
+t23       renderer    20c0a29       routed, flow  -0.582    -6.85      -0.09 n/a      0     n/a               n/a
+t23       renderer    20c0a29       ECO, flow     met       0          met   n/a      0     73,634            n/a
+t23       renderer    20c0a29       routed, STA   met       0          met   0        0     73,628            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -207,6 +218,8 @@ Records
 - ``t20-top-clock-plan.rst``: the top's ``clk_core`` on a trunk with eight
   taps of equal delay, and the partition pins' shortfall of t19 traced to
   the port delay cells.
+- ``p21-t23-make-signoff.rst``: the whole run of release 1.1 at 5a8bf10,
+  the partition to SIGNOFF PASS and the top to one open clock item.
 - ``d1-extra-drc-t19.rst``: the kit's extra DRC rules on release 1.0's
   top GDS, ended by the kernel for want of memory, and the Metal1 pin
   markers that the command finds inside the kit's SRAMs at the top.
@@ -289,3 +302,9 @@ that were still being made, so it cannot be repeated from that commit.
 Runs e1 re-time p18's and t19's global-route databases with the wire
 models of their own settings and the functional constraints, one corner to
 a session. Their commit is that of the databases.
+
+Runs p21 and t23 are one ``make signoff`` at 5a8bf10 on the RTL of
+20c0a29. Their ``ECO, flow`` rows give the kept pass of the ECO stage
+after extraction, and t23's ``routed, flow`` row the stage's extraction of
+the routed database before its first pass, with hold as the worst over
+the three corners.

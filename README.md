@@ -12,146 +12,152 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
 ![placement of the renderer top, run t19: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
-**Release 1.0. The design is not signed off.** Release 1.0 is the RTL,
-testbench, constraints, flow, sign-off configuration and documents of this
-commit. Its figures come from runs p18 (partition) and t19 (top), one
-`make signoff THREADS=8 SIGNOFF_THREADS=3` at 20c0a29 from a fresh clone
-with an empty build folder (runs/p18-t19-make-signoff.rst). Every later
-commit up to the release changes only the pending list, the testbench's
-header_blocked case and its reference cases, documents and run records,
-and no flow input. The
-partition's sign-off inside that run was stopped when its DRC decks were
-ended from outside, and the same command was run again on the same
-databases. Both levels end in SIGNOFF OPEN:
+**Release 1.1. The design is not signed off.** The partition `ray_engine`
+passes sign-off, and the top `renderer` misses one item of it. Release 1.1
+is the RTL, testbench, constraints, flow, sign-off configuration and
+documents of this commit. Its figures come from runs p21 (partition) and
+t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3` at 5a8bf10 from a
+fresh clone with an empty build folder (runs/p21-t23-make-signoff.rst).
+The later commits up to the release change no flow stage. They change
+three own checks (the DRC clip re-check, the clock budget check, which now
+leaves out the SDC's port drive model, and flat timing, which now carries
+the partition's reset exception to its pins), run records, the pending
+list and documents. Those checks' figures below come from the release's
+databases at the later commits.
 
-- `ray_engine` (p18): 26 checks pass, among them DRC with the kit's extra
-  rules, LVS, antennas, electrical, IR drop, crossings, equivalence, the
-  gate-level bench and the die area goal. Open are setup (-0.930 ns on 150
-  endpoints) and hold (-0.163 ns at the fast corner), the skew of 9 port
-  registers (0.671 ns against 0.5 ns), the mutation check (25 of 30 with
-  the bench of that commit, 26 of 30 with the release's) and the record.
-- `renderer` (t19): 26 checks pass, among them DRC without the kit's extra
-  rules, LVS, antennas, IR drop, crossings, equivalence, the gate-level
-  bench and the mutation check (26 of 30). Open are setup (-1.173 ns on 173
-  endpoints) and hold (-0.018 ns at the fast corner), the address slew of
-  staging buffer 1 (2 pins), clock slew on 6 registers (292.7 ps against
-  150 ps), the levels check (the partition is open) and the record.
+- `ray_engine` (p21): **SIGNOFF PASS**, 30 checks passed, among them setup
+  (+0.029 ns), hold (+0.042 ns), port register skew (0.244 ns), DRC with
+  the kit's extra rules, LVS, equivalence, the gate-level bench, mutants
+  (26 of 30) and the record, whose row in runs/signoff.csv came from run
+  p20. p21 repeated p20 at every stage.
+- `renderer` (t23): SIGNOFF FAIL with 27 checks passed. Setup (+0.030 ns),
+  hold (+0.030 ns), electrical and clock slew now pass, so the command
+  failed the slack and electrical checks on their pending rows, which had
+  nothing left under them and are removed since. One item is open: the
+  port register skew at the slow corner is 0.678 ns against 0.5 ns, on
+  `cmd_ready_reg` alone of 129 port registers, because the top's registers
+  spread over 1.492 ns. The record stays open until a whole run passes.
+
+Flat timing across both levels passes at both corners (slow: setup
++0.029 ns, hold +0.041 ns; fast: hold +0.007 ns). The clock budget check
+fails at both levels, the die aspect stays at 3.19:1, and the kit's extra
+DRC rules have not been run on the top's final GDS (signoff/pending).
 
 The RTL was frozen at 3018df3 (RTL freeze in doc/specification.rst) and
 revised four times in closure (RTL revisions in doc/implementation.rst),
 each revision reviewed against the requirements and the specification
-(doc/design_review.rst) with the bench figures of the frozen RTL kept. The
+(doc/design_review.rst). The RTL of 20c0a29 is that of both releases. The
 die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
 1,281.42 um.
 
-## Main after release 1.0
-
-Main has moved on from release 1.0, and no whole `make signoff` has been
-run on it yet. Its changes, each with the run that judged it:
-
-- Wire models fitted to release 1.0's extraction at each level, so that
-  placement, clock tree and global-route estimates track the extracted
-  design (run e1, runs/e1-estimate-against-extraction.rst).
-- The partition's clock tree built by the clock tree stage to a plan of
-  equal depth, with each clock gate copied to its leaf clusters (Partition
-  tree in doc/implementation.rst, run p19).
-- The top's clock distribution as a trunk to eight taps of equal delay,
-  with the partition pins advanced by the partitions' mean register
-  arrival, which the abstract now writes beside each view (Top trunk in
-  doc/implementation.rst, runs t20 and f1).
-- The ECO stage on the path at both levels, with a stop rule over all
-  three corners and electrical passes (runs p18e1 to p18e4).
-- The clock budget check (scripts/clock_budget.tcl) and the layout
-  pictures (`make pictures`).
-
-Run p20 took the partition through all of these from synthesis to its
-views and the sign-off command (runs/p20-partition-clock-tree-eco.rst).
-Setup (+0.029 ns), hold (+0.042 ns), the port register skew and
-electrical passed at sign-off, so their pending rows were removed. The
-partition's figures were recorded with `--record` (runs/signoff.csv), and
-the sign-off command then ended SIGNOFF PASS on p20's databases at
-f2dd734 with 30 checks passed (runs/p20-signoff-ray_engine.txt). p20 is
-not one `make signoff` from a clean checkout, and the next release run
-must repeat it. The clock budget check failed on the
-register mean (2.048 ns against 2.0 ns), the spread (0.454 ns against
-0.35 ns) and the advance of banks 2 and 3 (0.783 ns against 1.0 ns).
-
-Run t21 took the top on p20's views to its global route
-(runs/t21-top-trunk-on-p20.rst). At the clock tree stage setup was
--0.154 ns with hold met and 1,449 hold cells (t19: -0.765 ns and 2,756),
-and the partition pins came within 0.06 ns of their advance at the slow
-corner. The registers still spread over 1.153 ns against the plan's
-0.3 ns. After global-route repair setup met and hold missed by 0.064 ns at
-the fast corner. The top has not been routed in detail on main.
-
 ## Targets and results
 
-Figures from runs p18 and t19 at 20c0a29 unless another run is named
-(runs/index.rst lists every run).
+Figures from runs p21 and t23 (release 1.1, `make signoff` at 5a8bf10 on
+the RTL of 20c0a29) unless another run is named (runs/index.rst lists
+every run).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p18 sign-off bench, 20c0a29; `make cycles` run c2, afbed78 |
-| Bisection iteration | at most 7 cycles | 6 | p18 sign-off bench (status register 0), 20c0a29 |
-| Cycles added per hit | at most 60 | 51 (workload) | p18 sign-off bench (status register 1), 20c0a29 |
-| Wait for a refinement slot | reported | 84 cycles | p18 sign-off bench, 20c0a29 |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | p18 sign-off bench, 20c0a29 |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.294 ns (maximum RC) | p18, 20c0a29 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.178 ns (maximum RC) | t19, 20c0a29 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup -0.930 ns, hold -0.163 ns | p18, 20c0a29 |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup -1.173 ns, hold -0.018 ns | t19, 20c0a29 |
-| `clk_core` 117 MHz, flat across the levels | no violation | setup -1.173 ns, hold -0.371 ns (slow) and -0.163 ns (fast) | scripts/flat_timing.tcl, t19 with p18, 20c0a29 |
-| Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p18, 20c0a29 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p21 sign-off bench; `make cycles` run c2, afbed78 |
+| Bisection iteration | at most 7 cycles | 6 | p21 sign-off bench (status register 0) |
+| Cycles added per hit | at most 60 | 51 (workload) | p21 sign-off bench (status register 1) |
+| Wait for a refinement slot | reported | 84 cycles | p21 sign-off bench |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | p21 sign-off bench |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.782 ns with the wire models fitted to extraction (missed); -0.294 ns with the kit's models in p18 | p21; p18, 20c0a29 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.309 ns | t23 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup +0.029 ns, hold +0.042 ns | p21 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup +0.030 ns, hold +0.030 ns | t23 |
+| `clk_core` 117 MHz, flat across the levels | no violation | slow: setup +0.029 ns, hold +0.041 ns; fast: setup +3.246 ns, hold +0.007 ns | scripts/flat_timing.tcl at 1aecbd7 on t23 with p21 |
+| Port register skew (sign-off) | at most 0.5 ns | partition 0.244 ns; top 0.678 ns (`cmd_ready_reg`, missed) | p21, t23 |
+| Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p21 |
 | Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | t12 (same floorplan since) |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2) | 3018df3, routed in t19 |
-| Die aspect | about 4:1 | 3.19:1, fixed at RTL freeze (signoff/pending) | scripts/check_requirements.py, t19 |
-| Channels between partitions | at most 40 um | 40 um | scripts/check_requirements.py, t19 |
-| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 47,910 (+5.5% against the corrected plan) | scripts/check_requirements.py, p18 |
-| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 73,260 (+1.8%) | scripts/check_requirements.py, t19 |
-| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 264,900 (+4.5%) | scripts/check_requirements.py, t19 with p18 |
-| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p18 and t19 |
-| Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p18 and t19 |
-| Mutants caught | 26 of 30 | partition 25 (bench of 20c0a29); top 26 | sign-off mutants check, p18 and t19 |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.187% partition, 0.108% top | sign-off ir check, p18 and t19 |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2) | 3018df3, routed in t23 |
+| Die aspect | about 4:1 | 3.19:1, fixed at RTL freeze (signoff/pending) | scripts/check_requirements.py, t23 |
+| Channels between partitions | at most 40 um | 40 um | scripts/check_requirements.py, t23 |
+| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 47,226 (+4.0% against the corrected plan) | scripts/check_requirements.py, p21 |
+| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 73,630 (+2.3%) | scripts/check_requirements.py, t23 |
+| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 262,534 (+3.5%) | scripts/check_requirements.py, t23 with p21 |
+| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p21 and t23 |
+| Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p21 and t23 |
+| Mutants caught | 26 of 30 | partition 26; top 26 | sign-off mutants check, p21 and t23 |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.091% partition, 0.148% top; summed 0.217% (VDD) and 0.223% (VSS) | sign-off ir check and scripts/check_requirements.py, p21 and t23 |
 
 ## Closed and open
 
-Closed in this release: the partition's bank pin slew and load limits and
-its clock slew, the top's read data loads at the staging buffers, the
-partition's mutation bar with the release's bench, every DRC, LVS,
-antenna, IR drop, crossing, equivalence, gate-level and coverage check at
-both levels, and the own checks listed under Test command.
+Closed in release 1.1: the partition's sign-off (SIGNOFF PASS), setup and
+hold at both levels and flat, the partition's port register skew, the
+top's clock slew and the address slew of staging buffer 1, and every DRC,
+LVS, antenna, IR drop, crossing, equivalence, gate-level, mutation and
+coverage check at both levels.
 
 Open, each with its figure, cause and the attempts made in signoff/pending:
 
-- setup at both levels: the partition's march step writeback and the top's
-  pixel packer, both captured well earlier than launched by the clock
-  trees' spread;
-- hold by up to 0.163 ns at the partition and 0.018 ns at the top, left
-  to an ECO stage that is not yet on the flow's path;
-- the port register skew of the partition and the clock slew of 6 top
-  registers;
-- the address slew of staging buffer 1 at the top;
-- the partition's mutation check on the bench of 20c0a29 (25 of 30),
-  which the release's bench raises to 26 in a run of that check alone;
-- flat timing across the levels;
+- the top's port register skew (0.678 ns against 0.5 ns on
+  `cmd_ready_reg`), from the spread of the top's registers over 1.492 ns;
+- the clock budget check at both levels: the register spread (partition
+  0.454 ns against 0.35 ns, top 1.492 ns against 0.3 ns), the advance of
+  the partition's banks 2 and 3 (0.790 ns against 1.0 ns) and the top's
+  partition pins (1.639 to 1.978 ns against 1.815 ns);
+- the top's record, since no whole run of the top has passed;
 - the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
   at RTL freeze;
-- the kit's extra DRC rules on the top's final GDS, which the top's
-  sign-off leaves out and no run has yet finished on t19's GDS;
-- no whole run has passed, so no run was recorded with `--record`.
+- the kit's extra DRC rules on the top's final GDS, a `tool:` row;
+- the partition's WNS at placement (-0.782 ns against about -0.43 ns),
+  read with the wire models fitted to extraction, which release 1.0's
+  placement figure did not use. Routed, the partition meets timing.
 
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
 command allows for a design of over 10,000 cells. They are checked at the
-top only by `make drc-extra-renderer`. Run t12's GDS passed them. On run
-t13's GDS they found one M5.d marker inside `engine_0` that the flow's GDS
-does not hold: the flattened GDS that the command checked then kept only
-part of the partition's Metal5. The flattened GDS of the same command now
-holds that Metal5, and the row stays open as a `tool:` row until the extra
-rules pass on a final top GDS. In its place, `make drc-extra-renderer`
+top only by `make drc-extra-renderer`. On release 1.0's top GDS the
+command ran the kit's maximal deck flat on one thread over the whole
+flattened die, and the kernel ended it at 34.3 GB after about 69 minutes
+(run d1). The same command's back deck reported 16,384 Metal1 pin
+off-grid markers, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM
+within a partition, which the partition's own run reads as a black box.
+The row stays a `tool:` row. In its place, `make drc-extra-renderer`
 re-checks every marker that the command reports inside a partition on a
-clip of the flow's GDS with the kit's deck (scripts/drc_partition_clip.py).
+clip of the flow's GDS with the kit's deck (scripts/drc_partition_clip.py),
+and counts markers inside the kit's macros apart. The partition's sign-off
+runs the extra rules and passes them.
+
+## Release notes 1.1
+
+Release 1.1 keeps release 1.0's RTL, testbench, constraints, die and
+partition outlines. Its changes are in the flow, the own checks and the
+documents, each made to remove a cause that release 1.0's figures showed:
+
+| Change | Reason in release 1.0 | Effect, run |
+| --- | --- | --- |
+| Wire models fitted per layer and per level to release 1.0's extraction (flow/settings/wire_rc.tcl) | the global-route estimate read far better than sign-off (partition -0.285 against -0.930 ns, top met against -1.173 ns) | mean estimate error on the 20 worst endpoints -1.12 to +0.13 ns (partition) and -1.42 to -0.65 ns (top), run e1 |
+| The partition's clock tree planted by the clock tree stage to an equal depth, with each clock gate copied to its leaf clusters | registers 10 to 24 cells from the port, arriving over 1.67 to 3.38 ns | 11 cells to every register, routed spread 0.454 ns at the slow corner, runs p19 and p20 |
+| The top's `clk_core` on a trunk of eight taps of equal delay, every clock wire buffered at 400 um | 23 tree buffers in chains along the strip, and a 1.28 mm leaf wire at 292.7 ps of clock slew | runs t20 and t21 |
+| The partition pins advanced by the partitions' mean register arrival, which the abstract writes beside each view | the top balanced to `max_clock_tree_path`, the latest register, which left flat timing's -0.371 ns hold miss | run f1 |
+| The ECO stage on the path at both levels (route, eco, final), repairing each corner's extraction with a stop rule over all three corners and electrical passes | no stage repaired against the extracted design | runs p18e1 to p18e4, p20 |
+| The clock budget check (`make clock-budget-LEVEL`) in `make signoff` | no figure held the trees to a plan | run cb1 |
+| Layout pictures (`make pictures`) | the release's pictures showed no unit or path | pictures of release 1.0 |
+| Flat timing carries the partition's reset exception to its pins | the partition releases `rst_core_n` through its own synchronizer without a hold check, but flat timing timed the synchronizer's removal (-0.117 ns at the fast corner in t23) | flat timing passes at both corners on t23 with p21 |
+| The clock budget check measures each tree from its clock port, without the SDC's port drive model | the model added 0.233 ns to every partition register, so the check read a mean that the abstract and the top do not use | partition mean 2.048 to 1.815 ns on p21 |
+| The DRC clip re-check passes the kit's deck absolute paths, counts markers inside the kit's macros apart and fails a rule that the kit's deck does not check | the kit's deck wrote no report for a relative path | run d1 |
+
+The release run, one `make signoff` at 5a8bf10, ended with 5 of 13 steps
+failed (runs/p21-t23-make-signoff.rst):
+
+| Step | Result |
+| --- | --- |
+| flow, partition and top | pass (80 and 149 minutes) |
+| sign-off, partition | SIGNOFF PASS, 30 checks passed |
+| sign-off, top | SIGNOFF FAIL, 27 passed; slack and electrical failed only on their pending rows, which had nothing left under them; clocks (port register skew) and record open |
+| views | pass |
+| flat timing, slow and fast | slow pass; fast fail on the partition's reset synchronizer, which passes with the script of 1aecbd7 |
+| clock budget, both levels | fail |
+| scan shift, partition and top | pass |
+| four-state simulation | pass |
+| scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
+
+The run took 258 minutes on 15 cores that other runs shared. The pending
+rows of the top's slack and electrical checks and of flat timing were
+removed after it.
 
 ## Release notes 1.0
 
@@ -227,11 +233,11 @@ measure, and each was seen to fail on a bad input:
 | model/test_renderer_model.py | six deliberately broken copies of the model |
 | scripts/four_state.sh | a copy of the RTL with the reset of `cmd_ready` removed |
 | scripts/scan_shift_sim.sh | an unstitched netlist, and two swapped partition scan ports at the top |
-| scripts/flat_timing.tcl | the top's netlist given as the partition's |
+| scripts/flat_timing.tcl | the top's netlist given as the partition's, and t23 with p21 before the partition's reset exception was carried to its pins (removal -0.117 ns at the fast corner) |
 | scripts/clock_budget.tcl (`make clock-budget-LEVEL`) | release 1.0's routed trees of both levels at the slow and fast corners, the partition without its slow SPEF, and a partition view without its clock tree path |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
-| scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine` |
+| scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine`; on t19's GDS, a marker outside the partitions, an M1.b marker (a rule that the kit's deck does not check) and the back deck's 16,384 markers inside the kit's SRAMs (run d1) |
 
 ## Building
 
@@ -254,13 +260,15 @@ Every result is written under `build/`, which is never committed. Stages rerun
 when the content of their inputs changes. The thread count (`THREADS`) is not
 part of that content, and a run repeats exactly only at the same count.
 
-The released figures come from runs p18 and t19, one `make signoff
-THREADS=8 SIGNOFF_THREADS=3` pinned to 11 cores (runs/p18-t19-make-signoff.rst):
-3 hours 38 minutes in all, of which the partition's flow took 68 minutes, the top's
-flow 110, the top's sign-off 29 and the own checks 10;
-the partition's sign-off ran beside the top's flow. A `make signoff` at
-another thread count rebuilds the same flow but is not bound to repeat
-their figures exactly.
+The released figures come from runs p21 and t23, one `make signoff
+THREADS=8 SIGNOFF_THREADS=3` on 15 cores that other runs shared
+(runs/p21-t23-make-signoff.rst): 4 hours 18 minutes in all, of which the
+partition's flow took 80 minutes, the top's flow 149 (58 of them in its
+ECO stage), the top's sign-off 21 and the views and own checks 8; the partition's
+sign-off (59 minutes) ran beside the top's flow. Every stage of the
+partition repeated run p20, which ran at other thread counts. A `make
+signoff` at another thread count rebuilds the same flow but is not bound
+to repeat these figures exactly.
 
 `make signoff` runs the partition's sign-off (on `SIGNOFF_THREADS`, 4 by
 default) beside the top's flow, which reads only the partition's views and
@@ -268,4 +276,5 @@ GDS. The top's sign-off leaves out the kit's extra DRC rules, as a release
 does for a block of over 10,000 cells (signoff/renderer.toml, `[decks]`): on
 the 11.4 mm2 die one of their decks runs on one core for well over an hour.
 The partition's sign-off runs them, and `make drc-extra-renderer` checks
-the top's GDS against them in a run of its own (runs/p14-t13-make-signoff.rst).
+the top's GDS against them in a run of its own (runs/d1-extra-drc-t19.rst),
+which needs more memory than the 47 GB of the machine that made the release.

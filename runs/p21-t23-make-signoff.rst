@@ -120,6 +120,20 @@ At 5a8bf10 the partition's mean read 2.048 ns, 0.233 ns of which was the
 sg13g2_buf_4 drive model on ``clk_core``. The scan shift simulations, the
 four-state simulation and every requirement but the die aspect passed.
 
+Pictures
+--------
+
+``make pictures`` at c81657c on the run's final databases drew the
+pictures under runs/ (``ray_engine_*`` and ``renderer_*``, without a run
+suffix), which replace those of release 1.0. Its worst setup paths match
+sign-off's: +0.029 ns in the partition, from
+``u_ray_marcher.staged_step[1]_reg`` to the enable of a gate copy
+(``u_ray_marcher.g_context[6].u_gate.u_cell_copy_26``), and +0.030 ns at
+the top, from ``u_packer.head_select[17]_reg`` to
+``u_packer.skid_data[1]_reg``. The top's clock tree picture shows the
+tree builder's trees below the taps, with most registers 20 to 27 cells
+from the port at the clock tree stage.
+
 Not run
 -------
 

@@ -10,7 +10,7 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![placement of the renderer top, run t19: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
+![placement of the renderer top, run t23: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
 **Release 1.1. The design is not signed off.** The partition `ray_engine`
 passes sign-off, and the top `renderer` misses one item of it. Release 1.1

@@ -169,7 +169,8 @@ foreach box [macro_keepouts [expr {round($macro_halo * $dbu)}]] {
 # the trunk drops to the middle of the strip and halves until each tap
 # covers an equal share of the die's width. Every branch of a level has the
 # same length and the same repeaters, so the taps are reached at the same
-# time. The tree builder then builds one tree below each tap.
+# time. Below each tap a tree is planted (gated_tree_scope all) or built by
+# the tree builder (none).
 proc trunk_buffer {name input location} {
   set buffer [odb::dbInst_create $::block [$::db findMaster $::cts_root_buffer] $name]
   $buffer setLocation {*}[lmap value $location {expr {round($value * $::dbu)}}]
@@ -258,7 +259,8 @@ proc build_clock_trunk {clock} {
 
 # The tree builder walks from the port through the trunk's buffers as it
 # does through clock gates. Given the taps as its roots instead, it built
-# no tree below the gates (run t20a).
+# no tree below the gates (run t20a). The planted trees start from the
+# taps' nets.
 set trunk_taps {}
 if {[info exists clock_trunk_taps]} {
   foreach clock $clock_trunk_clocks {
@@ -324,9 +326,24 @@ proc crosses_macro {from to} {
   return [expr {[vertical_blocked $x0 $y0 $y1] && [vertical_blocked $x1 $y0 $y1]}]
 }
 
+# How the planned tree treats the macros is a level setting
+# (clock_tree_regions). In the partition the banks split the core into
+# regions that a clock wire must not join (banks, the default). The top's
+# cells all lie in the strip above the partitions, which is one region, and
+# only the staging buffers stand in it (strip).
+if {![info exists clock_tree_regions]} {
+  set clock_tree_regions banks
+}
+if {$clock_tree_regions ni {banks strip}} {
+  error "clock_tree_regions is $clock_tree_regions, not banks or strip"
+}
+
 # Points between the same macros share a region, as do all points clear of
 # the macros' x spans.
 proc region_of {point} {
+  if {$::clock_tree_regions eq "strip"} {
+    return strip
+  }
   lassign $point x y
   set below 0
   set spanned 0
@@ -517,13 +534,18 @@ proc within_diameter {points} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::leaf_diameter}]
 }
 
-proc leaf_load {points} {
+# wire of a star from the points' centre, in database units
+proc star_length {points} {
   lassign [centre $points] x y
   set length 0
   foreach point $points {
     set length [expr {$length + abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
   }
-  return [expr {[llength $points] * $::leaf_pin_load + $length / double($::dbu) * $::clock_wire_load}]
+  return $length
+}
+
+proc leaf_load {points} {
+  return [expr {[llength $points] * $::leaf_pin_load + [star_length $points] / double($::dbu) * $::clock_wire_load}]
 }
 
 proc within_gate_load {points} {
@@ -534,15 +556,43 @@ proc anywhere {points} {
   return 1
 }
 
+# A level can hold the wire of each tree buffer's group, as a star from the
+# group's centre, to planned_group_wire um. Otherwise repair_clock_nets
+# buffers the longer nets of a level and not the others (run t22a). A pair
+# always fits, because points left farther apart than the limit would
+# otherwise never be joined.
+proc within_group_wire {points} {
+  return [expr {[llength $points] <= 2 || [star_length $points] / double($::dbu) <= $::planned_group_wire}]
+}
+set level_fit [expr {[info exists planned_group_wire] ? "within_group_wire" : "anywhere"}]
+
 # A point over a macro or its halo is moved past the macro's east end,
-# where the banks' channels open onto the logic column.
+# where the banks' channels open onto the logic column. In the strip it is
+# moved to the nearest side of the macro that lies inside the core, which
+# for a staging buffer is mostly the band of rows below it.
 proc clear_point {point} {
   lassign $point x y
   set halo [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+  set core [$::block getCoreArea]
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
-      set x [expr {$x1 + $halo}]
+      if {$::clock_tree_regions eq "banks"} {
+        set x [expr {$x1 + $halo}]
+        continue
+      }
+      set sides {}
+      foreach side [list [list [expr {$x0 - $halo}] $y] [list [expr {$x1 + $halo}] $y] \
+                      [list $x [expr {$y0 - $halo}]] [list $x [expr {$y1 + $halo}]]] {
+        lassign $side sx sy
+        if {$sx > [$core xMin] && $sx < [$core xMax] && $sy > [$core yMin] && $sy < [$core yMax]} {
+          lappend sides [list [expr {abs($sx - $x) + abs($sy - $y)}] $sx $sy]
+        }
+      }
+      if {![llength $sides]} {
+        error "no side of a macro inside the core for ([join [microns $point] {, }]) um"
+      }
+      lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
     }
   }
   return [list $x $y]
@@ -567,11 +617,13 @@ proc copy_gate {gate name location} {
   return $copy
 }
 
-proc build_planned_tree {clock} {
-  set port_net [[$::block findBTerm $clock] getNet]
+# leaf drivers for loads of a clock, each on the net given until its level
+# is built. Returns the leaves' inputs with their locations, and the count
+# of leaf buffers, from which the tree buffers are numbered on.
+proc plant_leaves {name net loads} {
   set ungated {}
   set gates {}
-  foreach iterm [net_loads $port_net] {
+  foreach iterm $loads {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $::clock_gate_master} {
       lappend gates $inst
@@ -580,13 +632,12 @@ proc build_planned_tree {clock} {
     }
   }
 
-  # leaf drivers
   set leaves {}
   set index 0
   lassign [group_points $ungated within_diameter] regions groups
   foreach group $groups {
     set location [centre $group]
-    set buffer [new_clock_buffer ${clock}_leaf_[incr index] $::leaf_buffer $port_net $location]
+    set buffer [new_clock_buffer ${name}_leaf_[incr index] $::leaf_buffer $net $location]
     move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
     lappend leaves [list [$buffer findITerm A] {*}$location]
   }
@@ -614,26 +665,42 @@ proc build_planned_tree {clock} {
       lappend leaves [list [$driver findITerm CLK] {*}$location]
     }
   }
-  puts "planned tree $clock: [llength $ungated] ungated registers on $buffer_leaves leaf buffers,\
+  puts "planned tree $name: [llength $ungated] ungated registers on $buffer_leaves leaf buffers,\
     [llength $gates] gates copied to [expr {[llength $leaves] - $buffer_leaves}] leaves"
+  return [list $leaves $index]
+}
 
-  # A region left with one point still gets a buffer at every level, so
-  # that each register keeps the same depth.
+# the number of tree levels that the leaves need above them
+proc tree_levels {points} {
+  set level 0
+  while {1} {
+    lassign [group_points $points $::level_fit] regions groups
+    if {[llength $points] <= $regions} break
+    incr level
+    set points [lmap group $groups {list {} {*}[clear_point [centre $group]]}]
+  }
+  return $level
+}
+
+# Tree buffers from the leaves up to a root on the net, with at least
+# depth levels. A region left with one point still gets a buffer at every
+# level, so that each register keeps the same depth.
+proc plant_levels {name net leaves index depth} {
   set points $leaves
   set level 0
   while {1} {
-    lassign [group_points $points anywhere] regions groups
-    if {[llength $points] <= $regions} break
+    lassign [group_points $points $::level_fit] regions groups
+    if {[llength $points] <= $regions && $level >= $depth} break
     incr level
     set master [expr {$level == 1 ? $::leaf_buffer : $::cts_root_buffer}]
     set next {}
     foreach group $groups {
       set location [clear_point [centre $group]]
-      set buffer [new_clock_buffer ${clock}_tree_${level}_[incr index] $master $port_net $location]
+      set buffer [new_clock_buffer ${name}_tree_${level}_[incr index] $master $net $location]
       move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
       lappend next [list [$buffer findITerm A] {*}$location]
     }
-    puts "planned tree $clock: level $level above the leaves, [llength $next] buffers"
+    puts "planned tree $name: level $level above the leaves, [llength $next] buffers"
     set points $next
   }
 
@@ -655,15 +722,72 @@ proc build_planned_tree {clock} {
   set ys [lmap point $points {lindex $point 2}]
   set location [clear_point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
-  set root [new_clock_buffer ${clock}_root $::cts_root_buffer $port_net $location]
+  set root [new_clock_buffer ${name}_root $::cts_root_buffer $net $location]
   move_loads [lmap point $points {lindex $point 0}] [[$root findITerm X] getNet]
-  puts "planned tree $clock: root at ([join [microns $location] {, }]) um driving [llength $points] regions"
+  puts "planned tree $name: root at ([join [microns $location] {, }]) um driving [llength $points] regions"
+}
+
+proc build_planned_tree {clock} {
+  set port_net [[$::block findBTerm $clock] getNet]
+  lassign [plant_leaves $clock $port_net [net_loads $port_net]] leaves index
+  plant_levels $clock $port_net $leaves $index 0
+}
+
+# Below a clock trunk every tap gets a planned tree of its own, with the
+# tap's net as the root's input. The leaves are planted for all loads of the
+# trunk at once and each hangs on the tap nearest along x, since a gate's
+# registers can lie far from the gate (u_gather.u_out_gate sat 2 mm east of
+# its registers in run t22a). A tap's tree is built as deep as the deepest
+# tap needs, so that every register of the clock lies at the same depth,
+# and a shallow tap's extra levels are single buffers above its own top
+# level.
+proc build_tap_trees {clock} {
+  set taps [lmap name $::trunk_taps {expr {[string match ${clock}_trunk_* $name] ? [$::block findNet $name] : [continue]}}]
+  set loads {}
+  foreach net $taps {
+    lappend loads {*}[net_loads $net]
+  }
+  lassign [plant_leaves $clock [lindex $taps 0] $loads] leaves index
+
+  set below {}
+  foreach leaf $leaves {
+    set best {}
+    foreach net $taps {
+      set distance [expr {abs([lindex [driver_point $net] 0] - [lindex $leaf 1])}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    dict lappend below [lindex $best 0] $leaf
+  }
+
+  # a tap left without leaves is taken off the trunk
+  foreach net $taps {
+    if {[dict exists $below $net]} continue
+    set ::trunk_taps [lsearch -all -inline -not -exact $::trunk_taps [$net getName]]
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
+
+  set depth 0
+  dict for {net own} $below {
+    set depth [expr {max($depth, [tree_levels $own])}]
+  }
+  puts "planned tree $clock: [dict size $below] taps, $depth levels above the leaves below each"
+  dict for {net own} $below {
+    plant_levels [$net getName] $net $own $index $depth
+  }
 }
 
 if {$gated_tree_scope eq "all"} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      build_planned_tree [get_full_name $source]
+      set name [get_full_name $source]
+      if {[info exists clock_trunk_clocks] && $name in $clock_trunk_clocks} {
+        build_tap_trees $name
+      } else {
+        build_planned_tree $name
+      }
     }
   }
 }
@@ -1118,8 +1242,8 @@ if {$gate_balance_rounds > 0} {
 }
 
 # trunk taps
-# Below the trunk the tree builder balances no gated tree (run t20b), and
-# after the gate balance the taps still differ in their mean. Every tap
+# The taps' trees differ in their mean, whether planted or built by the
+# tree builder, which balances no gated tree below a tap (run t20b). Every tap
 # more than tap_tolerance ahead of the latest one
 # gets delay cells ahead of its buffer. The first cell drives the tap's
 # sg13g2_buf_16 and makes a larger step than the cells put ahead of it, so

@@ -68,17 +68,21 @@ set macro_strap_pitch 37.8
 set strap_origin $die_margin
 
 # clock tree
-# The tree builder's own trees below the clock gates are kept at the top.
-# Rebuilt as in the partition, the gated trees spread the top's registers
-# over 1.9 ns (run t16). Below the trunk's taps the tree builder no longer
-# balances the gates against the rest of the clock (run t20c), so the
-# gates are moved and delayed as in the partition.
+# Below each trunk tap the stage plants a tree of equal depth with the
+# clock gates copied to the leaves, as in the partition. The tree builder's
+# gated trees under single gates came out up to 1.3 ns late and spread the
+# registers over 1.153 ns, even after two rounds of gate balance (run t21).
+# The strip is one region for the planned tree, and only the staging
+# buffers are kept clear.
 # Only the registers' and macros' clock pins are held to a slew limit, and
 # the limit is sign-off's own 150 ps on the placement estimate, since in
 # run t13 the estimate of long main tree nets was up to 2.5 times their
 # routed slew.
-set gated_tree_scope none
-set gate_balance_rounds 2
+set gated_tree_scope all
+set clock_tree_regions strip
+# each tree buffer's group is kept within the wire at which every clock
+# wire of the top is buffered (clock_wire_length, below)
+set planned_group_wire 400
 set clock_slew_loads sinks
 set cts_slew_limit 0.15
 

@@ -519,11 +519,6 @@ proc group_points {points fits} {
 }
 
 set leaf_buffer sg13g2_buf_8
-# The leaf driver of ungated registers is a level setting
-# (ungated_leaf_buffer), by default the same sg13g2_buf_8 as level 1.
-if {![info exists ungated_leaf_buffer]} {
-  set ungated_leaf_buffer $leaf_buffer
-}
 set leaf_diameter [expr {$cts_cluster_diameter * $dbu}]
 # register clock pins are taken at 3 fF (2.94 fF for sg13g2_sdfrbpq_1 at
 # the typical corner), and leaf wires at the kit's clock wire figure
@@ -642,7 +637,7 @@ proc plant_leaves {name net loads} {
   lassign [group_points $ungated within_diameter] regions groups
   foreach group $groups {
     set location [centre $group]
-    set buffer [new_clock_buffer ${name}_leaf_[incr index] $::ungated_leaf_buffer $net $location]
+    set buffer [new_clock_buffer ${name}_leaf_[incr index] $::leaf_buffer $net $location]
     move_loads [lmap point $group {lindex $point 0}] [[$buffer findITerm X] getNet]
     lappend leaves [list [$buffer findITerm A] {*}$location]
   }
@@ -1253,9 +1248,6 @@ if {$gate_balance_rounds > 0} {
 # gets delay cells ahead of its buffer. The first cell drives the tap's
 # sg13g2_buf_16 and makes a larger step than the cells put ahead of it, so
 # the taps are measured again and delayed again, in up to tap_rounds rounds.
-# A cell that steps more than twice a tap's excess is taken out again, since
-# the tap would otherwise end later than the latest one by more than it was
-# early (0.14 ns steps against 0.065 to 0.084 ns of excess in run t22b).
 set tap_tolerance 0.05
 set tap_rounds 3
 
@@ -1324,26 +1316,18 @@ proc balance_taps {round} {
   }
   update_timing
   set after [tap_means]
-  set cells 0
-  set removed {}
+  set cells [llength $early]
   foreach entry $early {
     lassign $entry name excess first location
     set step [expr {[dict get $after $name] - [dict get $before $name]}]
-    set count [expr {$step > 0 ? int(round($excess / $step)) : 1}]
-    if {$count == 0} {
-      lappend removed [[[lindex $first 0] getInst] getName]
-      continue
+    set count [expr {$step > 0 ? int(round(($excess - $step) / $step)) : 0}]
+    if {$count > 0} {
+      insert_clock_delay {} $first $count $location $name
+      incr cells $count
     }
-    incr cells $count
-    if {$count > 1} {
-      insert_clock_delay {} $first [expr {$count - 1}] $location $name
-    }
-  }
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
   }
   update_timing
-  puts "clock trunk round $round: [llength $early] taps delayed by $cells cells, [llength $removed] cells taken out again"
+  puts "clock trunk round $round: [llength $early] taps delayed by $cells cells"
   return $cells
 }
 

@@ -83,11 +83,6 @@ set clock_tree_regions strip
 # each tree buffer's group is kept within the wire at which every clock
 # wire of the top is buffered (clock_wire_length, below)
 set planned_group_wire 400
-# A gate copy takes 0.205 ns from its clock pin to its registers at the slow
-# corner, and an sg13g2_buf_8 leaf 0.128 ns, so the ungated registers came
-# out early (run t22b). An sg13g2_buf_4 leaf took 0.163 ns on a sample of
-# 40 leaves with at most 99 ps of slew.
-set ungated_leaf_buffer sg13g2_buf_4
 set clock_slew_loads sinks
 set cts_slew_limit 0.15
 

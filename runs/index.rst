@@ -131,6 +131,10 @@ p20       ray_engine  20c0a29       routed, STA   met       0          met   0  
 t21       renderer    20c0a29       placement     -0.309    -6.30      n/a   n/a      n/a   65,091            35.8%
 t21       renderer    20c0a29       clock tree    -0.154    -0.44      met   n/a      n/a   n/a               n/a
 t21       renderer    20c0a29       global route  met       0          -0.06 38       n/a   n/a               n/a
+t22a      renderer    20c0a29       clock tree    -0.025    -0.09      met   n/a      n/a   72,474            41.2%
+t22b      renderer    20c0a29       clock tree    -0.100    -0.79      met   n/a      n/a   71,891            41.1%
+t22c      renderer    20c0a29       clock tree    -0.498    -3.85      met   n/a      n/a   71,925            41.0%
+t22d      renderer    20c0a29       clock tree    -0.384    -11.81     met   n/a      n/a   71,917            41.0%
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -198,6 +202,9 @@ Records
   models, the equal-depth tree and the ECO stage together, to sign-off.
 - ``t21-top-trunk-on-p20.rst``: the top's clock trunk on p20's views,
   to global route.
+- ``t22-top-planned-tree.rst``: the partition's planned tree of equal
+  depth, with gate copies at the leaves, below each of the top's trunk
+  taps, on t21's placement.
 - ``p19-partition-clock-plan.rst``: the partition's clock tree built to a
   plan of equal depth, with its clock gates copied to the leaf clusters,
   on p18's placement.
@@ -279,6 +286,10 @@ on that database.
 Runs t18d to t18f ran the clock tree stage of the top's settings on
 t16's placed database with the stage of 20c0a29 and the constraint changes
 given in their record, so their commit is that of the placement.
+
+Runs t22a to t22d ran the clock tree stage alone on t21's placed database,
+so their commit is that of the placement, and none of them was routed.
+Run t22b's stage is that of the branch.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

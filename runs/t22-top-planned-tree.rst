@@ -33,9 +33,9 @@ holds only the trunk's root. The stage then stopped at its clock check:
    nets over a limit 444
 
 The planner's regions were also those of the partition's banks. Every x of
-the strip lies within the span of some partition, so every point of the
-top fell in a region between macros, and the last buffer of each such
-region would have been moved past the east end of ``engine_3``.
+the strip but the channels lies within the span of some partition, so the
+top's points fell in regions between macros, and the last buffer of each
+such region would have been moved past the east end of ``engine_3``.
 
 Fix
 ---
@@ -148,9 +148,9 @@ the ``clk_core`` registers' mean, wanted 1.815 ns (slow) and 0.818 ns
 (fast). Setup and hold are after the stage's repair, WNS with TNS in
 parentheses, in ns.
 
-============================== ============== ============== ============== ============== ==============
+============================== ============== ============== ============== ============== ===============
 Figure                         t21            t22a           t22b           t22c           t22d
-============================== ============== ============== ============== ============== ==============
+============================== ============== ============== ============== ============== ===============
 ``clk_core`` arrival, slow     2.978 to 4.131 3.198 to 4.314 3.291 to 3.637 3.423 to 3.713 3.318 to 3.629
                                (1.153)        (1.115)        (0.345)        (0.290)        (0.311)
 ``clk_core`` arrival, fast     1.313 to 1.780 1.408 to 1.880 1.447 to 1.582 1.501 to 1.614 1.457 to 1.578
@@ -164,13 +164,13 @@ advance, slow                  1.764 to 1.866 1.784 to 1.852 1.729 to 1.890 1.74
 advance, fast                  0.718 to 0.776 0.764 to 0.818 0.725 to 0.826 0.765 to 0.818 0.726 to 0.810
 worst clock slew, typical      108 ps         126 ps         126 ps         126 ps         126 ps
 clock nets over a limit        0              0              0              0              0
-setup, slow                    -0.154 (-0.44) -0.025 (-0.09) -0.100 (-0.79) -0.498 (-3.85) -0.384 (-11.8)
+setup, slow                    -0.154 (-0.44) -0.025 (-0.09) -0.100 (-0.79) -0.498 (-3.85) -0.384 (-11.81)
 hold, slow and fast            met, met       met, met       met, met       met, met       met, met
 hold cells inserted            1,449          879            63             225            214
 clock delay cells              173            56             34             39             35
 clock nets                     3,897          5,228          5,306          5,308          5,307
 instances                      70,766         72,474         71,891         71,925         71,917
-============================== ============== ============== ============== ============== ==============
+============================== ============== ============== ============== ============== ===============
 
 Every run from t22b on reached each ``clk_core`` register through the same
 cells below its tap. The cells from the port differ only by the tap delay
@@ -184,11 +184,15 @@ Not run or not checked
 No trial was routed, so the routed clock of the planted tree is not known,
 and the clock budget check was not run. The partition's stage was not run
 with the changed script. ``clk_mem`` spreads over 0.27 to 0.30 ns against
-t21's 0.086 ns, mostly because one leaf of the fill input registers was
-paired with a point 400 um away and ``repair_clock_nets`` buffered that
-wire. The taps end up to 0.08 ns apart, which the delay cells ahead of the
-tap buffers cannot trim more finely. The 3,495 gate copies load every
-gate's enable net, which setup repair buffers, and the result of that
-repair varied from -0.100 to -0.498 ns between t22b and t22c. The gate
-copies at the top have not been through equivalence, scan or the gate-level
-bench.
+t21's 0.086 ns, mostly because one leaf of the east staging buffer's write
+data registers was paired with a point about 400 um away and
+``repair_clock_nets`` buffered that wire. ``engine_3``'s pin came out 0.086
+ns short of its advance at the slow corner in t22b (t21: ``engine_1`` 0.051
+ns short), within the stage's 0.1 ns tolerance, and no pin is trimmed at
+the fast corner, where three of the four came out 0.004 to 0.093 ns short.
+The taps end up to 0.08 ns apart, which the delay cells ahead of the tap
+buffers cannot trim more finely. The 3,495 gate copies load every gate's
+enable net, which setup repair buffers, and the result of that repair
+follows the clock of the launching registers closely (t22b against t22c
+and t22d). The gate copies at
+the top have not been through equivalence, scan or the gate-level bench.

@@ -423,9 +423,11 @@ values as defaults:
 ======================== ================================= =================================
 Step                     ``ray_engine``                    ``renderer``
 ======================== ================================= =================================
-tree                     built by the stage, gates copied  the tree builder's, below the
-                         to the leaves (``all``)           clock trunk (``none``)
-gate balance             none                              2 rounds
+tree                     built by the stage, gates copied  built by the stage below each
+                         to the leaves (``all``)           tap of the clock trunk (``all``)
+tree regions             between the banks                 the strip as one (``strip``)
+tree buffer groups       within the fanout limit           also within 400 um of wire
+gate balance             none                              none (2 rounds in release 1.1)
 slew limit on the        120 ps at the typical corner, on  150 ps at the typical corner, on
 placement estimate       every clock load                  register and macro clock pins
 early branches           bank clock pins, 1.0 ns           partition clock pins, the
@@ -717,28 +719,39 @@ branches at most, well within the fanout limit of 8. The trunk's
 horizontal wires are planned on Metal5, which at 0.68 ohm/um has less than
 half the resistance of Metal3. The flow assigns no layer to them, and the
 global router puts long horizontal runs on Metal3 or Metal5, so the routed
-layers are checked after the route stage. Below the taps the tree builder's
-leaf clusters of at most 8 sinks within 60 um run on Metal2 to Metal4.
-After the trees are built, every clock wire at the top (trunk, tap trees,
-gated trees and partition branches) is buffered at 400 um at most
-(``clock_wire_length``), because a longer leaf wire can be detoured by the
-router (Clock slew at the top, below). The entry wires of gates moved
-later by the gate balance are buffered at 600 um, as in the partition.
+layers are checked after the route stage. After the trees are built,
+every clock wire at the top (trunk, tap trees and partition branches) is
+buffered at 400 um at most (``clock_wire_length``), because a longer leaf
+wire can be detoured by the router (Clock slew at the top, below).
 
-The clock gates sit on the tap of their own eighth, next to the registers
-that no gate clocks. Below the trunk the tree builder does not balance the
-gated trees against the rest of the clock (in run t20b its latency
-balancing inserted no delay buffer on ``clk_core``). Without the trunk it
-did, by putting delay buffers ahead of the shallower trees (the 9
-sg13g2_buf_16 of run t19). The stage's gate
-balance (Partition tree) therefore runs at the top as well, in two rounds:
-a late gate is moved to an earlier net of the trunk or of its tap's tree,
-and an early gate gets delay cells ahead of its clock pin. The taps still
-differ in their mean, so the stage then measures the mean register arrival
-below each tap at the slow corner and delays every tap that is more than
-0.05 ns early by sg13g2_buf_2 cells ahead of its buffer. The first cell drives the tap's
-sg13g2_buf_16 and steps further than the cells put ahead of it, so the
-taps are measured and delayed again, in up to three rounds.
+Below the taps the stage plants the partition's tree (Partition tree)
+rather than leaving the gated trees to the tree builder, whose trees under
+single gates came out up to 1.3 ns late and spread the registers over
+1.153 ns after two rounds of gate balance (run t21). The leaves are planted
+once for all of the trunk's loads, the ungated registers in clusters on an
+sg13g2_buf_8 and each gate's registers on copies of the gate. Each leaf
+hangs on the tap nearest to it along x, and each tap's tree is planted up
+to a root that the tap buffer drives. Every tap's tree has as many levels
+as the deepest one (seven in run t22b), and a tap that needs fewer gets
+single buffers above its own top level. The strip is one region of the
+planted tree (``clock_tree_regions strip``), and a point over a staging
+buffer is moved to the buffer's nearest side. Each tree buffer's group is
+held to 400 um of wire (``planned_group_wire``), the length at which every
+clock wire of the top is buffered. No gate balance runs at the top. The
+taps still differ in their mean, so the stage then measures the mean
+register arrival below each tap at the slow corner and delays every tap
+that is more than 0.05 ns early by sg13g2_buf_2 cells ahead of its buffer,
+in up to three rounds, because the first cell steps further than those
+put ahead of it.
+
+Release 1.1 (run t23) was built with the tree builder's trees below the
+taps and the gate balance, and its registers spread over 1.492 ns at the
+slow corner once routed. The planted tree of run t22b spread them over
+0.345 ns at the clock tree stage and 0.320 ns once routed, against the
+budget of 0.3 ns. It comes about 0.08 ns from the gate copies, which are
+slower than the sg13g2_buf_8 leaves, and about 0.08 ns from the taps,
+which one delay cell cannot balance more finely. It has not yet been
+through a whole run.
 
 Partition branches
 ''''''''''''''''''

@@ -15,7 +15,8 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 **Release 1.1. The design is not signed off.** The partition `ray_engine`
 passes sign-off, and the top `renderer` misses one item of it. Release 1.1
 is the RTL, testbench, constraints, flow, sign-off configuration and
-documents of this commit. Its figures come from runs p21 (partition) and
+documents of commit 60600f1, and main has moved on since (Main after
+release 1.1, below). Its figures come from runs p21 (partition) and
 t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3` at 5a8bf10 from a
 fresh clone with an empty build folder (runs/p21-t23-make-signoff.rst).
 The later commits up to the release change no flow stage. They change
@@ -49,6 +50,24 @@ each revision reviewed against the requirements and the specification
 (doc/design_review.rst). The RTL of 20c0a29 is that of both releases. The
 die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
 1,281.42 um.
+
+## Main after release 1.1
+
+The top's clock tree stage now plants the partition's tree of equal depth
+below each tap of the trunk, with the clock gates copied to the leaves,
+in place of the tree builder's trees and the gate balance (Top trunk in
+doc/implementation.rst, run t22). The partition's clock tree stage gives
+the same database as in release 1.1 (its stage at b7d9729 rebuilt p21's
+clock tree database byte for byte from p21's placement on 4 threads). On t21's
+placement the top's registers spread over 0.345 ns at the clock tree
+stage (release 1.1: 1.153 ns), with setup -0.100 ns and 63 hold cells
+(-0.154 ns and 1,449). Taken through the route stage alone, the sign-off
+command's clock check passed on that database, with a port register skew
+of 0.111 ns against release 1.1's 0.678 ns, but 32 clock and branch nets
+lacked parasitics in its extraction and setup (-0.194 ns) and hold
+(-0.192 ns) were left to the ECO stage, which was not run. No whole run
+has been made on main since release 1.1, and the release's figures above
+do not come from main's flow.
 
 ## Targets and results
 

@@ -14,21 +14,22 @@ defined in the Interface document. These notes give what the chip must
 provide to place and connect the block.
 
 The outline is fixed since RTL freeze (RTL freeze in the Specification).
-Built figures below come from run p18 (partition) and run t19 (top), one
-``make signoff`` at 20c0a29 on the RTL with its four revisions after freeze,
-and each is marked with its run.
+Built figures below are those of release 1.1. They come from run p21
+(partition) and run t23 (top), one ``make signoff`` at 5a8bf10 on the RTL
+of 20c0a29 with its four revisions after freeze, and each is marked with
+its run.
 
 Pins
 ----
 
 Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
 bit 0 at the lower coordinate of its bus. The east edge has no pin.
-Positions are those of run t19, in um from the die's lower left corner.
-They are the same as in run t13, since the pin placement of the top's
-floorplan has not changed.
+Positions are those of run t23, in um from the die's lower left corner.
+They are the same as in run t19 of release 1.0, since the pin placement of
+the top's floorplan has not changed.
 
 ====== ============================================ ========= ======== =========================
-Edge   Ports                                        Clock     Layer    Position (t19)
+Edge   Ports                                        Clock     Layer    Position (t23)
 ====== ============================================ ========= ======== =========================
 north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,779.20
 north  ``fill_miss_data[18:0]``                     clk_mem   Metal4   x 2,787.84 to 2,947.20
@@ -74,55 +75,96 @@ clock in the constraints.
 The block's own trees put a large insertion delay between each clock pin
 and the registers. The port budgets count from the mean arrival at the
 block's port registers (Port timing), so the chip's tree and its interface
-timing must include this delay. The sign-off of run t19 measured:
+timing must include this delay. The sign-off of run t23 measured:
 
 ============ ========= ========= ========= =====================================
 Clock        Slow      Typical   Fast      Spread of the port registers (slow)
 ============ ========= ========= ========= =====================================
-clk_core     4.837 ns  3.012 ns  2.010 ns  0.276 ns over 129 registers
-clk_mem      1.046 ns  0.651 ns  0.430 ns  0.040 ns over 87 registers
+clk_core     3.721 ns  2.348 ns  1.581 ns  0.678 ns over 129 registers
+clk_mem      1.090 ns  0.679 ns  0.449 ns  0.047 ns over 87 registers
 ============ ========= ========= ========= =====================================
 
+The spread is the largest distance of one port register from the mean. For
+``clk_core`` it is that of ``cmd_ready_reg`` (3.043 ns), which is clocked
+early and stands under Open items.
+
 The top's Liberty view gives ``clk_core`` a ``max_clock_tree_path`` of
-5.421 ns and a ``min_clock_tree_path`` of 1.115 ns at the slow corner
-(run t19). Neither is the mean arrival at the port registers, so the chip
-balances its tree to the figures of the table above.
+4.512 ns and a ``min_clock_tree_path`` of 1.743 ns at the slow corner
+(run t23, rising edge). The first is the latest of the top's registers
+(``u_packer.entry[555]``) and the second the clock pin of ``engine_0``. Neither is the mean arrival at the port
+registers, so the chip balances its tree to the figures of the table above.
 
 The partition's Liberty views carry its insertion delay as the clock tree
-paths of ``clk_core``, rising edge, from its abstract in run p18. The
+paths of ``clk_core``, rising edge, from its abstract in run p21. The
 abstract also writes the mean arrival at the partition's registers beside
 each view, in a file named after the view with the extension ``.arrival``.
 It is measured as the port budgets measure it, with the clock pin driven
-ideally, and the figures below come from the abstract stage run again on
-p18's final database (run f1):
+ideally:
 
 =========================== ========= ========= =========
-Clock tree path             Slow      Typical   Fast
+Clock tree path (p21)       Slow      Typical   Fast
 =========================== ========= ========= =========
-``max_clock_tree_path``     3.391 ns  2.147 ns  1.477 ns
-``min_clock_tree_path``     1.422 ns  0.902 ns  0.620 ns
-mean register arrival       2.720 ns  1.755 ns  1.212 ns
+``max_clock_tree_path``     2.025 ns  1.316 ns  0.912 ns
+``min_clock_tree_path``     0.771 ns  0.494 ns  0.341 ns
+mean register arrival       1.815 ns  1.178 ns  0.818 ns
 =========================== ========= ========= =========
 
-The ``max_clock_tree_path`` is the latest register, ``fill_data_q[36]``,
-one of the fill port registers that the partition's sign-off finds 0.671 ns
-after the mean. Balanced to it, the tree of run t19 clocks the partitions'
-registers 0.733 ns (slow) and 0.188 ns (fast) before the top's own. Flat
-timing, whose port reference is the mean over every register of the die,
-then misses hold at the command inputs (run f1).
+The ``max_clock_tree_path`` is the latest register, ``bound_low[68]``,
+which the clock budget check of p21 finds 0.210 ns after the mean at the
+slow corner. The top therefore takes its advance from the mean register
+arrival and not from the clock tree paths. In release 1.0 the top was
+balanced to the ``max_clock_tree_path``, which clocked the partitions'
+registers ahead of the top's own and made flat timing miss hold at the
+command inputs.
 
-The top's clock tree stage reaches each partition clock pin earlier than
-the top's registers by the rising ``max_clock_tree_path`` at the slow and
-fast corners, so that the top's dispatch stages and the partition's port
-registers see one clock. In run t19 it asked for 3.391 ns and 1.477 ns.
-The tree as first built was 2.243 to 3.224 ns early at the slow corner,
-and with 11 clock delay cells the stage ended at a mean of 3.319 ns at the
-slow corner (3.008 to 3.465 ns over the four pins) and 1.336 ns at the fast
-corner (1.131 to 1.449 ns), on estimated parasitics. The top's sign-off in
-run t19 timed the partitions with exactly the three Liberty files and the
-LEF that the abstract stage of run p18 wrote. Their SHA-256 sums in its
-report equal those of the files, which were written before the top's
-floorplan began and not changed after it.
+At the top, ``clk_core`` is distributed by a trunk of eight taps of equal
+delay along the strip, and every load of the clock port except the four
+partition clock pins hangs on the tap of its own eighth of the die. The
+partition pins have an early branch of their own, which the clock tree
+stage balances so that each pin is reached earlier than the top's
+registers by the partition's mean register arrival at the slow and fast
+corners. The top's dispatch stages and the partitions' registers then see
+one clock on average. In run t23 the stage asked for 1.815 ns and
+0.818 ns, and on estimated parasitics it ended at a mean of 1.808 ns at
+the slow corner (1.764 to 1.866 ns over the four pins) and 0.759 ns at the
+fast corner (0.718 to 0.776 ns). Routed and extracted, the clock budget
+check of t23 measured:
+
+================ ========= =========
+Advance (t23)    Slow      Fast
+================ ========= =========
+``engine_0``     1.978 ns  0.820 ns
+``engine_1``     1.876 ns  0.821 ns
+``engine_2``     1.715 ns  0.723 ns
+``engine_3``     1.639 ns  0.649 ns
+mean             1.802 ns  0.753 ns
+================ ========= =========
+
+The pins farther east are reached later. At the slow corner ``engine_0``
+and ``engine_3`` lie outside the check's band of 0.1 ns around the mean
+register arrival, and at the fast corner ``engine_3`` does (Open items).
+
+The top's sign-off in run t23 timed the partitions with exactly the three
+Liberty files and the LEF that the abstract stage of run p21 wrote. Their
+SHA-256 sums in its report equal those of the partition's hand-off views,
+which were written before the top's floorplan began and not changed after
+it. The sums below are those of ``sha256sum`` on the files under
+``build/views/ray_engine``:
+
+=========================== ==================================================================
+File                        SHA-256
+=========================== ==================================================================
+``ray_engine.lef``          ed1e9959447a7e3ba425c31ba6952920cb8d0e038a1a031e7c3f372ca9c4166a
+``ray_engine_slow.lib``     eba96dc0a8f4ff871479191ef0643d3ca2a216e3b660d3a98ce0e852829cad76
+``ray_engine_typ.lib``      f7853da2f445353231f87d13c129f9b6c123a00f44dbebfeddc835519b61f23e
+``ray_engine_fast.lib``     f21bfb684666a7547f90eef76e28d7c7ace5a40d54977d97646c472eef47f1e7
+``ray_engine_slow.arrival`` e9f611f26569582d0e0b4960575d035de7cd6016d0c97f1886159181a8ce5eb8
+``ray_engine_typ.arrival``  6fc848d6be0a5cd4e3b56a3a4b85f7b15faa554f3b0b344b7ab787e1ad7966f5
+``ray_engine_fast.arrival`` 3fdbbc15ef7f5ef8df3604503364accbe111fd368adc57938dd447c9cda4507c
+=========================== ==================================================================
+
+The ``.arrival`` files are not inputs of the top's sign-off, so its report
+holds no sum for them.
 
 Resets
 ------
@@ -163,7 +205,7 @@ The block has 24 scan chains of mux-D flops. In the scan_shift mode
 ``scan_en``. In the func mode both are held at 0.
 
 ========= ================================= ========== =================
-Chains    Flops                             Clock      Length (p18, t19)
+Chains    Flops                             Clock      Length (p21, t23)
 ========= ================================= ========== =================
 0 to 4    the top's                         clk_core   1,330
 5 and 6   the top's                         clk_core   1,329
@@ -175,7 +217,7 @@ Chains    Flops                             Clock      Length (p18, t19)
 In each engine the first three chains hold 1,492 flops and the last one
 1,491. A full load of the longest chain takes 1,492 shift cycles (59.7 us).
 The scan shift simulation of the final netlists shifted every chain at its
-exact length in runs p18 and t19.
+exact length in runs p21 and t23.
 
 Port timing
 -----------
@@ -226,15 +268,15 @@ this share.
 ========================================= ================= ============
 Figure (typical corner, workload)         Value             Run
 ========================================= ================= ============
-power of the block, partitions included   285.2 mW          t19
-power of one partition                    59.5 mW           p18
-drop in a partition, VDD and VSS          0.137%, 0.187%    p18
-drop in the top, VDD and VSS              0.094%, 0.108%    t19
-summed drop, VDD and VSS                  0.231%, 0.295%    p18 and t19
+power of the block, partitions included   307.4 mW          t23
+power of one partition                    65.3 mW           p21
+drop in a partition, VDD and VSS          0.091%, 0.076%    p21
+drop in the top, VDD and VSS              0.127%, 0.148%    t23
+summed drop, VDD and VSS                  0.217%, 0.223%    p21 and t23
 ========================================= ================= ============
 
 The power is that of the testbench's workload run at the signed-off
-periods, about 238 mA at 1.20 V. The summed drop is taken by
+periods, about 256 mA at 1.20 V. The summed drop is taken by
 ``scripts/check_requirements.py`` from the two sign-off runs.
 
 Memory controller
@@ -367,7 +409,12 @@ Hand-off views
 from the final databases. The partition's LEF and Liberty are those of its
 abstract, which the top was timed with. The top's Liberty is written for
 each corner in the func mode with that corner's parasitics. The views of
-release 1.0 are those that the views step of runs p18 and t19 wrote.
+release 1.1 are those that the views step of runs p21 and t23 wrote. Both
+levels' final databases hold the repair of the ECO stage, which stands
+between the route and final stages. In p21 it kept its first pass, which
+took setup at the slow corner from -0.056 ns to +0.029 ns, and in t23 its
+second pass with an electrical pass, which took setup from -0.582 ns to
++0.030 ns and hold from -0.094 ns to +0.030 ns.
 
 ====================================== ======================================================
 File                                   Use
@@ -384,65 +431,59 @@ File                                   Use
 ``LEVEL.lef``                          abstract for placement and routing over the block
 ``LEVEL_slow.lib``, ``_typ``,          timing model for the chip's timing without the
 ``_fast``                              block's netlist
+``ray_engine_slow.arrival``,           the partition's mean register arrival of ``clk_core``
+``_typ``, ``_fast``                    at each corner (Clocks)
 ====================================== ======================================================
 
 Open items
 ----------
 
-The block is not signed off. Each item below stands in the pending list of
-the sign-off configurations or in the README, and affects the chip as
-given.
+The block is not signed off. The partition passes sign-off (run p21), and
+the top misses one item of it (run t23). Setup, hold, electrical and clock
+slew pass at both levels. Flat timing across both levels passes at both
+corners with the flat timing script of 1aecbd7, which carries the
+partition's reset exception to its pins: setup +0.029 ns and hold
++0.041 ns at the slow corner, and hold +0.007 ns at the fast corner
+(t23 with p21). Each item below stands in the pending list of the sign-off
+configurations or in the README, and affects the chip as given.
 
 ============================ ================================================================
 Item                         Effect on integration
 ============================ ================================================================
-RTL after the freeze         The views and figures are those of 20c0a29, which holds the RTL
-                             with its four revisions after freeze (RTL revisions in the
-                             Implementation document). The revisions change no port, and
-                             the bounded header wait under Memory controller holds for
+RTL after the freeze         The views and figures are those of 5a8bf10, which holds the RTL
+                             of 20c0a29 with its four revisions after freeze (RTL revisions
+                             in the Implementation document). The revisions change no port,
+                             and the bounded header wait under Memory controller holds for
                              these netlists.
-setup and hold, top          Setup misses by 1.173 ns at the slow corner on 173 endpoints,
-                             from the pixel packer's ``head_select`` registers to
-                             ``pix_data[21]``, which the top's tree captures 0.94 ns
-                             earlier than it launches. Hold misses by 0.018 ns at the
-                             fast corner (14 endpoints at the fill data registers above
-                             the partitions) and 0.008 ns at the typical corner (1
-                             endpoint). The block does not yet run at 117 MHz at the
-                             slow corner (t19).
-setup and hold, partition    Setup misses by 0.930 ns at the slow corner on 150 endpoints
-                             of the march step writeback (``u_ray_marcher.e2_unclamped`` to
-                             ``context_request``). Hold misses by 0.163 ns at the fast
-                             corner on 214 endpoints of ray marcher scan paths (p18).
-port skew, partition         The ``clk_core`` port registers spread by up to 0.671 ns
-                             against 0.5 ns at the slow corner. Nine of 366 are over, the
-                             worst ``fill_data_q[36]`` at 3.484 ns against their mean of
-                             2.813 ns (p18).
-clock slew, top              The clock slew reaches 292.7 ps against 150 ps at the typical
-                             corner on 6 of 9,475 register pins (``u_setup.issue_y``)
-                             (t19). The partition meets its clock slew limit (p18).
-address slew, top            ``B_ADDR[4]`` and ``A_ADDR[1]`` of staging buffer 1 have
-                             0.638 ns and 0.629 ns of slew against 0.595 ns at the slow
-                             corner (t19). The partition's bank pins meet their slew and
-                             load limits (p18).
-flat timing                  Timed flat across the levels, setup misses by 1.173 ns (749
-                             endpoints, the top's pixel packer path the worst) and hold
-                             by 0.371 ns at the slow corner (71 endpoints, the worst at
-                             ``u_decoder.pin_data[2]``, which the top's own run meets).
-                             At the fast corner hold misses by 0.163 ns on 876 endpoints
-                             of the partitions' ray marcher scan paths. ``clk_mem`` meets
-                             hold at the staging buffer inputs at both corners (t19 with
-                             p18).
+port skew, top               At the slow corner ``cmd_ready_reg`` is clocked at 3.043 ns,
+                             0.678 ns before the mean of 3.721 ns, against a limit of
+                             0.5 ns. It is the only one of 129 port registers over, and the
+                             cause is the spread of the top's registers over 1.492 ns.
+                             ``cmd_ready`` therefore leaves the block up to 0.678 ns earlier
+                             than its budget assumes, which the chip's hold check on
+                             ``cmd_ready`` must allow for (t23).
+clock budget, both levels    The project's own clock budget check fails at both levels. In
+                             the partition the registers spread over 0.454 ns against
+                             0.35 ns at the slow corner and 0.204 ns against 0.2 ns at the
+                             fast corner, and banks 2 and 3 are advanced by 0.790 ns
+                             against 1.0 +- 0.1 ns (p21). In the top the ``clk_core``
+                             registers spread over 1.492 ns (slow) and 0.603 ns (fast)
+                             against 0.3 ns, and the partition pins are advanced by 1.639
+                             to 1.978 ns against 1.815 +- 0.1 ns (0.649 to 0.821 ns against
+                             0.818 ns at the fast corner) (t23). Sign-off timing passes
+                             with these trees, and the clock figures under Clocks are
+                             those built.
+record, top                  No whole run of the top has passed, so the top has no sign-off
+                             record.
 die aspect                   The aspect is 3.19:1 against the required 4:1 (3.6:1 to
                              4.4:1). The outline of 6,028 x 1,890 um fixed at RTL freeze
                              stays for this release.
-extra DRC rules, top         The top's sign-off leaves out the kit's extra rules, and no
-                             run of them has finished on the GDS of t19. On the GDS of t13
-                             they found one M5.d marker inside ``engine_0``, which came
-                             from partition Metal5 missing in the flattened GDS that the
-                             sign-off command checked. Its flattened GDS now holds that
-                             Metal5.
-ECO stage                    The ECO stage is not on the way to the final stage, so no
-                             routed repair is in the views. On the routed partition of
-                             run p16 it met hold at every corner and took setup from
-                             -2.286 ns to -0.941 ns, and it has not yet run on the top.
+extra DRC rules, top         The top's sign-off leaves out the kit's extra rules, and they
+                             were not run on the final GDS of t23. On the GDS of t19 the
+                             kit's maximal deck was ended for want of memory at 34.3 GB
+                             after about 69 minutes, and its back deck reported 16,384
+                             Metal1 pin off-grid markers, all inside the kit's
+                             RM_IHPSG13_1P_512x64 SRAM within the partitions (run d1). The
+                             partition's sign-off runs the extra rules and passes them
+                             (p21).
 ============================ ================================================================

@@ -441,10 +441,11 @@ Open items
 The block is not signed off. The partition passes sign-off (run p21), and
 the top misses one item of it (run t23). Setup, hold, electrical and clock
 slew pass at both levels. Flat timing across both levels passes at both
-corners with the flat timing script of 1aecbd7, which carries the
-partition's reset exception to its pins: setup +0.029 ns and hold
-+0.041 ns at the slow corner, and hold +0.007 ns at the fast corner
-(t23 with p21). Each item below stands in the pending list of the sign-off
+corners (t23 with p21). The release run's flat timing gave setup
++0.029 ns and hold +0.041 ns at the slow corner. At the fast corner it
+passes with the flat timing script of 1aecbd7, which carries the
+partition's reset exception to its pins, with setup +3.246 ns and hold
++0.007 ns. Each item below stands in the pending list of the sign-off
 configurations or in the README, and affects the chip as given.
 
 ============================ ================================================================

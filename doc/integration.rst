@@ -441,11 +441,10 @@ Open items
 The block is not signed off. The partition passes sign-off (run p21), and
 the top misses one item of it (run t23). Setup, hold, electrical and clock
 slew pass at both levels. Flat timing across both levels passes at both
-corners (t23 with p21). The release run's flat timing gave setup
-+0.029 ns and hold +0.041 ns at the slow corner. At the fast corner it
-passes with the flat timing script of 1aecbd7, which carries the
-partition's reset exception to its pins, with setup +3.246 ns and hold
-+0.007 ns. Each item below stands in the pending list of the sign-off
+corners (t23 with p21) with the flat timing script of 1aecbd7, which
+carries the partition's reset exception to its pins: setup +0.029 ns and
+hold +0.078 ns at the slow corner, setup +3.246 ns and hold +0.007 ns at
+the fast corner. Each item below stands in the pending list of the sign-off
 configurations or in the README, and affects the chip as given.
 
 ============================ ================================================================
@@ -462,7 +461,8 @@ port skew, top               At the slow corner ``cmd_ready_reg`` is clocked at 
                              cause is the spread of the top's registers over 1.492 ns.
                              ``cmd_ready`` therefore leaves the block up to 0.678 ns earlier
                              than its budget assumes, which the chip's hold check on
-                             ``cmd_ready`` must allow for (t23).
+                             ``cmd_ready`` must allow for (t23). This follows from the
+                             register's clock arrival and has not been timed at the chip.
 clock budget, both levels    The project's own clock budget check fails at both levels. In
                              the partition the registers spread over 0.454 ns against
                              0.35 ns at the slow corner and 0.204 ns against 0.2 ns at the

@@ -100,7 +100,8 @@ These are the stages of the partition's reset synchronizer, which the
 partition's constraints take out of hold timing at its ``rst_core_n`` pin.
 The flat script read only the top's constraints. At 1aecbd7 it applies the
 same exception at the partition pins, and on t23's databases flat timing
-then passed at both corners (fast: setup +3.246 ns, hold +0.007 ns).
+then passed at both corners (slow: setup +0.029 ns, hold +0.078 ns; fast:
+setup +3.246 ns, hold +0.007 ns).
 
 The clock budget check of the run (at 5a8bf10) failed at both levels. At
 053c437 the check leaves out the SDC's port drive model, as the abstract

@@ -40,7 +40,7 @@ databases at the later commits.
   spread over 1.492 ns. The record stays open until a whole run passes.
 
 Flat timing across both levels passes at both corners (slow: setup
-+0.029 ns, hold +0.041 ns; fast: hold +0.007 ns). The clock budget check
++0.029 ns, hold +0.078 ns; fast: hold +0.007 ns). The clock budget check
 fails at both levels, the die aspect stays at 3.19:1, and the kit's extra
 DRC rules have not been run on the top's final GDS (signoff/pending).
 
@@ -86,7 +86,7 @@ every run).
 | `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.309 ns | t23 |
 | `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup +0.029 ns, hold +0.042 ns | p21 |
 | `clk_core` 117 MHz, top, routed, sign-off | no violation | setup +0.030 ns, hold +0.030 ns | t23 |
-| `clk_core` 117 MHz, flat across the levels | no violation | slow: setup +0.029 ns, hold +0.041 ns; fast: setup +3.246 ns, hold +0.007 ns | scripts/flat_timing.tcl at 1aecbd7 on t23 with p21 |
+| `clk_core` 117 MHz, flat across the levels | no violation | slow: setup +0.029 ns, hold +0.078 ns; fast: setup +3.246 ns, hold +0.007 ns | scripts/flat_timing.tcl at 1aecbd7 on t23 with p21 |
 | Port register skew (sign-off) | at most 0.5 ns | partition 0.244 ns; top 0.678 ns (`cmd_ready_reg`, missed) | p21, t23 |
 | Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p21 |
 | Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | t12 (same floorplan since) |

@@ -14,9 +14,10 @@ returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
 **Release 1.1. The design is not signed off.** The partition `ray_engine`
 passes sign-off, and the top `renderer` misses one item of it. Release 1.1
-is the RTL, testbench, constraints, flow, sign-off configuration and
-documents of commit 60600f1, and main has moved on since (Main after
-release 1.1, below). Its figures come from runs p21 (partition) and
+is the RTL, testbench, constraints, flow and sign-off configuration of
+commit 60600f1. Its integration notes, run records and pending list were
+brought to the release after that commit, and main's flow has moved on
+since (Main after release 1.1, below). Its figures come from runs p21 (partition) and
 t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3` at 5a8bf10 from a
 fresh clone with an empty build folder (runs/p21-t23-make-signoff.rst).
 The later commits up to the release change no flow stage. They change

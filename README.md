@@ -17,9 +17,10 @@ passes sign-off, and the top `renderer` misses one item of it. Release 1.1
 is the RTL, testbench, constraints, flow and sign-off configuration of
 commit 60600f1. Its integration notes, run records and pending list were
 brought to the release after that commit, and main's flow has moved on
-since (Main after release 1.1, below). Its figures come from runs p21 (partition) and
-t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3` at 5a8bf10 from a
-fresh clone with an empty build folder (runs/p21-t23-make-signoff.rst).
+since (Main after release 1.1, below). Its figures come from runs p21
+(partition) and t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3`
+at 5a8bf10 from a fresh clone with an empty build folder
+(runs/p21-t23-make-signoff.rst).
 The later commits up to the release change no flow stage. They change
 three own checks (the DRC clip re-check, the clock budget check, which now
 leaves out the SDC's port drive model, and flat timing, which now carries
@@ -59,8 +60,8 @@ below each tap of the trunk, with the clock gates copied to the leaves,
 in place of the tree builder's trees and the gate balance (Top trunk in
 doc/implementation.rst, run t22). The partition's clock tree stage gives
 the same database as in release 1.1 (its stage at b7d9729 rebuilt p21's
-clock tree database byte for byte from p21's placement on 4 threads). On t21's
-placement the top's registers spread over 0.345 ns at the clock tree
+clock tree database byte for byte from p21's placement on 4 threads). On
+t21's placement the top's registers spread over 0.345 ns at the clock tree
 stage (release 1.1: 1.153 ns), with setup -0.100 ns and 63 hold cells
 (-0.154 ns and 1,449). Taken through the route stage alone, the sign-off
 command's clock check passed on that database, with a port register skew

@@ -137,6 +137,7 @@ t22c      renderer    20c0a29       clock tree    -0.498    -3.85      met   n/a
 t22d      renderer    20c0a29       clock tree    -0.384    -11.81     met   n/a      n/a   71,917            41.0%
 t22b      renderer    20c0a29       global route  met       0          met   0        n/a   n/a               n/a
 t22b      renderer    20c0a29       routed, STA   -0.194    -1.32      -0.19 n/a      0     n/a               n/a
+t22b      renderer    20c0a29       ECO, flow     -0.180    -0.31      met   n/a      0     74,119            n/a
 p21       ray_engine  20c0a29       placement     -0.782    -2.80      n/a   n/a      n/a   41,917            58.9%
 p21       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a      n/a   n/a               76%
 p21       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
@@ -310,7 +311,8 @@ so their commit is that of the placement. Run t22b's stage is the one on
 main. Its clock tree database was then taken through the route stage
 alone, and its ``routed, STA`` row gives the sign-off command's slack
 check (``--only``) on the route stage's database, before any ECO stage,
-with hold as the worst over the three corners.
+with hold as the worst over the three corners. Its ``ECO, flow`` row is
+the ECO stage's first pass, after which the stage stopped in its second.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

@@ -209,7 +209,7 @@ and mode, with ``cmd_ready_reg`` 0.042 ns from the mean at the fast
 corner. The worst setup path is again the pixel packer's
 (``u_packer.head_select[16]_reg`` to ``u_packer.skid_data[1]_reg``), and
 the worst hold miss runs from ``ray_data[590]_reg`` to ``engine_3``'s
-``ray_data[104]`` pin. Both are left to the ECO stage, which was not run.
+``ray_data[104]`` pin. Both are left to the ECO stage (below).
 The parasitics check failed: 32 of 72,896 loaded nets had no or partial
 parasitics in the command's extraction of the route stage's database,
 among them ``clk_core_trunk_1``, ``clk_core_trunk_2`` and the leaves of
@@ -218,10 +218,38 @@ those nets were timed without their wires and the clock figures above
 leave out their delay. That database has not been through the ECO and
 final stages, after which the release's databases pass this check.
 
+ECO stage
+---------
+
+The route stage's database was then taken through the ECO stage alone
+(``flow/eco.tcl`` at b7d9729 on 8 threads). Its own extraction of the
+routed database read setup -0.644 ns at the slow corner (45 endpoints)
+and hold -0.083 ns (typical) and -0.080 ns (fast), close to t23's routed
+-0.582 ns and -0.094 ns. The first pass added 186 cells and resized 192,
+and was accepted::
+
+   database   corner     setup  setup TNS            hold  hold TNS        slew  cap fanout  clock  verdict
+   route      slow     -0.644     -6.624    45    -0.054    -0.076     2     2    0     26      0  routed
+   eco_pass1  slow     -0.180     -0.307     4     0.053     0.000     0     0    0      3      0  accept
+   eco_pass1  fast      3.177      0.000     0     0.050     0.000     0     0    0      3      0
+
+In the second pass the repair met setup on its estimate (+0.054 ns at
+``pix_data[19]_reg``), and then detailed placement's own check stopped the
+pass, and with it the stage::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    wire15365 (sg13g2_buf_8) overlaps u_gather.stage_valid\[2\]_reg (sg13g2_sdfrbpq_2)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The stage ends with an error when a pass fails, rather than keeping the
+best pass so far, so t22b has no ECO database. Why the overlap was left
+was not traced. t23's second pass, at the same point, took setup from
+-0.170 to +0.031 ns.
+
 Not run or not checked
 ----------------------
 
-Only t22b was routed, and not through the ECO and final stages, and the
+Only t22b was routed, and not through the final stage, and the
 clock budget check was not run. ``clk_mem`` spreads over 0.27 to 0.30 ns against
 t21's 0.086 ns, mostly because one leaf of the east staging buffer's write
 data registers was paired with a point about 400 um away and

@@ -66,8 +66,10 @@ stage (release 1.1: 1.153 ns), with setup -0.100 ns and 63 hold cells
 (-0.154 ns and 1,449). Taken through the route stage alone, the sign-off
 command's clock check passed on that database, with a port register skew
 of 0.111 ns against release 1.1's 0.678 ns, but 32 clock and branch nets
-lacked parasitics in its extraction and setup (-0.194 ns) and hold
-(-0.192 ns) were left to the ECO stage, which was not run. No whole run
+lacked parasitics in its extraction. The ECO stage's first pass then
+took setup from -0.644 to -0.180 ns and met hold at every corner, and its
+second pass stopped at detailed placement's overlap check (DPL-0033), which
+ends the whole stage (runs/t22-top-planned-tree.rst). No whole run
 has been made on main since release 1.1, and the release's figures above
 do not come from main's flow.
 

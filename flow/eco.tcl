@@ -369,19 +369,35 @@ if {[info exists ::env(PASS)]} {
 
   # legalization
   # The instances that kept their master are locked, so that only new and
-  # resized ones move and the rest keep their routes.
+  # resized ones move and the rest keep their routes. A resized instance
+  # that the floorplan fixed (FIRM: the top's boundary registers beside the
+  # partitions' pins) is freed for the legalization, since the legalizer
+  # moves no FIRM cell: in run t22b a boundary register resized to
+  # sg13g2_sdfrbpq_2 grew over its locked neighbour and the legalizer's own
+  # check stopped the pass (DPL-0033).
   set locked {}
+  set freed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![info exists master_before($name)]} continue
+    set status [$inst getPlacementStatus]
+    if {$master_before($name) eq [[$inst getMaster] getName]} {
+      if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {$status eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
     }
   }
+  puts "resized fixed instances freed for legalization [llength $freed]"
   detailed_placement -max_displacement {2000 400}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
   }
   global_connect
   check_placement -verbose
@@ -520,6 +536,26 @@ proc session {environment log} {
   return [open "|$command >/dev/null 2>@ stderr" w]
 }
 
+# A pass's session that stops on an error (in run t22b, detailed
+# placement's own overlap check, DPL-0033) leaves no database. The pass is
+# then refused with the error's line from its log, and the stage goes on
+# with the best database so far.
+proc pass_session {environment log} {
+  if {![catch {close [session $environment $log]} message]} {
+    return ""
+  }
+  set reason "session ended: [lindex [split [string trim $message] \n] 0]"
+  if {[file exists $log]} {
+    set channel [open $log]
+    set errors [regexp -all -inline -line {^\[ERROR [A-Z]+-[0-9]+\].*$} [read $channel]]
+    close $channel
+    if {[llength $errors]} {
+      set reason [lindex $errors end]
+    }
+  }
+  return $reason
+}
+
 proc extract_stage {stage} {
   set sessions [lmap corner $::corner_names {
     session [list LEVEL=$::level THREADS=$::threads EXTRACT=$stage CORNER=$corner] $::out/eco_extract_${stage}_$corner.log
@@ -566,8 +602,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     break
   }
   set stage eco_pass$pass
-  set channel [session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$best] $out/$stage.log]
-  close $channel
+  set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$best] $out/$stage.log]
+  if {$failure ne ""} {
+    lappend verdicts "$stage: refuse (no database: $failure)"
+    break
+  }
   set channel [open $out/reports/${stage}_edits.rpt]
   set edits [read $channel]
   close $channel
@@ -586,8 +625,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {$verdict eq "refuse" && [count_losses_only $losses] && [llength $gains]} {
     set source $stage
     set stage ${source}e
-    set channel [session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$source ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
-    close $channel
+    set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$source ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
+    if {$failure ne ""} {
+      lappend verdicts "$stage: refuse (no database: $failure)"
+      break
+    }
     set figures [extract_stage $stage]
     lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] verdict reasons
     add_rows $stage $figures $verdict
@@ -612,12 +654,16 @@ proc electrical_misses {figures} {
 }
 if {[electrical_misses $best_figures] && ![string match *e $best]} {
   set stage ${best}e
-  set channel [session [list LEVEL=$level THREADS=$threads PASS=electrical SOURCE=$best ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
-  close $channel
-  set channel [open $out/reports/${stage}_edits.rpt]
-  set edits [read $channel]
-  close $channel
-  if {[string match "*no edits*" $edits]} {
+  set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=electrical SOURCE=$best ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
+  set edits ""
+  if {$failure eq ""} {
+    set channel [open $out/reports/${stage}_edits.rpt]
+    set edits [read $channel]
+    close $channel
+  }
+  if {$failure ne ""} {
+    lappend verdicts "$stage: refuse (no database: $failure)"
+  } elseif {[string match "*no edits*" $edits]} {
     lappend verdicts "$stage made no edits"
   } else {
     set figures [extract_stage $stage]

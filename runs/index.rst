@@ -138,6 +138,7 @@ t22d      renderer    20c0a29       clock tree    -0.384    -11.81     met   n/a
 t22b      renderer    20c0a29       global route  met       0          met   0        n/a   n/a               n/a
 t22b      renderer    20c0a29       routed, STA   -0.194    -1.32      -0.19 n/a      0     n/a               n/a
 t22b      renderer    20c0a29       ECO, flow     -0.180    -0.31      met   n/a      0     74,119            n/a
+t22b2     renderer    20c0a29       ECO, flow     +0.010    0          met   n/a      0     74,138            n/a
 p21       ray_engine  20c0a29       placement     -0.782    -2.80      n/a   n/a      n/a   41,917            58.9%
 p21       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a      n/a   n/a               76%
 p21       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
@@ -313,6 +314,10 @@ alone, and its ``routed, STA`` row gives the sign-off command's slack
 check (``--only``) on the route stage's database, before any ECO stage,
 with hold as the worst over the three corners. Its ``ECO, flow`` row is
 the ECO stage's first pass, after which the stage stopped in its second.
+Run t22b2 is that second pass run again from the first pass's database
+with the ECO stage of c0d8d72, which frees a resized FIRM instance for the
+legalization, extracted by the stage's own per-corner sessions; the
+stage's driver did not judge it.
 
 A ``+`` after a commit means that the run also read top-level RTL changes
 that were still being made, so it cannot be repeated from that commit.

@@ -241,10 +241,44 @@ pass, and with it the stage::
     wire15365 (sg13g2_buf_8) overlaps u_gather.stage_valid\[2\]_reg (sg13g2_sdfrbpq_2)
    [ERROR DPL-0033] detailed placement checks failed.
 
-The stage ends with an error when a pass fails, rather than keeping the
-best pass so far, so t22b has no ECO database. Why the overlap was left
-was not traced. t23's second pass, at the same point, took setup from
--0.170 to +0.031 ns.
+The stage ended with an error when a pass failed, rather than keeping the
+best pass so far, so t22b has no ECO database. t23's second pass, at the
+same point, took setup from -0.170 to +0.031 ns.
+
+Cause of the overlap
+~~~~~~~~~~~~~~~~~~~~
+
+The second pass was run again from the first pass's database with the
+instances around ``wire15365`` printed before legalization (the pass's own
+command line, 8 threads, in a scratch build folder). The overlap was there
+before the legalizer ran::
+
+   wire15365                  sg13g2_buf_8    LOCKED  x 4,497.600 to 4,503.840 um
+   u_gather.stage_valid[2]_reg sg13g2_sdfrbpq_2 FIRM  x 4,480.800 to 4,498.080 um, same row
+
+``u_gather.stage_valid[2]_reg`` is a boundary register that the top's
+floorplan places beside ``engine_2``'s ``hit_ready`` pin and fixes FIRM.
+The pass's repair resized it from sg13g2_sdfrbpq_1 (16.80 um) to
+sg13g2_sdfrbpq_2 (17.28 um) in place, so that it grew 0.48 um over its
+neighbour. The stage locks only the unchanged PLACED instances, but the
+legalizer moves no FIRM cell either, so the register stayed where it was
+and the legalizer's own check failed.
+
+At c0d8d72 the stage frees a resized FIRM instance for the legalization
+and fixes it FIRM again after it, and a pass whose session stops on an
+error is refused with that error's line, the best database so far kept.
+The same pass rerun with that commit's stage freed one instance, passed
+legalization, routed with no router violation after one antenna round (3
+diodes), and was extracted by the stage's own per-corner sessions::
+
+   database   corner     setup  setup TNS            hold  hold TNS        slew  cap fanout  clock
+   eco_pass2  slow      0.010      0.000     0     0.053     0.000     0     0    0      2      0
+   eco_pass2  typ       2.375      0.000     0     0.047     0.000     0     0    0      2      0
+   eco_pass2  fast      3.178      0.000     0     0.050     0.000     0     0    0      2      0
+
+It added 16 instances, resized 19 and routed 104 nets again. The stage's
+driver, which would have judged the pass, was not run on it, and the
+database went through neither the final stage nor the sign-off command.
 
 Not run or not checked
 ----------------------

@@ -1157,7 +1157,13 @@ order:
    hold get a delay cell where at least 1.0 ns of setup slack remains.
 
 Cells that kept their master are locked while the new and resized cells are
-legalized. Every net whose pins changed, or whose instances moved or
+legalized. A resized cell that the floorplan fixed (FIRM: the top's
+boundary registers beside the partitions' pins) is freed for the
+legalization and fixed again after it, since the legalizer moves no FIRM
+cell. In run t22b a boundary register resized to sg13g2_sdfrbpq_2 had grown
+0.48 um over its locked neighbour, and the legalizer's own check (DPL-0033)
+stopped the pass; a pass whose session stops on an error is now refused
+with that error's line, and the stage keeps the best database so far. Every net whose pins changed, or whose instances moved or
 changed master, loses its wires and guides and is routed again, first
 globally and then in detail. Up to three antenna rounds follow, as in the
 route stage. The edited nets are timed on placement estimates during

@@ -150,6 +150,17 @@ t23       renderer    20c0a29       global route  met       0          -0.06 38 
 t23       renderer    20c0a29       routed, flow  -0.582    -6.85      -0.09 n/a      0     n/a               n/a
 t23       renderer    20c0a29       ECO, flow     met       0          met   n/a      0     73,634            n/a
 t23       renderer    20c0a29       routed, STA   met       0          met   0        0     73,628            n/a
+p22       ray_engine  20c0a29       placement     -0.782    -2.80      n/a   n/a      n/a   41,917            58.9%
+p22       ray_engine  20c0a29       clock tree    -0.929    -3.90      met   n/a      n/a   n/a               76%
+p22       ray_engine  20c0a29       global route  -0.167    -0.38      met   0        n/a   n/a               n/a
+p22       ray_engine  20c0a29       ECO, flow     met       0          met   n/a      0     47,230            n/a
+p22       ray_engine  20c0a29       routed, STA   met       0          met   0        0     47,230            n/a
+t24       renderer    20c0a29       placement     -0.309    -6.30      n/a   n/a      n/a   65,091            35.8%
+t24       renderer    20c0a29       clock tree    -0.100    -0.79      met   n/a      n/a   71,891            41.1%
+t24       renderer    20c0a29       global route  met       0          met   0        n/a   n/a               n/a
+t24       renderer    20c0a29       routed, flow  -0.644    -6.62      -0.08 n/a      0     n/a               n/a
+t24       renderer    20c0a29       ECO, flow     +0.010    0          met   n/a      0     74,138            n/a
+t24       renderer    20c0a29       routed, STA   +0.010    0          met   0        0     74,132            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -234,6 +245,9 @@ Records
 - ``d1-extra-drc-t19.rst``: the kit's extra DRC rules on release 1.0's
   top GDS, ended by the kernel for want of memory, and the Metal1 pin
   markers that the command finds inside the kit's SRAMs at the top.
+- ``p22-t24-make-signoff.rst``: the whole run of release 1.2 at c0d8d72,
+  the partition to SIGNOFF PASS and the top with its planted tree to every
+  check but the record, which was then written.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -331,3 +345,7 @@ Runs p21 and t23 are one ``make signoff`` at 5a8bf10 on the RTL of
 after extraction, and t23's ``routed, flow`` row the stage's extraction of
 the routed database before its first pass, with hold as the worst over
 the three corners.
+
+Runs p22 and t24 are one ``make signoff`` at c0d8d72 (release 1.2) on the
+RTL of 20c0a29, with rows read as those of p21 and t23. p22 repeated p21
+at every stage.

@@ -14,22 +14,24 @@ defined in the Interface document. These notes give what the chip must
 provide to place and connect the block.
 
 The outline is fixed since RTL freeze (RTL freeze in the Specification).
-Built figures below are those of release 1.1. They come from run p21
-(partition) and run t23 (top), one ``make signoff`` at 5a8bf10 on the RTL
+Built figures below are those of release 1.2. They come from run p22
+(partition) and run t24 (top), one ``make signoff`` at c0d8d72 on the RTL
 of 20c0a29 with its four revisions after freeze, and each is marked with
-its run.
+its run. Run p22 gave the same partition as run p21 of release 1.1 (the
+same final DEF apart from its date line), so the partition's figures are
+those of release 1.1.
 
 Pins
 ----
 
 Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
 bit 0 at the lower coordinate of its bus. The east edge has no pin.
-Positions are those of run t23, in um from the die's lower left corner.
-They are the same as in run t19 of release 1.0, since the pin placement of
-the top's floorplan has not changed.
+Positions are those of run t24, in um from the die's lower left corner.
+They are the same as in run t23 of release 1.1 and run t19 of release 1.0,
+since the pin placement of the top's floorplan has not changed.
 
 ====== ============================================ ========= ======== =========================
-Edge   Ports                                        Clock     Layer    Position (t23)
+Edge   Ports                                        Clock     Layer    Position (t24)
 ====== ============================================ ========= ======== =========================
 north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,779.20
 north  ``fill_miss_data[18:0]``                     clk_mem   Metal4   x 2,787.84 to 2,947.20
@@ -75,34 +77,43 @@ clock in the constraints.
 The block's own trees put a large insertion delay between each clock pin
 and the registers. The port budgets count from the mean arrival at the
 block's port registers (Port timing), so the chip's tree and its interface
-timing must include this delay. The sign-off of run t23 measured:
+timing must include this delay. The sign-off of run t24 measured:
 
 ============ ========= ========= ========= =====================================
 Clock        Slow      Typical   Fast      Spread of the port registers (slow)
 ============ ========= ========= ========= =====================================
-clk_core     3.721 ns  2.348 ns  1.581 ns  0.678 ns over 129 registers
-clk_mem      1.090 ns  0.679 ns  0.449 ns  0.047 ns over 87 registers
+clk_core     3.556 ns  2.269 ns  1.555 ns  0.320 ns over 129 registers
+clk_mem      1.267 ns  0.796 ns  0.536 ns  0.245 ns over 87 registers
 ============ ========= ========= ========= =====================================
 
 The spread is the largest distance of one port register from the mean. For
-``clk_core`` it is that of ``cmd_ready_reg`` (3.043 ns), which is clocked
-early and stands under Open items.
+``clk_core`` it is that of ``u_packer.entry[333]_reg`` (3.876 ns, late),
+and for ``clk_mem`` that of ``u_staging.g_ram[1].u_ram.write_data[23]_reg``
+(1.511 ns, late).
+
+Note that ``cmd_ready`` is no longer early. In release 1.1
+``cmd_ready_reg`` was clocked 0.678 ns before the mean at the slow corner,
+so ``cmd_ready`` left the block earlier than its budget assumes. In
+release 1.2 every port register, ``cmd_ready_reg`` among them, lies within
+0.320 ns of the mean, inside the sign-off limit of 0.5 ns.
 
 The top's Liberty view gives ``clk_core`` a ``max_clock_tree_path`` of
-4.512 ns and a ``min_clock_tree_path`` of 1.743 ns at the slow corner
-(run t23, rising edge). The first is the latest of the top's registers
-(``u_packer.entry[555]``) and the second the clock pin of ``engine_0``. Neither is the mean arrival at the port
-registers, so the chip balances its tree to the figures of the table above.
+1.997 ns and a ``min_clock_tree_path`` of 1.740 ns at the slow corner (run
+t24, rising edge). Both lie far below the arrivals at the top's registers,
+and their difference of 0.257 ns equals that between the clock pins of
+``engine_1`` and ``engine_3`` in the clock budget check. Neither is the
+mean arrival at the port registers, so the chip balances its tree to the
+figures of the table above.
 
 The partition's Liberty views carry its insertion delay as the clock tree
-paths of ``clk_core``, rising edge, from its abstract in run p21. The
+paths of ``clk_core``, rising edge, from its abstract in run p22. The
 abstract also writes the mean arrival at the partition's registers beside
 each view, in a file named after the view with the extension ``.arrival``.
 It is measured as the port budgets measure it, with the clock pin driven
 ideally:
 
 =========================== ========= ========= =========
-Clock tree path (p21)       Slow      Typical   Fast
+Clock tree path (p22)       Slow      Typical   Fast
 =========================== ========= ========= =========
 ``max_clock_tree_path``     2.025 ns  1.316 ns  0.912 ns
 ``min_clock_tree_path``     0.771 ns  0.494 ns  0.341 ns
@@ -110,7 +121,7 @@ mean register arrival       1.815 ns  1.178 ns  0.818 ns
 =========================== ========= ========= =========
 
 The ``max_clock_tree_path`` is the latest register, ``bound_low[68]``,
-which the clock budget check of p21 finds 0.210 ns after the mean at the
+which the clock budget check of p22 finds 0.210 ns after the mean at the
 slow corner. The top therefore takes its advance from the mean register
 arrival and not from the clock tree paths. In release 1.0 the top was
 balanced to the ``max_clock_tree_path``, which clocked the partitions'
@@ -119,37 +130,41 @@ command inputs.
 
 At the top, ``clk_core`` is distributed by a trunk of eight taps of equal
 delay along the strip, and every load of the clock port except the four
-partition clock pins hangs on the tap of its own eighth of the die. The
-partition pins have an early branch of their own, which the clock tree
-stage balances so that each pin is reached earlier than the top's
-registers by the partition's mean register arrival at the slow and fast
-corners. The top's dispatch stages and the partitions' registers then see
-one clock on average. In run t23 the stage asked for 1.815 ns and
-0.818 ns, and on estimated parasitics it ended at a mean of 1.808 ns at
-the slow corner (1.764 to 1.866 ns over the four pins) and 0.759 ns at the
-fast corner (0.718 to 0.776 ns). Routed and extracted, the clock budget
-check of t23 measured:
+partition clock pins hangs on the tap of its own eighth of the die. Below
+each tap the top has the partition's tree of equal depth, with the clock
+gates copied to the leaves (Top trunk in the Implementation document). This
+replaces the trees and gate balance of release 1.1, whose registers spread
+over 1.492 ns at the slow corner. The partition pins have an early branch
+of their own, which the clock tree stage balances so that each pin is
+reached earlier than the top's registers by the partition's mean register
+arrival at the slow and fast corners. The top's dispatch stages and the
+partitions' registers then see one clock on average. In run t24 the stage
+asked for 1.815 ns and 0.818 ns, and on estimated parasitics it ended at a
+mean of 1.798 ns at the slow corner (1.729 to 1.890 ns over the four pins)
+and 0.783 ns at the fast corner (0.725 to 0.826 ns). Routed and extracted,
+the clock budget check of t24 measured:
 
 ================ ========= =========
-Advance (t23)    Slow      Fast
+Advance (t24)    Slow      Fast
 ================ ========= =========
-``engine_0``     1.978 ns  0.820 ns
-``engine_1``     1.876 ns  0.821 ns
-``engine_2``     1.715 ns  0.723 ns
-``engine_3``     1.639 ns  0.649 ns
-mean             1.802 ns  0.753 ns
+``engine_0``     1.753 ns  0.771 ns
+``engine_1``     1.816 ns  0.841 ns
+``engine_2``     1.797 ns  0.791 ns
+``engine_3``     1.559 ns  0.654 ns
+mean             1.731 ns  0.764 ns
 ================ ========= =========
 
-The pins farther east are reached later. At the slow corner ``engine_0``
-and ``engine_3`` lie outside the check's band of 0.1 ns around the mean
-register arrival, and at the fast corner ``engine_3`` does (Open items).
+In the check ``engine_3`` is reached latest (1.935 ns at the slow corner,
+against 1.678 to 1.742 ns for the other pins), and it lies outside the
+check's band of 0.1 ns around the mean register arrival at both corners
+(Open items). The other three pins lie inside the band.
 
-The top's sign-off in run t23 timed the partitions with exactly the three
-Liberty files and the LEF that the abstract stage of run p21 wrote. Their
+The top's sign-off in run t24 timed the partitions with exactly the three
+Liberty files and the LEF that the abstract stage of run p22 wrote. Their
 SHA-256 sums in its report equal those of the partition's hand-off views,
 which were written before the top's floorplan began and not changed after
 it. The sums below are those of ``sha256sum`` on the files under
-``build/views/ray_engine``:
+``build/views/ray_engine``, and they are the same as in release 1.1:
 
 =========================== ==================================================================
 File                        SHA-256
@@ -205,7 +220,7 @@ The block has 24 scan chains of mux-D flops. In the scan_shift mode
 ``scan_en``. In the func mode both are held at 0.
 
 ========= ================================= ========== =================
-Chains    Flops                             Clock      Length (p21, t23)
+Chains    Flops                             Clock      Length (p22, t24)
 ========= ================================= ========== =================
 0 to 4    the top's                         clk_core   1,330
 5 and 6   the top's                         clk_core   1,329
@@ -217,7 +232,7 @@ Chains    Flops                             Clock      Length (p21, t23)
 In each engine the first three chains hold 1,492 flops and the last one
 1,491. A full load of the longest chain takes 1,492 shift cycles (59.7 us).
 The scan shift simulation of the final netlists shifted every chain at its
-exact length in runs p21 and t23.
+exact length in runs p22 and t24.
 
 Port timing
 -----------
@@ -268,15 +283,15 @@ this share.
 ========================================= ================= ============
 Figure (typical corner, workload)         Value             Run
 ========================================= ================= ============
-power of the block, partitions included   307.4 mW          t23
-power of one partition                    65.3 mW           p21
-drop in a partition, VDD and VSS          0.091%, 0.076%    p21
-drop in the top, VDD and VSS              0.127%, 0.148%    t23
-summed drop, VDD and VSS                  0.217%, 0.223%    p21 and t23
+power of the block, partitions included   323.1 mW          t24
+power of one partition                    65.3 mW           p22
+drop in a partition, VDD and VSS          0.091%, 0.076%    p22
+drop in the top, VDD and VSS              0.087%, 0.114%    t24
+summed drop, VDD and VSS                  0.178%, 0.190%    p22 and t24
 ========================================= ================= ============
 
 The power is that of the testbench's workload run at the signed-off
-periods, about 256 mA at 1.20 V. The summed drop is taken by
+periods, about 269 mA at 1.20 V. The summed drop is taken by
 ``scripts/check_requirements.py`` from the two sign-off runs.
 
 Memory controller
@@ -409,12 +424,13 @@ Hand-off views
 from the final databases. The partition's LEF and Liberty are those of its
 abstract, which the top was timed with. The top's Liberty is written for
 each corner in the func mode with that corner's parasitics. The views of
-release 1.1 are those that the views step of runs p21 and t23 wrote. Both
+release 1.2 are those that the views step of runs p22 and t24 wrote. Both
 levels' final databases hold the repair of the ECO stage, which stands
-between the route and final stages. In p21 it kept its first pass, which
-took setup at the slow corner from -0.056 ns to +0.029 ns, and in t23 its
-second pass with an electrical pass, which took setup from -0.582 ns to
-+0.030 ns and hold from -0.094 ns to +0.030 ns.
+between the route and final stages. In p22 it kept its first pass, which
+took setup at the slow corner from -0.056 ns to +0.029 ns, and in t24 its
+second pass, which took setup at the slow corner from -0.644 ns to
++0.010 ns and the worst hold of the three corners from -0.083 ns to
++0.047 ns (typical).
 
 ====================================== ======================================================
 File                                   Use
@@ -438,53 +454,52 @@ File                                   Use
 Open items
 ----------
 
-The block is not signed off. The partition passes sign-off (run p21), and
-the top misses one item of it (run t23). Setup, hold, electrical and clock
-slew pass at both levels. Flat timing across both levels passes at both
-corners (t23 with p21) with the flat timing script of 1aecbd7, which
-carries the partition's reset exception to its pins: setup +0.029 ns and
-hold +0.078 ns at the slow corner, setup +3.246 ns and hold +0.007 ns at
-the fast corner. Each item below stands in the pending list of the sign-off
-configurations or in the README, and affects the chip as given.
+The partition passes sign-off (run p22). In the whole run the top passed
+every check of the sign-off command but the record (run t24), and the
+verdict on the top is given in the README. Setup, hold, electrical, clock
+slew and port register skew pass at both levels. Flat timing across both
+levels passes at both corners (t24 with p22) with the flat timing script
+of 1aecbd7, which carries the partition's reset exception to its pins:
+setup +0.010 ns and hold +0.211 ns at the slow corner, setup +3.234 ns and
+hold +0.048 ns at the fast corner. Each item below stands in the pending
+list of the sign-off configurations or in the README, and affects the chip
+as given.
 
 ============================ ================================================================
 Item                         Effect on integration
 ============================ ================================================================
-RTL after the freeze         The views and figures are those of 5a8bf10, which holds the RTL
+RTL after the freeze         The views and figures are those of c0d8d72, which holds the RTL
                              of 20c0a29 with its four revisions after freeze (RTL revisions
                              in the Implementation document). The revisions change no port,
                              and the bounded header wait under Memory controller holds for
                              these netlists.
-port skew, top               At the slow corner ``cmd_ready_reg`` is clocked at 3.043 ns,
-                             0.678 ns before the mean of 3.721 ns, against a limit of
-                             0.5 ns. It is the only one of 129 port registers over, and the
-                             cause is the spread of the top's registers over 1.492 ns.
-                             ``cmd_ready`` therefore leaves the block up to 0.678 ns earlier
-                             than its budget assumes, which the chip's hold check on
-                             ``cmd_ready`` must allow for (t23). This follows from the
-                             register's clock arrival and has not been timed at the chip.
 clock budget, both levels    The project's own clock budget check fails at both levels. In
                              the partition the registers spread over 0.454 ns against
                              0.35 ns at the slow corner and 0.204 ns against 0.2 ns at the
                              fast corner, and banks 2 and 3 are advanced by 0.790 ns
-                             against 1.0 +- 0.1 ns (p21). In the top the ``clk_core``
-                             registers spread over 1.492 ns (slow) and 0.603 ns (fast)
-                             against 0.3 ns, and the partition pins are advanced by 1.639
-                             to 1.978 ns against 1.815 +- 0.1 ns (0.649 to 0.821 ns against
-                             0.818 ns at the fast corner) (t23). Sign-off timing passes
+                             against 1.0 +- 0.1 ns (p21 and p22). In the top the
+                             ``clk_core`` registers spread over 0.720 ns (slow) and
+                             0.322 ns (fast) against 0.3 ns, and ``engine_3`` is advanced
+                             by 1.559 ns against 1.815 +- 0.1 ns (0.654 ns against
+                             0.818 ns at the fast corner) (t24). Sign-off timing passes
                              with these trees, and the clock figures under Clocks are
                              those built.
-record, top                  No whole run of the top has passed, so the top has no sign-off
-                             record.
+placement WNS, partition     The partition's WNS at placement is -0.782 ns against the
+                             specification's about -0.43 ns or better, read with the wire
+                             models fitted to extraction (p21 and p22). Routed, the
+                             partition meets setup at sign-off (+0.029 ns), so the chip
+                             sees no effect.
+record, top                  The sign-off record held no row for the top at run t24, so the
+                             record check stood open in the whole run.
 die aspect                   The aspect is 3.19:1 against the required 4:1 (3.6:1 to
                              4.4:1). The outline of 6,028 x 1,890 um fixed at RTL freeze
                              stays for this release.
 extra DRC rules, top         The top's sign-off leaves out the kit's extra rules, and they
-                             were not run on the final GDS of t23. On the GDS of t19 the
+                             were not run on the final GDS of t24. On the GDS of t19 the
                              kit's maximal deck was ended for want of memory at 34.3 GB
                              after about 69 minutes, and its back deck reported 16,384
                              Metal1 pin off-grid markers, all inside the kit's
                              RM_IHPSG13_1P_512x64 SRAM within the partitions (run d1). The
                              partition's sign-off runs the extra rules and passes them
-                             (p21).
+                             (p22).
 ============================ ================================================================

@@ -100,8 +100,7 @@ release 1.2 every port register, ``cmd_ready_reg`` among them, lies within
 The top's Liberty view gives ``clk_core`` a ``max_clock_tree_path`` of
 1.997 ns and a ``min_clock_tree_path`` of 1.740 ns at the slow corner (run
 t24, rising edge). Both lie far below the arrivals at the top's registers,
-and their difference of 0.257 ns equals that between the clock pins of
-``engine_1`` and ``engine_3`` in the clock budget check. Neither is the
+and the pins that they belong to were not read. Neither is the
 mean arrival at the port registers, so the chip balances its tree to the
 figures of the table above.
 

@@ -17,3 +17,21 @@ ray_engine,setup_slack_ns,0.029094
 ray_engine,synth_cells,44431
 ray_engine,timed_endpoints,41313
 ray_engine,wire_length_um,3.2801e+06
+renderer,bench_bisection_cycles,6
+renderer,bench_hit_extra_cycles,51
+renderer,bench_refine_wait_cycles,84
+renderer,bench_samples_per_cycle,3.567
+renderer,bench_streaming_samples_per_cycle,0.622
+renderer,cell_area_um2,1.36468e+06
+renderer,core_area_um2,1.13926e+07
+renderer,die_area_um2,1.13929e+07
+renderer,excepted_endpoints,4446
+renderer,exceptions,17
+renderer,hold_slack_ns,0.048433
+renderer,max_delays_ns,58.547
+renderer,period_ns,8.547
+renderer,power_mw,323.134
+renderer,setup_slack_ns,0.010113
+renderer,synth_cells,90244
+renderer,timed_endpoints,51736
+renderer,wire_length_um,6.78457e+06

@@ -245,6 +245,9 @@ Records
 - ``d1-extra-drc-t19.rst``: the kit's extra DRC rules on release 1.0's
   top GDS, ended by the kernel for want of memory, and the Metal1 pin
   markers that the command finds inside the kit's SRAMs at the top.
+- ``d2-extra-drc-t23.rst``: the kit's extra DRC rules on release 1.1's
+  top GDS with the decks one after another, the kit's deck again ended by
+  the kernel, the command's front and wells decks clean.
 - ``p22-t24-make-signoff.rst``: the whole run of release 1.2 at c0d8d72,
   the partition to SIGNOFF PASS and the top with its planted tree to every
   check but the record, which was then written.

@@ -89,14 +89,24 @@ The worst setup path runs inside the pixel packer, from
 ``u_packer.head_select[27]_reg`` to ``u_packer.skid_data[1]_reg``
 (runs/renderer_worst_path.png).
 
-Record and verdict
-------------------
+Record and final verdict
+------------------------
 
 The top's sign-off was then run again on the same databases with
 ``--record`` (``--out build/signoff/renderer_record``, 4 cores), which
 wrote the top's row into runs/signoff.csv. With that row committed and the
 record's pending row taken out, the command was run a third time on the
-same databases; its verdict is given in the section Final verdict below.
+same databases at 5a8e8de (``--out build/signoff/renderer_pass``, 8
+cores)::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS renderer: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``--record`` run itself ended SIGNOFF FAIL on the record's pending row,
+which had nothing left under it ("remove the row"), as the command does
+for a stale row. A first start of the third run read the checkout before
+its update (the clone's regenerated pictures blocked the pull) and was
+stopped by its own process id within a minute.
 
 Own checks
 ----------

@@ -10,121 +10,99 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![placement of the renderer top, run t23: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
+![placement of the renderer top, run t24: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
-**Release 1.1. The design is not signed off.** The partition `ray_engine`
-passes sign-off, and the top `renderer` misses one item of it. Release 1.1
-is the RTL, testbench, constraints, flow and sign-off configuration of
-commit 60600f1. Its integration notes, run records and pending list were
-brought to the release after that commit, and main's flow has moved on
-since (Main after release 1.1, below). Its figures come from runs p21
-(partition) and t23 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3`
-at 5a8bf10 from a fresh clone with an empty build folder
-(runs/p21-t23-make-signoff.rst).
-The later commits up to the release change no flow stage. They change
-three own checks (the DRC clip re-check, the clock budget check, which now
-leaves out the SDC's port drive model, and flat timing, which now carries
-the partition's reset exception to its pins), run records, the pending
-list and documents. Those checks' figures below come from the release's
-databases at the later commits.
+**Release 1.2.** Release 1.2 is the RTL, testbench, constraints, flow and
+sign-off configuration of commit c0d8d72. Its figures come from runs p22
+(partition) and t24 (top), one `make signoff THREADS=8 SIGNOFF_THREADS=3`
+at c0d8d72 from a fresh clone with an empty build folder
+(runs/p22-t24-make-signoff.rst). While the top's flow ran, the clone was
+brought to bea66ca, which takes the top's port register skew row out of
+the pending list and changes no input of a flow stage or own check.
 
-- `ray_engine` (p21): **SIGNOFF PASS**, 30 checks passed, among them setup
+- `ray_engine` (p22): **SIGNOFF PASS**, 30 checks passed, among them setup
   (+0.029 ns), hold (+0.042 ns), port register skew (0.244 ns), DRC with
   the kit's extra rules, LVS, equivalence, the gate-level bench, mutants
-  (26 of 30) and the record, whose row in runs/signoff.csv came from run
-  p20. p21 repeated p20 at every stage.
-- `renderer` (t23): SIGNOFF FAIL with 27 checks passed. Setup (+0.030 ns),
-  hold (+0.030 ns), electrical and clock slew now pass, so the command
-  failed the slack and electrical checks on their pending rows, which had
-  nothing left under them and are removed since. One item is open: the
-  port register skew at the slow corner is 0.678 ns against 0.5 ns, on
-  `cmd_ready_reg` alone of 129 port registers, because the top's registers
-  spread over 1.492 ns. The record stays open until a whole run passes.
+  (26 of 30) and the record. p22 is the same database as p21 of release
+  1.1.
+- `renderer` (t24): in the whole run SIGNOFF OPEN, 30 checks passed, with
+  only the record open, since runs/signoff.csv had no row for the top.
+  Setup +0.010 ns, hold +0.048 ns (fast), port register skew 0.320 ns,
+  clock slew 137.2 ps at the typical corner, 26 of 30 mutants. The top's
+  row was then written by `signoff run signoff/renderer.toml --record` on
+  the same databases, and with that row committed at 5a8e8de the command
+  gave **SIGNOFF PASS**, 31 checks passed, on those databases.
 
 Flat timing across both levels passes at both corners (slow: setup
-+0.029 ns, hold +0.078 ns; fast: hold +0.007 ns). The clock budget check
-fails at both levels, the die aspect stays at 3.19:1, and the kit's extra
-DRC rules have not been run on the top's final GDS (signoff/pending).
++0.010 ns, hold +0.211 ns; fast: hold +0.048 ns). The clock budget check
+fails at both levels (partition spread 0.454 ns against 0.35 ns, top
+0.720 ns against 0.3 ns), the partition's WNS at placement misses its
+target, the die aspect stays at 3.19:1, and the kit's extra DRC rules
+have not been run to their end on a top GDS (signoff/pending).
 
 The RTL was frozen at 3018df3 (RTL freeze in doc/specification.rst) and
 revised four times in closure (RTL revisions in doc/implementation.rst),
 each revision reviewed against the requirements and the specification
-(doc/design_review.rst). The RTL of 20c0a29 is that of both releases. The
+(doc/design_review.rst). The RTL of 20c0a29 is that of every release. The
 die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
 1,281.42 um.
 
-## Main after release 1.1
-
-The top's clock tree stage now plants the partition's tree of equal depth
-below each tap of the trunk, with the clock gates copied to the leaves,
-in place of the tree builder's trees and the gate balance (Top trunk in
-doc/implementation.rst, run t22). The partition's clock tree stage gives
-the same database as in release 1.1 (its stage at b7d9729 rebuilt p21's
-clock tree database byte for byte from p21's placement on 4 threads). On
-t21's placement the top's registers spread over 0.345 ns at the clock tree
-stage (release 1.1: 1.153 ns), with setup -0.100 ns and 63 hold cells
-(-0.154 ns and 1,449). Taken through the route stage alone, the sign-off
-command's clock check passed on that database, with a port register skew
-of 0.111 ns against release 1.1's 0.678 ns, but 32 clock and branch nets
-lacked parasitics in its extraction. The ECO stage's first pass then
-took setup from -0.644 to -0.180 ns and met hold at every corner, and its
-second pass stopped at detailed placement's overlap check (DPL-0033), which
-ends the whole stage (runs/t22-top-planned-tree.rst). No whole run
-has been made on main since release 1.1, and the release's figures above
-do not come from main's flow.
-
 ## Targets and results
 
-Figures from runs p21 and t23 (release 1.1, `make signoff` at 5a8bf10 on
+Figures from runs p22 and t24 (release 1.2, `make signoff` at c0d8d72 on
 the RTL of 20c0a29) unless another run is named (runs/index.rst lists
 every run).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p21 sign-off bench; `make cycles` run c2, afbed78 |
-| Bisection iteration | at most 7 cycles | 6 | p21 sign-off bench (status register 0) |
-| Cycles added per hit | at most 60 | 51 (workload) | p21 sign-off bench (status register 1) |
-| Wait for a refinement slot | reported | 84 cycles | p21 sign-off bench |
-| Samples per cycle, bricks streamed on misses | reported | 0.622 | p21 sign-off bench |
-| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.782 ns with the wire models fitted to extraction (missed); -0.294 ns with the kit's models in p18 | p21; p18, 20c0a29 |
-| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.309 ns | t23 |
-| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup +0.029 ns, hold +0.042 ns | p21 |
-| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup +0.030 ns, hold +0.030 ns | t23 |
-| `clk_core` 117 MHz, flat across the levels | no violation | slow: setup +0.029 ns, hold +0.078 ns; fast: setup +3.246 ns, hold +0.007 ns | scripts/flat_timing.tcl at 1aecbd7 on t23 with p21 |
-| Port register skew (sign-off) | at most 0.5 ns | partition 0.244 ns; top 0.678 ns (`cmd_ready_reg`, missed) | p21, t23 |
-| Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p21 |
+| Samples per cycle, bricks resident | at least 3.5 | 3.567 | p22 sign-off bench; `make cycles` run c2, afbed78 |
+| Bisection iteration | at most 7 cycles | 6 | p22 sign-off bench (status register 0) |
+| Cycles added per hit | at most 60 | 51 (workload) | p22 sign-off bench (status register 1) |
+| Wait for a refinement slot | reported | 84 cycles | p22 sign-off bench |
+| Samples per cycle, bricks streamed on misses | reported | 0.622 | p22 sign-off bench |
+| `clk_core` 117 MHz, partition, placement | WNS about -0.43 ns or better | -0.782 ns with the wire models fitted to extraction (missed); -0.294 ns with the kit's models in p18 | p22; p18, 20c0a29 |
+| `clk_core` 117 MHz, top, placement | WNS about -0.43 ns or better | -0.309 ns | t24 |
+| `clk_core` 117 MHz, partition, routed, sign-off | no violation | setup +0.029 ns, hold +0.042 ns | p22 |
+| `clk_core` 117 MHz, top, routed, sign-off | no violation | setup +0.010 ns, hold +0.048 ns | t24 |
+| `clk_core` 117 MHz, flat across the levels | no violation | slow: setup +0.010 ns, hold +0.211 ns; fast: setup +3.234 ns, hold +0.048 ns | scripts/flat_timing.tcl at 1aecbd7 on t24 with p22 |
+| Port register skew (sign-off) | at most 0.5 ns | partition 0.244 ns; top 0.320 ns | p22, t24 |
+| Starting utilization, partition | 52% | 52.8% by scripts/check_requirements.py | p22 |
 | Starting utilization, top strip | sized for routing (30%) | 30.1% in the fixed outline | t12 (same floorplan since) |
-| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2) | 3018df3, routed in t23 |
-| Die aspect | about 4:1 | 3.19:1, fixed at RTL freeze (signoff/pending) | scripts/check_requirements.py, t23 |
-| Channels between partitions | at most 40 um | 40 um | scripts/check_requirements.py, t23 |
-| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 47,226 (+4.0% against the corrected plan) | scripts/check_requirements.py, p21 |
-| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 73,630 (+2.3%) | scripts/check_requirements.py, t23 |
-| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 262,534 (+3.5%) | scripts/check_requirements.py, t23 with p21 |
-| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p21 and t23 |
-| Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p21 and t23 |
-| Mutants caught | 26 of 30 | partition 26; top 26 | sign-off mutants check, p21 and t23 |
-| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.091% partition, 0.148% top; summed 0.217% (VDD) and 0.223% (VSS) | sign-off ir check and scripts/check_requirements.py, p21 and t23 |
+| Die | fixed at RTL freeze | 6,028 x 1,890 um (11.393 mm2) | 3018df3, routed in t24 |
+| Die aspect | about 4:1 | 3.19:1, fixed at RTL freeze (signoff/pending) | scripts/check_requirements.py, t24 |
+| Channels between partitions | at most 40 um | 40 um | scripts/check_requirements.py, t24 |
+| Placed instances per engine | estimate about 16,000, corrected plan 45,400 | 47,226 (+4.0% against the corrected plan) | scripts/check_requirements.py, p22 |
+| Placed instances of the top's own | estimate about 15,000, corrected plan 72,000 | 74,134 (+3.0%) | scripts/check_requirements.py, t24 |
+| Placed instances in all | estimate about 79,000, corrected plan 253,600 | 263,038 (+3.7%) | scripts/check_requirements.py, t24 with p22 |
+| Withdrawn RM_IHPSG13_1P_1024x32 | in no netlist | absent from both synthesized netlists, both final netlists, both GDS and the hand-off views | scripts/check_requirements.py, p22 and t24 |
+| Line and branch coverage | 90% | partition 98.43% lines, 96.46% branches; top 99.16% lines, 98.16% branches | sign-off coverage check, p22 and t24 |
+| Mutants caught | 26 of 30 | partition 26; top 26 | sign-off mutants check, p22 and t24 |
+| Static IR drop | 2% partition, 1% top, 3% summed per rail | 0.091% partition, 0.114% top; summed 0.178% (VDD) and 0.190% (VSS) | sign-off ir check and scripts/check_requirements.py, p22 and t24 |
 
 ## Closed and open
 
-Closed in release 1.1: the partition's sign-off (SIGNOFF PASS), setup and
-hold at both levels and flat, the partition's port register skew, the
-top's clock slew and the address slew of staging buffer 1, and every DRC,
-LVS, antenna, IR drop, crossing, equivalence, gate-level, mutation and
-coverage check at both levels.
+Closed in release 1.2: the partition's sign-off (SIGNOFF PASS), every
+check of the top's sign-off command but its record in the whole run, the
+top's port register skew (0.320 ns against 0.5 ns), setup and hold at
+both levels and flat, and every DRC, LVS, antenna, IR drop, crossing,
+equivalence, gate-level, mutation and coverage check at both levels.
+The top's record was written after the run, and the top then passed
+sign-off on the release's databases (SIGNOFF PASS, 31 checks, at 5a8e8de).
+Both levels are signed off by the sign-off command. The project's own
+clock budget check still fails at both levels, so the release does not
+yet meet its own clock plan.
 
 Open, each with its figure, cause and the attempts made in signoff/pending:
 
-- the top's port register skew (0.678 ns against 0.5 ns on
-  `cmd_ready_reg`), from the spread of the top's registers over 1.492 ns;
 - the clock budget check at both levels: the register spread (partition
-  0.454 ns against 0.35 ns, top 1.492 ns against 0.3 ns), the advance of
-  the partition's banks 2 and 3 (0.790 ns against 1.0 ns) and the top's
-  partition pins (1.639 to 1.978 ns against 1.815 ns);
-- the top's record, since no whole run of the top has passed;
+  0.454 ns against 0.35 ns, top 0.720 ns against 0.3 ns at the slow
+  corner), the advance of the partition's banks 2 and 3 (0.790 ns against
+  1.0 ns) and of `engine_3`'s pin at the top (1.559 ns against 1.815 ns).
+  The top's latest registers hang on gate copies whose register groups
+  span up to 96 um;
 - the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
   at RTL freeze;
-- the kit's extra DRC rules on the top's final GDS, a `tool:` row;
+- the kit's extra DRC rules on the top's GDS, a `tool:` row;
 - the partition's WNS at placement (-0.782 ns against about -0.43 ns),
   read with the wire models fitted to extraction, which release 1.0's
   placement figure did not use. Routed, the partition meets timing.
@@ -132,17 +110,48 @@ Open, each with its figure, cause and the attempts made in signoff/pending:
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
 command allows for a design of over 10,000 cells. They are checked at the
-top only by `make drc-extra-renderer`. On release 1.0's top GDS the
-command ran the kit's maximal deck flat on one thread over the whole
-flattened die, and the kernel ended it at 34.3 GB after about 69 minutes
-(run d1). The same command's back deck reported 16,384 Metal1 pin
-off-grid markers, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM
-within a partition, which the partition's own run reads as a black box.
-The row stays a `tool:` row. In its place, `make drc-extra-renderer`
-re-checks every marker that the command reports inside a partition on a
-clip of the flow's GDS with the kit's deck (scripts/drc_partition_clip.py),
-and counts markers inside the kit's macros apart. The partition's sign-off
-runs the extra rules and passes them.
+top only by `make drc-extra-renderer`. The command runs the kit's maximal
+deck flat on one thread over the whole flattened die. On release 1.0's
+top GDS the kernel ended that deck at 34.3 GB after about 69 minutes (run
+d1), and on release 1.1's at 33.3 GB after about 3 hours 10 minutes,
+when the release 1.2 run's top sign-off started beside it (run d2). The same
+command's back deck reported 16,384 Metal1 pin off-grid markers on release
+1.0's GDS, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM within a
+partition, which the partition's own run reads as a black box. The row
+stays a `tool:` row. In its place, `make drc-extra-renderer` re-checks
+every marker that the command reports inside a partition on a clip of the
+flow's GDS with the kit's deck (scripts/drc_partition_clip.py), and counts
+markers inside the kit's macros apart. The partition's sign-off runs the
+extra rules and passes them.
+
+## Release notes 1.2
+
+Release 1.2 keeps release 1.1's RTL, testbench, constraints, die,
+partition outlines and partition flow, and the partition's database is
+that of release 1.1. The changes are in the top's clock tree and the ECO
+stage:
+
+| Change | Reason in release 1.1 | Effect, run |
+| --- | --- | --- |
+| The top's clock tree stage plants the partition's equal-depth tree below each of the trunk's eight taps, with the clock gates copied to the leaves, in place of the tree builder's trees and the gate balance (Top trunk in doc/implementation.rst) | below the taps the tree builder's gated trees came out up to 1.3 ns late, so the top's registers spread over 1.492 ns and `cmd_ready_reg` was clocked 0.678 ns early | spread 0.345 ns at the clock tree stage and 0.720 ns routed; port register skew 0.320 ns at sign-off, runs t22 and t24 |
+| The ECO stage frees a resized FIRM cell (the top's boundary registers) for legalization, and refuses a pass whose session stops on an error, keeping the best database | in run t22b a boundary register resized in place grew over its locked neighbour, the legalizer's check (DPL-0033) stopped the pass and with it the whole stage | the same pass legalized, routed clean and met setup (+0.010 ns) and hold at every corner, runs t22b2 and t24 |
+
+The release run, one `make signoff` at c0d8d72, ended with 3 of 13 steps
+failed (runs/p22-t24-make-signoff.rst):
+
+| Step | Result |
+| --- | --- |
+| flow, partition and top | pass (61 and 111 minutes) |
+| sign-off, partition | SIGNOFF PASS, 30 checks passed |
+| sign-off, top | SIGNOFF OPEN, 30 checks passed, record open |
+| views | pass |
+| flat timing, slow and fast | pass |
+| clock budget, both levels | fail |
+| scan shift, partition and top | pass |
+| four-state simulation | pass |
+| scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
+
+The run took 205 minutes on 15 cores that run d2 shared.
 
 ## Release notes 1.1
 
@@ -283,15 +292,15 @@ Every result is written under `build/`, which is never committed. Stages rerun
 when the content of their inputs changes. The thread count (`THREADS`) is not
 part of that content, and a run repeats exactly only at the same count.
 
-The released figures come from runs p21 and t23, one `make signoff
-THREADS=8 SIGNOFF_THREADS=3` on 15 cores that other runs shared
-(runs/p21-t23-make-signoff.rst): 4 hours 18 minutes in all, of which the
-partition's flow took 80 minutes, the top's flow 149 (58 of them in its
-ECO stage), the top's sign-off 21 and the views and own checks 8; the partition's
-sign-off (59 minutes) ran beside the top's flow. Every stage of the
-partition repeated run p20, which ran at other thread counts. A `make
-signoff` at another thread count rebuilds the same flow but is not bound
-to repeat these figures exactly.
+The released figures come from runs p22 and t24, one `make signoff
+THREADS=8 SIGNOFF_THREADS=3` on 15 cores that another run shared
+(runs/p22-t24-make-signoff.rst): 3 hours 25 minutes in all, of which the
+partition's flow took 61 minutes, the top's flow 111 (39 of them in its
+ECO stage), the top's sign-off 24 and the views and own checks 6. The
+partition's sign-off (47 minutes) ran beside the top's flow. Every stage
+of the partition repeated runs p20 and p21, which ran at other thread
+counts or beside other runs. A `make signoff` at another thread count
+rebuilds the same flow but is not bound to repeat these figures exactly.
 
 `make signoff` runs the partition's sign-off (on `SIGNOFF_THREADS`, 4 by
 default) beside the top's flow, which reads only the partition's views and

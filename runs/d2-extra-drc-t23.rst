@@ -27,11 +27,20 @@ Deck      Time                Markers    Memory
 ========= =================== ========== =========
 wells     19:20 to 19:29      0          --
 front     19:29 to 20:22      0          15.1 GB
-back      from 20:22          --         --
+back      20:22 to 21:08      16,384     12.4 GB
 maximal   16:09 to 19:20      ended      35.4 GB
 ========= =================== ========== =========
 
-The back deck had not ended when this record was written.
+The back deck's 16,384 markers are all ``metal1_pin_Offgrid``, and
+scripts/drc_partition_clip.py placed every one inside the kit's
+RM_IHPSG13_1P_512x64_c2_bm_bist within a ``ray_engine``, as on t19's GDS in
+run d1, so the clip re-check failed on them as markers inside a kit macro.
+The command reported the check as an error on the kit deck's exit (-9)
+and itemized no rule. The whole target took 5 h 5 min::
+
+   ERROR drc          2 of 3 items passed, 18296 s
+           error run: klayout exited with -9: no output; see .../drc/extra.log
+   FAIL 16384 metal1_pin_Offgrid markers inside the kit's RM_IHPSG13_1P_512x64_c2_bm_bist, within a ray_engine
 
 The kit's deck has now been ended by the kernel three times on a top GDS
 on this 47 GB machine: after 2 h 9 min at 22.4 GB and after 69 minutes at

@@ -115,8 +115,8 @@ deck flat on one thread over the whole flattened die. On release 1.0's
 top GDS the kernel ended that deck at 34.3 GB after about 69 minutes (run
 d1), and on release 1.1's at 33.3 GB after about 3 hours 10 minutes,
 when the release 1.2 run's top sign-off started beside it (run d2). The same
-command's back deck reported 16,384 Metal1 pin off-grid markers on release
-1.0's GDS, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM within a
+command's back deck reported 16,384 Metal1 pin off-grid markers on the top
+GDS of releases 1.0 and 1.1, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM within a
 partition, which the partition's own run reads as a black box. The row
 stays a `tool:` row. In its place, `make drc-extra-renderer` re-checks
 every marker that the command reports inside a partition on a clip of the

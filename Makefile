@@ -83,7 +83,7 @@ build/$(1)/route.stamp: build/$(1)/cts.stamp FORCE
 # extraction, routes again what it changed and repeats while no corner
 # loses. The final stage starts from the best of its passes.
 build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
-	@$(STAMP) $$@ $$< flow/eco.tcl flow/eco_rule.tcl flow/antenna.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
+	@$(STAMP) $$@ $$< flow/eco.tcl flow/eco_rule.tcl flow/clock_balance.tcl flow/antenna.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
 
 build/$(1)/final.stamp: build/$(1)/eco.stamp FORCE

@@ -1150,9 +1150,11 @@ order:
 1. Chains of three or more repair buffers in series, each driving only the
    next, are taken out, and each joined net is estimated again from
    placement.
-2. Clock pins over 150 ps of slew at the typical corner get a buffer at the
+2. The clock tree is balanced on the extraction (``flow/clock_balance.tcl``,
+   Clock balance below).
+3. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
-3. ``repair_design``, setup repair and hold repair are run, the last two
+4. ``repair_design``, setup repair and hold repair are run, the last two
    with a margin of 0.05 ns at every corner. Endpoints that still miss
    hold get a delay cell where at least 1.0 ns of setup slack remains.
 
@@ -1205,6 +1207,51 @@ setup with hold met and no slew miss at the typical and fast corners. On
 run p20's kept pass the driver buffers cleared every slew miss but left
 setup at -0.613 ns on a gate copy's enable, which the rule refuses (runs
 p18e4 and p20).
+
+Clock balance
+^^^^^^^^^^^^^
+
+The clock tree stage balances its tree on estimated wires, and routed, the
+subtrees came apart. In run t24 the top's eight trunk taps were reached
+within 0.104 ns of each other on the estimate but from 1.952 to 2.376 ns
+extracted, at the slow corner: the western half of the trunk was routed
+straight on Metal5, the eastern half in steps on Metal2 to Metal4. The
+registers fell into two groups 0.4 ns apart, and spread over 0.720 ns,
+against 0.264 ns at most below any one tap. In run p22 the partition's
+open region came out 0.19 ns after its two bank channels, and its
+registers spread over 0.454 ns. These figures come from probes of the
+final databases of t24 and p22 with their slow-corner SPEF.
+
+Each non-electrical pass therefore first balances the level's balance nodes
+(``eco_clock_balance_nodes``: the top's trunk taps, the partition's three
+region tops below the root) on the extraction of the database that it
+starts from:
+
+- The target is the latest midpoint of a node's register arrivals that the
+  delay cells ahead of that node (those of the clock tree stage and of
+  earlier passes) can't bring down. It is raised where an early clock pin
+  that can't be made earlier would otherwise miss its advance, but not past
+  a register mean of ``eco_clock_mean_limit`` from the port (3.76 ns at the
+  top, within its 3.8 ns budget; 1.89 ns at the partition, so that the
+  top's longest partition branch, 1.935 ns in t24, and the partition's
+  insertion delay fit the top's budget).
+- Each round, a node more than half of 0.12 ns early gets an sg13g2_buf_2
+  ahead of its input; a late node loses its nearest delay cell where that
+  brings it nearer to the target, or else has that cell replaced by an
+  sg13g2_buf_4 or sg13g2_buf_8. The early pins (the banks' clock pins, the
+  partitions' clock pins) are then brought to their advance against the
+  registers' new mean in the same way, ahead of their leaf buffers. The
+  arrivals are timed again after each round, up to six rounds; the edited
+  nets are timed on their estimates until the pass is extracted.
+- The report ``reports/eco_passN_clock_balance.rpt`` lists each node's
+  arrivals before and after, every round and each early pin.
+
+Trial sessions of the balance alone on the routed databases of the release
+1.2 run (route stage, before the ECO stage), timed on the route stage's
+SPEF with the edited nets estimated: the partition's register spread came
+from 0.452 to 0.268 ns with two delay cells, and the top's from 0.730 to
+0.361 ns with 23 cells before the larger-buffer step was added. The
+figures of a whole run are in its run record.
 
 Routing
 ^^^^^^^

@@ -3,6 +3,7 @@ source flow/settings/backend.tcl
 source flow/settings/eco.tcl
 source flow/eco_rule.tcl
 source flow/antenna.tcl
+source flow/clock_balance.tcl
 
 # net names
 # The clock tree stage names each early branch net after the buffer that
@@ -242,6 +243,13 @@ if {[info exists ::env(PASS)]} {
     est::estimate_parasitic_net [get_nets $name]
   }
 
+  # clock balance (flow/clock_balance.tcl), ahead of every other edit so
+  # that the repairs below time the balanced tree
+  set balance {0 0 0}
+  if {!$electrical && [info exists eco_clock_balance_nodes]} {
+    set balance [clock_balance $stage $out/reports/${stage}_clock_balance.rpt]
+  }
+
   # clock slew
   # Pins over the limit sit at the far end of long leaf wires, and their
   # drivers are already the largest clock buffers. Each group of such pins
@@ -434,6 +442,7 @@ if {[info exists ::env(PASS)]} {
   puts "nets to route again [llength $changed]"
 
   set edits [open $out/reports/${stage}_edits.rpt w]
+  puts $edits "clock balance delay cells inserted [lindex $balance 0], removed [lindex $balance 1], resized [lindex $balance 2]"
   puts $edits "clock slew buffers $clock_buffers"
   puts $edits "buffer chains [llength $chains], buffers $chain_buffers"
   puts $edits "slew pin buffers $pin_buffers, driver buffers $driver_buffers"

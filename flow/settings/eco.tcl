@@ -51,3 +51,34 @@ set eco_driver_buffer sg13g2_buf_8
 # of its passes.
 set eco_congestion_iterations $congestion_iterations
 set route_attempts 3
+
+# clock balance (flow/clock_balance.tcl)
+# Each round inserts or removes at most one delay cell (clock_delay_cell)
+# at each balance node and early pin. A node or pin is edited when it is
+# more than half of eco_clock_delay_step off its target; an sg13g2_buf_2
+# took 0.097 to 0.198 ns at the slow corner on t24's routes, the more the
+# larger the cell that it drove. The cells that the clock tree stage put in
+# for balance, and those of earlier passes, may be removed again.
+set eco_balance_corner slow
+set eco_clock_delay_step 0.12
+set eco_clock_delay_names {_delay_[0-9]+$|_balance}
+set eco_clock_balance_rounds 6
+# the sizes that a delay cell may take, from the slowest, and the error
+# below which no size is changed
+set eco_clock_delay_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set eco_clock_fine_tolerance 0.02
+# an early pin is brought to within its tolerance less this margin
+set eco_clock_advance_margin 0.03
+
+# Each level's balance nodes and register mean limit, in ns from the clock
+# port. The partition's nodes are the three region tops below its tree's
+# root (the open region and the two bank channels), and its mean is held to
+# 1.89 ns so that the top, whose longest partition branch took 1.935 ns in
+# run t24, can advance that pin by the partition's insertion delay within
+# its own 3.8 ns budget. The top's nodes are the trunk's eight taps, and its
+# mean is held within that budget.
+set eco_clock_balance_clock clk_core
+lassign [dict get {
+  ray_engine {{^clk_core_tree_4_[0-9]+$} 1.89}
+  renderer {{^clk_core_trunk_[ew]_[ew]_[ew]_1$} 3.76}
+} $level] eco_clock_balance_nodes eco_clock_mean_limit

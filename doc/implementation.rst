@@ -1248,10 +1248,14 @@ starts from:
 
 Trial sessions of the balance alone on the routed databases of the release
 1.2 run (route stage, before the ECO stage), timed on the route stage's
-SPEF with the edited nets estimated: the partition's register spread came
-from 0.452 to 0.268 ns with two delay cells, and the top's from 0.730 to
-0.361 ns with 23 cells before the larger-buffer step was added. The
-figures of a whole run are in its run record.
+SPEF with the edited nets estimated and the flow constraints' port drive
+model, at the balance of a21c5c5: the top's register spread came from
+0.730 to 0.299 ns with 23 delay cells inserted and 3 resized, its partition
+pins to within 0.062 ns of their advance; the partition's from 0.452 to
+0.311 ns with 4 cells. Every edit of the partition's root net, which all
+three region tops share, turns its extracted figures into an estimate,
+which read the whole tree 0.12 ns earlier; the next pass balances again on
+the new extraction. The figures of a whole run are in its run record.
 
 Routing
 ^^^^^^^

@@ -97,8 +97,12 @@ proc antenna_rounds {prefix rounds congestion_iterations} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-      -congestion_report_file ${reports}_congestion_antenna_$round.rpt
+    # No congestion report is asked of the incremental route: its file name
+    # reached the router garbled, and each top ECO pass of release 1.2
+    # wrote its report to a file named by a control character or '!' in
+    # the working folder. In a trial of a21c5c5's ECO stage the name was
+    # '/', and the pass stopped on it (ODB-0269).
+    global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
     detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
     set pins [antenna_pins ${reports}_antennas_$round.rpt]
     puts "$prefix antenna round $round: $diodes diodes in all, [llength $pins] faulty pins left"

@@ -164,6 +164,8 @@ proc balance_insert {inst stage} {
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
   insert_buffer -buffer_cell $::clock_delay_cell -load_pins $pin -location $location \
     -buffer_name ${stage}_balance -net_name ${stage}_balance_net
+  set net [[balance_clock_input $inst] getNet]
+  lappend ::balance_nets [$net getName] [[[balance_clock_input [[$net getFirstOutput] getInst]] getNet] getName]
 }
 
 # The cell's output net is taken off and its load joins the cell's input
@@ -179,6 +181,7 @@ proc balance_remove {inst} {
   delete_instance [get_cells [$cell getName]]
   delete_net $output_net
   connect_pin $input_net $load_pin
+  lappend ::balance_nets [get_full_name $input_net]
 }
 
 # the early pins of a level with the advance wanted of each, in ns
@@ -317,7 +320,10 @@ proc balance_edit {inst key error clock stage} {
   return 0
 }
 
+# Returns the cells inserted, removed and resized; the nets whose pins the
+# edits changed are left in ::balance_nets.
 proc clock_balance {stage report} {
+  set ::balance_nets {}
   set clock $::eco_clock_balance_clock
   set channel [open $report w]
   set port [balance_port_offset $clock]

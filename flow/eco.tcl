@@ -248,6 +248,23 @@ if {[info exists ::env(PASS)]} {
   set balance {0 0 0}
   if {!$electrical && [info exists eco_clock_balance_nodes]} {
     set balance [clock_balance $stage $out/reports/${stage}_clock_balance.rpt]
+    # The balance edits the netlist through the timer, which leaves the
+    # estimator out of step: a later repair in run t25's second pass
+    # stopped on EST-0104. Every net is therefore estimated and read from
+    # the SPEF again, and the nets that the balance and the chain removal
+    # changed are estimated on their own, as above.
+    if {[tcl::mathop::+ {*}$balance]} {
+      estimate_parasitics -placement
+      foreach corner $corner_names {
+        read_spef -corner $corner $out/${source}_$corner.spef
+      }
+      foreach name [lsort -unique [concat $joined $::balance_nets]] {
+        set net [get_nets -quiet $name]
+        if {$net ne ""} {
+          est::estimate_parasitic_net $net
+        }
+      }
+    }
   }
 
   # clock slew

@@ -36,7 +36,8 @@ proc check_figures {figures corners} {
 # the guard, and as a gain only where the best so far fails and it rises by
 # more than the tolerance. A slack that stays above the guard is left to the
 # pass table, since a few picoseconds lost at a corner with over a
-# nanosecond to spare refused run p18e3's only pass.
+# nanosecond to spare refused run p18e3's only pass. A figure can have a
+# guard of its own (eco_figure_guards).
 proc compare_figures {best candidate corners tolerance guard} {
   check_figures $best $corners
   check_figures $candidate $corners
@@ -47,7 +48,9 @@ proc compare_figures {best candidate corners tolerance guard} {
       set before [dict get $best $corner $name]
       set after [dict get $candidate $corner $name]
       set change [format "%s %s %.3f -> %.3f ns" $corner $name $before $after]
-      if {$after < $before - $tolerance && $after < $guard} {
+      set floor [expr {[info exists ::eco_figure_guards] && [dict exists $::eco_figure_guards $name]
+                       ? [dict get $::eco_figure_guards $name] : $guard}]
+      if {$after < $before - $tolerance && $after < $floor} {
         lappend losses $change
       } elseif {$before < 0.0 && $after > $before + $tolerance} {
         lappend gains $change

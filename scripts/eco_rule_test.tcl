@@ -52,6 +52,19 @@ set met_hold_loss $repaired
 dict set met_hold_loss slow hold_wns 0.010
 expect "met slow hold lower by 0.03 ns" [judge_pass $repaired $met_hold_loss $corners $tolerance $guard] refuse "slow hold_wns"
 
+# a figure's own guard: hold above 0.1 ns is left to the pass table
+set ::eco_figure_guards {hold_wns 0.1}
+set held $repaired
+dict set held slow hold_wns 0.250
+set held_lower $held
+dict set held_lower slow hold_wns 0.204
+expect "slow hold 0.250 to 0.204 ns over its guard" [judge_pass $held $held_lower $corners $tolerance $guard] stop
+set held_under $held
+dict set held_under slow hold_wns 0.090
+expect "slow hold 0.250 to 0.090 ns under its guard" [judge_pass $held $held_under $corners $tolerance $guard] refuse "slow hold_wns"
+expect "met slow hold lower by 0.03 ns, own guard" [judge_pass $repaired $met_hold_loss $corners $tolerance $guard] refuse "slow hold_wns"
+unset ::eco_figure_guards
+
 set slew_loss $repaired
 dict set slew_loss fast slew 1
 expect "one more slew violation at fast" [judge_pass $routed $slew_loss $corners $tolerance $guard] refuse "fast slew"

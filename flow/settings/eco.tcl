@@ -8,6 +8,12 @@
 set eco_passes 2
 set eco_slack_tolerance 0.005
 set eco_slack_guard 1.0
+# Hold has a guard of its own. Run e1 found the worst hold endpoints at
+# most 0.069 ns worse extracted than estimated with the fitted wire models,
+# so a hold slack above 0.1 ns cannot be lost to the next pass's estimates.
+# Under the common guard, the clock balance's first pass of run p23 was
+# refused for slow-corner hold falling from 0.250 to 0.204 ns.
+set eco_figure_guards {hold_wns 0.1}
 
 # clock slew
 # Sign-off holds clock pins to 150 ps of slew at the typical corner. A group

@@ -251,6 +251,14 @@ Records
 - ``p22-t24-make-signoff.rst``: the whole run of release 1.2 at c0d8d72,
   the partition to SIGNOFF PASS and the top with its planted tree to every
   check but the record, which was then written.
+- ``d3-extra-drc-t24.rst``: the kit's extra DRC rules on release 1.2's
+  top GDS, run to their end with no marker and the partitions read as
+  black boxes judged by their own sign-off.
+- ``cb2-clock-spread-t24-p22.rst``: the register spread of release 1.2
+  traced to its subtrees: the top's trunk taps apart once routed, and the
+  partition's open region after its bank channels.
+- ``p23-p24-t25-t26-clock-balance.rst``: the ECO stage's clock balance on
+  copies of release 1.2's routed databases, at both levels.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause

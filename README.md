@@ -37,8 +37,9 @@ Flat timing across both levels passes at both corners (slow: setup
 +0.010 ns, hold +0.211 ns; fast: hold +0.048 ns). The clock budget check
 fails at both levels (partition spread 0.454 ns against 0.35 ns, top
 0.720 ns against 0.3 ns), the partition's WNS at placement misses its
-target, the die aspect stays at 3.19:1, and the kit's extra DRC rules
-have not been run to their end on a top GDS (signoff/pending).
+target, and the die aspect stays at 3.19:1 (signoff/pending). The kit's
+extra DRC rules, which the top's sign-off leaves out, ran to their end on
+t24's GDS after the release with no marker (run d3).
 
 The RTL was frozen at 3018df3 (RTL freeze in doc/specification.rst) and
 revised four times in closure (RTL revisions in doc/implementation.rst),
@@ -102,7 +103,6 @@ Open, each with its figure, cause and the attempts made in signoff/pending:
   span up to 96 um;
 - the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
   at RTL freeze;
-- the kit's extra DRC rules on the top's GDS, a `tool:` row;
 - the partition's WNS at placement (-0.782 ns against about -0.43 ns),
   read with the wire models fitted to extraction, which release 1.0's
   placement figure did not use. Routed, the partition meets timing.
@@ -110,19 +110,18 @@ Open, each with its figure, cause and the attempts made in signoff/pending:
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
 command allows for a design of over 10,000 cells. They are checked at the
-top only by `make drc-extra-renderer`. The command runs the kit's maximal
-deck flat on one thread over the whole flattened die. On release 1.0's
-top GDS the kernel ended that deck at 34.3 GB after about 69 minutes (run
-d1), and on release 1.1's at 33.3 GB after about 3 hours 10 minutes,
-when the release 1.2 run's top sign-off started beside it (run d2). The same
-command's back deck reported 16,384 Metal1 pin off-grid markers on the top
-GDS of releases 1.0 and 1.1, every one inside the kit's RM_IHPSG13_1P_512x64 SRAM within a
-partition, which the partition's own run reads as a black box. The row
-stays a `tool:` row. In its place, `make drc-extra-renderer` re-checks
-every marker that the command reports inside a partition on a clip of the
-flow's GDS with the kit's deck (scripts/drc_partition_clip.py), and counts
-markers inside the kit's macros apart. The partition's sign-off runs the
-extra rules and passes them.
+top by `make drc-extra-renderer`. On release 1.2's top GDS (t24) that
+target passed after the release (run d3, 3 h 20 min): the kit's maximal
+deck and the command's own decks found no marker, with each partition
+judged by its own sign-off (p22), which runs the extra rules and passes
+them. On the GDS of releases 1.0 and 1.1 the kernel had ended the kit's
+maximal deck at 22 to 35 GB before it reported (runs d1 and d2), and the
+command's back deck had found 16,384 Metal1 pin off-grid markers inside
+the kit's RM_IHPSG13_1P_512x64 SRAMs within the partitions; in d3 the
+deck stayed under 9 GB and the partitions were read as black boxes.
+`make drc-extra-renderer` also re-checks any marker that the command
+reports inside a partition on a clip of the flow's GDS with the kit's deck
+(scripts/drc_partition_clip.py); d3 left none.
 
 ## Release notes 1.2
 
@@ -308,5 +307,5 @@ GDS. The top's sign-off leaves out the kit's extra DRC rules, as a release
 does for a block of over 10,000 cells (signoff/renderer.toml, `[decks]`): on
 the 11.4 mm2 die one of their decks runs on one core for well over an hour.
 The partition's sign-off runs them, and `make drc-extra-renderer` checks
-the top's GDS against them in a run of its own (runs/d1-extra-drc-t19.rst),
-which needs more memory than the 47 GB of the machine that made the release.
+the top's GDS against them in a run of its own of about 3 h 20 min on one
+core (runs/d3-extra-drc-t24.rst).

@@ -1222,40 +1222,49 @@ open region came out 0.19 ns after its two bank channels, and its
 registers spread over 0.454 ns. These figures come from probes of the
 final databases of t24 and p22 with their slow-corner SPEF.
 
-Each non-electrical pass therefore first balances the level's balance nodes
-(``eco_clock_balance_nodes``: the top's trunk taps, the partition's three
-region tops below the root) on the extraction of the database that it
-starts from:
+Each non-electrical pass of the top therefore first balances its balance
+nodes (``eco_clock_balance_nodes``, the trunk's eight taps) on the
+extraction of the database that it starts from:
 
 - The target is the latest midpoint of a node's register arrivals that the
   delay cells ahead of that node (those of the clock tree stage and of
   earlier passes) can't bring down. It is raised where an early clock pin
-  that can't be made earlier would otherwise miss its advance, but not past
-  a register mean of ``eco_clock_mean_limit`` from the port (3.76 ns at the
-  top, within its 3.8 ns budget; 1.89 ns at the partition, so that the
-  top's longest partition branch, 1.935 ns in t24, and the partition's
-  insertion delay fit the top's budget).
+  (a partition's clock pin) that can't be made earlier would otherwise
+  miss its advance, but not past a register mean of
+  ``eco_clock_mean_limit`` from the port, 3.76 ns within the top's 3.8 ns
+  budget.
 - Each round, a node more than half of 0.12 ns early gets an sg13g2_buf_2
-  ahead of its input; a late node loses its nearest delay cell where that
-  brings it nearer to the target, or else has that cell replaced by an
-  sg13g2_buf_4 or sg13g2_buf_8. The early pins (the banks' clock pins, the
-  partitions' clock pins) are then brought to their advance against the
-  registers' new mean in the same way, ahead of their leaf buffers. The
-  arrivals are timed again after each round, up to six rounds; the edited
-  nets are timed on their estimates until the pass is extracted.
+  ahead of its input, and a late node loses its nearest delay cell where
+  that brings it nearer to the target. An error smaller than that, or one
+  that a removal would overshoot, is taken up by the size of the nearest
+  delay cell along sg13g2_buf_1, _2, _4 and _8. The partitions' clock pins
+  are then brought to their advance against the mean planned before the
+  edits in the same way, ahead of their leaf buffers. The arrivals are
+  timed again after each round, up to six rounds; the edited nets are
+  timed on their estimates until the pass is extracted. The estimator is
+  then set up afresh, with the SPEF read again.
 - The report ``reports/eco_passN_clock_balance.rpt`` lists each node's
   arrivals before and after, every round and each early pin.
 
-Trial sessions of the balance alone on the routed databases of the release
-1.2 run (route stage, before the ECO stage), timed on the route stage's
-SPEF with the edited nets estimated and the flow constraints' port drive
-model, at the balance of a21c5c5: the top's register spread came from
-0.730 to 0.299 ns with 23 delay cells inserted and 3 resized, its partition
-pins to within 0.062 ns of their advance; the partition's from 0.452 to
-0.311 ns with 4 cells. Every edit of the partition's root net, which all
-three region tops share, turns its extracted figures into an estimate,
-which read the whole tree 0.12 ns earlier; the next pass balances again on
-the new extraction. The figures of a whole run are in its run record.
+On a copy of release 1.2's top (run t26, on p22's views) the first pass
+inserted 23 delay cells and resized 3, the second removed 2 and resized
+10, and the stage kept the second pass at +0.015 ns of setup with hold met
+at every corner. The clock budget check then passed at both corners: slow
+register spread 0.293 ns against t24's 0.720 ns, mean 3.683 ns, partition
+pins advanced by 1.744 to 1.818 ns; fast spread 0.130 ns. In its last
+rounds the second pass resized one cell back and forth, one edit a round,
+until its six rounds ran out.
+
+The partition has no balance nodes. Balanced at its three region tops,
+with banks 0 and 1 brought to their advance (run p24), its register spread
+came to 0.308 ns (slow) and 0.152 ns (fast), within budget, but the delay
+cell added ahead of banks 0 and 1 cost a path into bank 0's address, which
+no later pass mended (setup -0.023 ns at sign-off), and banks 2 and 3 were
+still advanced by only 0.81 ns. Every edit of the partition's root net,
+which all three region tops share, also turned its extracted figures into
+an estimate, which read the whole tree 0.12 ns earlier until the next
+extraction. Without the balance the partition repeats p22. Runs p23 to
+t26 are recorded in runs/p23-p24-t25-t26-clock-balance.rst.
 
 Routing
 ^^^^^^^

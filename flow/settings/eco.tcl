@@ -77,14 +77,19 @@ set eco_clock_fine_tolerance 0.02
 set eco_clock_advance_margin 0.03
 
 # Each level's balance nodes and register mean limit, in ns from the clock
-# port. The partition's nodes are the three region tops below its tree's
-# root (the open region and the two bank channels), and its mean is held to
-# 1.89 ns so that the top, whose longest partition branch took 1.935 ns in
-# run t24, can advance that pin by the partition's insertion delay within
-# its own 3.8 ns budget. The top's nodes are the trunk's eight taps, and its
-# mean is held within that budget.
+# port. The top's nodes are the trunk's eight taps, and its mean is held
+# within its 3.8 ns insertion budget. The partition has none: balanced at
+# its three region tops (the open region and the two bank channels) and
+# with banks 0 and 1 brought to their advance, its register spread came
+# within budget (0.308 ns, run p24), but the delay cell that banks 0 and 1
+# then got cost the path into bank 0's address 0.05 ns, and no later pass
+# mended it (setup -0.023 ns at sign-off). Without a balance the partition
+# repeats p22.
 set eco_clock_balance_clock clk_core
-lassign [dict get {
-  ray_engine {{^clk_core_tree_4_[0-9]+$} 1.89}
+set eco_clock_balance [dict get {
+  ray_engine {}
   renderer {{^clk_core_trunk_[ew]_[ew]_[ew]_1$} 3.76}
-} $level] eco_clock_balance_nodes eco_clock_mean_limit
+} $level]
+if {[llength $eco_clock_balance]} {
+  lassign $eco_clock_balance eco_clock_balance_nodes eco_clock_mean_limit
+}

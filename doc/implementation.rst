@@ -1257,10 +1257,11 @@ until its six rounds ran out.
 
 The partition has no balance nodes. Balanced at its three region tops,
 with banks 0 and 1 brought to their advance (run p24), its register spread
-came to 0.308 ns (slow) and 0.152 ns (fast), within budget, but the delay
-cell added ahead of banks 0 and 1 cost a path into bank 0's address, which
-no later pass mended (setup -0.023 ns at sign-off), and banks 2 and 3 were
-still advanced by only 0.81 ns. Every edit of the partition's root net,
+came to 0.308 ns (slow) and 0.152 ns (fast), within budget, but the path
+from ``u_threshold_detector.state[5]_reg`` to bank 0's ``A_ADDR[7]`` then
+missed setup by 0.023 ns at sign-off, against p22's worst slack of
++0.029 ns, and no later pass mended it; which clock edit moved that path
+was not traced. Banks 2 and 3 were still advanced by only 0.81 ns. Every edit of the partition's root net,
 which all three region tops share, also turned its extracted figures into
 an estimate, which read the whole tree 0.12 ns earlier until the next
 extraction. Without the balance the partition repeats p22. Runs p23 to

@@ -81,10 +81,10 @@ set eco_clock_advance_margin 0.03
 # within its 3.8 ns insertion budget. The partition has none: balanced at
 # its three region tops (the open region and the two bank channels) and
 # with banks 0 and 1 brought to their advance, its register spread came
-# within budget (0.308 ns, run p24), but the delay cell that banks 0 and 1
-# then got cost the path into bank 0's address 0.05 ns, and no later pass
-# mended it (setup -0.023 ns at sign-off). Without a balance the partition
-# repeats p22.
+# within budget (0.308 ns, run p24), but the path from
+# u_threshold_detector.state[5]_reg to bank 0's A_ADDR[7] then missed setup
+# by 0.023 ns at sign-off, against p22's worst slack of +0.029 ns, and no
+# later pass mended it. Without a balance the partition repeats p22.
 set eco_clock_balance_clock clk_core
 set eco_clock_balance [dict get {
   ray_engine {}

@@ -160,6 +160,11 @@ t24       renderer    20c0a29       clock tree    -0.100    -0.79      met   n/a
 t24       renderer    20c0a29       global route  met       0          met   0        n/a   n/a               n/a
 t24       renderer    20c0a29       routed, flow  -0.644    -6.62      -0.08 n/a      0     n/a               n/a
 t24       renderer    20c0a29       ECO, flow     +0.010    0          met   n/a      0     74,138            n/a
+p23       ray_engine  20c0a29       ECO, flow     -0.056    -0.056     met   n/a      0     n/a               n/a
+t25       renderer    20c0a29       ECO, flow     -0.042    -0.042     met   n/a      0     74,122            n/a
+p24       ray_engine  20c0a29       ECO, flow     -0.023    -0.023     met   n/a      0     47,231            n/a
+p24       ray_engine  20c0a29       routed, STA   -0.023    -0.023     n/a   0        n/a   n/a               n/a
+t26       renderer    20c0a29       ECO, flow     +0.015    0          met   n/a      0     74,162            n/a
 t24       renderer    20c0a29       routed, STA   +0.010    0          met   0        0     74,132            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
@@ -360,3 +365,11 @@ the three corners.
 Runs p22 and t24 are one ``make signoff`` at c0d8d72 (release 1.2) on the
 RTL of 20c0a29, with rows read as those of p21 and t23. p22 repeated p21
 at every stage.
+
+Runs p23 to t26 rerun the ECO stage and what follows on copies of release
+1.2's build folder (runs/p23-p24-t25-t26-clock-balance.rst), so their RTL
+is 20c0a29 and their commits are given in their record: p23 at e45756e
+(the ECO stage kept the routed database), t25 at e45756e, p24 and t26 at
+47fb5d4. Their ``ECO, flow`` rows give the kept database of the ECO stage,
+and p24's ``routed, STA`` row the sign-off command's slack check, with
+hold not read there since the run was stopped.

@@ -81,3 +81,85 @@ The worst clock slew was 230 ps at ``u_packer.entry[1242]_reg`` (slow).
 The sign-off command on t25 failed only its slack check, on the one setup
 endpoint at -0.042 ns that the kept pass left; every other group that had
 reported when this record was written passed, the clocks group among them.
+
+p24: partition at 47fb5d4
+-------------------------
+
+``make final-ray_engine abstract-ray_engine THREADS=3`` on a copy of
+release 1.2's build folder at 47fb5d4 (hold's own guard of 0.1 ns, the
+estimator set up afresh after the balance), then ``make
+clock-budget-ray_engine`` and the sign-off command (``-j 3``), which was
+stopped after its slack check had failed, to leave the machine to t26.
+
+================ ========= ========== =========== ========= ========== =================================
+Database         Corner    Setup (ns) Setup TNS   Hold (ns) Cap misses Verdict
+================ ========= ========== =========== ========= ========== =================================
+route            slow      -0.056     -0.056      0.250     34         routed
+eco_pass1        slow      -0.023     -0.023      0.201     10         accept
+eco_pass2        slow      -0.019     -0.049      0.249     10         refuse (slow setup TNS)
+eco_pass1e       slow      -0.496     -20.931     0.205     0          refuse (slow setup)
+================ ========= ========== =========== ========= ========== =================================
+
+The first pass's balance was p23's (4 delay cells); the second pass's, on
+the first pass's extraction, inserted 1, removed 1 and resized 2, and was
+refused with its pass. The stage kept the first pass.
+
+Clock budget of p24's final database:
+
+====== ================= =========== ================================= ==================
+Corner Insertion (ns)    Skew (ns)   Banks' advance (ns)               Result
+====== ================= =========== ================================= ==================
+slow   1.833 (2.0)       0.308 (0.35) 0.809 to 0.954 (1.0 +- 0.1)      banks' advance off
+fast   0.819 (0.95)      0.152 (0.2) 0.301 to 0.433 (no target)        pass
+====== ================= =========== ================================= ==================
+
+Against p22 the slow skew fell from 0.454 to 0.308 ns and the fast from
+0.204 to 0.152 ns, both within budget; banks 2 and 3 stayed short of
+their advance. The sign-off command's slack check failed on one endpoint::
+
+   fail setup/func/slow_1p08V_125C: -0.023026 ns (at least 0), u_threshold_detector.state[5]_reg/Q to u_brick_cache.g_bank[0].u_bank.u_macro/A_ADDR[7]; 1 of 14583 endpoints miss, by 0.02303 ns in all
+
+Every other check that had reported when it was stopped passed (design,
+size, structure, placement, antenna, equiv, grid, crossings, routing,
+lvs, parasitics, corners, electrical, rtl). p22's worst setup slack was
++0.029 ns; which clock edit moved this path was not traced. At de5facc the
+partition has no balance nodes, and its ECO stage repeats p22's.
+
+t26: top at 47fb5d4 on p22
+--------------------------
+
+As t25, at 47fb5d4, with the partition's own sign-off folder of release
+1.2 (p22) copied beside the top's, so that the sign-off command finds the
+run that judged the partition's GDS.
+
+================ ========= ========== =========== ========= ============ ==========
+Database         Corner    Setup (ns) Setup TNS   Hold (ns) Fanout       Verdict
+================ ========= ========== =========== ========= ============ ==========
+route            slow      -0.644     -6.624      -0.054    26           routed
+route            fast      3.157      0.000       -0.080    26
+eco_pass1        slow      -0.042     -0.042      0.169     7            accept
+eco_pass1        fast      3.328      0.000       0.023     7
+eco_pass2        slow      0.015      0.000       0.184     4            accept
+eco_pass2        fast      3.310      0.000       0.051     4
+================ ========= ========== =========== ========= ============ ==========
+
+The first pass was t25's. The second pass's balance, on the first pass's
+extraction, removed 2 delay cells and resized 10; its target midpoint was
+3.735 ns, and in its rounds 2 to 5 one cell was resized back and forth,
+one edit a round. Its partition pins ended at an advance of 1.743 to
+1.856 ns on the estimate. The stage kept the second pass.
+
+Clock budget of t26's final database (``make clock-budget-renderer``):
+
+====== ================= =========== ================================= ======
+Corner Insertion (ns)    Skew (ns)   Partition pins' advance (ns)      Result
+====== ================= =========== ================================= ======
+slow   3.683 (3.8)       0.293 (0.3) 1.744 to 1.818 (1.815 +- 0.1)     pass
+fast   1.611 (1.8)       0.130 (0.3) 0.733 to 0.837 (0.818 +- 0.1)     pass
+====== ================= =========== ================================= ======
+
+``clk_mem`` passed as well (0.290 ns slow, 0.122 ns fast). The slow
+corner's earliest ``clk_core`` register is
+``u_packer.g_entry[45].u_gate.enable_reg`` (3.525 ns) and its latest
+``u_dispatch.g_engine[0].entry[43]_reg`` (3.818 ns); the worst clock slew
+was 230 ps at ``u_packer.entry[1242]_reg`` (slow), 82 ps fast.

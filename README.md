@@ -48,6 +48,31 @@ each revision reviewed against the requirements and the specification
 die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
 1,281.42 um.
 
+**Since release 1.2.** The flow on main differs from release 1.2's in its
+ECO stage, and no whole `make signoff` has been run at it yet, so release
+1.2 stays the release and the figures below are its own.
+
+- The top's ECO stage now balances the clock tree on the extraction before
+  each repair pass (Clock balance in doc/implementation.rst). Run cb2 traced
+  the top's register spread of 0.720 ns to its trunk taps, reached 0.424 ns
+  apart once routed against 0.104 ns on the clock tree stage's estimate.
+  On a copy of release 1.2's build folder, the top rebuilt from its ECO
+  stage on p22's views at 47fb5d4 (run t26, not a release) passed the
+  clock budget check at both corners (slow spread 0.293 ns, fast
+  0.130 ns, partition pins advanced by 1.744 to 1.818 ns against
+  1.815 +- 0.1 ns), with +0.015 ns of setup and hold met at every corner
+  in the stage's own extraction. Its sign-off run had not ended when this
+  was written (runs/p23-p24-t25-t26-clock-balance.rst).
+- The partition's balance (run p24) met its spread budget (0.308 ns) but
+  missed setup by 0.023 ns at sign-off, so the partition keeps release
+  1.2's ECO stage and its clock budget row stays open.
+- The ECO stage gives hold a guard of its own of 0.1 ns, and the antenna
+  rounds no longer ask the incremental global route for a congestion
+  report, whose file name reached the router garbled (a top pass stopped
+  on it in run t25).
+- The kit's extra DRC rules passed on release 1.2's top GDS (run d3), so
+  no `tool:` row is left.
+
 ## Targets and results
 
 Figures from runs p22 and t24 (release 1.2, `make signoff` at c0d8d72 on

@@ -163,3 +163,23 @@ corner's earliest ``clk_core`` register is
 ``u_packer.g_entry[45].u_gate.enable_reg`` (3.525 ns) and its latest
 ``u_dispatch.g_engine[0].entry[43]_reg`` (3.818 ns); the worst clock slew
 was 230 ps at ``u_packer.entry[1242]_reg`` (slow), 82 ps fast.
+
+The sign-off command on t26 (``-j 4``, 41 minutes beside other runs)::
+
+   SIGNOFF PASS renderer: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` was not applicable because the clone stood where no
+``../shared/lock`` was found; in the release runs it passes. Its figures:
+setup +0.015 ns (``u_packer.head_select[44]_reg`` to ``pix_data[23]_reg``),
+hold +0.048 ns (fast), port register skew 0.146 ns for ``clk_core`` at the
+slow corner (0.320 ns in t24) and 0.250 ns for ``clk_mem``, clock slew
+137.3 ps at the typical corner, power 323.2 mW, 26 of 30 mutants caught,
+and the record within 2% of t24's row. ``scripts/flat_timing.tcl`` on t26
+with p22 passed at both corners: slow setup +0.015 ns at
+``pix_data[23]_reg``, fast hold +0.048 ns at the west staging buffer's
+write data registers.
+
+So a top built with the balance on p22's partition passed both the
+sign-off command and the project's clock budget check. t26 is a rerun of
+the ECO stage on a copied build at four threads, not a release; a release
+run at eight threads is not bound to repeat it exactly.

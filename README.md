@@ -60,9 +60,10 @@ ECO stage, and no whole `make signoff` has been run at it yet, so release
   stage on p22's views at 47fb5d4 (run t26, not a release) passed the
   clock budget check at both corners (slow spread 0.293 ns, fast
   0.130 ns, partition pins advanced by 1.744 to 1.818 ns against
-  1.815 +- 0.1 ns), with +0.015 ns of setup and hold met at every corner
-  in the stage's own extraction. Its sign-off run had not ended when this
-  was written (runs/p23-p24-t25-t26-clock-balance.rst).
+  1.815 +- 0.1 ns). The sign-off command gave it SIGNOFF PASS (30 checks,
+  the lock not applicable where the copy stood): setup +0.015 ns, hold
+  +0.048 ns, port register skew 0.146 ns; flat timing with p22 passed at
+  both corners (runs/p23-p24-t25-t26-clock-balance.rst).
 - The partition's balance (run p24) met its spread budget (0.308 ns) but
   missed setup by 0.023 ns at sign-off, so the partition keeps release
   1.2's ECO stage and its clock budget row stays open.

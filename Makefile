@@ -176,15 +176,16 @@ include model/murphi/Makefile
 
 # the kit's extra DRC rules on the top's GDS, which the top's sign-off
 # configuration leaves out (README, Building): a copy of that configuration
-# without its [decks] table, run for DRC alone. A marker inside a partition
+# without its [decks] table, run for DRC alone. The command's verdict
+# stands, except that a broken rule whose markers all lie inside a partition
 # is checked again on a clip of the flow's GDS, because the command's
 # flattened top keeps only a band of each partition's wiring.
 .PHONY: drc-extra-renderer
 drc-extra-renderer:
 	mkdir -p build
 	sed -e '/^# The kit.s extra rules are left out/,/^extra_rules = false$$/d' -e '1a name = "renderer"' signoff/renderer.toml >build/renderer_extra_drc.toml
-	-signoff run build/renderer_extra_drc.toml --only drc --out build/signoff/renderer_extra_drc -j $(THREADS)
-	$${PYTHON_EXE:-python3} scripts/drc_partition_clip.py build/signoff/renderer_extra_drc/drc build/renderer/final.gds ray_engine build/renderer_extra_drc_clips RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+	status=0; signoff run build/renderer_extra_drc.toml --only drc --out build/signoff/renderer_extra_drc -j $(THREADS) || status=$$?; \
+	$${PYTHON_EXE:-python3} scripts/drc_partition_clip.py build/signoff/renderer_extra_drc $$status build/renderer/final.gds ray_engine build/renderer_extra_drc_clips RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # every level to GDS, the sign-off command at each level and the own checks
 .PHONY: signoff

@@ -45,6 +45,7 @@ step model_checks python3 model/test_renderer_model.py
 step model_replay python3 model/renderer_model.py
 step four_state bash scripts/four_state.sh
 step eco_rule tclsh scripts/eco_rule_test.tcl
+step drc_clip_verdict python3 scripts/drc_partition_clip_test.py
 
 # partition through global placement, then early checks of both levels
 step flow make ci-flow THREADS=6

@@ -1,20 +1,26 @@
 #!/usr/bin/env python3
-"""Re-checks the extra-rule DRC markers that the sign-off command reports
-inside a partition on the top's flattened GDS.
+"""Judges the sign-off command's DRC check of the top's flattened GDS with the
+kit's extra rules, and re-checks the markers that it reports inside a
+partition.
 
-A marker outside every partition fails at once. A marker inside one of the
-kit's macros (KIT_MACRO names, which both levels' sign-off configurations
-list as the kit's black boxes) is counted apart, by rule and macro, and
-fails too: the rule stands broken in the kit's own layout, and only the
-configuration's reading of that macro can excuse it. Every other marker
-inside a partition instance is checked again on a clip of the flow's own
-top GDS with the kit's deck, and passes only if that deck checks the rule
-and leaves no marker of it there.
+The command's verdict stands, with one exception. A failed `rule/NAME` item
+is excused when every marker of that rule lies inside a partition instance
+and a clip of the flow's own top GDS around it, checked with the kit's deck,
+shows no marker of the rule there. Any other item that did not pass (a deck
+that ended without a report, the GDS held against the database, the run
+itself), a check in error, a command that could not run and a failed rule
+with no marker in the marker databases all fail. A marker outside every
+partition fails at once. A marker inside one of the kit's macros (KIT_MACRO
+names, which both levels' sign-off configurations list as the kit's black
+boxes) is counted apart, by rule and macro, and fails too: the rule stands
+broken in the kit's own layout, and only the configuration's reading of
+that macro can excuse it.
 
-usage: drc_partition_clip.py DRC_FOLDER TOP_GDS PARTITION_CELL WORK_FOLDER [KIT_MACRO ...]
+usage: drc_partition_clip.py SIGNOFF_FOLDER COMMAND_EXIT TOP_GDS PARTITION_CELL WORK_FOLDER [KIT_MACRO ...]
 """
 import collections
 import glob
+import json
 import os
 import subprocess
 import sys
@@ -67,13 +73,62 @@ def placements(layout, top, cell_name):
     return found
 
 
-def main(drc_folder, top_gds, partition_cell, work, *kit_macros):
-    drc_folder, top_gds, work = (os.path.abspath(path) for path in (drc_folder, top_gds, work))
-    reports = sorted(glob.glob(os.path.join(drc_folder, "*.lyrdb")))
-    if not reports:
-        print(f"FAIL no marker database in {drc_folder}")
+def command_items(signoff_folder, command_exit):
+    """Failed rules that a clip may excuse, or None after printing why the check fails."""
+    report_file = os.path.join(signoff_folder, "report.json")
+    if command_exit not in (0, 1):
+        print(f"FAIL the sign-off command exited with {command_exit}")
+        return None
+    if not os.path.exists(report_file):
+        print(f"FAIL no {report_file}")
+        return None
+    with open(report_file) as handle:
+        check = json.load(handle).get("checks", {}).get("drc")
+    if check is None:
+        print(f"FAIL {report_file} has no drc check")
+        return None
+    items = check.get("items", [])
+    if not items:
+        print("FAIL the drc check has no items")
+        return None
+    rules = set()
+    blocking = 0
+    for item in items:
+        name, status = item.get("name", ""), item.get("status")
+        if status == "pass":
+            continue
+        if name.startswith("rule/") and status == "fail":
+            rules.add(name[len("rule/"):])
+            continue
+        print(f"FAIL drc item {name} ({status}): {item.get('text', '')}")
+        blocking += 1
+    if check.get("status") not in ("pass", "fail"):
+        print(f"FAIL the drc check ended in {check.get('status')}")
+        blocking += 1
+    if (command_exit == 0) != (check.get("status") == "pass"):
+        print(f"FAIL the command exited {command_exit} on a drc check that ended in {check.get('status')}")
+        blocking += 1
+    if blocking:
+        return None
+    return rules
+
+
+def main(signoff_folder, command_exit, top_gds, partition_cell, work, *kit_macros):
+    signoff_folder, top_gds, work = (os.path.abspath(path) for path in (signoff_folder, top_gds, work))
+    rules = command_items(signoff_folder, int(command_exit))
+    if rules is None:
         return 1
-    markers = [marker for report in reports for marker in marker_boxes(load(report))]
+    if not rules:
+        print("PASS the drc check passed every item")
+        return 0
+
+    reports = sorted(glob.glob(os.path.join(signoff_folder, "drc", "*.lyrdb")))
+    markers = [marker for report in reports for marker in marker_boxes(load(report)) if marker[0] in rules]
+    unplaced = rules - {rule for rule, _ in markers}
+    if unplaced:
+        for rule in sorted(unplaced):
+            print(f"FAIL rule/{rule} failed with no marker in {signoff_folder}/drc")
+        return 1
 
     layout = db.Layout()
     layout.read(top_gds)
@@ -140,12 +195,12 @@ def main(drc_folder, top_gds, partition_cell, work, *kit_macros):
 
     for (rule, macro), count in sorted(in_macro.items()):
         print(f"FAIL {count} {rule} markers inside the kit's {macro}, within a {partition_cell}")
-    print(f"{len(markers)} markers, {failed} failed")
+    print(f"{len(markers)} markers of {len(rules)} failed rules, {failed} not excused")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 5:
+    if len(sys.argv) < 6:
         print(__doc__)
         sys.exit(2)
     sys.exit(main(*sys.argv[1:]))

@@ -11,8 +11,7 @@ module miss_report
   input  logic [ENGINES-1:0][16:0]  engine_data,
 
   input  logic                      clk_mem,
-  input  logic                      rst_mem_n,
-  input  logic                      core_active,
+  input  logic                      rst_report_n,
 
   output logic                      fill_miss_valid,
   input  logic                      fill_miss_ready,
@@ -134,6 +133,8 @@ module miss_report
   end
 
   // memory clock side
+  // rst_report_n falls with either reset, so a core reset stops the port at
+  // once rather than after its flag has crossed
   (* keep *) logic [2:0] read_pointer;
   logic [2:0] write_gray_sync;
   logic [2:0] write_gray_seen;
@@ -143,26 +144,22 @@ module miss_report
   for (genvar i = 0; i < 3; i++) begin : g_write_sync
     sync_cell u_sync (
       .clk   (clk_mem),
-      .rst_n (rst_mem_n),
+      .rst_n (rst_report_n),
       .d     (write_gray[i]),
       .q     (write_gray_sync[i])
     );
   end
 
-  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-    if (!rst_mem_n) write_gray_seen <= '0;
-    else            write_gray_seen <= write_gray_sync;
+  always_ff @(posedge clk_mem or negedge rst_report_n) begin
+    if (!rst_report_n) write_gray_seen <= '0;
+    else               write_gray_seen <= write_gray_sync;
   end
 
   assign empty = read_pointer == from_gray(write_gray_seen);
-  assign pop = !empty && !fill_miss_valid && core_active;
+  assign pop = !empty && !fill_miss_valid;
 
-  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-    if (!rst_mem_n) begin
-      read_pointer    <= '0;
-      read_gray       <= '0;
-      fill_miss_valid <= 1'b0;
-    end else if (!core_active) begin
+  always_ff @(posedge clk_mem or negedge rst_report_n) begin
+    if (!rst_report_n) begin
       read_pointer    <= '0;
       read_gray       <= '0;
       fill_miss_valid <= 1'b0;

@@ -67,6 +67,21 @@ module renderer
     .q     (mem_active)
   );
 
+  // miss report side, asserted with either reset and released on clk_mem
+  // once both sides are out of reset. Scan mode keeps core_released off the
+  // reset pin so that the tester controls it through rst_mem_n alone.
+  logic report_released;
+  logic report_reset_n;
+
+  sync_cell u_report_reset (
+    .clk   (clk_mem),
+    .rst_n (mem_reset_n && (core_released || scan_mode)),
+    .d     (1'b1),
+    .q     (report_released)
+  );
+
+  assign report_reset_n = scan_mode ? rst_mem_n : report_released;
+
   // engine resets, one stage above each engine. The stages are equal, and
   // keep stops synthesis from merging them into one register far from three
   // of the engines.
@@ -238,8 +253,7 @@ module renderer
     .engine_ready    (engine_miss_ready),
     .engine_data     (engine_miss_data),
     .clk_mem         (clk_mem),
-    .rst_mem_n       (mem_reset_n),
-    .core_active     (core_active),
+    .rst_report_n    (report_reset_n),
     .fill_miss_valid (fill_miss_valid),
     .fill_miss_ready (fill_miss_ready),
     .fill_miss_data  (fill_miss_data)

@@ -59,7 +59,7 @@ reason = "Gray-coded read and write pointers of the miss report FIFO and the sta
 [[crossing]]
 scheme = "reset"
 from = ["core_released_reg", "mem_released_reg"]
-reason = "each side's reset release flag, taken into the other clock through a two-stage synchronizer"
+reason = "each side's reset release flag, taken into the other clock through a two-stage synchronizer. The core flag also asserts the reset of the miss report side's two-stage synchronizer on clk_mem, which releases it on that clock"
 
 [[crossing]]
 scheme = "qualified"

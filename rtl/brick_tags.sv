@@ -7,7 +7,7 @@ module brick_tags
   // fill headers
   input  logic                           header_valid,
   input  logic [1:0]                     header_slot,
-  input  logic [16:0]                    header_key,
+  input  logic [22:0]                    header_key,
   input  logic                           abort,
   output logic                           fill_accept,
   output logic                           fill_start,
@@ -18,7 +18,7 @@ module brick_tags
   output logic                           fill_done,
 
   // frames
-  input  logic [1:0]                     frame,
+  input  logic [7:0]                     frame,
   input  logic                           marker_apply,
   input  logic [1:0]                     marker_frame,
 
@@ -39,16 +39,17 @@ module brick_tags
   input  logic [CONTEXTS-1:0][16:0]      report_key,
   output logic [CONTEXTS-1:0]            report_taken,
   output logic                           fill_miss_valid,
-  output logic [16:0]                    fill_miss_data,
+  output logic [22:0]                    fill_miss_data,
   input  logic                           fill_miss_ready
 );
 
   logic [SLOTS-1:0][1:0]  tag_frame;
   logic                   pending;
   logic [1:0]             pending_slot;
-  logic [16:0]            pending_key;
+  logic [22:0]            pending_key;
   logic [16:0]            fill_key;
   logic                   fill_stale;
+  logic [7:0]             frame_distance;
   logic                   frame_ok;
   logic                   frame_left;
   logic                   header_waiting;
@@ -58,8 +59,9 @@ module brick_tags
   // lookups
   // A slot whose header waits answers every lookup as a miss. Its pins then
   // drain and no new one is taken, so new rays can't hold the header off.
-  assign frame_ok       = pending_key[16:15] == frame || pending_key[16:15] == frame + 2'd1;
-  assign frame_left     = pending_key[16:15] == frame - 2'd1;
+  assign frame_distance = pending_key[22:15] - frame;
+  assign frame_ok       = frame_distance <= 8'd1;
+  assign frame_left     = frame_distance > 8'd2;
   assign header_waiting = pending && frame_ok;
 
   always_comb begin
@@ -81,9 +83,9 @@ module brick_tags
   end
 
   // header apply
-  // a header of the frame that the engine has left is taken at once and its
-  // words are discarded, so brick fetch never waits on it. a header two
-  // frames ahead waits for the marker.
+  // A header two frames ahead waits for the marker. A header of any other
+  // frame but the current or the next is late, and is taken at once with its
+  // words discarded, so brick fetch never waits on it.
   assign apply = pending && !filling && !fill_complete && !abort && !marker_apply &&
                  (frame_left || (header_waiting && !pins[pending_slot] && !lookups_outstanding));
 
@@ -120,7 +122,7 @@ module brick_tags
         filling      <= 1'b1;
         fill_slot    <= pending_slot;
         fill_discard <= frame_left;
-        fill_key     <= pending_key;
+        fill_key     <= pending_key[16:0];
         fill_stale   <= 1'b0;
       end
 
@@ -180,8 +182,27 @@ module brick_tags
       fill_miss_data  <= '0;
     end else if (report_load) begin
       fill_miss_valid <= report_any;
-      if (report_any) fill_miss_data <= report_next;
+      if (report_any) fill_miss_data <= {frame, report_next[14:0]};
     end
+  end
+
+  // checks
+  // they start at the first reset seen, because a reset input already low at
+  // time zero gives no edge in simulation
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    else        checks_armed <= checks_armed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && marker_apply)
+      assert (marker_frame == 2'(frame + 8'd1))
+        else $error("marker for frame %0d while the frame count is %0d", marker_frame, frame);
+    if (rst_n && checks_armed && report_load && report_any)
+      assert (report_next[16:15] == frame[1:0])
+        else $error("miss report of frame %0d while the frame count is %0d", report_next[16:15], frame);
   end
 
 endmodule

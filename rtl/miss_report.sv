@@ -8,14 +8,14 @@ module miss_report
 
   input  logic [ENGINES-1:0]        engine_valid,
   output logic [ENGINES-1:0]        engine_ready,
-  input  logic [ENGINES-1:0][16:0]  engine_data,
+  input  logic [ENGINES-1:0][22:0]  engine_data,
 
   input  logic                      clk_mem,
   input  logic                      rst_report_n,
 
   output logic                      fill_miss_valid,
   input  logic                      fill_miss_ready,
-  output logic [18:0]               fill_miss_data
+  output logic [24:0]               fill_miss_data
 );
 
   function automatic logic [2:0] to_gray(input logic [2:0] value);
@@ -28,7 +28,7 @@ module miss_report
 
   // a stage above each engine, emptied straight from the centre
   logic [ENGINES-1:0]       stage_valid;
-  logic [ENGINES-1:0][16:0] stage_data;
+  logic [ENGINES-1:0][22:0] stage_data;
   logic [ENGINES-1:0]       grant;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -67,7 +67,7 @@ module miss_report
   logic [1:0]       last;
   logic [1:0]       choice;
   logic             any;
-  logic [3:0][18:0] report;
+  logic [3:0][24:0] report;
 
   assign full = write_pointer - from_gray(read_gray_seen) == 3'd4;
 
@@ -97,7 +97,7 @@ module miss_report
       .gated_clk   (gated_clk)
     );
 
-    logic [18:0] q;
+    logic [24:0] q;
 
     always_ff @(posedge gated_clk) q <= {choice, stage_data[choice]};
     assign report[i] = q;

@@ -14,7 +14,7 @@ module ray_engine
   output logic          fill_credit,
   output logic          fill_miss_valid,
   input  logic          fill_miss_ready,
-  output logic [16:0]   fill_miss_data,
+  output logic [22:0]   fill_miss_data,
 
   input  logic          ray_valid,
   output logic          ray_ready,
@@ -130,7 +130,7 @@ module ray_engine
   logic          config_apply;
   logic          marker_apply;
   logic          config_clk;
-  logic [1:0]    frame;
+  logic [7:0]    frame;
   logic [11:0]   threshold;
   logic [2:0][23:0] bound_low;
   logic [2:0][23:0] bound_high;
@@ -159,9 +159,13 @@ module ray_engine
     end
   end
 
+  // frame count since reset. Fill headers and miss reports carry all eight
+  // bits, so that a late header is told from one of the next frame. Tags,
+  // lookups and packets use the low two, because only the current and the
+  // next frame are ever resident.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)            frame <= '0;
-    else if (marker_apply) frame <= head[1:0];
+    else if (marker_apply) frame <= frame + 8'd1;
   end
 
   // units
@@ -347,7 +351,7 @@ module ray_engine
     .rst_n               (rst_n),
     .header_valid        (fill_valid_q && fill_header_q && !fill_abort_q),
     .header_slot         (fill_data_q[59:58]),
-    .header_key          ({fill_data_q[57:56], fill_data_q[14:0]}),
+    .header_key          ({fill_data_q[57:50], fill_data_q[14:0]}),
     .abort               (fill_abort_q),
     .fill_accept         (fill_accept),
     .fill_start          (fill_start),

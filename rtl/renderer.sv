@@ -16,7 +16,7 @@ module renderer
 
   output logic        fill_miss_valid,
   input  logic        fill_miss_ready,
-  output logic [18:0] fill_miss_data,
+  output logic [24:0] fill_miss_data,
 
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -242,7 +242,7 @@ module renderer
   // miss reports
   logic [ENGINES-1:0]       engine_miss_valid;
   logic [ENGINES-1:0]       engine_miss_ready;
-  logic [ENGINES-1:0][16:0] engine_miss_data;
+  logic [ENGINES-1:0][22:0] engine_miss_data;
 
   miss_report u_miss (
     .clk_core        (clk_core),

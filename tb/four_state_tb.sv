@@ -19,7 +19,7 @@ module four_state_tb;
   wire        cmd_ready;
   wire        fill_ready;
   wire        fill_miss_valid;
-  wire [18:0] fill_miss_data;
+  wire [24:0] fill_miss_data;
   wire        pix_valid;
   wire [31:0] pix_data;
   wire [23:0] scan_out;
@@ -54,7 +54,7 @@ module four_state_tb;
   integer     cycles;
   reg         checking = 1'b0;
   reg         report_seen = 1'b0;
-  reg  [18:0] report;
+  reg  [24:0] report;
   reg  [31:0] last_pixel;
 
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
@@ -137,7 +137,7 @@ module four_state_tb;
   endtask
 
   // one fill packet for the reported brick, every voxel at 200
-  task automatic fill_brick(input [18:0] brick_report);
+  task automatic fill_brick(input [24:0] brick_report);
     integer word;
     begin
       word = 0;
@@ -145,7 +145,7 @@ module four_state_tb;
       while (word < 513) begin
         fill_valid = 1'b1;
         if (word == 0)
-          fill_data = {4'b0001 << brick_report[18:17], 2'd0, brick_report[16:15], 41'd0, brick_report[14:0]};
+          fill_data = {4'b0001 << brick_report[24:23], 2'd0, brick_report[22:15], 35'd0, brick_report[14:0]};
         else
           fill_data = {8{8'd200}};
         if (fill_ready === 1'b1)
@@ -228,7 +228,7 @@ module four_state_tb;
       errors = errors + 1;
       $display("ERROR %0.3f ns: no miss report for the rays", $realtime);
     end else begin
-      $display("miss report %05h", report);
+      $display("miss report %07h", report);
       fill_brick(report);
     end
     wait_pixels(4);

@@ -13,7 +13,7 @@ module ray_engine (
   output logic          fill_credit,
   output logic          fill_miss_valid,
   input  logic          fill_miss_ready,
-  output logic [16:0]   fill_miss_data,
+  output logic [22:0]   fill_miss_data,
 
   input  logic          ray_valid,
   output logic          ray_ready,

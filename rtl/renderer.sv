@@ -16,7 +16,7 @@ module renderer
 
   output logic        fill_miss_valid,
   input  logic        fill_miss_ready,
-  output logic [18:0] fill_miss_data,
+  output logic [24:0] fill_miss_data,
 
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -66,6 +66,21 @@ module renderer
     .d     (mem_released),
     .q     (mem_active)
   );
+
+  // miss report side, asserted with either reset and released on clk_mem
+  // once both sides are out of reset. Scan mode keeps core_released off the
+  // reset pin so that the tester controls it through rst_mem_n alone.
+  logic report_released;
+  logic report_reset_n;
+
+  sync_cell u_report_reset (
+    .clk   (clk_mem),
+    .rst_n (mem_reset_n && (core_released || scan_mode)),
+    .d     (1'b1),
+    .q     (report_released)
+  );
+
+  assign report_reset_n = scan_mode ? rst_mem_n : report_released;
 
   // engine resets, one stage above each engine. The stages are equal, and
   // keep stops synthesis from merging them into one register far from three
@@ -227,7 +242,7 @@ module renderer
   // miss reports
   logic [ENGINES-1:0]       engine_miss_valid;
   logic [ENGINES-1:0]       engine_miss_ready;
-  logic [ENGINES-1:0][16:0] engine_miss_data;
+  logic [ENGINES-1:0][22:0] engine_miss_data;
 
   miss_report u_miss (
     .clk_core        (clk_core),
@@ -238,8 +253,7 @@ module renderer
     .engine_ready    (engine_miss_ready),
     .engine_data     (engine_miss_data),
     .clk_mem         (clk_mem),
-    .rst_mem_n       (mem_reset_n),
-    .core_active     (core_active),
+    .rst_report_n    (report_reset_n),
     .fill_miss_valid (fill_miss_valid),
     .fill_miss_ready (fill_miss_ready),
     .fill_miss_data  (fill_miss_data)

@@ -408,11 +408,22 @@ Threshold detector
 
 A crossing takes a free refinement slot at the start of the slot's next
 6-cycle frame. If both slots are busy, the ray keeps its context and its pin
-and waits. The wait is reported in the hit record. From the first midpoint's
-issue to the hit record the work is at most 6 x 6 cycles of bisection, 10
-bank cycles of gradient (six samples, four of which may straddle) spread over
-at most 16 cycles by the other slot's owned cycles, 5 pipeline cycles and the
-hit record, at most 58 cycles.
+and waits. The wait is reported in the hit record.
+
+From the first midpoint's issue to the hit record a hit takes at most 60
+cycles. A gradient sample clamped to a z bound keeps the z voxel of h, so all
+six gradient samples straddle when h's voxel does, and the gradient needs 12
+bank cycles. The worst case is such a hit while the other slot refines with
+straddling midpoints. Bisection takes 6 x 6 = 36 cycles. The other slot's
+midpoints then take 6 cycles of the gradient's span, and one more is lost in
+the cycle before that slot's frame, where no straddle can start, so the 12
+bank cycles take 19 cycles. After the last sample's second word, its read,
+S2 to S4 and the gradient difference take 5 cycles, and the hit record
+follows at 36 + 19 + 5 = 60. A slot starts no bisection while the other slot
+issues gradient samples or has not yet issued its first midpoint, so two
+first midpoints are at least 9 cycles apart. At 9 cycles the later slot's
+last midpoint delays the earlier gradient by 3 cycles, and that hit takes 56
+cycles. The later gradient follows it, and that hit takes 59.
 
 Brick residency
 ~~~~~~~~~~~~~~~
@@ -441,7 +452,7 @@ new pin. A marching context looks its brick up at every step, so it gives up
 its pin at its next step, unless the sample in flight crosses. A refining
 context, or one that waits for a refinement slot, keeps its pin until its
 hit record has left. At most eight
-contexts hold the pin, and they are refined two at a time in at most 58
+contexts hold the pin, and they are refined two at a time in at most 60
 cycles each after a wait of up to 6 cycles for the slot's frame. With
 ``hit_ready`` high the header is therefore applied at most 300 cycles after
 it reaches the engine (4 x 64 = 256 cycles of refinement, and the rest for

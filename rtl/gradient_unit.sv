@@ -234,7 +234,7 @@ module gradient_unit
     end
   end
 
-  // refinement and gradient add at most 58 cycles per hit. records that waited
+  // refinement and gradient add at most 60 cycles per hit. records that waited
   // behind a stalled hit port are excused.
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed && hit_valid && !out_blocked && hit_data[6])

@@ -117,6 +117,7 @@ module threshold_detector
   logic                     preferred_slot;
   logic [1:0]               slot_free;
   logic [1:0]               in_gradient;
+  logic [1:0]               starting;
 
   // interval ends of a new crossing before the clamp
   logic [2:0][27:0]         start_high;
@@ -176,18 +177,22 @@ module threshold_detector
     for (int r = 0; r < 2; r++) begin
       slot_free[r]   = state[r] == SLOT_IDLE;
       in_gradient[r] = state[r] == SLOT_GRADIENT;
+      starting[r]    = state[r] == SLOT_SPLIT || (state[r] == SLOT_BISECT && issued[r] == 3'd0);
     end
   end
 
   // a new bisection must not start while the other slot issues gradient
-  // samples, because that gradient would then also lose cycles to it.
+  // samples, because that gradient would then also lose cycles to it, nor
+  // before the other slot's first midpoint. Two bisections 3 cycles apart
+  // reach their gradients together, and the later gradient then waits for
+  // up to 12 bank cycles of the earlier one.
   always_comb begin
     allocate_valid = 1'b0;
     allocate_slot  = preferred_slot;
     if (queue_count != 4'd0 && !clamping) begin
-      if (slot_free[preferred_slot] && !in_gradient[!preferred_slot]) begin
+      if (slot_free[preferred_slot] && !in_gradient[!preferred_slot] && !starting[!preferred_slot]) begin
         allocate_valid = 1'b1;
-      end else if (slot_free[!preferred_slot] && !in_gradient[preferred_slot]) begin
+      end else if (slot_free[!preferred_slot] && !in_gradient[preferred_slot] && !starting[preferred_slot]) begin
         allocate_valid = 1'b1;
         allocate_slot  = !preferred_slot;
       end

@@ -406,9 +406,12 @@ grant. The word address of each bank is an AND-OR of the granted words.
 Threshold detector
 ~~~~~~~~~~~~~~~~~~
 
-A crossing takes a free refinement slot at the start of the slot's next
-6-cycle frame. If both slots are busy, the ray keeps its context and its pin
-and waits. The wait is reported in the hit record.
+A crossing takes a free refinement slot while the other slot is idle or
+bisecting after its first midpoint, and never while the other slot is being
+loaded, waits for its first midpoint or issues gradient samples. The slot then
+issues its first midpoint in its next 6-cycle frame, 3 to 8 cycles after it
+was taken. Until then the ray keeps its context and its pin and waits. The
+wait is reported in the hit record.
 
 From the first midpoint's issue to the hit record a hit takes at most 60
 cycles. A gradient sample clamped to a z bound keeps the z voxel of h, so all
@@ -452,11 +455,19 @@ new pin. A marching context looks its brick up at every step, so it gives up
 its pin at its next step, unless the sample in flight crosses. A refining
 context, or one that waits for a refinement slot, keeps its pin until its
 hit record has left. At most eight
-contexts hold the pin, and they are refined two at a time in at most 60
-cycles each after a wait of up to 6 cycles for the slot's frame. With
-``hit_ready`` high the header is therefore applied at most 300 cycles after
-it reaches the engine (4 x 64 = 256 cycles of refinement, and the rest for
-the last hit record and the header's own registers). Without this rule a
+contexts hold the pin, and with ``hit_ready`` high the header is applied at
+most 288 cycles after it reaches the engine's input register. The first
+hit's first midpoint follows within 8 cycles, and the second hit's at most 9
+cycles after that, because its slot is taken only once the first midpoint has
+issued. A slot freed by a hit record is taken again at most 60 cycles after
+the first midpoint of its last hit. If the other slot then issues gradient
+samples, it is taken when they end, at most 54 cycles after that slot's first
+midpoint, which is possible only if the two first midpoints are at most 21
+cycles apart. With the frame phases, the spacings that these rules allow add
+up to at most 219 cycles from the first to the eighth first midpoint (9, then
+21 and 45 twice, then 21 and 57). The eighth hit's record is pushed at
+most 59 cycles later, the pin is released in the next cycle, and ``fill_accept`` follows one
+cycle after that, so the bound is 8 + 219 + 59 + 2 = 288. Without this rule a
 slot that new rays keep pinning could hold a header off without limit, and
 with it the fills of every engine that the header's packet addresses.
 

@@ -63,16 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,straddle_hits",
       "+test=streaming",
       "+test=geometry",
-      "+test=frames",
+      "+test=frames,late_report",
       "+test=lights",
       "+test=backpressure +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_mem +seed=4",
       "+test=reset_both +seed=5",
-      "+test=reset_core +seed=6",
+      "+test=reset_core,miss_reset +seed=6",
       "+test=residency +seed=7",
       "+test=header_wait +seed=8"
     ]

@@ -5,8 +5,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from renderer_model import (ONE, VOLUME_SIZE, Renderer, Volume, config_command,  # noqa: E402
-                            fill_header, home, marker_command, pack_vector, ray_command,
-                            reciprocal)
+                            fill_header, home, marker_command, pack_vector, ramp_cycle,
+                            ray_command, reciprocal)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WEIGHT_WIDTH = 6
@@ -147,11 +147,12 @@ def gradient_straddles(renderer, result):
 
 
 class Case:
-    def __init__(self, name, volumes, streaming=False):
+    def __init__(self, name, volumes, streaming=False, ramp=0):
         self.name = name
         self.volumes = volumes
         self.streaming = streaming
-        self.renderer = Renderer(*volumes, weight_width=WEIGHT_WIDTH)
+        self.ramp = ramp
+        self.renderer = Renderer(*volumes, weight_width=WEIGHT_WIDTH, cycle=ramp_cycle(ramp) if ramp else None)
         self.commands = []
         self.results = []
         self.straddles = []
@@ -223,7 +224,7 @@ class Case:
         hits = sum(result.hit for result in self.results)
         samples = sum(result.samples for result in self.results)
         meta = [len(self.commands), len(self.results), len(headers), samples, hits,
-                int(self.streaming), WEIGHT_WIDTH, 0]
+                int(self.streaming), WEIGHT_WIDTH, self.ramp]
         files = {
             "commands.hex": [f"{word:016x}" for word in self.commands],
             "pixels.hex": [f"{result.pixel:08x}" for result in self.results],
@@ -446,7 +447,7 @@ def frames(volumes):
     case.configure(light_table(17))
     case.rays(pixels)
 
-    # frames 2, 3 and 0 again are served on miss reports only, because an engine takes a
+    # frames 2, 3 and 4 are served on miss reports only, because an engine takes a
     # header for its current or next frame. their bricks are kept apart from the preloaded ones.
     case.preloading = False
     case.configure(camera((24.5, 13.2, 20.5), (0.8, 0, 0), (0, 1.2, 0), (0.05, 0.04, 0.35)))
@@ -472,7 +473,7 @@ def lights(volumes):
 def first_sample_moved(case, result):
     # verdict of P(0) when the local base of each brick-0 axis moves by the flip of bit 2
     renderer = case.renderer
-    volume = renderer.volumes[result.frame & 1]
+    volume = renderer.volume(result.frame)
     threshold = renderer.get("threshold")
     position = result.positions[0]
     brick = home(position)
@@ -492,7 +493,7 @@ def first_sample_lower(case, result, axis):
     # P(0) below the threshold, and above it when an odd voxel coordinate on the axis is
     # read one voxel lower. a verdict that falls instead only moves the hit by dir / 64.
     renderer = case.renderer
-    volume = renderer.volumes[result.frame & 1]
+    volume = renderer.volume(result.frame)
     threshold = renderer.get("threshold")
     position = result.positions[0]
     voxel = position[axis] >> 16
@@ -508,7 +509,7 @@ def first_sample_raised(case, result):
     # P(0) below the threshold, and above it when the local base of a brick-0 axis moves
     # by the flip of bit 2
     renderer = case.renderer
-    volume = renderer.volumes[result.frame & 1]
+    volume = renderer.volume(result.frame)
     threshold = renderer.get("threshold")
     position = result.positions[0]
     brick = home(position)
@@ -688,6 +689,63 @@ def header_blocked(volumes):
     return case
 
 
+def straddle_hits(volumes):
+    # rays along x through a thin slab at local z 7 of brick z 3, with threshold 0 so that each
+    # crosses at its first sample. The z gradient samples are clamped to the slab and stay in the
+    # hit's voxel, so all six gradient samples and every midpoint straddle two bank words.
+    case = Case("straddle_hits", volumes)
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(53))
+    case.configure({"tile_shift": 5, "threshold": 0})
+    case.configure(box((2.0, 2.0, 40.2), (60.0, 60.0, 40.8)))
+    case.configure(camera((3.59, 46.09, 40.49), (0.179, 0, 0), (0, 0.51, 0), (0.458, 0, 0)))
+    pixels = [(x, y) for y in range(0, 8, 2) for x in range(0, 32, 3)]
+    for result in case.probe(pixels):
+        assert result.hit and result.crossing == 0 and result.engine == 0
+        assert result.read_bricks == [(0, 4, 3)]
+    case.rays(pixels)
+    assert all(count == 6 for count in case.straddles)
+    return case
+
+
+def late_report_start(name, volumes):
+    # ramp volumes whose surface is at z = 8 in frames 0 to 3 and at z = 6 in frame 4, crossed
+    # by rays along z. Pixels (2, 2) and (3, 3) go to engine 0 and read brick (0 0 0) alone.
+    case = Case(name, volumes, streaming=True, ramp=8 | (6 << 8))
+    case.configure(BASE_SETTINGS)
+    case.configure(light_table(59))
+    case.configure({"tile_shift": 5, "threshold": 128 * 16, "max_samples": 60})
+    case.configure(box((3.0, 3.0, 3.0), (40.0, 40.0, 40.0)))
+    case.configure(camera((3.5, 3.5, 2.5), (0.5, 0, 0), (0, 0.5, 0), (0, 0, 0.61)))
+    case.rays([(2, 2), (3, 3)])
+    for result in case.results:
+        assert result.hit and result.engine == 0 and result.read_bricks == [(0, 0, 0)]
+    return case
+
+
+def late_report(volumes):
+    # after two markers, rays of engine 1 that need brick (1 0 0) of frame 2
+    case = late_report_start("late_report", volumes)
+    case.marker()
+    case.marker()
+    case.rays([(x, 2) for x in range(33, 39)])
+    for result in case.results[2:]:
+        assert result.hit and result.engine == 1 and result.frame == 2 and result.read_bricks == [(1, 0, 0)]
+    return case
+
+
+def late_report_wrap(volumes):
+    # four markers bring the frame number back to 0 in two bits, and the surface has moved
+    case = late_report_start("late_report_wrap", volumes)
+    for _ in range(4):
+        case.marker()
+    case.rays([(2, 2), (3, 3)])
+    for early, late in zip(case.results[:2], case.results[2:]):
+        assert late.hit and late.frame == 4 and late.read_bricks == [(0, 0, 0)]
+        assert late.pixel != early.pixel
+    return case
+
+
 def main(arguments):
     global WEIGHT_WIDTH
     if arguments:
@@ -698,7 +756,8 @@ def main(arguments):
     for name, volume in (("volume_a", volume_a), ("volume_b", volume_b)):
         (CASES / f"{name}.hex").write_text("\n".join(volume.hex_lines()) + "\n")
     for build in (small, geometry, workload, streaming, frames, lights, residency, companions, far,
-                  header_wait, header_refine, header_blocked):
+                  header_wait, header_refine, header_blocked, straddle_hits,
+                  late_report, late_report_wrap):
         build((volume_a, volume_b)).write()
 
 

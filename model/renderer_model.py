@@ -11,6 +11,10 @@ FAR_CORNER = 154
 STRIDE = 11
 BRICK_SIZE = 16
 MAX_START_INDEX = 1023
+FRAMES = 256
+# a ramp case holds one volume for frames 0 to 3 and another for frames 4 to 7, and repeats
+RAMP_FRAMES = 4
+RAMP_SLOPE = 24
 
 KIND_RAY = 0
 KIND_CONFIG = 1
@@ -149,11 +153,29 @@ class Volume:
         return [f"{value:02x}" for value in self.data]
 
 
+def ramp_volume(surface):
+    # rises through 128 at voxel z = surface, the same in every column
+    volume = Volume()
+    for z in range(VOLUME_SIZE):
+        value = clamp(128 + RAMP_SLOPE * (z - surface), 0, 255)
+        for y in range(VOLUME_SIZE):
+            for x in range(VOLUME_SIZE):
+                volume.set(x, y, z, value)
+    return volume
+
+
+def ramp_cycle(code):
+    # meta word 7: surface of frames 0 to 3 in bits [7:0], of frames 4 to 7 in bits [15:8]
+    first = ramp_volume(code & 0xFF)
+    second = ramp_volume((code >> 8) & 0xFF)
+    return (first,) * RAMP_FRAMES + (second,) * RAMP_FRAMES
+
+
 def fill_header(mask, slot, frame, brick):
     bx, by, bz = brick
-    assert 0 < mask < 16 and 0 <= slot < 4 and 0 <= frame < 4
+    assert 0 < mask < 16 and 0 <= slot < 4 and 0 <= frame < FRAMES
     assert all(0 <= b < 32 for b in brick)
-    return (mask << 60) | (slot << 58) | (frame << 56) | (bz << 10) | (by << 5) | bx
+    return (mask << 60) | (slot << 58) | (frame << 50) | (bz << 10) | (by << 5) | bx
 
 
 def fill_words(volume, brick):
@@ -199,9 +221,9 @@ class RayResult:
 
 
 class Renderer:
-    def __init__(self, volume_a, volume_b=None, weight_width=6):
+    def __init__(self, volume_a, volume_b=None, weight_width=6, cycle=None):
         assert 6 <= weight_width <= 10
-        self.volumes = (volume_a, volume_b if volume_b is not None else volume_a)
+        self.volumes = cycle or (volume_a, volume_b if volume_b is not None else volume_a)
         self.weight_width = weight_width
         self.registers = {address: 0 for address in REGISTERS}
         self.frame = 0
@@ -231,9 +253,12 @@ class Renderer:
             self.write((word >> 40) & 0xFF, word & 0xFFFFFFFF)
             return None
         if kind == KIND_MARKER:
-            self.frame = (self.frame + 1) & 3
+            self.frame = (self.frame + 1) % FRAMES
             return None
         return self.status(word & 15, (word >> 8) & 1)
+
+    def volume(self, frame):
+        return self.volumes[frame % len(self.volumes)]
 
     def status(self, register, clear):
         # only the hit count is timing independent
@@ -306,7 +331,7 @@ class Renderer:
         low = self.vector("bound_lo")
         high = self.vector("bound_hi")
         threshold = self.get("threshold")
-        volume = self.volumes[self.frame & 1]
+        volume = self.volume(self.frame)
 
         # clip
         p0 = tuple(origin[a] + result.x * step_u[a] + result.y * step_v[a] for a in range(3))
@@ -433,7 +458,8 @@ def replay(case_folder, weight_width=None):
     meta = read_hex(folder / "meta.hex")
     volume_a = Volume.read_hex(folder.parent / "volume_a.hex")
     volume_b = Volume.read_hex(folder.parent / "volume_b.hex")
-    renderer = Renderer(volume_a, volume_b, weight_width or meta[6])
+    cycle = ramp_cycle(meta[7]) if meta[7] else None
+    renderer = Renderer(volume_a, volume_b, weight_width or meta[6], cycle)
     results = []
     for word in read_hex(folder / "commands.hex"):
         result = renderer.execute(word)

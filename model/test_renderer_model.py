@@ -5,8 +5,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from renderer_model import (ONE, RSQ, Renderer, Volume, config_command,  # noqa: E402
-                            fill_words, marker_command, pack_vector, ray_command, replay,
-                            read_hex)
+                            fill_header, fill_words, marker_command, pack_vector, ramp_cycle,
+                            ray_command, read_hex, replay)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -151,11 +151,36 @@ class RayTest(unittest.TestCase):
         self.assertTrue(renderer.execute(ray_command(0, 0)).hit)
         for _ in range(3):
             renderer.execute(marker_command())
-        self.assertEqual(renderer.frame, 0)
+        self.assertEqual(renderer.frame, 4)
         self.assertFalse(renderer.execute(ray_command(0, 0)).hit)
+        for _ in range(252):
+            renderer.execute(marker_command())
+        self.assertEqual(renderer.frame, 0)
+
+    def test_ramp_cycle_changes_volume_at_frame_4(self):
+        settings = {"origin_x": 20 * ONE, "origin_y": 20 * ONE, "origin_z": 0,
+                    "dir_z": ONE // 2, "recip_z": 512, "threshold": 128 * 16, "max_samples": 60}
+        renderer = configured(Volume(), settings)
+        renderer.volumes = ramp_cycle(8 | (6 << 8))
+        first = renderer.execute(ray_command(0, 0))
+        for _ in range(4):
+            renderer.execute(marker_command())
+        second = renderer.execute(ray_command(0, 0))
+        self.assertTrue(first.hit and second.hit)
+        self.assertEqual(first.depth - second.depth, 4 * 64)
 
 
 class FillTest(unittest.TestCase):
+    def test_header_fields(self):
+        header = fill_header(0b0101, 2, 201, (3, 4, 5))
+        self.assertEqual(header >> 60, 0b0101)
+        self.assertEqual((header >> 58) & 3, 2)
+        self.assertEqual((header >> 50) & 0xFF, 201)
+        self.assertEqual((header >> 15) & ((1 << 35) - 1), 0)
+        self.assertEqual(header & 0x7FFF, (5 << 10) | (4 << 5) | 3)
+        with self.assertRaises(AssertionError):
+            fill_header(1, 0, 256, (0, 0, 0))
+
     def test_word_order(self):
         volume = random_volume(2)
         words = fill_words(volume, (1, 2, 3))
@@ -205,7 +230,8 @@ class FillTest(unittest.TestCase):
                      "cases not generated")
 class CaseFileTest(unittest.TestCase):
     def test_cases_match_model(self):
-        for name in ("small", "geometry", "workload", "streaming", "frames", "lights", "far"):
+        for name in ("small", "geometry", "workload", "streaming", "frames", "lights", "far", "straddle_hits",
+                     "late_report", "late_report_wrap"):
             folder = CASES / name
             meta, results = replay(folder)
             pixels = read_hex(folder / "pixels.hex")

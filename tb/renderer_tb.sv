@@ -27,6 +27,13 @@ module renderer_tb;
   localparam int BLOCKED_PASSES = 9;
   localparam int BLOCKED_POSITION [BLOCKED_PASSES] = '{0, 0, 0, 0, 0, 0, 6, 6, 6};
   localparam int BLOCKED_DELAY [BLOCKED_PASSES] = '{0, 20, 40, 60, 80, 100, 40, 50, 60};
+  localparam int FRAME_BITS = 8;
+  localparam int FRAME_MASK = (1 << FRAME_BITS) - 1;
+  localparam int REPORT_BITS = 17 + FRAME_BITS;
+  localparam int RAMP_FRAMES = 4;
+  localparam int RAMP_SLOPE = 24;
+  localparam int LATE_WAIT_CYCLES = 500;
+  localparam longint LATE_PIXEL_BOUND = 8000;
 
   logic        clk_core = 1'b0;
   logic        clk_mem = 1'b0;
@@ -40,7 +47,7 @@ module renderer_tb;
   logic [63:0] fill_data = '0;
   logic        fill_miss_valid;
   logic        fill_miss_ready = 1'b0;
-  logic [18:0] fill_miss_data;
+  logic [REPORT_BITS-1:0] fill_miss_data;
   logic        pix_valid;
   logic        pix_ready = 1'b0;
   logic [31:0] pix_data;
@@ -102,6 +109,8 @@ module renderer_tb;
   int          case_headers;
   int          case_samples;
   int          case_hits;
+  int          ramp_surface [2];
+  bit          ramp_case = 1'b0;
 
   // core side
   logic [63:0] command_queue [$];
@@ -128,6 +137,7 @@ module renderer_tb;
   real         core_reset_time = 0.0;
   longint      hits_expected = 0;
   longint      hits_since_clear = 0;
+  real         last_ray_time = 0.0;
 
   // memory side
   logic [63:0] fill_queue [$];
@@ -142,14 +152,14 @@ module renderer_tb;
   int          miss_ready_percent = 100;
   int          fill_blocked_run = 0;
   bit          miss_waiting = 1'b0;
-  logic [18:0] miss_held_data;
+  logic [REPORT_BITS-1:0] miss_held_data;
   bit          mem_reset_flag = 1'b0;
   real         mem_reset_time = 0.0;
   int          core_low_samples = 0;
   int          misses_seen = 0;
   int          misses_served = 0;
   bit          miss_hold = 1'b0;
-  logic [18:0] held_reports [$];
+  logic [REPORT_BITS-1:0] held_reports [$];
   logic [63:0] done_header [2];
   longint      done_words [2];
   bit          done_valid [2] = '{1'b0, 1'b0};
@@ -160,10 +170,15 @@ module renderer_tb;
   real         pause_end = 0.0;
   longint      pause_word = 0;
   bit          fill_held = 1'b0;
-  logic [18:0] watched_report = '0;
+  logic [REPORT_BITS-1:0] watched_report = '0;
   bit          report_watch = 1'b0;
   int          watched_reports = 0;
   real         first_watched_report = 0.0;
+  real         last_report_time = 0.0;
+  int          reports_in_reset = 0;
+  int          miss_take_limit = -1;
+  bit          serve_delivered = 1'b0;
+  logic [REPORT_BITS-1:0] last_report = '0;
 
   // brick record of the memory controller
   bit          record_valid [4][4];
@@ -222,8 +237,9 @@ module renderer_tb;
     finish_run();
   endtask
 
-  // fill packet words, with a second copy of each volume from voxel FAR_CORNER on every axis
-  function automatic logic [7:0] voxel(bit odd_frame, int x, int y, int z);
+  // fill packet words, with a second copy of each volume from voxel FAR_CORNER on every axis,
+  // or the case's ramp along z
+  function automatic logic [7:0] voxel(int frame, int x, int y, int z);
     int index;
     if (x >= FAR_CORNER && y >= FAR_CORNER && z >= FAR_CORNER) begin
       x -= FAR_CORNER;
@@ -232,8 +248,12 @@ module renderer_tb;
     end
     if (x < 0 || y < 0 || z < 0 || x >= VOLUME_EDGE || y >= VOLUME_EDGE || z >= VOLUME_EDGE)
       return 8'h00;
+    if (ramp_case) begin
+      index = 128 + RAMP_SLOPE * (z - ramp_surface[(frame / RAMP_FRAMES) % 2]);
+      return 8'(index < 0 ? 0 : index > 255 ? 255 : index);
+    end
     index = x + VOLUME_EDGE * (y + VOLUME_EDGE * z);
-    return odd_frame ? volume_b[index] : volume_a[index];
+    return frame % 2 == 1 ? volume_b[index] : volume_a[index];
   endfunction
 
   function automatic logic [63:0] packet_word(logic [63:0] header, int index);
@@ -249,7 +269,7 @@ module renderer_tb;
     y = 11 * int'(header[9:5]) + 2 * int'(w[7:5]) + int'(w[1]);
     z = 11 * int'(header[14:10]) + 8 * int'(w[8]);
     for (int i = 0; i < 8; i++)
-      word[8*i +: 8] = voxel(header[56], x, y, z + i);
+      word[8*i +: 8] = voxel(header_frame(header), x, y, z + i);
     return word;
   endfunction
 
@@ -262,8 +282,26 @@ module renderer_tb;
     end
   endtask
 
-  function automatic int absolute_frame(logic [1:0] frame);
-    return markers_sent - ((markers_sent - int'(frame)) & 3);
+  // frame fields of headers and reports
+  function automatic int header_frame(logic [63:0] header);
+    return int'(header[57 -: FRAME_BITS]);
+  endfunction
+
+  function automatic logic [63:0] with_frame(logic [63:0] header, int frame);
+    header[57 -: FRAME_BITS] = FRAME_BITS'(frame);
+    return header;
+  endfunction
+
+  function automatic int report_engine(logic [REPORT_BITS-1:0] report);
+    return int'(report[REPORT_BITS-1 -: 2]);
+  endfunction
+
+  function automatic int report_frame(logic [REPORT_BITS-1:0] report);
+    return int'(report[15 +: FRAME_BITS]);
+  endfunction
+
+  function automatic int absolute_frame(int frame);
+    return markers_sent - ((markers_sent - frame) & FRAME_MASK);
   endfunction
 
   function automatic bit brick_known(int engine, logic [14:0] brick, int frame);
@@ -295,33 +333,44 @@ module renderer_tb;
     return id;
   endfunction
 
-  task automatic serve_miss(logic [18:0] report);
+  // a packet for the brick that is queued or on the fill port
+  function automatic bit brick_coming(int engine, logic [14:0] brick, int frame);
+    foreach (fill_queue[i])
+      if (fill_queue[i][60 + engine] && fill_queue[i][14:0] == brick && header_frame(fill_queue[i]) == (frame & FRAME_MASK))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic serve_miss(logic [REPORT_BITS-1:0] report);
     int          engine;
     int          frame;
     int          slot;
     logic [63:0] header;
-    engine = int'(report[18:17]);
-    frame = absolute_frame(report[16:15]);
+    engine = report_engine(report);
+    frame = absolute_frame(report_frame(report));
+    last_report = report;
     misses_seen++;
     if (miss_hold) begin
       held_reports.push_back(report);
       return;
     end
     if (frame < 0) begin
-      fail($sformatf("miss report %05h names frame %0d before its marker", report, report[16:15]));
+      fail($sformatf("miss report %07h names frame %0d before its marker", report, report_frame(report)));
       return;
     end
     if (verbose)
       $display("%0.3f ns: miss report engine %0d frame %0d brick %04h%s", $realtime, engine, frame, report[14:0],
                brick_known(engine, report[14:0], frame) ? ", brick on record" : "");
-    if (brick_known(engine, report[14:0], frame))
+    // with serve_delivered the controller forgets a brick once its packet has gone, so a
+    // report that arrives late brings a second packet
+    if (serve_delivered ? brick_coming(engine, report[14:0], frame) : brick_known(engine, report[14:0], frame))
       return;
     slot = next_slot[engine];
     next_slot[engine] = (slot + 1) % 4;
     header = '0;
     header[60 + engine] = 1'b1;
     header[59:58] = 2'(slot);
-    header[57:56] = report[16:15];
+    header = with_frame(header, frame);
     header[14:0] = report[14:0];
     void'(queue_packet(header, frame));
     misses_served++;
@@ -334,6 +383,7 @@ module renderer_tb;
     case (word[63:62])
       2'd0: begin
         outstanding++;
+        last_ray_time = $realtime;
         if (measuring && first_ray_cycle < 0)
           first_ray_cycle = core_cycle;
       end
@@ -445,13 +495,24 @@ module renderer_tb;
       if (fill_ready !== 1'b0)
         fail("fill_ready high during reset");
 
+    // the report port is behind the core reset too, so valid must fall with it as pix_valid does
+    if (!rst_core_n && $realtime - core_reset_time > 0.05 && fill_miss_valid !== 1'b0) begin
+      reports_in_reset++;
+      if (fill_miss_ready)
+        fail($sformatf("miss report %07h transferred %0.3f ns after rst_core_n fell", fill_miss_data,
+                       $realtime - core_reset_time));
+      else
+        fail($sformatf("miss report %07h presented %0.3f ns after rst_core_n fell", fill_miss_data,
+                       $realtime - core_reset_time));
+    end
+
     reset_seen = mem_reset_flag || !rst_mem_n || !rst_core_n;
     mem_reset_flag = !rst_mem_n || !rst_core_n;
     if (miss_waiting && !reset_seen) begin
       if (fill_miss_valid !== 1'b1)
         fail("fill_miss_valid dropped before fill_miss_ready");
       else if (fill_miss_data !== miss_held_data)
-        fail($sformatf("fill_miss_data changed from %05h to %05h while waiting", miss_held_data, fill_miss_data));
+        fail($sformatf("fill_miss_data changed from %07h to %07h while waiting", miss_held_data, fill_miss_data));
     end
     miss_waiting = fill_miss_valid === 1'b1 && !fill_miss_ready;
     miss_held_data = fill_miss_data;
@@ -491,6 +552,7 @@ module renderer_tb;
     end
 
     if (fill_miss_valid === 1'b1 && fill_miss_ready && rst_mem_n) begin
+      last_report_time = $realtime;
       if (report_watch && fill_miss_data === watched_report) begin
         if (watched_reports == 0)
           first_watched_report = $realtime;
@@ -513,7 +575,7 @@ module renderer_tb;
       end else begin
         fill_valid = 1'b0;
       end
-      fill_miss_ready = random_percent(miss_ready_percent);
+      fill_miss_ready = random_percent(miss_ready_percent) && (miss_take_limit < 0 || misses_seen < miss_take_limit);
     end
     fill_taken = 1'b0;
   endtask
@@ -606,6 +668,9 @@ module renderer_tb;
     case_headers = int'(meta_mem[2]);
     case_samples = int'(meta_mem[3]);
     case_hits = int'(meta_mem[4]);
+    ramp_case = meta_mem[7] != 0;
+    ramp_surface[0] = int'(meta_mem[7][7:0]);
+    ramp_surface[1] = int'(meta_mem[7][15:8]);
 
     if (case_commands > COMMAND_DEPTH || case_pixels > PIXEL_DEPTH || case_headers > HEADER_DEPTH)
       fatal($sformatf("case %s is larger than the bench arrays", name));
@@ -659,7 +724,7 @@ module renderer_tb;
     int last;
     last = fill_completed_id;
     for (int i = 0; i < case_headers; i++)
-      last = queue_packet(header_mem[i], markers_sent + ((int'(header_mem[i][57:56]) - markers_sent) & 3));
+      last = queue_packet(header_mem[i], markers_sent + ((header_frame(header_mem[i]) - markers_sent) & FRAME_MASK));
     return last;
   endfunction
 
@@ -866,7 +931,7 @@ module renderer_tb;
     wait_core(40 + 23 * iteration);
 
     refill_id = queue_packet(header_mem[iteration % case_headers],
-                             markers_sent + ((int'(header_mem[iteration % case_headers][57:56]) - markers_sent) & 3));
+                             markers_sent + ((header_frame(header_mem[iteration % case_headers]) - markers_sent) & FRAME_MASK));
     cut_word = 1 + int'((random_next() % 100 + 97 * iteration) % 511);
     while (!(fill_current_id == refill_id && fill_word_index >= cut_word + 1))
       @(posedge clk_mem);
@@ -1060,7 +1125,7 @@ module renderer_tb;
     for (int i = 0; i < case_headers; i++) begin
       logic [63:0] header;
       header = header_mem[i];
-      header[57:56] = 2'(target);
+      header = with_frame(header, target);
       preload_id = queue_packet(header, target);
     end
     wait_cycles = 0;
@@ -1133,7 +1198,7 @@ module renderer_tb;
       header = '0;
       header[60 + e] = 1'b1;
       header[59:58] = 2'((pass + e) % 4);
-      header[57:56] = 2'(markers_sent);
+      header = with_frame(header, markers_sent);
       header[14:0] = {5'd3, 5'd2, 5'd2};
       void'(queue_packet(header, markers_sent));
     end
@@ -1185,7 +1250,7 @@ module renderer_tb;
     load_case("small");
     for (int i = 0; i < case_headers; i++) begin
       header = header_mem[i];
-      header[57:56] = 2'(markers_sent);
+      header = with_frame(header, markers_sent);
       preload_id = queue_packet(header, markers_sent);
     end
     for (int pass = 0; pass < 6; pass++) begin
@@ -1487,7 +1552,7 @@ module renderer_tb;
     queue_behind_leads(header, header_id);
     next_slot[0] = (slot + 1) % 4;
     watch_header(header_id, header_word);
-    watched_report = {2'd0, old_header[57:56], old_header[14:0]};
+    watched_report = {2'd0, FRAME_BITS'(header_frame(old_header)), old_header[14:0]};
     watched_reports = 0;
     report_watch = 1'b1;
     check_header_wait(header_id, slot, wait_cycles);
@@ -1544,7 +1609,7 @@ module renderer_tb;
     header[14:0] = {5'd1, 5'd1, 5'd1};
     queue_behind_leads(header, header_id);
     watch_header(header_id, header_word);
-    watched_report = {2'd0, header_mem[0][57:56], header_mem[0][14:0]};
+    watched_report = {2'd0, FRAME_BITS'(header_frame(header_mem[0])), header_mem[0][14:0]};
     watched_reports = 0;
     report_watch = 1'b1;
 
@@ -1636,7 +1701,7 @@ module renderer_tb;
       header[14:0] = SOLID_BRICK;
       void'(queue_packet(header, markers_sent));
       next_slot[0] = slot;
-      watched_report = {2'd0, header_mem[1][57:56], BLOCKED_BRICK};
+      watched_report = {2'd0, FRAME_BITS'(header_frame(header_mem[1])), BLOCKED_BRICK};
       watched_reports = 0;
       report_watch = 1'b1;
       wait_pixels();
@@ -1653,9 +1718,405 @@ module renderer_tb;
     check_status();
   endtask
 
+  // verdict of one named test, from the errors counted while it ran
+  task automatic report_test(input string name, input int errors_before);
+    if (errors == errors_before)
+      $display("test %s PASS", name);
+    else
+      $display("test %s FAIL, %0d errors", name, errors - errors_before);
+  endtask
+
+  // rays of engine 0 that cross at their first sample at local z 7 of their brick, with the
+  // bounds clamping the z gradient samples into the hit's voxel, so that every midpoint and all
+  // six gradient samples straddle two bank words. They go in groups of two to eight, each group
+  // in flight at once, and status register 1 must stay within the 60 cycles of the requirement.
+  task automatic test_straddle_hits();
+    int preload_id;
+    int first_ray;
+    int pixel;
+    int group;
+    int size;
+    int start_errors;
+    int added_high;
+
+    start_errors = errors;
+    load_case("straddle_hits");
+    require_file({case_root, "/straddle_hits/straddles.hex"});
+    $readmemh({case_root, "/straddle_hits/straddles.hex"}, straddle_mem);
+    for (int i = 0; i < case_pixels; i++)
+      if (straddle_mem[i] != 8'd6)
+        fatal($sformatf("case straddle_hits: ray %0d has %0d straddling gradient samples, not 6", i, straddle_mem[i]));
+    if (case_hits != case_pixels)
+      fatal("case straddle_hits must hit with every ray");
+
+    preload_id = queue_preload();
+    first_ray = case_commands;
+    for (int i = case_commands - 1; i >= 0; i--)
+      if (command_mem[i][63:62] == 2'd0)
+        first_ray = i;
+    for (int i = 0; i < first_ray; i++)
+      push_command(command_mem[i], '0);
+    for (int r = 0; r < 3; r++)
+      push_status_read(r, 1'b1);
+    wait_fill_done(preload_id);
+    wait_core(SETTLE_CYCLES);
+    wait_pixels();
+    hits_since_clear = 0;
+
+    pixel = 0;
+    group = 0;
+    added_high = 0;
+    while (pixel < case_pixels) begin
+      size = 2 + group % 7;
+      for (int k = 0; k < size && pixel < case_pixels; k++) begin
+        push_command(command_mem[first_ray + pixel], pixel_mem[pixel]);
+        pixel++;
+        hits_expected++;
+      end
+      push_status_read(1, 1'b1);
+      wait_pixels();
+      if (status_value[1] > 60)
+        fail($sformatf("straddle_hits: group %0d of %0d rays, status 1 reads %0d added cycles, at most 60",
+                       group, size, status_value[1]));
+      else if (status_value[1] < 36)
+        fail($sformatf("straddle_hits: group %0d of %0d rays, status 1 reads %0d added cycles, below bisection's 36",
+                       group, size, status_value[1]));
+      if (int'(status_value[1]) > added_high)
+        added_high = int'(status_value[1]);
+      hits_since_clear = 0;
+      wait_core(group % 5);
+      group++;
+    end
+    $display("straddle_hits: %0d rays in %0d groups of 2 to 8, added cycles at most %0d", case_pixels, group,
+             added_high);
+    read_status();
+    check_status();
+    report_test("straddle_hits", start_errors);
+  endtask
+
+  // the case's configuration and one of its rays
+  task automatic send_report_ray(input int ray_index, input int pixel);
+    for (int i = 0; i < case_commands; i++)
+      if (command_mem[i][63:62] != 2'd0)
+        push_command(command_mem[i], '0);
+    push_command(command_mem[ray_index], pixel_mem[pixel]);
+  endtask
+
+  task automatic pulse_core_reset(input real fall_at);
+    if (fall_at > $realtime)
+      #(fall_at - $realtime);
+    assert_core_reset();
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_quiet();
+    wait_core(100);
+    while (fill_queue.size() > 0)
+      @(posedge clk_mem);
+    wait_core(100);
+  endtask
+
+  // a core reset with a miss report of engine 1 presented and refused, at four phases of
+  // clk_mem, and then with the report pushed into the crossing FIFO just before the fall. The
+  // mem_sample check fails every clk_mem edge at which fill_miss_valid is high after the fall.
+  task automatic test_miss_reset();
+    int     ray_index;
+    int     pixel;
+    int     start_errors;
+    int     before_fall;
+    int     after_fall;
+    int     seen;
+    real    latency;
+    real    fall_at;
+    real    ray_time;
+    longint start;
+
+    start_errors = errors;
+    load_case("small");
+    ray_index = -1;
+    pixel = 0;
+    for (int i = 0; i < case_commands && ray_index < 0; i++)
+      if (command_mem[i][63:62] == 2'd0) begin
+        if (command_mem[i][1:0] == 2'd1 && sample_mem[pixel] > 0)
+          ray_index = i;
+        else
+          pixel++;
+      end
+    if (ray_index < 0)
+      fatal("case small has no ray of engine 1 that samples");
+
+    // report held on the port
+    miss_ready_percent = 0;
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      send_report_ray(ray_index, pixel);
+      start = core_cycle;
+      while (fill_miss_valid !== 1'b1 && core_cycle - start < 3000)
+        @(posedge clk_mem);
+      if (fill_miss_valid !== 1'b1)
+        fatal("no miss report from engine 1's parked ray");
+      if (report_engine(fill_miss_data) != 1)
+        fail($sformatf("miss report %07h is not engine 1's", fill_miss_data));
+      wait_core(3 + 5 * iteration);
+      fall_at = clear_of_edges($realtime + (0.1 + 0.23 * iteration) * mem_period);
+      $display("miss_reset: report %07h held, core reset at clk_mem phase %0.2f", fill_miss_data,
+               phase_of(fall_at, mem_start, mem_period) / mem_period);
+      pulse_core_reset(fall_at);
+      wait_quiet();
+    end
+
+    // latency from the ray's command transfer to the report's transfer
+    miss_ready_percent = 100;
+    seen = misses_seen;
+    send_report_ray(ray_index, pixel);
+    wait_pixels();
+    if (misses_seen != seen + 1)
+      fatal($sformatf("%0d miss reports for one parked ray", misses_seen - seen));
+    latency = last_report_time - last_ray_time;
+    $display("miss_reset: report transferred %0.3f ns after the ray's command", latency);
+    pulse_core_reset(clear_of_edges($realtime + 3.0));
+    wait_quiet();
+
+    // reset falls swept across the report's push into the crossing FIFO
+    before_fall = 0;
+    after_fall = 0;
+    for (int step = 0; step < 16; step++) begin
+      seen = misses_seen;
+      send_report_ray(ray_index, pixel);
+      while (command_queue.size() > 0)
+        @(posedge clk_core);
+      ray_time = last_ray_time;
+      fall_at = clear_of_edges(ray_time + latency - 40.0 + 2.9 * step);
+      if (fall_at > $realtime)
+        #(fall_at - $realtime);
+      if (misses_seen != seen)
+        before_fall++;
+      else
+        after_fall++;
+      pulse_core_reset(fall_at);
+      wait_quiet();
+    end
+    $display("miss_reset: %0d reset falls after the report's transfer, %0d before it", before_fall, after_fall);
+    if (before_fall == 0 || after_fall == 0)
+      fail("reset falls did not bracket the report's transfer");
+
+    // normal work after the last release: bricks on reports only
+    seen = misses_seen;
+    send_case_commands(fill_completed_id, 1'b0);
+    finish_traffic();
+    $display("miss_reset: %0d miss reports after the last release, %0d reports in reset", misses_seen - seen,
+             reports_in_reset);
+    if (misses_seen == seen)
+      fail("no miss report after the last core reset");
+    report_test("miss_reset", start_errors);
+  endtask
+
+  // case commands up to the next frame marker, with the pixels of their rays
+  task automatic push_to_marker(inout int index, inout int pixel);
+    while (index < case_commands && command_mem[index][63:62] != 2'd2) begin
+      push_command(command_mem[index], command_mem[index][63:62] == 2'd0 ? pixel_mem[pixel] : '0);
+      if (command_mem[index][63:62] == 2'd0)
+        pixel++;
+      index++;
+    end
+  endtask
+
+  task automatic push_case_markers(inout int index, input int count);
+    for (int k = 0; k < count; k++) begin
+      if (index >= case_commands || command_mem[index][63:62] != 2'd2)
+        fatal($sformatf("case %s has no frame marker at command %0d", case_name, index));
+      push_command(command_mem[index], '0);
+      index++;
+    end
+  endtask
+
+  // one report taken from the port, and the header that the memory controller queued for it
+  task automatic take_report(input logic [14:0] brick, input int frame, output int packet_id);
+    longint start;
+    int     queued;
+    queued = fill_next_id;
+    miss_take_limit = misses_seen + 1;
+    miss_ready_percent = 100;
+    start = core_cycle;
+    while (misses_seen < miss_take_limit && core_cycle - start < 3000)
+      @(posedge clk_core);
+    packet_id = -1;
+    if (misses_seen < miss_take_limit) begin
+      fail("late_report: no miss report presented on fill_miss_*");
+      return;
+    end
+    if (report_engine(last_report) != 0 || report_frame(last_report) != frame || last_report[14:0] != brick)
+      fail($sformatf("late_report: report %07h, expected engine 0, frame %0d, brick %04h", last_report, frame, brick));
+    if (fill_next_id == queued + 1 && fill_queue.size() > 0) begin
+      packet_id = queued;
+      $display("late_report: report %07h taken at %0.3f ns, header %016h queued", last_report, $realtime,
+               fill_queue[fill_queue.size() - 1]);
+      if (fill_queue[fill_queue.size() - 1][63:60] != 4'b0001 || header_frame(fill_queue[fill_queue.size() - 1]) != frame)
+        fail("late_report: packet not addressed to engine 0 alone under the reported frame");
+    end else begin
+      fail($sformatf("late_report: no packet sent for report %07h", last_report));
+    end
+  endtask
+
+  // pixels due within a bound, so that a fill stream that stops ends the test and not the run
+  task automatic wait_pixels_bounded(input string what, output bit stuck);
+    longint start;
+    start = core_cycle;
+    while ((command_queue.size() > 0 || expect_value.size() > 0) && core_cycle - start < LATE_PIXEL_BOUND)
+      @(posedge clk_core);
+    if (command_queue.size() > 0 || expect_value.size() > 0) begin
+      $display("late_report: %0d pixels missing, fill packet %0d at word %0d, %0d packets queued", expect_value.size(),
+               fill_current_id, fill_word_index, fill_queue.size());
+      fail($sformatf("late_report: %s not returned within %0d cycles", what, LATE_PIXEL_BOUND));
+    end
+    stuck = command_queue.size() > 0 || expect_value.size() > 0;
+  endtask
+
+  // rays of engine 0 park on brick (0 0 0) of frame 0 with fill_miss_ready low, so that two
+  // reports wait in the block. One is served, the rays hit, and the other is taken only after
+  // engine 0 has applied later frame markers, so that its packet is late for the engine. It
+  // must be discarded. With two markers the next packet, for engine 1, must still pass, and
+  // with four the frame number returns to 0 in two bits, where the late packet must not stand
+  // in for the brick of the new frame.
+  task automatic late_report_variant(input string name, input int markers_before, output bit stuck);
+    int index;
+    int pixel;
+    int packet_id;
+    int reports;
+    int new_reports;
+
+    load_case(name);
+    hits_expected += longint'(case_hits);
+    hits_since_clear += longint'(case_hits);
+    index = 0;
+    pixel = 0;
+    serve_delivered = 1'b1;
+    miss_take_limit = 0;
+    push_to_marker(index, pixel);
+    wait_core(400);
+    take_report(15'd0, 0, packet_id);
+    wait_pixels_bounded("pixels of frame 0", stuck);
+    if (stuck)
+      return;
+
+    push_case_markers(index, markers_before);
+    wait_pixels();
+    wait_core(LATE_WAIT_CYCLES);
+    if (fill_miss_valid !== 1'b1)
+      fatal("late_report: the second report of brick (0 0 0) is not waiting on fill_miss_*");
+    take_report(15'd0, 0, packet_id);
+    miss_take_limit = -1;
+
+    if (markers_before == 2) begin
+      push_to_marker(index, pixel);
+      wait_pixels_bounded("pixels of engine 1 in frame 2", stuck);
+    end else begin
+      while (fill_completed_id < packet_id)
+        @(posedge clk_mem);
+      wait_core(200);
+      reports = misses_seen;
+      push_case_markers(index, 1);
+      push_to_marker(index, pixel);
+      wait_pixels_bounded("pixels of frame 4", stuck);
+      new_reports = misses_seen - reports;
+      $display("late_report: %0d miss reports in frame %0d", new_reports, markers_sent);
+      if (new_reports == 0)
+        fail("late_report: rays of frame 4 hit without a miss report, on the brick of frame 0");
+    end
+    serve_delivered = 1'b0;
+    if (stuck)
+      return;
+    if (index != case_commands)
+      fatal($sformatf("late_report: case %s has commands after the last rays", name));
+    finish_traffic();
+  endtask
+
+  // a hung variant is left to the resets of restart, so that the other one still runs
+  task automatic test_late_report();
+    int start_errors;
+    bit stuck;
+    start_errors = errors;
+    late_report_variant("late_report", 2, stuck);
+    restart(stuck);
+    late_report_variant("late_report_wrap", 3, stuck);
+    report_test("late_report", start_errors);
+  endtask
+
+  // both sides back to their state after power-on, between tests of one run
+  task automatic restart(input bit drop_pending);
+    real reset_at;
+    if (!drop_pending)
+      wait_pixels();
+    wait_core(200);
+    reset_at = clear_of_edges($realtime + 0.3 * core_period);
+    #(reset_at - $realtime);
+    assert_core_reset();
+    assert_mem_reset(1'b0);
+    fill_queue.delete();
+    fill_queue_id.delete();
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    cmd_gap_percent = 0;
+    pix_ready_percent = 100;
+    fill_gap_percent = 0;
+    miss_ready_percent = 100;
+    miss_hold = 1'b0;
+    miss_take_limit = -1;
+    serve_delivered = 1'b0;
+    held_reports.delete();
+    misses_seen = 0;
+    misses_served = 0;
+    last_progress_cycle = core_cycle;
+    wait_core(50);
+  endtask
+
+  task automatic run_test(input string name);
+    longint take_offset;
+    if (name == "workload" || name == "streaming" || name == "frames")
+      test_replay(name, 1'b0);
+    else if (name == "lights") begin
+      test_replay(name, 1'b1);
+      test_scan_reset();
+      test_isolated("small");
+      test_companions("companions");
+    end
+    else if (name == "geometry") begin
+      test_geometry();
+      test_replay("far", 1'b0);
+    end
+    else if (name == "reset_core")
+      test_resets(1'b1, 1'b0);
+    else if (name == "reset_mem")
+      test_resets(1'b0, 1'b1);
+    else if (name == "reset_both")
+      test_resets(1'b1, 1'b1);
+    else if (name == "backpressure")
+      test_backpressure();
+    else if (name == "residency")
+      test_residency();
+    else if (name == "header_wait") begin
+      test_header_wait(take_offset);
+      test_header_refine(take_offset);
+      test_header_blocked();
+    end
+    else if (name == "straddle_hits")
+      test_straddle_hits();
+    else if (name == "miss_reset")
+      test_miss_reset();
+    else if (name == "late_report")
+      test_late_report();
+    else
+      fatal($sformatf("unknown test %s", name));
+  endtask
+
+
   // main
   initial begin
-    longint take_offset;
+    string remaining;
+    string name;
+    bit    first;
+    int    comma;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1689,35 +2150,23 @@ module renderer_tb;
 
     power_on_reset();
 
-    if (test_name == "workload" || test_name == "streaming" || test_name == "frames")
-      test_replay(test_name, 1'b0);
-    else if (test_name == "lights") begin
-      test_replay(test_name, 1'b1);
-      test_scan_reset();
-      test_isolated("small");
-      test_companions("companions");
+    // a comma-separated list runs its tests one after another, each from a reset of both sides
+    remaining = test_name;
+    first = 1'b1;
+    while (remaining.len() > 0 && !run_over) begin
+      comma = remaining.len();
+      for (int i = 0; i < remaining.len(); i++)
+        if (remaining[i] == ",") begin
+          comma = i;
+          break;
+        end
+      name = remaining.substr(0, comma - 1);
+      remaining = comma < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+      if (!first)
+        restart(1'b0);
+      first = 1'b0;
+      run_test(name);
     end
-    else if (test_name == "geometry") begin
-      test_geometry();
-      test_replay("far", 1'b0);
-    end
-    else if (test_name == "reset_core")
-      test_resets(1'b1, 1'b0);
-    else if (test_name == "reset_mem")
-      test_resets(1'b0, 1'b1);
-    else if (test_name == "reset_both")
-      test_resets(1'b1, 1'b1);
-    else if (test_name == "backpressure")
-      test_backpressure();
-    else if (test_name == "residency")
-      test_residency();
-    else if (test_name == "header_wait") begin
-      test_header_wait(take_offset);
-      test_header_refine(take_offset);
-      test_header_blocked();
-    end
-    else
-      fatal($sformatf("unknown test %s", test_name));
 
     // no pixel after the last one
     pix_ready_percent = 100;

@@ -109,19 +109,22 @@ Findings
        burst with straddles also met two fill groups.
      - serious
      - A refining ray keeps its pin until its hit record has left. Fill
-       writes take only free bank cycles, and the worst case of 58 added
-       cycles counts straddles.
+       writes take only free bank cycles, and the worst case of 60 added
+       cycles counts six straddling gradient samples.
      - residency_pipeline, residency run (headers swept over pinned
        slots), header_wait run (header for the slot of refining rays), RTL
-       assertion (60 cycles), hit_extra_cycles in workload
+       assertion (60 cycles), hit_extra_cycles in workload and
+       straddle_hits
    * - L5
      - Tags carried no frame. In 4D imaging a brick of frame N+1 with the
        same coordinate either overwrote one still in use or matched beside
        it.
      - serious
      - A frame number in tags, headers and rays, advanced by the frame
-       marker. Widened to two bits by R3.
-     - frames, residency_messages
+       marker. Widened to two bits by R3. Headers and miss reports carry
+       8 bits, so that a packet sent late for a report is discarded rather
+       than held or applied to a later frame.
+     - frames, late_report, residency_messages
    * - B1
      - At one sample per voxel a brick yields 2,197 samples and costs 128
        write cycles, which leaves 0.845 samples per cycle per engine before
@@ -134,11 +137,12 @@ Findings
      - Two rays crossing together made the second wait 49 to 59 cycles, and
        a straddling gradient burst with fill writes made 61.
      - serious
-     - Two refinement slots with owned bank cycles and a worst case of 58.
-       The 60 cycles count from the first midpoint, and the wait for a slot
-       is specified and reported separately.
+     - Two refinement slots with owned bank cycles, first midpoints at
+       least 9 cycles apart, and a worst case of 60. The 60 cycles count
+       from the first midpoint, and the wait for a slot is specified and
+       reported separately.
      - RTL assertion (60 cycles), hit_extra_cycles and refine_wait_cycles
-       in workload
+       in workload, straddle_hits
    * - B3
      - About one hit in 8 to 13 has its last two samples in different
        bricks, and a header for either slot made the next midpoint miss.
@@ -304,7 +308,7 @@ architecture left, and is covered in the same way.
      - A slot that new rays kept pinning could hold a header off without
        limit, and with it the fills of every engine that its packet
        addressed. With ``hit_ready`` high the header is now applied at most
-       300 cycles after it reaches the engine.
+       288 cycles after it reaches the engine.
      - header_wait run, which fails on the RTL of 3018df3
    * - A straddling sample is granted only if the next bank cycle is free.
      - Model checking of the engine pipeline: a march sample that straddled
@@ -370,9 +374,10 @@ it is open.
        now makes 50 miss reports where run p14's made none. A workload whose
        rays cross more than four bricks per engine was not run.
    * - risk
-     - The 300-cycle bound on a header's wait has no testbench assertion,
-       and its derivation leaves out the detector's allocation rule and a
-       previous fill still being written.
+     - The 288-cycle bound on a header's wait has no testbench assertion,
+       and its derivation leaves out a previous fill still being written and
+       a crossing made by a sample that was in flight when the header
+       arrived.
      - header_wait run (17.6 cycles). Open: an assertion of the bound in
        every run, as for the 7-cycle and 60-cycle bounds, and the crossing
        case on the whole engine.

@@ -203,9 +203,10 @@ length.
 Reset           Clears                                        Ports held off
 =============== ============================================= ================================
 ``rst_core_n``  all ``clk_core`` registers, the engines with   ``cmd_ready``, ``pix_valid``,
-                their bricks and rays, the configuration,      ``fill_ready``
-                the read side of the staging FIFO and brick
-                fetch
+                their bricks and rays, the configuration,      ``fill_miss_valid``,
+                the read side of the staging FIFO and brick    ``fill_ready``
+                fetch, and both sides of the miss-report
+                FIFO
 ``rst_mem_n``   all ``clk_mem`` registers with the word        ``fill_ready``
                 counter, the read side of the staging FIFO
                 and brick fetch, and through ``fill_abort`` a
@@ -213,7 +214,10 @@ Reset           Clears                                        Ports held off
                 engine
 =============== ============================================= ================================
 
-``fill_ready`` stays low until both sides have left reset. With
+``fill_ready`` stays low until both sides have left reset. It falls
+three or four ``clk_mem`` edges after ``rst_core_n`` (Interface, Fill
+stream), and a word taken before that is discarded with the packet that the
+reset cuts. With
 ``scan_mode`` high both reset pins reach the flops directly, bypassing every
 synchronizer, so the tester must change them only while the clocks are
 stopped.
@@ -328,16 +332,18 @@ pinned by one of its rays. The cost of a poor choice is time. Brick fetch
 waits until each addressed engine has accepted the header, so a header for a
 slot still in use holds back the fills of all four engines until the engine
 applies it. With ``hit_ready`` high an engine applies such a header within
-300 cycles of ``clk_core`` (Brick residency in the Specification). An empty
+288 cycles of ``clk_core`` (Brick residency in the Specification). An empty
 slot or, failing that, the slot filled least recently is the usual choice
 when rays move through the volume in order.
 
 A header must carry the frame number of the rays that will use the brick. The
-number counts the frame markers since the last core reset, modulo 4, and is 0
-after the reset. An engine applies headers of its current frame and of the
+number counts the frame markers since the last core reset, modulo 256, and is
+0 after the reset. An engine applies headers of its current frame and of the
 next one. A header two frames ahead waits until the engine applies the next
 marker, and it holds the fill stream for all engines meanwhile, so the
-controller should not run more than one frame ahead of the rays.
+controller should not run more than one frame ahead of the rays. An engine
+takes and discards a header of a frame that it has left, up to 253 frames
+late.
 
 Miss reports
 ~~~~~~~~~~~~
@@ -350,7 +356,11 @@ parked ray holds its entry of the reorder buffer, and pixels behind it wait.
 
 The same brick can be reported several times, once for each parked ray. A
 report needs no packet of its own when a packet for the same brick, engine
-and frame is already queued or in progress. A controller that also drops
+and frame is already queued or in progress. A packet for a report may be
+sent at any later time, because an engine that has left the report's frame
+discards it, but it must be sent before the controller has counted 128
+markers beyond the report's frame. A report that old needs no packet and is
+dropped, because no engine can still hold a ray of its frame. A controller that also drops
 reports for bricks that it believes resident must keep that record exact. A
 core reset empties every engine, a frame marker removes the bricks of other
 frames, and a header removes the brick that its slot held. While a header
@@ -366,11 +376,14 @@ clears the staging FIFO and drops a partial brick in the engines, so the
 packet that the reset cut and any packet still queued inside the block are
 lost, and their bricks are still owed to the engines that reported them.
 
-A core reset alone needs no action on the fill stream. ``fill_ready`` drops
-while the core is in reset, and after the release the block discards the rest
-of a packet that the reset cut, so the controller simply continues. The
-engines lose all their bricks, and the controller's record of resident
-bricks must be cleared.
+At a core reset alone the controller finishes the packet whose header it
+has transferred, and the block discards its rest. It drops every other
+packet and every miss report that it holds, because their frame numbers
+count markers of before the reset, and it clears its record of resident
+bricks, because the engines lose all their bricks. It may withdraw
+``fill_valid`` from a header that is not yet transferred while ``rst_core_n``
+is low. No miss report is presented from the fall of ``rst_core_n`` until
+the core has left reset.
 
 The controller does not need to know which packets were lost. After the
 memory reset every parked ray retries and reports its brick again, so the
@@ -382,13 +395,13 @@ Frame sequencer
 ---------------
 
 A ray at pixel (x, y) goes to engine ``(x >> tile_shift) mod 4``. The reorder
-buffer has 64 entries, so at most 64 rays and status reads are in flight. To
-keep the eight contexts of each engine supplied, any 64 consecutive ray
-commands should hold about 16 rays for each engine. Raster order achieves
-this for ``tile_shift`` up to 4, where four neighbouring tiles span at most
-64 pixels of a row. With 32-pixel tiles the sequencer must interleave the rays
-of the four tile columns itself. Wider tiles let fewer engines share a brick
-and so save fill writes.
+buffer has 64 entries, so at most 64 rays and status reads are in flight, and
+``cmd_ready`` can stay high for up to two commands beyond those 64. Ray
+dispatch holds one queued ray for each engine, so a run of rays for one
+engine stalls ray setup once that engine is full. Raster order keeps every
+engine supplied for ``tile_shift`` up to 2. With wider tiles the sequencer
+interleaves the rays of four neighbouring tile columns. Wider tiles let fewer
+engines share a brick and so save fill writes.
 
 A configuration write or a status read waits until every earlier ray has
 produced its pixel, which empties the pipeline. The configuration writes of a

@@ -26,7 +26,7 @@ Port                Dir    Width     Clock    Description
 ``fill_data``       in     64        mem      fill word
 ``fill_miss_valid`` out    1         mem      brick miss report valid
 ``fill_miss_ready`` in     1         mem      brick miss report ready
-``fill_miss_data``  out    19        mem      brick miss report
+``fill_miss_data``  out    25        mem      brick miss report
 ``pix_valid``       out    1         core     pixel valid
 ``pix_ready``       in     1         core     pixel ready
 ``pix_data``        out    32        core     intensity [31:16], depth [15:0]
@@ -38,7 +38,8 @@ Port                Dir    Width     Clock    Description
 
 A transfer happens on every rising clock edge at which both valid and ready
 are high. Valid must not depend on ready. Once valid is asserted, the data
-must be held until the transfer.
+must be held until the transfer. The memory controller may withdraw
+``fill_valid`` while ``rst_core_n`` is low.
 
 The miss report (``fill_miss_*``) was added to the planned port list so that
 the memory controller can learn which bricks a parked ray still needs. See
@@ -66,8 +67,9 @@ each, in command order. A configuration write or a status read waits until
 every earlier ray has produced its pixel and then takes effect. This drain is
 the frame boundary, so the active registers are never shadowed.
 
-A frame marker increments the two-bit frame number that rays, fill headers
-and brick tags carry. It does not drain the top. Each engine drains its own
+A frame marker increments the frame number. Fill headers and miss reports
+carry it as 8 bits, counted modulo 256 from 0 at a core reset. It does not
+drain the top. Each engine drains its own
 earlier rays before it applies the marker (see the specification, Brick
 residency).
 
@@ -129,7 +131,7 @@ Address Name           Width Format   Meaning
 0x19    material       16             diffuse weight kd ``[7:0]``, specular weight ks ``[15:8]``
 0x1A    background     16    integer  intensity of a pixel whose ray misses
 0x1B    view           30    3 x s1.8 normal used for a zero gradient: x ``[9:0]``, y ``[19:10]``, z ``[29:20]``
-0x40+2e light_dir(e)   32    3 x s1.8 light direction of entry e (0 to 15): x ``[9:0]``, y ``[19:10]``, z ``[29:20]``, enable ``[31]``
+0x40+2e light_dir(e)   32    3 x s1.8 light direction of entry e (0 to 15): x ``[9:0]``, y ``[19:10]``, z ``[29:20]``, enable ``[31]``, bit 30 is ignored
 0x41+2e light_half(e)  30    3 x s1.8 half vector of entry e: x ``[9:0]``, y ``[19:10]``, z ``[29:20]``
 ======= ============== ===== ======== ============================================
 
@@ -147,7 +149,7 @@ Word     Bits      Field
 ======== ========= ======================================================
 header   [63:60]   engine mask, bit e addresses ``engine_e``
 header   [59:58]   slot, 0 to 3
-header   [57:56]   frame number
+header   [57:50]   frame number
 header   [14:10]   brick z coordinate
 header   [9:5]     brick y coordinate
 header   [4:0]     brick x coordinate
@@ -162,8 +164,13 @@ word w (0 to 511) carries the local column x = 2 w[4:2] + w[0], y = 2 w[7:5]
 go to the four banks at one word address.
 
 The block answers with ``fill_ready`` as its staging FIFO (512 words) fills
-and as the engines accept headers. ``fill_ready`` is low while either reset
-is asserted and until both sides have left reset.
+and as the engines accept headers. ``fill_ready`` falls when ``rst_mem_n``
+is asserted. The core reset reaches the write side through a two-stage
+synchronizer and the ready register, so a word can still be taken at the
+first three edges of ``clk_mem`` after ``rst_core_n`` falls, or four where
+the fall meets an edge. Such a word, a header included, belongs to the
+packet that the reset cuts and is discarded with it. ``fill_ready`` then
+stays low until both sides have left reset.
 
 Miss reports
 ~~~~~~~~~~~~
@@ -174,8 +181,8 @@ ray and reports the brick. A report is made once for every parked ray.
 ========= ===================================================
 Bits      Field
 ========= ===================================================
-[18:17]   engine
-[16:15]   frame number
+[24:23]   engine
+[22:15]   frame number
 [14:10]   brick z coordinate
 [9:5]     brick y coordinate
 [4:0]     brick x coordinate
@@ -212,7 +219,8 @@ configuration and rays in flight  The write waits until every earlier ray has pr
 status read and rays in flight    As for a configuration write.
 frame marker and fills            Headers of the engine's current frame and the next
                                   one are applied. A header two frames ahead waits
-                                  until the engine applies the marker. At the marker
+                                  until the engine applies the marker. Any other
+                                  header is taken and discarded. At the marker
                                   every tag of another frame than the new one is
                                   invalidated.
 two rays for one engine context   Rays are taken in command order into free contexts.

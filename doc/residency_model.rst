@@ -250,6 +250,13 @@ memory controller must not send frame f + 2 to an engine before that
 engine's rays of frame f are done, or the engine must discard such a header
 as well.
 
+The models count frames modulo 4, as the design did before its frame number
+was widened, and they check the discard of the previous frame's header
+only. The design's 8-bit frame number, with which an engine discards a
+header of any frame that it has left up to 253 frames late (Brick residency
+in the specification), is not modelled. A header late by two or three frames
+is covered by the testbench alone.
+
 The models show that no sample reads a slot under refill with the waiting
 header's slot answering lookups as misses, but they cannot show the bound on
 the header's wait (Brick residency in the specification), because the runs

@@ -408,25 +408,21 @@ Threshold detector
 
 A crossing takes a free refinement slot while the other slot is idle or
 bisecting after its first midpoint, and never while the other slot is being
-loaded, waits for its first midpoint or issues gradient samples. The slot then
-issues its first midpoint in its next 6-cycle frame, 3 to 8 cycles after it
-was taken. Until then the ray keeps its context and its pin and waits. The
-wait is reported in the hit record.
+loaded, waits for its first midpoint or issues gradient samples. The slot
+then issues its first midpoint in its next 6-cycle frame, 3 to 8 cycles after
+it was taken, so two first midpoints are at least 9 cycles apart. Until then
+the ray keeps its context and its pin and waits. The wait is reported in the
+hit record.
 
 From the first midpoint's issue to the hit record a hit takes at most 60
 cycles. A gradient sample clamped to a z bound keeps the z voxel of h, so all
-six gradient samples straddle when h's voxel does, and the gradient needs 12
-bank cycles. The worst case is such a hit while the other slot refines with
-straddling midpoints. Bisection takes 6 x 6 = 36 cycles. The other slot's
-midpoints then take 6 cycles of the gradient's span, and one more is lost in
-the cycle before that slot's frame, where no straddle can start, so the 12
-bank cycles take 19 cycles. After the last sample's second word, its read,
-S2 to S4 and the gradient difference take 5 cycles, and the hit record
-follows at 36 + 19 + 5 = 60. A slot starts no bisection while the other slot
-issues gradient samples or has not yet issued its first midpoint, so two
-first midpoints are at least 9 cycles apart. At 9 cycles the later slot's
-last midpoint delays the earlier gradient by 3 cycles, and that hit takes 56
-cycles. The later gradient follows it, and that hit takes 59.
+six gradient samples straddle when h's voxel does, and the gradient then
+needs 12 bank cycles. The worst case is such a hit while the other slot
+refines with straddling midpoints. Bisection takes 6 x 6 = 36 cycles. The
+other slot's midpoints take 6 cycles of the gradient's span and one more is
+lost before that slot's frame, where no straddle can start, so the 12 bank
+cycles take 19 cycles. The last sample's read, S2 to S4 and the gradient
+difference take 5 more, and the hit record follows at 36 + 19 + 5 = 60.
 
 Brick residency
 ~~~~~~~~~~~~~~~
@@ -454,8 +450,7 @@ as a miss, so the context parks and reports the brick, and the slot gains no
 new pin. A marching context looks its brick up at every step, so it gives up
 its pin at its next step, unless the sample in flight crosses. A refining
 context, or one that waits for a refinement slot, keeps its pin until its
-hit record has left. At most eight
-contexts hold the pin, and with ``hit_ready`` high the header is applied at
+hit record has left. At most eight contexts hold the pin, and with ``hit_ready`` high the header is applied at
 most 288 cycles after it reaches the engine's input register. The first
 hit's first midpoint follows within 8 cycles, and the second hit's at most 9
 cycles after that, because its slot is taken only once the first midpoint has
@@ -466,18 +461,22 @@ midpoint, which is possible only if the two first midpoints are at most 21
 cycles apart. With the frame phases, the spacings that these rules allow add
 up to at most 219 cycles from the first to the eighth first midpoint (9, then
 21 and 45 twice, then 21 and 57). The eighth hit's record is pushed at
-most 59 cycles later, the pin is released in the next cycle, and ``fill_accept`` follows one
-cycle after that, so the bound is 8 + 219 + 59 + 2 = 288. Without this rule a
+most 59 cycles later, the pin is released in the next cycle, and
+``fill_accept`` follows one cycle after that, so the bound is 8 + 219 + 59 + 2 = 288. Without this rule a
 slot that new rays keep pinning could hold a header off without limit, and
 with it the fills of every engine that the header's packet addresses.
 
-A header of the frame before the engine's current one is accepted at once and
-pulses ``fill_accept``. Its data words are taken and credited as they arrive,
-and nothing is written. This keeps brick fetch from waiting for ever on an
-engine that has already left that frame. A header two frames ahead waits
-until the engine has applied the next marker, so the memory controller must
-not send it while a ray of the engine's current frame still needs a brick
-that would follow it in the fill stream.
+Each engine counts the markers that it applies in an 8-bit frame number,
+which its miss reports carry and against which it reads a header's 8-bit
+frame number. The tags and the rays inside the engine hold the two low bits,
+because only the current and the next frame are ever resident. A header two
+frames ahead waits until the engine has applied the next marker, so the
+memory controller must not send it while a ray of the engine's current frame
+still needs a brick that would follow it in the fill stream. Any other
+header is late (up to 253 frames, modulo 256) and is accepted at once with a
+pulse on ``fill_accept``. Its data words are taken and credited as they
+arrive, and nothing is written. This keeps brick fetch from waiting for ever
+on an engine that has already left the header's frame.
 
 Applying a header invalidates the slot's tag in the same cycle, so no lookup
 can pin the slot afterwards, and pulses ``fill_accept`` once. The engine then
@@ -535,7 +534,10 @@ scan ports (scan_shift)     10.0 ns        10.0 ns
 Port                Dir  Width Description
 =================== ==== ===== ====================================================
 ``clk_core``        in   1     core clock
-``rst_core_n``      in   1     core reset, released through the engine's own ``sync_cell``
+``rst_core_n``      in   1     core reset, released through the engine's own ``sync_cell``.
+                               Fill words and ``fill_abort`` are ignored at the first two
+                               rising edges of ``clk_core`` after the pin rises, and taken
+                               from the fourth.
 ``fill_valid``      in   1     fill word valid
 ``fill_header``     in   1     the word is a header
 ``fill_data``       in   64    fill word
@@ -544,9 +546,10 @@ Port                Dir  Width Description
 ``fill_credit``     out  1     one-cycle pulse, one group was written
 ``fill_miss_valid`` out  1     miss report valid
 ``fill_miss_ready`` in   1     miss report ready
-``fill_miss_data``  out  17    frame number [16:15], brick z, y, x [14:0]
+``fill_miss_data``  out  23    frame number [22:15], brick z, y, x [14:0]
 ``ray_valid``       in   1     ray packet valid
-``ray_ready``       out  1     ray packet ready
+``ray_ready``       out  1     ray packet ready, high for up to two packets beyond the
+                               eight contexts
 ``ray_data``        in   162   ray packet
 ``hit_valid``       out  1     hit record valid
 ``hit_ready``       in   1     hit record ready
@@ -586,7 +589,8 @@ Bits        Field
 [80:73]     wait for a refinement slot, saturating at 255
 =========== ===========================================================
 
-A miss record has the hit flag low, and its other fields are zero.
+A miss record has the hit flag low and carries its sequence tag. Its other
+fields are zero.
 
 Top level
 ---------
@@ -635,7 +639,10 @@ always restarts at a header.
 
 The frame number of the top and of every engine is 0 after a core reset.
 Either reset clears both sides of the staging FIFO and of the miss-report
-FIFO.
+FIFO. The ``clk_mem`` side of the miss-report FIFO is reset asynchronously
+by either reset pin and released through a ``sync_cell`` on ``clk_mem``, so
+``fill_miss_valid`` falls with ``rst_core_n`` and no report is transferred
+while the core is in reset.
 
 A memory reset clears every ``clk_mem`` register, the word counter included.
 Its assertion is carried into ``clk_core`` through a ``sync_cell`` and clears
@@ -644,8 +651,12 @@ the read side of the FIFO and brick fetch. Brick fetch then asserts
 brick and returns to three credits. After ``rst_mem_n`` the memory controller
 restarts at a header.
 
-``cmd_ready`` is low while the core is in reset. ``fill_ready`` is low while
-either side is in reset. ``pix_valid`` is low while the core is in reset.
+``cmd_ready``, ``pix_valid`` and ``fill_miss_valid`` are low while the core
+is in reset. ``fill_ready`` is low while the memory side is in reset, and
+from the fourth ``clk_mem`` edge after ``rst_core_n`` falls (the fifth where
+the fall meets an edge) until both sides have left reset. A word taken in
+between belongs to the packet that the core reset cuts and is discarded
+with it.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -664,7 +675,11 @@ The testbench measures these at the ports.
 samples_per_cycle
     The sum of the samples of every ray of a workload whose bricks are all
     resident, divided by the cycles from the first ray command's transfer to
-    the last pixel's transfer.
+    the last pixel's transfer. The target of 3.5 is held on the testbench's
+    ``workload`` case, a 48 x 42 grid of rays with every brick preloaded,
+    whose rays take 34 samples on average. A sample whose z pair straddles two bank
+    words takes two bank cycles, so a workload whose samples straddle more
+    often than that case's reaches less.
 
 streaming_samples_per_cycle
     The same with fills of the workload's bricks during rendering.

@@ -524,8 +524,11 @@ set leaf_diameter [expr {$cts_cluster_diameter * $dbu}]
 # the typical corner), and leaf wires at the kit's clock wire figure
 set leaf_pin_load 3.0
 set clock_wire_load 0.145
-# sg13g2_slgcp_1 gives about 100 ps of slew at 22 fF at the typical corner
-set gate_leaf_load 22.0
+# sg13g2_slgcp_1 gives about 100 ps of slew at 22 fF at the typical corner.
+# The partition's copies get 20 fF, because at 22 fF two of them, each with
+# two registers about 120 um apart, reached 0.122 and 0.123 ns once the
+# stage's repairs and legalization had moved their registers.
+set gate_leaf_load [dict get {ray_engine 20.0 renderer 22.0} $level]
 
 proc within_diameter {points} {
   set xs [lmap point $points {lindex $point 1}]

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RUNS = ["+test=workload", "+test=streaming", "+test=lights", "+test=header_wait +seed=8"]
+RUNS = ["+test=workload,straddle_hits", "+test=streaming", "+test=lights", "+test=header_wait +seed=8"]
 RUN_SECONDS = 300
 SRAM_MODELS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
@@ -22,22 +22,24 @@ FIGURE = r"^FIGURE {} (\d+(?:\.\d+)?)$"
 STATUS = r"^status: bisection (\d+), added (\d+), slot wait (\d+), hits (\d+)$"
 LONE = r"^lone rays of small: (\d+) hits, added cycles at most (\d+), slot waits (\d+) to (\d+)$"
 REFINE = r"^header_refine: bisection (\d+), added (\d+), slot wait (\d+) over (\d+) hits$"
+STRADDLE = r"^straddle_hits: \d+ rays in \d+ groups of 2 to 8, added cycles at most (\d+)$"
 
 # figure, run, case, pattern, groups, bound
 ROWS = [
-    ("bisection iteration, cycles", "test=workload", "workload", FIGURE.format("bisection_cycles"), [1], ("max", 7)),
+    ("bisection iteration, cycles", "test=workload,straddle_hits", "workload", FIGURE.format("bisection_cycles"), [1], ("max", 7)),
     ("bisection iteration, cycles", "test=streaming", "streaming", STATUS, [1], ("max", 7)),
     ("bisection iteration, cycles", "test=header_wait,seed=8", "header_refine", REFINE, [1], ("max", 7)),
-    ("cycles added per hit", "test=workload", "workload", FIGURE.format("hit_extra_cycles"), [1], ("max", 60)),
+    ("cycles added per hit", "test=workload,straddle_hits", "workload", FIGURE.format("hit_extra_cycles"), [1], ("max", 60)),
+    ("cycles added per hit", "test=workload,straddle_hits", "straddle_hits", STRADDLE, [1], ("max", 60)),
     ("cycles added per hit", "test=streaming", "streaming", STATUS, [2], ("max", 60)),
     ("cycles added per hit", "test=lights", "small, lone rays", LONE, [2], ("max", 60)),
     ("cycles added per hit", "test=header_wait,seed=8", "header_refine", REFINE, [2], ("max", 60)),
-    ("refinement slot wait, cycles", "test=workload", "workload", FIGURE.format("refine_wait_cycles"), [1],
+    ("refinement slot wait, cycles", "test=workload,straddle_hits", "workload", FIGURE.format("refine_wait_cycles"), [1],
      ("below", SATURATION_WAIT)),
     ("refinement slot wait, cycles", "test=lights", "small, lone rays", LONE, [3, 4], ("below", SATURATION_WAIT)),
     ("refinement slot wait, cycles", "test=header_wait,seed=8", "header_refine", REFINE, [3],
      ("below", SATURATION_WAIT)),
-    ("samples per cycle, bricks resident", "test=workload", "workload", FIGURE.format("samples_per_cycle"), [1],
+    ("samples per cycle, bricks resident", "test=workload,straddle_hits", "workload", FIGURE.format("samples_per_cycle"), [1],
      ("min", 3.5)),
     ("samples per cycle, streaming", "test=streaming", "streaming", FIGURE.format("streaming_samples_per_cycle"), [1],
      ("above", 0.0)),

@@ -290,23 +290,23 @@ trilinear interpolator    98         583                  291 (64 to 359)
 Pins
 ~~~~
 
-The partition has 347 ports, all on the north edge above the logic column
-on Metal4, in groups from west to east (run p16). Within a group the pins
+The partition has 353 ports, all on the north edge above the logic column
+on Metal4, in groups from west to east (run p27). Within a group the pins
 stand 1.92 um apart (four Metal4 tracks), at times 1.44 um where rounding
 to the track falls short, and a gap of four tracks separates the groups.
 
 ========================= ======= ==========================
 Group                     Pins    x (um)
 ========================= ======= ==========================
-fill and miss reports     88      800.64 to 966.24
-rays                      164     970.08 to 1,279.68
-``clk_core``,             2       1,283.52, 1,285.44
+fill and miss reports     94      800.64 to 974.40
+rays                      164     978.24 to 1,282.56
+``clk_core``,             2       1,286.40, 1,288.32
 ``rst_core_n``
-hits                      83      1,289.28 to 1,444.80
-scan                      10      1,448.64 to 1,465.92
+hits                      83      1,292.16 to 1,445.28
+scan                      10      1,449.12 to 1,465.92
 ========================= ======= ==========================
 
-Of the 335 signal ports besides the clock, reset and scan ports, 67 (fill
+Of the 341 signal ports besides the clock, reset and scan ports, 67 (fill
 data, valid, header and abort) could be shared by all four partitions. At
 the top each partition's ports have registers of their own (Boundary
 registers).

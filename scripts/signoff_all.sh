@@ -22,16 +22,29 @@ step() {
   fi
 }
 
+# a failed flow ends the run. The steps after it need its results, and
+# make would build the flow again behind them (make views did so beside
+# another run in the same build folder).
+stop_after_flow() {
+  wait
+  echo "not run after the failed flow: $*"
+  echo "$((failed + $#)) steps failed"
+  exit 1
+}
+
 # partition, then the top with its views. The partition's sign-off, which
 # reads only the partition's results, runs beside the top's flow on
 # SIGNOFF_THREADS of its own; its status comes back through a file, since a
 # step in the background cannot count into $failed.
 step flow_ray_engine make final-ray_engine abstract-ray_engine THREADS="$threads"
+[ "$failed" -eq 0 ] || stop_after_flow signoff_ray_engine flow_renderer signoff_renderer views flat_timing_slow \
+  flat_timing_fast clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
 rm -f "$out/signoff_ray_engine.status"
 ( step signoff_ray_engine signoff run signoff/ray_engine.toml -j "${SIGNOFF_THREADS:-4}"
   echo "$failed" >"$out/signoff_ray_engine.status" ) &
 partition_signoff=$!
 step flow_renderer make final-renderer THREADS="$threads" -o build/ray_engine/abstract.stamp
+flow_failed=$failed
 wait "$partition_signoff"
 if [ -s "$out/signoff_ray_engine.status" ]; then
   failed=$((failed + $(cat "$out/signoff_ray_engine.status")))
@@ -39,6 +52,8 @@ else
   echo "FAIL signoff_ray_engine (no status)"
   failed=$((failed + 1))
 fi
+[ "$flow_failed" -eq 0 ] || stop_after_flow signoff_renderer views flat_timing_slow flat_timing_fast \
+  clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
 step signoff_renderer signoff run signoff/renderer.toml -j "$threads"
 step views make views THREADS="$threads"
 

@@ -1103,8 +1103,9 @@ RTL revisions
 These changes were made to the RTL after the freeze at 3018df3. The first
 three went through the whole run at 031fd85, in which the partition was
 routed and signed off (run p16) and the top stopped in its detailed route
-(run t16). The S2 select copy came after that run and has been placed but
-not routed.
+(run t16). The S2 select copy came after that run, and its RTL (20c0a29)
+is that of releases 1.0 to 1.3. The last three mend faults found against
+release 1.3 and went through the whole run of runs p27 and t28.
 
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far
@@ -1129,6 +1130,13 @@ channel (ef0bfe0)               its select wired to both channels               
                                                                                       at -0.747 ns in a global route of
                                                                                       p15d's placement against -3.807 ns
                                                                                       for p15b's
+refinement slot allocation      a hit whose six gradient samples straddled added 62   straddle_hits fails on 20c0a29 (62)
+(3a25689)                       cycles when two bisections started 3 cycles apart     and passes (59); workload 48 added
+                                                                                      cycles, 3.568 samples per cycle
+miss report reset (1044d7b)     reports presented and transferred up to three         miss_reset fails on 20c0a29 and passes
+                                ``clk_mem`` edges after ``rst_core_n`` fell
+8-bit frame number on headers   a late report's packet was held as two frames ahead   late_report fails on 20c0a29 (hang and
+and miss reports (8badad9)      or applied to a later frame                           stale pixel) and passes
 =============================== ===================================================== ======================================
 
 ECO stage
@@ -1179,7 +1187,7 @@ best so far, figure by figure at every corner:
 Figure                                    Corners          A loss
 ========================================= ================ ===============================
 setup WNS and TNS, hold WNS               slow, typ, fast  more than 5 ps lower, to below
-                                                           1.0 ns
+                                                           1.0 ns, or from met to failing
 pins over a slew, load or fanout limit    slow, typ, fast  any rise
 clock pins over 150 ps of slew            typ              any rise
 ========================================= ================ ===============================
@@ -1188,7 +1196,8 @@ Slacks are compared as timed, positive where a corner meets, so a loss at a
 corner that still meets is seen once it leaves less than 1.0 ns. Above
 that guard a loss is left to the pass table, because run p18e3's only pass
 was refused for 7 ps lost at the fast corner with 1.8 ns to spare. A pass
-is kept when it loses nothing and improves a figure that fails. The stage
+is kept when it loses nothing and improves a count that fails or a slack
+that lies under its guard by more than 5 ps. The stage
 stops at the first pass that is not kept, at a pass that changes no net,
 when every figure is met, or after two passes. The figures of every
 database and the verdict on each pass are written to

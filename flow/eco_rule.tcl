@@ -33,11 +33,11 @@ proc check_figures {figures corners} {
 
 # Each figure of the candidate against the best so far, at every corner.
 # A slack counts as a loss when it falls by more than the tolerance to below
-# the guard, and as a gain only where the best so far fails and it rises by
-# more than the tolerance. A slack that stays above the guard is left to the
-# pass table, since a few picoseconds lost at a corner with over a
-# nanosecond to spare refused run p18e3's only pass. A figure can have a
-# guard of its own (eco_figure_guards).
+# the guard, or when it met and now fails, and as a gain when it lay below
+# the guard and rises by more than the tolerance. A slack that stays above
+# the guard is left to the pass table, since a few picoseconds lost at a
+# corner with over a nanosecond to spare refused run p18e3's only pass. A
+# figure can have a guard of its own (eco_figure_guards).
 proc compare_figures {best candidate corners tolerance guard} {
   check_figures $best $corners
   check_figures $candidate $corners
@@ -50,9 +50,9 @@ proc compare_figures {best candidate corners tolerance guard} {
       set change [format "%s %s %.3f -> %.3f ns" $corner $name $before $after]
       set floor [expr {[info exists ::eco_figure_guards] && [dict exists $::eco_figure_guards $name]
                        ? [dict get $::eco_figure_guards $name] : $guard}]
-      if {$after < $before - $tolerance && $after < $floor} {
+      if {($after < $before - $tolerance && $after < $floor) || ($before >= 0.0 && $after < 0.0)} {
         lappend losses $change
-      } elseif {$before < 0.0 && $after > $before + $tolerance} {
+      } elseif {$before < $floor && $after > $before + $tolerance} {
         lappend gains $change
       }
     }

@@ -97,7 +97,23 @@ expect "same figures" [judge_pass $repaired $repaired $corners $tolerance $guard
 
 set met_gain $repaired
 dict set met_gain typ setup_wns 2.0
-expect "gain only where already met" [judge_pass $repaired $met_gain $corners $tolerance $guard] stop
+expect "gain only over the guard" [judge_pass $repaired $met_gain $corners $tolerance $guard] stop
+
+# the partition's ECO stage of run p27: an electrical pass that mended the
+# last slew miss took slow setup from +0.002 to -0.001 ns, and the pass
+# before it had been stopped although it raised that setup to +0.033 ns
+set thin $repaired
+dict set thin slow setup_wns 0.002
+dict set thin slow setup_tns 0.0
+dict set thin slow slew 1
+set crossed $thin
+dict set crossed slow setup_wns -0.001
+dict set crossed slow setup_tns -0.001
+dict set crossed slow slew 0
+expect "met setup now fails by 3 ps, slew mended" [judge_pass $thin $crossed $corners $tolerance $guard] refuse "slow setup_wns"
+set widened $thin
+dict set widened slow setup_wns 0.033
+expect "met setup 0.002 to 0.033 ns, under the guard" [judge_pass $thin $widened $corners $tolerance $guard] accept
 
 set missing $repaired
 dict unset missing typ hold_wns

@@ -1,7 +1,7 @@
 # passes
 # A pass is kept when no figure at any corner loses more than
 # eco_slack_tolerance ns of slack to below eco_slack_guard ns, or gains a
-# violation. The guard lies above the largest difference between estimate
+# violation, and some figure under its guard or over its limit gains. The guard lies above the largest difference between estimate
 # and extraction that run e1 measured on a worst endpoint (0.32 ns), so a
 # slack above it cannot be lost to the next pass's estimates. A partition
 # pass takes about half an hour at 4 threads.

@@ -297,7 +297,8 @@ bash .ci/run
 ```
 
 It runs `scripts/ci_test.sh`: the reference model's checks and case replay,
-the four-state simulation (scripts/four_state.sh), `signoff run --only
+the four-state simulation (scripts/four_state.sh), the ECO pass rule's
+cases, the cases of the extra-rule DRC verdict, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition flow
 through global placement with its checks (`make ci-flow`), the floorplan
 check, and `signoff run --early` on the placed partition and the synthesized
@@ -316,7 +317,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/clock_budget.tcl (`make clock-budget-LEVEL`) | release 1.0's routed trees of both levels at the slow and fast corners, the partition without its slow SPEF, and a partition view without its clock tree path |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
-| scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine`; on t19's GDS, a marker outside the partitions, an M1.b marker (a rule that the kit's deck does not check) and the back deck's 16,384 markers inside the kit's SRAMs (run d1) |
+| scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine`; on t19's GDS, a marker outside the partitions, an M1.b marker (a rule that the kit's deck does not check) and the back deck's 16,384 markers inside the kit's SRAMs (run d1); ten made-up sign-off folders (scripts/drc_partition_clip_test.py, in CI), among them one clean marker database beside a DRC check in error, which the script passed before it read the command's verdict |
 
 ## Building
 
@@ -331,7 +332,7 @@ measure, and each was seen to fail on a bad input:
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
 | `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too. Hand-off views in the Integration notes gives the use of each file |
 | `make pictures` | layout pictures under runs/ from both levels' final databases and slow-corner SPEF: cells by unit, clock trees by depth and each level's worst setup path (scripts/picture_data.tcl and scripts/layout_picture.py, described in the run record Layout pictures of release 1.0) |
-| `make cycles` | the bench's cycle figures (bisection iteration, added cycles per hit, refinement slot wait, samples per cycle with bricks resident and while streaming) against the specification, with a pass or fail per line, from the workload, streaming, lights and header_wait runs (scripts/cycles.py). It simulates the RTL with Verilator, as the sign-off bench check does, and no netlist; the bench and its run logs are under build/cycles |
+| `make cycles` | the bench's cycle figures (bisection iteration, added cycles per hit, refinement slot wait, samples per cycle with bricks resident and while streaming) against the specification, with a pass or fail per line, from the workload (with straddle_hits), streaming, lights and header_wait runs (scripts/cycles.py). It simulates the RTL with Verilator, as the sign-off bench check does, and no netlist; the bench and its run logs are under build/cycles |
 | `make model` | the two Murphi models (outside CI) |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 

@@ -3,6 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# RECORD=1 renews runs/signoff.csv from both sign-offs, after a change that
+# moves their figures
+record=$([ "${RECORD:-0}" = 1 ] && echo --record)
 out=build/signoff_all
 mkdir -p "$out"
 failed=0
@@ -40,7 +43,7 @@ step flow_ray_engine make final-ray_engine abstract-ray_engine THREADS="$threads
 [ "$failed" -eq 0 ] || stop_after_flow signoff_ray_engine flow_renderer signoff_renderer views flat_timing_slow \
   flat_timing_fast clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
 rm -f "$out/signoff_ray_engine.status"
-( step signoff_ray_engine signoff run signoff/ray_engine.toml -j "${SIGNOFF_THREADS:-4}"
+( step signoff_ray_engine signoff run signoff/ray_engine.toml -j "${SIGNOFF_THREADS:-4}" $record
   echo "$failed" >"$out/signoff_ray_engine.status" ) &
 partition_signoff=$!
 step flow_renderer make final-renderer THREADS="$threads" -o build/ray_engine/abstract.stamp
@@ -54,7 +57,7 @@ else
 fi
 [ "$flow_failed" -eq 0 ] || stop_after_flow signoff_renderer views flat_timing_slow flat_timing_fast \
   clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
-step signoff_renderer signoff run signoff/renderer.toml -j "$threads"
+step signoff_renderer signoff run signoff/renderer.toml -j "$threads" $record
 step views make views THREADS="$threads"
 
 # own checks

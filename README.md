@@ -328,7 +328,7 @@ measure, and each was seen to fail on a bad input:
 | `make final-ray_engine` | partition with clock tree, routing, fill, GDS and SPEF per corner |
 | `make abstract-ray_engine` | partition LEF and Liberty (slow, typical, fast) from its final database |
 | `make final-renderer` | top to GDS with the partition's views and layout |
-| `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh) |
+| `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh); with `RECORD=1` in the environment both sign-offs renew runs/signoff.csv, after a change that moves their figures |
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
 | `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too. Hand-off views in the Integration notes gives the use of each file |
 | `make pictures` | layout pictures under runs/ from both levels' final databases and slow-corner SPEF: cells by unit, clock trees by depth and each level's worst setup path (scripts/picture_data.tcl and scripts/layout_picture.py, described in the run record Layout pictures of release 1.0) |

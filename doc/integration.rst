@@ -29,19 +29,20 @@ Pins
 
 Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
 bit 0 at the lower coordinate of its bus. The east edge has no pin.
-Positions are those of run t24, in um from the die's lower left corner.
-They are the same as in run t23 of release 1.1 and run t19 of release 1.0,
-since the pin placement of the top's floorplan has not changed.
+Positions are those of run t28, in um from the die's lower left corner,
+with the 25-bit ``fill_miss_data`` of the RTL mended after release 1.3. The
+north pins of releases 1.0 to 1.3, with 19 bits of ``fill_miss_data``,
+stood up to 35 um from these positions.
 
 ====== ============================================ ========= ======== =========================
-Edge   Ports                                        Clock     Layer    Position (t24)
+Edge   Ports                                        Clock     Layer    Position (t28)
 ====== ============================================ ========= ======== =========================
-north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,779.20
-north  ``fill_miss_data[18:0]``                     clk_mem   Metal4   x 2,787.84 to 2,947.20
-north  ``fill_miss_ready``, ``fill_miss_valid``,    clk_mem   Metal4   x 2,955.84 to 2,982.24
+north  ``fill_data[63:0]``                          clk_mem   Metal4   x 2,221.92 to 2,744.16
+north  ``fill_miss_data[24:0]``                     clk_mem   Metal4   x 2,752.80 to 2,951.52
+north  ``fill_miss_ready``, ``fill_miss_valid``,    clk_mem   Metal4   x 2,960.16 to 2,984.64
        ``fill_ready``, ``fill_valid``
-north  ``clk_core``, ``clk_mem``                              Metal4   x 2,993.28, 3,001.92
-north  ``rst_core_n``, ``rst_mem_n``                async     Metal4   x 3,011.04, 3,019.68
+north  ``clk_core``, ``clk_mem``                              Metal4   x 2,995.20, 3,003.36
+north  ``rst_core_n``, ``rst_mem_n``                async     Metal4   x 3,011.52, 3,020.16
 south  ``pix_data[31:0]``                           clk_core  Metal4   x 2,996.64 to 3,029.28
 south  ``pix_ready``, ``pix_valid``                 clk_core  Metal4   x 3,030.24, 3,031.68
 west   ``cmd_data[63:0]``                           clk_core  Metal3   y 1,294.02 to 1,612.80
@@ -486,12 +487,14 @@ as given.
 ============================ ================================================================
 Item                         Effect on integration
 ============================ ================================================================
-RTL after the freeze         The views and figures are those of f7535fe, which holds the RTL
-                             of 20c0a29 with its four revisions after freeze (RTL revisions
-                             in the Implementation document). The revisions change no port,
-                             and the bounded header wait under Memory controller holds for
-                             these netlists.
-clock budget, partition     The project's own clock budget check fails in the partition:
+RTL after the freeze         The views and figures are those of f7535fe (release 1.3), which
+                             holds the RTL of 20c0a29 with its four revisions after freeze
+                             (RTL revisions in the Implementation document). Main's RTL
+                             adds three revisions, which widen ``fill_miss_data`` to 25
+                             bits and the header's frame number to 8 bits. Its top
+                             (run t28) does not yet pass sign-off, so no views of it are
+                             handed off.
+clock budget, partition      The project's own clock budget check fails in the partition:
                              its registers spread over 0.454 ns against 0.35 ns at the
                              slow corner and 0.204 ns against 0.2 ns at the fast corner,
                              and banks 2 and 3 are advanced by 0.790 ns against

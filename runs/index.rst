@@ -180,6 +180,15 @@ t27       renderer    20c0a29       routed, STA   +0.015    0          met   0  
 p26       ray_engine  20c0a29       clock tree    -0.956    -3.94      met   n/a      n/a   45,983            n/a
 p26       ray_engine  20c0a29       global route  -0.533    -10.70     -0.03 54       54    n/a               n/a
 p26       ray_engine  20c0a29       ECO, flow     +0.068    0          -0.03 n/a      0     47,092            n/a
+p27       ray_engine  e777ac7       placement     -0.071    -0.138     n/a   n/a      n/a   42,224            59.1%
+p27       ray_engine  e777ac7       clock tree    -0.104    -0.110     met   n/a      n/a   n/a               77%
+p27       ray_engine  e777ac7       global route  -0.170    -0.313     met   0        n/a   n/a               n/a
+p27       ray_engine  e777ac7       ECO, flow     +0.033    0          met   n/a      0     47,863            n/a
+p27       ray_engine  e777ac7       routed, STA   +0.033    0          met   0        0     47,863            n/a
+t28       renderer    ff4cb89       placement     -0.683    -4.02      n/a   n/a      n/a   65,283            36.0%
+t28       renderer    ff4cb89       clock tree    -0.582    -2.44      met   n/a      n/a   n/a               n/a
+t28       renderer    ff4cb89       global route  met       0          met   0        n/a   n/a               n/a
+t28       renderer    ff4cb89       routed, STA   -0.253    -2.60      miss  0        0     74,225            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -283,6 +292,8 @@ Records
 - ``p26-partition-bank-branches.rst``: separate repeated branches to the
   partition's bank channels, which brought the banks within their advance
   but widened the register spread.
+- ``p27-t28-make-signoff.rst``: both levels on the mended RTL of release
+  1.4, with the flow changes that its layout needed.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -406,3 +417,9 @@ placement with flow changes of its own clone
 the slack after the route stage's repairs, the overflow of its second
 global route and the detailed router's violations, and its ``ECO, flow``
 row the kept pass, with hold as the worst over the three corners (fast).
+
+Runs p27 and t28 are the first layout of the RTL that mends three faults of
+release 1.3 (release 1.4), built by five invocations of ``make signoff``
+at 88ce9a5 to ff4cb89 on the same RTL (runs/p27-t28-make-signoff.rst).
+Their stages up to the partition's placement ran at 8 threads and the rest
+at 12. Their ``routed, STA`` rows are the sign-off command's.

@@ -10,7 +10,7 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![placement of the renderer top, run t27: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
+![placement of the renderer top, run t28: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
 **Release 1.3.** Release 1.3 is the RTL, testbench, constraints, flow and
 sign-off configuration of commit f7535fe. Its figures come from runs p25
@@ -48,18 +48,46 @@ flow is t27's up to the ECO stage. They were not run on t27's GDS.
 The RTL was frozen at 3018df3 (RTL freeze in doc/specification.rst) and
 revised four times in closure (RTL revisions in doc/implementation.rst),
 each revision reviewed against the requirements and the specification
-(doc/design_review.rst). The RTL of 20c0a29 is that of every release. The
-die is fixed at 6,028 x 1,890 um (11.393 mm2) with partitions of 1,472 x
-1,281.42 um.
+(doc/design_review.rst). The RTL of 20c0a29 is that of every release.
+Main's RTL has three more revisions, each with the test that its row in
+that table names. The die is fixed at 6,028 x 1,890 um (11.393 mm2) with
+partitions of 1,472 x 1,281.42 um.
 
-**Since release 1.3.** The flow on main is release 1.3's. Run p26
-(runs/p26-partition-bank-branches.rst) tried separate repeated branches to
-the partition's bank channels, a second global route where the route
-stage's guides come out congested, and the ECO stage's early-pin balance.
-Those changes stood in that run's own clone only. They brought all four
-banks within their advance (0.908 to 0.993 ns), but they widened the
-partition's register spread to 0.534 ns and broke fast-corner hold at
-four input registers. None of them is on main.
+**Main since release 1.3.** Main mends three faults of release 1.3's RTL
+and one of its flow (Changes since release 1.3, below), and its run laid
+both levels out again: runs p27 and t28, built by `make signoff` in a clone
+under /work from an empty build folder (runs/p27-t28-make-signoff.rst).
+Main is not a release, because the top does not pass its sign-off.
+
+- `ray_engine` (p27): **SIGNOFF PASS**, 29 checks passed, with setup
+  +0.033 ns, hold +0.041 ns, port register skew 0.265 ns, DRC with the
+  kit's extra rules, LVS, equivalence, the gate-level bench and 26 of 30
+  mutants. Its record was renewed by the same run (`--record`), so that
+  check was not judged.
+- `renderer` (t28): **SIGNOFF FAIL** on its slack check alone: setup
+  -0.253 ns at the slow corner (21 endpoints, u_packer.head_select[49]_reg
+  to pix_data[4]_reg) and hold -0.004 ns at the fast corner (ray_data[642]_reg
+  to engine_3/ray_data[156]). The top's ECO stage refused its first pass,
+  which met setup (+0.087 ns) but lost hold at every corner after its clock
+  balance, and kept the routed database (signoff/pending).
+
+Release 1.3's figures below describe the RTL of 20c0a29. Where main's runs
+differ, the figures of p27 and t28 are:
+
+| Figure | p27 (partition) | t28 (top) |
+| --- | --- | --- |
+| Placement WNS, slow, estimated | -0.071 ns | -0.683 ns |
+| Setup and hold at sign-off | +0.033 ns, +0.041 ns | -0.253 ns, -0.004 ns |
+| Register spread (clock budget), slow | 0.536 ns against 0.35 ns | 0.591 ns against 0.3 ns (the routed database) |
+| Cycles added per hit | 48 in the workload case, 59 in straddle_hits | as p27 |
+| Wait for a refinement slot | 91 cycles | as p27 |
+| Samples per cycle, bricks resident | 3.568 | as p27 |
+| Placed instances | 47,863 | 74,225 |
+| Coverage, lines and branches | 98.77%, 97.30% | 99.37%, 98.57% |
+| Static IR drop | 0.075% (VDD) | 0.140% (VDD) |
+| Port register skew, slow | 0.265 ns | 0.218 ns (`clk_core`), 0.394 ns (`clk_mem`) |
+| Mutants caught | 26 of 30 | 27 of 30 |
+| Power at the workload | 61.5 mW | 305.5 mW |
 
 ## Targets and results
 
@@ -107,21 +135,24 @@ clock budget was closed by the ECO stage's clock balance at the trunk
 taps (Clock balance in doc/implementation.rst). Release 1.2 had missed it
 at 0.720 ns.
 
-Open, each with its figure, cause and the attempts made in signoff/pending:
+Open on main, each with its figure and cause in signoff/pending:
 
-- the partition's clock budget: register spread 0.454 ns against 0.35 ns
-  at the slow corner (0.204 ns against 0.2 ns fast), and banks 2 and 3
-  advanced by 0.790 ns against 1.0 +- 0.1 ns. The late banks were traced
-  to their shared branch net, which routes 2,275 um between pins 588 um
-  apart. Run p26 cured that with separate branches but widened the spread
-  (runs/p26-partition-bank-branches.rst), so the release keeps p22's
-  partition. Release 1.3 therefore does not yet meet the partition's own
-  clock plan;
+- the top's sign-off on the mended RTL (t28): setup -0.253 ns and hold
+  -0.004 ns. The ECO stage's clock balance met setup but lost hold, and
+  its pass was refused;
+- the partition's clock budget: on p27 the register spread is 0.536 ns
+  against 0.35 ns at the slow corner (0.269 ns against 0.2 ns fast), and
+  banks 0 and 1 are advanced 0.056 and 0.045 ns beyond 1.0 +- 0.1 ns. On
+  release 1.3's p25 the spread was 0.454 ns and banks 2 and 3 came 0.21 ns
+  short. Run p26 had traced the late banks to their shared branch net
+  (runs/p26-partition-bank-branches.rst);
 - the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
   at RTL freeze;
-- the partition's WNS at placement (-0.782 ns against about -0.43 ns),
-  read with the wire models fitted to extraction, which release 1.0's
-  placement figure did not use. Routed, the partition meets timing.
+- the extra-rule DRC of the top's GDS, which was not run on t28's GDS.
+
+The partition's WNS at placement is closed on main: p27 places at
+-0.071 ns against about -0.43 ns (p25: -0.782 ns, with the same wire
+models). What moved it was not traced.
 
 The top's whole sign-off run leaves out the kit's extra DRC rules, because
 signoff/renderer.toml sets `extra_rules = false` under `[decks]`, as the
@@ -137,7 +168,63 @@ the kit's RM_IHPSG13_1P_512x64 SRAMs within the partitions; in d3 the
 deck stayed under 9 GB and the partitions were read as black boxes.
 `make drc-extra-renderer` also re-checks any marker that the command
 reports inside a partition on a clip of the flow's GDS with the kit's deck
-(scripts/drc_partition_clip.py); d3 left none.
+(scripts/drc_partition_clip.py); d3 left none. Since 3ef6ca1 the target
+keeps the command's verdict, so a deck that ends without a report fails
+it. It has not been run on t28's GDS.
+
+## Changes since release 1.3
+
+Main mends three faults of release 1.3's RTL and one of its flow, each
+with a test that fails on release 1.3 and passes now, and brings the
+documents to the design:
+
+| Change | Fault in release 1.3 | Test, effect |
+| --- | --- | --- |
+| A refinement slot starts no bisection while the other slot is being loaded or has not issued its first midpoint (3a25689) | a hit whose six gradient samples straddle (a sample clamped to a z bound keeps the z voxel of h) added 62 cycles against 60 when two bisections started 3 cycles apart | straddle_hits: 62 before, at most 59 after; worst case 36 + 19 + 5 = 60 cycles and a header wait of at most 288 cycles (Threshold detector and Brick residency in doc/specification.rst) |
+| The `clk_mem` side of the miss-report FIFO is reset by either reset pin and released through a `sync_cell` on `clk_mem` (1044d7b) | a report was still presented, and could be transferred, up to three `clk_mem` edges after `rst_core_n` fell | miss_reset, and a check in every test that `fill_miss_valid` is low at each `clk_mem` edge after the fall |
+| Fill headers ([57:50]) and miss reports carry an 8-bit frame number, and an engine takes and discards a header of any frame that it has left, up to 253 frames late (8badad9). `fill_miss_data` is 25 bits at the top and 23 at the partition | a packet sent late for a report was held as two frames ahead, which stopped the fill stream, or applied to a later frame, which returned a stale pixel | late_report, with two and with four frame markers |
+| `make drc-extra-renderer` keeps the sign-off command's verdict and excuses only failed rules whose markers a clip shows clean (3ef6ca1) | make ignored the command's exit status, and the clip script passed a folder that held one clean marker database | ten made-up cases in CI (scripts/drc_partition_clip_test.py) |
+
+The layout of the new RTL needed two changes to the flow and two to the
+release script (runs/p27-t28-make-signoff.rst):
+
+| Change | Reason | Effect, run |
+| --- | --- | --- |
+| The partition's clock gate copies get 20 fF of estimated load, the top's 22 fF as before (96a2326) | two copies reached 0.122 and 0.123 ns of estimated slew against the clock tree stage's 0.120 ns | worst estimated leaf slew 0.115 ns, p27 |
+| The ECO pass rule counts a met slack that fails as a loss and a rise of a slack under its guard as a gain (e777ac7) | the partition's ECO stage kept an electrical pass at -0.001 ns of slow setup, after it had stopped a pass at +0.033 ns | p27 kept that pass's electrical pass at +0.033 ns |
+| `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
+| `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's and t28's figures, t28's with its failing slacks |
+
+The specification, the Interface document and the integration notes also
+correct eight statements that were false or left a reader to guess: a core
+reset and the memory controller's queue, the `fill_ready` window at a core
+reset, raster order and tile width, the miss record's tag, commands and ray
+packets taken beyond the reorder buffer and the contexts, the workload of
+the 3.5 samples per cycle target, bit 30 of `light_dir(e)` and the
+partition's fill inputs after reset. The Murphi models of the residency
+protocol still count frames modulo 4 (doc/residency_model.rst).
+
+No ECO patch or metal change is tied to release 1.3's layout, since the ECO
+stage runs as a stage of the flow on each layout. The probe scripts
+scripts/bank_stage_budget.tcl, scripts/eco_detour_trial.tcl and
+scripts/estimate_against_extraction.* stand outside the build and CI, and
+their uses are described in the run records e1, p15a to p15d and p18e.
+
+The run's steps (the last invocation, `RECORD=1 make signoff THREADS=12
+SIGNOFF_THREADS=3` at ff4cb89, runs/p27-t28-make-signoff.rst):
+
+| Step | Result |
+| --- | --- |
+| flow, partition and top | pass (the partition up to date from the invocations before; the top's route, ECO and final stages in 55 minutes, its earlier stages in the invocation before) |
+| sign-off, partition | SIGNOFF PASS, 29 checks passed, record renewed |
+| sign-off, top | SIGNOFF FAIL, 29 checks passed, slack failed, record renewed |
+| views | pass |
+| flat timing, slow and fast | fail: setup -0.253 ns slow, hold -0.045 ns fast (15 endpoints) |
+| clock budget, partition | fail (spread 0.536 ns slow, 0.269 ns fast; banks 0 and 1 advanced by 1.156 and 1.145 ns) |
+| clock budget, top | fail (spread 0.591 ns slow; partition pins advanced by 1.668 to 2.008 ns against 1.899 +- 0.1 ns) |
+| scan shift, partition and top | pass |
+| four-state simulation | pass |
+| scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
 
 ## Release notes 1.3
 

@@ -126,8 +126,12 @@ routed database::
 
 The balance left ``engine_3``'s clock pin advanced by 1.784 ns against the
 partition's mean of 1.899 ns (``engine_0`` to ``engine_2`` within 0.02 ns
-of it), and the pass reports no hold delay cell inserted. Why the hold
-repair inserted none was not traced. The top's sign-off therefore fails
+of it), and the pass reports no hold delay cell inserted. A probe on the
+pass's database at the fast corner found its hold misses at the command
+input registers: ``u_decoder.pin_data[5]_reg`` at -0.015 ns and eight more,
+whose clock arrives at 1.717 ns against the 1.547 ns from which the port's
+budget counts. Why the hold repair inserted no delay cell there was not
+traced; its setup reserve of 1.0 ns is the first suspect. The top's sign-off therefore fails
 on its slack check alone::
 
    fail setup/func/slow_1p08V_125C: -0.25304 ns (at least 0), u_packer.head_select[49]_reg/Q to pix_data[4]_reg/D; 21 of 23834 endpoints miss

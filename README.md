@@ -180,7 +180,7 @@ documents to the design:
 
 | Change | Fault in release 1.3 | Test, effect |
 | --- | --- | --- |
-| A refinement slot starts no bisection while the other slot is being loaded or has not issued its first midpoint (3a25689) | a hit whose six gradient samples straddle (a sample clamped to a z bound keeps the z voxel of h) added 62 cycles against 60 when two bisections started 3 cycles apart | straddle_hits: 62 before, at most 59 after; worst case 36 + 19 + 5 = 60 cycles and a header wait of at most 288 cycles (Threshold detector and Brick residency in doc/specification.rst) |
+| A refinement slot starts no bisection while the other slot is being loaded or has not issued its first midpoint (3a25689) | a hit whose six gradient samples straddle (a sample clamped to a z bound keeps the z voxel of h) added 62 cycles against 60 when two bisections started 3 cycles apart | straddle_hits: 62 before, at most 59 after; worst case 36 + 19 + 5 = 60 cycles and a header wait of at most 288 cycles (Threshold detector and Brick residency in the specification) |
 | The `clk_mem` side of the miss-report FIFO is reset by either reset pin and released through a `sync_cell` on `clk_mem` (1044d7b) | a report was still presented, and could be transferred, up to three `clk_mem` edges after `rst_core_n` fell | miss_reset, and a check in every test that `fill_miss_valid` is low at each `clk_mem` edge after the fall |
 | Fill headers ([57:50]) and miss reports carry an 8-bit frame number, and an engine takes and discards a header of any frame that it has left, up to 253 frames late (8badad9). `fill_miss_data` is 25 bits at the top and 23 at the partition | a packet sent late for a report was held as two frames ahead, which stopped the fill stream, or applied to a later frame, which returned a stale pixel | late_report, with two and with four frame markers |
 | `make drc-extra-renderer` keeps the sign-off command's verdict and excuses only failed rules whose markers a clip shows clean (3ef6ca1) | make ignored the command's exit status, and the clip script passed a folder that held one clean marker database | ten made-up cases in CI (scripts/drc_partition_clip_test.py) |
@@ -202,7 +202,7 @@ reset, raster order and tile width, the miss record's tag, commands and ray
 packets taken beyond the reorder buffer and the contexts, the workload of
 the 3.5 samples per cycle target, bit 30 of `light_dir(e)` and the
 partition's fill inputs after reset. The Murphi models of the residency
-protocol still count frames modulo 4 (doc/residency_model.rst).
+protocol still count frames modulo 4 (the residency model notes, Open points).
 
 No ECO patch or metal change is tied to release 1.3's layout, since the ECO
 stage runs as a stage of the flow on each layout. The probe scripts

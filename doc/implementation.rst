@@ -1155,11 +1155,14 @@ uncertainty of 0.05 ns. A pass runs in a session of its own from the best
 database so far, reads the three SPEF files and makes its edits in this
 order:
 
-1. Chains of three or more repair buffers in series, each driving only the
-   next, are taken out, and each joined net is estimated again from
-   placement.
-2. The clock tree is balanced on the extraction (``flow/clock_balance.tcl``,
-   Clock balance below).
+1. At the top, the clock tree is balanced on the extraction
+   (``flow/clock_balance.tcl``, Clock balance below), in a session of its
+   own that writes the balanced database and a list of its edits. The
+   rest of the pass runs in a second session on that database, so that
+   the constraints are read on the balanced tree (Clock balance below).
+2. Chains of three or more repair buffers in series, each driving only the
+   next, are taken out, and each joined net, and each net that the balance
+   edited, is estimated again from placement.
 3. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
 4. ``repair_design``, setup repair and hold repair are run, the last two
@@ -1250,8 +1253,24 @@ extraction of the database that it starts from:
   are then brought to their advance against the mean planned before the
   edits in the same way, ahead of their leaf buffers. The arrivals are
   timed again after each round, up to six rounds; the edited nets are
-  timed on their estimates until the pass is extracted. The estimator is
-  then set up afresh, with the SPEF read again.
+  timed on their estimates until the pass is extracted.
+- The balance runs in a session of its own, and the pass's repairs run in
+  a second session on the balanced database. The port budgets of the
+  constraints count from the register nearest the clock's mean arrival,
+  which the constraints pick when they are read. Read before the balance,
+  that register stays the one nearest the mean of the unbalanced tree,
+  and the registers move against each other with the balance. In run
+  t28's first pass, balanced in the repair session itself, it was
+  ``u_packer.entry[1696]_reg``, 0.109 ns after the unbalanced tree's mean
+  at the fast corner; on the balanced tree it lay 0.049 ns after the
+  register that the constraints then pick (probes of t28's routed database
+  and of that pass, with the three corners' SPEF). The repairs timed the
+  command inputs against that later reference, and inserted no delay
+  cell on them. On the extraction, which reads the constraints afresh,
+  ``u_decoder.pin_data``'s registers missed hold by up to 0.015 ns at the
+  fast corner, and the stage refused the pass. With the balance in a session of its own, the
+  same balance's pass (run t29) inserted 55 hold buffers against t28's 40
+  and was kept with hold met at every corner.
 - The report ``reports/eco_passN_clock_balance.rpt`` lists each node's
   arrivals before and after, every round and each early pin.
 

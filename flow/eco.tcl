@@ -103,13 +103,69 @@ if {[info exists ::env(EXTRACT)]} {
   exit
 }
 
+# clock balance session
+# A pass's clock balance (flow/clock_balance.tcl) runs in a session of its
+# own, which writes the balanced database for the pass's repairs. The port
+# budgets of the constraints count from the register nearest the clock's
+# mean arrival, which the constraints pick when they are read; read before
+# the balance, the reference stays the register that was nearest the mean
+# on the unbalanced tree. In run t28's first pass that register's clock
+# moved later with the balance, so the repairs timed the command inputs
+# against a later reference than sign-off picks on the balanced tree, and
+# left them 0.015 ns short of hold at the fast corner with no delay cell.
+# The edits are listed for the pass: the nets whose pins they changed, and
+# each instance inserted, resized or removed with its master before.
+if {[info exists ::env(BALANCE)]} {
+  set stage eco_pass$::env(PASS)
+  set source $::env(SOURCE)
+  read_timing_views $source $corner_names
+  read_corner_rc
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  estimate_parasitics -placement
+  foreach corner $corner_names {
+    read_spef -corner $corner $out/${source}_$corner.spef
+  }
+  set balance [clock_balance $stage $out/reports/${stage}_clock_balance.rpt]
+  set channel [open $out/reports/${stage}_balance.lst w]
+  puts $channel [list counts {*}$balance]
+  foreach name [lsort -unique $::balance_nets] {
+    puts $channel [list net $name]
+  }
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![info exists master_before($name)]} {
+      puts $channel [list inserted $name]
+    } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
+      puts $channel [list resized $name $master_before($name)]
+    }
+  }
+  foreach name [array names master_before] {
+    if {![dict exists $present $name]} {
+      puts $channel [list removed $name $master_before($name)]
+    }
+  }
+  close $channel
+  if {[tcl::mathop::+ {*}$balance]} {
+    write_checkpoint ${stage}_balanced
+  }
+  exit
+}
+
 # repair pass
 # Each pass runs in a session of its own and routes no net incrementally
 # (Routing in the implementation document).
 if {[info exists ::env(PASS)]} {
   set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco_pass$::env(PASS)"}]
   set source $::env(SOURCE)
-  read_timing_views $source $corner_names
+  set balanced [expr {[info exists ::env(BALANCED)] ? $::env(BALANCED) : ""}]
+  read_timing_views [expr {$balanced ne "" ? $balanced : $source}] $corner_names
   read_corner_rc
   set_dont_use $dont_use_cells
 
@@ -125,6 +181,10 @@ if {[info exists ::env(PASS)]} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
   }
+
+  # An electrical pass mends only the slew, load and clock pin misses that
+  # the routes of the pass before it brought.
+  set electrical [info exists ::env(ELECTRICAL)]
 
   # state before the edits
   # A net is routed again when any of its pins changed, or when an instance
@@ -160,6 +220,51 @@ if {[info exists ::env(PASS)]} {
     }
   }
 
+  # The balance session's edits count as this pass's: its nets, and every
+  # net on an instance that it inserted or resized, are routed again, and
+  # its instances are judged against their masters before it. A resized
+  # cell's pins lie elsewhere than its old master's. In run t29 the list
+  # named only the nets that the balance's insertions and removals changed,
+  # so that nets on its resized cells could keep their wires, and that
+  # run's second pass stopped in the detailed router with DRT-0206.
+  set balance {0 0 0}
+  set balance_nets {}
+  if {!$electrical && [file exists $out/reports/${stage}_balance.lst]} {
+    set channel [open $out/reports/${stage}_balance.lst]
+    set balance_insts {}
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] eq ""} continue
+      switch -- [lindex $line 0] {
+        counts { set balance [lrange $line 1 3] }
+        net { lappend balance_nets [lindex $line 1] }
+        inserted { unset -nocomplain master_before([lindex $line 1]); lappend balance_insts [lindex $line 1] }
+        resized { set master_before([lindex $line 1]) [lindex $line 2]; lappend balance_insts [lindex $line 1] }
+        removed { set master_before([lindex $line 1]) [lindex $line 2] }
+        default { error "balance list of $stage: unreadable line '$line'" }
+      }
+    }
+    close $channel
+    foreach name $balance_insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "balance list of $stage names $name, which the balanced database does not hold"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend balance_nets [$net getName]
+        }
+      }
+    }
+    set balance_nets [lsort -unique $balance_nets]
+    foreach name $balance_nets {
+      unset -nocomplain signature($name)
+    }
+    if {[tcl::mathop::+ {*}$balance] && $balanced eq ""} {
+      error "balance list of $stage has edits, but no balanced database was read"
+    }
+  }
+
   # buffer chains
   # Setup repair can leave long strings of buffers in series, which it then
   # fails to mend. Such chains are taken out and the paths repaired afresh.
@@ -180,9 +285,6 @@ if {[info exists ::env(PASS)]} {
     return [expr {[chain_buffer $next] ? $next : ""}]
   }
 
-  # An electrical pass mends only the slew, load and clock pin misses that
-  # the routes of the pass before it brought.
-  set electrical [info exists ::env(ELECTRICAL)]
 
   set followers {}
   foreach inst [$block getInsts] {
@@ -243,27 +345,13 @@ if {[info exists ::env(PASS)]} {
     est::estimate_parasitic_net [get_nets $name]
   }
 
-  # clock balance (flow/clock_balance.tcl), ahead of every other edit so
-  # that the repairs below time the balanced tree
-  set balance {0 0 0}
-  if {!$electrical && [info exists eco_clock_balance_nodes]} {
-    set balance [clock_balance $stage $out/reports/${stage}_clock_balance.rpt]
-    # The balance edits the netlist through the timer, which leaves the
-    # estimator out of step: a later repair in run t25's second pass
-    # stopped on EST-0104. Every net is therefore estimated and read from
-    # the SPEF again, and the nets that the balance and the chain removal
-    # changed are estimated on their own, as above.
-    if {[tcl::mathop::+ {*}$balance]} {
-      estimate_parasitics -placement
-      foreach corner $corner_names {
-        read_spef -corner $corner $out/${source}_$corner.spef
-      }
-      foreach name [lsort -unique [concat $joined $::balance_nets]] {
-        set net [get_nets -quiet $name]
-        if {$net ne ""} {
-          est::estimate_parasitic_net $net
-        }
-      }
+  # The nets that the balance session changed are estimated on their own
+  # as well: the SPEF gives each the parasitics of its route before the
+  # balance.
+  foreach name [lsort -unique $balance_nets] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
     }
   }
 
@@ -628,7 +716,18 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     break
   }
   set stage eco_pass$pass
-  set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$best] $out/$stage.log]
+  set environment [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$best]
+  if {[info exists eco_clock_balance_nodes]} {
+    set failure [pass_session [concat $environment BALANCE=1] $out/${stage}_balance.log]
+    if {$failure ne ""} {
+      lappend verdicts "$stage: refuse (no balanced database: $failure)"
+      break
+    }
+    if {[file exists $out/${stage}_balanced.odb]} {
+      lappend environment BALANCED=${stage}_balanced
+    }
+  }
+  set failure [pass_session $environment $out/$stage.log]
   if {$failure ne ""} {
     lappend verdicts "$stage: refuse (no database: $failure)"
     break

@@ -109,9 +109,9 @@ if {[info exists ::env(EXTRACT)]} {
 # budgets of the constraints count from the register nearest the clock's
 # mean arrival, which the constraints pick when they are read; read before
 # the balance, the reference stays the register that was nearest the mean
-# on the unbalanced tree. In run t28's first pass that register's clock
-# moved later with the balance, so the repairs timed the command inputs
-# against a later reference than sign-off picks on the balanced tree, and
+# on the unbalanced tree. In run t28's first pass that register lay
+# 0.049 ns (fast) after the one that sign-off picks on the balanced tree,
+# so the repairs timed the command inputs against a later reference and
 # left them 0.015 ns short of hold at the fast corner with no delay cell.
 # The edits are listed for the pass: the nets whose pins they changed, and
 # each instance inserted, resized or removed with its master before.

@@ -1105,7 +1105,8 @@ three went through the whole run at 031fd85, in which the partition was
 routed and signed off (run p16) and the top stopped in its detailed route
 (run t16). The S2 select copy came after that run, and its RTL (20c0a29)
 is that of releases 1.0 to 1.3. The last three mend faults found against
-release 1.3 and went through the whole run of runs p27 and t28.
+release 1.3 and went through the whole run of runs p27 and t28, whose
+top was signed off after its ECO stage was run again (run t30).
 
 =============================== ===================================================== ======================================
 Change                          Reason                                                Checked so far

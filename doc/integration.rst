@@ -29,7 +29,8 @@ Pins
 
 Every signal pin is fixed on the die edge as a 0.2 x 1.0 um shape, with
 bit 0 at the lower coordinate of its bus. The east edge has no pin.
-Positions are those of run t28, in um from the die's lower left corner,
+Positions are those of runs t28 and t30, whose final DEFs hold the same
+pins, in um from the die's lower left corner,
 with the 25-bit ``fill_miss_data`` of the RTL mended after release 1.3. The
 north pins of releases 1.0 to 1.3, with 19 bits of ``fill_miss_data``,
 stood up to 35 um from these positions.
@@ -491,9 +492,10 @@ RTL after the freeze         The views and figures are those of f7535fe (release
                              holds the RTL of 20c0a29 with its four revisions after freeze
                              (RTL revisions in the Implementation document). Main's RTL
                              adds three revisions, which widen ``fill_miss_data`` to 25
-                             bits and the header's frame number to 8 bits. Its top
-                             (run t28) does not yet pass sign-off, so no views of it are
-                             handed off.
+                             bits and the header's frame number to 8 bits. Its partition
+                             (run p27) and top (run t30) pass sign-off, but main is not a
+                             release: its results come from two commits' flows in one
+                             build folder, so no views of it are handed off yet.
 clock budget, partition      The project's own clock budget check fails in the partition:
                              its registers spread over 0.454 ns against 0.35 ns at the
                              slow corner and 0.204 ns against 0.2 ns at the fast corner,

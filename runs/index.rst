@@ -189,6 +189,9 @@ t28       renderer    ff4cb89       placement     -0.683    -4.02      n/a   n/a
 t28       renderer    ff4cb89       clock tree    -0.582    -2.44      met   n/a      n/a   n/a               n/a
 t28       renderer    ff4cb89       global route  met       0          met   0        n/a   n/a               n/a
 t28       renderer    ff4cb89       routed, STA   -0.253    -2.60      miss  0        0     74,225            n/a
+t29       renderer    ff4cb89       ECO, flow     +0.088    0          met   n/a      0     n/a               n/a
+t30       renderer    2a46a7c       ECO, flow     +0.093    0          met   n/a      0     n/a               n/a
+t30       renderer    2a46a7c       routed, STA   +0.093    0          met   0        0     74,447            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -292,8 +295,12 @@ Records
 - ``p26-partition-bank-branches.rst``: separate repeated branches to the
   partition's bank channels, which brought the banks within their advance
   but widened the register spread.
-- ``p27-t28-make-signoff.rst``: both levels on the mended RTL of release
-  1.4, with the flow changes that its layout needed.
+- ``p27-t28-make-signoff.rst``: both levels on the mended RTL, with the
+  flow changes that its layout needed.
+- ``t29-t30-top-balance-session.rst``: the top's ECO stage run again on
+  t28's routed database with its clock balance in a session of its own,
+  to SIGNOFF PASS, and the kit's extra DRC rules on t28's and t30's top
+  GDS (runs d4 and d5).
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -419,7 +426,15 @@ global route and the detailed router's violations, and its ``ECO, flow``
 row the kept pass, with hold as the worst over the three corners (fast).
 
 Runs p27 and t28 are the first layout of the RTL that mends three faults of
-release 1.3 (release 1.4), built by five invocations of ``make signoff``
+release 1.3, built by five invocations of ``make signoff``
 at 88ce9a5 to ff4cb89 on the same RTL (runs/p27-t28-make-signoff.rst).
 Their stages up to the partition's placement ran at 8 threads and the rest
 at 12. Their ``routed, STA`` rows are the sign-off command's.
+
+Runs t29 and t30 repeat t28's ECO stage on a copy of its build folder, at
+12 threads: t29 with a first version of the balance in a session of its
+own, not kept in the history, and t30 at 2a46a7c, then through the final
+stage (runs/t29-t30-top-balance-session.rst). Their ``ECO, flow`` rows give
+the kept pass at the slow corner and hold as the worst over the three
+corners; t29 kept pass 1's electrical pass, t30 pass 1. The ``routed, STA``
+row of t30 is the sign-off command's, with its placed cell count.

@@ -22,16 +22,16 @@ renderer,bench_hit_extra_cycles,48
 renderer,bench_refine_wait_cycles,91
 renderer,bench_samples_per_cycle,3.568
 renderer,bench_streaming_samples_per_cycle,0.622
-renderer,cell_area_um2,1.36736e+06
+renderer,cell_area_um2,1.37076e+06
 renderer,core_area_um2,1.13926e+07
 renderer,die_area_um2,1.13929e+07
 renderer,excepted_endpoints,4478
 renderer,exceptions,17
-renderer,hold_slack_ns,-0.004373
+renderer,hold_slack_ns,0.05065
 renderer,max_delays_ns,58.547
 renderer,period_ns,8.547
-renderer,power_mw,305.51
-renderer,setup_slack_ns,-0.253042
+renderer,power_mw,305.577
+renderer,setup_slack_ns,0.093175
 renderer,synth_cells,90081
 renderer,timed_endpoints,52070
-renderer,wire_length_um,6.83468e+06
+renderer,wire_length_um,6.84063e+06

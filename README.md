@@ -10,7 +10,7 @@ each. The top level (`renderer`) decodes commands, sets up and clips rays,
 stages volume fill through two RM_IHPSG13_2P_512x32 SRAMs, shades hits and
 returns pixels in command order. The target is IHP SG13G2 at 117 MHz.
 
-![placement of the renderer top, run t28: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
+![placement of the renderer top, run t30: cells of the north strip coloured by unit, with the two staging buffers and the four partitions as outlines](runs/renderer_place_units.png)
 
 **Release 1.3.** Release 1.3 is the RTL, testbench, constraints, flow and
 sign-off configuration of commit f7535fe. Its figures come from runs p25
@@ -54,40 +54,51 @@ that table names. The die is fixed at 6,028 x 1,890 um (11.393 mm2) with
 partitions of 1,472 x 1,281.42 um.
 
 **Main since release 1.3.** Main mends three faults of release 1.3's RTL
-and one of its flow (Changes since release 1.3, below), and its run laid
-both levels out again: runs p27 and t28, built by `make signoff` in a clone
-under /work from an empty build folder (runs/p27-t28-make-signoff.rst).
-Main is not a release, because the top does not pass its sign-off.
+and one of its flow (Changes since release 1.3, below), and both levels
+were laid out again and signed off: the partition in run p27, built by
+`make signoff` in a clone under /work from an empty build folder
+(runs/p27-t28-make-signoff.rst), and the top in run t30, whose ECO stage
+was run again at 2a46a7c on a copy of that run's build folder after run
+t28's had failed (runs/t29-t30-top-balance-session.rst). Main is not a
+release: its results come from two commits' flows in one build folder and
+not from one `make signoff` at one commit.
 
 - `ray_engine` (p27): **SIGNOFF PASS**, 29 checks passed, with setup
   +0.033 ns, hold +0.041 ns, port register skew 0.265 ns, DRC with the
   kit's extra rules, LVS, equivalence, the gate-level bench and 26 of 30
   mutants. Its record was renewed by the same run (`--record`), so that
   check was not judged.
-- `renderer` (t28): **SIGNOFF FAIL** on its slack check alone: setup
-  -0.253 ns at the slow corner (21 endpoints, u_packer.head_select[49]_reg
-  to pix_data[4]_reg) and hold -0.004 ns at the fast corner (ray_data[642]_reg
-  to engine_3/ray_data[156]). The top's ECO stage refused its first pass,
-  which met setup (+0.087 ns) but lost hold at every corner after its clock
-  balance, and kept the routed database (signoff/pending).
+- `renderer` (t30): **SIGNOFF PASS**, 31 checks passed, the record among
+  them: setup +0.093 ns at the slow corner (u_miss.stage_valid[3]_reg to
+  u_miss.g_entry[0].q[21]_reg), hold +0.051 ns at the fast corner
+  (fill_data[12] to a staging write register), port register skew
+  0.134 ns on `clk_core` and 0.390 ns on `clk_mem`, clock slew 137.1 ps
+  at the typical corner, and 27 of 30 mutants. The ECO stage's clock
+  balance now runs in a session of its own, so that the pass's repairs
+  read the port budgets on the balanced tree (2a46a7c). t28's stage had
+  refused its only pass for the hold that this left at the command inputs.
+
+Flat timing across both levels passes at both corners on t30 with p27
+(slow: setup +0.033 ns, hold +0.226 ns; fast: hold +0.043 ns). The top's
+clock budget fails (below).
 
 Release 1.3's figures below describe the RTL of 20c0a29. Where main's runs
-differ, the figures of p27 and t28 are:
+differ, the figures of p27 and t30 are:
 
-| Figure | p27 (partition) | t28 (top) |
+| Figure | p27 (partition) | t30 (top) |
 | --- | --- | --- |
-| Placement WNS, slow, estimated | -0.071 ns | -0.683 ns |
-| Setup and hold at sign-off | +0.033 ns, +0.041 ns | -0.253 ns, -0.004 ns |
-| Register spread (clock budget), slow | 0.536 ns against 0.35 ns | 0.591 ns against 0.3 ns (the routed database) |
+| Placement WNS, slow, estimated | -0.071 ns | -0.683 ns (t28's placement) |
+| Setup and hold at sign-off | +0.033 ns, +0.041 ns | +0.093 ns, +0.051 ns |
+| Register spread (clock budget), slow | 0.536 ns against 0.35 ns | 0.302 ns against 0.3 ns (`clk_core`), 0.472 ns (`clk_mem`) |
 | Cycles added per hit | 48 in the workload case, 59 in straddle_hits | as p27 |
 | Wait for a refinement slot | 91 cycles | as p27 |
 | Samples per cycle, bricks resident | 3.568 | as p27 |
-| Placed instances | 47,863 | 74,225 |
+| Placed instances | 47,863 | 74,447 |
 | Coverage, lines and branches | 98.77%, 97.30% | 99.37%, 98.57% |
 | Static IR drop | 0.075% (VDD) | 0.140% (VDD) |
-| Port register skew, slow | 0.265 ns | 0.218 ns (`clk_core`), 0.394 ns (`clk_mem`) |
+| Port register skew, slow | 0.265 ns | 0.134 ns (`clk_core`), 0.390 ns (`clk_mem`) |
 | Mutants caught | 26 of 30 | 27 of 30 |
-| Power at the workload | 61.5 mW | 305.5 mW |
+| Power at the workload | 61.5 mW | 305.6 mW |
 
 ## Targets and results
 
@@ -135,11 +146,18 @@ clock budget was closed by the ECO stage's clock balance at the trunk
 taps (Clock balance in doc/implementation.rst). Release 1.2 had missed it
 at 0.720 ns.
 
+Closed on main: both levels' sign-off on the mended RTL (SIGNOFF PASS:
+29 checks at the partition in p27, 31 at the top in t30), and flat timing
+at both corners.
+
 Open on main, each with its figure and cause in signoff/pending:
 
-- the top's sign-off on the mended RTL (t28): setup -0.253 ns and hold
-  -0.004 ns. The ECO stage's clock balance met setup but lost hold, and
-  its pass was refused;
+- the top's clock budget (t30): register spread 0.302 ns against 0.3 ns on
+  `clk_core` and 0.472 ns on `clk_mem` at the slow corner, and
+  `engine_3`'s clock pin advanced by 1.774 ns against 1.899 +- 0.1 ns
+  (0.732 ns against 0.865 +- 0.1 ns fast). `engine_3`'s pin is the
+  farthest from the clock port, and the balance holds the top's register
+  mean within its 3.8 ns budget;
 - the partition's clock budget: on p27 the register spread is 0.536 ns
   against 0.35 ns at the slow corner (0.269 ns against 0.2 ns fast), and
   banks 0 and 1 are advanced 0.056 and 0.045 ns beyond 1.0 +- 0.1 ns. On
@@ -147,8 +165,10 @@ Open on main, each with its figure and cause in signoff/pending:
   short. Run p26 had traced the late banks to their shared branch net
   (runs/p26-partition-bank-branches.rst);
 - the die aspect of 3.19:1 against about 4:1, kept with the outline fixed
-  at RTL freeze;
-- the extra-rule DRC of the top's GDS, which was not run on t28's GDS.
+  at RTL freeze.
+
+The kit's extra DRC rules passed on t30's top GDS (`make
+drc-extra-renderer`, run d5), and before that on t28's (run d4).
 
 The partition's WNS at placement is closed on main: p27 places at
 -0.071 ns against about -0.43 ns (p25: -0.782 ns, with the same wire
@@ -170,7 +190,11 @@ deck stayed under 9 GB and the partitions were read as black boxes.
 reports inside a partition on a clip of the flow's GDS with the kit's deck
 (scripts/drc_partition_clip.py); d3 left none. Since 3ef6ca1 the target
 keeps the command's verdict, so a deck that ends without a report fails
-it. It has not been run on t28's GDS.
+it. On main's top GDS it passed twice with `THREADS=3`: on t28's (run d4,
+87 minutes) and on t30's (run d5, 104 minutes on a machine shared with the
+top's sign-off): 862 rules with no marker, the kit's maximal deck
+included (4.0 and 4.2 GB), and `ray_engine` read as a black box judged by
+p27's sign-off. Both runs are in runs/t29-t30-top-balance-session.rst.
 
 ## Changes since release 1.3
 
@@ -185,15 +209,17 @@ documents to the design:
 | Fill headers ([57:50]) and miss reports carry an 8-bit frame number, and an engine takes and discards a header of any frame that it has left, up to 253 frames late (8badad9). `fill_miss_data` is 25 bits at the top and 23 at the partition | a packet sent late for a report was held as two frames ahead, which stopped the fill stream, or applied to a later frame, which returned a stale pixel | late_report, with two and with four frame markers |
 | `make drc-extra-renderer` keeps the sign-off command's verdict and excuses only failed rules whose markers a clip shows clean (3ef6ca1) | make ignored the command's exit status, and the clip script passed a folder that held one clean marker database | ten made-up cases in CI (scripts/drc_partition_clip_test.py) |
 
-The layout of the new RTL needed two changes to the flow and two to the
-release script (runs/p27-t28-make-signoff.rst):
+The layout of the new RTL needed three changes to the flow and two to the
+release script (runs/p27-t28-make-signoff.rst and
+runs/t29-t30-top-balance-session.rst):
 
 | Change | Reason | Effect, run |
 | --- | --- | --- |
 | The partition's clock gate copies get 20 fF of estimated load, the top's 22 fF as before (96a2326) | two copies reached 0.122 and 0.123 ns of estimated slew against the clock tree stage's 0.120 ns | worst estimated leaf slew 0.115 ns, p27 |
 | The ECO pass rule counts a met slack that fails as a loss and a rise of a slack under its guard as a gain (e777ac7) | the partition's ECO stage kept an electrical pass at -0.001 ns of slow setup, after it had stopped a pass at +0.033 ns | p27 kept that pass's electrical pass at +0.033 ns |
 | `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
-| `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's and t28's figures, t28's with its failing slacks |
+| `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's figures; the top's rows were renewed again by t30's sign-off (`signoff run --record`) |
+| The top's ECO clock balance runs in a session of its own, which writes the balanced database and a list of its edits; the pass's repairs run in a second session on it and route again every net that the balance changed or that lies on a cell that it inserted or resized (2a46a7c; Clock balance in doc/implementation.rst) | the repairs had read the constraints before the balance, so the port budgets counted from the register nearest the unbalanced tree's mean, 0.049 ns (fast) after the one that sign-off picks on the balanced tree. The command inputs got no delay cell and missed hold by 0.015 ns, and t28's stage refused the pass | t30: pass 1 kept with setup +0.093 ns and hold met at every corner; sign-off setup +0.093 ns, hold +0.051 ns |
 
 The specification, the Interface document and the integration notes also
 correct eight statements that were false or left a reader to guess: a core
@@ -225,6 +251,25 @@ SIGNOFF_THREADS=3` at ff4cb89, runs/p27-t28-make-signoff.rst):
 | scan shift, partition and top | pass |
 | four-state simulation | pass |
 | scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
+
+The top's ECO stage was then run again at 2a46a7c on a copy of that build
+folder, at 12 threads, with every earlier stage of both levels up to date
+(runs/t29-t30-top-balance-session.rst). The steps of run t30, each by hand
+in the order of scripts/signoff_all.sh:
+
+| Step | Result |
+| --- | --- |
+| `make eco-renderer` and `make final-renderer`, with `-o build/ray_engine/abstract.stamp` | pass (the ECO stage in 53 minutes, the final stage in 4) |
+| sign-off, top, with `--record` | SIGNOFF FAIL on the pending row of the top's slack alone, which no longer failed; the top's rows of runs/signoff.csv renewed |
+| sign-off, top, with that row removed | SIGNOFF PASS, 31 checks passed |
+| views | pass |
+| flat timing, slow and fast | pass |
+| clock budget, partition | fail (p27, as above) |
+| clock budget, top | fail (spread 0.302 ns on `clk_core` and 0.472 ns on `clk_mem`, slow; partition pins advanced by 1.774 to 1.872 ns against 1.899 +- 0.1 ns) |
+| scan shift, partition and top | pass |
+| four-state simulation | pass |
+| scripts/check_requirements.py | 17 of 18 pass; the die aspect of 3.19:1 fails |
+| `make drc-extra-renderer THREADS=3` (run d5) | pass: 862 rules, no marker, in 104 minutes |
 
 ## Release notes 1.3
 
@@ -445,5 +490,6 @@ GDS. The top's sign-off leaves out the kit's extra DRC rules, as a release
 does for a block of over 10,000 cells (signoff/renderer.toml, `[decks]`): on
 the 11.4 mm2 die one of their decks runs on one core for well over an hour.
 The partition's sign-off runs them, and `make drc-extra-renderer` checks
-the top's GDS against them in a run of its own of about 3 h 20 min on one
-core (runs/d3-extra-drc-t24.rst).
+the top's GDS against them in a run of its own: about 3 h 20 min on one
+core (runs/d3-extra-drc-t24.rst), 87 to 104 minutes with `THREADS=3`
+(runs d4 and d5, runs/t29-t30-top-balance-session.rst).

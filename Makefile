@@ -76,7 +76,7 @@ build/$(1)/cts.stamp: build/$(1)/place.stamp FORCE
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/cts.log flow/cts.tcl
 
 build/$(1)/route.stamp: build/$(1)/cts.stamp FORCE
-	@$(STAMP) $$@ $$< flow/route.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
+	@$(STAMP) $$@ $$< flow/route.tcl flow/antenna.tcl $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) -- \
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/route.log flow/route.tcl
 
 # The ECO stage repairs the routed database against each corner's
@@ -87,7 +87,7 @@ build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
 	  env LEVEL=$(1) $(OPENROAD) -log build/$(1)/eco.log flow/eco.tcl
 
 build/$(1)/final.stamp: build/$(1)/eco.stamp FORCE
-	@$(STAMP) $$@ $$< flow/finish.tcl scripts/stream_gds.py $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) $$($(1)_final_inputs) -- \
+	@$(STAMP) $$@ $$< flow/finish.tcl flow/antenna.tcl scripts/stream_gds.py $(FLOW_COMMON) $(BACKEND) $$($(1)_settings) $$($(1)_sdc) $$($(1)_final_inputs) -- \
 	  sh -c 'env LEVEL=$(1) $(OPENROAD) -log build/$(1)/finish.log flow/finish.tcl || exit 1; \
 	    for corner in slow typ fast; do \
 	      env LEVEL=$(1) CORNER=$$$$corner $(OPENROAD) -log build/$(1)/final_$$$$corner.log flow/finish.tcl || exit 1; \
@@ -186,6 +186,14 @@ drc-extra-renderer:
 	sed -e '/^# The kit.s extra rules are left out/,/^extra_rules = false$$/d' -e '1a name = "renderer"' signoff/renderer.toml >build/renderer_extra_drc.toml
 	status=0; signoff run build/renderer_extra_drc.toml --only drc --out build/signoff/renderer_extra_drc -j $(THREADS) || status=$$?; \
 	$${PYTHON_EXE:-python3} scripts/drc_partition_clip.py build/signoff/renderer_extra_drc $$status build/renderer/final.gds ray_engine build/renderer_extra_drc_clips RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# antenna ratios of each level's GDS with the macros' gates and wires, on
+# the kit's deck with a diode or driver counted only from the metal that
+# joins it (scripts/antenna_gds.py). The target has no prerequisite, so that
+# it never starts a flow stage, and it fails where the GDS is missing.
+.PHONY: $(LEVELS:%=antenna-gds-%)
+$(LEVELS:%=antenna-gds-%): antenna-gds-%:
+	python3 scripts/antenna_gds.py build/$*/final.gds $* build/$*/antenna_gds --threads $(THREADS)
 
 # every level to GDS, the sign-off command at each level and the own checks
 .PHONY: signoff

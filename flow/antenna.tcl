@@ -1,10 +1,130 @@
 # antennas on the detailed routes
-# Each round puts a diode beside each faulty gate pin, legalizes only the
-# diodes, takes out the wires of their nets and routes those nets again.
+# Each round puts a diode beside each faulty gate pin and beside each
+# boundary pin that has none, legalizes only the diodes, takes out the wires
+# of their nets and routes those nets again.
 # The incremental global route keeps the overflow that the first global
 # route left (-allow_congestion). repair_antennas does its own incremental
 # global route, which marked the top's guides as congested, and the detailed
 # router then refused them (DRT-0352, run t11).
+
+# boundary pins
+# check_antennas sees only the level's own wires, while a boundary net also
+# holds metal that it does not see: the wires inside a macro and, once the
+# level is placed in the level above, that level's wires. A gate on such a
+# net is therefore protected where it stands, by a diode that the metal
+# next to it joins. The boundary pins are each input pin of a macro (a
+# partition or an SRAM) and each gate input that a level input port or a
+# macro output drives. A pin is protected when a diode or a driver (whose
+# diffusion serves as one) stands within boundary_diode_reach of it, and a
+# macro pin within that reach beyond the macro's halo, since the halo keeps
+# the cells away from the macro's edge.
+proc box_distance {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# the boxes of the diodes and drivers on a net, which protect its gates
+proc net_protectors {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getName] eq $::antenna_cell || [$iterm isOutputSignal]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+proc pin_protected {iterm protectors reach} {
+  set box [$iterm getBBox]
+  foreach protector $protectors {
+    if {[box_distance $box $protector] <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Returns the unprotected boundary pins, each as instance and pin name.
+proc boundary_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::boundary_diode_reach * $dbu)}]
+  set macro_reach [expr {round(($::boundary_diode_reach + $::macro_halo) * $dbu)}]
+  set pins {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [signal_net [$bterm getNet]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![signal_net [$iterm getNet]]} continue
+      if {[$iterm isInputSignal]} {
+        if {![pin_protected $iterm [net_protectors [$iterm getNet]] $macro_reach]} {
+          lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set protectors [net_protectors $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $::antenna_cell} continue
+      if {![pin_protected $iterm $protectors $reach]} {
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Puts a diode at each pin, named with the prefix and the first free number
+# after *count_var, and returns the pins' nets. The diodes are left to be
+# legalized.
+proc place_diodes {prefix pins count_var} {
+  upvar 1 $count_var count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set nets {}
+  foreach pin $pins {
+    lassign $pin inst_name term
+    # the report gives the database's names, escapes included
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
+      error "antenna diodes: no pin $inst_name/$term"
+    }
+    set net [$iterm getNet]
+    set name [format "%s_antenna_%d" $prefix [incr count]]
+    while {[$block findInst $name] ne "NULL"} {
+      set name [format "%s_antenna_%d" $prefix [incr count]]
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    if {$diode eq "NULL"} {
+      error "antenna diodes: no diode $name"
+    }
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+
 proc antenna_pins {file} {
   utl::teeStringBegin
   check_antennas -report_file $file
@@ -43,17 +163,19 @@ proc router_markers {file} {
   return $markers
 }
 
-# Returns the rounds run, the diodes placed and the faulty pins left. Diodes
-# are named with the prefix, so that the stages that run rounds after one
-# another never make the same name twice.
+# Returns the rounds run, the diodes placed, the faulty pins left and the
+# boundary pins left unprotected. Diodes are named with the prefix, so that
+# the stages that run rounds after one another never make the same name
+# twice.
 proc antenna_rounds {prefix rounds congestion_iterations} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::antenna_cell]
   set reports $::out/reports/$prefix
   set round 0
   set diodes 0
-  set pins [antenna_pins ${reports}_antennas_0.rpt]
-  while {$round < $rounds && [llength $pins]} {
+  set faulty [antenna_pins ${reports}_antennas_0.rpt]
+  set boundary [boundary_pins]
+  puts "$prefix antenna round 0: [llength $faulty] faulty pins, [llength $boundary] boundary pins without a diode"
+  while {$round < $rounds && [llength $faulty] + [llength $boundary]} {
     incr round
     global_route -start_incremental
     set locked {}
@@ -63,36 +185,14 @@ proc antenna_rounds {prefix rounds congestion_iterations} {
         lappend locked $inst
       }
     }
-    set nets {}
-    foreach pin $pins {
-      lassign $pin inst_name term
-      # the report gives the database's names, escapes included
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
-        error "antenna round $round: no pin $inst_name/$term"
-      }
-      set net [$iterm getNet]
-      set name [format "%s_antenna_%d" $prefix [incr diodes]]
-      while {[$block findInst $name] ne "NULL"} {
-        set name [format "%s_antenna_%d" $prefix [incr diodes]]
-      }
-      set diode [odb::dbInst_create $block $master $name]
-      if {$diode eq "NULL"} {
-        error "antenna round $round: no diode $name"
-      }
-      set box [$iterm getBBox]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      lappend nets $net
-    }
+    set nets [place_diodes $prefix [lsort -unique [concat $faulty $boundary]] diodes]
     global_connect
     detailed_placement -max_displacement {2000 400}
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    foreach net [lsort -unique $nets] {
+    foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -104,9 +204,10 @@ proc antenna_rounds {prefix rounds congestion_iterations} {
     # '/', and the pass stopped on it (ODB-0269).
     global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
     detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
-    set pins [antenna_pins ${reports}_antennas_$round.rpt]
-    puts "$prefix antenna round $round: $diodes diodes in all, [llength $pins] faulty pins left"
+    set faulty [antenna_pins ${reports}_antennas_$round.rpt]
+    set boundary [boundary_pins]
+    puts "$prefix antenna round $round: $diodes diodes in all, [llength $faulty] faulty pins left, [llength $boundary] boundary pins without a diode"
   }
   check_antennas -report_file ${reports}_antennas.rpt
-  return [list $round $diodes [llength $pins]]
+  return [list $round $diodes [llength $faulty] [llength $boundary]]
 }

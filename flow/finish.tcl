@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings/backend.tcl
+source flow/antenna.tcl
 
 # timing of one corner
 # each corner is timed in a session of its own on the final database, with
@@ -68,6 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $channel "instances $cells, filler cells $fillers"
+puts $channel "boundary pins without a diode [llength [boundary_pins]]"
 close $channel
 
 # stream-out

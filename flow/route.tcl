@@ -11,41 +11,20 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# partition antennas
-# A partition's abstract has no antenna values, so the router cannot see the
-# gates that its nets reach inside. A diode is put beside each partition
-# input and beside each gate that a partition output drives.
-set antenna_master [$db findMaster $antenna_cell]
+# boundary antennas
+# Each boundary pin gets its diode before the first global route (Antennas
+# in the implementation document). The antenna rounds after the detailed
+# route give one to each boundary pin that the repairs add.
+source flow/antenna.tcl
 set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create $::block $::antenna_master [format "partition_antenna_%d" [incr ::diodes]]]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $blocks} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMax]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
+place_diodes boundary [boundary_pins] diodes
 if {$diodes} {
-  puts "partition antennas: $diodes diodes"
   global_connect
   detailed_placement -max_displacement {2000 400}
   check_placement -verbose
 }
+set unprotected [llength [boundary_pins]]
+puts "boundary antennas: $diodes diodes, $unprotected boundary pins without one"
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -143,100 +122,17 @@ detailed_route -output_drc $out/reports/route_drc.rpt \
 # kept before the antenna rounds, which reroute the design
 write_checkpoint detailed_route
 
-# antennas on the detailed routes
-# Each round puts a diode beside each faulty gate pin, legalizes only the
-# diodes, takes out the wires of their nets and routes those nets again.
-# The incremental global route keeps the overflow that the first global
-# route left (-allow_congestion). repair_antennas does its own incremental
-# global route, which marked the top's guides as congested, and the detailed
-# router then refused them (DRT-0352, run t11).
-proc antenna_pins {file} {
-  utl::teeStringBegin
-  check_antennas -report_file $file
-  set messages [utl::teeStringEnd]
-  if {![regexp {Found ([0-9]+) pin violations} $messages -> count]} {
-    error "check_antennas printed no count of pin violations"
-  }
-  set channel [open $file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set pins {}
-  set pin ""
-  foreach line $lines {
-    if {[regexp {^Net: } $line]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
-      set pin [list $inst $term]
-    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      lappend pins $pin
-      set pin ""
-    }
-  }
-  if {[llength $pins] != $count} {
-    error "antenna report $file: [llength $pins] faulty pins read, $count counted"
-  }
-  return $pins
-}
-
-set round 0
-set routed_diodes 0
-set pins [antenna_pins $out/reports/route_antennas_0.rpt]
-while {$round < $antenna_routed_rounds && [llength $pins]} {
-  incr round
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set nets {}
-  foreach pin $pins {
-    lassign $pin inst_name term
-    # the report gives the database's names, escapes included
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
-      error "antenna round $round: no pin $inst_name/$term"
-    }
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $antenna_master [format "routed_antenna_%d" [incr routed_diodes]]]
-    set box [$iterm getBBox]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend nets $net
-  }
-  global_connect
-  detailed_placement -max_displacement {2000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $out/reports/route_congestion_antenna_$round.rpt
-  detailed_route -output_drc $out/reports/route_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
-  set pins [antenna_pins $out/reports/route_antennas_$round.rpt]
-  puts "antenna round $round: $routed_diodes diodes in all, [llength $pins] faulty pins left"
-}
+# antennas on the detailed routes (flow/antenna.tcl)
+lassign [antenna_rounds routed $antenna_routed_rounds $congestion_iterations] round routed_diodes faulty boundary
 puts "antenna rounds on the detailed routes: $round"
-check_antennas -report_file $out/reports/route_antennas.rpt
 
 set channel [open $out/reports/route_summary.rpt w]
-puts $channel "partition antenna diodes $diodes"
-puts $channel "antenna rounds on the detailed routes $round, diodes $routed_diodes"
+puts $channel "boundary antenna diodes $diodes, boundary pins without one $unprotected"
+puts $channel "antenna rounds on the detailed routes $round, diodes $routed_diodes, faulty pins left $faulty, boundary pins without a diode $boundary"
 puts $channel "instances [llength [$block getInsts]]"
-set markers 0
-if {[file exists $out/reports/route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [read [open $out/reports/route_drc.rpt]]]
-}
-puts $channel "router violations $markers"
+# the antenna rounds' routes write their own report
+set drc_report [expr {$round ? "$out/reports/routed_drc.rpt" : "$out/reports/route_drc.rpt"}]
+puts $channel "router violations [router_markers $drc_report]"
 close $channel
 puts [read [open $out/reports/route_summary.rpt]]
 

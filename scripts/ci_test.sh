@@ -46,6 +46,7 @@ step model_replay python3 model/renderer_model.py
 step four_state bash scripts/four_state.sh
 step eco_rule tclsh scripts/eco_rule_test.tcl
 step drc_clip_verdict python3 scripts/drc_partition_clip_test.py
+step antenna_gds_verdict python3 scripts/antenna_gds_test.py
 
 # partition through global placement, then early checks of both levels
 step flow make ci-flow THREADS=6

@@ -41,7 +41,7 @@ stop_after_flow() {
 # step in the background cannot count into $failed.
 step flow_ray_engine make final-ray_engine abstract-ray_engine THREADS="$threads"
 [ "$failed" -eq 0 ] || stop_after_flow signoff_ray_engine flow_renderer signoff_renderer views flat_timing_slow \
-  flat_timing_fast clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
+  flat_timing_fast clock_budget_ray_engine clock_budget_renderer antenna_gds_ray_engine antenna_gds_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
 rm -f "$out/signoff_ray_engine.status"
 ( step signoff_ray_engine signoff run signoff/ray_engine.toml -j "${SIGNOFF_THREADS:-4}" $record
   echo "$failed" >"$out/signoff_ray_engine.status" ) &
@@ -56,7 +56,7 @@ else
   failed=$((failed + 1))
 fi
 [ "$flow_failed" -eq 0 ] || stop_after_flow signoff_renderer views flat_timing_slow flat_timing_fast \
-  clock_budget_ray_engine clock_budget_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
+  clock_budget_ray_engine clock_budget_renderer antenna_gds_ray_engine antenna_gds_renderer scan_shift_ray_engine scan_shift_renderer four_state requirements
 step signoff_renderer signoff run signoff/renderer.toml -j "$threads" $record
 step views make views THREADS="$threads"
 
@@ -66,6 +66,9 @@ for corner in slow fast; do
 done
 for level in ray_engine renderer; do
   step "clock_budget_$level" make "clock-budget-$level" THREADS="$threads"
+done
+for level in ray_engine renderer; do
+  step "antenna_gds_$level" make "antenna-gds-$level" THREADS="$threads"
 done
 step scan_shift_ray_engine scripts/scan_shift_sim.sh ray_engine
 step scan_shift_renderer scripts/scan_shift_sim.sh renderer

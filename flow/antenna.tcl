@@ -18,6 +18,14 @@
 # diffusion serves as one) stands within boundary_diode_reach of it, and a
 # macro pin within that reach beyond the macro's halo, since the halo keeps
 # the cells away from the macro's edge.
+#
+# Joined by 30 um of 0.2 um wire on each of two layers, a gate of 0.109 um2
+# (the input of sg13g2_dlygate4sd3_1) reaches a ratio of about 110 against
+# 200. In a trial on the partition's placed database, before its clock
+# tree, legalization left 32 of 2,085 pins with no diode that near; the
+# antenna rounds after the detailed route give each such pin another.
+set boundary_diode_reach 30.0
+
 proc box_distance {a b} {
   set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
   set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]

@@ -45,14 +45,6 @@ set congestion_iterations [dict get {ray_engine 30 renderer 15} $level]
 set route_slew_margin 30
 set route_cap_margin 30
 set antenna_cell sg13g2_antennanp
-# A boundary pin's diode stands within this distance of it, beyond the halo
-# for a macro's pin (Antennas in the implementation document). Joined by
-# 30 um of 0.2 um wire on each of two layers, the smallest gate on such a
-# net (a delay cell's 0.109 um2) reaches a ratio of about 110 against 200.
-# In a trial on the partition's placed database, before its clock tree,
-# legalization left 32 of 2,085 pins with no diode that near; the antenna
-# rounds after the detailed route give each such pin another.
-set boundary_diode_reach 30.0
 # Each round of antenna repair routes the design again incrementally. In the
 # top's congested strip one round had not ended after 28 minutes (run t9b),
 # so the top has no rounds before detailed routing.

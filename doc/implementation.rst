@@ -1069,30 +1069,49 @@ take this step.
 Antennas
 --------
 
-A partition's abstract carries no antenna values, so before global routing
-the top puts a diode beside each partition input and beside each gate that
-a partition output drives (1,388 diodes in runs t13 and t16). The
-partition repairs antennas on its global routes with three rounds of
-``repair_antennas`` (61 diodes in run p16). The top does not, because in
-its congested strip one such round had not ended after 28 minutes (run
-t9b).
+The antenna checker (``check_antennas``) sees only a level's own wires.
+A boundary net also holds metal that it does not see: the gates and wires
+inside a macro and, once the level is placed in the level above, that
+level's wires on the pin. So each level protects the gates of its boundary
+nets where they stand, with an ``sg13g2_antennanp`` that the metal next to
+the gate joins (``boundary_pins`` in ``flow/antenna.tcl``). The boundary
+pins are:
 
-After detailed routing both levels run up to three rounds on the routed
-design (``flow/route.tcl``). Each round reads the faulty gate pins from the
-antenna checker's report, puts an ``sg13g2_antennanp`` beside each,
-legalizes only the new diodes, takes out the wires of their nets and routes
-those nets again, first globally with the overflow that the first global
-route left and then in detail. ``repair_antennas`` is not used there,
-because its own incremental global route marked the top's route guides as
-congested and the detailed router refused them (DRT-0352, run t11).
+- each input pin of a macro: a partition at the top, and the SRAMs at both
+  levels;
+- each gate input that a level input port drives, at both levels;
+- each gate input that a macro output drives.
 
-========= ======== ======== ===========================
-Run       Rounds   Diodes   Faulty pins left
-========= ======== ======== ===========================
-p14       2        24       none
-t13       3        154      none
-p16       1        13       none
-========= ======== ======== ===========================
+A pin counts as protected where a diode or a driver of the net stands
+within 30 um of it (30 um beyond the halo for a macro pin), since a
+driver's diffusion serves as a diode once the metal joins it. The route
+stage gives each unprotected boundary pin a diode before the first global
+route and legalizes the diodes.
+
+The partition also repairs antennas on its global routes with three rounds
+of ``repair_antennas``. The top does not, because in its congested strip
+one such round had not ended after 28 minutes (run t9b).
+
+After detailed routing, the route stage and each ECO pass run up to three
+rounds on the routed design (``antenna_rounds`` in ``flow/antenna.tcl``).
+Each round reads the faulty gate pins from the antenna checker's report
+and the boundary pins that have no diode (such as those of the cells that
+the repairs added). It puts a diode beside each, legalizes only the new
+diodes, takes out the wires of their nets and routes those nets again,
+first globally with the overflow that the first global route left and
+then in detail. ``repair_antennas`` is not used there, because its own
+incremental global route marked the top's route guides as congested and
+the detailed router refused them (DRT-0352, run t11).
+
+The GDS of each level is checked with the macros' gates and wires included
+(``make antenna-gds-LEVEL``, scripts/antenna_gds.py). The kit's antenna
+deck counts any diffusion on a net as its diode, wherever the net's metal
+joins it, and then holds the net to its with-diode limit, which a
+standard-cell net never reaches. The check runs a copy of that deck,
+edited at run time, in which a diode or driver protects a gate only from
+the metal layer at which the net joins it, and a layer's area counts
+while none is joined. Every marker fails the check, except a cumulative
+metal ratio of at most 220, which is listed as standing.
 
 Engineering change
 ------------------

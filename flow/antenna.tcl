@@ -32,23 +32,31 @@ proc box_distance {a b} {
   return [expr {$dx + $dy}]
 }
 
-# the boxes of the diodes and drivers on a net, which protect its gates
+# the boxes of the diodes and drivers on a net, which protect its gates,
+# and the pins that its diodes were put for
 proc net_protectors {net} {
   set boxes {}
+  set targets {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[$master getName] eq $::antenna_cell || [$iterm isOutputSignal]} {
+    if {[$master getName] eq $::antenna_cell} {
+      lappend boxes [$inst getBBox]
+      set target [odb::dbStringProperty_find $inst antenna_pin]
+      if {$target ne "NULL"} {
+        lappend targets [$target getValue]
+      }
+    } elseif {[$iterm isOutputSignal]} {
       lappend boxes [$inst getBBox]
     }
   }
-  return $boxes
+  return [list $boxes $targets]
 }
 
-proc pin_protected {iterm protectors reach} {
+proc pin_protected {iterm boxes reach} {
   set box [$iterm getBBox]
-  foreach protector $protectors {
+  foreach protector $boxes {
     if {[box_distance $box $protector] <= $reach} {
       return 1
     }
@@ -60,8 +68,12 @@ proc signal_net {net} {
   return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
 
-# Returns the unprotected boundary pins, each as instance and pin name.
-proc boundary_pins {} {
+# Returns the boundary pins with no diode or driver within reach, each as
+# instance and pin name: with "open", those that no diode was put for yet;
+# with "far", those whose diode legalization put beyond the reach. A pin
+# gets one diode, so that a crowded row does not draw a new one in each
+# round (run p28a: 192 pins in each of the route stage's rounds).
+proc boundary_pins {{which open}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::boundary_diode_reach * $dbu)}]
@@ -73,14 +85,13 @@ proc boundary_pins {} {
       lappend nets [$bterm getNet]
     }
   }
+  set candidates {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![signal_net [$iterm getNet]]} continue
       if {[$iterm isInputSignal]} {
-        if {![pin_protected $iterm [net_protectors [$iterm getNet]] $macro_reach]} {
-          lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
-        }
+        lappend candidates [list $iterm [net_protectors [$iterm getNet]] $macro_reach]
       } elseif {[$iterm isOutputSignal]} {
         lappend nets [$iterm getNet]
       }
@@ -89,12 +100,19 @@ proc boundary_pins {} {
   foreach net [lsort -unique $nets] {
     set protectors [net_protectors $net]
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
+      set master [[$iterm getInst] getMaster]
       if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $::antenna_cell} continue
-      if {![pin_protected $iterm $protectors $reach]} {
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
+      lappend candidates [list $iterm $protectors $reach]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate iterm protectors pin_reach
+    lassign $protectors boxes targets
+    if {[pin_protected $iterm $boxes $pin_reach]} continue
+    set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set given [expr {[join $pin /] in $targets}]
+    if {($which eq "far") == $given} {
+      lappend pins $pin
     }
   }
   return [lsort -unique $pins]
@@ -128,6 +146,7 @@ proc place_diodes {prefix pins count_var} {
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    odb::dbStringProperty_create $diode antenna_pin "$inst_name/$term"
     lappend nets $net
   }
   return [lsort -unique $nets]
@@ -171,8 +190,9 @@ proc router_markers {file} {
   return $markers
 }
 
-# Returns the rounds run, the diodes placed, the faulty pins left and the
-# boundary pins left unprotected. Diodes are named with the prefix, so that
+# Returns the rounds run, the diodes placed, the faulty pins left, the
+# boundary pins left with no diode and those whose diode stands beyond the
+# reach (boundary_pins). Diodes are named with the prefix, so that
 # the stages that run rounds after one another never make the same name
 # twice.
 proc antenna_rounds {prefix rounds congestion_iterations} {
@@ -217,5 +237,7 @@ proc antenna_rounds {prefix rounds congestion_iterations} {
     puts "$prefix antenna round $round: $diodes diodes in all, [llength $faulty] faulty pins left, [llength $boundary] boundary pins without a diode"
   }
   check_antennas -report_file ${reports}_antennas.rpt
-  return [list $round $diodes [llength $faulty] [llength $boundary]]
+  set far [llength [boundary_pins far]]
+  puts "$prefix antenna rounds: $far boundary pins with their diode beyond the reach"
+  return [list $round $diodes [llength $faulty] [llength $boundary] $far]
 }

@@ -629,8 +629,8 @@ if {[info exists ::env(PASS)]} {
   }
   puts $edits "detailed route runs $route_runs"
 
-  lassign [antenna_rounds $stage $antenna_routed_rounds $eco_congestion_iterations] rounds diodes faulty boundary
-  puts $edits "antenna rounds $rounds, diodes $diodes, faulty pins left $faulty, boundary pins without a diode $boundary"
+  lassign [antenna_rounds $stage $antenna_routed_rounds $eco_congestion_iterations] rounds diodes faulty boundary far
+  puts $edits "antenna rounds $rounds, diodes $diodes, faulty pins left $faulty, boundary pins without a diode $boundary, with their diode beyond the reach $far"
   puts $edits "router violations [router_markers $out/reports/${stage}_drc.rpt]"
   puts $edits "instances [llength [$block getInsts]]"
   close $edits

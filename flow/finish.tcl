@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $channel "instances $cells, filler cells $fillers"
-puts $channel "boundary pins without a diode [llength [boundary_pins]]"
+puts $channel "boundary pins without a diode [llength [boundary_pins]], with their diode beyond the reach [llength [boundary_pins far]]"
 close $channel
 
 # stream-out

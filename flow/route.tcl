@@ -23,8 +23,8 @@ if {$diodes} {
   detailed_placement -max_displacement {2000 400}
   check_placement -verbose
 }
-set unprotected [llength [boundary_pins]]
-puts "boundary antennas: $diodes diodes, $unprotected boundary pins without one"
+set far [llength [boundary_pins far]]
+puts "boundary antennas: $diodes diodes, $far of them beyond the reach of their pins"
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -123,12 +123,12 @@ detailed_route -output_drc $out/reports/route_drc.rpt \
 write_checkpoint detailed_route
 
 # antennas on the detailed routes (flow/antenna.tcl)
-lassign [antenna_rounds routed $antenna_routed_rounds $congestion_iterations] round routed_diodes faulty boundary
+lassign [antenna_rounds routed $antenna_routed_rounds $congestion_iterations] round routed_diodes faulty boundary routed_far
 puts "antenna rounds on the detailed routes: $round"
 
 set channel [open $out/reports/route_summary.rpt w]
-puts $channel "boundary antenna diodes $diodes, boundary pins without one $unprotected"
-puts $channel "antenna rounds on the detailed routes $round, diodes $routed_diodes, faulty pins left $faulty, boundary pins without a diode $boundary"
+puts $channel "boundary antenna diodes $diodes, beyond the reach of their pins $far"
+puts $channel "antenna rounds on the detailed routes $round, diodes $routed_diodes, faulty pins left $faulty, boundary pins without a diode $boundary, with their diode beyond the reach $routed_far"
 puts $channel "instances [llength [$block getInsts]]"
 # the antenna rounds' routes write their own report
 set drc_report [expr {$round ? "$out/reports/routed_drc.rpt" : "$out/reports/route_drc.rpt"}]

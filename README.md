@@ -430,7 +430,8 @@ bash .ci/run
 
 It runs `scripts/ci_test.sh`: the reference model's checks and case replay,
 the four-state simulation (scripts/four_state.sh), the ECO pass rule's
-cases, the cases of the extra-rule DRC verdict, `signoff run --only
+cases, the cases of the extra-rule DRC verdict and of the GDS antenna
+check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition flow
 through global placement with its checks (`make ci-flow`), the floorplan
 check, and `signoff run --early` on the placed partition and the synthesized
@@ -449,6 +450,7 @@ measure, and each was seen to fail on a bad input:
 | scripts/clock_budget.tcl (`make clock-budget-LEVEL`) | release 1.0's routed trees of both levels at the slow and fast corners, the partition without its slow SPEF, and a partition view without its clock tree path |
 | scripts/check_requirements.py | a netlist and GDS holding the withdrawn SRAM, 3.5% of summed drop, databases of both levels with 7,000 and 8,000 added placed cells (each level and the total more than 10% above the corrected plan), and the frozen 3.19:1 outline |
 | scripts/stream_gds.py | a partition GDS whose `VIA_Via4_YX` has a wider Metal5 pad than the top's |
+| scripts/antenna_gds.py (`make antenna-gds-LEVEL`) | made-up layouts (scripts/antenna_gds_test.py, in CI): a gate on 20 um2 of Metal1 with no diode (ratio 311.5), the same with a diode that the wire joins only through Via1 and Metal2, which the kit's unedited deck counts for the whole net, and a GDS that is not there |
 | scripts/drc_partition_clip.py | t13's top GDS with the Metal5 wire under the marker's pad erased in `ray_engine`; on t19's GDS, a marker outside the partitions, an M1.b marker (a rule that the kit's deck does not check) and the back deck's 16,384 markers inside the kit's SRAMs (run d1); ten made-up sign-off folders (scripts/drc_partition_clip_test.py, in CI), among them one clean marker database beside a DRC check in error, which the script passed before it read the command's verdict |
 
 ## Building
@@ -461,6 +463,7 @@ measure, and each was seen to fail on a bad input:
 | `make abstract-ray_engine` | partition LEF and Liberty (slow, typical, fast) from its final database |
 | `make final-renderer` | top to GDS with the partition's views and layout |
 | `make signoff` | every level to GDS, `signoff run` at each level and the own checks (scripts/signoff_all.sh); with `RECORD=1` in the environment both sign-offs renew runs/signoff.csv, after a change that moves their figures |
+| `make antenna-gds-LEVEL` | the antenna ratios of the level's GDS with the macros' gates and wires, on a copy of the kit's antenna deck in which a diode or driver counts only from the metal layer that joins it (scripts/antenna_gds.py; Antennas in doc/implementation.rst). It fails on any marker but a cumulative metal ratio of at most 220, which it lists as standing; `make signoff` runs it at both levels |
 | `make drc-extra-renderer` | the kit's extra DRC rules on the top's GDS, which the top's sign-off leaves out (`signoff run --only drc` on a copy of signoff/renderer.toml without its `[decks]` table) |
 | `make views` | hand-off views of both levels under build/views/LEVEL from the final databases: GDS, final netlist, SPEF for each corner, the SDC of the func and scan_shift modes resolved on the final database, LEF and Liberty at the slow, typical and fast corners (the partition's are those of its abstract, which the top was timed with); `make signoff` builds them too. Hand-off views in the Integration notes gives the use of each file |
 | `make pictures` | layout pictures under runs/ from both levels' final databases and slow-corner SPEF: cells by unit, clock trees by depth and each level's worst setup path (scripts/picture_data.tcl and scripts/layout_picture.py, described in the run record Layout pictures of release 1.0) |

@@ -1086,7 +1086,9 @@ A pin counts as protected where a diode or a driver of the net stands
 within 30 um of it (30 um beyond the halo for a macro pin), since a
 driver's diffusion serves as a diode once the metal joins it. The route
 stage gives each unprotected boundary pin a diode before the first global
-route and legalizes the diodes.
+route and legalizes the diodes. Each pin gets one diode, which names the
+pin (property ``antenna_pin``): where legalization puts it beyond the
+reach, the stages count the pin apart and put no second diode for it.
 
 The partition also repairs antennas on its global routes with three rounds
 of ``repair_antennas``. The top does not, because in its congested strip
@@ -1112,6 +1114,17 @@ edited at run time, in which a diode or driver protects a gate only from
 the metal layer at which the net joins it, and a layer's area counts
 while none is joined. Every marker fails the check, except a cumulative
 metal ratio of at most 220, which is listed as standing.
+
+========= ============ ============== ============== =========================
+Run       Stage        Diodes         Beyond reach   GDS check
+========= ============ ============== ============== =========================
+p28       route        595 + 33       205            (partition, with SRAMs)
+p28       ECO, final   17 more        201            no marker
+========= ============ ============== ============== =========================
+
+In run p28, legalization put most of the diodes beyond the reach at the
+hold cells of the input ports along the partition's north edge, where the
+rows are full.
 
 Engineering change
 ------------------

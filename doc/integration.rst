@@ -63,9 +63,11 @@ outline, so the chip can route over the block on TopMetal2 only. The
 abstract declares ``clk_core`` and ``clk_mem`` as signal pins, so the chip's
 clock tree must take them as clock sinks from the constraints.
 
-Every gate that a block input drives has a diode or a driver within 30 um
-of it, joined by the block's own metal (Antennas in the Implementation
-document). The block's antenna check on its GDS (``make
+The flow puts a diode beside each gate that a block input drives, within
+30 um of it where the rows leave room, joined by the block's own metal
+(Antennas in the Implementation document). The layouts of release 1.3
+and of run t30 were made before that, and the block has not yet been laid
+out with it. The block's antenna check on its GDS (``make
 antenna-gds-renderer``) counts the block's metal alone, so the chip's wire
 on an input pin is not in its figures. The block's LEF abstract gives no
 antenna figures for its pins. An output pin's wire joins the driver inside

@@ -192,6 +192,10 @@ t28       renderer    ff4cb89       routed, STA   -0.253    -2.60      miss  0  
 t29       renderer    ff4cb89       ECO, flow     +0.088    0          met   n/a      0     n/a               n/a
 t30       renderer    2a46a7c       ECO, flow     +0.093    0          met   n/a      0     n/a               n/a
 t30       renderer    2a46a7c       routed, STA   +0.093    0          met   0        0     74,447            n/a
+p28       ray_engine  3f220d4       placement     -0.071    -0.138     n/a   n/a      n/a   42,224            59.1%
+p28       ray_engine  3f220d4       clock tree    -0.104    -0.110     met   n/a      n/a   n/a               n/a
+p28       ray_engine  3f220d4       global route  -0.279    -0.813     met   0        n/a   n/a               n/a
+p28       ray_engine  3f220d4       ECO, flow     -0.129    -0.174     met   n/a      0     48,637            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -301,6 +305,9 @@ Records
   t28's routed database with its clock balance in a session of its own,
   to SIGNOFF PASS, and the kit's extra DRC rules on t28's and t30's top
   GDS (runs d4 and d5).
+- ``p28-partition-boundary-diodes.rst``: the partition with a diode at
+  each boundary pin, the antenna check of its GDS with the SRAMs, and the
+  setup miss that its ECO stage left.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -438,3 +445,9 @@ stage (runs/t29-t30-top-balance-session.rst). Their ``ECO, flow`` rows give
 the kept pass at the slow corner and hold as the worst over the three
 corners; t29 kept pass 1's electrical pass, t30 pass 1. The ``routed, STA``
 row of t30 is the sign-off command's, with its placed cell count.
+
+Run p28 is the partition with a diode at each boundary pin, at 3f220d4
+(runs/p28-partition-boundary-diodes.rst), in a build folder that started
+empty: placement at 8 threads, the later stages at 12. Its placement and
+clock tree repeat p27's. Run p28a, at 38b6e05, was stopped in its route
+stage and has no row.

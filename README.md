@@ -82,6 +82,33 @@ Flat timing across both levels passes at both corners on t30 with p27
 (slow: setup +0.033 ns, hold +0.226 ns; fast: hold +0.043 ns). The top's
 clock budget fails (below).
 
+**Boundary antenna diodes (main's flow since 3f220d4).** The top's GDS of
+t30 breaks the kit's antenna rule on one net once the partition's gates
+and wires are counted with the top's metal and a diode or driver counts
+only from the metal that joins it: `engine_2/scan_in[2]`, a cumulative
+ratio of 348 on Metal4 against 200. The sign-off command's antenna check
+(`check_antennas` on each routed database) sees neither a macro's
+insides nor the metal of the level above, and passed. That figure was not
+measured again here: the build folder of t30 is no longer at hand. Main's
+flow now puts a diode within 30 um of each macro input pin (partitions
+and SRAMs) and of each gate that a level input port or a macro output
+drives, at both levels, and `make antenna-gds-LEVEL` checks each level's
+GDS with the macros included (Antennas in doc/implementation.rst). The
+partition was laid out again with it (run p28,
+runs/p28-partition-boundary-diodes.rst):
+
+- `make antenna-gds-ray_engine` on p28's GDS, with the four SRAMs'
+  gates and wires: **pass**, no marker, in 23 minutes at 2 threads.
+- `ray_engine` (p28): **SIGNOFF FAIL** on slack alone, every other check
+  passed; the pending row `ray_engine:slack` was added after the run.
+  Setup is -0.129 ns at the slow corner on two
+  endpoints, on a path through five single-fanout buffers in series that
+  the ECO passes' setup repair inserted (signoff/pending,
+  `ray_engine:slack`). p27, before the diodes, met setup by +0.033 ns.
+- `renderer` was not laid out on p28, so the top's GDS with the boundary
+  diodes has not been checked, and t30's figures above are of the flow
+  before them.
+
 Release 1.3's figures below describe the RTL of 20c0a29. Where main's runs
 differ, the figures of p27 and t30 are:
 
@@ -146,12 +173,21 @@ clock budget was closed by the ECO stage's clock balance at the trunk
 taps (Clock balance in doc/implementation.rst). Release 1.2 had missed it
 at 0.720 ns.
 
-Closed on main: both levels' sign-off on the mended RTL (SIGNOFF PASS:
-29 checks at the partition in p27, 31 at the top in t30), and flat timing
-at both corners.
+Closed on main's RTL with the flow before the boundary diodes: both
+levels' sign-off (SIGNOFF PASS: 29 checks at the partition in p27, 31 at
+the top in t30), and flat timing at both corners. The partition laid out
+with the boundary diodes (p28) fails on setup alone (below).
 
 Open on main, each with its figure and cause in signoff/pending:
 
+- the antenna faults at the top that the sign-off command does not see:
+  t30's GDS breaks the kit's rule on `engine_2/scan_in[2]` (348 on Metal4
+  against 200). Main's flow now places boundary diodes at both levels;
+  the partition's GDS with them passes `make antenna-gds-ray_engine`
+  (p28), and the top has not been laid out on that partition;
+- the partition's setup on p28: -0.129 ns at the slow corner
+  (`ray_engine:slack`), on a chain of five single-fanout buffers that the
+  ECO passes inserted;
 - the top's clock budget (t30): register spread 0.302 ns against 0.3 ns on
   `clk_core` and 0.472 ns on `clk_mem` at the slow corner, and
   `engine_3`'s clock pin advanced by 1.774 ns against 1.899 +- 0.1 ns
@@ -211,7 +247,8 @@ documents to the design:
 
 The layout of the new RTL needed three changes to the flow and two to the
 release script (runs/p27-t28-make-signoff.rst and
-runs/t29-t30-top-balance-session.rst):
+runs/t29-t30-top-balance-session.rst), and the antenna faults of its top
+two more (runs/p28-partition-boundary-diodes.rst):
 
 | Change | Reason | Effect, run |
 | --- | --- | --- |
@@ -220,6 +257,8 @@ runs/t29-t30-top-balance-session.rst):
 | `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
 | `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's figures; the top's rows were renewed again by t30's sign-off (`signoff run --record`) |
 | The top's ECO clock balance runs in a session of its own, which writes the balanced database and a list of its edits; the pass's repairs run in a second session on it and route again every net that the balance changed or that lies on a cell that it inserted or resized (2a46a7c; Clock balance in doc/implementation.rst) | the repairs had read the constraints before the balance, so the port budgets counted from the register nearest the unbalanced tree's mean, 0.049 ns (fast) after the one that sign-off picks on the balanced tree. The command inputs got no delay cell and missed hold by 0.015 ns, and t28's stage refused the pass | t30: pass 1 kept with setup +0.093 ns and hold met at every corner; sign-off setup +0.093 ns, hold +0.051 ns |
+| A diode within 30 um of each macro input pin and of each gate that a level input port or a macro output drives, at both levels, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; setup -0.129 ns (`ray_engine:slack`); the top not yet laid out with it |
+| `make antenna-gds-LEVEL` and its step in `make signoff` (38b6e05) | the kit's antenna deck counts any diffusion on a net as its diode, wherever the metal joins it | five made-up layouts in CI (scripts/antenna_gds_test.py); no marker on p28's GDS |
 
 The specification, the Interface document and the integration notes also
 correct eight statements that were false or left a reader to guess: a core

@@ -1,5 +1,5 @@
 Runs p28a and p28: the partition with a diode at each boundary pin
-=================================================================
+==================================================================
 
 The top's GDS of afb8fcc (run t30, with the partition of p27) breaks the
 kit's antenna rule on one net once the partition's gates and wires are
@@ -88,6 +88,22 @@ After the stage, the partition's sign-off and ``make
 antenna-gds-ray_engine`` ran side by side in place of the top's flow,
 which ``make signoff`` had started and which was stopped: the top was not
 laid out with the boundary diodes in this run.
+
+========================================== ===================================================
+Check                                      Result
+========================================== ===================================================
+``make antenna-gds-ray_engine THREADS=2``  pass: no marker, on the GDS with the four SRAMs
+                                           (2,108,112 GatPoly shapes), in 23 minutes
+partition sign-off, ``-j 12``              SIGNOFF FAIL, 28 passed; slack failed (setup
+                                           -0.12859 ns, 2 of 14,742 endpoints), record failed
+                                           (excepted_endpoints 8 against 6 recorded); DRC
+                                           with the extra rules, LVS, antenna, equivalence,
+                                           gate-level bench and mutants passed; 48 minutes
+                                           beside a CI run
+========================================== ===================================================
+
+The pending rows ``ray_engine:slack`` and ``ray_engine:record`` were added
+after that run, which was not repeated with them.
 
 The partition's pictures in runs/ (``ray_engine_place_units.png``,
 ``ray_engine_clock_tree.png`` and ``ray_engine_worst_path.png``) are drawn

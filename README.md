@@ -99,9 +99,12 @@ runs/p28-partition-boundary-diodes.rst):
 
 - `make antenna-gds-ray_engine` on p28's GDS, with the four SRAMs'
   gates and wires: **pass**, no marker, in 23 minutes at 2 threads.
-- `ray_engine` (p28): **SIGNOFF FAIL** on slack alone, every other check
-  passed; the pending row `ray_engine:slack` was added after the run.
-  Setup is -0.129 ns at the slow corner on two
+- `ray_engine` (p28): **SIGNOFF FAIL**, 28 checks passed (DRC with the
+  kit's extra rules, LVS, antenna, equivalence, the gate-level bench and
+  mutants among them), slack and record failed; the pending rows
+  `ray_engine:slack` and `ray_engine:record` were added after the run.
+  The record fails on 8 endpoints under the constraints' exceptions
+  against p27's 6. Setup is -0.129 ns at the slow corner on two
   endpoints, on a path through five single-fanout buffers in series that
   the ECO passes' setup repair inserted (signoff/pending,
   `ray_engine:slack`). p27, before the diodes, met setup by +0.033 ns.
@@ -188,6 +191,8 @@ Open on main, each with its figure and cause in signoff/pending:
 - the partition's setup on p28: -0.129 ns at the slow corner
   (`ray_engine:slack`), on a chain of five single-fanout buffers that the
   ECO passes inserted;
+- the partition's record on p28: 8 excepted endpoints against 6
+  recorded (`ray_engine:record`);
 - the top's clock budget (t30): register spread 0.302 ns against 0.3 ns on
   `clk_core` and 0.472 ns on `clk_mem` at the slow corner, and
   `engine_3`'s clock pin advanced by 1.774 ns against 1.899 +- 0.1 ns

@@ -90,9 +90,10 @@ ratio of 348 on Metal4 against 200. The sign-off command's antenna check
 (`check_antennas` on each routed database) sees neither a macro's
 insides nor the metal of the level above, and passed. That figure was not
 measured again here: the build folder of t30 is no longer at hand. Main's
-flow now puts a diode within 30 um of each macro input pin (partitions
-and SRAMs) and of each gate that a level input port or a macro output
-drives, at both levels, and `make antenna-gds-LEVEL` checks each level's
+flow now puts a diode beside each macro input pin (partitions and SRAMs)
+and each gate that a level input port or a macro output drives, at both
+levels, within 30 um where the rows leave room (201 of p28's pins have
+theirs farther away), and `make antenna-gds-LEVEL` checks each level's
 GDS with the macros included (Antennas in doc/implementation.rst). The
 partition was laid out again with it (run p28,
 runs/p28-partition-boundary-diodes.rst):
@@ -262,7 +263,7 @@ two more (runs/p28-partition-boundary-diodes.rst):
 | `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
 | `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's figures; the top's rows were renewed again by t30's sign-off (`signoff run --record`) |
 | The top's ECO clock balance runs in a session of its own, which writes the balanced database and a list of its edits; the pass's repairs run in a second session on it and route again every net that the balance changed or that lies on a cell that it inserted or resized (2a46a7c; Clock balance in doc/implementation.rst) | the repairs had read the constraints before the balance, so the port budgets counted from the register nearest the unbalanced tree's mean, 0.049 ns (fast) after the one that sign-off picks on the balanced tree. The command inputs got no delay cell and missed hold by 0.015 ns, and t28's stage refused the pass | t30: pass 1 kept with setup +0.093 ns and hold met at every corner; sign-off setup +0.093 ns, hold +0.051 ns |
-| A diode within 30 um of each macro input pin and of each gate that a level input port or a macro output drives, at both levels, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; setup -0.129 ns (`ray_engine:slack`); the top not yet laid out with it |
+| A diode beside each macro input pin and each gate that a level input port or a macro output drives, at both levels, within 30 um where the rows leave room, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; setup -0.129 ns (`ray_engine:slack`); the top not yet laid out with it |
 | `make antenna-gds-LEVEL` and its step in `make signoff` (38b6e05) | the kit's antenna deck counts any diffusion on a net as its diode, wherever the metal joins it | five made-up layouts in CI (scripts/antenna_gds_test.py); no marker on p28's GDS |
 
 The specification, the Interface document and the integration notes also

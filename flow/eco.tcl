@@ -286,26 +286,34 @@ if {[info exists ::env(PASS)]} {
   }
 
 
-  set followers {}
-  foreach inst [$block getInsts] {
-    if {[chain_buffer $inst]} {
-      set next [next_in_chain $inst]
-      if {$next ne ""} {
-        dict set followers $next 1
+  # A chain is a run of chain_length or more such buffers, each the only
+  # load of the one before it.
+  proc buffer_chains {block} {
+    set followers {}
+    foreach inst [$block getInsts] {
+      if {[chain_buffer $inst]} {
+        set next [next_in_chain $inst]
+        if {$next ne ""} {
+          dict set followers $next 1
+        }
       }
     }
+    set chains {}
+    foreach inst [$block getInsts] {
+      if {![chain_buffer $inst] || [dict exists $followers $inst]} continue
+      set chain [list $inst]
+      while {[set next [next_in_chain [lindex $chain end]]] ne ""} {
+        lappend chain $next
+      }
+      if {[llength $chain] >= $::chain_length} {
+        lappend chains $chain
+      }
+    }
+    return $chains
   }
   set chains {}
-  foreach inst [$block getInsts] {
-    if {$electrical} break
-    if {![chain_buffer $inst] || [dict exists $followers $inst]} continue
-    set chain [list $inst]
-    while {[set next [next_in_chain [lindex $chain end]]] ne ""} {
-      lappend chain $next
-    }
-    if {[llength $chain] >= $chain_length} {
-      lappend chains $chain
-    }
+  if {!$electrical} {
+    set chains [buffer_chains $block]
   }
 
   # The chains are taken out in odb before any estimate, because the
@@ -454,6 +462,25 @@ if {[info exists ::env(PASS)]} {
   if {!$electrical} {
     # buffers are not removed, so that fewer nets lose their routes
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal
+
+    # The repair can itself build a chain ahead of a side load of the net
+    # that it mends, which makes that side path the slower one. In run p28
+    # the second pass put four sg13g2_buf_1 in series ahead of a
+    # single-load buffer on a side branch of _67683_/Y, placed within 15 um
+    # of each other; the pass's estimate gave that path -0.035 ns, and its
+    # routes -0.129 ns, the partition's worst setup slack. The chains that
+    # the repair leaves are removed by the resizer, which keeps its
+    # estimates, and setup is repaired again by sizing and pin swaps alone.
+    # Repeated from p28's first-pass database, this took the second pass's
+    # estimated worst slack from -0.085 to -0.006 ns.
+    set repair_chains [buffer_chains $block]
+    set chain_names [concat {*}[lmap chain $repair_chains {lmap buffer $chain {$buffer getName}}]]
+    # remove_buffers with no argument would remove every buffer
+    if {[llength $chain_names]} {
+      remove_buffers {*}$chain_names
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $cts_setup_repair_passes -skip_buffer_removal -skip_buffering
+    }
+    puts "buffer chains left by the repair [llength $repair_chains], buffers [llength $chain_names]"
     repair_timing -hold -hold_margin $hold_margin
   }
 
@@ -550,6 +577,9 @@ if {[info exists ::env(PASS)]} {
   puts $edits "clock balance delay cells inserted [lindex $balance 0], removed [lindex $balance 1], resized [lindex $balance 2]"
   puts $edits "clock slew buffers $clock_buffers"
   puts $edits "buffer chains [llength $chains], buffers $chain_buffers"
+  if {!$electrical} {
+    puts $edits "buffer chains left by the repair [llength $repair_chains], buffers [llength $chain_names]"
+  }
   puts $edits "slew pin buffers $pin_buffers, driver buffers $driver_buffers"
   puts $edits "hold delay cells $hold_cells"
   puts $edits "instances added $added, resized $resized, removed $removed"

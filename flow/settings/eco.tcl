@@ -4,8 +4,11 @@
 # violation, and some figure under its guard or over its limit gains. The guard lies above the largest difference between estimate
 # and extraction that run e1 measured on a worst endpoint (0.32 ns), so a
 # slack above it cannot be lost to the next pass's estimates. A partition
-# pass takes about half an hour at 4 threads.
-set eco_passes 2
+# pass takes 13 to 25 minutes at 6 threads. The stage ends early once a
+# database meets every figure. In run p29 the second pass came to -0.001 ns
+# of setup slack at the slow corner, and the electrical pass after it to
+# -0.002 ns; a third pass starts from the second's database.
+set eco_passes 3
 set eco_slack_tolerance 0.005
 set eco_slack_guard 1.0
 # Hold has a guard of its own. Run e1 found the worst hold endpoints at

@@ -739,19 +739,60 @@ set best route
 set best_figures [extract_stage route]
 add_rows route $best_figures "routed"
 
-set verdicts {}
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  if {[figures_met $best_figures $corner_names]} {
-    lappend verdicts "$best meets every figure"
-    break
+# electrical pass on the best database
+# An electrical pass of the best database, once. It becomes the best when
+# the rule keeps it, and the procedure then returns 1.
+proc electrical_misses {figures} {
+  set count 0
+  foreach corner $::corner_names {
+    foreach name {slew cap} {
+      incr count [dict get $figures $corner $name]
+    }
   }
-  set stage eco_pass$pass
-  set environment [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$best]
-  if {[info exists eco_clock_balance_nodes]} {
+  return $count
+}
+proc electrical_pass {} {
+  upvar #0 best best best_figures best_figures verdicts verdicts out out level level threads threads corner_names corner_names
+  if {![electrical_misses $best_figures] || [string match *e $best]} {
+    return 0
+  }
+  set stage ${best}e
+  set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=electrical SOURCE=$best ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
+  set edits ""
+  if {$failure eq ""} {
+    set channel [open $out/reports/${stage}_edits.rpt]
+    set edits [read $channel]
+    close $channel
+  }
+  if {$failure ne ""} {
+    lappend verdicts "$stage: refuse (no database: $failure)"
+  } elseif {[string match "*no edits*" $edits]} {
+    lappend verdicts "$stage made no edits"
+  } else {
+    set figures [extract_stage $stage]
+    lassign [judge_pass $best_figures $figures $corner_names $::eco_slack_tolerance $::eco_slack_guard] verdict reasons
+    add_rows $stage $figures $verdict
+    lappend verdicts "$stage: $verdict[expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]"
+    if {$verdict eq "accept"} {
+      set best $stage
+      set best_figures $figures
+      return 1
+    }
+  }
+  return 0
+}
+
+# A repair pass: the clock balance session where the level has balance
+# nodes, then the repairs. Returns the reason when a session left no
+# database, or an empty string.
+proc repair_pass {pass stage source} {
+  upvar #0 out out level level threads threads
+  set environment [list LEVEL=$level THREADS=$threads PASS=$pass SOURCE=$source]
+  if {[info exists ::eco_clock_balance_nodes]} {
+    file delete $out/${stage}_balanced.odb
     set failure [pass_session [concat $environment BALANCE=1] $out/${stage}_balance.log]
     if {$failure ne ""} {
-      lappend verdicts "$stage: refuse (no balanced database: $failure)"
-      break
+      return "no balanced database: $failure"
     }
     if {[file exists $out/${stage}_balanced.odb]} {
       lappend environment BALANCED=${stage}_balanced
@@ -759,7 +800,33 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   }
   set failure [pass_session $environment $out/$stage.log]
   if {$failure ne ""} {
-    lappend verdicts "$stage: refuse (no database: $failure)"
+    return "no database: $failure"
+  }
+  return ""
+}
+
+set verdicts {}
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  if {[figures_met $best_figures $corner_names]} {
+    lappend verdicts "$best meets every figure"
+    break
+  }
+  set stage eco_pass$pass
+  set failure [repair_pass $pass $stage $best]
+  # In run p30 the third pass's session stopped with signal 11 in setup
+  # repair, twice in the global router's code (GRT getPinGridPositions
+  # under a buffering move, and its database callback under a resize),
+  # when started from the second pass's database, which no antenna round
+  # had routed; from that pass's electrical pass it ran. A pass that leaves
+  # no database is therefore tried once more from the electrical pass of
+  # the best database, where that pass has misses to mend and is kept.
+  if {$failure ne "" && [electrical_pass]} {
+    lappend verdicts "$stage: $failure; tried again from $best"
+    file rename -force $out/$stage.log $out/${stage}_ended.log
+    set failure [repair_pass $pass $stage $best]
+  }
+  if {$failure ne ""} {
+    lappend verdicts "$stage: refuse ($failure)"
     break
   }
   set channel [open $out/reports/${stage}_edits.rpt]
@@ -798,39 +865,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # electrical pass on the kept database
 # Slew and load misses that the passes left on their routes get one
 # electrical pass of their own, kept on the same rule.
-proc electrical_misses {figures} {
-  set count 0
-  foreach corner $::corner_names {
-    foreach name {slew cap} {
-      incr count [dict get $figures $corner $name]
-    }
-  }
-  return $count
-}
-if {[electrical_misses $best_figures] && ![string match *e $best]} {
-  set stage ${best}e
-  set failure [pass_session [list LEVEL=$level THREADS=$threads PASS=electrical SOURCE=$best ELECTRICAL=1 STAGE=$stage] $out/$stage.log]
-  set edits ""
-  if {$failure eq ""} {
-    set channel [open $out/reports/${stage}_edits.rpt]
-    set edits [read $channel]
-    close $channel
-  }
-  if {$failure ne ""} {
-    lappend verdicts "$stage: refuse (no database: $failure)"
-  } elseif {[string match "*no edits*" $edits]} {
-    lappend verdicts "$stage made no edits"
-  } else {
-    set figures [extract_stage $stage]
-    lassign [judge_pass $best_figures $figures $corner_names $eco_slack_tolerance $eco_slack_guard] verdict reasons
-    add_rows $stage $figures $verdict
-    lappend verdicts "$stage: $verdict[expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]"
-    if {$verdict eq "accept"} {
-      set best $stage
-      set best_figures $figures
-    }
-  }
-}
+electrical_pass
 
 file copy -force $out/$best.odb $out/eco.odb
 foreach corner $corner_names {

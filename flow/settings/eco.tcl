@@ -7,7 +7,7 @@
 # pass takes 13 to 25 minutes at 6 threads. The stage ends early once a
 # database meets every figure. In run p29 the second pass came to -0.001 ns
 # of setup slack at the slow corner, and the electrical pass after it to
-# -0.002 ns; a third pass starts from the second's database.
+# -0.002 ns, with no pass left to mend it.
 set eco_passes 3
 set eco_slack_tolerance 0.005
 set eco_slack_guard 1.0

@@ -1199,8 +1199,16 @@ order:
 3. Clock pins over 150 ps of slew at the typical corner get a buffer at the
    centre of each group of such pins on a net.
 4. ``repair_design``, setup repair and hold repair are run, the last two
-   with a margin of 0.05 ns at every corner. Endpoints that still miss
-   hold get a delay cell where at least 1.0 ns of setup slack remains.
+   with a margin of 0.05 ns at every corner. Setup repair can itself
+   build such a chain ahead of a side load of the net that it mends, so
+   that the side path becomes the slower one: in run p28 the second pass
+   put four sg13g2_buf_1 within 15 um of each other ahead of a single-load
+   buffer on a side branch of ``_67683_/Y``, estimated at -0.035 ns and
+   extracted at -0.129 ns, the partition's worst setup slack at sign-off.
+   The chains left after setup repair are therefore removed with
+   ``remove_buffers``, and setup is repaired again by sizing and pin swaps
+   alone (``-skip_buffering``). Endpoints that still miss hold get a
+   delay cell where at least 1.0 ns of setup slack remains.
 
 Cells that kept their master are locked while the new and resized cells are
 legalized. A resized cell that the floorplan fixed (FIRM: the top's
@@ -1235,9 +1243,23 @@ was refused for 7 ps lost at the fast corner with 1.8 ns to spare. A pass
 is kept when it loses nothing and improves a count that fails or a slack
 that lies under its guard by more than 5 ps. The stage
 stops at the first pass that is not kept, at a pass that changes no net,
-when every figure is met, or after two passes. The figures of every
+when every figure is met, or after three passes. The figures of every
 database and the verdict on each pass are written to
 ``reports/eco_passes.rpt``.
+
+A pass whose session ends without a database is tried once more, from the
+electrical pass (below) of the best database where that has misses to mend
+and is kept; otherwise the stage stops there. In run p30 the third pass,
+started from the second pass's database, stopped with signal 11 inside
+setup repair, in the global router's code (``getPinGridPositions`` under a
+buffering move); with buffering left out, it stopped in the router's
+database callback under a resize. Started from the second pass's
+electrical pass, the same pass ran. The second pass's session had routed
+its edits with no antenna round, while every database that a pass started
+from without a crash had been written after one; why that matters to the
+router's code was not traced. In run p31 the stage tried the third pass
+again in this way; it extracted at -0.051 ns against the electrical
+pass's -0.002 ns and was refused (runs/p29-p31-partition-eco-chains.rst).
 
 A pass whose only losses are new slew, load or clock pin misses gets an
 electrical pass on its own extraction before it is judged again, and so

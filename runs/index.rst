@@ -196,6 +196,13 @@ p28       ray_engine  3f220d4       placement     -0.071    -0.138     n/a   n/a
 p28       ray_engine  3f220d4       clock tree    -0.104    -0.110     met   n/a      n/a   n/a               n/a
 p28       ray_engine  3f220d4       global route  -0.279    -0.813     met   0        n/a   n/a               n/a
 p28       ray_engine  3f220d4       ECO, flow     -0.129    -0.174     met   n/a      0     48,637            n/a
+p29       ray_engine  1953ef2       ECO, flow     -0.002    -0.002     met   n/a      0     n/a               n/a
+p30       ray_engine  058db46       ECO, flow     -0.002    -0.002     met   n/a      0     48,620            n/a
+p31       ray_engine  c1f3815       ECO, flow     -0.002    -0.002     met   n/a      0     48,620            n/a
+t31       renderer    103e954       placement     -0.683    -3.93      n/a   n/a      n/a   65,283            36.0%
+t31       renderer    103e954       clock tree    -0.582    -2.44      met   n/a      n/a   n/a               n/a
+t31       renderer    103e954       global route  met       0          met   3        n/a   n/a               n/a
+t31       renderer    103e954       ECO, flow     +0.079    0          met   n/a      0     74,123            n/a
 ========= =========== ============= ============= ========= ========== ===== ======== ===== ================= =============
 
 Records
@@ -308,6 +315,11 @@ Records
 - ``p28-partition-boundary-diodes.rst``: the partition with a diode at
   each boundary pin, the antenna check of its GDS with the SRAMs, and the
   setup miss that its ECO stage left.
+- ``p29-p31-partition-eco-chains.rst``: the partition's ECO stage
+  repeated on p28's routes with the chains of setup repair removed, three
+  passes and a retried pass, and the reset port's diode in the record.
+- ``t31-top-boundary-diodes.rst``: the top with boundary diodes on p28's
+  partition, and the antenna check of its GDS.
 
 Run p5 repeated p4 on RTL that differs from it only in the engine's
 assertions and in the top, and placed the partition 0.45 ns worse. The cause
@@ -451,3 +463,14 @@ Run p28 is the partition with a diode at each boundary pin, at 3f220d4
 empty: placement at 8 threads, the later stages at 12. Its placement and
 clock tree repeat p27's. Run p28a, at 38b6e05, was stopped in its route
 stage and has no row.
+
+Runs p29 to p31 repeat the partition's ECO stage on copies of p28's routed
+database at 6 threads, at the commits named
+(runs/p29-p31-partition-eco-chains.rst); their ``ECO, flow`` rows give the
+kept database, with hold as the worst over the three corners. p29 was
+stopped in its final stage; p30 and p31 kept the same database, whose
+final stage gives the placed instances. Run t31 is the top at 103e954, whose flow is 3f220d4's,
+on p28's partition in p28's build folder, at 8 threads
+(runs/t31-top-boundary-diodes.rst). Its ``global route`` row gives the
+slack after the route stage's repairs and the global router's overflow,
+and its ``ECO, flow`` row the kept pass with the final stage's instances.

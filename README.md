@@ -102,16 +102,25 @@ runs/p28-partition-boundary-diodes.rst):
   gates and wires: **pass**, no marker, in 23 minutes at 2 threads.
 - `ray_engine` (p28): **SIGNOFF FAIL**, 28 checks passed (DRC with the
   kit's extra rules, LVS, antenna, equivalence, the gate-level bench and
-  mutants among them), slack and record failed; the pending rows
-  `ray_engine:slack` and `ray_engine:record` were added after the run.
-  The record fails on 8 endpoints under the constraints' exceptions
-  against p27's 6. Setup is -0.129 ns at the slow corner on two
-  endpoints, on a path through five single-fanout buffers in series that
-  the ECO passes' setup repair inserted (signoff/pending,
-  `ray_engine:slack`). p27, before the diodes, met setup by +0.033 ns.
-- `renderer` was not laid out on p28, so the top's GDS with the boundary
-  diodes has not been checked, and t30's figures above are of the flow
-  before them.
+  mutants among them), slack and record failed. Setup was -0.129 ns at
+  the slow corner, on a chain of five single-fanout buffers that the ECO
+  stage's setup repair had built; the record has 8 endpoints under the
+  constraints' exceptions against p27's 6, the two more being the input
+  pin of the reset port's boundary diode.
+- The ECO stage now removes the chains that setup repair builds, has three
+  passes, and tries a pass again once when its session ends without a
+  database (1953ef2, 058db46, c1f3815). On p28's routed database it came
+  to -0.002 ns of setup at the slow corner on one endpoint (run p31,
+  runs/p29-p31-partition-eco-chains.rst), hold met, in place of p28's
+  -0.129 ns. `ray_engine` (p31): **SIGNOFF OPEN**, 28 checks passed (DRC
+  with the kit's extra rules, LVS, IR, the gate-level bench and mutants
+  among them), open only on slack (-0.002149 ns on one of 14,742
+  endpoints) and record, both listed in signoff/pending.
+- `renderer` was laid out on p28's partition in run t31 at 103e954, whose
+  flow is 3f220d4's (runs/t31-top-boundary-diodes.rst): setup +0.079 ns
+  and hold +0.052 ns in its ECO stage. `make antenna-gds-renderer` on
+  its GDS had not ended after an hour at 4 threads when the session
+  stopped, so the top's GDS with the diodes has not been judged. The top was not signed off, and t30's figures above are of the flow before the diodes.
 
 Release 1.3's figures below describe the RTL of 20c0a29. Where main's runs
 differ, the figures of p27 and t30 are:
@@ -180,7 +189,7 @@ at 0.720 ns.
 Closed on main's RTL with the flow before the boundary diodes: both
 levels' sign-off (SIGNOFF PASS: 29 checks at the partition in p27, 31 at
 the top in t30), and flat timing at both corners. The partition laid out
-with the boundary diodes (p28) fails on setup alone (below).
+with the boundary diodes misses setup by 0.002 ns (p31, below).
 
 Open on main, each with its figure and cause in signoff/pending:
 
@@ -188,12 +197,15 @@ Open on main, each with its figure and cause in signoff/pending:
   t30's GDS breaks the kit's rule on `engine_2/scan_in[2]` (348 on Metal4
   against 200). Main's flow now places boundary diodes at both levels;
   the partition's GDS with them passes `make antenna-gds-ray_engine`
-  (p28), and the top has not been laid out on that partition;
-- the partition's setup on p28: -0.129 ns at the slow corner
-  (`ray_engine:slack`), on a chain of five single-fanout buffers that the
-  ECO passes inserted;
-- the partition's record on p28: 8 excepted endpoints against 6
-  recorded (`ray_engine:record`);
+  (p28); on the top's GDS with them (t31, on p28's partition) `make
+  antenna-gds-renderer` had not ended after an hour, and the top has not been laid out on the
+  partition of p31;
+- the partition's setup on p31: -0.002 ns at the slow corner on one
+  endpoint (`ray_engine:slack`), after the ECO stage's changes that took
+  p28's -0.129 ns chain out;
+- the partition's record: 8 excepted endpoints against 6 recorded, the
+  two more being the input pin of the reset port's boundary diode
+  (`ray_engine:record`), to be renewed once setup is met;
 - the top's clock budget (t30): register spread 0.302 ns against 0.3 ns on
   `clk_core` and 0.472 ns on `clk_mem` at the slow corner, and
   `engine_3`'s clock pin advanced by 1.774 ns against 1.899 +- 0.1 ns
@@ -253,8 +265,9 @@ documents to the design:
 
 The layout of the new RTL needed three changes to the flow and two to the
 release script (runs/p27-t28-make-signoff.rst and
-runs/t29-t30-top-balance-session.rst), and the antenna faults of its top
-two more (runs/p28-partition-boundary-diodes.rst):
+runs/t29-t30-top-balance-session.rst), the antenna faults of its top two
+more (runs/p28-partition-boundary-diodes.rst), and the partition's ECO
+stage after them three (runs/p29-p31-partition-eco-chains.rst):
 
 | Change | Reason | Effect, run |
 | --- | --- | --- |
@@ -263,7 +276,10 @@ two more (runs/p28-partition-boundary-diodes.rst):
 | `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
 | `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's figures; the top's rows were renewed again by t30's sign-off (`signoff run --record`) |
 | The top's ECO clock balance runs in a session of its own, which writes the balanced database and a list of its edits; the pass's repairs run in a second session on it and route again every net that the balance changed or that lies on a cell that it inserted or resized (2a46a7c; Clock balance in doc/implementation.rst) | the repairs had read the constraints before the balance, so the port budgets counted from the register nearest the unbalanced tree's mean, 0.049 ns (fast) after the one that sign-off picks on the balanced tree. The command inputs got no delay cell and missed hold by 0.015 ns, and t28's stage refused the pass | t30: pass 1 kept with setup +0.093 ns and hold met at every corner; sign-off setup +0.093 ns, hold +0.051 ns |
-| A diode beside each macro input pin and each gate that a level input port or a macro output drives, at both levels, within 30 um where the rows leave room, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; setup -0.129 ns (`ray_engine:slack`); the top not yet laid out with it |
+| A diode beside each macro input pin and each gate that a level input port or a macro output drives, at both levels, within 30 um where the rows leave room, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; t31: the top laid out with them on p28's partition, its GDS not yet judged |
+| The ECO stage removes the chains of buffers that a pass's setup repair builds, with `remove_buffers`, and repairs setup again by sizing and pin swaps (1953ef2) | setup repair put four sg13g2_buf_1 in series ahead of a single-load buffer on a side branch; that path, estimated at -0.035 ns, extracted at -0.129 ns, p28's worst slack at sign-off | p29: -0.002 ns after two passes, no chain on any worst path |
+| Three ECO repair passes in place of two (058db46) | p29's second pass reached -0.001 ns and no pass was left | p30: pass 3 ended with signal 11 in setup repair |
+| An ECO pass whose session ends without a database is tried once more from the best database's electrical pass (c1f3815; ECO stage in doc/implementation.rst) | p30's third pass crashed in the global router's code under setup repair when started from pass 2's database, and ran from its electrical pass | p31: pass 3 tried again, -0.051 ns, refused; kept -0.002 ns |
 | `make antenna-gds-LEVEL` and its step in `make signoff` (38b6e05) | the kit's antenna deck counts any diffusion on a net as its diode, wherever the metal joins it | five made-up layouts in CI (scripts/antenna_gds_test.py); no marker on p28's GDS |
 
 The specification, the Interface document and the integration notes also

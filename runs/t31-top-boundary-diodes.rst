@@ -58,9 +58,17 @@ bench, grid, electrical, parasitics, slack (39 of 39 items), corners, rtl
 and routing. DRC, LVS and the rest had not ended.
 
 ``make antenna-gds-renderer THREADS=4`` on t31's GDS, with the
-partitions' and SRAMs' gates and wires, had not ended after an hour when
-the session stopped, and was stopped with it. The top's GDS with the
-boundary diodes has therefore not been judged by the stricter deck, and
-the fault that t30's GDS showed on ``engine_2/scan_in[2]`` is neither
-confirmed gone nor still there. ``make drc-extra-renderer`` was not run
-on t31's GDS. The top's pictures in runs/ are still t30's.
+partitions' and SRAMs' gates and wires, passed in 60 minutes (5.4 GB)::
+
+   antenna markers: 0 failing, 8 standing at a ratio of at most 220
+   PASS
+
+The eight standing markers are cumulative metal ratios (Ant.b) of 200.0
+on Metal4 at four gates near x = 2,980 to 2,982 um and two near
+x = 2,989 um, y = 1,301 to 1,303 um, and of 200.2 at two gates near
+x = 3,872 um, y = 1,317 um, all in the top's strip just above the
+partitions' north edge (1,281.42 um). Which nets they lie on was not
+traced. No marker exceeds 200.2, where t30's GDS had reached 348 on
+``engine_2/scan_in[2]``. This top holds p28's partition; the top has not been laid
+out on p31's. ``make drc-extra-renderer`` was not run on t31's GDS. The
+top's pictures in runs/ are still t30's.

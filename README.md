@@ -119,8 +119,9 @@ runs/p28-partition-boundary-diodes.rst):
 - `renderer` was laid out on p28's partition in run t31 at 103e954, whose
   flow is 3f220d4's (runs/t31-top-boundary-diodes.rst): setup +0.079 ns
   and hold +0.052 ns in its ECO stage. `make antenna-gds-renderer` on
-  its GDS had not ended after an hour at 4 threads when the session
-  stopped, so the top's GDS with the diodes has not been judged. The top was not signed off, and t30's figures above are of the flow before the diodes.
+  its GDS, with the partitions' and SRAMs' gates and wires: **pass**, no
+  failing marker, 8 standing at ratios of 200.0 to 200.2 on Metal4 (at
+  most 220 may stand), in 60 minutes at 4 threads. The top was not signed off, and t30's figures above are of the flow before the diodes.
 
 Release 1.3's figures below describe the RTL of 20c0a29. Where main's runs
 differ, the figures of p27 and t30 are:
@@ -198,7 +199,8 @@ Open on main, each with its figure and cause in signoff/pending:
   against 200). Main's flow now places boundary diodes at both levels;
   the partition's GDS with them passes `make antenna-gds-ray_engine`
   (p28); on the top's GDS with them (t31, on p28's partition) `make
-  antenna-gds-renderer` had not ended after an hour, and the top has not been laid out on the
+  antenna-gds-renderer` passes with 8 markers standing at 200.0 to 200.2,
+  but that top holds p28's partition, and the top has not been laid out on the
   partition of p31;
 - the partition's setup on p31: -0.002 ns at the slow corner on one
   endpoint (`ray_engine:slack`), after the ECO stage's changes that took
@@ -276,7 +278,7 @@ stage after them three (runs/p29-p31-partition-eco-chains.rst):
 | `make signoff` ends after a failed flow (a087286) | the steps after a failed flow went on, and `make views` built the partition's flow again beside another run in the same build folder | none since |
 | `RECORD=1 make signoff` renews runs/signoff.csv from the run's own sign-offs (ff4cb89) | the bench figures moved (48 added cycles and 91 cycles of slot wait in the workload case, against 51 and 84) | runs/signoff.csv holds p27's figures; the top's rows were renewed again by t30's sign-off (`signoff run --record`) |
 | The top's ECO clock balance runs in a session of its own, which writes the balanced database and a list of its edits; the pass's repairs run in a second session on it and route again every net that the balance changed or that lies on a cell that it inserted or resized (2a46a7c; Clock balance in doc/implementation.rst) | the repairs had read the constraints before the balance, so the port budgets counted from the register nearest the unbalanced tree's mean, 0.049 ns (fast) after the one that sign-off picks on the balanced tree. The command inputs got no delay cell and missed hold by 0.015 ns, and t28's stage refused the pass | t30: pass 1 kept with setup +0.093 ns and hold met at every corner; sign-off setup +0.093 ns, hold +0.051 ns |
-| A diode beside each macro input pin and each gate that a level input port or a macro output drives, at both levels, within 30 um where the rows leave room, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; t31: the top laid out with them on p28's partition, its GDS not yet judged |
+| A diode beside each macro input pin and each gate that a level input port or a macro output drives, at both levels, within 30 um where the rows leave room, placed by the route stage and by the antenna rounds of the route and ECO stages, one to a pin (38b6e05, 3f220d4; Antennas in doc/implementation.rst) | check_antennas sees neither a macro's gates and wires nor the metal of the level above: t30's GDS breaks the kit's antenna rule on `engine_2/scan_in[2]` (348 on Metal4 against 200) | p28: the partition's GDS passes `make antenna-gds-ray_engine`; t31, the top with them on p28's partition: `make antenna-gds-renderer` passes, 8 markers standing at 200.0 to 200.2 on Metal4 |
 | The ECO stage removes the chains of buffers that a pass's setup repair builds, with `remove_buffers`, and repairs setup again by sizing and pin swaps (1953ef2) | setup repair put four sg13g2_buf_1 in series ahead of a single-load buffer on a side branch; that path, estimated at -0.035 ns, extracted at -0.129 ns, p28's worst slack at sign-off | p29: -0.002 ns after two passes, no chain on any worst path |
 | Three ECO repair passes in place of two (058db46) | p29's second pass reached -0.001 ns and no pass was left | p30: pass 3 ended with signal 11 in setup repair |
 | An ECO pass whose session ends without a database is tried once more from the best database's electrical pass (c1f3815; ECO stage in doc/implementation.rst) | p30's third pass crashed in the global router's code under setup repair when started from pass 2's database, and ran from its electrical pass | p31: pass 3 tried again, -0.051 ns, refused; kept -0.002 ns |
